@@ -50,5 +50,5 @@
   "platform": "asap7",
   "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_read_cycles_per_line", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": ["Fine-grained dataflow library for reconfigurable streaming accelerators"]}
+  "lineage": {"kind": "own", "documents": []}
 }

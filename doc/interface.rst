@@ -251,6 +251,8 @@ Each reset acts on its own domain, and each asserts asynchronously and is releas
 
 While ``rst_n`` is low, from the first rising ``clk`` edge on, every AXI ready and valid output, every mesh valid and every receive credit wire is low. The bridge drops all outstanding work, all transmit credits and every register of the ``clk`` domain returns to its reset value. After ``rst_n`` rises, ``axi_awready``, ``axi_wready`` and ``axi_arready`` rise no earlier than the third rising ``clk`` edge. The agent may raise a valid in the first cycle after release and hold it until it is taken. The first receive credit is granted 16 to 20 ``clk`` cycles after ``rst_n`` rises.
 
+Credits restart with the bridge. The mesh stop must clear the receive credits that it holds from the bridge, and grant its transmit credits afresh, whenever ``rst_n`` is asserted, since the bridge grants its full receive room again after release and holds no transmit credit. ``rst_n`` must stay low for at least two ``reg_clk`` periods (10 ns) so that the register port sees it.
+
 Because the home is elsewhere on the mesh, a core reset with work outstanding must be a reset of the agent and the mesh stop too. Software first sets CONTROL.DRAIN and waits for STATUS.IDLE when the bridge alone is to be reset.
 
 While ``reg_rst_n`` is low, ``reg_ack`` is low and the request in flight is abandoned. The core side returns to idle and the core registers keep their values.

@@ -1,0 +1,83 @@
+Mesh bridge integration
+=======================
+
+The mesh bridge is a hard block that the processor places twelve times, once between each I/O or accelerator agent and its mesh stop. Each instance fills the strip between the mesh stop on its north edge and the agent on its south edge. The ports, messages and registers are defined in Mesh bridge interface, and the design, with its floorplan and timing budgets, in Mesh bridge specification.
+
+Outline and pins
+----------------
+
+The block is a 4:1 rectangle, planned at about 417 x 104 um and fixed at RTL freeze from the measured cell area. The final outline and pin positions are those of the LEF view, and the outline of each run is recorded in the table of runs.
+
+===== =================================================================================
+Edge  Ports
+===== =================================================================================
+North Mesh channels (``mesh_*``)
+South AXI4 slave (``axi_*``)
+West  ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, register port (``reg_*``), ``scan_en``, ``scan_in``, ``scan_out``
+East  None
+===== =================================================================================
+
+The block routes on M1 to M7, so M8 and above are left to the processor. The AXI data pins are grouped by 64-bit slice of the line in the order 0, 4, 1, 5, 2, 6, 3, 7 from west to east, and the DAT pins by flit slice above the same columns (see Mesh bridge specification, section Floorplan). The agent and the mesh stop should present their pins in the same order, so that the connections across each edge run straight. The pin order is delivered as a hand-off view.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.06 GHz and ``reg_clk`` at 200 MHz. The two clocks are asynchronous, and the block needs no phase or frequency relation between them because all crossings are synchronized inside it. The agent and the mesh stop must run on ``clk``, because the AXI and mesh ports are timed to it without synchronizers.
+
+The port budgets outside the block are those of Mesh bridge specification, section Timing budgets. They assume that each input is driven by a ``BUFx4_ASAP7_75t_L`` and that each output drives 4 fF.
+
+Both resets are active low, may be asserted at any time, and are released through synchronizers inside the block. Each acts on its domain only (see Mesh bridge interface, section Resets). A core reset with work outstanding must be part of a reset of the agent and the mesh stop as well, because the home may be waiting for the bridge. To reset the bridge alone, software drains it first:
+
+1. Set CONTROL.DRAIN. The bridge refuses new AW and AR requests and finishes the bursts that it has accepted.
+2. Wait for STATUS.DRAINED.
+3. Assert and release ``rst_n``. CONTROL.DRAIN returns to 0, so the bridge accepts requests again once its ready outputs rise.
+
+The mesh stop must clear its credit counts for the port of the bridge whenever ``rst_n`` is asserted. After release the bridge holds no transmit credit and grants its receive credits afresh, starting 16 cycles after release, so credits that the stop kept across the reset would be lost or counted twice.
+
+A reset of ``reg_rst_n`` alone abandons the register access in flight, and the register master must start that access again. A register access during a core reset is held until the core is out of reset.
+
+Register port
+-------------
+
+The register port is a four-phase request-acknowledge handshake in ``reg_clk`` (see Mesh bridge interface, section Register port). The register master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` rises. It then lowers ``reg_req``, and it starts the next access only after ``reg_ack`` has fallen. The block needs no other flow control on this port.
+
+Power
+-----
+
+The supply pins are the M7 straps of the block (VDD and VSS), which run north to south. The processor grid above crosses them, and supply is taken at the crossings, at a pitch that the chip team gives. The static IR drop of the block is measured from those crossings and must stay within the 3% per rail of Mesh bridge specification, section Power. The drop in the processor grid down to the crossings adds to it, so the measured drop of the block is its share of the budget of the chip. The pitch used in the analysis of the block is recorded with its result in the table of runs, and a coarser processor grid needs a new analysis.
+
+Scan
+----
+
+The scan ports are ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` on the west edge. Chains 0 to 14 are on ``clk`` and chain 15 on ``reg_clk``. In shift mode both clocks run at 10 ns with ``scan_en`` high, and in functional mode ``scan_en`` must be low. The chain lengths come from scan insertion and are recorded in the table of runs. The spare flop used by B0 is stitched into one of the existing chains, which is then one flop longer than in A0, so B0 needs its own test patterns.
+
+Hand-off views
+--------------
+
+The Makefile builds these views for each revision:
+
+========= ========================================================================
+View      Content
+========= ========================================================================
+GDS       Layout
+LEF       Outline, pins, routing obstructions and supply straps
+Liberty   Timing abstract at the sign-off corners (SS for setup, SS and FF for hold)
+Netlist   Verilog netlist after scan insertion and routing
+SPEF      Parasitics extracted from the routed layout
+SDC       Constraints of the ``func`` and ``shift`` modes
+Pin order Order of the pins along each edge
+========= ========================================================================
+
+The B0 ECO scripts are delivered with the B0 views.
+
+Revisions A0 and B0
+-------------------
+
+B0 is a metal-only respin of A0. The two layouts are identical below M1 and share the outline, the pins, the placement and the clock tree, so B0 needs new masks from M1 up only. The LEF view is the same for both.
+
+At the ports and registers B0 differs in two ways:
+
+- A write-data flit (NonCopyBackWrData or CopyBackWrData) leaves only while two or more DAT credits are held, which keeps the last credit for SnpRespData. In A0 one credit is enough.
+- ERROR.REPLAY_FULL (bit 4) is set in each cycle in which the replay queue is full and is cleared by writing 1. In A0 the bit reads 0.
+
+The ID register reads the same in both revisions, so software cannot tell them apart from the block.

@@ -1,0 +1,379 @@
+Mesh bridge specification
+=========================
+
+The mesh bridge joins one AXI4 agent to one stop of the processor's coherent mesh. The processor carries twelve bridges, one for each I/O or accelerator agent, and all twelve are instances of one hard block, ``mesh_bridge``. The block is built flat in ASAP7 for a 1.06 GHz core clock, with about 50,000 standard cells and 21 SRAM macros.
+
+The bridge takes AXI4 bursts with 512-bit data and cuts them into 64-byte line requests. It keeps two requests to one line apart, sends the requests into the mesh as a coherent agent and packs write lines into 256-bit data flits. Returning data flits, responses and the bytes of partial writes are joined into one completion per line. One 256-bit flit a cycle carries one line every two cycles in each direction, which is 34 GB/s at 1.06 GHz.
+
+What is seen at the ports and registers, with the message encodings and the outcome of requests that meet on one line, is defined in Mesh bridge interface. This specification gives the design behind it.
+
+================= ===================================================================
+Item              Name
+================= ===================================================================
+Level             ``mesh_bridge``, flat
+Metal-only respin ``mesh_bridge_b0``, a second sign-off configuration of the same level
+Modes             ``func``, and ``shift`` with both clocks at 10 ns and ``scan_en`` high
+Sizing parameter  ``REPLAY_DEPTH``
+================= ===================================================================
+
+Units and data flow
+-------------------
+
+Each unit is a module in a separate file. SRAMs, clock gates, synchronizers and reset synchronizers are reached only through the wrappers ``sram_1p_64x256``, ``sram_2p_128x64``, ``clock_gate``, ``sync_cell`` and ``reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Function
+     - Macros
+   * - ``axi_port``
+     - Skid buffers for AW, W and AR. Queues that return B and R in acceptance order.
+     - none
+   * - ``burst_splitter``
+     - Turns INCR, WRAP and FIXED bursts and narrow beats into line requests with a 64-bit byte mask. Counts the lines of each write burst for its B response.
+     - none
+   * - ``hazard_tracker``
+     - Four banks of 64 sets with four ways. Allocates and retires lines and looks up snoops, with up to two lookups a cycle in different banks.
+     - 4 ``fakeram7_64x256``
+   * - ``replay_queue``
+     - Up to ``REPLAY_DEPTH`` requests parked on a busy line, a full set or an older parked request to the same line. Entries are woken by retires and replayed oldest first.
+     - none
+   * - ``write_buffer``
+     - 128 line slots with a free list. Line data is spread over eight macros of 64 bits and the byte masks are in the ninth.
+     - 9 ``fakeregfile_128x64``
+   * - ``flit_packer``
+     - Sends REQ, RSP and DAT flits against credits, cuts each line into two DAT flits and arbitrates DAT between write data and snoop data.
+     - none
+   * - ``response_merger``
+     - 128 line slots. Joins the two data flits, the separate response and the partial-write bytes into one completion.
+     - 8 ``fakeregfile_128x64``
+   * - ``mesh_receive``
+     - Receive buffers for SNP, RSP and DAT and their credit return.
+     - none
+   * - ``reg_port``, ``reg_file``
+     - Request-acknowledge port in ``reg_clk``, the handshake crossing, and the registers in ``clk``.
+     - none
+
+The data moves through the units as follows:
+
+- Read line. The AR request passes the splitter and the tracker, and the packer sends ReadOnce. The two data flits are written into a merger slot, and the R queue reads the whole line from that slot for each beat of the burst in the line.
+- Full-line write. W beats are written into a write-buffer slot with their byte mask, and the line request passes the tracker. The packer sends WriteUniqueFull and, after the home's CompDBIDResp, reads the slot out as two data flits.
+- Partial write. The write bytes wait in their write-buffer slot while ReadUnique fetches the line into a merger slot. The bytes are then merged into that slot by mask, and the packer later reads the merged line out for WriteBackFull.
+- Snoop. A snoop takes a tracker lookup and is answered by the packer, from the merger slot where the line is owned.
+
+The agent bus is as wide as a line, so AXI byte lane n is byte n of the line and no byte rotator is needed anywhere. Byte steering is limited to the write mask into the SRAMs and the merge of partial-write bytes in the merger.
+
+The write buffer and the merger have 128 slots each. At one line every two cycles, 128 lines in flight cover a mesh round trip of up to 256 cycles (about 240 ns) before the bridge has to slow down.
+
+Addressing
+----------
+
+Byte addresses are 52 bits and the line address is bits 51:6, as carried in the flits. The tracker splits the line address into three fields:
+
+======= ====== ==================================================================
+Field   Bits   Use
+======= ====== ==================================================================
+Bank    7:6    One of the four tracker banks. Four consecutive lines fall in four different banks.
+Set     13:8   One of the 64 sets of a bank.
+Tag     51:14  38 bits, stored in the tracker entry.
+======= ====== ==================================================================
+
+A tracker entry is 64 bits, so the four ways of a set fill one 256-bit SRAM word. The entry holds the tag (38 bits), the transaction ID (8 bits), the AXI ID (8 bits) and the entry state in the remaining 10 bits. The valid bits of the 1,024 entries are kept in flops, so that a retire clears its entry without an SRAM cycle. The two sets of slots allow at most 256 lines in flight, a quarter of the tracker entries, so a set fills up only when addresses collide in bits 13:6.
+
+Reads and partial writes take a merger slot and full-line writes a write-buffer slot. A partial write also keeps its write-buffer slot, which holds its bytes and mask, until the merge. The transaction ID is the slot number (see Mesh bridge interface, section Transaction IDs), so a returning flit addresses its slot directly, without a lookup table.
+
+Tracker pipeline
+----------------
+
+The tracker lookup is the centre of the block and runs in three stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - L0
+     - The arbiter picks up to two lookups for two different free banks from four candidates, in this priority: snoop, oldest woken replay, new read, new write. The bank reads are issued.
+   * - L1
+     - The SRAM word arrives together with the valid bits of its set, with the retire of the same cycle already applied. Four tag compares, hit select and a free-way pick follow. The updated set is written back into the bank at the end of L1 and the outcome is registered.
+   * - L2
+     - The request flit is queued for the packer, the request is parked in the replay queue, or a snoop response is queued.
+
+Each bank has a copy of the L1 logic, placed beside its pins. A bank is busy on two consecutive edges, for the read at the end of L0 and for the write at the end of L1, so the arbiter does not issue to a bank that it issued to in the previous cycle. The next lookup to the same set then follows two cycles later at the earliest and reads the set as written, without a bypass.
+
+Reads and writes reach the arbiter as separate candidates. A read stream and a write stream in the same bank phase settle one line apart and each keep one lookup every two cycles. Full duplex needs one lookup a cycle against the two that the banks offer, and the second lookup leaves room for snoops and replays. A stream whose lines all fall in one bank gets one lookup every two cycles, which still carries that one stream at full rate.
+
+Three rules keep the replay queue from losing or reordering a request:
+
+- The valid bits are read in L1, next to the SRAM data, with a retire of the same cycle already applied.
+- Each stage from L1 to the write into the queue compares each retire with its request. A request whose line retired in that window (or, when it parks on a full set, any line of its set) enters the queue already woken.
+- A new request whose line matches a parked entry parks behind it without a lookup, so requests to one line leave in arrival order. Woken entries go ahead of new requests.
+
+While the queue is full, new requests wait in the splitter. Snoops and woken entries go on, and retires do not depend on the queue, so a full queue drains as lines retire.
+
+Without contention and with a REQ credit held, a single-line read takes five cycles from its AR handshake to the request flit on the port:
+
+- edge 0, AR register
+- edge 1, splitter
+- edge 2, L0
+- edge 3, L1
+- edge 4, L2 and flit register
+- edge 5, flit on the port
+
+The sixth cycle that the requirements allow is kept free for a wire stage.
+
+Mesh operations
+---------------
+
+The bridge uses four requests, whose opcodes and message sequences are given in Mesh bridge interface, sections Opcodes and states and Flows:
+
+- ReadOnce for each read line.
+- WriteUniqueFull for a full-line write. Its data leaves as two NonCopyBackWrData flits once CompDBIDResp has given the DBID.
+- ReadUnique, a merge and WriteBackFull for a partial write. ReadUnique completes with two data flits and a separate Comp, in any order. The write bytes are merged into the merger slot, and CompAck is sent once the merged line is written there. WriteBackFull follows with the same transaction ID, and its CopyBackWrData flits are read from the merger slot.
+
+The bridge owns a partially written line from the ReadUnique completion until the line retires. Sending CompAck only after the merge keeps the home from snooping the line before the merged data exists. A snoop that hits an owned line is answered with SnpRespData from the merger slot. The line is then marked snooped, and the CopyBackWrData that follows carries state I. Any other snoop is answered at once with SnpResp in state I.
+
+Snoops do not park in the replay queue, because the home may be waiting for their response before it completes a request of the bridge to the same line. For that reason a snoop has the highest priority in L0 and is answered from L2.
+
+AXI ordering
+------------
+
+R beats leave in AR acceptance order and B responses in AW acceptance order, whatever their IDs (see Mesh bridge interface, section AXI4 behaviour). This is stricter than AXI4 needs, and it lets ``axi_port`` keep one R queue and one B queue instead of a table per ID. The splitter counts the lines of each write burst, and a B response waits at the head of its queue until every line of its burst is done. A line is done for B at CompDBIDResp for a full-line write and at CompAck for a partial write. The R queue frees a merger slot after the last beat that reads it.
+
+While CONTROL.DRAIN is set, AW and AR are refused and accepted bursts run to their end. STATUS.IDLE is the AND of the empty flags of the units, so it rises only when no burst, request, entry, slot, snoop or response is left in the block.
+
+Credits
+-------
+
+Transmit credits for REQ, RSP and DAT are kept in 4-bit counters, which is why the mesh stop may hold at most 15 on a channel (see Mesh bridge interface, section Credits). The receive buffers hold 4 snoop, 8 response and 8 data flits. At one flit a cycle, eight entries keep a channel at full rate while the loop from a freed entry, through the returned credit and the mesh stop, to the flit that refills it takes at most eight cycles. Snoops do not need the full rate, so four entries are enough.
+
+After a core reset, ``mesh_receive`` grants its receive credits one per cycle on each channel, starting 16 cycles after the release (see Resets below).
+
+The DAT credit check for write data is written as a separate small term in the packer, so that change (a) of B0 is a rewiring of one net (see B0 changes below).
+
+Resets
+------
+
+Each reset acts on its domain only. Both resets are asserted asynchronously and released through ``reset_sync``, two flops on the clock of the domain. While the logic behind a port is in reset, the port accepts nothing. The AXI ready outputs stay low, no credits are returned and ``reg_ack`` stays low. The outcome at the ports, cycle by cycle, is defined in Mesh bridge interface, section Resets.
+
+- Core reset. ``rst_n`` drops all outstanding work and returns the registers of the ``clk`` domain to their reset values. The home is elsewhere on the mesh and may be waiting for a snoop response or for write data, so a core reset with work outstanding must also reset the agent and the mesh stop. To reset the bridge alone, software first sets CONTROL.DRAIN and waits for STATUS.IDLE. A counter started by the release holds the receive credits back for 16 cycles, so a mesh stop that leaves reset a cycle or two later through its own synchronizer loses no credit.
+- Register-port reset. ``reg_rst_n`` abandons the request in flight. The request into the core falls with it, so the core side of the four-phase handshake returns to idle, and the core registers keep their values. A write that had already crossed may take effect.
+- Core reset during a register access. ``reg_port`` keeps a copy of the core reset synchronized into ``reg_clk``, which asserts at once with ``rst_n``. While it is asserted, the request is held unacknowledged and the acknowledge synchronizer is held clear, so an acknowledge launched before the reset cannot reach ``reg_ack``. When the core leaves reset it finds the request still pending, performs it on the reset registers and acknowledges it.
+
+B0 changes
+----------
+
+Two changes belong to the B0 stepping. A0 ships without them and both revisions are delivered. Each change is a script on the routed A0 database that rewires spare cells only. No cell is added, moved or resized, no layer below M1 changes, the clock tree is untouched, and a spare flop that is used is stitched into an existing scan chain. The B0 RTL is a patch in ``eco/`` that make applies to a copy of the A0 RTL, and ``mesh_bridge_b0`` is signed off with the same limits as A0.
+
+Change (a), two credits for write data. Two-socket validation showed write data starving snoop responses. In B0 the packer sends a write-data flit only while two or more DAT credits are held, which keeps the last credit for SnpRespData. A0 prepares for it as follows:
+
+- The net for two or more credits (any of bits 3:1 of the DAT credit count) and the net for one or more credits (that net ORed with bit 0) are both kept through synthesis.
+- In A0 both write data and SnpRespData use the one-or-more net. Change (a) moves the write-data input of the issue logic to the two-or-more net.
+- The credit-to-issue path keeps at least 60 ps of setup slack at SS in A0, derived under Timing budgets, for the spare gate and detour that the change may need.
+
+Change (b), sticky replay-queue-full flag. B0 adds ERROR.REPLAY_FULL, which is set in each cycle in which all replay entries are in use and cleared by writing 1. A0 prepares for it as follows:
+
+- ERROR is already a sticky write-one-to-clear register in A0, with bits 31:4 free, so its write decode and its read select exist. The clear term of bit 4 is kept through synthesis, so write-data bit 4 keeps its flops in both clock domains.
+- Bit 4 of the read data is already driven by STATUS.REPLAY_BUSY and by the two counters, so the read-data flops of bit 4 exist in both clock domains and are not removed by synthesis.
+- The queue-full net exists in A0, because it holds new requests in the splitter.
+
+In B0 the flag is a spare scan flop on an ungated leaf of ``clk``, with its reset taken through a spare gate from the synchronized core reset. A few more spare gates form the set and clear terms, where a set in the same cycle as a clearing write wins, and add the flag to bit 4 of the ERROR read select.
+
+Floorplan
+---------
+
+The core is a 4:1 rectangle sized from the final cell area at 46% utilization, counting the standard cells (spares, taps, clock and repair buffers included) and the macros. Before synthesis we size it from estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Item
+     - Area (um2)
+   * - Standard cells after synthesis, estimated
+     - 7,500
+   * - Growth through scan, clock tree, repair, taps and spares, 20%
+     - 1,500
+   * - 4 ``fakeram7_64x256``, 33.25 x 46.80 um each in the LEF view
+     - 6,224
+   * - 17 ``fakeregfile_128x64``, 8.36 x 33.60 um each in the LEF view
+     - 4,775
+   * - Total
+     - 20,000
+   * - Core at 46% utilization
+     - 43,480
+
+A 4:1 rectangle of 43,480 um2 is 417 x 104 um. The Liberty views give the macros as 1,517 and 275 um2 (10,750 um2 in all), but the core must hold the LEF footprints, so we count those. The outline is fixed at RTL freeze from the measured cell area and is recorded in the table of runs.
+
+Mesh pins are on the north edge, AXI pins on the south edge, and clocks, resets, the register port and scan on the west edge:
+
+===== ============================================== =====
+Edge  Ports                                          Pins
+===== ============================================== =====
+North REQ, SNP and RSP channels                      160
+North DAT channels                                   578
+South AW, AR and B                                   162
+South W and R                                        1,104
+West  Clocks, resets, register port and scan         113
+===== ============================================== =====
+
+The densest stretch is the south edge of the data band, with about 1,100 pins in about 210 um, or one pin every 0.19 um (four M5 tracks).
+
+The strip is cut into three bands, west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 13 75
+
+   * - Band
+     - Width
+     - Content
+   * - Control
+     - 30 um
+     - Reset synchronizers, ``reg_port``, ``reg_file``, the scan ports, the clock entry and the ``reg_clk`` tree.
+   * - Request
+     - 175 um
+     - Splitter and the AW, AR and B pins at the south. The four tracker banks at mid-height as two mirrored pairs, each pair facing a shared channel, with the replay queue beside them. Request and snoop flit logic and the REQ, SNP and RSP pins at the north.
+   * - Data
+     - 212 um
+     - Write buffer row in the north half, with the packer between it and the north pins. Merger row in the south half, with the R registers between it and the south pins. Both rows in column pairs.
+
+The request band is set by the tracker macros. Four ``fakeram7_64x256`` side by side take 133 um, and the remaining 42 um give the two pin channels about 21 um each for the L1 logic of the two banks that face them. The macros are 46.8 um tall, which leaves about 28 um above them for the flit logic and about 28 um below for the splitter. The control band holds the 113 west pins and little logic, and the data band takes the rest of the 417 um.
+
+The macro pins are on M4 along one edge. Each pair therefore has one macro mirrored (MY), so that both face the shared channel, and the channel is wide enough for the pins and their buffers. In the data band, macro j of each row holds bytes 8j to 8j+7 of the line. The data macros stand in column pairs (j, j+4), in the order (0, 4), (1, 5), (2, 6), (3, 7) from west to east, each pair in about a quarter of the band, and the ninth write-buffer macro (byte masks) stands in the same row. The two rows take 67 um of the 104 um height, which leaves about 37 um for the packer, the mid-height stage and the R registers.
+
+The write buffer sits beside the packer and the mesh data pins, and the merger beside the AXI read pins, so SRAM read data goes straight into the flit and R multiplexers. The long north-south paths are the SRAM write feeds: AXI write data up to the write buffer, mesh read data down to the merger, write-buffer bytes down to the merger, and merger lines up to the packer. They run register to register, take one pipeline stage at mid-height where needed, and cross the macros on M5 and M7.
+
+The pin order follows the macro columns. The south data pins are grouped by 64-bit slice of the line in the order 0, 4, 1, 5, 2, 6, 3, 7 from west to east, with the write data, strobes and read data of a slice together under their column pair. Slice k of a DAT flit (bits 64k+63 to 64k) carries line slice k in the first flit and line slice k+4 in the second, so the north DAT pins of flit slice k lie over column pair (k, k+4). The pin order is a hand-off view.
+
+Clocking
+--------
+
+``clk`` enters at the west edge. An unloaded, buffered feed on the upper layers carries it to the middle of the strip, where a balanced spine runs east and west at mid-height. The spine feeds regional trees built by CTS, so the port registers at both ends of the strip see the same arrival. A trunk driven from the west end would not meet the skew limit below. At about 0.35 ps/um (M7 with repeaters at SS) it would spread port registers between x = 30 and 350 um by about 110 ps, and the west end would arrive about 73 ps ahead of the mean.
+
+Port registers must arrive within 47 ps of their mean arrival, which is 5% of the 943 ps period. Clock slew at the registers must be within 60 ps at TT. Clock gates are ICG cells at the leaves, with their test enable on ``scan_en``. ``reg_clk`` has a small tree of its own in the control band.
+
+The SRAM macros have one typical view, which we derate by 10%, so their inputs need 55 ps of hold (50 ps in the view) at all corners. A register gives only about 28 ps of clock-to-output at FF, so with a common clock arrival each of the roughly 3,500 SRAM input pins would need about 35 ps of hold buffering. The SRAM clock pins are therefore taken off before CTS and attached afterwards at a tree level that reaches them ahead of the register mean. The offset is made of tree delay, and an ASAP7 LVT buffer is about 1.7 times slower at SS than at FF (``BUFx4_ASAP7_75t_L`` at 20 ps input slew and 11.5 fF, 43 ps against 25 ps). We set the offset to 55 ps at FF, which is about 90 ps at SS. SRAM input paths lose the offset in setup and SRAM read paths gain it. Hold buffers for what remains at FF are counted in the cell area.
+
+Timing budgets
+--------------
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and hold at SS and FF, both with extracted parasitics. The period is 943 ps, with 28 ps of setup and 8 ps of hold uncertainty. The SRAM figures rest on the typical view derated by 10% (218 ps clock-to-output becomes 240 ps, 50 ps setup and hold become 55 ps), so every budget through an SRAM is an estimate.
+
+The outside delays are 360 ps for the mesh ports, 430 ps for the AXI ports and 2.0 ns for the register port. A port path inside the block gets the period less the outside delay, the setup uncertainty, the 47 ps of port-register skew and the time of the flop itself, divided by 1.05 for OCV. For an ``SDFHx1`` at SS we take 25 ps of setup and 55 ps of clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 53
+
+   * - Path
+     - Budget
+     - Derivation
+   * - Mesh input, pin to flop
+     - 460 ps
+     - (943 - 360 - 28 - 47 - 25) / 1.05
+   * - Mesh output, flop to pin
+     - 430 ps
+     - (943 - 360 - 28 - 47 - 55) / 1.05
+   * - AXI input, pin to flop
+     - 395 ps
+     - (943 - 430 - 28 - 47 - 25) / 1.05
+   * - AXI output, flop to pin
+     - 365 ps
+     - (943 - 430 - 28 - 47 - 55) / 1.05
+   * - Register port, either direction
+     - 2.8 ns
+     - (5,000 - 2,000 - 28 - 25) / 1.05
+   * - Register to SRAM input
+     - 700 ps
+     - (943 - 28 - 55 - 90) / 1.05 = 733, less about 30 ps for the hold buffers that FF needs
+   * - SRAM read data to register
+     - 700 ps
+     - (943 + 90 - 240 - 28 - 25) / 1.05, with the SRAM clock 90 ps early at SS
+   * - Tracker L1, SRAM to SRAM
+     - 590 ps
+     - (943 - 240 - 55 - 28) / 1.05, for compare, select and write-back multiplexer
+   * - Credit to DAT issue
+     - 60 ps slack
+     - One spare gate (about 30 ps at SS) and a detour of up to 42 um to its group and back (about 15 ps), with margin
+   * - Scan shift
+     - 10 ns
+     - Both clocks, with 30% of the period outside the scan ports
+
+Flops and clock cells are LVT, logic is RVT where slack allows, and SLVT is limited to 25% of the cells by the socket leakage budget.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the supply pins of the block. The processor grid above crosses the M7 straps. Macro supply pins are on M4 and are strapped by M5 over each macro. Signals route on M1 to M7.
+
+Static IR drop must stay within 3% of the supply on each rail, at the power of the sustained workload run with 2.5 mW for each ``fakeregfile_128x64`` and 4 mW for each ``fakeram7_64x256``. The macros then draw 17 x 2.5 + 4 x 4 = 58.5 mW, and the standard cells add the power computed from the activity of that run. The drop is measured from the M7 straps, and the drop in the processor grid above adds to it (see Mesh bridge integration, section Power).
+
+Spares
+------
+
+Spare cells take 2% of the standard-cell area, about 180 um2 of the 9,000 um2 estimated above. They are placed in groups on a grid of at most 30 um pitch. The farthest point from a group on a 30 um square grid is 30 / 1.414 = 21 um away, which leaves 4 um of the 25 um limit for legalization. The core holds 14 by 4 grid points, so a group averages about 3 um2 (an ``SDFHx1`` is 0.36 um2 and a ``NAND2xp5`` 0.06 um2). Groups around the credit logic of the packer and around ``reg_file`` are larger.
+
+A group holds scan flops (SDFH with D, SI and SE tied and the clock on the nearest ungated leaf of ``clk``) and NAND, NOR, inverter, AOI and OAI gates with tied inputs. A few groups in the control band have their flops on ``reg_clk`` instead. Spare flops stay off gated leaves because a used flop must be clocked in every cycle. The SDFH has no reset pin, and a used flop takes its reset through a spare gate.
+
+Scan
+----
+
+Scan is full, with sixteen chains of one clock each. Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``reg_clk`` flops. Shift runs at 10 ns on both clocks with ``scan_en`` high, and the clock gates pass the clock in shift through their test enable. The first stage of a synchronizer must not be the last flop of a chain. The chains are stitched after placement, and spare flops stay out of the A0 chains.
+
+Sizing
+------
+
+``REPLAY_DEPTH`` sets the number of replay entries. We plan 16, and any depth from 8 to 32 is accepted after trial synthesis. Each entry holds a parked line request with its slot, its park reason and its woken flag, and compares its line (or its set) with each retire and each new request. The area of the queue therefore grows about linearly with depth, and it moves the size of the block more than any other choice. Depth changes how often conflicting requests stall the splitter, not the throughput. STATUS.REPLAY_COUNT has six bits, enough for 32 entries. The area at the chosen depth and the reason for the choice are recorded in the table of runs after trial synthesis.
+
+Protocol models
+---------------
+
+.. include:: protocol_models.rst
+
+Verification
+------------
+
+The specification and a reference model in Python (``model/reference.py``) come before the RTL. The two Murphi models of the protocol and the tracker pipeline run with ``make model``, outside CI. A self-checking testbench (``mesh_bridge_tb``) is written from this specification and Mesh bridge interface by someone other than the RTL author. Its ten runs must cover the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``workload``
+     - A read stream and a write stream at once in the same bank phase, with snoops. Prints ``FIGURE read_cycles_per_line`` and ``FIGURE write_cycles_per_line``, each at most 2.0, and gives the activity for power.
+   * - ``latency``
+     - Single-line reads without contention. Prints ``FIGURE read_request_latency_cycles``, at most 6.
+   * - ``bursts``
+     - Each burst type, size and length, unaligned and wrapping starts, FIXED and narrow writes, partial and empty masks.
+   * - ``conflict``
+     - A retire in the L0, L1 and L2 cycle of a conflicting read. Same-ID writes behind a parked request to one line, with memory and B order checked. Full sets and a full replay queue.
+   * - ``snoop_window``
+     - A snoop in each cycle between a ReadUnique completion and its merge, with a home model that honours CompAck. Snoops against owned and unowned lines.
+   * - ``credits``
+     - Credit starvation on each channel, grants beyond 15, and write data against SnpRespData for the last DAT credit.
+   * - ``core_reset``
+     - ``rst_n`` when idle after a drain and in mid-traffic, with the agent and mesh models of the bench reset alike. An access in the first cycle after release, the start of the receive credits, and ``rst_n`` in each phase of a register handshake.
+   * - ``reg_reset``
+     - ``reg_rst_n`` in mid-access and a register access in the first cycle after release.
+   * - ``registers``
+     - The register map, unmapped addresses, the write-one-to-clear ERROR bits, DRAIN and IDLE.
+   * - ``random``, seed 1
+     - Mixed random traffic with snoops.
+
+Each counterexample found by the Murphi models becomes a directed case in one of these runs. The ``signoff`` command runs the bench on the RTL and the netlists and adds mutants and coverage. The B0 patch is checked with the same runs and by equivalence of the B0 database with the B0 RTL.
+
+Project scripts cover what the command does not measure:
+
+- a shift simulation through each scan chain
+- a short four-state simulation in Icarus, in which no control output is unknown after reset
+- utilization, keep-outs, pin sides, macro orientation, chains, routing layers and the distance from each cell to a spare group (``scripts/check_floorplan``)
+- port-register arrival against the mean, SRAM clock arrivals and hold buffer counts at SS and FF (``scripts/clock_report.tcl``)
+- the SLVT share of the cells
+
+Results, and whatever was not run, are recorded in the table of runs and in the run records.
