@@ -1,0 +1,700 @@
+// Hazard tracker: lookup arbiter, four tracker banks, issue queue, retire map and replay queue.
+module hazard_tracker #(
+    parameter int REPLAY_DEPTH = 16
+) (
+    input  logic        clk,
+    input  logic        rst_n,              // synchronized core reset, used synchronously
+    input  logic        scan_en,
+
+    // SNOOP CANDIDATE
+    input  logic        snoop_valid,
+    output logic        snoop_ready,
+    input  logic [45:0] snoop_addr,
+    input  logic [7:0]  snoop_txnid,        // the home's snoop ID
+    input  logic [3:0]  snoop_opcode,
+
+    // READ CANDIDATE
+    input  logic        read_valid,
+    output logic        read_ready,
+    input  logic [45:0] read_addr,
+    input  logic [7:0]  read_txnid,         // {1, merger slot}
+
+    // WRITE CANDIDATE
+    input  logic        write_valid,
+    output logic        write_ready,
+    input  logic [45:0] write_addr,
+    input  logic [7:0]  write_txnid,        // {0, write-buffer slot} full line, {1, merger slot} partial
+    input  logic        write_partial,
+
+    // REQUEST ISSUE, at L2
+    output logic        issue_valid,
+    output logic [3:0]  issue_opcode,       // ReadOnce 1, ReadUnique 2, WriteUniqueFull 3
+    output logic [7:0]  issue_txnid,
+    output logic [45:0] issue_addr,
+    input  logic        issue_hold,         // consumer nearly full: no new lookup may enter L0
+
+    // SNOOP OUTCOME, at L2
+    output logic        snoop_done_valid,
+    output logic [7:0]  snoop_done_txnid,   // the home's snoop ID
+    output logic [3:0]  snoop_done_opcode,
+    output logic        snoop_done_hit,     // the line has a valid entry that is a partial write
+    output logic [7:0]  snoop_done_slot,    // that entry's transaction ID ({1, merger slot})
+
+    // RETIRE
+    input  logic        retire_write_valid, // from flit_packer: second write-data flit sent
+    input  logic [7:0]  retire_write_txnid, // {0, w} WriteUniqueFull or {1, m} WriteBackFull
+    input  logic        retire_read_valid,  // from response_merger: both CompData flits of a ReadOnce in
+    input  logic [7:0]  retire_read_txnid,  // {1, m}
+
+    // STATUS
+    output logic        idle,               // no valid entry, no replay entry, nothing in L0 to L2
+    output logic        park_event,         // one pulse for each request entering the replay queue
+    output logic        replay_busy,
+    output logic [5:0]  replay_count,
+    output logic        replay_full         // all REPLAY_DEPTH entries in use this cycle
+);
+
+    localparam int INDEX_WIDTH = $clog2(REPLAY_DEPTH);
+    localparam int ISSUE_DEPTH = 4;
+
+    localparam logic [1:0] KIND_READ = 2'd0;
+    localparam logic [1:0] KIND_WRITE_FULL = 2'd1;
+    localparam logic [1:0] KIND_WRITE_PARTIAL = 2'd2;
+
+    typedef struct packed {
+        logic [1:0]  way;
+        logic [1:0]  kind;
+        logic [7:0]  txnid;
+        logic [45:0] line;
+    } issue_entry_t;
+
+    // REPLAY QUEUE SIGNALS
+    logic                        candidate_valid;
+    logic [INDEX_WIDTH-1:0]      candidate_index;
+    logic [45:0]                 candidate_line;
+    logic [7:0]                  candidate_txnid;
+    logic [1:0]                  candidate_kind;
+    logic [1:0]                  check_behind;
+    logic [1:0][INDEX_WIDTH-1:0] check_ahead_index;
+    logic [1:0]                  check_set_waiting;
+    logic [5:0]                  queue_count;
+
+    // BANK SIGNALS
+    logic [3:0]       bank_busy;
+    logic [3:0]       lookup_valid;
+    logic [3:0]       lookup_request;
+    logic [5:0]       lookup_set [4];
+    logic [37:0]      lookup_tag [4];
+    logic [7:0]       lookup_txnid [4];
+    logic [1:0]       lookup_kind [4];
+    logic [3:0]       bank_block;
+    logic [3:0]       bank_hit;
+    logic [1:0]       bank_hit_way [4];
+    logic [7:0]       bank_hit_txnid [4];
+    logic [1:0]       bank_hit_kind [4];
+    logic [1:0]       bank_free_way [4];
+    logic [3:0]       bank_allocate;
+
+    // RETIRE MAP
+    // Each transaction ID keeps the location of its entry, written when its request is issued.
+    // A retire is looked up here and applied one cycle later from the registered location.
+    issue_entry_t     issue_entry [ISSUE_DEPTH];
+    logic [9:0]       issue_location;
+    logic [9:0]       location_map [256];
+    logic [1:0]       retire_valid;
+    logic [1:0][9:0]  retire_location;      // set, bank and way
+
+    assign issue_location = {issue_entry[0].line[7:0], issue_entry[0].way};
+
+    for (genvar t = 0; t < 256; t++) begin : gen_map
+        logic       map_clk;
+        logic [9:0] location;
+
+        clock_gate u_map_gate (
+            .clk       (clk),
+            .enable    (issue_valid && issue_txnid == 8'(t)),
+            .scan_en   (scan_en),
+            .gated_clk (map_clk)
+        );
+
+        always_ff @(posedge map_clk) begin
+            location <= issue_location;
+        end
+
+        assign location_map[t] = location;
+    end
+
+    // A read retire always names a merger slot, so only that half of the map is read.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            retire_valid <= '0;
+        end
+        else begin
+            retire_valid[0] <= retire_write_valid;
+            retire_valid[1] <= retire_read_valid && retire_read_txnid[7];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        retire_location[0] <= location_map[retire_write_txnid];
+        retire_location[1] <= location_map[{1'b1, retire_read_txnid[6:0]}];
+    end
+
+    // L0 ARBITER
+    // Room in the issue queue and in the replay queue is counted a cycle ahead into
+    // issue_space and queue_space (0, 1, or 2 for two or more), so that the ready outputs
+    // stay short.
+    logic [1:0] snoop_bank;
+    logic [1:0] replay_bank;
+    logic [1:0] read_bank;
+    logic [1:0] write_bank;
+    logic [1:0] write_kind;
+    logic       request_open;
+    logic [1:0] issue_space;
+    logic [1:0] queue_space;
+    logic       write_favoured;
+    logic       snoop_grant;
+    logic       replay_grant;
+    logic       read_open;
+    logic       write_open;
+    logic       read_grant;
+    logic       write_grant;
+    logic [3:0] taken_early;
+    logic [3:0] taken;
+    logic [1:0] issue_left;
+    logic       room_for_new;
+    logic       room_for_two;
+
+    assign snoop_bank = snoop_addr[1:0];
+    assign replay_bank = candidate_line[1:0];
+    assign read_bank = read_addr[1:0];
+    assign write_bank = write_addr[1:0];
+    assign write_kind = write_partial ? KIND_WRITE_PARTIAL : KIND_WRITE_FULL;
+    assign request_open = rst_n && !issue_hold;
+
+    assign snoop_grant = rst_n && snoop_valid && !bank_busy[snoop_bank];
+    assign replay_grant = request_open && candidate_valid && issue_space != 2'd0 && !bank_busy[replay_bank]
+                          && !(snoop_grant && replay_bank == snoop_bank);
+
+    always_comb begin
+        taken_early = '0;
+        if (snoop_grant) begin
+            taken_early[snoop_bank] = 1'b1;
+        end
+        if (replay_grant) begin
+            taken_early[replay_bank] = 1'b1;
+        end
+    end
+
+    assign issue_left = issue_space - {1'b0, replay_grant};
+    assign room_for_new = !(snoop_grant && replay_grant) && issue_left != 2'd0 && queue_space != 2'd0;
+    assign room_for_two = !snoop_grant && !replay_grant && issue_space == 2'd2 && queue_space == 2'd2;
+
+    assign read_open = request_open && read_valid && room_for_new && !bank_busy[read_bank] && !taken_early[read_bank];
+    assign write_open = request_open && write_valid && room_for_new && !bank_busy[write_bank] && !taken_early[write_bank];
+
+    // Reads go first unless a write lost to a read before and has not been granted since.
+    // This keeps a read stream and a write stream in one bank sharing its lookups.
+    always_comb begin
+        if (write_favoured) begin
+            write_grant = write_open;
+            read_grant = read_open && (!write_grant || (room_for_two && read_bank != write_bank));
+        end
+        else begin
+            read_grant = read_open;
+            write_grant = write_open && (!read_grant || (room_for_two && read_bank != write_bank));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_favoured <= 1'b0;
+        end
+        else if (write_grant) begin
+            write_favoured <= 1'b0;
+        end
+        else if (write_open) begin
+            write_favoured <= 1'b1;
+        end
+    end
+
+    assign snoop_ready = snoop_grant;
+    assign read_ready = read_grant;
+    assign write_ready = write_grant;
+
+    // BANK READS
+    always_comb begin
+        taken = taken_early;
+        if (read_grant) begin
+            taken[read_bank] = 1'b1;
+        end
+        if (write_grant) begin
+            taken[write_bank] = 1'b1;
+        end
+    end
+
+    assign lookup_valid = taken;
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            lookup_request[b] = 1'b1;
+            lookup_set[b] = write_addr[7:2];
+            lookup_tag[b] = write_addr[45:8];
+            lookup_txnid[b] = write_txnid;
+            lookup_kind[b] = write_kind;
+            if (snoop_grant && snoop_bank == 2'(b)) begin
+                lookup_request[b] = 1'b0;
+                lookup_set[b] = snoop_addr[7:2];
+                lookup_tag[b] = snoop_addr[45:8];
+                lookup_txnid[b] = snoop_txnid;
+            end
+            else if (replay_grant && replay_bank == 2'(b)) begin
+                lookup_set[b] = candidate_line[7:2];
+                lookup_tag[b] = candidate_line[45:8];
+                lookup_txnid[b] = candidate_txnid;
+                lookup_kind[b] = candidate_kind;
+            end
+            else if (read_grant && read_bank == 2'(b)) begin
+                lookup_set[b] = read_addr[7:2];
+                lookup_tag[b] = read_addr[45:8];
+                lookup_txnid[b] = read_txnid;
+                lookup_kind[b] = KIND_READ;
+            end
+        end
+    end
+
+    // L1 SOURCE REGISTERS
+    logic                   snoop_l1_valid;
+    logic [1:0]             snoop_l1_bank;
+    logic [7:0]             snoop_l1_txnid;
+    logic [3:0]             snoop_l1_opcode;
+    logic                   replay_l1_valid;
+    logic [INDEX_WIDTH-1:0] replay_l1_index;
+    logic [45:0]            replay_l1_line;
+    logic [7:0]             replay_l1_txnid;
+    logic [1:0]             replay_l1_kind;
+    logic                   read_l1_valid;
+    logic [45:0]            read_l1_line;
+    logic [7:0]             read_l1_txnid;
+    logic                   write_l1_valid;
+    logic [45:0]            write_l1_line;
+    logic [7:0]             write_l1_txnid;
+    logic [1:0]             write_l1_kind;
+    logic                   replay_clk;
+    logic                   read_clk;
+    logic                   write_clk;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            snoop_l1_valid <= 1'b0;
+            replay_l1_valid <= 1'b0;
+            read_l1_valid <= 1'b0;
+            write_l1_valid <= 1'b0;
+        end
+        else begin
+            snoop_l1_valid <= snoop_grant;
+            replay_l1_valid <= replay_grant;
+            read_l1_valid <= read_grant;
+            write_l1_valid <= write_grant;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (snoop_grant) begin
+            snoop_l1_bank <= snoop_bank;
+            snoop_l1_txnid <= snoop_txnid;
+            snoop_l1_opcode <= snoop_opcode;
+        end
+    end
+
+    clock_gate u_replay_gate (
+        .clk       (clk),
+        .enable    (replay_grant),
+        .scan_en   (scan_en),
+        .gated_clk (replay_clk)
+    );
+
+    always_ff @(posedge replay_clk) begin
+        replay_l1_index <= candidate_index;
+        replay_l1_line <= candidate_line;
+        replay_l1_txnid <= candidate_txnid;
+        replay_l1_kind <= candidate_kind;
+    end
+
+    clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read_grant),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        read_l1_line <= read_addr;
+        read_l1_txnid <= read_txnid;
+    end
+
+    clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (write_grant),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        write_l1_line <= write_addr;
+        write_l1_txnid <= write_txnid;
+        write_l1_kind <= write_kind;
+    end
+
+    // BANKS
+    // A new read or write whose line has a queued entry, or whose set has an entry waiting
+    // for a free way, is blocked from allocating. The second rule keeps new requests from
+    // taking a freed way ahead of requests already parked on that full set.
+    logic [1:0] replay_l1_bank;
+    logic [1:0] read_l1_bank;
+    logic [1:0] write_l1_bank;
+    logic       read_blocked;
+    logic       write_blocked;
+
+    assign replay_l1_bank = replay_l1_line[1:0];
+    assign read_l1_bank = read_l1_line[1:0];
+    assign write_l1_bank = write_l1_line[1:0];
+    assign read_blocked = check_behind[0] || check_set_waiting[0];
+    assign write_blocked = check_behind[1] || check_set_waiting[1];
+
+    for (genvar b = 0; b < 4; b++) begin : gen_bank
+        logic [1:0]      retire_here;
+        logic [1:0][7:0] retire_set_way;
+
+        assign bank_block[b] = (read_l1_valid && read_l1_bank == 2'(b) && read_blocked)
+                               || (write_l1_valid && write_l1_bank == 2'(b) && write_blocked);
+
+        for (genvar k = 0; k < 2; k++) begin : gen_retire
+            assign retire_here[k] = retire_valid[k] && retire_location[k][3:2] == 2'(b);
+            assign retire_set_way[k] = {retire_location[k][9:4], retire_location[k][1:0]};
+        end
+
+        tracker_bank u_bank (
+            .clk             (clk),
+            .rst_n           (rst_n),
+            .scan_en         (scan_en),
+            .lookup_valid    (lookup_valid[b]),
+            .lookup_request  (lookup_request[b]),
+            .lookup_set      (lookup_set[b]),
+            .lookup_tag      (lookup_tag[b]),
+            .lookup_txnid    (lookup_txnid[b]),
+            .lookup_kind     (lookup_kind[b]),
+            .busy            (bank_busy[b]),
+            .lookup_block    (bank_block[b]),
+            .hit             (bank_hit[b]),
+            .hit_way         (bank_hit_way[b]),
+            .hit_txnid       (bank_hit_txnid[b]),
+            .hit_kind        (bank_hit_kind[b]),
+            .free_way        (bank_free_way[b]),
+            .allocate        (bank_allocate[b]),
+            .retire_valid    (retire_here),
+            .retire_location (retire_set_way)
+        );
+    end
+
+    // L1 OUTCOMES
+    logic replay_allocate;
+    logic read_allocate;
+    logic write_allocate;
+
+    assign replay_allocate = replay_l1_valid && bank_allocate[replay_l1_bank];
+    assign read_allocate = read_l1_valid && bank_allocate[read_l1_bank];
+    assign write_allocate = write_l1_valid && bank_allocate[write_l1_bank];
+
+    // ISSUE QUEUE
+    // Up to two lookups allocate in a cycle and one request leaves, so the allocations
+    // queue here. issue_space keeps this queue and L1 together at four requests or fewer.
+    logic [2:0]             issue_count;
+    logic                   issue_pop;
+    logic [2:0]             issue_base;
+    logic [2:0]             replay_position;
+    logic [2:0]             read_position;
+    logic [2:0]             write_position;
+    logic [2:0]             issue_count_next;
+    issue_entry_t           replay_issue;
+    issue_entry_t           read_issue;
+    issue_entry_t           write_issue;
+
+    assign issue_pop = issue_count != 3'd0;
+    assign issue_base = issue_count - {2'b0, issue_pop};
+    assign replay_position = issue_base;
+    assign read_position = replay_position + {2'b0, replay_allocate};
+    assign write_position = read_position + {2'b0, read_allocate};
+    assign issue_count_next = write_position + {2'b0, write_allocate};
+
+    assign replay_issue = '{way: bank_free_way[replay_l1_bank], kind: replay_l1_kind, txnid: replay_l1_txnid, line: replay_l1_line};
+    assign read_issue = '{way: bank_free_way[read_l1_bank], kind: KIND_READ, txnid: read_l1_txnid, line: read_l1_line};
+    assign write_issue = '{way: bank_free_way[write_l1_bank], kind: write_l1_kind, txnid: write_l1_txnid, line: write_l1_line};
+
+    for (genvar s = 0; s < ISSUE_DEPTH; s++) begin : gen_issue_slot
+        localparam int BEHIND = s + 1 < ISSUE_DEPTH ? s + 1 : s;
+
+        issue_entry_t entry;
+        logic         slot_clk;
+        logic         replay_here;
+        logic         read_here;
+        logic         write_here;
+
+        assign replay_here = replay_allocate && replay_position == 3'(s);
+        assign read_here = read_allocate && read_position == 3'(s);
+        assign write_here = write_allocate && write_position == 3'(s);
+
+        clock_gate u_slot_gate (
+            .clk       (clk),
+            .enable    (issue_pop || replay_here || read_here || write_here),
+            .scan_en   (scan_en),
+            .gated_clk (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            if (replay_here) begin
+                entry <= replay_issue;
+            end
+            else if (read_here) begin
+                entry <= read_issue;
+            end
+            else if (write_here) begin
+                entry <= write_issue;
+            end
+            else begin
+                entry <= issue_entry[BEHIND];
+            end
+        end
+
+        assign issue_entry[s] = entry;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            issue_count <= '0;
+        end
+        else begin
+            issue_count <= issue_count_next;
+        end
+    end
+
+    assign issue_valid = issue_pop;
+    assign issue_txnid = issue_entry[0].txnid;
+    assign issue_addr = issue_entry[0].line;
+
+    always_comb begin
+        case (issue_entry[0].kind)
+            KIND_WRITE_FULL:    issue_opcode = 4'd3;
+            KIND_WRITE_PARTIAL: issue_opcode = 4'd2;
+            default:            issue_opcode = 4'd1;
+        endcase
+    end
+
+    // SNOOP OUTCOME
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            snoop_done_valid <= 1'b0;
+        end
+        else begin
+            snoop_done_valid <= snoop_l1_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (snoop_l1_valid) begin
+            snoop_done_txnid <= snoop_l1_txnid;
+            snoop_done_opcode <= snoop_l1_opcode;
+            snoop_done_hit <= bank_hit[snoop_l1_bank] && bank_hit_kind[snoop_l1_bank] == KIND_WRITE_PARTIAL;
+            snoop_done_slot <= bank_hit_txnid[snoop_l1_bank];
+        end
+    end
+
+    // REPLAY OUTCOME
+    logic                   replay_l2_valid;
+    logic [INDEX_WIDTH-1:0] replay_l2_index;
+    logic                   replay_l2_issued;
+    logic                   replay_l2_on_set;
+    logic [1:0]             replay_l2_way;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            replay_l2_valid <= 1'b0;
+        end
+        else begin
+            replay_l2_valid <= replay_l1_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (replay_l1_valid) begin
+            replay_l2_index <= replay_l1_index;
+            replay_l2_issued <= replay_allocate;
+            replay_l2_on_set <= !bank_hit[replay_l1_bank];
+            replay_l2_way <= bank_hit[replay_l1_bank] ? bank_hit_way[replay_l1_bank] : bank_free_way[replay_l1_bank];
+        end
+    end
+
+    // NEW REQUEST PARKS
+    logic                        read_l2_valid;
+    logic                        write_l2_valid;
+    logic [1:0]                  park_valid;
+    logic                        read_park_clk;
+    logic [45:0]                 read_park_line;
+    logic [7:0]                  read_park_txnid;
+    logic                        read_park_behind;
+    logic [INDEX_WIDTH-1:0]      read_park_ahead_index;
+    logic                        read_park_on_set;
+    logic [1:0]                  read_park_way;
+    logic                        write_park_clk;
+    logic [45:0]                 write_park_line;
+    logic [7:0]                  write_park_txnid;
+    logic [1:0]                  write_park_kind;
+    logic                        write_park_behind;
+    logic [INDEX_WIDTH-1:0]      write_park_ahead_index;
+    logic                        write_park_on_set;
+    logic [1:0]                  write_park_way;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_l2_valid <= 1'b0;
+            write_l2_valid <= 1'b0;
+            park_valid <= '0;
+        end
+        else begin
+            read_l2_valid <= read_l1_valid;
+            write_l2_valid <= write_l1_valid;
+            park_valid[0] <= read_l1_valid && !read_allocate;
+            park_valid[1] <= write_l1_valid && !write_allocate;
+        end
+    end
+
+    clock_gate u_read_park_gate (
+        .clk       (clk),
+        .enable    (read_l1_valid),
+        .scan_en   (scan_en),
+        .gated_clk (read_park_clk)
+    );
+
+    always_ff @(posedge read_park_clk) begin
+        read_park_line <= read_l1_line;
+        read_park_txnid <= read_l1_txnid;
+        read_park_behind <= check_behind[0];
+        read_park_ahead_index <= check_ahead_index[0];
+        read_park_on_set <= !check_behind[0] && !bank_hit[read_l1_bank];
+        read_park_way <= bank_hit_way[read_l1_bank];
+    end
+
+    clock_gate u_write_park_gate (
+        .clk       (clk),
+        .enable    (write_l1_valid),
+        .scan_en   (scan_en),
+        .gated_clk (write_park_clk)
+    );
+
+    always_ff @(posedge write_park_clk) begin
+        write_park_line <= write_l1_line;
+        write_park_txnid <= write_l1_txnid;
+        write_park_kind <= write_l1_kind;
+        write_park_behind <= check_behind[1];
+        write_park_ahead_index <= check_ahead_index[1];
+        write_park_on_set <= !check_behind[1] && !bank_hit[write_l1_bank];
+        write_park_way <= bank_hit_way[write_l1_bank];
+    end
+
+    // REPLAY QUEUE
+    replay_queue #(
+        .DEPTH (REPLAY_DEPTH)
+    ) u_replay_queue (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .candidate_valid    (candidate_valid),
+        .candidate_index    (candidate_index),
+        .candidate_line     (candidate_line),
+        .candidate_txnid    (candidate_txnid),
+        .candidate_kind     (candidate_kind),
+        .candidate_taken    (replay_grant),
+        .check_line         ({write_l1_line, read_l1_line}),
+        .check_behind       (check_behind),
+        .check_ahead_index  (check_ahead_index),
+        .check_set_waiting  (check_set_waiting),
+        .insert_valid       (park_valid),
+        .insert_line        ({write_park_line, read_park_line}),
+        .insert_txnid       ({write_park_txnid, read_park_txnid}),
+        .insert_kind        ({write_park_kind, KIND_READ}),
+        .insert_behind      ({write_park_behind, read_park_behind}),
+        .insert_ahead_index ({write_park_ahead_index, read_park_ahead_index}),
+        .insert_on_set      ({write_park_on_set, read_park_on_set}),
+        .insert_way         ({write_park_way, read_park_way}),
+        .outcome_valid      (replay_l2_valid),
+        .outcome_index      (replay_l2_index),
+        .outcome_issued     (replay_l2_issued),
+        .outcome_on_set     (replay_l2_on_set),
+        .outcome_way        (replay_l2_way),
+        .retire_valid       (retire_valid),
+        .retire_location    (retire_location),
+        .count              (queue_count)
+    );
+
+    // ROOM FOR THE NEXT CYCLE
+    // A new request holds a replay entry in reserve from L0 until it issues or parks.
+    logic [2:0] l1_request_next;
+    logic [2:0] issue_free_next;
+    logic [6:0] queue_count_next;
+    logic [6:0] queue_reserved_next;
+    logic [6:0] queue_free_next;
+
+    assign l1_request_next = {2'b0, replay_grant} + {2'b0, read_grant} + {2'b0, write_grant};
+    assign issue_free_next = 3'(ISSUE_DEPTH) - (issue_count_next == 3'd0 ? 3'd0 : issue_count_next - 3'd1) - l1_request_next;
+    assign queue_count_next = {1'b0, queue_count} + {6'b0, park_valid[0]} + {6'b0, park_valid[1]}
+                              - {6'b0, replay_l2_valid && replay_l2_issued};
+    assign queue_reserved_next = queue_count_next + {6'b0, read_l1_valid} + {6'b0, write_l1_valid}
+                                 + {6'b0, read_grant} + {6'b0, write_grant};
+    assign queue_free_next = 7'(REPLAY_DEPTH) - queue_reserved_next;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            issue_space <= 2'd2;
+            queue_space <= 2'd2;
+        end
+        else begin
+            issue_space <= issue_free_next >= 3'd2 ? 2'd2 : issue_free_next[1:0];
+            queue_space <= queue_free_next >= 7'd2 ? 2'd2 : queue_free_next[1:0];
+        end
+    end
+
+    // STATUS
+    // Allocations and retires are counted instead of reading 1,024 valid bits. A retire
+    // always names an allocated entry, so the count is exact.
+    logic [10:0]            entry_count;
+    logic [10:0]            entry_count_next;
+    logic [INDEX_WIDTH+1:0] park_pending;
+    logic                   busy_next;
+
+    assign entry_count_next = entry_count + 11'(replay_allocate) + 11'(read_allocate) + 11'(write_allocate)
+                              - 11'(retire_valid[0]) - 11'(retire_valid[1]);
+
+    assign busy_next = entry_count_next != 11'd0 || queue_count != 6'd0 || (|bank_busy) || snoop_done_valid
+                       || replay_l2_valid || read_l2_valid || write_l2_valid || issue_count != 3'd0
+                       || snoop_grant || replay_grant || read_grant || write_grant;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            entry_count <= '0;
+            idle <= 1'b1;
+            park_pending <= '0;
+        end
+        else begin
+            entry_count <= entry_count_next;
+            idle <= !busy_next;
+            park_pending <= park_pending + (INDEX_WIDTH+2)'(park_valid[0]) + (INDEX_WIDTH+2)'(park_valid[1])
+                            - (INDEX_WIDTH+2)'(park_event);
+        end
+    end
+
+    assign park_event = park_pending != '0;
+    assign replay_busy = queue_count != 6'd0;
+    assign replay_count = queue_count;
+    assign replay_full = queue_count == 6'(REPLAY_DEPTH);
+
+endmodule

@@ -1,0 +1,613 @@
+// Line slots that join returning data, responses and partial-write bytes into completions.
+module response_merger (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    // SLOT ALLOCATION
+    output logic         read_slot_available,
+    output logic [6:0]   read_slot,
+    input  logic         read_allocate,
+    input  logic [7:0]   read_allocate_id,
+    input  logic [7:0]   read_allocate_beats,
+    input  logic         read_allocate_last,
+
+    output logic         partial_slot_available,
+    output logic [6:0]   partial_slot,
+    input  logic         partial_allocate,
+    input  logic [45:0]  partial_allocate_addr,
+    input  logic [6:0]   buffer_tail_slot,
+
+    // DATA FLITS FROM THE MESH
+    input  logic [7:0]   data_txnid,
+    input  logic         data_dataid,
+    input  logic [255:0] data_payload,
+    output logic         data_expected,
+    output logic         data_ready,
+    input  logic         data_accept,
+
+    // RESPONSES FROM THE MESH
+    input  logic [7:0]   response_txnid,
+    output logic         comp_expected,
+    output logic         dbid_expected,
+    input  logic         comp_accept,
+    input  logic         dbid_accept,
+
+    // TRACKER
+    input  logic         snoop_done_valid,
+    input  logic [7:0]   snoop_done_txnid,
+    input  logic [3:0]   snoop_done_opcode,
+    input  logic         snoop_done_hit,
+    input  logic [7:0]   snoop_done_slot,
+    output logic         retire_read_valid,
+    output logic [7:0]   retire_read_txnid,
+    input  logic         retire_write_valid,
+    input  logic [7:0]   retire_write_txnid,
+
+    output logic         snoop_answered,
+
+    // RESPONSES TO THE PACKER
+    output logic         response_valid,
+    input  logic         response_ready,
+    output logic [3:0]   response_opcode,
+    output logic [7:0]   response_out_txnid,
+    output logic [1:0]   response_state,
+
+    output logic         writeback_valid,
+    input  logic         writeback_ready,
+    output logic [7:0]   writeback_txnid,
+    output logic [45:0]  writeback_addr,
+
+    output logic         snoop_data_valid,
+    output logic [7:0]   snoop_data_txnid,
+    output logic [4:0]   snoop_data_slot,
+    input  logic         snoop_data_done,
+
+    input  logic [4:0]   snooped_query,
+    output logic         snooped_answer,
+
+    // FLIT READ
+    input  logic         flit_read,
+    input  logic [6:0]   flit_read_slot,
+    input  logic         flit_read_half,
+    output logic [255:0] flit_data,
+
+    // MERGE READ FROM THE WRITE BUFFER
+    output logic         merge_read_request,
+    output logic [6:0]   merge_read_slot,
+    input  logic         merge_read_grant,
+    input  logic [511:0] buffer_read_data,
+    input  logic [63:0]  buffer_read_mask,
+    output logic         partial_done,
+    output logic [6:0]   partial_done_slot,
+
+    // R LINES
+    output logic         r_line_valid,
+    input  logic         r_line_ready,
+    output logic [511:0] r_line_data,
+    output logic [7:0]   r_line_id,
+    output logic [7:0]   r_line_beats,
+    output logic         r_line_last,
+
+    output logic         idle
+);
+
+    localparam logic [6:0] LAST_READ_SLOT = 7'd95;
+    localparam logic [6:0] READ_SLOTS     = 7'd96;
+
+    localparam logic [3:0] SNOOP_SHARED   = 4'd1;
+    localparam logic [3:0] SNOOP_UNIQUE   = 4'd2;
+    localparam logic [3:0] SNOOP_RESPONSE = 4'd1;
+    localparam logic [3:0] COMP_ACK       = 4'd2;
+    localparam logic [1:0] STATE_I        = 2'd0;
+    localparam logic [1:0] STATE_UD       = 2'd3;
+
+    // SLOT STATE
+    // Slots 0 to 95 serve reads in AR order. Slots 96 to 127 serve partial writes, whose line
+    // address is kept here for the WriteBackFull.
+    logic [127:0] busy;
+    logic [127:0] half_low;
+    logic [127:0] half_high;
+    logic [127:0] complete;
+
+    logic [6:0]   read_tail;
+    logic [6:0]   read_next;
+    logic [6:0]   read_count;
+    logic [7:0]   read_id [96];
+    logic [7:0]   read_beats [96];
+    logic [95:0]  read_last;
+
+    logic [5:0]   partial_tail;
+    logic [5:0]   partial_release;
+    logic [4:0]   partial_tail_index;
+    logic [4:0]   partial_release_index;
+    logic [45:0]  partial_addr [32];
+    logic [6:0]   partial_buffer_slot [32];
+    logic [31:0]  comp;
+    logic [31:0]  merging;
+    logic [31:0]  owned;
+    logic [31:0]  snooped;
+    logic [31:0]  dbid_taken;
+    logic [31:0]  retired;
+
+    assign partial_tail_index    = partial_tail[4:0];
+    assign partial_release_index = partial_release[4:0];
+
+    assign read_slot_available    = read_count != READ_SLOTS;
+    assign read_slot              = read_tail;
+    assign partial_slot_available = (partial_tail - partial_release) != 6'd32;
+    assign partial_slot           = {2'b11, partial_tail_index};
+
+    // MESH CHECKS
+    logic [6:0] data_slot;
+    logic [6:0] response_slot;
+    logic [4:0] response_index;
+    logic       response_partial;
+
+    assign data_slot        = data_txnid[6:0];
+    assign data_expected    = data_txnid[7] && busy[data_slot] && !(data_dataid ? half_high[data_slot] : half_low[data_slot]);
+    assign response_slot    = response_txnid[6:0];
+    assign response_index   = response_slot[4:0];
+    assign response_partial = response_txnid[7:5] == 3'b111;
+    assign comp_expected    = response_partial && busy[response_slot] && !comp[response_index];
+    assign dbid_expected    = response_partial && owned[response_index] && !dbid_taken[response_index];
+
+    // DATA WRITE STAGE
+    logic         data_valid;
+    logic [6:0]   data_write_slot;
+    logic         data_write_half;
+    logic [255:0] data_write_payload;
+    logic         data_write;
+    logic         data_line_done;
+    logic         data_clk;
+    logic         merge_write;
+
+    assign data_write     = data_valid && !merge_write;
+    assign data_ready     = !data_valid || data_write;
+    assign data_line_done = data_write && (data_write_half ? half_low[data_write_slot] : half_high[data_write_slot]);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            data_valid      <= 1'b0;
+            data_write_slot <= '0;
+            data_write_half <= 1'b0;
+        end
+        else if (data_accept) begin
+            data_valid      <= 1'b1;
+            data_write_slot <= data_slot;
+            data_write_half <= data_dataid;
+        end
+        else if (data_write) begin
+            data_valid <= 1'b0;
+        end
+    end
+
+    clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (data_accept),
+        .scan_en   (scan_en),
+        .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+        data_write_payload <= data_payload;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            retire_read_valid <= 1'b0;
+            retire_read_txnid <= '0;
+        end
+        else begin
+            retire_read_valid <= data_line_done && data_write_slot[6:5] != 2'b11;
+            retire_read_txnid <= {1'b1, data_write_slot};
+        end
+    end
+
+    // SNOOP QUEUE
+    logic [3:0] snoop_valid;
+    logic [7:0] snoop_txnid [4];
+    logic [3:0] snoop_with_data;
+    logic [4:0] snoop_index [4];
+    logic [1:0] snoop_head;
+    logic [1:0] snoop_tail;
+    logic       snoop_push;
+    logic       snoop_push_data;
+    logic       snoop_pop;
+    logic       snoop_head_valid;
+    logic       snoop_head_data;
+    logic       snoop_response;
+    logic       ack_response;
+
+    assign snoop_push       = snoop_done_valid;
+    assign snoop_push_data  = snoop_done_hit && snoop_done_slot[7:5] == 3'b111 && owned[snoop_done_slot[4:0]] && (snoop_done_opcode == SNOOP_SHARED || snoop_done_opcode == SNOOP_UNIQUE);
+    assign snoop_head_valid = snoop_valid[snoop_head];
+    assign snoop_head_data  = snoop_with_data[snoop_head];
+    assign snoop_response   = snoop_head_valid && !snoop_head_data;
+    assign snoop_pop        = (snoop_response && response_ready) || snoop_data_done;
+    assign snoop_answered   = snoop_pop;
+
+    assign snoop_data_valid = snoop_head_valid && snoop_head_data;
+    assign snoop_data_txnid = snoop_txnid[snoop_head];
+    assign snoop_data_slot  = snoop_index[snoop_head];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            snoop_valid <= '0;
+            snoop_head  <= '0;
+            snoop_tail  <= '0;
+        end
+        else begin
+            if (snoop_push) begin
+                snoop_valid[snoop_tail] <= 1'b1;
+                snoop_tail              <= snoop_tail + 2'd1;
+            end
+            if (snoop_pop) begin
+                snoop_valid[snoop_head] <= 1'b0;
+                snoop_head              <= snoop_head + 2'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (snoop_push) begin
+            snoop_txnid[snoop_tail]     <= snoop_done_txnid;
+            snoop_with_data[snoop_tail] <= snoop_push_data;
+            snoop_index[snoop_tail]     <= snoop_done_slot[4:0];
+        end
+    end
+
+    // MERGE
+    // One partial line at a time: read its bytes and mask from the write buffer, write them
+    // into the slot through the bit mask, send CompAck, then queue the WriteBackFull.
+    typedef enum logic [2:0] {
+        MERGE_IDLE,
+        MERGE_READ,
+        MERGE_DATA,
+        MERGE_WRITE,
+        MERGE_ACK,
+        MERGE_WRITEBACK
+    } merge_state_t;
+
+    merge_state_t merge_state;
+    logic [4:0]   merge_index;
+    logic [31:0]  merge_ready;
+    logic         merge_found;
+    logic [4:0]   merge_pick;
+    logic [511:0] merge_data;
+    logic [63:0]  merge_mask;
+    logic         merge_clk;
+    logic         ack_taken;
+
+    for (genvar p = 0; p < 32; p++) begin : gen_merge_ready
+        assign merge_ready[p] = complete[96 + p] && comp[p] && !merging[p];
+    end
+
+    always_comb begin
+        merge_found = 1'b0;
+        merge_pick  = '0;
+        for (int p = 31; p >= 0; p--) begin
+            if (merge_ready[p]) begin
+                merge_found = 1'b1;
+                merge_pick  = 5'(p);
+            end
+        end
+    end
+
+    assign merge_read_request = merge_state == MERGE_READ;
+    assign merge_read_slot    = partial_buffer_slot[merge_index];
+    assign merge_write        = merge_state == MERGE_WRITE;
+    assign ack_response       = merge_state == MERGE_ACK;
+    assign ack_taken          = ack_response && !snoop_response && response_ready;
+    assign partial_done       = ack_taken;
+    assign partial_done_slot  = partial_buffer_slot[merge_index];
+
+    assign writeback_valid = merge_state == MERGE_WRITEBACK;
+    assign writeback_txnid = {3'b111, merge_index};
+    assign writeback_addr  = partial_addr[merge_index];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            merge_state <= MERGE_IDLE;
+            merge_index <= '0;
+        end
+        else begin
+            case (merge_state)
+                MERGE_IDLE: begin
+                    if (merge_found) begin
+                        merge_state <= MERGE_READ;
+                        merge_index <= merge_pick;
+                    end
+                end
+                MERGE_READ: begin
+                    if (merge_read_grant) begin
+                        merge_state <= MERGE_DATA;
+                    end
+                end
+                MERGE_DATA: begin
+                    merge_state <= MERGE_WRITE;
+                end
+                MERGE_WRITE: begin
+                    merge_state <= MERGE_ACK;
+                end
+                MERGE_ACK: begin
+                    if (ack_taken) begin
+                        merge_state <= MERGE_WRITEBACK;
+                    end
+                end
+                default: begin
+                    if (writeback_ready) begin
+                        merge_state <= MERGE_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    clock_gate u_merge_gate (
+        .clk       (clk),
+        .enable    (merge_state == MERGE_DATA),
+        .scan_en   (scan_en),
+        .gated_clk (merge_clk)
+    );
+
+    always_ff @(posedge merge_clk) begin
+        merge_data <= buffer_read_data;
+        merge_mask <= buffer_read_mask;
+    end
+
+    // RESPONSES
+    // A waiting SnpResp goes ahead of CompAck.
+    assign response_valid     = snoop_response || ack_response;
+    assign response_opcode    = snoop_response ? SNOOP_RESPONSE : COMP_ACK;
+    assign response_out_txnid = snoop_response ? snoop_txnid[snoop_head] : {3'b111, merge_index};
+    assign response_state     = snoop_response ? STATE_I : STATE_UD;
+
+    // R READ
+    // The slot after the line on the read port is read ahead. A line that the R stage could
+    // not take is simply read again, since its slot stays put until it is taken.
+    logic       r_pending;
+    logic [6:0] r_pending_slot;
+    logic [6:0] read_after;
+    logic       r_read;
+    logic [6:0] r_read_slot;
+    logic       r_load;
+
+    assign read_after   = read_next == LAST_READ_SLOT ? 7'd0 : read_next + 7'd1;
+    assign r_line_valid = r_pending && r_pending_slot == read_next;
+    assign r_load       = r_line_valid && r_line_ready;
+    assign r_read_slot  = r_line_valid && complete[read_after] ? read_after : read_next;
+    assign r_read       = !flit_read && complete[r_read_slot];
+
+    assign r_line_id    = read_id[read_next];
+    assign r_line_beats = read_beats[read_next];
+    assign r_line_last  = read_last[read_next];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            r_pending      <= 1'b0;
+            r_pending_slot <= '0;
+        end
+        else begin
+            r_pending      <= r_read;
+            r_pending_slot <= r_read_slot;
+        end
+    end
+
+    // READ RING
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_tail  <= '0;
+            read_next  <= '0;
+            read_count <= '0;
+        end
+        else begin
+            if (read_allocate) begin
+                read_tail <= read_tail == LAST_READ_SLOT ? 7'd0 : read_tail + 7'd1;
+            end
+            if (r_load) begin
+                read_next <= read_after;
+            end
+            if (read_allocate && !r_load) begin
+                read_count <= read_count + 7'd1;
+            end
+            else if (r_load && !read_allocate) begin
+                read_count <= read_count - 7'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_allocate) begin
+            read_id[read_tail]    <= read_allocate_id;
+            read_beats[read_tail] <= read_allocate_beats;
+            read_last[read_tail]  <= read_allocate_last;
+        end
+    end
+
+    // PARTIAL RING
+    // A slot is released in order once its entry has retired and no SnpRespData still has
+    // to read it.
+    logic partial_pinned;
+    logic partial_step;
+
+    always_comb begin
+        partial_pinned = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+            if (snoop_valid[i] && snoop_with_data[i] && snoop_index[i] == partial_release_index) begin
+                partial_pinned = 1'b1;
+            end
+        end
+    end
+
+    assign partial_step = partial_release != partial_tail && retired[partial_release_index] && !partial_pinned;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            partial_tail    <= '0;
+            partial_release <= '0;
+        end
+        else begin
+            if (partial_allocate) begin
+                partial_tail <= partial_tail + 6'd1;
+            end
+            if (partial_step) begin
+                partial_release <= partial_release + 6'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (partial_allocate) begin
+            partial_addr[partial_tail_index]        <= partial_allocate_addr;
+            partial_buffer_slot[partial_tail_index] <= buffer_tail_slot;
+        end
+    end
+
+    // SLOT FLAGS
+    logic retire_partial;
+
+    assign retire_partial = retire_write_valid && retire_write_txnid[7:5] == 3'b111;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            busy      <= '0;
+            half_low  <= '0;
+            half_high <= '0;
+            complete  <= '0;
+        end
+        else begin
+            for (int i = 0; i < 128; i++) begin
+                if ((read_allocate && read_tail == 7'(i)) || (partial_allocate && partial_slot == 7'(i))) begin
+                    busy[i]      <= 1'b1;
+                    half_low[i]  <= 1'b0;
+                    half_high[i] <= 1'b0;
+                    complete[i]  <= 1'b0;
+                end
+                else if ((r_load && read_next == 7'(i)) || (partial_step && {2'b11, partial_release_index} == 7'(i))) begin
+                    busy[i]     <= 1'b0;
+                    complete[i] <= 1'b0;
+                end
+                else begin
+                    if (data_accept && data_slot == 7'(i)) begin
+                        if (data_dataid) begin
+                            half_high[i] <= 1'b1;
+                        end
+                        else begin
+                            half_low[i] <= 1'b1;
+                        end
+                    end
+                    if (data_line_done && data_write_slot == 7'(i)) begin
+                        complete[i] <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            comp       <= '0;
+            merging    <= '0;
+            owned      <= '0;
+            snooped    <= '0;
+            dbid_taken <= '0;
+            retired    <= '0;
+        end
+        else begin
+            for (int p = 0; p < 32; p++) begin
+                if (partial_allocate && partial_tail_index == 5'(p)) begin
+                    comp[p]       <= 1'b0;
+                    merging[p]    <= 1'b0;
+                    owned[p]      <= 1'b0;
+                    snooped[p]    <= 1'b0;
+                    dbid_taken[p] <= 1'b0;
+                    retired[p]    <= 1'b0;
+                end
+                else begin
+                    if (comp_accept && response_index == 5'(p)) begin
+                        comp[p] <= 1'b1;
+                    end
+                    if (merge_state == MERGE_IDLE && merge_found && merge_pick == 5'(p)) begin
+                        merging[p] <= 1'b1;
+                    end
+                    if (ack_taken && merge_index == 5'(p)) begin
+                        owned[p] <= 1'b1;
+                    end
+                    if (snoop_push && snoop_push_data && snoop_done_slot[4:0] == 5'(p)) begin
+                        snooped[p] <= 1'b1;
+                    end
+                    if (dbid_accept && response_partial && response_index == 5'(p)) begin
+                        dbid_taken[p] <= 1'b1;
+                    end
+                    if (retire_partial && retire_write_txnid[4:0] == 5'(p)) begin
+                        owned[p]   <= 1'b0;
+                        retired[p] <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    assign snooped_answer = snooped[snooped_query];
+
+    // MACROS
+    logic [6:0]   write_address;
+    logic [6:0]   read_address;
+    logic [7:0]   column_read;
+    logic [511:0] read_data;
+    logic         flit_pending;
+    logic         flit_pending_half;
+    logic         flit_clk;
+
+    assign write_address = merge_write ? {2'b11, merge_index} : data_write_slot;
+    assign read_address  = flit_read ? flit_read_slot : r_read_slot;
+    assign column_read   = flit_read ? (flit_read_half ? 8'hF0 : 8'h0F) : {8{r_read}};
+
+    for (genvar j = 0; j < 8; j++) begin : gen_column
+        logic [63:0] bit_mask;
+
+        for (genvar b = 0; b < 8; b++) begin : gen_byte
+            assign bit_mask[8*b +: 8] = merge_write ? {8{merge_mask[8*j + b]}} : 8'hFF;
+        end
+
+        sram_2p_128x64 u_sram (
+            .clk           (clk),
+            .write_enable  (merge_write || (data_write && data_write_half == 1'(j / 4))),
+            .write_address (write_address),
+            .write_data    (merge_write ? merge_data[64*j +: 64] : data_write_payload[64*(j % 4) +: 64]),
+            .write_mask    (bit_mask),
+            .read_enable   (column_read[j]),
+            .read_address  (read_address),
+            .read_data     (read_data[64*j +: 64])
+        );
+    end
+
+    assign r_line_data = read_data;
+
+    // FLIT REGISTER
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            flit_pending      <= 1'b0;
+            flit_pending_half <= 1'b0;
+        end
+        else begin
+            flit_pending      <= flit_read;
+            flit_pending_half <= flit_read_half;
+        end
+    end
+
+    clock_gate u_flit_gate (
+        .clk       (clk),
+        .enable    (flit_pending),
+        .scan_en   (scan_en),
+        .gated_clk (flit_clk)
+    );
+
+    always_ff @(posedge flit_clk) begin
+        flit_data <= flit_pending_half ? read_data[511:256] : read_data[255:0];
+    end
+
+    assign idle = read_count == 7'd0 && partial_release == partial_tail && snoop_valid == 4'd0 && !data_valid && merge_state == MERGE_IDLE;
+
+endmodule

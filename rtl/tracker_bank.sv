@@ -1,0 +1,181 @@
+// One tracker bank: its set SRAM, the valid bits of its 256 entries and the L1 compare beside the SRAM pins.
+module tracker_bank (
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic            scan_en,
+
+    // LOOKUP, L0
+    input  logic            lookup_valid,
+    input  logic            lookup_request,     // replay, read or write; a snoop only compares
+    input  logic [5:0]      lookup_set,
+    input  logic [37:0]     lookup_tag,
+    input  logic [7:0]      lookup_txnid,
+    input  logic [1:0]      lookup_kind,
+    output logic            busy,               // lookup in L1, the bank writes this cycle
+
+    // OUTCOME, L1
+    input  logic            lookup_block,       // park whatever the compare finds
+    output logic            hit,
+    output logic [1:0]      hit_way,
+    output logic [7:0]      hit_txnid,
+    output logic [1:0]      hit_kind,
+    output logic [1:0]      free_way,
+    output logic            allocate,
+
+    // RETIRE
+    input  logic [1:0]      retire_valid,       // already decoded for this bank
+    input  logic [1:0][7:0] retire_location     // set and way
+);
+
+    localparam int SETS = 64;
+    localparam int WAYS = 4;
+
+    // L1 REGISTER
+    logic        lookup_clk;
+    logic        l1_request;
+    logic [5:0]  l1_set;
+    logic [37:0] l1_tag;
+    logic [7:0]  l1_txnid;
+    logic [1:0]  l1_kind;
+
+    clock_gate u_lookup_gate (
+        .clk       (clk),
+        .enable    (lookup_valid),
+        .scan_en   (scan_en),
+        .gated_clk (lookup_clk)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+        end
+        else begin
+            busy <= lookup_valid;
+        end
+    end
+
+    always_ff @(posedge lookup_clk) begin
+        l1_request <= lookup_request;
+        l1_set <= lookup_set;
+        l1_tag <= lookup_tag;
+        l1_txnid <= lookup_txnid;
+        l1_kind <= lookup_kind;
+    end
+
+    // SET SRAM
+    // The address follows busy, not allocate, so that it leaves a flop. A lookup is never
+    // issued to a busy bank, so the L0 read and the L1 write never meet.
+    logic         sram_enable;
+    logic [5:0]   sram_address;
+    logic [255:0] read_data;
+    logic [255:0] write_data;
+
+    assign sram_enable = lookup_valid | allocate;
+    assign sram_address = busy ? l1_set : lookup_set;
+
+    sram_1p_64x256 u_sram (
+        .clk        (clk),
+        .enable     (sram_enable),
+        .write      (allocate),
+        .address    (sram_address),
+        .write_data (write_data),
+        .read_data  (read_data)
+    );
+
+    // VALID BITS OF THE SET
+    logic [WAYS-1:0] entry_valid [SETS];
+    logic [WAYS-1:0] set_valid;
+
+    always_comb begin
+        set_valid = entry_valid[l1_set];
+        for (int k = 0; k < 2; k++) begin
+            if (retire_valid[k] && retire_location[k][7:2] == l1_set) begin
+                set_valid[retire_location[k][1:0]] = 1'b0;
+            end
+        end
+    end
+
+    // TAG COMPARE AND HIT SELECT
+    logic [WAYS-1:0] way_match;
+
+    always_comb begin
+        for (int w = 0; w < WAYS; w++) begin
+            way_match[w] = set_valid[w] && read_data[64*w +: 38] == l1_tag;
+        end
+    end
+
+    always_comb begin
+        hit_way = 2'd0;
+        for (int w = WAYS - 1; w >= 0; w--) begin
+            if (way_match[w]) begin
+                hit_way = 2'(w);
+            end
+        end
+    end
+
+    assign hit = |way_match;
+    assign hit_txnid = read_data[64*hit_way + 38 +: 8];
+    assign hit_kind = read_data[64*hit_way + 46 +: 2];
+
+    // FREE-WAY PICK
+    always_comb begin
+        free_way = 2'd0;
+        for (int w = WAYS - 1; w >= 0; w--) begin
+            if (!set_valid[w]) begin
+                free_way = 2'(w);
+            end
+        end
+    end
+
+    logic full;
+
+    assign full = &set_valid;
+    assign allocate = busy && l1_request && !lookup_block && !hit && !full;
+
+    // WRITE-BACK DATA
+    // Bits 63:48 of an entry are spare, written as zero and never read.
+    logic [63:0] new_entry;
+
+    assign new_entry = {16'd0, l1_kind, l1_txnid, l1_tag};
+
+    always_comb begin
+        for (int w = 0; w < WAYS; w++) begin
+            if (free_way == 2'(w)) begin
+                write_data[64*w +: 64] = new_entry;
+            end
+            else begin
+                write_data[64*w +: 64] = read_data[64*w +: 64];
+            end
+        end
+    end
+
+    // VALID FLOPS
+    // An allocation into a way that retires in the same cycle wins, because the free-way
+    // pick already saw the retire.
+    logic [SETS-1:0][WAYS-1:0] valid_clear;
+    logic [SETS-1:0][WAYS-1:0] valid_set;
+
+    always_comb begin
+        for (int s = 0; s < SETS; s++) begin
+            valid_clear[s] = '0;
+            for (int k = 0; k < 2; k++) begin
+                if (retire_valid[k] && retire_location[k][7:2] == 6'(s)) begin
+                    valid_clear[s] = valid_clear[s] | (WAYS'(1) << retire_location[k][1:0]);
+                end
+            end
+            valid_set[s] = (allocate && l1_set == 6'(s)) ? WAYS'(1) << free_way : '0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < SETS; s++) begin
+            if (!rst_n) begin
+                entry_valid[s] <= '0;
+            end
+            else begin
+                entry_valid[s] <= (entry_valid[s] & ~valid_clear[s]) | valid_set[s];
+            end
+        end
+    end
+
+endmodule
