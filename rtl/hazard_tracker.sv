@@ -99,12 +99,14 @@ module hazard_tracker #(
     // Each transaction ID keeps the location of its entry, written when its request is issued.
     // A retire is looked up here and applied one cycle later from the registered location.
     issue_entry_t     issue_entry [ISSUE_DEPTH];
+    issue_entry_t     issue_head;
     logic [9:0]       issue_location;
     logic [9:0]       location_map [256];
     logic [1:0]       retire_valid;
     logic [1:0][9:0]  retire_location;      // set, bank and way
 
-    assign issue_location = {issue_entry[0].line[7:0], issue_entry[0].way};
+    assign issue_head = issue_entry[0];
+    assign issue_location = {issue_head.line[7:0], issue_head.way};
 
     for (genvar t = 0; t < 256; t++) begin : gen_map
         logic       map_clk;
@@ -427,9 +429,9 @@ module hazard_tracker #(
     assign write_position = read_position + {2'b0, read_allocate};
     assign issue_count_next = write_position + {2'b0, write_allocate};
 
-    assign replay_issue = '{way: bank_free_way[replay_l1_bank], kind: replay_l1_kind, txnid: replay_l1_txnid, line: replay_l1_line};
-    assign read_issue = '{way: bank_free_way[read_l1_bank], kind: KIND_READ, txnid: read_l1_txnid, line: read_l1_line};
-    assign write_issue = '{way: bank_free_way[write_l1_bank], kind: write_l1_kind, txnid: write_l1_txnid, line: write_l1_line};
+    assign replay_issue = {bank_free_way[replay_l1_bank], replay_l1_kind, replay_l1_txnid, replay_l1_line};
+    assign read_issue = {bank_free_way[read_l1_bank], KIND_READ, read_l1_txnid, read_l1_line};
+    assign write_issue = {bank_free_way[write_l1_bank], write_l1_kind, write_l1_txnid, write_l1_line};
 
     for (genvar s = 0; s < ISSUE_DEPTH; s++) begin : gen_issue_slot
         localparam int BEHIND = s + 1 < ISSUE_DEPTH ? s + 1 : s;
@@ -479,11 +481,11 @@ module hazard_tracker #(
     end
 
     assign issue_valid = issue_pop;
-    assign issue_txnid = issue_entry[0].txnid;
-    assign issue_addr = issue_entry[0].line;
+    assign issue_txnid = issue_head.txnid;
+    assign issue_addr = issue_head.line;
 
     always_comb begin
-        case (issue_entry[0].kind)
+        case (issue_head.kind)
             KIND_WRITE_FULL:    issue_opcode = 4'd3;
             KIND_WRITE_PARTIAL: issue_opcode = 4'd2;
             default:            issue_opcode = 4'd1;

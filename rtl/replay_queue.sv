@@ -55,6 +55,21 @@ module replay_queue #(
         end
     endfunction
 
+    // PORT FIELDS
+    logic [45:0]            check_line_of [2];
+    logic [7:0]             insert_set [2];
+    logic [1:0]             insert_way_of [2];
+    logic [7:0]             retire_set [2];     // set and bank
+    logic [1:0]             retire_way [2];
+
+    for (genvar k = 0; k < 2; k++) begin : gen_port
+        assign check_line_of[k] = check_line[k];
+        assign insert_set[k] = insert_line[k][7:0];
+        assign insert_way_of[k] = insert_way[k];
+        assign retire_set[k] = retire_location[k][9:2];
+        assign retire_way[k] = retire_location[k][1:0];
+    end
+
     // ENTRY STATE
     logic [DEPTH-1:0]       entry_valid;
     logic [DEPTH-1:0]       entry_woken;
@@ -134,7 +149,7 @@ module replay_queue #(
     // AGE ORDER
     // One flop per pair of entries. It needs no reset, because it is written whenever
     // either entry of the pair is inserted and is read only while both are valid.
-    logic [DEPTH-1:0][DEPTH-1:0] older_than;    // [i][j]: entry i is older than entry j
+    wire [DEPTH-1:0] older_than [DEPTH];    // [i][j]: entry i is older than entry j
 
     for (genvar i = 0; i < DEPTH; i++) begin : gen_age_row
         for (genvar j = 0; j < DEPTH; j++) begin : gen_age_column
@@ -198,39 +213,42 @@ module replay_queue #(
 
     // LINE CHECKS
     // Only the youngest entry of a line matches, so a new request queues behind exactly one entry.
-    logic [1:0][DEPTH-1:0] tail_match;
-    logic [1:0][DEPTH-1:0] set_match;
+    logic [DEPTH-1:0] tail_match [2];
+    logic [DEPTH-1:0] set_match [2];
 
     always_comb begin
         for (int c = 0; c < 2; c++) begin
             for (int i = 0; i < DEPTH; i++) begin
-                tail_match[c][i] = entry_valid[i] && entry_tail[i] && entry_line[i] == check_line[c];
-                set_match[c][i] = entry_valid[i] && entry_on_set[i] && entry_line[i][7:0] == check_line[c][7:0];
+                tail_match[c][i] = entry_valid[i] && entry_tail[i] && entry_line[i] == check_line_of[c];
+                set_match[c][i] = entry_valid[i] && entry_on_set[i] && entry_line[i][7:0] == check_line_of[c][7:0];
             end
-            check_behind[c] = |tail_match[c];
-            check_ahead_index[c] = encode(tail_match[c]);
-            check_set_waiting[c] = |set_match[c];
         end
+    end
+
+    for (genvar c = 0; c < 2; c++) begin : gen_check
+        assign check_behind[c] = |tail_match[c];
+        assign check_ahead_index[c] = encode(tail_match[c]);
+        assign check_set_waiting[c] = |set_match[c];
     end
 
     // RETIRE COMPARE
     // An entry compares each retire against its line's set and the way it waits on. A new
     // entry and a replay that parks again compare the retires of their L2 cycle here too.
-    logic [1:0][DEPTH-1:0] retire_in_set;
-    logic [DEPTH-1:0]      retire_wakes;
-    logic [DEPTH-1:0]      retire_wakes_outcome;
-    logic [1:0]            retire_wakes_insert;
+    logic [DEPTH-1:0] retire_in_set [2];
+    logic [DEPTH-1:0] retire_wakes;
+    logic [DEPTH-1:0] retire_wakes_outcome;
+    logic [1:0]       retire_wakes_insert;
 
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
             retire_wakes[i] = 1'b0;
             retire_wakes_outcome[i] = 1'b0;
             for (int k = 0; k < 2; k++) begin
-                retire_in_set[k][i] = retire_valid[k] && retire_location[k][9:2] == entry_line[i][7:0];
-                if (retire_in_set[k][i] && (entry_on_set[i] || retire_location[k][1:0] == entry_way[i])) begin
+                retire_in_set[k][i] = retire_valid[k] && retire_set[k] == entry_line[i][7:0];
+                if (retire_in_set[k][i] && (entry_on_set[i] || retire_way[k] == entry_way[i])) begin
                     retire_wakes[i] = 1'b1;
                 end
-                if (retire_in_set[k][i] && (outcome_on_set || retire_location[k][1:0] == outcome_way)) begin
+                if (retire_in_set[k][i] && (outcome_on_set || retire_way[k] == outcome_way)) begin
                     retire_wakes_outcome[i] = 1'b1;
                 end
             end
@@ -238,8 +256,8 @@ module replay_queue #(
         for (int p = 0; p < 2; p++) begin
             retire_wakes_insert[p] = 1'b0;
             for (int k = 0; k < 2; k++) begin
-                if (retire_valid[k] && retire_location[k][9:2] == insert_line[p][7:0]
-                        && (insert_on_set[p] || retire_location[k][1:0] == insert_way[p])) begin
+                if (retire_valid[k] && retire_set[k] == insert_set[p]
+                        && (insert_on_set[p] || retire_way[k] == insert_way_of[p])) begin
                     retire_wakes_insert[p] = !insert_behind[p];
                 end
             end
@@ -255,7 +273,7 @@ module replay_queue #(
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
             outcome_here[i] = outcome_valid && outcome_index == INDEX_WIDTH'(i);
-            follows_issued[i] = outcome_valid && outcome_issued && entry_behind[i]
+            follows_issued[i] = outcome_valid && outcome_issued && entry_valid[i] && entry_behind[i]
                                 && entry_ahead[i] == outcome_index;
             tail_passed[i] = 1'b0;
             for (int p = 0; p < 2; p++) begin

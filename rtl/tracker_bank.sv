@@ -11,7 +11,7 @@ module tracker_bank (
     input  logic [37:0]     lookup_tag,
     input  logic [7:0]      lookup_txnid,
     input  logic [1:0]      lookup_kind,
-    output logic            busy,               // lookup in L1, the bank writes this cycle
+    output logic            busy,               // lookup in L1, the bank may write this cycle
 
     // OUTCOME, L1
     input  logic            lookup_block,       // park whatever the compare finds
@@ -82,6 +82,15 @@ module tracker_bank (
         .read_data  (read_data)
     );
 
+    // RETIRE FIELDS
+    logic [5:0] retire_set [2];
+    logic [1:0] retire_way [2];
+
+    for (genvar k = 0; k < 2; k++) begin : gen_retire
+        assign retire_set[k] = retire_location[k][7:2];
+        assign retire_way[k] = retire_location[k][1:0];
+    end
+
     // VALID BITS OF THE SET
     logic [WAYS-1:0] entry_valid [SETS];
     logic [WAYS-1:0] set_valid;
@@ -89,8 +98,8 @@ module tracker_bank (
     always_comb begin
         set_valid = entry_valid[l1_set];
         for (int k = 0; k < 2; k++) begin
-            if (retire_valid[k] && retire_location[k][7:2] == l1_set) begin
-                set_valid[retire_location[k][1:0]] = 1'b0;
+            if (retire_valid[k] && retire_set[k] == l1_set) begin
+                set_valid[retire_way[k]] = 1'b0;
             end
         end
     end
@@ -118,6 +127,8 @@ module tracker_bank (
     assign hit_kind = read_data[64*hit_way + 46 +: 2];
 
     // FREE-WAY PICK
+    logic full;
+
     always_comb begin
         free_way = 2'd0;
         for (int w = WAYS - 1; w >= 0; w--) begin
@@ -126,8 +137,6 @@ module tracker_bank (
             end
         end
     end
-
-    logic full;
 
     assign full = &set_valid;
     assign allocate = busy && l1_request && !lookup_block && !hit && !full;
@@ -152,15 +161,15 @@ module tracker_bank (
     // VALID FLOPS
     // An allocation into a way that retires in the same cycle wins, because the free-way
     // pick already saw the retire.
-    logic [SETS-1:0][WAYS-1:0] valid_clear;
-    logic [SETS-1:0][WAYS-1:0] valid_set;
+    logic [WAYS-1:0] valid_clear [SETS];
+    logic [WAYS-1:0] valid_set [SETS];
 
     always_comb begin
         for (int s = 0; s < SETS; s++) begin
             valid_clear[s] = '0;
             for (int k = 0; k < 2; k++) begin
-                if (retire_valid[k] && retire_location[k][7:2] == 6'(s)) begin
-                    valid_clear[s] = valid_clear[s] | (WAYS'(1) << retire_location[k][1:0]);
+                if (retire_valid[k] && retire_set[k] == 6'(s)) begin
+                    valid_clear[s] = valid_clear[s] | (WAYS'(1) << retire_way[k]);
                 end
             end
             valid_set[s] = (allocate && l1_set == 6'(s)) ? WAYS'(1) << free_way : '0;
