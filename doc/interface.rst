@@ -154,16 +154,16 @@ REQ tx   WriteBackFull      4      Last step of a partial write
 SNP rx   SnpShared          1      Snoop from the home
 SNP rx   SnpUnique          2      Snoop from the home
 RSP tx   SnpResp            1      Snoop answer without data, state I
-RSP tx   CompAck            2      Partial write merged, ownership acknowledged
+RSP tx   CompAck            2      Partial write merged, ownership acknowledged, state UD
 RSP rx   Comp               1      Completion of a ReadUnique, with its state
 RSP rx   CompDBIDResp       2      Completion of a write request, with its DBID
 DAT tx   SnpRespData        1      Snoop answer with the owned line, state I
-DAT tx   NonCopyBackWrData  2      Data of a WriteUniqueFull
+DAT tx   NonCopyBackWrData  2      Data of a WriteUniqueFull, state I
 DAT tx   CopyBackWrData     3      Data of a WriteBackFull
 DAT rx   CompData           1      Data of a ReadOnce or ReadUnique
 ======== ================== ====== ===================================================
 
-Line states are I (0), SC (1), UC (2) and UD (3). Opcode 0 and all opcodes not listed are unused.
+Line states are I (0), SC (1), UC (2) and UD (3). Opcode 0 and all opcodes not listed are unused. The state received with Comp and CompData is not used by the bridge.
 
 Flows
 ~~~~~

@@ -108,13 +108,14 @@ module burst_splitter (
     endfunction
 
     // READ BURST DECODE
+    // SIZE 7 does not fit the 64-byte bus and is run as SIZE 6.
     logic [2:0]  ar_size_used;
     logic [5:0]  ar_offset;
     logic        ar_wrap;
     logic        ar_single;
     logic [10:0] ar_window;
 
-    assign ar_size_used = ar_size == 3'd7 ? 3'd6 : ar_size;
+    assign ar_size_used = ar_size - {2'd0, &ar_size};
     assign ar_offset    = ar_addr[5:0] & ~((6'd1 << ar_size_used) - 6'd1);
     assign ar_wrap      = ar_burst == BURST_WRAP && wrap_length(ar_len);
     assign ar_window    = ({3'd0, ar_len} + 11'd1) << ar_size_used;
@@ -219,7 +220,7 @@ module burst_splitter (
     logic        aw_single;
     logic [10:0] aw_window;
 
-    assign aw_size_used = aw_size == 3'd7 ? 3'd6 : aw_size;
+    assign aw_size_used = aw_size - {2'd0, &aw_size};
     assign aw_offset    = aw_addr[5:0] & ~((6'd1 << aw_size_used) - 6'd1);
     assign aw_wrap      = aw_burst == BURST_WRAP && wrap_length(aw_len);
     assign aw_window    = ({3'd0, aw_len} + 11'd1) << aw_size_used;

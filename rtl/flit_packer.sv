@@ -334,6 +334,7 @@ module flit_packer (
     logic            line_active;
     logic            line_snoop;
     logic [1:0]      line_state;
+    logic            snoop_waiting;
     logic            snoop_start;
     logic            snoop_finish;
     logic            write_start;
@@ -346,15 +347,15 @@ module flit_packer (
     assign dat_credit_one       = dat_credit_two || dat_credit[0];
     assign write_data_credit_ok = dat_credit_one;
 
-    assign snoop_start  = !line_active && snoop_data_valid && dat_credit_one;
-    assign write_start  = !line_active && !snoop_data_valid && write_valid && write_data_credit_ok && !(merge_waiting && !write_head_own[7]);
-    assign snoop_finish = line_active && line_snoop && dat_credit_one;
-    assign write_finish = line_active && !line_snoop && write_data_credit_ok;
+    assign snoop_waiting = snoop_data_valid && !snoop_data_done;
+    assign snoop_start   = !line_active && snoop_waiting && dat_credit_one;
+    assign write_start   = !line_active && !snoop_waiting && write_valid && write_data_credit_ok && !(merge_waiting && !write_head_own[7]);
+    assign snoop_finish  = line_active && line_snoop && dat_credit_one;
+    assign write_finish  = line_active && !line_snoop && write_data_credit_ok;
 
     assign dat_spend       = snoop_start || write_start || snoop_finish || write_finish;
     assign issue_snoop     = snoop_start || snoop_finish;
     assign issue_merger    = issue_snoop || write_head_own[7];
-    assign snoop_data_done = snoop_finish;
     assign write_pop       = write_finish;
 
     always_comb begin
@@ -369,6 +370,17 @@ module flit_packer (
         end
         else begin
             issue_state = STATE_I;
+        end
+    end
+
+    // The merger drops the snoop answer a cycle after its last flit is issued, which keeps
+    // the credit path inside the packer. The answer is masked for that cycle.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            snoop_data_done <= 1'b0;
+        end
+        else begin
+            snoop_data_done <= snoop_finish;
         end
     end
 
