@@ -51,7 +51,7 @@ Before design work began, the plan was reviewed by reviewers who had no part in 
      - The core raises its acknowledge, ``rst_n`` asserts, and ``reg_port`` still passes the acknowledge with reset data.
      - minor
      - ``reg_port`` holds requests unacknowledged while its synchronized copy of the core reset is asserted.
-     - Bench run ``core_reset``, ``rst_n`` in each phase of a register handshake, planned.
+     - Bench run ``reg_reset``, ``rst_n`` in each phase of a register handshake, planned.
    * - R9
      - An SRAM clock offset of 60 ps set at SS is about 35 ps at FF, against 55 ps of SRAM hold at all corners.
      - minor

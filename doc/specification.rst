@@ -41,7 +41,7 @@ Each unit is a module in a separate file. SRAMs, clock gates, synchronizers and 
      - Up to ``REPLAY_DEPTH`` requests parked on a busy line, a full set or an older parked request to the same line. Entries are woken by retires and replayed oldest first.
      - none
    * - ``write_buffer``
-     - 128 line slots with a free list. Line data is spread over eight macros of 64 bits and the byte masks are in the ninth.
+     - 128 line slots, allocated as a ring in AW order so that B responses leave in that order. Line data is spread over eight macros of 64 bits and the byte masks are in the ninth.
      - 9 ``fakeregfile_128x64``
    * - ``flit_packer``
      - Sends REQ, RSP and DAT flits against credits, cuts each line into two DAT flits and arbitrates DAT between write data and snoop data.
@@ -65,7 +65,7 @@ The data moves through the units as follows:
 
 The agent bus is as wide as a line, so AXI byte lane n is byte n of the line and no byte rotator is needed anywhere. Byte steering is limited to the write mask into the SRAMs and the merge of partial-write bytes in the merger.
 
-The write buffer and the merger have 128 slots each. At one line every two cycles, 128 lines in flight cover a mesh round trip of up to 256 cycles (about 240 ns) before the bridge has to slow down.
+The write buffer and the merger have 128 slots each. Merger slots 0 to 95 serve reads as a ring in AR order, and slots 96 to 127 serve partial writes, whose WriteBackFull address is kept in flops beside the slot. At one line every two cycles, 96 reads in flight cover a mesh round trip of up to 192 cycles (about 180 ns) before reads slow down, and at most 32 partial writes can be outstanding.
 
 Addressing
 ----------
@@ -80,9 +80,9 @@ Set     13:8   One of the 64 sets of a bank.
 Tag     51:14  38 bits, stored in the tracker entry.
 ======= ====== ==================================================================
 
-A tracker entry is 64 bits, so the four ways of a set fill one 256-bit SRAM word. The entry holds the tag (38 bits), the transaction ID (8 bits), the AXI ID (8 bits) and the entry state in the remaining 10 bits. The valid bits of the 1,024 entries are kept in flops, so that a retire clears its entry without an SRAM cycle. The two sets of slots allow at most 256 lines in flight, a quarter of the tracker entries, so a set fills up only when addresses collide in bits 13:6.
+A tracker entry is 64 bits, so the four ways of a set fill one 256-bit SRAM word. The entry holds the tag (38 bits), the transaction ID (8 bits) and the request kind (read, full-line write or partial write), and 16 bits are spare. The valid bits of the 1,024 entries are kept in flops, so that a retire clears its entry without an SRAM cycle. The two sets of slots allow at most 256 lines in flight, a quarter of the tracker entries, so a set fills up only when addresses collide in bits 13:6.
 
-Reads and partial writes take a merger slot and full-line writes a write-buffer slot. A partial write also keeps its write-buffer slot, which holds its bytes and mask, until the merge. The transaction ID is the slot number (see Mesh bridge interface, section Transaction IDs), so a returning flit addresses its slot directly, without a lookup table.
+Reads and partial writes take a merger slot and full-line writes a write-buffer slot. A partial write also keeps its write-buffer slot, which holds its bytes and mask, until the merge. The transaction ID is the slot number (see Mesh bridge interface, section Transaction IDs), so a returning flit addresses its slot directly. Retires name the transaction ID, and the tracker keeps a 256-entry map from transaction ID to bank, set and way for them.
 
 Tracker pipeline
 ----------------
@@ -161,7 +161,7 @@ Each reset acts on its domain only. Both resets are asserted asynchronously and 
 
 - Core reset. ``rst_n`` drops all outstanding work and returns the registers of the ``clk`` domain to their reset values. The home is elsewhere on the mesh and may be waiting for a snoop response or for write data, so a core reset with work outstanding must also reset the agent and the mesh stop. To reset the bridge alone, software first sets CONTROL.DRAIN and waits for STATUS.IDLE. A counter started by the release holds the receive credits back for 16 cycles, so a mesh stop that leaves reset a cycle or two later through its own synchronizer loses no credit.
 - Register-port reset. ``reg_rst_n`` abandons the request in flight. The request into the core falls with it, so the core side of the four-phase handshake returns to idle, and the core registers keep their values. A write that had already crossed may take effect.
-- Core reset during a register access. ``reg_port`` keeps a copy of the core reset synchronized into ``reg_clk``, which asserts at once with ``rst_n``. While it is asserted, the request is held unacknowledged and the acknowledge synchronizer is held clear, so an acknowledge launched before the reset cannot reach ``reg_ack``. When the core leaves reset it finds the request still pending, performs it on the reset registers and acknowledges it.
+- Core reset during a register access. ``reg_port`` keeps a copy of the core reset synchronized into ``reg_clk`` through a two-flop synchronizer, so it asserts within two ``reg_clk`` edges of ``rst_n``. An access that the core finished just before the reset can still be acknowledged in that window, with its own data and never with reset data, because the response flops have no reset. From then on the request is held unacknowledged. For this reason ``rst_n`` must stay low for at least two ``reg_clk`` periods (10 ns). When the core leaves reset it finds the request still pending, performs it on the reset registers and acknowledges it.
 
 B0 changes
 ----------
