@@ -3,6 +3,7 @@
   "files": [
     "rtl/reset_sync.sv",
     "rtl/sync_cell.sv",
+    "rtl/reset_buffer.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_1p_64x256.sv",
     "rtl/sram_2p_128x64.sv",
@@ -21,15 +22,37 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mesh_bridge_tb",
-    "files": ["tb/mesh_bridge_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/mesh_bridge_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -46,9 +69,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/reference.py",
-  "macros": ["fakeram7_64x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_read_cycles_per_line", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_read_cycles_per_line",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -129,6 +129,66 @@ module mesh_bridge #(
         .rst_n_out (core_rst_n)
     );
 
+    // UNIT RESETS
+    // Each unit takes its own registered copy of the core reset, so that no single net fans out
+    // to every control flop of the block across the whole strip.
+    logic axi_port_rst_n;
+    logic burst_splitter_rst_n;
+    logic hazard_tracker_rst_n;
+    logic write_buffer_rst_n;
+    logic flit_packer_rst_n;
+    logic response_merger_rst_n;
+    logic mesh_receive_rst_n;
+    logic reg_file_rst_n;
+
+    reset_buffer u_axi_port_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .rst_n_out (axi_port_rst_n)
+    );
+
+    reset_buffer u_burst_splitter_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .rst_n_out (burst_splitter_rst_n)
+    );
+
+    reset_buffer u_hazard_tracker_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .rst_n_out (hazard_tracker_rst_n)
+    );
+
+    reset_buffer u_write_buffer_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .rst_n_out (write_buffer_rst_n)
+    );
+
+    reset_buffer u_flit_packer_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .rst_n_out (flit_packer_rst_n)
+    );
+
+    reset_buffer u_response_merger_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .rst_n_out (response_merger_rst_n)
+    );
+
+    reset_buffer u_mesh_receive_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .rst_n_out (mesh_receive_rst_n)
+    );
+
+    reset_buffer u_reg_file_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .rst_n_out (reg_file_rst_n)
+    );
+
     // UNIT SIGNALS
     logic         drain;
 
@@ -286,7 +346,7 @@ module mesh_bridge #(
     // AXI PORT
     axi_port u_axi_port (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (axi_port_rst_n),
         .scan_en      (scan_en),
         .drain        (drain),
         .axi_awvalid  (axi_awvalid),
@@ -351,7 +411,7 @@ module mesh_bridge #(
     // BURST SPLITTER
     burst_splitter u_burst_splitter (
         .clk                    (clk),
-        .rst_n                  (core_rst_n),
+        .rst_n                  (burst_splitter_rst_n),
         .scan_en                (scan_en),
         .aw_valid               (aw_valid),
         .aw_pop                 (aw_pop),
@@ -408,7 +468,7 @@ module mesh_bridge #(
         .REPLAY_DEPTH (REPLAY_DEPTH)
     ) u_hazard_tracker (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (hazard_tracker_rst_n),
         .scan_en            (scan_en),
         .snoop_valid        (snoop_valid),
         .snoop_ready        (snoop_ready),
@@ -448,7 +508,7 @@ module mesh_bridge #(
     // WRITE BUFFER
     write_buffer u_write_buffer (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (write_buffer_rst_n),
         .slot_available     (buffer_slot_available),
         .tail_slot          (buffer_slot),
         .write              (buffer_write),
@@ -483,7 +543,7 @@ module mesh_bridge #(
     // FLIT PACKER
     flit_packer u_flit_packer (
         .clk                   (clk),
-        .rst_n                 (core_rst_n),
+        .rst_n                 (flit_packer_rst_n),
         .scan_en               (scan_en),
         .mesh_req_tx_valid     (mesh_req_tx_valid),
         .mesh_req_tx_opcode    (mesh_req_tx_opcode),
@@ -545,7 +605,7 @@ module mesh_bridge #(
     // RESPONSE MERGER
     response_merger u_response_merger (
         .clk                    (clk),
-        .rst_n                  (core_rst_n),
+        .rst_n                  (response_merger_rst_n),
         .scan_en                (scan_en),
         .read_slot_available    (read_slot_available),
         .read_slot              (read_slot),
@@ -617,7 +677,7 @@ module mesh_bridge #(
     // MESH RECEIVE
     mesh_receive u_mesh_receive (
         .clk                       (clk),
-        .rst_n                     (core_rst_n),
+        .rst_n                     (mesh_receive_rst_n),
         .scan_en                   (scan_en),
         .mesh_snp_rx_valid         (mesh_snp_rx_valid),
         .mesh_snp_rx_opcode        (mesh_snp_rx_opcode),
@@ -686,7 +746,7 @@ module mesh_bridge #(
 
     reg_file u_reg_file (
         .clk                       (clk),
-        .rst_n                     (core_rst_n),
+        .rst_n                     (reg_file_rst_n),
         .scan_en                   (scan_en),
         .access_valid              (access_valid),
         .access_write              (access_write),
