@@ -65,6 +65,9 @@
       "+test=reg_reset",
       "+test=registers",
       "+test=random +seed=1"
+    ],
+    "data": [
+      "tests/cases/bursts.hex"
     ]
   },
   "spec": "doc/specification.rst",
