@@ -1,0 +1,434 @@
+We check the mesh protocol of the bridge and the hazard tracker pipeline with two Murphi models, ``model/mesh_messages.m`` and ``model/tracker_pipeline.m``. Both are at the smallest size at which requests to one line collide. ``make model`` generates each verifier with rumur (Debian package ``rumur``), compiles it with ``cc -O2 -mcx16 -pthread`` and runs it with at most four threads. The work goes to ``build/model``, one log per run, with a summary in ``build/model/summary.txt``. The target runs outside CI and takes about seven minutes.
+
+Rumur's own deadlock detection is off, because the clock and the other cache always have a move, and deadlock is checked as liveness instead. Each model has constants that remove one rule at a time. A run with a rule removed is expected to fail, and its log holds the counterexample. Those runs use one thread, so that the breadth-first search returns a shortest trace. Fields that carry no meaning in a state (message payloads, idle stage registers, free queue entries, retired requests) are undefined, so that equal states compare equal.
+
+Message model
+~~~~~~~~~~~~~
+
+The message model has the bridge, the home, one other caching agent and one line. The agent gives the bridge two requests to the line with one AXI ID, each a read (ReadOnce), a full-line write (WriteUniqueFull) or a partial write (ReadUnique, merge, CompAck, WriteBackFull), at any time. The bridge issues the second request only after the first has retired, as the tracker does. The other cache issues ReadShared and ReadUnique, writes its line while it holds it in UD, and drops a shared copy silently.
+
+The home serves one request of the line at a time. It waits for CompAck after a ReadUnique completion, and for both write data flits after CompDBIDResp. It keeps a directory of the other cache. A request of the bridge snoops that cache when the directory shows a copy. A request of the other cache always snoops the bridge, so that a snoop can reach the bridge in every state that the home allows.
+
+We chose unordered channels. Each agent has one inbox, and any message in it may be taken first, so a snoop can pass a completion, the two data flits of a line arrive in either order, and Comp can come before or after them. A mesh with adaptive routes or several virtual channels gives no order between or within channels, and every order that a per-channel ordered mesh allows is among these, so a pass also holds for ordered channels. Credits are not modelled. Inboxes are sized so that they never fill, and an overflow would stop the run as an error.
+
+A line is two halves, data ID 0 (bytes 0 to 31) and data ID 1 (bytes 32 to 63). A partial write changes half 0 only. The values are 0 before any write, 1 and 2 for the two writes of the bridge, and 3 for the other cache, which always writes the whole line.
+
+The model checks the following:
+
+- Every message is expected by the state that receives it, and any other message is an error.
+- Single owner. The bridge owns a partially written line from the last part of the ReadUnique completion until it retires or answers a snoop with data, and never while the other cache holds the line in UD.
+- Data. The merge of a partial write gives the last completed write with the partial write's bytes over it. A merged line that the bridge owns, a copy in the other cache, memory when the home serves a read from it, and memory whenever the system is idle all hold the last completed write.
+- Order. B and R of the two same-ID requests are returned in request order. The arrival order of requests on the mesh is taken from the tracker here and checked in the tracker model.
+- The window of review finding R4. No snoop reaches the bridge between the first part of a ReadUnique completion and CompAck.
+- Deadlock, as liveness. From every state both requests of the agent can complete, and so can the request of the other cache.
+
+Constant ``COMPACK_AFTER_MERGE`` set to false makes the bridge send CompAck as soon as the completion is in, before the merge. Constant ``CHECK_OWNER_AND_READS`` set to false leaves out the owner and read checks, so that such a run goes on to the merge that loses data.
+
+Tracker pipeline model
+~~~~~~~~~~~~~~~~~~~~~~
+
+One rule firing is one ``clk`` cycle. In each cycle the environment picks a new read line and a new write line for the two inputs, whether a snoop arrives, and up to two issued entries that retire. Two is the most that can retire in one cycle, one from a read completion on DAT receive and one from the last write flit on DAT transmit. An entry can retire from the cycle after its request left L2. Snoops go to bank 0 only, because bank 1 holds a single line that collides with nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Size
+     - Model
+     - Reason
+   * - Banks, sets, ways
+     - 2, 1, 2
+     - Two lookups in one cycle, and a full set with a third line of the set.
+   * - Lines
+     - 4
+     - X, Y and V in bank 0, W in bank 1.
+   * - Replay queue
+     - 3 (and 2)
+     - Three entries are needed for counterexample T5. A second run with two entries holds new requests for lack of space.
+   * - Requests per run
+     - 4
+     - Enough for every window of findings R1 and R2. A trial with five requests (and snoops to both banks) passed two million states in six minutes without the liveness proof and was stopped.
+
+The model holds these registers and tables, with the timing given under Tracker pipeline:
+
+- L0 arbiter. Up to two lookups a cycle in different free banks, in the priority snoop, oldest woken replay, new read, new write. A bank issued to in the previous cycle is not free.
+- L1 per bank. Valid bits read with the retire of the same cycle applied, tag compare, first free way, and the set written back at the end of L1.
+- L2 per bank. Issue to the mesh or park. A snoop only occupies its bank.
+- Valid flops, tags and the request that holds each entry.
+- The replay queue in age order, each entry with its request, woken flag, in-flight flag and park reason (busy line or full set).
+- The read and write inputs from the splitter and the snoop input.
+
+The three rules of the specification are in the model. A new request whose line matches a queue entry parks behind it in its L0 cycle without a lookup, and it compares that cycle's retire as it is written. The model adds no stall or bypass beyond the queue-space hold described under Decisions.
+
+The model checks the following:
+
+- Order. Requests to one line leave L2 in the order in which the arbiter accepted them, which includes same-ID writes.
+- One request outstanding per line, at each issue, and at most one valid entry per line.
+- Every valid entry belongs to an issued request or to the request in L2 that allocated it.
+- The replay queue never overflows.
+- No lost wake-up. When no request is issued and L1 and L2 are empty, the queue is empty or holds a woken entry that may start.
+- Liveness. From every state every request can retire.
+
+Covers in the model confirm that the runs reach each window: a retire of the line in the L0, L1 and L2 cycles of a lookup and of a replay, a retire in the set in the L2 cycle of a full-set park, parks behind a queue entry and behind a park in L2, two lookups and two retires in one cycle, a full queue, and a woken replay held by the bank rule.
+
+Constant ``RULE_OFF`` removes one rule. Values 1 to 3 remove the three rules of the specification, 4 puts new requests ahead of woken replays, 5 to 7 remove the rules that the model added (see Decisions), and 8 removes rule 2 for parks on a full set only. Constant ``READS`` set to false restricts the agent to writes, so that the counterexamples show same-ID writes.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Credits on all six channels, the DAT credit kept for SnpRespData in B0, and receive buffer sizes.
+- More than one line in the message model, and agents beyond the bridge and one other cache. The other cache never writes back a dirty line, so its line leaves only by a snoop.
+- Snoop opcodes other than SnpShared and SnpUnique, and the ERROR bit that they set.
+- Sets beyond one per bank, more ways, lines and requests than listed above, and the queue depths of 8 to 32 that the design allows.
+- The snoop answer in the tracker model. Ownership lives with the merger slot and is checked in the message model.
+- Transaction slots, the splitter and the packer. After the arbiter the tracker treats reads and writes alike.
+- Resets of either domain.
+- Fairness. The checks find lost wake-ups and deadlock, but not a request that a long stream of other requests keeps passing.
+
+Results
+~~~~~~~
+
+All figures come from one run of ``make model`` on 2026-12-20 at 00:06 UTC with rumur v2025.02.02, on a machine of 15 cores (``build/model/summary.txt``). Time is the wall-clock time of the verifier, without generating and compiling it (about ten seconds a run). Full runs use four threads and the runs with a rule removed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 32 10 12 6 6
+
+   * - Run
+     - Change
+     - States
+     - Rules fired
+     - Time (s)
+     - Verdict
+   * - ``messages``
+     - none
+     - 6,188
+     - 15,062
+     - 0
+     - pass
+   * - ``messages_early_compack``
+     - CompAck before the merge
+     - 1,753
+     - 4,294
+     - 1
+     - fail
+   * - ``messages_early_compack_data``
+     - as above, no owner and read checks
+     - 2,312
+     - 5,771
+     - 0
+     - fail
+   * - ``tracker``
+     - none
+     - 127,725
+     - 790,304
+     - 90
+     - pass
+   * - ``tracker_depth2``
+     - two queue entries
+     - 127,677
+     - 793,759
+     - 94
+     - pass
+   * - ``tracker_valid_in_l0``
+     - rule 1 removed
+     - 10,587
+     - 28,412
+     - 2
+     - fail
+   * - ``tracker_no_retire_compare``
+     - rule 2 removed
+     - 1,861
+     - 4,585
+     - 0
+     - fail
+   * - ``tracker_no_set_compare``
+     - rule 2 removed for full-set parks only
+     - 10,141
+     - 45,672
+     - 4
+     - fail
+   * - ``tracker_no_park_behind``
+     - rule 3 removed
+     - 9,268
+     - 43,931
+     - 4
+     - fail
+   * - ``tracker_new_before_woken``
+     - new requests ahead of woken replays
+     - 125,463
+     - 785,048
+     - 88
+     - pass
+   * - ``tracker_replay_passes_line``
+     - replay may pass an older entry of its line
+     - 23,013
+     - 139,585
+     - 10
+     - fail
+   * - ``tracker_match_queue_only``
+     - rule 3 match misses the park in L2
+     - 9,724
+     - 44,083
+     - 3
+     - fail
+   * - ``tracker_hold_when_full``
+     - new requests wait only while the queue is full, two entries
+     - 19,398
+     - 75,578
+     - 6
+     - fail
+
+Of the full tracker runs, about 15 s is the search and the rest the liveness proof. Every failing run fails in the way expected, and no full run found a fault. In ``messages``, no snoop reaches the bridge between the ReadUnique completion and CompAck, so the answer SnpResp(I) that Mesh bridge interface gives to a snoop of a partial write before its CompAck is never sent there.
+
+Putting new requests ahead of woken replays breaks none of the checks. The park-behind rule already keeps requests to one line in order. The priority serves fairness, so that a request parked on a full set gets the freed way, and fairness is outside these checks.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each counterexample below is a directed case for the bench, which checks that the design as specified gets it right. In the message cases, X is one line. In the tracker cases, lines X, Y and V share bank 0 and set 0 (for example 0x00000, 0x04000 and 0x08000), W is in bank 1 (0x00040), and W0 to W3 are writes with one AXI ID. A request that arrives in cycle n is a candidate in cycle n+1. A retire in cycle n clears the valid bit at the end of n and is seen by an L1 in n. Retires are internal, so the bench makes them happen by the port event that completes the request (the second NonCopyBackWrData flit sent for a write, the second CompData flit received for a read). It sweeps that event over the cycles around the conflicting request, so that the retire falls in each cycle named.
+
+**M1, CompAck before the merge, stale read** (``messages_early_compack``)
+
+1. The agent writes bytes 0 to 31 of X (partial write, value 1). The bridge sends ReadUnique.
+2. The home sends two CompData flits (old data, value 0) and Comp. They arrive in the order Comp, data ID 0, data ID 1.
+3. With the rule removed, the bridge sends CompAck before the merge, and the home is free again.
+4. The other agent sends ReadShared for X. The home sends SnpShared to the bridge, which is waiting for the write buffer's read port and answers SnpResp(I).
+5. The bridge merges. The home serves the other agent from memory, which holds value 0 although the partial write has already counted as done for B.
+
+Bench case: the home honours CompAck and sends SnpShared, then SnpUnique, for X in the first cycle after it receives CompAck and in each later cycle up to the WriteBackFull. The bridge must answer SnpRespData in state I with the merged line, its CopyBackWrData must carry state I, and the other agent must read bytes 0 to 31 from the partial write and bytes 32 to 63 from the CompData.
+
+**M2, CompAck before the merge, data lost** (``messages_early_compack_data``)
+
+Steps 1 to 3 as in M1. The other agent then sends ReadUnique, and the bridge answers the SnpUnique with SnpResp(I) while it waits to merge. The other agent gets the line in UD with value 0 and writes the whole line with value 3. The bridge then merges value 1 into its old copy, so bytes 32 to 63 of the other agent's write are lost. Its WriteBackFull then carries UD and overwrites memory. Bench case: as M1 with SnpUnique and a full-line write by the other agent after it gets the line. Memory at the end must hold that write.
+
+**T1, valid bits copied in L0** (``tracker_valid_in_l0``, finding R1, retire in the L0 cycle)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Pipeline
+     - Arrivals and retires
+   * - 0
+     -
+     - W0 to X arrives
+   * - 1
+     - L0 W0
+     - W1 to W arrives
+   * - 2
+     - L1 W0 allocates X. L0 W1
+     -
+   * - 3
+     - L2 W0 issues. L1 W1 allocates W
+     - W2 to X arrives
+   * - 4
+     - L0 W2, which copies the valid bit of X. L2 W1 issues
+     - X retires (W0). W3 to X arrives
+   * - 5
+     - L1 W2 finds X busy in its copy
+     -
+   * - 6
+     - L2 W2 parks, not woken. W3 parks behind W2
+     - W retires (W1)
+
+Nothing holds X any more, so W2 and W3 wait forever. W1 takes no part in the fault. Bench case: W2 to X in the cycle in which W0's retire falls into W2's L0, then in its L1 and L2 cycles. W2 and W3 must reach the mesh in order, with B in order and memory holding W3's data.
+
+**T2, no retire compare** (``tracker_no_retire_compare``, finding R1, retire in the L2 cycle)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Pipeline
+     - Arrivals and retires
+   * - 0
+     -
+     - W0 to X arrives
+   * - 1
+     - L0 W0
+     - W1 to X arrives
+   * - 2
+     - L1 W0 allocates X
+     -
+   * - 3
+     - L2 W0 issues. L0 W1
+     - W2 to X arrives
+   * - 4
+     - L1 W1 finds X busy
+     -
+   * - 5
+     - L2 W1 parks. W2 parks behind it in L0
+     - X retires (W0). W3 to X arrives
+
+Neither W1 nor W2 compares the retire of cycle 5, so both enter the queue asleep, and W3 would park behind them. Bench case: the same writes, with W0's retire in the L2 cycle of W1 (and in W1's L1 cycle). All four writes must reach the mesh in order.
+
+**T3, no set compare** (``tracker_no_set_compare``, finding R1, full set)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Pipeline
+     - Arrivals and retires
+   * - 0
+     -
+     - W0 to X arrives
+   * - 1
+     - L0 W0
+     - W1 to Y arrives
+   * - 2
+     - L1 W0 allocates X
+     -
+   * - 3
+     - L2 W0 issues. L0 W1
+     - W2 to V arrives
+   * - 4
+     - L1 W1 allocates Y, and the set is full
+     -
+   * - 5
+     - L2 W1 issues. L0 W2
+     - W3 to X arrives
+   * - 6
+     - L1 W2 finds the set full
+     -
+   * - 7
+     - L2 W2 parks on the full set, not woken
+     - X (W0) and Y (W1) retire
+
+Both ways of the set retire while W2 is on its way to the queue, so no retire is left to wake it. With four ways and at most two retires a cycle, a missed set compare delays such a request until the next retire in its set rather than losing it. Bench case: two lines of a set outstanding with the remaining ways filled, a write to a third line of the set, and retires in the set in its L1 and L2 cycles. It must issue as soon as a way is free.
+
+**T4, no park behind** (``tracker_no_park_behind``, finding R2)
+
+Cycles 0 to 4 as in T2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Pipeline
+     - Arrivals and retires
+   * - 5
+     - L2 W1 parks. L0 W2 starts a lookup
+     - W3 to X arrives
+   * - 6
+     - L1 W2 sees X free and allocates. W1 in the queue is woken
+     - X retires (W0)
+   * - 7
+     - L2 W2 issues ahead of W1
+     -
+
+Bench case: W1 parked on X and W2 to X behind it, with W0's retire in W2's L1 cycle. WriteUniqueFull of W1 must precede that of W2 on the REQ port, B must follow in order, and memory must end with W3's data.
+
+**T5, replay passes an older entry of its line** (``tracker_replay_passes_line``)
+
+Cycles 0 to 4 as in T2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Pipeline
+     - Arrivals and retires
+   * - 5
+     - L2 W1 parks. W2 parks behind it in L0
+     - W3 to X arrives
+   * - 6
+     - W3 parks behind W2. W1, W2 and W3 are woken
+     - X retires (W0)
+   * - 7
+     - L0 W1 replays
+     -
+   * - 8
+     - L1 W1 allocates X
+     -
+   * - 9
+     - L2 W1 issues. L0 W2 replays
+     -
+   * - 10
+     - L1 W2 finds X busy
+     -
+   * - 11
+     - L2 W2 parks again, asleep. L0 W3 replays, woken since cycle 6
+     -
+   * - 12
+     - L1 W3 sees X free and allocates. W2 is woken
+     - X retires (W1)
+   * - 13
+     - L2 W3 issues ahead of W2
+     -
+
+The woken flag of W3 went stale when W1 took the line. Bench case: three same-ID writes parked on X behind an outstanding W0, one retire waking all three, and W1's retire in the L1 cycle of W3's replay. The writes must leave in order.
+
+**T6, rule 3 match misses a park in L2** (``tracker_match_queue_only``)
+
+Cycles 0 to 4 as in T2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Pipeline
+     - Arrivals and retires
+   * - 5
+     - L2 W1 parks. L0 W2 finds no queue entry of X and starts a lookup
+     - W3 to X arrives
+   * - 6
+     - L1 W2 sees X free and allocates. W1 is woken. W3 parks behind W1
+     - X retires (W0)
+   * - 7
+     - L2 W2 issues ahead of W1
+     -
+
+Bench case: W2 arrives so that its L0 is the L2 cycle of the parking W1, and W0 retires in W2's L1 cycle. The writes must leave in order.
+
+**T7, hold only while the queue is full** (``tracker_hold_when_full``, two queue entries, reads R and writes W)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Pipeline
+     - Arrivals and retires
+   * - 0
+     -
+     - R0 and W1 to X arrive
+   * - 1
+     - L0 R0 (reads first)
+     - R2 to X arrives
+   * - 2
+     - L1 R0 allocates X
+     -
+   * - 3
+     - L2 R0 issues. L0 R2
+     - R3 to X arrives
+   * - 4
+     - L1 R2 finds X busy
+     -
+   * - 5
+     - L2 R2 parks. R3 and W1 park behind it in L0
+     -
+
+The queue was empty in cycle 5, so neither input was held, and three entries are written into two. Bench case: the queue filled to ``REPLAY_DEPTH`` - 1, then a park from L2 and parks of a new read and a new write of the same line in one cycle. No request may be lost, and STATUS.REPLAY_COUNT must not pass ``REPLAY_DEPTH``.
+
+Decisions
+~~~~~~~~~
+
+Writing the models forced these choices. Each one belongs in the specification.
+
+- The line match of rule 3 covers every queue entry of the line, whether parked, woken or replaying, and a new request in L2 that is parking. Without the L2 part the order fails (T6). A new write of the same line as a new read that parks in the same cycle parks behind it.
+- A queue entry may replay only when no older entry of its line is in the queue. Woken flags of younger entries go stale when an older entry takes the line, and the oldest-woken rule alone lets them pass (T5).
+- New requests wait while the queue cannot take them together with every new request in L1 and L2 and those accepted in the same cycle, because each of these may park. Waiting only while the queue is full overflows it (T7).
+- A replaying entry keeps its place in the queue from L0 to L2 and returns to it if it parks again. A new request takes the youngest entry. Up to four entries are written in one cycle, two parks from L2 and two parks in L0.
+- A park in L0 is written at the end of that cycle and compares its retire, like every other stage on the way to the queue.
+- A retire and an allocation of the same way in one cycle leave the way valid. L1 may pick a way that retires in that cycle, and the retire compares use the tag from before the allocation.
+- Up to two retires a cycle, and none before the cycle after the request leaves L2.
+- In the message model, the bridge owns a partially written line from the last part of its ReadUnique completion. It answers a snoop with data only from CompAck on, as Mesh bridge interface states. The answer SnpResp(I) before CompAck is correct only because CompAck follows the merge and the home honours it. B for a partial write is given at CompAck, and for a full write at CompDBIDResp.
+- Unordered channels, and a home that snoops the bridge on every request of the other agent.
