@@ -112,7 +112,9 @@ Three rules keep the replay queue from losing or reordering a request:
 - Each stage from L1 to the write into the queue compares each retire with its request. A request whose line retired in that window (or, when it parks on a full set, any line of its set) enters the queue already woken.
 - A new request whose line matches a parked entry parks behind it without a lookup, so requests to one line leave in arrival order. Woken entries go ahead of new requests.
 
-While the queue is full, new requests wait in the splitter. Snoops and woken entries go on, and retires do not depend on the queue, so a full queue drains as lines retire.
+New requests wait in the splitter unless the queue has room for every request that could still park: those in L1 and L2 and those taken in the same cycle, besides the free entries needed for the queue's own writes. Waiting only while the queue is full lets it overflow (counterexample T7 of the tracker model). Snoops and woken entries go on, and retires do not depend on the queue, so a full queue drains as lines retire.
+
+Two further rules keep order, both found by the tracker model. The match of rule 3 also covers a request of the same line that is parking in L2 in that cycle (T6), and an entry does not replay while an older entry of its line is still in the queue (T5).
 
 Without contention and with a REQ credit held, a single-line read takes five cycles from its AR handshake to the request flit on the port:
 
