@@ -1,6 +1,6 @@
 // Coherent mesh port width and burst bridge between one AXI4 agent and one mesh stop.
 module mesh_bridge #(
-    parameter int REPLAY_DEPTH = 16
+    parameter int REPLAY_DEPTH = 8
 ) (
     // CLOCKS AND RESETS
     input  logic         clk,
