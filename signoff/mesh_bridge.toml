@@ -22,6 +22,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The scan ports keep the shift mode's 30% of the period in functional mode, where they carry no data.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]

@@ -1,0 +1,124 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+DESIGN := mesh_bridge
+RESULTS := build/$(DESIGN)
+LOGS := $(RESULTS)/logs
+STAMPS := $(RESULTS)/stamps
+THREADS := 4
+REPLAY_DEPTH ?=
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+RTL := $(shell jq -r '.files[]' design.json)
+SETUP := flow/config.tcl flow/setup.tcl constraints/func.sdc
+
+-include model/model.mk
+
+.PHONY: synth floorplan pdn place cts route ci-flow clean FORCE
+
+# STAGE STAMPS
+# A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage is
+# redone when the content of its inputs changes, not their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# STAGE_INPUT and STAGE_OUTPUT name the databases that flow/setup.tcl reads and the stage script writes.
+define openroad_stage
+	@mkdir -p $(LOGS)
+	STAGE=$(1) STAGE_INPUT=$(2) STAGE_OUTPUT=$@ $(OPENROAD) -log $(LOGS)/$(1).log flow/$(1).tcl
+endef
+
+# SYNTHESIS
+$(STAMPS)/synth.sha256: design.json $(RTL) flow/synth.tcl flow/config.tcl FORCE
+	$(call stamp,REPLAY_DEPTH=$(REPLAY_DEPTH))
+
+$(RESULTS)/1_synth.v: $(STAMPS)/synth.sha256
+	@mkdir -p $(LOGS)
+	TMPDIR=/tmp $(if $(REPLAY_DEPTH),REPLAY_DEPTH=$(REPLAY_DEPTH)) SYNTH_NETLIST=$@ yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
+
+synth: $(RESULTS)/1_synth.v
+
+# FLOORPLAN
+$(STAMPS)/floorplan.sha256: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/scan.tcl $(SETUP) FORCE
+	$(call stamp)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(call openroad_stage,floorplan,$(RESULTS)/1_synth.v)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# POWER GRID
+$(STAMPS)/pdn.sha256: $(RESULTS)/2_floorplan.odb flow/pdn.tcl $(SETUP) FORCE
+	$(call stamp)
+
+$(RESULTS)/2_1_pdn.odb: $(STAMPS)/pdn.sha256
+	$(call openroad_stage,pdn,$(RESULTS)/2_floorplan.odb)
+
+pdn: $(RESULTS)/2_1_pdn.odb
+
+# PLACEMENT
+$(STAMPS)/place.sha256: $(RESULTS)/2_1_pdn.odb flow/place.tcl flow/scan.tcl flow/spares.tcl flow/layout_image.py $(SETUP) FORCE
+	$(call stamp)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha256
+	$(call openroad_stage,place,$(RESULTS)/2_1_pdn.odb)
+
+place: $(RESULTS)/3_place.odb
+
+# CLOCK TREE
+$(STAMPS)/cts.sha256: $(RESULTS)/3_place.odb flow/cts.tcl $(SETUP) FORCE
+	$(call stamp)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256
+	$(call openroad_stage,cts,$(RESULTS)/3_place.odb)
+
+cts: $(RESULTS)/4_cts.odb
+
+# ROUTING
+$(STAMPS)/route.sha256: $(RESULTS)/4_cts.odb flow/route.tcl $(SETUP) FORCE
+	$(call stamp)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha256
+	$(call openroad_stage,route,$(RESULTS)/4_cts.odb)
+
+route: $(RESULTS)/5_route.odb
+
+# Detailed routing again from the saved global route, when only detailed routing changed.
+.PHONY: droute final clock-report
+droute:
+	STAGE=route STAGE_INPUT=$(RESULTS)/5_1_grt.odb STAGE_OUTPUT=$(RESULTS)/5_route.odb \
+		$(OPENROAD) -log $(LOGS)/droute.log flow/route.tcl
+
+# FILL, FINAL DATABASE AND GDS
+$(STAMPS)/final.sha256: $(RESULTS)/5_route.odb flow/final.tcl flow/route_image.py $(SETUP) FORCE
+	$(call stamp)
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sha256
+	$(call openroad_stage,final,$(RESULTS)/5_route.odb)
+
+final: $(RESULTS)/6_final.odb
+
+# CLOCK REPORT
+# Port register skew, insertion delay, SRAM clock offset, hold buffers and clock slew of one stage's database.
+CLOCK_STAGE ?= 4_cts
+clock-report: $(RESULTS)/$(CLOCK_STAGE).odb
+	@mkdir -p $(LOGS)
+	STAGE_INPUT=$< $(OPENROAD) -log $(LOGS)/clock_report_$(CLOCK_STAGE).log scripts/clock_report.tcl
+
+# CI FLOW
+# Synthesis through placement, the placed database's own checks and the floorplan and scan rules, then the early
+# sign-off of constraints and taps.
+ci-flow: $(RESULTS)/3_place.odb
+	STAGE=check STAGE_INPUT=$< $(OPENROAD) -log $(LOGS)/check.log flow/check.tcl
+	STAGE_INPUT=$< $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/early
+
+clean:
+	rm -rf $(RESULTS)
+
+FORCE:

@@ -1,0 +1,80 @@
+# DESIGN
+set design_name mesh_bridge
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set results_dir $project_dir/build/mesh_bridge
+set reports_dir $results_dir/reports
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_names {fakeram7_64x256 fakeregfile_128x64}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macro_names {
+    lappend macro_lefs $platform_dir/lef/$macro.lef
+    lappend macro_libs $platform_dir/lib/NLDM/$macro.lib
+}
+set site asap7sc7p5t
+
+# Synthesis maps the flip-flops to the first flavour.
+set vt_flavours {L R SL}
+
+# Standard-cell Liberty of one corner (SS, TT or FF) for every flavour.
+proc cell_libs {corner} {
+    set lib_dir $::platform_dir/lib/NLDM
+    set files {}
+    foreach vt $::vt_flavours {
+        lappend files \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+    }
+    return $files
+}
+
+# CORNERS
+# The macros ship a typical view only, so the same file stands in at both corners.
+set corner_libs(slow) [concat [cell_libs SS] $macro_libs]
+set corner_libs(fast) [concat [cell_libs FF] $macro_libs]
+set hold_stages {cts route final}
+set tree_stages {route final}
+
+# DONT USE
+# The xp and x1p sizes stay out, as in the kit's own flow, to ease routing. DFFHQx4 and DFFLQx4 have no scan
+# twin, so the scan swap could not replace them.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# SYNTHESIS
+set clock_period 943
+set abc_driver BUFx4_ASAP7_75t_L
+set abc_load 4
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set pass_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# Scan flops come from the scan swap and clock gates from the RTL, never from mapping.
+set synth_dont_use_cells [concat $dont_use_cells {SDF* ICG*}]
+
+# FLOORPLAN
+set core_utilization 0.46
+set core_aspect_ratio 4
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PLACEMENT
+set place_density 0.60
+
+# CLOCK TREE
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_wire_layer M5
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
