@@ -118,6 +118,28 @@ ci-flow: $(RESULTS)/3_place.odb
 	STAGE_INPUT=$< $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/early
 
+# FUNCTION CHECKS
+.PHONY: ci function xcheck reference
+SIGNOFF_JOBS ?= 6
+
+function:
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+reference:
+	python3 -m pytest -q tests/test_reference.py
+
+# Four-state reset simulation in Icarus. The Icarus model of the clock-gate cell stands in for the kit cell.
+xcheck:
+	@mkdir -p build/xcheck
+	iverilog -g2012 -o build/xcheck/reset_xcheck sim/ICGx1_ASAP7_75t_L.v sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv \
+		$(RTL) tests/xcheck/reset_xcheck_tb.sv 2> build/xcheck/compile.log || { cat build/xcheck/compile.log; exit 1; }
+	vvp -n build/xcheck/reset_xcheck | tee build/xcheck/run.log
+	grep -q "reset_xcheck: 1 passed, 0 failed" build/xcheck/run.log
+
+# CONTINUOUS INTEGRATION
+ci: reference xcheck function
+	$(MAKE) ci-flow THREADS=8
+
 clean:
 	rm -rf $(RESULTS)
 

@@ -40,3 +40,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "resets are held released in shift mode, and scan flops shift through SI regardless of the reset terms"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_port.ack_level", "u_core_reset_sync.stage2"]
+reason = "register-port handshake levels and the core reset seen in reg_clk, each through one sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata", "u_reg_port.response_rdata", "u_reg_port.response_error"]
+reason = "request and response words held stable while the handshake level that enables their capture crosses"
+
+[[fault]]
+patch = "tests/faults/xcheck_bvalid_reset.patch"
+command = "make xcheck"
+says = "0 passed, 1 failed"

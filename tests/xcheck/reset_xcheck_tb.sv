@@ -137,14 +137,14 @@ module reset_xcheck_tb;
 
     always @(posedge clk) begin
         if (checking && $isunknown(core_controls)) begin
-            $display("FAIL at %0t ns: unknown core control output %b", $time, core_controls);
+            $display("FAIL at %0t: unknown core control output %b", $realtime, core_controls);
             failures++;
         end
     end
 
     always @(posedge reg_clk) begin
         if (checking && $isunknown(port_controls)) begin
-            $display("FAIL at %0t ns: unknown register-port control output %b", $time, port_controls);
+            $display("FAIL at %0t: unknown register-port control output %b", $realtime, port_controls);
             failures++;
         end
     end
