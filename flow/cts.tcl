@@ -1,0 +1,535 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set output_dir [file dirname $::env(STAGE_OUTPUT)]
+set report_dir [file join $output_dir reports]
+file mkdir $report_dir
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+set clock_net [[$block findBTerm clk] getNet]
+set register_clock_net [[$block findBTerm reg_clk] getNet]
+set trunk_master [$db findMaster [lindex $clock_buffers 0]]
+
+proc location {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# A point on a macro or its channel edge moves to the nearest side outside it.
+proc free_location {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clearance 3.0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set left [expr {double([$box xMin]) / $dbu - $clearance}]
+        set right [expr {double([$box xMax]) / $dbu + $clearance}]
+        set bottom [expr {double([$box yMin]) / $dbu - $clearance}]
+        set top [expr {double([$box yMax]) / $dbu + $clearance}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+            continue
+        }
+        set moves {}
+        foreach {nx ny} [list $left $y $right $y $x $bottom $x $top] {
+            lappend moves [list [expr {abs($nx - $x) + abs($ny - $y)}] $nx $ny]
+        }
+        lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+    return [list $x $y]
+}
+
+proc add_clock_buffer {name input x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [free_location $x $y] x y
+    set inst [odb::dbInst_create $block $::trunk_master $name]
+    $inst setLocation [expr {round($x * $dbu) - [$::trunk_master getWidth] / 2}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# Buffers along a straight run, one every trunk_span at most, the last one at the far end.
+set trunk_span 110.0
+proc drive_run {name input x0 y0 x1 y1} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil($length / $::trunk_span)))}]
+    set net $input
+    for {set i 1} {$i <= $count} {incr i} {
+        set x [expr {$x0 + ($x1 - $x0) * $i / $count}]
+        set y [expr {$y0 + ($y1 - $y0) * $i / $count}]
+        set net [add_clock_buffer [expr {$i == $count ? $name : "${name}_repeater_$i"}] $net $x $y]
+    }
+    return $net
+}
+
+# MACRO CLOCK PINS
+# The SRAM clock pins come off the net here and go back onto the finished tree at a chosen offset.
+set sram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_clock_pins [list [$iterm getInst] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+    }
+}
+puts "Clock: [llength $sram_clock_pins] SRAM clock pins taken off clk"
+
+# CLOCK GATE SPLIT
+# A gate whose registers spread over the strip is cloned until each copy drives one local group, so the
+# gates sit at the leaves and their enables keep most of the cycle.
+set gate_group_size 16
+set gate_group_span 20.0
+set gate_master [$db findMaster ICGx2_ASAP7_75t_[lindex $vt_flavours 0]]
+
+proc bisect {iterms} {
+    set points [lmap iterm $iterms {list $iterm {*}[location $iterm]}]
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $iterms] <= $::gate_group_size && $width + $height <= $::gate_group_span} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 $half-1]] [bisect [lrange $sorted $half end]]]
+}
+
+set gates {}
+foreach net [list $clock_net $register_clock_net] {
+    foreach iterm [$net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            dict set gates [$iterm getInst] [[$net getBTerms] getName]
+        }
+    }
+}
+set clone_count 0
+set leaf_gates {}
+dict for {gate clock} $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks [lsearch -all -inline -not -exact [$gated_net getITerms] [$gate findITerm GCLK]]
+    set groups [bisect $sinks]
+    $gate swapMaster $gate_master
+    set index 0
+    foreach group $groups {
+        set xs [lmap iterm $group {lindex [location $iterm] 0}]
+        set ys [lmap iterm $group {lindex [location $iterm] 1}]
+        set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+        set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+        if {$index == 0} {
+            set clone $gate
+        } else {
+            set clone [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
+            foreach pin {CLK ENA SE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set leaf_net [odb::dbNet_create $block "[$gated_net getName]_leaf$index"]
+            $leaf_net setSigType CLOCK
+            [$clone findITerm GCLK] connect $leaf_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+            incr clone_count
+        }
+        $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $clone setPlacementStatus PLACED
+        lappend leaf_gates [list $clone $clock]
+        incr index
+    }
+}
+puts "Clock: [dict size $gates] clock gates, $clone_count leaf copies added"
+
+# The tree builder would put the gates on trees of their own, apart from the registers, so they come
+# off the clock here and go back onto the register trees once these are built.
+foreach entry $leaf_gates {
+    [[lindex $entry 0] findITerm CLK] disconnect
+}
+
+set clock_sinks [$clock_net getITerms]
+
+# FEED
+# clk runs unloaded from its west pin to the middle of the strip, where the spine starts.
+set region_count 8
+set region_width [expr {($core_right - $core_left) / $region_count}]
+set spine_x [expr {($core_left + $core_right) / 2}]
+set spine_y [expr {($core_bottom + $core_top) / 2}]
+set clock_pin [[$block findBTerm clk] getBBox]
+set pin_x [expr {double([$clock_pin xMax]) / $dbu}]
+set pin_y [expr {double([$clock_pin yMin] + [$clock_pin yMax]) / 2 / $dbu}]
+set root_net [drive_run clock_feed $clock_net [expr {$pin_x + 2.0}] $pin_y $spine_x $spine_y]
+
+# SPINE
+# A binary spine east and west at mid-height: every tap lies the same wire length from the root.
+set level_nets [list [list $spine_x $root_net]]
+set level 1
+for {set span [expr {$region_width * $region_count / 4}]} {$span >= $region_width / 2 - 1e-6} {set span [expr {$span / 2}]} {
+    set next_nets {}
+    foreach node $level_nets {
+        lassign $node x net
+        foreach side {-1 1} {
+            set child_x [expr {$x + $side * $span}]
+            set name [format "clock_spine_%d_%d" $level [llength $next_nets]]
+            lappend next_nets [list $child_x [drive_run $name $net $x $spine_y $child_x $spine_y]]
+        }
+    }
+    set level_nets $next_nets
+    incr level
+}
+set tap_nets [lmap node $level_nets {lindex $node 1}]
+set tap_drivers [lmap net $tap_nets {$block findInst [$net getName]}]
+puts "Clock: feed and spine to [llength $tap_nets] taps, regions [format %.1f $region_width] um wide"
+
+# TAPS
+# Registers hang on the tap of their region, and the regional trees are built below each tap.
+foreach iterm $clock_sinks {
+    set x [lindex [location $iterm] 0]
+    set region [expr {min($region_count - 1, max(0, int(($x - $core_left) / $region_width)))}]
+    $iterm disconnect
+    $iterm connect [lindex $tap_nets $region]
+}
+
+# REGIONAL TREES
+set tree_roots [concat $tap_nets [list $register_clock_net]]
+clock_tree_synthesis \
+    -clk_nets [lmap net $tree_roots {$net getName}] \
+    -buf_list $clock_buffers \
+    -root_buf [lindex $clock_buffers 0] \
+    -sink_clustering_enable \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 40 \
+    -repair_clock_nets
+
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TREE ARRIVALS
+# Midpoint of the early and late arrival of the rising clock edge at a pin, in ps. The caller brings
+# the timing up to date first (sta::find_timing).
+proc clock_arrival {pin corner} {
+    set times {}
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> scene] && $scene eq $corner} {
+                lappend times [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+proc sta_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc mean_arrival {pins corner} {
+    sta::find_timing
+    set times {}
+    foreach pin $pins {
+        set time [clock_arrival $pin $corner]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Clock pins below a net down to the first gate: every input pin, the registers and the gates.
+proc walk_tree {net} {
+    set pins {}
+    set registers {}
+    set gates {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            lappend pins $iterm
+            if {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            } elseif {[string match ICG* $master]} {
+                lappend gates $inst
+            } elseif {![[$inst getMaster] isBlock]} {
+                lappend registers [sta_pin $iterm]
+            }
+        }
+    }
+    return [dict create pins $pins registers $registers gates $gates]
+}
+
+# Moves a pin onto the nearby tree net whose arrival best meets the target at each corner given.
+# Candidates are the nets of the indexed pins within the radius, each judged at its pin nearest the
+# one that moves. The radius doubles until some net qualifies. Returns the remaining error and the
+# place of the pin judged.
+set bin_size 10.0
+set leaf_fanout 24
+proc index_pins {iterms} {
+    set bins {}
+    foreach iterm $iterms {
+        lassign [location $iterm] x y
+        dict lappend bins [list [expr {int($x / $::bin_size)}] [expr {int($y / $::bin_size)}]] [list $iterm $x $y]
+    }
+    return $bins
+}
+
+proc attach {iterm bins radius targets} {
+    sta::find_timing
+    lassign [location $iterm] x y
+    set nearest {}
+    while {![dict size $nearest] && $radius < 1000.0} {
+        set reach [expr {int(ceil($radius / $::bin_size))}]
+        for {set i -$reach} {$i <= $reach} {incr i} {
+            for {set j -$reach} {$j <= $reach} {incr j} {
+                set key [list [expr {int($x / $::bin_size) + $i}] [expr {int($y / $::bin_size) + $j}]]
+                if {![dict exists $bins $key]} {
+                    continue
+                }
+                foreach entry [dict get $bins $key] {
+                    lassign $entry pin px py
+                    set net [$pin getNet]
+                    set distance [expr {abs($px - $x) + abs($py - $y)}]
+                    if {$distance > $radius || $net eq [$iterm getNet] || [llength [$net getITerms]] > $::leaf_fanout} {
+                        continue
+                    }
+                    if {![dict exists $nearest $net] || $distance < [lindex [dict get $nearest $net] 1]} {
+                        dict set nearest $net [list $pin $distance $px $py]
+                    }
+                }
+            }
+        }
+        set radius [expr {2 * $radius}]
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        dict set nearest [$iterm getNet] [list $iterm 0 $x $y]
+    }
+    set best ""
+    dict for {net entry} $nearest {
+        lassign $entry pin - px py
+        set error 0.0
+        dict for {corner target} $targets {
+            set error [expr {max($error, abs([clock_arrival [sta_pin $pin] $corner] - $target))}]
+        }
+        if {$best eq "" || $error < [lindex $best 1]} {
+            set best [list $net $error $px $py]
+        }
+    }
+    lassign $best net error px py
+    if {[$iterm getNet] ne $net} {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+    }
+    return [list $error $px $py]
+}
+
+# Hangs a clock gate or SRAM driver on the tree so that its sinks meet the targets. The first round
+# places it on a guess, the second corrects for its own delay as measured there.
+proc hang {input sinks bins radius targets} {
+    set guess [dict map {corner target} $targets {expr {$target - 30.0}}]
+    attach $input $bins $radius $guess
+    sta::find_timing
+    set input_pin [sta_pin $input]
+    set corrected {}
+    dict for {corner target} $targets {
+        set delay [expr {[mean_arrival $sinks $corner] - [clock_arrival $input_pin $corner]}]
+        dict set corrected $corner [expr {$target - $delay}]
+    }
+    return [attach $input $bins $radius $corrected]
+}
+
+# TAP BALANCE
+# Regions with fewer registers get shallower trees. Buffers ahead of their taps bring every region's
+# mean register arrival up to the latest one at SS.
+set corners_timed {slow fast}
+set delay_master [$db findMaster BUFx4_ASAP7_75t_[lindex $vt_flavours 0]]
+set region_insertion {}
+foreach driver $tap_drivers {
+    set registers [dict get [walk_tree [[$driver findITerm Y] getNet]] registers]
+    set output [sta_pin [$driver findITerm Y]]
+    dict set region_insertion $driver [expr {[mean_arrival $registers slow] - [clock_arrival $output slow]}]
+}
+set region_target 0.0
+foreach driver $tap_drivers {
+    set region_target [expr {max($region_target, [clock_arrival [sta_pin [$driver findITerm Y]] slow] + [dict get $region_insertion $driver])}]
+}
+foreach driver $tap_drivers {
+    set stage_delay 30.0
+    set count 0
+    while {1} {
+        sta::find_timing
+        set output [sta_pin [$driver findITerm Y]]
+        set shortfall [expr {$region_target - [clock_arrival $output slow] - [dict get $region_insertion $driver]}]
+        if {$shortfall < $stage_delay / 2} {
+            break
+        }
+        set before [clock_arrival $output slow]
+        set input [$driver findITerm A]
+        set stage [odb::dbInst_create $block $delay_master "[$driver getName]_delay_$count"]
+        set stage_net [odb::dbNet_create $block "[$driver getName]_delay_$count"]
+        $stage_net setSigType CLOCK
+        [$stage findITerm A] connect [$input getNet]
+        [$stage findITerm Y] connect $stage_net
+        $input disconnect
+        $input connect $stage_net
+        lassign [$driver getLocation] x y
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+        estimate_parasitics -placement
+        sta::find_timing
+        set stage_delay [expr {[clock_arrival [sta_pin [$driver findITerm Y]] slow] - $before}]
+        incr count
+    }
+
+    # The tap's own size trims what a whole stage cannot.
+    set best ""
+    foreach master $clock_buffers {
+        replace_cell [sta::find_instance [$driver getName]] [lindex [get_lib_cells */$master] 0]
+        sta::find_timing
+        set shortfall [expr {$region_target - [clock_arrival [sta_pin [$driver findITerm Y]] slow] - [dict get $region_insertion $driver]}]
+        if {$best eq "" || abs($shortfall) < abs([lindex $best 1])} {
+            set best [list $master $shortfall]
+        }
+    }
+    lassign $best master shortfall
+    replace_cell [sta::find_instance [$driver getName]] [lindex [get_lib_cells */$master] 0]
+    puts [format "Clock: tap %s, %d delay stages, %s, %.1f ps short at SS" [$driver getName] $count $master $shortfall]
+}
+
+# CLOCK GATES
+# A leaf gate adds a stage above its registers. Each gate joins the nearby tree net that lines its
+# registers up with the ungated registers of its clock at both corners.
+foreach clock {clk reg_clk} {
+    set tree [walk_tree [[$block findBTerm $clock] getNet]]
+    set bins [index_pins [dict get $tree pins]]
+    set targets {}
+    foreach corner $corners_timed {
+        dict set targets $corner [mean_arrival [dict get $tree registers] $corner]
+    }
+    set worst 0.0
+    set count 0
+    foreach entry $leaf_gates {
+        lassign $entry gate gate_clock
+        if {$gate_clock ne $clock} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks [sta_pin $iterm]
+            }
+        }
+        set worst [expr {max($worst, [lindex [hang [$gate findITerm CLK] $sinks $bins 12.0 $targets] 0])}]
+        incr count
+    }
+    puts [format "Clock: %d gates on %s, worst mismatch %.1f ps" $count $clock $worst]
+}
+estimate_parasitics -placement
+
+# SRAM CLOCKS
+# The SRAM inputs need 55 ps of hold at every corner. Each SRAM gets its own clock buffer, since a
+# clock pin loads 25 fF. The buffer joins the tree net within 60 um that brings the SRAM clock that
+# much ahead of the register mean at FF, where the offset is smallest (at SS it comes out near 90 ps),
+# and moves beside the pin it joins, so the long wire is its own.
+set sram_lead 55.0
+set sram_driver_master [$db findMaster BUFx8_ASAP7_75t_[lindex $vt_flavours 0]]
+set register_pins [lmap pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : $pin}
+}]
+set target [dict create fast [expr {[mean_arrival $register_pins fast] - $sram_lead}]]
+set sram_drivers {}
+foreach entry $sram_clock_pins {
+    lassign $entry inst pin_name
+    if {![dict exists $sram_drivers $inst]} {
+        set driver [odb::dbInst_create $block $sram_driver_master "[$inst getName]_clock"]
+        set net [odb::dbNet_create $block "[$inst getName]_clock"]
+        $net setSigType CLOCK
+        [$driver findITerm Y] connect $net
+        lassign [free_location {*}[location [$inst findITerm $pin_name]]] x y
+        $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $driver setPlacementStatus PLACED
+        dict set sram_drivers $inst $driver
+    }
+    [$inst findITerm $pin_name] connect [[[dict get $sram_drivers $inst] findITerm Y] getNet]
+}
+set tree [walk_tree $clock_net]
+set bins [index_pins [dict get $tree pins]]
+dict for {inst driver} $sram_drivers {
+    set sinks [lmap entry $sram_clock_pins {
+        expr {[lindex $entry 0] eq $inst ? [sta_pin [$inst findITerm [lindex $entry 1]]] : [continue]}
+    }]
+    lassign [hang [$driver findITerm A] $sinks $bins 60.0 $target] - x y
+    lassign [free_location $x $y] x y
+    $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+estimate_parasitics -placement
+
+set fast_mean [mean_arrival $register_pins fast]
+set slow_mean [mean_arrival $register_pins slow]
+foreach entry $sram_clock_pins {
+    lassign $entry inst pin_name
+    set pin [sta_pin [$inst findITerm $pin_name]]
+    puts [format "Clock: %-55s %6.1f ps at FF, %6.1f ps at SS from the register mean" [get_full_name $pin] \
+        [expr {[clock_arrival $pin fast] - $fast_mean}] [expr {[clock_arrival $pin slow] - $slow_mean}]]
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/func.sdc
+estimate_parasitics -placement
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 5
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $::env(STAGE_OUTPUT)
+
+# REPORTS
+estimate_parasitics -placement
+set report_file [file join $report_dir 4_cts.rpt]
+tee -file $report_file -quiet {report_design_area}
+tee -file $report_file -append -quiet {report_checks -path_delay max -scenes slow -format end -group_path_count 10}
+tee -file $report_file -append -quiet {report_tns -max}
+tee -file $report_file -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 10}
+tee -file $report_file -append -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 10}
+tee -file $report_file -append -quiet {report_clock_skew}
+tee -file $report_file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}

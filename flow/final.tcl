@@ -1,0 +1,70 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set output_dir [file dirname $::env(STAGE_OUTPUT)]
+set report_dir [file join $output_dir reports]
+file mkdir $report_dir
+set flavour [lindex $vt_flavours 0]
+
+# FILL
+# Plain fillers only: decap cells carry M1 shapes that can break spacing to wires already routed.
+filler_placement [list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour]
+global_connect
+check_placement -verbose
+
+# FINAL DATABASE AND DEF
+# Both are written ahead of extraction, which drops the router's patches.
+write_db $::env(STAGE_OUTPUT)
+write_def $output_dir/6_final.def
+write_verilog -remove_cells [list FILLER*_ASAP7_75t_* TAPCELL_ASAP7_75t_*] $output_dir/6_final.v
+
+# GDS
+# The technology file gets the LEFs by absolute path, so the DEF streams with its vias from any folder.
+# fakeram7 and fakeregfile ship no layout and stay empty cells.
+set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]
+set layer_file [open $platform_dir/KLayout/asap7.lyt]
+set technology [read $layer_file]
+close $layer_file
+set lef_entries [join [lmap lef $lefs {format "<lef-files>%s</lef-files>" $lef}] ""]
+regsub {<lef-files>.*?</lef-files>} $technology $lef_entries technology
+set technology_file $output_dir/6_final.lyt
+set layer_file [open $technology_file w]
+puts -nonewline $layer_file $technology
+close $layer_file
+
+set cell_gds [lmap vt $vt_flavours {format "%s/gds/asap7sc7p5t_28_%s_220121a.gds" $platform_dir $vt}]
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec klayout -zz \
+    -rd design_name=$design_name \
+    -rd in_def=$output_dir/6_final.def \
+    -rd in_files=[join $cell_gds " "] \
+    -rd seal_file= \
+    -rd out_file=$output_dir/6_final.gds \
+    -rd tech_file=$technology_file \
+    -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+exec klayout -zz \
+    -rd gds=$output_dir/6_final.gds \
+    -rd layer_properties=$platform_dir/KLayout/asap7.lyp \
+    -rd image=$output_dir/6_final.png \
+    -r [file join [file dirname [info script]] route_image.py] >@ stdout 2>@ stderr
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $output_dir/6_final.spef
+foreach corner $corners {
+    read_spef -corner $corner $output_dir/6_final.spef
+}
+
+# REPORTS
+set report_file [file join $report_dir 6_final.rpt]
+tee -file $report_file -quiet {report_design_area}
+tee -file $report_file -append -quiet {report_worst_slack -max}
+tee -file $report_file -append -quiet {report_tns -max}
+tee -file $report_file -append -quiet {report_checks -path_delay max -scenes slow -format end -group_path_count 10}
+tee -file $report_file -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 10}
+tee -file $report_file -append -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 10}
+tee -file $report_file -append -quiet {report_clock_skew}
+tee -file $report_file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+set output_dir [file dirname $::env(STAGE_OUTPUT)]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# GLOBAL PLACEMENT
+# The scan_en tree is clustered on the initial placement, ahead of the timing-driven passes.
+global_placement -skip_nesterov_place
+buffer_scan_enable
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
+write_db $output_dir/3_1_gpl.odb
+
+# SCAN CHAINS
+stitch_scan_chains $output_dir/scan_chains.txt
+
+# SPARES
+source [file join [file dirname [info script]] spares.tcl]
+
+# DESIGN REPAIR
+# From here scan_en is left free, so that repair drives its tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $::env(STAGE_OUTPUT)
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_def $output_dir/3_place.def
+exec klayout -zz -rd def_file=$output_dir/3_place.def -rd image=$output_dir/3_place.png \
+    -r [file join [file dirname [info script]] layout_image.py]

@@ -1,0 +1,266 @@
+# FLOP SWAP
+# SDFH has the pins of DFFHQN plus SI and SE, and the same data polarity (QN is D inverted), so
+# each plain flop is rebuilt in place on the scan master. Only QN exists, so a chain inverts at
+# every stage. Flops with an asynchronous reset (the reset synchronizers) have no scan twin and
+# stay out of the chains.
+proc replace_scan_flops {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} {
+            continue
+        }
+        set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+
+        set scan_inst [odb::dbInst_create $block $scan_master $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$scan_inst findITerm $pin] connect $net
+            }
+        }
+        [$scan_inst findITerm SE] connect $scan_enable
+        incr swapped
+    }
+    puts "Scan: $swapped flops replaced by SDFH"
+}
+
+# CLOCK TRACE
+# Walks from a clock pin back to its port through buffers, inverters and clock gates, and
+# returns the port and the clock gate nearest the flop.
+proc clock_source {iterm} {
+    set gate ""
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] $gate]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            if {$gate eq ""} {
+                set gate [$driver getName]
+            }
+            set net [[$driver findITerm CLK] getNet]
+            continue
+        }
+        set inputs {}
+        foreach candidate [$driver getITerms] {
+            if {[$candidate isInputSignal]} {
+                lappend inputs $candidate
+            }
+        }
+        if {[llength $inputs] != 1} {
+            break
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return [list "" $gate]
+}
+
+# SYNCHRONIZER STAGES
+# Returns the flop whose D a synchronizer's first stage drives, directly or through one
+# inverter or buffer.
+proc synchronizer_successor {flop} {
+    set nets [list [[$flop findITerm QN] getNet]]
+    for {set level 0} {$level < 2} {incr level} {
+        set next_nets {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                    return $inst
+                }
+                if {[regexp {^(INV|BUF)} $master] && [$iterm isInputSignal]} {
+                    lappend next_nets [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    return ""
+}
+
+# SERPENTINE ORDER
+# Orders instances up and down 10 um columns from west to east.
+proc serpentine {insts} {
+    set pitch [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set column [expr {$x / $pitch}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# STITCHING
+# Chains follow the serpentine and are cut into equal lengths. Chains 0 to 14 take the clk flops and chain 15 the reg_clk flops. A synchronizer's
+# first stage goes just ahead of its second stage, so no chain ends on it. Flops behind
+# different clock gates of one clock share a chain without lockup latches, because scan_en
+# opens every gate in shift and all of them see the same edge.
+proc stitch_scan_chains {chain_file} {
+    set block [ord::get_db_block]
+    set chain_clocks {clk 15 reg_clk 1}
+
+    set flops {}
+    set stage_ones {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [[$inst findITerm SI] getNet] ne "NULL"} {
+            continue
+        }
+        lassign [clock_source [$inst findITerm CLK]] port gate
+        if {![dict exists $chain_clocks $port]} {
+            error "scan flop [$inst getName] is clocked from '$port', which has no chain"
+        }
+        dict set gates $inst $gate
+        if {[regexp {(^|\.)stage1$} [$inst getName]]} {
+            set successor [synchronizer_successor $inst]
+            if {$successor ne ""} {
+                dict set stage_ones $successor $inst
+                continue
+            }
+        }
+        dict lappend flops $port $inst
+    }
+
+    set chain_out [open $chain_file w]
+    set chain 0
+    dict for {port count} $chain_clocks {
+        set order [serpentine [dict get $flops $port]]
+        set total [llength $order]
+        for {set i 0} {$i < $count} {incr i} {
+            # A chain runs east to west, so it ends near its scan_out pin on the west edge.
+            set members {}
+            foreach inst [lreverse [lrange $order [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]] {
+                if {[dict exists $stage_ones $inst]} {
+                    lappend members [dict get $stage_ones $inst]
+                }
+                lappend members $inst
+            }
+            if {[regexp {(^|\.)stage1$} [[lindex $members end] getName]]} {
+                set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+            }
+
+            set scan_in [$block findBTerm "scan_in\[$chain\]"]
+            set previous [$scan_in getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+                $scan_in connect $previous
+            }
+            set crossings 0
+            set last_gate [dict get $gates [lindex $members 0]]
+            foreach inst $members {
+                [$inst findITerm SI] connect $previous
+                set previous [[$inst findITerm QN] getNet]
+                if {$previous eq "NULL"} {
+                    set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+                    [$inst findITerm QN] connect $previous
+                }
+                if {[dict get $gates $inst] ne $last_gate} {
+                    incr crossings
+                    set last_gate [dict get $gates $inst]
+                }
+            }
+
+            # Synthesis ties scan_out low, through a buffer per bit. The buffer goes, and the
+            # tie cell too once nothing else uses it.
+            set scan_out [$block findBTerm "scan_out\[$chain\]"]
+            set old_net [$scan_out getNet]
+            $scan_out connect $previous
+            if {$old_net ne "NULL"} {
+                foreach iterm [$old_net getITerms] {
+                    set driver [$iterm getInst]
+                    $iterm disconnect
+                    if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+                        set tie_net [[$driver findITerm A] getNet]
+                        odb::dbInst_destroy $driver
+                        if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+                            set tie [[lindex [$tie_net getITerms] 0] getInst]
+                            if {[string match TIE* [[$tie getMaster] getName]]} {
+                                odb::dbInst_destroy $tie
+                                odb::dbNet_destroy $tie_net
+                            }
+                        }
+                    }
+                }
+                odb::dbNet_destroy $old_net
+            }
+
+            puts $chain_out "chain $chain $port [llength $members] scan_in\[$chain\] scan_out\[$chain\]"
+            foreach inst $members {
+                puts $chain_out [$inst getName]
+            }
+            puts [format "Scan: chain %2d on %-7s %5d flops, %3d clock-gate changes" \
+                $chain $port [llength $members] $crossings]
+            incr chain
+        }
+    }
+    close $chain_out
+}
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate. At that fanout each flop that repair_design
+# resizes re-reduces the whole net (six seconds a flop at 20,000 loads), so a two-level tree is
+# built along the serpentine: 40 neighbouring loads to a leaf buffer, 20 leaves to a branch
+# buffer. repair_design then only drives the branches from the port.
+proc buffer_scan_enable {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set flavour [lindex $::vt_flavours 0]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+
+    set loads {}
+    foreach iterm [$scan_enable getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict set loads [$iterm getInst] $iterm
+        }
+    }
+    set level_loads $loads
+    foreach {level cell fanout} [list leaf BUFx4 40 branch BUFx12 20] {
+        set master [$db findMaster ${cell}_ASAP7_75t_$flavour]
+        set order [serpentine [dict keys $level_loads]]
+        set buffers {}
+        for {set first 0} {$first < [llength $order]} {incr first $fanout} {
+            set index [expr {$first / $fanout}]
+            set group [lrange $order $first [expr {$first + $fanout - 1}]]
+            set buffer [odb::dbInst_create $block $master "scan_enable_${level}_$index"]
+            set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
+            [$buffer findITerm Y] connect $net
+            set x 0
+            set y 0
+            foreach inst $group {
+                set iterm [dict get $level_loads $inst]
+                $iterm disconnect
+                $iterm connect $net
+                lassign [$inst getLocation] load_x load_y
+                incr x $load_x
+                incr y $load_y
+            }
+            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $scan_enable
+            dict set buffers $buffer [$buffer findITerm A]
+        }
+        puts "Scan: scan_en drives [dict size $buffers] $level buffers of up to $fanout loads"
+        set level_loads $buffers
+    }
+}
