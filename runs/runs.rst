@@ -1,0 +1,39 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) with 28 ps uncertainty and 5% OCV, on ideal clocks before the tree. Hold, overflow and DRC are blank until the stages that produce them have run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 10 10 8 8 8 14 20
+
+   * - Run
+     - Stage reached
+     - Commit
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - synthesis
+     - 627daac
+     -
+     -
+     -
+     -
+     -
+     - 23,169 (depth 8)
+     - :doc:`r01_trial_synthesis`
+   * - r02
+     - global placement
+     - 3a69cd9
+     - -1.71
+     -
+     -
+     -
+     -
+     - 25,156
+     - :doc:`r02_first_placement`
