@@ -281,12 +281,13 @@ task automatic full_replay_queue();
 endtask
 
 // The first request's line retires at a swept offset from the second request's AR or AW handshake. Variants:
-// read then read, write then read, a fifth line of a full set, read then write.
+// read then read, write then read, a fifth line of a full set with two of its ways retiring, read then write.
 task automatic retire_sweep(int variant);
     for (int offset = -3; offset <= 9; offset++) begin
         int set = variant * 14 + offset + 3;
         logic [51:0] address = address_of(96 + variant, set, 2);
         line_address_t line = line_of(address);
+        line_address_t partner = line;
         Burst second;
         int handshake;
         if (variant == 2) begin
@@ -295,8 +296,10 @@ task automatic retire_sweep(int variant);
                 issue(read_burst(8'(way), address_of(112 + way, set, 2), 0, 6, BURST_INCR));
                 wait_busy(line_of(address_of(112 + way, set, 2)), 100, "full set");
             end
-            second = read_burst(8'd9, address_of(120, set, 2), 0, 6, BURST_INCR);
-            line = line_of(address_of(112, set, 2));
+            second = offset % 2 ? line_write(8'd9, address_of(120, set, 2), FULL_MASK)
+                                : read_burst(8'd9, address_of(120, set, 2), 0, 6, BURST_INCR);
+            line = line_of(address_of(112 + (offset + 3) % 4, set, 2));
+            partner = line_of(address_of(112 + (offset + 4) % 4, set, 2));
         end
         else begin
             hold_line(line);
@@ -308,11 +311,12 @@ task automatic retire_sweep(int variant);
         handshake = now + 2;
         issue(second, 2);
         release_line(line, handshake + offset);
+        release_line(partner, handshake + offset);
 
-        // R order keeps the fifth read behind the three held ways, so only its request is awaited here.
+        // R order keeps the fifth line behind the reads still held, so only its request is awaited here.
         if (variant == 2) begin
             wait_busy(line_of(address_of(120, set, 2)), 400, $sformatf("full set at offset %0d", offset));
-            for (int way = 1; way < 4; way++) release_line(line_of(address_of(112 + way, set, 2)), now);
+            for (int way = 0; way < 4; way++) release_line(line_of(address_of(112 + way, set, 2)), now);
         end
         wait_finished(second, 400, $sformatf("retire sweep %0d at offset %0d", variant, offset));
         if (second.accept_edge != handshake)
@@ -322,7 +326,7 @@ task automatic retire_sweep(int variant);
 endtask
 
 task automatic same_id_writes_behind_parked();
-    for (int offset = 0; offset <= 9; offset++) begin
+    for (int offset = 0; offset <= 11; offset++) begin
         logic [51:0] address = address_of(72, 40 + offset, 3);
         line_address_t line = line_of(address);
         Burst last;
@@ -330,21 +334,145 @@ task automatic same_id_writes_behind_parked();
         issue(line_write(8'd3, address, FULL_MASK));
         wait_busy(line, 100, "same-ID writes");
         issue(line_write(8'd3, address, offset % 2 ? partial_mask() : FULL_MASK));
+        if (offset >= 6) begin
+            issue(read_burst(8'd3, address, 0, 6, BURST_INCR));
+            issue(line_write(8'd5, address, partial_mask()));
+        end
         wait_cycles(8);
         release_line(line, now + 2);
         last = line_write(8'd3, address, offset % 3 == 0 ? partial_mask() : FULL_MASK);
-        issue(last, 2 + offset);
+        issue(last, 2 + offset % 6);
+        if (offset >= 6) issue(read_burst(8'd3, address, 0, 6, BURST_INCR), 3 + offset % 6);
         wait_finished(last, 400, "same-ID writes");
         wait_quiet(400, "same-ID writes");
     end
 endtask
 
+// A line of one set retires while lines of another set of the same bank stay busy in the same ways.
+task automatic retire_in_other_set();
+    for (int bank = 0; bank < 4; bank++) begin
+        for (int ways = 1; ways <= 4; ways += 3) begin
+            Burst later;
+            for (int way = 0; way < ways; way++) begin
+                hold_line(line_of(address_of(224 + way, 20 + ways, bank)));
+                hold_line(line_of(address_of(232 + way, 30 + ways, bank)));
+                issue(read_burst(8'(way), address_of(224 + way, 20 + ways, bank), 0, 6, BURST_INCR));
+                issue(line_write(8'(way), address_of(232 + way, 30 + ways, bank), FULL_MASK));
+                wait_busy(line_of(address_of(224 + way, 20 + ways, bank)), 100, "other set");
+                wait_busy(line_of(address_of(232 + way, 30 + ways, bank)), 100, "other set");
+            end
+            for (int way = 0; way < ways; way++) release_line(line_of(address_of(232 + way, 30 + ways, bank)), now);
+            wait_cycles(20);
+            later = read_burst(8'd7, address_of(224 + ways - 1, 20 + ways, bank), 0, 6, BURST_INCR);
+            issue(later);
+            issue(line_write(8'd7, address_of(224, 20 + ways, bank), FULL_MASK));
+            wait_cycles(40);
+            for (int way = 0; way < ways; way++) release_line(line_of(address_of(224 + way, 20 + ways, bank)), now);
+            wait_finished(later, 400, "other set");
+            wait_quiet(400, "other set");
+        end
+    end
+endtask
+
+// Same-line writes W1, W2 and W3 behind an outstanding W0, with W0's retire swept across their lookups.
+task automatic write_retire_sweep();
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+        for (int offset = -2; offset <= 8; offset++) begin
+            logic [51:0] address = address_of(240 + spacing, offset + 2, offset & 3);
+            line_address_t line = line_of(address);
+            Burst last;
+            int handshake;
+            hold_line(line);
+            issue(line_write(8'd6, address, FULL_MASK));
+            wait_busy(line, 100, "write retire sweep");
+            wait_cycles(6);
+            handshake = now + 2;
+            issue(line_write(8'd6, address, offset % 2 ? partial_mask() : FULL_MASK), 2);
+            issue(line_write(8'd6, address, FULL_MASK), 2 + spacing);
+            last = line_write(8'd6, address, spacing == 2 ? partial_mask() : FULL_MASK);
+            issue(last, 2 + (offset > spacing ? offset : spacing + 1));
+            release_line(line, handshake + offset);
+            wait_finished(last, 400, $sformatf("write retire sweep %0d at offset %0d", spacing, offset));
+            wait_quiet(400, "write retire sweep");
+        end
+    end
+endtask
+
+// Three same-ID writes woken together, with the retire of the first to replay swept by the home's latency.
+task automatic woken_writes_sweep();
+    for (int latency = 0; latency <= 8; latency++) begin
+        logic [51:0] address = address_of(248, latency, latency % 4);
+        line_address_t line = line_of(address);
+        Burst last;
+        hold_line(line);
+        issue(line_write(8'd4, address, FULL_MASK));
+        wait_busy(line, 100, "woken writes");
+        issue(line_write(8'd4, address, FULL_MASK));
+        issue(line_write(8'd4, address, partial_mask()));
+        last = line_write(8'd4, address, FULL_MASK);
+        issue(last);
+        wait_cycles(30);
+        home_latency_min = latency;
+        home_latency_max = latency;
+        release_line(line, now);
+        wait_finished(last, 400, $sformatf("woken writes at latency %0d", latency));
+        wait_quiet(400, "woken writes");
+        home_latency_min = 2;
+        home_latency_max = 2;
+    end
+endtask
+
+// The queue near its limit takes a park from L2 and parks of a new read and write of a line in the same cycle.
+task automatic queue_limit_parks();
+    logic [31:0] status;
+    int plateau;
+    logic [51:0] held_address = address_of(250, 1, 1);
+    logic [51:0] other_address = address_of(251, 2, 1);
+
+    // Plateau of the queue
+    hold_line(line_of(held_address));
+    issue(read_burst(8'd0, held_address, 0, 6, BURST_INCR));
+    wait_busy(line_of(held_address), 100, "queue limit");
+    for (int i = 1; i <= 40; i++) issue(read_burst(8'(i), held_address, 0, 6, BURST_INCR));
+    wait_cycles(150);
+    register_read(REG_STATUS, status);
+    plateau = int'(status[13:8]);
+    release_line(line_of(held_address), now);
+    wait_quiet(2000, "queue limit plateau");
+
+    for (int fill = plateau - 3; fill <= plateau; fill++) begin
+        for (int lead = 0; lead <= 3; lead++) begin
+            hold_line(line_of(held_address));
+            hold_line(line_of(other_address));
+            issue(read_burst(8'd0, held_address, 0, 6, BURST_INCR));
+            issue(read_burst(8'd1, other_address, 0, 6, BURST_INCR));
+            wait_busy(line_of(held_address), 100, "queue limit");
+            wait_busy(line_of(other_address), 100, "queue limit");
+            for (int i = 0; i < fill - 1; i++) issue(read_burst(8'(2 + i % 4), held_address, 0, 6, BURST_INCR));
+            wait_cycles(80);
+            issue(read_burst(8'd7, other_address, 0, 6, BURST_INCR), 2);
+            issue(read_burst(8'd8, held_address, 0, 6, BURST_INCR), 2 + lead);
+            issue(line_write(8'd9, held_address, FULL_MASK), 2 + lead);
+            wait_cycles(40);
+            register_read(REG_STATUS, status);
+            if (status[13:8] > 32) fail($sformatf("queue limit: REPLAY_COUNT %0d", status[13:8]));
+            release_line(line_of(held_address), now);
+            release_line(line_of(other_address), now);
+            wait_quiet(3000, $sformatf("queue limit at fill %0d lead %0d", fill, lead));
+        end
+    end
+endtask
+
 task automatic test_conflict();
-    watchdog_limit = edges + 14000;
+    watchdog_limit = edges + 40000;
     same_line_conflicts();
     full_replay_queue();
     for (int variant = 0; variant < 4; variant++) retire_sweep(variant);
     same_id_writes_behind_parked();
+    retire_in_other_set();
+    write_retire_sweep();
+    woken_writes_sweep();
+    queue_limit_parks();
     finish_test("conflict");
 endtask
 
@@ -354,6 +482,7 @@ task automatic snoop_after_completion_sweep();
     home_latency_max = 3;
     completion_spread = 2;
     completion_shuffle = 1;
+    other_agent_writes = 1;
     for (int delay = 0; delay < 18; delay++) begin
         logic [51:0] address = address_of(128, delay, delay % 4);
         Burst write = line_write(8'(delay), address, partial_mask());
@@ -389,6 +518,7 @@ task automatic snoop_owned_lines();
         if (!owner.copy_back_seen || owner.copy_back_state != STATE_I)
             fail("CopyBackWrData after SnpRespData does not carry state I");
     end
+    other_agent_writes = 0;
 endtask
 
 task automatic snoop_unowned_requests();
@@ -436,12 +566,28 @@ task automatic expect_data_flit(int from, logic [3:0] opcode, logic dataid, stri
                        data_log[from].opcode, data_log[from].txnid, data_log[from].dataid, opcode, dataid));
 endtask
 
+task automatic wait_full_credits(int channel);
+    int waited = 0;
+    while (bridge_credits[channel] != CREDIT_LIMIT && waited < 200) begin
+        @(posedge clk);
+        waited++;
+    end
+    if (bridge_credits[channel] != CREDIT_LIMIT)
+        fail($sformatf("bridge holds %0d credits on channel %0d at rest", bridge_credits[channel], channel));
+endtask
+
 task automatic starve_channel(int channel);
-    int flits_before = flits_sent[channel];
+    int flits_before;
+    wait_full_credits(channel);
+    flits_before = flits_sent[channel];
     grant_allowance[channel] = 0;
     case (channel)
         REQ: for (int i = 0; i < 20; i++) issue(read_burst(8'(i), address_of(140, i, i % 4), 0, 6, BURST_INCR));
-        RSP: for (int i = 0; i < 24; i++) plan_snoop(line_of(address_of(141, i, i % 4)), OP_SNP_SHARED);
+        RSP: begin
+            for (int i = 0; i < 24; i++) plan_snoop(line_of(address_of(141, i, i % 4)), OP_SNP_SHARED);
+            wait_cycles(60);
+            for (int i = 0; i < 3; i++) issue(line_write(8'(i), address_of(146, i, i), partial_mask()));
+        end
         default: for (int i = 0; i < 12; i++) issue(line_write(8'(i), address_of(142, i, i % 4), FULL_MASK));
     endcase
     wait_cycles(120);
@@ -481,8 +627,8 @@ task automatic last_data_credit();
     wait_cycles(10);
 
     // Credits used up mid-line
+    wait_full_credits(DAT);
     grant_allowance[DAT] = 0;
-    if (bridge_credits[DAT] != CREDIT_LIMIT) fail($sformatf("last data credit: bridge holds %0d DAT credits", bridge_credits[DAT]));
     from = data_log.size();
     for (int i = 0; i < 10; i++) issue(line_write(8'(16 + i), address_of(151, i, i % 4), FULL_MASK));
     wait_cycles(120);
@@ -522,8 +668,7 @@ task automatic credit_overflow();
     int flits_before;
     register_write(REG_ERROR, 32'hFFFF_FFFF);
     for (int channel = 0; channel < 3; channel++) begin
-        if (bridge_credits[channel] != CREDIT_LIMIT)
-            fail($sformatf("credit overflow: bridge holds %0d credits on channel %0d", bridge_credits[channel], channel));
+        wait_full_credits(channel);
         extra_grants[channel] = 1;
         wait_cycles(20);
         register_expect(REG_ERROR, 32'h1 << ERROR_CREDIT_OVERFLOW, 32'hFFFF_FFFF, "credit overflow");
@@ -596,7 +741,7 @@ task automatic reset_after_drain();
     reset_models_with_core = 0;
     set_core_reset(1);
     drain_blocks_address = 0;
-    wait_cycles(10);
+    wait_cycles(12);
     first_read = read_burst(8'd3, address, 0, 6, BURST_INCR);
     first_write = line_write(8'd4, address_of(160, 2, 2), FULL_MASK);
     issue(first_read);
@@ -623,7 +768,7 @@ task automatic reset_in_traffic(int iteration);
     if (core_quiet()) fail("reset in traffic: traffic finished before the reset");
 
     set_core_reset(1);
-    wait_cycles(6 + iteration);
+    wait_cycles(12 + iteration);
     first_read = read_burst(8'd1, address_of(170 + iteration, 0, 0), 0, 6, BURST_INCR);
     first_write = write_burst(8'd2, address_of(170 + iteration, 1, 3), 1, 6, BURST_INCR, 50);
     issue(first_read);
@@ -755,6 +900,7 @@ task automatic test_registers();
     bit abandoned;
     logic [51:0] address = address_of(200, 1, 1);
     line_address_t line = line_of(address);
+    Burst held;
     watchdog_limit = edges + 10000;
 
     // RESET VALUES
@@ -824,6 +970,22 @@ task automatic test_registers();
     register_read(REG_PARK_COUNT, result);
     if (result < 3) fail($sformatf("PARK_COUNT %0d after three parked reads", result));
 
+    // IDLE WITH WORK IN THE AXI PORT
+    response_ready_percent = 0;
+    issue(line_write(8'd9, address_of(203, 0, 0), FULL_MASK));
+    issue(read_burst(8'd9, address_of(203, 1, 1), 0, 6, BURST_INCR));
+    wait_cycles(80);
+    register_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_IDLE, "STATUS.IDLE with B and R waiting");
+    response_ready_percent = 100;
+    wait_quiet(200, "B and R waiting");
+    held = write_burst(8'd10, address_of(203, 2, 2), 1, 6, BURST_INCR, 0);
+    issue(held);
+    held.data_not_before = 32'h7FFF_FFFF;
+    wait_cycles(80);
+    register_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_IDLE, "STATUS.IDLE with W beats outstanding");
+    held.data_not_before = now;
+    wait_quiet(200, "W beats outstanding");
+
     // SNOOP_COUNT
     for (int i = 0; i < 5; i++) plan_snoop(line_of(address_of(202, i, i % 4)), OP_SNP_SHARED, 2 * i);
     wait_quiet(200, "snoop count");
@@ -883,6 +1045,30 @@ task automatic test_random();
         random_burst();
         wait_cycles(random_below(12));
         if (agent_queue_depth() > 24) wait_cycles(40);
+    end
+    wait_quiet(10000, "random");
+
+    // DENSE SNOOPS
+    for (int i = 0; i < 100; i++) begin
+        random_burst();
+        for (int j = 0; j < 2; j++)
+            plan_snoop(line_of(address_of(256 + random_below(6), 5 + random_below(2), random_below(4))),
+                       chance(50) ? OP_SNP_UNIQUE : OP_SNP_SHARED, random_below(4));
+        wait_cycles(random_below(5));
+        if (agent_queue_depth() > 24) wait_cycles(30);
+    end
+    wait_quiet(10000, "random with dense snoops");
+
+    // DEEP OUTSTANDING
+    address_valid_percent = 100;
+    data_valid_percent = 100;
+    home_latency_min = 80;
+    home_latency_max = 160;
+    for (int i = 0; i < 150; i++) begin
+        logic [51:0] address = address_of(300 + i / 16, i % 16, i % 4);
+        if (i % 5 == 0) issue(line_write(8'(i % 8), address, partial_mask()));
+        else if (i % 5 == 1) issue(line_write(8'(i % 8), address, FULL_MASK));
+        else issue(read_burst(8'(i % 8), address, 0, 6, BURST_INCR));
     end
     finish_test("random", 10000);
 endtask

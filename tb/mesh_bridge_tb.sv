@@ -4,9 +4,9 @@ module mesh_bridge_tb;
 
     // PORTS
     logic         clk = 0;
-    logic         rst_n = 0;
+    logic         rst_n = 1;
     logic         reg_clk = 0;
-    logic         reg_rst_n = 0;
+    logic         reg_rst_n = 1;
 
     logic         axi_awvalid = 0;
     logic         axi_awready;
@@ -255,13 +255,15 @@ module mesh_bridge_tb;
         wait_quiet(limit, what);
         check_settled(what);
         check_memory(what);
-        register_expect(REG_STATUS, 32'h1, 32'h0000_3F13, {what, " STATUS at rest"});
+        register_expect(REG_STATUS, 32'h1, 32'hFFFF_FFFF, {what, " STATUS at rest"});
     endtask
 
+    // Both resets fall after time zero, so asynchronous resets see an edge before the first clock edge.
     task automatic start_bench();
+        #(period_ns / 4.0);
         rst_n = 0;
         reg_rst_n = 0;
-        wait_cycles(8);
+        wait_cycles(12);
         set_register_reset(0);
         set_core_reset(0);
         wait_cycles(40);

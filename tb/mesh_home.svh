@@ -25,6 +25,7 @@ int completion_spread = 0;        // extra cycles between the messages of one co
 bit completion_shuffle = 0;           // CompData flits in either order, Comp before or after data
 int delivery_delay_max = 0;       // bridge data reaches the home memory this much later
 int home_send_percent = 100;
+bit other_agent_writes = 0;       // the agent behind a SnpUnique writes the whole line
 
 // CREDIT STATE
 int bridge_credits[3] = '{default: 0};            // transmit credits the bridge holds (REQ, RSP, DAT)
@@ -196,6 +197,15 @@ function automatic void take_receive_credits();
     end
 endfunction
 
+// The expected memory follows this write only where no later write of the bridge to the line is pending.
+function automatic void other_agent_write(Snoop snoop);
+    line_t data;
+    if (!other_agent_writes || snoop.opcode != OP_SNP_UNIQUE) return;
+    data = random_line();
+    memory[snoop.line] = data;
+    expected_memory[snoop.line] = data;
+endfunction
+
 // BRIDGE DATA FLITS
 function automatic void check_copy_back_state(MeshRequest request, logic [1:0] state);
     bit snoop_waiting = 0;
@@ -226,6 +236,7 @@ function automatic void open_bridge_line();
         OP_NON_COPY_BACK_WR_DATA: begin
             if (!request_by_dbid.exists(mesh_dat_tx_txnid) || request_by_dbid[mesh_dat_tx_txnid].opcode != OP_WRITE_UNIQUE_FULL)
                 fail($sformatf("NonCopyBackWrData with ID %02h and no WriteUniqueFull DBID", mesh_dat_tx_txnid));
+            if (mesh_dat_tx_state !== STATE_I) fail($sformatf("NonCopyBackWrData state %0d, expected I", mesh_dat_tx_state));
         end
         OP_COPY_BACK_WR_DATA: begin
             if (!request_by_dbid.exists(mesh_dat_tx_txnid) || !request_by_dbid[mesh_dat_tx_txnid].write_back)
@@ -276,12 +287,15 @@ function automatic void close_bridge_line();
             if (line_data !== snoop.owner.merged) fail($sformatf("SnpRespData of line %h differs from the merged line", snoop.line));
             snoop.owner.snoop_data = 1;
             schedule_delivery(snoop.owner, snoop.line, line_data, 1, 0);
+            deliver_data();
+            other_agent_write(snoop);
         end
         OP_NON_COPY_BACK_WR_DATA: begin
             MeshRequest request;
             if (!request_by_dbid.exists(data_open_txnid)) return;
             request = request_by_dbid[data_open_txnid];
             if (line_data !== request.write_line.data) fail($sformatf("NonCopyBackWrData of line %h differs from the AXI write", request.line));
+            if (mesh_dat_tx_state !== STATE_I) fail($sformatf("NonCopyBackWrData state %0d, expected I", mesh_dat_tx_state));
             retire_write(request);
             schedule_delivery(request, request.line, line_data, 1, 1);
         end
@@ -345,6 +359,7 @@ function automatic void take_bridge_response();
                 fail($sformatf("snoop of owned line %h answered SnpResp without data", snoop.line));
             if (snoop_answer_limit > 0 && now - snoop.sent_edge > snoop_answer_limit)
                 fail($sformatf("SnpResp for line %h took %0d cycles", snoop.line, now - snoop.sent_edge));
+            other_agent_write(snoop);
         end
         OP_COMP_ACK: begin
             MeshRequest request;
@@ -357,6 +372,7 @@ function automatic void take_bridge_response();
                 fail($sformatf("CompAck with ID %02h before the whole completion or twice", mesh_rsp_tx_txnid));
                 return;
             end
+            if (mesh_rsp_tx_state !== STATE_UD) fail($sformatf("CompAck state %0d, expected UD", mesh_rsp_tx_state));
             request.acked = 1;
             request.write_line.done = 1;
             owned_lines[request.line] = request;
@@ -471,14 +487,14 @@ function automatic void queue_completion(MeshRequest request, bit with_comp);
         int data_slots[2];
         int next = 0;
         for (int i = 0; i < 3; i++) if (i != comp_slot) data_slots[next++] = slot[i];
-        queue_flit(request, 0, OP_COMP, 0, STATE_UC, slot[comp_slot]);
-        queue_flit(request, 1, OP_COMP_DATA, 1'(first_half), STATE_UC, data_slots[0]);
-        queue_flit(request, 1, OP_COMP_DATA, 1'(1 - first_half), STATE_UC, data_slots[1]);
+        queue_flit(request, 0, OP_COMP, 0, 2'(random_word()), slot[comp_slot]);
+        queue_flit(request, 1, OP_COMP_DATA, 1'(first_half), 2'(random_word()), data_slots[0]);
+        queue_flit(request, 1, OP_COMP_DATA, 1'(1 - first_half), 2'(random_word()), data_slots[1]);
         request.completion_left = 3;
     end
     else begin
-        queue_flit(request, 1, OP_COMP_DATA, 1'(first_half), STATE_I, slot[0]);
-        queue_flit(request, 1, OP_COMP_DATA, 1'(1 - first_half), STATE_I, slot[1]);
+        queue_flit(request, 1, OP_COMP_DATA, 1'(first_half), 2'(random_word()), slot[0]);
+        queue_flit(request, 1, OP_COMP_DATA, 1'(1 - first_half), 2'(random_word()), slot[1]);
         request.completion_left = 2;
     end
 endfunction
