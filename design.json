@@ -68,7 +68,8 @@
     ],
     "data": [
       "tests/cases/bursts.hex"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/reference.py",

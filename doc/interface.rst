@@ -175,7 +175,7 @@ Flows
 
 The bridge assumes two things of the home. It never snoops a line for another agent between sending the completion of the bridge's ReadUnique and receiving the bridge's CompAck. It orders a request behind an earlier write to the same line whose data it still awaits.
 
-The data flits of one line leave on consecutive flits of the DAT channel, data ID 0 first, and lines never interleave, though a flit may wait for a credit. SnpRespData goes ahead of waiting write data at a line boundary.
+The data flits of one line leave on consecutive flits of the DAT channel, data ID 0 first, and lines never interleave, though a flit may wait for a credit. SnpRespData goes ahead of waiting write data at a line boundary. A snoop whose answer is not ready yet (its tracker lookup takes three cycles) does not hold back write data that is, so the CopyBackWrData of an owned line can leave with state UD a few cycles before the SnpRespData of a snoop to that line that arrived earlier. Both carry the same merged line.
 
 Credits
 ~~~~~~~
