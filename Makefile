@@ -118,6 +118,17 @@ ci-flow: $(RESULTS)/3_place.odb
 	STAGE_INPUT=$< $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/early
 
+# SCAN SHIFT AND SLVT SHARE
+CHECK_INPUT ?= $(RESULTS)/6_final.odb
+SCAN_CHAINS ?= $(dir $(CHECK_INPUT))scan_chains.txt
+.PHONY: scan-shift slvt-share
+scan-shift: $(CHECK_INPUT)
+	scripts/scan_shift.sh $< $(SCAN_CHAINS)
+
+slvt-share: $(CHECK_INPUT)
+	@mkdir -p $(LOGS)
+	STAGE_INPUT=$< $(OPENROAD) -log $(LOGS)/slvt_share.log scripts/slvt_share.tcl
+
 # FUNCTION CHECKS
 .PHONY: ci function xcheck reference
 SIGNOFF_JOBS ?= 6
