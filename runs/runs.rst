@@ -37,3 +37,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      -
      - 25,156
      - :doc:`r02_first_placement`
+   * - r03
+     - bench and mutants
+     - 6e7121b
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r03_mutants`

@@ -1,0 +1,48 @@
+# mesh_bridge
+
+`mesh_bridge` connects one AXI4 agent (512-bit data, 52-bit addresses) to one stop of the processor's coherent mesh (request, snoop, response and data channels with 256-bit data flits). It splits bursts into 64-byte line requests, keeps two requests to one line apart in a hazard tracker with a replay queue, buffers write lines and packs them into flits against credits, and joins returning data, responses and partial-write bytes into completions. It is one flat ASAP7 block at 1.06 GHz with 21 SRAM macros, placed as a 4:1 strip between the mesh stop (north) and the agent (south).
+
+LAYOUT_PICTURE
+
+## Status
+
+Revision A0 is **not signed off**. The RTL is complete and passes its bench, and the flow runs from synthesis through placement on the designed floorplan. Placed setup timing misses the clock by far, because of logic depth in the RTL that is being restructured, and the clock tree, routing, GDS and the full sign-off run have not been done on the real design yet. Revision B0 (the two metal-only changes) has not been started. Every open item is in `signoff/pending`.
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, signoff `--only design,bench` | 63cca16 |
+| Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload` | 63cca16 |
+| Read request latency | at most 6 cycles | 5 | bench `latency` | 63cca16 |
+| Bench runs | all pass | 10 of 10 | signoff `--only design,bench` | 63cca16 |
+| Mutants caught | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 95% (19 of 20) | r03 | 6e7121b |
+| Cells | about 50,000 (estimate) | 94,825 mapped at REPLAY_DEPTH 8 | r01 | 627daac |
+| Placed setup WNS at SS | -47 ps at placement, 0 at sign-off | -1.40 ns | r02 | 3a69cd9 |
+| Utilization | 46% | 46% by construction of the outline | r02 | 3a69cd9 |
+| Hold at SS and FF | 0 | not yet run | | |
+| SLVT share | at most 25% of cells | about 8% after synthesis | r01 | 627daac |
+| Static IR drop | at most 3% per rail | not yet run | | |
+| Port-register skew | within 47 ps of the mean | not yet run | | |
+| Clock slew at TT | at most 60 ps | not yet run | | |
+
+## Tools
+
+The project needs the installed tools of the `chip` machine: Yosys (with `read_slang`), OpenROAD, OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout, rumur (Debian package, for `make model`) and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/mesh_bridge.toml` is signed off.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: reference-model tests, four-state reset check, `signoff --only lock,design,bench,mutants`, synthesis through placement with the placed-database and floorplan checks, and `signoff --early` on the placed database. `.ci/run` installs what it needs and calls it. |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | One flow stage each; a stage is redone when the content of its inputs changes. Databases go to `build/mesh_bridge/`. |
+| `make model` | The two Murphi models (outside CI, about seven minutes). |
+| `make xcheck` | The four-state reset simulation in Icarus. |
+| `signoff run signoff/mesh_bridge.toml` | The full sign-off, once a routed database and GDS exist. |
+
+## Layout of the repository
+
+- `rtl/` the RTL, one module per file, and `sim/` the behavioural models of the macros and the clock-gate cell
+- `tb/` the self-checking bench, `model/` the reference model and the Murphi models, `tests/` the project's own tests and cases
+- `constraints/` one SDC per mode (`func`, `shift`), `flow/` the flow scripts by stage, `scripts/` the project's own checks
+- `signoff/` the sign-off configuration, the locked limits and the pending list
+- `doc/` the specification, the interface note, the design review and the integration notes
+- `runs/` the table of runs and a record of each run that decided something
