@@ -47,3 +47,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      -
      -
      - :doc:`r03_mutants`
+   * - r04
+     - placement
+     - e268103
+     - -0.468
+     - -2,823
+     -
+     -
+     -
+     - 26,951
+     - :doc:`r04_placement`
