@@ -1,7 +1,7 @@
 r04: placement on the derived outline
 =====================================
 
-This run placed the RTL of commit e268103 (replay depth 16, per-unit reset copies) with the scripts of flow/ as they stood before commit 477a3fb's successors: floorplan, power grid, global placement, scan stitching, spare groups, repair and detailed placement. The picture is ``r04_placement.png``.
+This run placed the RTL of commit e268103 (replay depth 16, per-unit reset copies) with the flow scripts of commit 477a3fb: floorplan, power grid, global placement, scan stitching, spare groups, repair and detailed placement. The picture is ``r04_placement.png``.
 
 .. code-block:: text
 
