@@ -1,7 +1,7 @@
 Mesh bridge design review
 =========================
 
-Before design work began, the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and recomputed its budgets, and they reported only faults that they could show with a failing case. Every fix below is in Mesh bridge specification. A cover marked planned has not run yet, and its result will be recorded in the table of runs.
+Before design work began, the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and recomputed its budgets, and they reported only faults that they could show with a failing case. Every fix below is in Mesh bridge specification. A cover marked planned has not run yet. Results of the covers that have run are in the table of runs (runs r03 and r04) and in the specification, section Protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -16,27 +16,27 @@ Before design work began, the plan was reviewed by reviewers who had no part in 
      - A write to line X retires while a read of X is in L0. L0 copied the valid bit before it cleared, L1 parks the read, and the wake has already passed, so the read and all later R beats hang. A retire during L2, and a retire in the set of a read parked on a full set, fail the same way.
      - serious
      - Valid bits are read in L1 with the retire of the same cycle applied, and each stage from L1 to the queue write compares each retire, so the request enters the queue already woken.
-     - Tracker pipeline model (``model/tracker_pipeline.m``, ``make model``), planned. Bench run ``conflict``, a retire in the L0, L1 and L2 cycle of a conflicting read, planned.
+     - Tracker pipeline model (``model/tracker_pipeline.m``, ``make model``): passes, and fails with each rule removed. Bench run ``conflict``, a retire in the L0, L1 and L2 cycle of a conflicting request and the model's counterexamples T1 to T3: passes.
    * - R2
      - W1 (ID 3, line X) is parked. X retires, the woken W1 is held off by the bank rule, and a new W2 (ID 3, line X) finds X free and allocates. The two writes reach the mesh in reverse order and memory keeps the older data of W1. A request parked on a full set can also lose the freed way again and again.
      - serious
      - A new request whose line matches a parked entry parks behind it without a lookup. Woken entries go ahead of new requests.
-     - The message model and the tracker pipeline model (``make model``) check order, planned. Bench run ``conflict``, same-ID writes behind a parked request with memory and B order checked, planned.
+     - The message model and the tracker pipeline model (``make model``) check order: pass. Bench run ``conflict``, same-ID writes behind a parked request with memory and B order checked, and counterexamples T4 to T7: passes.
    * - R3
      - Single-line reads at A and A+64 and writes at B and B+64 (A and B 256-byte aligned) arrive as pairs in bank 0 and then bank 1. One new-request input and the bank rule give 3 cycles a pair, 22.6 GB/s each way against 33.9 GB/s.
      - serious
      - Separate read and write candidates, and up to two lookups a cycle in different banks.
-     - Bench run ``workload``, reads and writes in the same bank phase with snoops, both FIGURE lines at most 2.0 cycles per line, planned.
+     - Bench run ``workload``, reads and writes in the same bank phase with snoops: 2.0 cycles per line each way.
    * - R4
      - The data flits and Comp of a partial write have arrived and the merge waits for the write buffer. A snoop to X is answered SnpResp in state I as for an unowned line, and the bridge then merges into stale data and writes it back over the data of the new owner.
      - serious
      - The bridge owns the line from the completion and sends CompAck only after the merged line is written into the merger slot.
-     - Message model (``make model``), planned. Bench run ``snoop_window``, a snoop in each cycle of the window with a home model that honours CompAck, memory checked, planned.
+     - Message model (``model/mesh_messages.m``, ``make model``): passes, and loses data with CompAck before the merge. Bench run ``snoop_window``, a snoop in each cycle of the window with a home model that honours CompAck, memory checked, and counterexample M2: passes.
    * - R5
      - ``rst_n`` asserts while the bridge holds a snoop or owes write data, and the home waits forever. Credits returned in the first cycle after release reach a mesh stop that is still in reset.
      - serious
      - A drain bit and an idle status before a core reset of the bridge alone. A core reset with work outstanding also resets the agent and the mesh stop. Receive credits start 16 cycles after release.
-     - Bench run ``core_reset``, idle after a drain and in mid-traffic, an access in the first cycle after release, the credit start, planned.
+     - Bench run ``core_reset``, idle after a drain and in mid-traffic, an access in the first cycle after release, the credit start: passes.
    * - R6
      - The spares cannot build change (b). A spare flop behind a register-write clock gate misses sets, the SDFH has no reset pin, and a read-data bit that no A0 register drives is removed in the ``reg_clk`` domain, which had no spares.
      - serious
@@ -51,7 +51,7 @@ Before design work began, the plan was reviewed by reviewers who had no part in 
      - The core raises its acknowledge, ``rst_n`` asserts, and ``reg_port`` still passes the acknowledge with reset data.
      - minor
      - ``reg_port`` holds requests unacknowledged while its synchronized copy of the core reset is asserted.
-     - Bench run ``reg_reset``, ``rst_n`` in each phase of a register handshake, planned.
+     - Bench run ``reg_reset``, ``rst_n`` in each phase of a register handshake: passes.
    * - R9
      - An SRAM clock offset of 60 ps set at SS is about 35 ps at FF, against 55 ps of SRAM hold at all corners.
      - minor
@@ -61,12 +61,12 @@ Before design work began, the plan was reviewed by reviewers who had no part in 
      - 18,500 um2 in a core of 405 x 101 um is already 45.2% before scan, clock tree and repair add their cells.
      - minor
      - The core is sized for 20% growth, about 417 x 104 um.
-     - Utilization figure of ``scripts/check_floorplan`` at each stage, planned. Outline fixed at RTL freeze from the measured area, planned.
+     - Utilization of the placed database, 46% in a core derived from the measured area (run r04). The check at later stages and the outline fixed at RTL freeze are planned.
    * - R11
      - Bands of 30, 170 and 150 um fill 350 um of a 405 um core.
      - minor
      - The data band, which carries most AXI pins, takes the rest of the width.
-     - Floorplan picture in ``runs/``, planned.
+     - Floorplan picture in ``runs/`` (run r04): the data band takes the rest of the width.
    * - R12
      - The port budgets inside the block left out port-register skew and flop timing.
      - minor
