@@ -97,6 +97,9 @@ set gate_group_span 20.0
 set gate_master [$db findMaster ICGx2_ASAP7_75t_[lindex $vt_flavours 0]]
 
 proc bisect {iterms} {
+    if {[llength $iterms] < 2} {
+        return [list $iterms]
+    }
     set points [lmap iterm $iterms {list $iterm {*}[location $iterm]}]
     set xs [lsort -real [lmap point $points {lindex $point 1}]]
     set ys [lsort -real [lmap point $points {lindex $point 2}]]
@@ -258,11 +261,10 @@ proc mean_arrival {pins corner} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Clock pins below a net down to the first gate: every input pin, the registers and the gates.
+# Clock pins below a net, down to the first gate: every input pin and the registers among them.
 proc walk_tree {net} {
     set pins {}
     set registers {}
-    set gates {}
     set queue [list $net]
     while {[llength $queue]} {
         set queue [lassign $queue net]
@@ -271,21 +273,19 @@ proc walk_tree {net} {
                 continue
             }
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
+            set master [$inst getMaster]
             lappend pins $iterm
-            if {[string match BUF* $master]} {
+            if {[string match BUF* [$master getName]]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend queue $output
                 }
-            } elseif {[string match ICG* $master]} {
-                lappend gates $inst
-            } elseif {![[$inst getMaster] isBlock]} {
+            } elseif {![string match ICG* [$master getName]] && ![$master isBlock]} {
                 lappend registers [sta_pin $iterm]
             }
         }
     }
-    return [dict create pins $pins registers $registers gates $gates]
+    return [dict create pins $pins registers $registers]
 }
 
 # Moves a pin onto the nearby tree net whose arrival best meets the target at each corner given.
@@ -411,20 +411,7 @@ foreach driver $tap_drivers {
         set stage_delay [expr {[clock_arrival [sta_pin [$driver findITerm Y]] slow] - $before}]
         incr count
     }
-
-    # The tap's own size trims what a whole stage cannot.
-    set best ""
-    foreach master $clock_buffers {
-        replace_cell [sta::find_instance [$driver getName]] [lindex [get_lib_cells */$master] 0]
-        sta::find_timing
-        set shortfall [expr {$region_target - [clock_arrival [sta_pin [$driver findITerm Y]] slow] - [dict get $region_insertion $driver]}]
-        if {$best eq "" || abs($shortfall) < abs([lindex $best 1])} {
-            set best [list $master $shortfall]
-        }
-    }
-    lassign $best master shortfall
-    replace_cell [sta::find_instance [$driver getName]] [lindex [get_lib_cells */$master] 0]
-    puts [format "Clock: tap %s, %d delay stages, %s, %.1f ps short at SS" [$driver getName] $count $master $shortfall]
+    puts [format "Clock: tap %s, %d delay stages, %.1f ps short at SS" [$driver getName] $count $shortfall]
 }
 
 # CLOCK GATES
@@ -460,8 +447,8 @@ estimate_parasitics -placement
 # SRAM CLOCKS
 # The SRAM inputs need 55 ps of hold at every corner. Each SRAM gets its own clock buffer, since a
 # clock pin loads 25 fF. The buffer joins the tree net within 60 um that brings the SRAM clock that
-# much ahead of the register mean at FF, where the offset is smallest (at SS it comes out near 90 ps),
-# and moves beside the pin it joins, so the long wire is its own.
+# much ahead of the register mean at FF, where the offset is smallest (at SS it comes out near 90 ps).
+# It then moves beside the pin it joins, so the long wire is its own, and is hung once more from there.
 set sram_lead 55.0
 set sram_driver_master [$db findMaster BUFx8_ASAP7_75t_[lindex $vt_flavours 0]]
 set register_pins [lmap pin [all_registers -clock clk -clock_pins -edge_triggered] {
@@ -492,6 +479,8 @@ dict for {inst driver} $sram_drivers {
     lassign [hang [$driver findITerm A] $sinks $bins 60.0 $target] - x y
     lassign [free_location $x $y] x y
     $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    estimate_parasitics -placement
+    hang [$driver findITerm A] $sinks $bins 20.0 $target
 }
 estimate_parasitics -placement
 

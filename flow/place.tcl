@@ -5,14 +5,17 @@ set output_dir [file dirname $::env(STAGE_OUTPUT)]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # GLOBAL PLACEMENT
-# The scan_en tree is clustered on the initial placement, ahead of the timing-driven passes.
+# The scan_en tree is first clustered on the initial placement, ahead of the timing-driven
+# passes, and again on the final one.
 global_placement -skip_nesterov_place
 buffer_scan_enable
-global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density \
+    -timing_driven_net_reweight_overflow {30}
 write_db $output_dir/3_1_gpl.odb
 
 # SCAN CHAINS
 stitch_scan_chains $output_dir/scan_chains.txt
+buffer_scan_enable
 
 # SPARES
 source [file join [file dirname [info script]] spares.tcl]
@@ -22,6 +25,9 @@ source [file join [file dirname [info script]] spares.tcl]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+
+# Spare gates are dont_touch, already on their supplies, and global_connect names each one.
+suppress_message ODB 383
 global_connect
 
 # DETAILED PLACEMENT

@@ -73,11 +73,13 @@ proc clock_source {iterm} {
 }
 
 # SYNCHRONIZER STAGES
-# Returns the flop whose D a synchronizer's first stage drives, directly or through one
-# inverter or buffer.
+# Returns the flop that a synchronizer's first stage feeds, through at most two gates (an
+# inverter, the synchronous reset). A flop of the same synchronizer is preferred.
 proc synchronizer_successor {flop} {
+    set prefix [string range [$flop getName] 0 end-6]
+    set candidates {}
     set nets [list [[$flop findITerm QN] getNet]]
-    for {set level 0} {$level < 2} {incr level} {
+    for {set level 0} {$level < 3} {incr level} {
         set next_nets {}
         foreach net $nets {
             if {$net eq "NULL"} {
@@ -85,18 +87,30 @@ proc synchronizer_successor {flop} {
             }
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
-                    return $inst
+                if {![$iterm isInputSignal] || $inst eq $flop} {
+                    continue
                 }
-                if {[regexp {^(INV|BUF)} $master] && [$iterm isInputSignal]} {
-                    lappend next_nets [[$inst findITerm Y] getNet]
+                if {[string match SDFH* [[$inst getMaster] getName]]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} {
+                        lappend candidates $inst
+                    }
+                } elseif {[llength [$net getITerms]] <= 4} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next_nets [$output getNet]
+                        }
+                    }
                 }
             }
         }
         set nets $next_nets
     }
-    return ""
+    foreach inst $candidates {
+        if {[string first $prefix [$inst getName]] == 0} {
+            return $inst
+        }
+    }
+    return [expr {[llength $candidates] == 1 ? [lindex $candidates 0] : ""}]
 }
 
 # SERPENTINE ORDER
@@ -134,7 +148,7 @@ proc stitch_scan_chains {chain_file} {
         dict set gates $inst $gate
         if {[regexp {(^|\.)stage1$} [$inst getName]]} {
             set successor [synchronizer_successor $inst]
-            if {$successor ne ""} {
+            if {$successor ne "" && [lindex [clock_source [$successor findITerm CLK]] 0] eq $port} {
                 dict set stage_ones $successor $inst
                 continue
             }
@@ -149,16 +163,20 @@ proc stitch_scan_chains {chain_file} {
         set total [llength $order]
         for {set i 0} {$i < $count} {incr i} {
             # A chain runs east to west, so it ends near its scan_out pin on the west edge.
+            # A first stage whose second stage was not found opens the chain instead.
             set members {}
+            set openers {}
             foreach inst [lreverse [lrange $order [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]] {
                 if {[dict exists $stage_ones $inst]} {
                     lappend members [dict get $stage_ones $inst]
+                    lappend members $inst
+                } elseif {[regexp {(^|\.)stage1$} [$inst getName]]} {
+                    lappend openers $inst
+                } else {
+                    lappend members $inst
                 }
-                lappend members $inst
             }
-            if {[regexp {(^|\.)stage1$} [[lindex $members end] getName]]} {
-                set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
-            }
+            set members [concat $openers $members]
 
             set scan_in [$block findBTerm "scan_in\[$chain\]"]
             set previous [$scan_in getNet]
@@ -221,12 +239,29 @@ proc stitch_scan_chains {chain_file} {
 # scan_en reaches every scan flop and clock gate. At that fanout each flop that repair_design
 # resizes re-reduces the whole net (six seconds a flop at 20,000 loads), so a two-level tree is
 # built along the serpentine: 40 neighbouring loads to a leaf buffer, 20 leaves to a branch
-# buffer. repair_design then only drives the branches from the port.
+# buffer. repair_design then only drives the branches from the port. A tree built earlier is
+# taken down first, so the tree can follow the placement.
 proc buffer_scan_enable {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set flavour [lindex $::vt_flavours 0]
     set scan_enable [[$block findBTerm scan_en] getNet]
+
+    foreach level {branch leaf} {
+        foreach buffer [$block getInsts] {
+            if {[string match "scan_enable_${level}_*" [$buffer getName]]} {
+                set net [[$buffer findITerm Y] getNet]
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $scan_enable
+                    }
+                }
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+            }
+        }
+    }
 
     set loads {}
     foreach iterm [$scan_enable getITerms] {
@@ -234,10 +269,9 @@ proc buffer_scan_enable {} {
             dict set loads [$iterm getInst] $iterm
         }
     }
-    set level_loads $loads
     foreach {level cell fanout} [list leaf BUFx4 40 branch BUFx12 20] {
         set master [$db findMaster ${cell}_ASAP7_75t_$flavour]
-        set order [serpentine [dict keys $level_loads]]
+        set order [serpentine [dict keys $loads]]
         set buffers {}
         for {set first 0} {$first < [llength $order]} {incr first $fanout} {
             set index [expr {$first / $fanout}]
@@ -248,7 +282,7 @@ proc buffer_scan_enable {} {
             set x 0
             set y 0
             foreach inst $group {
-                set iterm [dict get $level_loads $inst]
+                set iterm [dict get $loads $inst]
                 $iterm disconnect
                 $iterm connect $net
                 lassign [$inst getLocation] load_x load_y
@@ -261,6 +295,6 @@ proc buffer_scan_enable {} {
             dict set buffers $buffer [$buffer findITerm A]
         }
         puts "Scan: scan_en drives [dict size $buffers] $level buffers of up to $fanout loads"
-        set level_loads $buffers
+        set loads $buffers
     }
 }

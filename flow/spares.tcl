@@ -95,26 +95,23 @@ for {set i 0} {$i < $columns} {incr i} {
 }
 
 # A point on a macro moves to the nearest free side of it, inside the core.
-proc free_point {x y} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set clearance 3.0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
+set keep_clear {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        set left [expr {double([$box xMin]) / $dbu - $clearance}]
-        set right [expr {double([$box xMax]) / $dbu + $clearance}]
-        set bottom [expr {double([$box yMin]) / $dbu - $clearance}]
-        set top [expr {double([$box yMax]) / $dbu + $clearance}]
+        lappend keep_clear [list [expr {double([$box xMin]) / $dbu - 3}] [expr {double([$box yMin]) / $dbu - 3}] \
+            [expr {double([$box xMax]) / $dbu + 3}] [expr {double([$box yMax]) / $dbu + 3}]]
+    }
+}
+proc free_point {x y} {
+    foreach box $::keep_clear {
+        lassign $box left bottom right top
         if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
             continue
         }
-        set core [$block getCoreArea]
         set moves {}
         foreach {nx ny} [list $left $y $right $y $x $bottom $x $top] {
-            if {$nx > [$core xMin] / $dbu && $nx < [$core xMax] / $dbu && $ny > [$core yMin] / $dbu && $ny < [$core yMax] / $dbu} {
+            if {$nx > $::core_left && $nx < $::core_right && $ny > $::core_bottom && $ny < $::core_top} {
                 lappend moves [list [expr {abs($nx - $x) + abs($ny - $y)}] $nx $ny]
             }
         }
@@ -128,6 +125,7 @@ set clock_nets [dict create \
     clk [[$block findBTerm clk] getNet] \
     reg_clk [[$block findBTerm reg_clk] getNet]]
 set group 0
+set untouchable {}
 foreach point [concat $base_points $dense_points] {
     lassign $point x y clock
     lassign [free_point $x $y] x y
@@ -167,20 +165,23 @@ foreach point [concat $base_points $dense_points] {
                     }
                 }
             }
-            # Spare flops stay free: the clock tree builder stops on a dont_touch sink.
             if {$kind ne "flop"} {
-                $inst setDoNotTouch 1
+                lappend untouchable $inst
             }
         }
     }
-    $low setDoNotTouch 1
-    $high setDoNotTouch 1
+    lappend untouchable $low $high
     incr group
+}
+
+# global_connect skips dont_touch cells, so supplies are joined first. Spare flops stay free,
+# because the clock tree builder stops on a dont_touch sink.
+global_connect
+foreach object $untouchable {
+    $object setDoNotTouch 1
 }
 
 set spare_area [expr {$group * $group_area}]
 puts [format "Spares: %d groups (%d on a %.1f um grid, %d dense), %.0f um2, %.2f%% of %.0f um2 of cells" \
     $group [llength $base_points] $base_pitch [llength $dense_points] $spare_area \
     [expr {100 * $spare_area / $cell_area}] $cell_area]
-
-global_connect

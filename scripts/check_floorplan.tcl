@@ -397,6 +397,11 @@ dict for {group members} $spare_groups {
         if {[$inst isDoNotTouch] == $flop} {
             lappend spare_faults "[$inst getName] dont_touch [$inst isDoNotTouch]"
         }
+        foreach supply {VDD VSS} {
+            if {[[$inst findITerm $supply] getNet] eq "NULL"} {
+                lappend spare_faults "[$inst getName]/$supply open"
+            }
+        }
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
                 set net [$iterm getNet]
