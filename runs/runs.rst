@@ -57,3 +57,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      -
      - 26,951
      - :doc:`r04_placement`
+   * - r05
+     - placement (CI flow)
+     - 48c793e
+     - -0.500
+     - -2,865
+     -
+     -
+     -
+     - 26,147
+     - :doc:`r05_ci_flow`
