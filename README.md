@@ -21,7 +21,7 @@ Revision A0 is **not signed off**. The RTL is complete and passes its bench, and
 | Placed setup WNS at SS | -47 ps at placement, 0 at sign-off | -0.500 ns (TNS -2,865 ns) | r05 | 48c793e |
 | Utilization | 46% | 45.7% of a 473.0 x 121.0 um core | r05 | 48c793e |
 | Spare cells | 2% of cell area, every cell within 25 um | 2.19% in 218 groups, farthest cell 15.0 um | r05 | 48c793e |
-| Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,298 or 1,299 flops, 1 of 53; all shift clean on an r04-era database | r05 | 48c793e |
+| Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,298 or 1,299 flops, 1 of 53; 16 of 16 shift clean on the r04 database | r05 | 48c793e |
 | Hold at SS and FF | 0 | not yet run | | |
 | SLVT share | at most 25% of cells | 2.1% of placed cells (`scripts/slvt_share.tcl`) | r04 | e268103 |
 | Static IR drop | at most 3% per rail | not yet run | | |
