@@ -26,7 +26,7 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      -
      -
      - 23,169 (depth 8)
-     - :doc:`r01_trial_synthesis`
+     - ``r01_trial_synthesis.rst``
    * - r02
      - global placement
      - 3a69cd9
@@ -36,7 +36,7 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      -
      -
      - 25,156
-     - :doc:`r02_first_placement`
+     - ``r02_first_placement.rst``
    * - r03
      - bench and mutants
      - 6e7121b
@@ -46,7 +46,7 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      -
      -
      -
-     - :doc:`r03_mutants`
+     - ``r03_mutants.rst``
    * - r04
      - placement
      - e268103
@@ -56,7 +56,7 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      -
      -
      - 26,951
-     - :doc:`r04_placement`
+     - ``r04_placement.rst``
    * - r05
      - placement (CI flow)
      - 48c793e
@@ -66,4 +66,4 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      -
      -
      - 26,147
-     - :doc:`r05_ci_flow`
+     - ``r05_ci_flow.rst``
