@@ -186,7 +186,7 @@ Putting new requests ahead of woken replays breaks none of the checks. The park-
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-Each counterexample below is a directed case for the bench, which checks that the design as specified gets it right. In the message cases, X is one line. In the tracker cases, lines X, Y and V share bank 0 and set 0 (for example 0x00000, 0x04000 and 0x08000), W is in bank 1 (0x00040), and W0 to W3 are writes with one AXI ID. A request that arrives in cycle n is a candidate in cycle n+1. A retire in cycle n clears the valid bit at the end of n and is seen by an L1 in n. Retires are internal, so the bench makes them happen by the port event that completes the request (the second NonCopyBackWrData flit sent for a write, the second CompData flit received for a read). It sweeps that event over the cycles around the conflicting request, so that the retire falls in each cycle named.
+Each counterexample below is a directed case for the bench, which checks that the design as specified gets it right. In the message cases, X is one line. In the tracker cases, lines X, Y and V share bank 0 and set 0 (for example 0x00000, 0x04000 and 0x08000), W is in bank 1 (0x00040), and W0 to W3 are writes with one AXI ID. A request that arrives in cycle n is a candidate in cycle n+1. A retire in cycle n clears the valid bit at the end of n and is seen by an L1 in n. In the RTL a retire takes effect two cycles after the port event that causes it, so the bench's sweep covers a wider range of cycles than the model's. Retires are internal, so the bench makes them happen by the port event that completes the request (the second NonCopyBackWrData flit sent for a write, the second CompData flit received for a read). It sweeps that event over the cycles around the conflicting request, so that the retire falls in each cycle named.
 
 **M1, CompAck before the merge, stale read** (``messages_early_compack``)
 

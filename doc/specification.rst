@@ -98,21 +98,23 @@ The tracker lookup is the centre of the block and runs in three stages:
    * - L0
      - The arbiter picks up to two lookups for two different free banks from four candidates, in this priority: snoop, oldest woken replay, new read, new write. The bank reads are issued.
    * - L1
-     - The SRAM word arrives together with the valid bits of its set, with the retire of the same cycle already applied. Four tag compares, hit select and a free-way pick follow. The updated set is written back into the bank at the end of L1 and the outcome is registered.
+     - The SRAM word arrives together with the valid bits of its set. The valid bits are read from the flops in L0 and registered, and the retires that take effect in L1 are applied to them from a mask matched against the lookup's set in L0, so L1 sees the same values as a read in L1 would. Four tag compares, hit select and a free-way pick follow. The updated set is written back into the bank at the end of L1 and the outcome is registered.
    * - L2
      - The request flit is queued for the packer, the request is parked in the replay queue, or a snoop response is queued.
 
-Each bank has a copy of the L1 logic, placed beside its pins. A bank is busy on two consecutive edges, for the read at the end of L0 and for the write at the end of L1, so the arbiter does not issue to a bank that it issued to in the previous cycle. The next lookup to the same set then follows two cycles later at the earliest and reads the set as written, without a bypass.
+Each bank has a copy of the L1 logic, placed beside its pins. A bank is busy on two consecutive edges, for the read at the end of L0 and for the write at the end of L1, so the arbiter does not issue to a bank that it issued to in the previous cycle. The next lookup to the same set then follows two cycles later at the earliest and reads the SRAM word as written, without a bypass. The valid bit of an allocation is set one cycle after L1 and is bypassed into the L0 read of the valid flops meanwhile.
 
 Reads and writes reach the arbiter as separate candidates. A read stream and a write stream in the same bank phase settle one line apart and each keep one lookup every two cycles. Full duplex needs one lookup a cycle against the two that the banks offer, and the second lookup leaves room for snoops and replays. A stream whose lines all fall in one bank gets one lookup every two cycles, which still carries that one stream at full rate.
 
 Three rules keep the replay queue from losing or reordering a request:
 
-- The valid bits are read in L1, next to the SRAM data, with a retire of the same cycle already applied.
+- The valid bits that L1 uses have every retire of that cycle applied. The flops are read in L0 for timing, and the retires of the L1 cycle are applied through a mask, which gives the same values.
 - Each stage from L1 to the write into the queue compares each retire with its request. A request whose line retired in that window (or, when it parks on a full set, any line of its set) enters the queue already woken.
 - A new request whose line matches a parked entry parks behind it without a lookup, so requests to one line leave in arrival order. Woken entries go ahead of new requests.
 
 New requests wait in the splitter unless the queue has room for every request that could still park: those in L1 and L2 and those taken in the same cycle, besides the free entries needed for the queue's own writes. Waiting only while the queue is full lets it overflow (counterexample T7 of the tracker model). Snoops and woken entries go on, and retires do not depend on the queue, so a full queue drains as lines retire.
+
+A retire takes effect two cycles after the unit that completes the request signals it, because the map from transaction ID to bank, set and way is read in a registered cycle. Replays start at most every other cycle. Both only delay a request and change no outcome.
 
 Two further rules keep order, both found by the tracker model. The match of rule 3 also covers a request of the same line that is parking in L2 in that cycle (T6), and an entry does not replay while an older entry of its line is still in the queue (T5).
 

@@ -122,6 +122,21 @@ module flit_packer (
     assign rsp_overflow = rsp_grant && !rsp_spend && rsp_credit == 4'd15;
     assign dat_overflow = dat_grant && !dat_spend && dat_credit == 4'd15;
 
+    // The counts one up and one down are kept as nets, so that a spend only picks one of them.
+    (* keep *) logic [3:0] req_credit_up;
+    (* keep *) logic [3:0] req_credit_down;
+    (* keep *) logic [3:0] rsp_credit_up;
+    (* keep *) logic [3:0] rsp_credit_down;
+    (* keep *) logic [3:0] dat_credit_up;
+    (* keep *) logic [3:0] dat_credit_down;
+
+    assign req_credit_up   = req_credit + 4'd1;
+    assign req_credit_down = req_credit - 4'd1;
+    assign rsp_credit_up   = rsp_credit + 4'd1;
+    assign rsp_credit_down = rsp_credit - 4'd1;
+    assign dat_credit_up   = dat_credit + 4'd1;
+    assign dat_credit_down = dat_credit - 4'd1;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             req_credit            <= '0;
@@ -131,22 +146,22 @@ module flit_packer (
         end
         else begin
             if (req_grant && !req_spend && !req_overflow) begin
-                req_credit <= req_credit + 4'd1;
+                req_credit <= req_credit_up;
             end
             else if (req_spend && !req_grant) begin
-                req_credit <= req_credit - 4'd1;
+                req_credit <= req_credit_down;
             end
             if (rsp_grant && !rsp_spend && !rsp_overflow) begin
-                rsp_credit <= rsp_credit + 4'd1;
+                rsp_credit <= rsp_credit_up;
             end
             else if (rsp_spend && !rsp_grant) begin
-                rsp_credit <= rsp_credit - 4'd1;
+                rsp_credit <= rsp_credit_down;
             end
             if (dat_grant && !dat_spend && !dat_overflow) begin
-                dat_credit <= dat_credit + 4'd1;
+                dat_credit <= dat_credit_up;
             end
             else if (dat_spend && !dat_grant) begin
-                dat_credit <= dat_credit - 4'd1;
+                dat_credit <= dat_credit_down;
             end
             credit_overflow_event <= req_overflow || rsp_overflow || dat_overflow;
         end
@@ -282,6 +297,9 @@ module flit_packer (
     end
 
     // WRITE DATA QUEUE
+    // A CompDBIDResp is registered before it joins the queue. dbid_ready is a flop that counts
+    // the registered one and ignores a pop in the same cycle, so the dispatch in mesh_receive
+    // and the DAT issue stay apart.
     logic [7:0] write_own [8];
     logic [7:0] write_dbid [8];
     logic [2:0] write_head;
@@ -290,11 +308,33 @@ module flit_packer (
     logic       write_valid;
     logic [7:0] write_head_own;
     logic       write_pop;
+    logic       write_push;
+    logic [7:0] push_own;
+    logic [7:0] push_dbid;
+    logic [3:0] write_held;
 
-    assign dbid_ready     = write_count != 4'd8;
     assign write_valid    = write_count != 4'd0;
     assign write_head_own = write_own[write_head];
     assign snooped_query  = write_head_own[4:0];
+    assign write_held     = write_count + {3'd0, write_push};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_push <= 1'b0;
+            dbid_ready <= 1'b0;
+        end
+        else begin
+            write_push <= dbid_accept;
+            dbid_ready <= dbid_accept ? write_held < 4'd7 : write_held < 4'd8;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (dbid_accept) begin
+            push_own  <= dbid_txnid;
+            push_dbid <= dbid_value;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -303,25 +343,25 @@ module flit_packer (
             write_count <= '0;
         end
         else begin
-            if (dbid_accept) begin
+            if (write_push) begin
                 write_tail <= write_tail + 3'd1;
             end
             if (write_pop) begin
                 write_head <= write_head + 3'd1;
             end
-            if (dbid_accept && !write_pop) begin
+            if (write_push && !write_pop) begin
                 write_count <= write_count + 4'd1;
             end
-            else if (write_pop && !dbid_accept) begin
+            else if (write_pop && !write_push) begin
                 write_count <= write_count - 4'd1;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (dbid_accept) begin
-            write_own[write_tail]  <= dbid_txnid;
-            write_dbid[write_tail] <= dbid_value;
+        if (write_push) begin
+            write_own[write_tail]  <= push_own;
+            write_dbid[write_tail] <= push_dbid;
         end
     end
 
@@ -532,6 +572,6 @@ module flit_packer (
 
     assign mesh_dat_tx_be = '1;
 
-    assign idle = request_empty && !request_valid && !write_valid && !line_active && !stage1_valid && !stage2_valid && !stage3_valid;
+    assign idle = request_empty && !request_valid && !write_push && !write_valid && !line_active && !stage1_valid && !stage2_valid && !stage3_valid;
 
 endmodule

@@ -81,12 +81,14 @@ module hazard_tracker #(
 
     // BANK SIGNALS
     logic [3:0]       bank_busy;
+    logic [3:0]       lookup_wanted;
     logic [3:0]       lookup_valid;
     logic [3:0]       lookup_request;
     logic [5:0]       lookup_set [4];
     logic [37:0]      lookup_tag [4];
     logic [7:0]       lookup_txnid [4];
     logic [1:0]       lookup_kind [4];
+    logic [3:0]       lookup_retire_clear [4];
     logic [3:0]       bank_block;
     logic [3:0]       bank_hit;
     logic [1:0]       bank_hit_way [4];
@@ -97,7 +99,6 @@ module hazard_tracker #(
 
     // RETIRE MAP
     // Each transaction ID keeps the location of its entry, written when its request is issued.
-    // A retire is looked up here and applied one cycle later from the registered location.
     issue_entry_t     issue_entry [ISSUE_DEPTH];
     issue_entry_t     issue_head;
     logic [9:0]       issue_location;
@@ -105,7 +106,6 @@ module hazard_tracker #(
     logic [1:0]       retire_valid;
     logic [1:0][9:0]  retire_location;      // set, bank and way
 
-    assign issue_head = issue_entry[0];
     assign issue_location = {issue_head.line[7:0], issue_head.way};
 
     for (genvar t = 0; t < 256; t++) begin : gen_map
@@ -126,31 +126,48 @@ module hazard_tracker #(
         assign location_map[t] = location;
     end
 
-    // A read retire always names a merger slot, so only that half of the map is read.
+    // The map is read into retire_valid_next and retire_location_next, and the retire is
+    // applied from retire_valid and retire_location a cycle later. A read retire always names
+    // a merger slot, so only that half of the map is read.
+    logic [1:0]      retire_valid_next;
+    logic [1:0][9:0] retire_location_next;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            retire_valid_next <= '0;
             retire_valid <= '0;
         end
         else begin
-            retire_valid[0] <= retire_write_valid;
-            retire_valid[1] <= retire_read_valid && retire_read_txnid[7];
+            retire_valid_next[0] <= retire_write_valid;
+            retire_valid_next[1] <= retire_read_valid && retire_read_txnid[7];
+            retire_valid <= retire_valid_next;
         end
     end
 
     always_ff @(posedge clk) begin
-        retire_location[0] <= location_map[retire_write_txnid];
-        retire_location[1] <= location_map[{1'b1, retire_read_txnid[6:0]}];
+        retire_location_next[0] <= location_map[retire_write_txnid];
+        retire_location_next[1] <= location_map[{1'b1, retire_read_txnid[6:0]}];
+        retire_location <= retire_location_next;
     end
 
     // L0 ARBITER
-    // Room in the issue queue and in the replay queue is counted a cycle ahead into
-    // issue_space and queue_space (0, 1, or 2 for two or more), so that the ready outputs
-    // stay short.
+    // The arbiter starts from flops and small multiplexers of flops. Room in the issue queue
+    // and in the replay queue is counted a cycle ahead into issue_space and queue_space (0, 1,
+    // or 2 for two or more). A candidate loses its bank to a candidate of higher priority that
+    // wants the same bank whether or not that one is granted, because both then fail for the
+    // same reason.
     logic [1:0] snoop_bank;
     logic [1:0] replay_bank;
     logic [1:0] read_bank;
     logic [1:0] write_bank;
     logic [1:0] write_kind;
+    logic [3:0] snoop_target;
+    logic [3:0] replay_target;
+    logic [3:0] read_target;
+    logic [3:0] write_target;
+    logic [3:0] replay_free;
+    logic [3:0] read_free;
+    logic [3:0] write_free;
     logic       request_open;
     logic [1:0] issue_space;
     logic [1:0] queue_space;
@@ -161,9 +178,6 @@ module hazard_tracker #(
     logic       write_open;
     logic       read_grant;
     logic       write_grant;
-    logic [3:0] taken_early;
-    logic [3:0] taken;
-    logic [1:0] issue_left;
     logic       room_for_new;
     logic       room_for_two;
 
@@ -172,28 +186,26 @@ module hazard_tracker #(
     assign read_bank = read_addr[1:0];
     assign write_bank = write_addr[1:0];
     assign write_kind = write_partial ? KIND_WRITE_PARTIAL : KIND_WRITE_FULL;
-    assign request_open = rst_n && !issue_hold;
+    assign request_open = !issue_hold;
 
-    assign snoop_grant = rst_n && snoop_valid && !bank_busy[snoop_bank];
-    assign replay_grant = request_open && candidate_valid && issue_space != 2'd0 && !bank_busy[replay_bank]
-                          && !(snoop_grant && replay_bank == snoop_bank);
+    assign snoop_target = snoop_valid ? 4'b0001 << snoop_bank : 4'b0000;
+    assign replay_target = candidate_valid ? 4'b0001 << replay_bank : 4'b0000;
+    assign read_target = read_valid ? 4'b0001 << read_bank : 4'b0000;
+    assign write_target = write_valid ? 4'b0001 << write_bank : 4'b0000;
 
-    always_comb begin
-        taken_early = '0;
-        if (snoop_grant) begin
-            taken_early[snoop_bank] = 1'b1;
-        end
-        if (replay_grant) begin
-            taken_early[replay_bank] = 1'b1;
-        end
-    end
+    assign replay_free = replay_target & ~bank_busy & ~snoop_target;
+    assign read_free = read_target & ~bank_busy & ~snoop_target & ~replay_target;
+    assign write_free = write_target & ~bank_busy & ~snoop_target & ~replay_target;
 
-    assign issue_left = issue_space - {1'b0, replay_grant};
-    assign room_for_new = !(snoop_grant && replay_grant) && issue_left != 2'd0 && queue_space != 2'd0;
+    assign snoop_grant = |(snoop_target & ~bank_busy);
+    assign replay_grant = request_open && issue_space != 2'd0 && |replay_free;
+
+    assign room_for_new = !(snoop_grant && replay_grant) && (issue_space == 2'd2 || !replay_grant) && issue_space != 2'd0
+                          && queue_space != 2'd0;
     assign room_for_two = !snoop_grant && !replay_grant && issue_space == 2'd2 && queue_space == 2'd2;
 
-    assign read_open = request_open && read_valid && room_for_new && !bank_busy[read_bank] && !taken_early[read_bank];
-    assign write_open = request_open && write_valid && room_for_new && !bank_busy[write_bank] && !taken_early[write_bank];
+    assign read_open = request_open && room_for_new && |read_free;
+    assign write_open = request_open && room_for_new && |write_free;
 
     // Reads go first unless a write lost to a read before and has not been granted since.
     // This keeps a read stream and a write stream in one bank sharing its lookups.
@@ -225,17 +237,13 @@ module hazard_tracker #(
     assign write_ready = write_grant;
 
     // BANK READS
-    always_comb begin
-        taken = taken_early;
-        if (read_grant) begin
-            taken[read_bank] = 1'b1;
-        end
-        if (write_grant) begin
-            taken[write_bank] = 1'b1;
-        end
-    end
-
-    assign lookup_valid = taken;
+    // Each bank takes its fields from the candidate that would win it, chosen from the
+    // targets alone, so that the wide multiplexers wait for no grant. Only the enable waits.
+    assign lookup_wanted = snoop_target | replay_target | read_target | write_target;
+    assign lookup_valid = (snoop_grant ? snoop_target : 4'b0000)
+                          | (replay_grant ? replay_target : 4'b0000)
+                          | (read_grant ? read_target : 4'b0000)
+                          | (write_grant ? write_target : 4'b0000);
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
@@ -244,19 +252,19 @@ module hazard_tracker #(
             lookup_tag[b] = write_addr[45:8];
             lookup_txnid[b] = write_txnid;
             lookup_kind[b] = write_kind;
-            if (snoop_grant && snoop_bank == 2'(b)) begin
+            if (snoop_target[b]) begin
                 lookup_request[b] = 1'b0;
                 lookup_set[b] = snoop_addr[7:2];
                 lookup_tag[b] = snoop_addr[45:8];
                 lookup_txnid[b] = snoop_txnid;
             end
-            else if (replay_grant && replay_bank == 2'(b)) begin
+            else if (replay_target[b]) begin
                 lookup_set[b] = candidate_line[7:2];
                 lookup_tag[b] = candidate_line[45:8];
                 lookup_txnid[b] = candidate_txnid;
                 lookup_kind[b] = candidate_kind;
             end
-            else if (read_grant && read_bank == 2'(b)) begin
+            else if (read_target[b] && !(write_favoured && write_target[b])) begin
                 lookup_set[b] = read_addr[7:2];
                 lookup_tag[b] = read_addr[45:8];
                 lookup_txnid[b] = read_txnid;
@@ -367,25 +375,37 @@ module hazard_tracker #(
     for (genvar b = 0; b < 4; b++) begin : gen_bank
         logic [1:0]      retire_here;
         logic [1:0][7:0] retire_set_way;
+        logic [1:0][3:0] retire_clear;
 
         assign bank_block[b] = (read_l1_valid && read_l1_bank == 2'(b) && read_blocked)
                                || (write_l1_valid && write_l1_bank == 2'(b) && write_blocked);
 
+        // Retires that will be applied in the L1 cycle of this cycle's lookup are matched
+        // against its set a cycle early, so that the free-way pick in L1 starts from flops.
         for (genvar k = 0; k < 2; k++) begin : gen_retire
+            logic next_here;
+
             assign retire_here[k] = retire_valid[k] && retire_location[k][3:2] == 2'(b);
             assign retire_set_way[k] = {retire_location[k][9:4], retire_location[k][1:0]};
+            assign next_here = retire_valid_next[k] && retire_location_next[k][3:2] == 2'(b)
+                               && retire_location_next[k][9:4] == lookup_set[b];
+            assign retire_clear[k] = next_here ? 4'b0001 << retire_location_next[k][1:0] : 4'b0000;
         end
+
+        assign lookup_retire_clear[b] = retire_clear[0] | retire_clear[1];
 
         tracker_bank u_bank (
             .clk             (clk),
             .rst_n           (rst_n),
             .scan_en         (scan_en),
+            .lookup_wanted   (lookup_wanted[b]),
             .lookup_valid    (lookup_valid[b]),
             .lookup_request  (lookup_request[b]),
             .lookup_set      (lookup_set[b]),
             .lookup_tag      (lookup_tag[b]),
             .lookup_txnid    (lookup_txnid[b]),
             .lookup_kind     (lookup_kind[b]),
+            .lookup_retire   (lookup_retire_clear[b]),
             .busy            (bank_busy[b]),
             .lookup_block    (bank_block[b]),
             .hit             (bank_hit[b]),
@@ -408,30 +428,189 @@ module hazard_tracker #(
     assign read_allocate = read_l1_valid && bank_allocate[read_l1_bank];
     assign write_allocate = write_l1_valid && bank_allocate[write_l1_bank];
 
+    // SNOOP OUTCOME
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            snoop_done_valid <= 1'b0;
+        end
+        else begin
+            snoop_done_valid <= snoop_l1_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (snoop_l1_valid) begin
+            snoop_done_txnid <= snoop_l1_txnid;
+            snoop_done_opcode <= snoop_l1_opcode;
+            snoop_done_hit <= bank_hit[snoop_l1_bank] && bank_hit_kind[snoop_l1_bank] == KIND_WRITE_PARTIAL;
+            snoop_done_slot <= bank_hit_txnid[snoop_l1_bank];
+        end
+    end
+
+    // REPLAY OUTCOME
+    logic                   replay_l2_valid;
+    logic                   replay_l2_send;
+    logic [INDEX_WIDTH-1:0] replay_l2_index;
+    logic                   replay_l2_issued;
+    logic                   replay_l2_on_set;
+    logic [1:0]             replay_l2_way;
+    logic [45:0]            replay_l2_line;
+    logic [7:0]             replay_l2_txnid;
+    logic [1:0]             replay_l2_kind;
+    logic                   replay_l2_clk;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            replay_l2_valid <= 1'b0;
+            replay_l2_send <= 1'b0;
+        end
+        else begin
+            replay_l2_valid <= replay_l1_valid;
+            replay_l2_send <= replay_allocate;
+        end
+    end
+
+    clock_gate u_replay_l2_gate (
+        .clk       (clk),
+        .enable    (replay_l1_valid),
+        .scan_en   (scan_en),
+        .gated_clk (replay_l2_clk)
+    );
+
+    always_ff @(posedge replay_l2_clk) begin
+        replay_l2_index <= replay_l1_index;
+        replay_l2_issued <= replay_allocate;
+        replay_l2_on_set <= !bank_hit[replay_l1_bank];
+        replay_l2_way <= bank_hit[replay_l1_bank] ? bank_hit_way[replay_l1_bank] : bank_free_way[replay_l1_bank];
+        replay_l2_line <= replay_l1_line;
+        replay_l2_txnid <= replay_l1_txnid;
+        replay_l2_kind <= replay_l1_kind;
+    end
+
+    // NEW REQUEST OUTCOMES
+    logic                        read_l2_valid;
+    logic                        write_l2_valid;
+    logic                        read_l2_send;
+    logic                        write_l2_send;
+    logic [1:0]                  park_valid;
+    logic                        read_park_clk;
+    logic [45:0]                 read_park_line;
+    logic [7:0]                  read_park_txnid;
+    logic                        read_park_behind;
+    logic [INDEX_WIDTH-1:0]      read_park_ahead_index;
+    logic                        read_park_on_set;
+    logic [1:0]                  read_park_way;
+    logic [1:0]                  read_issue_way;
+    logic                        write_park_clk;
+    logic [45:0]                 write_park_line;
+    logic [7:0]                  write_park_txnid;
+    logic [1:0]                  write_park_kind;
+    logic                        write_park_behind;
+    logic [INDEX_WIDTH-1:0]      write_park_ahead_index;
+    logic                        write_park_on_set;
+    logic [1:0]                  write_park_way;
+    logic [1:0]                  write_issue_way;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_l2_valid <= 1'b0;
+            write_l2_valid <= 1'b0;
+            read_l2_send <= 1'b0;
+            write_l2_send <= 1'b0;
+            park_valid <= '0;
+        end
+        else begin
+            read_l2_valid <= read_l1_valid;
+            write_l2_valid <= write_l1_valid;
+            read_l2_send <= read_allocate;
+            write_l2_send <= write_allocate;
+            park_valid[0] <= read_l1_valid && !read_allocate;
+            park_valid[1] <= write_l1_valid && !write_allocate;
+        end
+    end
+
+    clock_gate u_read_park_gate (
+        .clk       (clk),
+        .enable    (read_l1_valid),
+        .scan_en   (scan_en),
+        .gated_clk (read_park_clk)
+    );
+
+    always_ff @(posedge read_park_clk) begin
+        read_park_line <= read_l1_line;
+        read_park_txnid <= read_l1_txnid;
+        read_park_behind <= check_behind[0];
+        read_park_ahead_index <= check_ahead_index[0];
+        read_park_on_set <= !check_behind[0] && !bank_hit[read_l1_bank];
+        read_park_way <= bank_hit_way[read_l1_bank];
+        read_issue_way <= bank_free_way[read_l1_bank];
+    end
+
+    clock_gate u_write_park_gate (
+        .clk       (clk),
+        .enable    (write_l1_valid),
+        .scan_en   (scan_en),
+        .gated_clk (write_park_clk)
+    );
+
+    always_ff @(posedge write_park_clk) begin
+        write_park_line <= write_l1_line;
+        write_park_txnid <= write_l1_txnid;
+        write_park_kind <= write_l1_kind;
+        write_park_behind <= check_behind[1];
+        write_park_ahead_index <= check_ahead_index[1];
+        write_park_on_set <= !check_behind[1] && !bank_hit[write_l1_bank];
+        write_park_way <= bank_hit_way[write_l1_bank];
+        write_issue_way <= bank_free_way[write_l1_bank];
+    end
+
     // ISSUE QUEUE
-    // Up to two lookups allocate in a cycle and one request leaves, so the allocations
-    // queue here. issue_space keeps this queue and L1 together at four requests or fewer.
-    logic [2:0]             issue_count;
-    logic                   issue_pop;
-    logic [2:0]             issue_base;
-    logic [2:0]             replay_position;
-    logic [2:0]             read_position;
-    logic [2:0]             write_position;
-    logic [2:0]             issue_count_next;
-    issue_entry_t           replay_issue;
-    issue_entry_t           read_issue;
-    issue_entry_t           write_issue;
+    // Lookups that allocate wait in their L2 registers, and one request leaves a cycle: the
+    // queue first, then replay, read and write in L2. The others join the queue at the end of
+    // L2, so the queue is written from flops only.
+    logic [2:0]   issue_count;
+    logic         issue_from_queue;
+    logic         replay_push;
+    logic         read_push;
+    logic         write_push;
+    logic [2:0]   issue_base;
+    logic [2:0]   replay_position;
+    logic [2:0]   read_position;
+    logic [2:0]   write_position;
+    logic [2:0]   issue_count_next;
+    issue_entry_t replay_issue;
+    issue_entry_t read_issue;
+    issue_entry_t write_issue;
 
-    assign issue_pop = issue_count != 3'd0;
-    assign issue_base = issue_count - {2'b0, issue_pop};
+    assign replay_issue = {replay_l2_way, replay_l2_kind, replay_l2_txnid, replay_l2_line};
+    assign read_issue = {read_issue_way, KIND_READ, read_park_txnid, read_park_line};
+    assign write_issue = {write_issue_way, write_park_kind, write_park_txnid, write_park_line};
+
+    assign issue_from_queue = issue_count != 3'd0;
+    assign replay_push = replay_l2_send && issue_from_queue;
+    assign read_push = read_l2_send && (issue_from_queue || replay_l2_send);
+    assign write_push = write_l2_send && (issue_from_queue || replay_l2_send || read_l2_send);
+
+    assign issue_base = issue_count - {2'b0, issue_from_queue};
     assign replay_position = issue_base;
-    assign read_position = replay_position + {2'b0, replay_allocate};
-    assign write_position = read_position + {2'b0, read_allocate};
-    assign issue_count_next = write_position + {2'b0, write_allocate};
+    assign read_position = replay_position + {2'b0, replay_push};
+    assign write_position = read_position + {2'b0, read_push};
+    assign issue_count_next = write_position + {2'b0, write_push};
 
-    assign replay_issue = {bank_free_way[replay_l1_bank], replay_l1_kind, replay_l1_txnid, replay_l1_line};
-    assign read_issue = {bank_free_way[read_l1_bank], KIND_READ, read_l1_txnid, read_l1_line};
-    assign write_issue = {bank_free_way[write_l1_bank], write_l1_kind, write_l1_txnid, write_l1_line};
+    always_comb begin
+        if (issue_from_queue) begin
+            issue_head = issue_entry[0];
+        end
+        else if (replay_l2_send) begin
+            issue_head = replay_issue;
+        end
+        else if (read_l2_send) begin
+            issue_head = read_issue;
+        end
+        else begin
+            issue_head = write_issue;
+        end
+    end
 
     for (genvar s = 0; s < ISSUE_DEPTH; s++) begin : gen_issue_slot
         localparam int BEHIND = s + 1 < ISSUE_DEPTH ? s + 1 : s;
@@ -442,13 +621,13 @@ module hazard_tracker #(
         logic         read_here;
         logic         write_here;
 
-        assign replay_here = replay_allocate && replay_position == 3'(s);
-        assign read_here = read_allocate && read_position == 3'(s);
-        assign write_here = write_allocate && write_position == 3'(s);
+        assign replay_here = replay_push && replay_position == 3'(s);
+        assign read_here = read_push && read_position == 3'(s);
+        assign write_here = write_push && write_position == 3'(s);
 
         clock_gate u_slot_gate (
             .clk       (clk),
-            .enable    (issue_pop || replay_here || read_here || write_here),
+            .enable    (issue_from_queue || replay_here || read_here || write_here),
             .scan_en   (scan_en),
             .gated_clk (slot_clk)
         );
@@ -480,7 +659,7 @@ module hazard_tracker #(
         end
     end
 
-    assign issue_valid = issue_pop;
+    assign issue_valid = issue_from_queue || replay_l2_send || read_l2_send || write_l2_send;
     assign issue_txnid = issue_head.txnid;
     assign issue_addr = issue_head.line;
 
@@ -490,117 +669,6 @@ module hazard_tracker #(
             KIND_WRITE_PARTIAL: issue_opcode = 4'd2;
             default:            issue_opcode = 4'd1;
         endcase
-    end
-
-    // SNOOP OUTCOME
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            snoop_done_valid <= 1'b0;
-        end
-        else begin
-            snoop_done_valid <= snoop_l1_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (snoop_l1_valid) begin
-            snoop_done_txnid <= snoop_l1_txnid;
-            snoop_done_opcode <= snoop_l1_opcode;
-            snoop_done_hit <= bank_hit[snoop_l1_bank] && bank_hit_kind[snoop_l1_bank] == KIND_WRITE_PARTIAL;
-            snoop_done_slot <= bank_hit_txnid[snoop_l1_bank];
-        end
-    end
-
-    // REPLAY OUTCOME
-    logic                   replay_l2_valid;
-    logic [INDEX_WIDTH-1:0] replay_l2_index;
-    logic                   replay_l2_issued;
-    logic                   replay_l2_on_set;
-    logic [1:0]             replay_l2_way;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            replay_l2_valid <= 1'b0;
-        end
-        else begin
-            replay_l2_valid <= replay_l1_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (replay_l1_valid) begin
-            replay_l2_index <= replay_l1_index;
-            replay_l2_issued <= replay_allocate;
-            replay_l2_on_set <= !bank_hit[replay_l1_bank];
-            replay_l2_way <= bank_hit[replay_l1_bank] ? bank_hit_way[replay_l1_bank] : bank_free_way[replay_l1_bank];
-        end
-    end
-
-    // NEW REQUEST PARKS
-    logic                        read_l2_valid;
-    logic                        write_l2_valid;
-    logic [1:0]                  park_valid;
-    logic                        read_park_clk;
-    logic [45:0]                 read_park_line;
-    logic [7:0]                  read_park_txnid;
-    logic                        read_park_behind;
-    logic [INDEX_WIDTH-1:0]      read_park_ahead_index;
-    logic                        read_park_on_set;
-    logic [1:0]                  read_park_way;
-    logic                        write_park_clk;
-    logic [45:0]                 write_park_line;
-    logic [7:0]                  write_park_txnid;
-    logic [1:0]                  write_park_kind;
-    logic                        write_park_behind;
-    logic [INDEX_WIDTH-1:0]      write_park_ahead_index;
-    logic                        write_park_on_set;
-    logic [1:0]                  write_park_way;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            read_l2_valid <= 1'b0;
-            write_l2_valid <= 1'b0;
-            park_valid <= '0;
-        end
-        else begin
-            read_l2_valid <= read_l1_valid;
-            write_l2_valid <= write_l1_valid;
-            park_valid[0] <= read_l1_valid && !read_allocate;
-            park_valid[1] <= write_l1_valid && !write_allocate;
-        end
-    end
-
-    clock_gate u_read_park_gate (
-        .clk       (clk),
-        .enable    (read_l1_valid),
-        .scan_en   (scan_en),
-        .gated_clk (read_park_clk)
-    );
-
-    always_ff @(posedge read_park_clk) begin
-        read_park_line <= read_l1_line;
-        read_park_txnid <= read_l1_txnid;
-        read_park_behind <= check_behind[0];
-        read_park_ahead_index <= check_ahead_index[0];
-        read_park_on_set <= !check_behind[0] && !bank_hit[read_l1_bank];
-        read_park_way <= bank_hit_way[read_l1_bank];
-    end
-
-    clock_gate u_write_park_gate (
-        .clk       (clk),
-        .enable    (write_l1_valid),
-        .scan_en   (scan_en),
-        .gated_clk (write_park_clk)
-    );
-
-    always_ff @(posedge write_park_clk) begin
-        write_park_line <= write_l1_line;
-        write_park_txnid <= write_l1_txnid;
-        write_park_kind <= write_l1_kind;
-        write_park_behind <= check_behind[1];
-        write_park_ahead_index <= check_ahead_index[1];
-        write_park_on_set <= !check_behind[1] && !bank_hit[write_l1_bank];
-        write_park_way <= bank_hit_way[write_l1_bank];
     end
 
     // REPLAY QUEUE
@@ -616,7 +684,7 @@ module hazard_tracker #(
         .candidate_txnid    (candidate_txnid),
         .candidate_kind     (candidate_kind),
         .candidate_taken    (replay_grant),
-        .check_line         ({write_l1_line, read_l1_line}),
+        .check_line         ({write_addr, read_addr}),
         .check_behind       (check_behind),
         .check_ahead_index  (check_ahead_index),
         .check_set_waiting  (check_set_waiting),
@@ -639,20 +707,53 @@ module hazard_tracker #(
     );
 
     // ROOM FOR THE NEXT CYCLE
-    // A new request holds a replay entry in reserve from L0 until it issues or parks.
-    logic [2:0] l1_request_next;
-    logic [2:0] issue_free_next;
-    logic [6:0] queue_count_next;
-    logic [6:0] queue_reserved_next;
-    logic [6:0] queue_free_next;
+    // Everything from L1 to the issue queue counts against ISSUE_DEPTH, less the request that
+    // leaves the queue next cycle. A new request holds a replay entry in reserve from L0 until
+    // it issues or parks. Both sums are formed from flops, and this cycle's grants only pick
+    // one of three results at the end. The issue count is a thermometer code (bit k set while
+    // it exceeds k), in which adding the small counts of L2 and L1 is a shift.
+    logic                   grants_one;
+    logic                   grants_two;
+    logic [ISSUE_DEPTH-1:0] queue_fill;
+    logic [5:0]             waiting_fill;   // issue queue and L2 sends
+    logic [5:0]             held_fill;      // less the two that leave by next cycle, plus L1
+    logic                   sends_one;
+    logic                   sends_two;
+    logic                   lookups_one;
+    logic                   lookups_two;
+    (* keep *) logic [6:0]  queue_held;     // kept as a net, so that the compares below stay shallow
+    logic [1:0]             issue_room [3];
+    logic [1:0]             queue_room [3];
 
-    assign l1_request_next = {2'b0, replay_grant} + {2'b0, read_grant} + {2'b0, write_grant};
-    assign issue_free_next = 3'(ISSUE_DEPTH) - (issue_count_next == 3'd0 ? 3'd0 : issue_count_next - 3'd1) - l1_request_next;
-    assign queue_count_next = {1'b0, queue_count} + {6'b0, park_valid[0]} + {6'b0, park_valid[1]}
-                              - {6'b0, replay_l2_valid && replay_l2_issued};
-    assign queue_reserved_next = queue_count_next + {6'b0, read_l1_valid} + {6'b0, write_l1_valid}
-                                 + {6'b0, read_grant} + {6'b0, write_grant};
-    assign queue_free_next = 7'(REPLAY_DEPTH) - queue_reserved_next;
+    function automatic logic [5:0] fill_add(input logic [5:0] fill, input logic one, input logic two);
+        logic [7:0] extended;
+        extended = {fill, 2'b11};
+        for (int k = 0; k < 6; k++) begin
+            fill_add[k] = extended[k + 2] || (one && extended[k + 1]) || (two && extended[k]);
+        end
+    endfunction
+
+    assign grants_two = (replay_grant && read_grant) || (replay_grant && write_grant) || (read_grant && write_grant);
+    assign grants_one = replay_grant || read_grant || write_grant;
+
+    for (genvar k = 0; k < ISSUE_DEPTH; k++) begin : gen_fill
+        assign queue_fill[k] = issue_count > 3'(k);
+    end
+
+    assign sends_one = replay_l2_send || read_l2_send || write_l2_send;
+    assign sends_two = (replay_l2_send && read_l2_send) || (replay_l2_send && write_l2_send) || (read_l2_send && write_l2_send);
+    assign lookups_one = replay_l1_valid || read_l1_valid || write_l1_valid;
+    assign lookups_two = (replay_l1_valid && read_l1_valid) || (replay_l1_valid && write_l1_valid) || (read_l1_valid && write_l1_valid);
+    assign waiting_fill = fill_add(6'(queue_fill), sends_one, sends_two);
+    assign held_fill = fill_add({2'b00, waiting_fill[5:2]}, lookups_one, lookups_two);
+    assign queue_held = {1'b0, queue_count} + {6'b0, park_valid[0]} + {6'b0, park_valid[1]}
+                        - {6'b0, replay_l2_valid && replay_l2_issued}
+                        + {6'b0, read_l1_valid} + {6'b0, write_l1_valid};
+
+    for (genvar g = 0; g < 3; g++) begin : gen_room
+        assign issue_room[g] = held_fill[ISSUE_DEPTH - 1 - g] ? 2'd0 : held_fill[ISSUE_DEPTH - 2 - g] ? 2'd1 : 2'd2;
+        assign queue_room[g] = queue_held >= 7'(REPLAY_DEPTH - g) ? 2'd0 : queue_held >= 7'(REPLAY_DEPTH - 1 - g) ? 2'd1 : 2'd2;
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -660,20 +761,20 @@ module hazard_tracker #(
             queue_space <= 2'd2;
         end
         else begin
-            issue_space <= issue_free_next >= 3'd2 ? 2'd2 : issue_free_next[1:0];
-            queue_space <= queue_free_next >= 7'd2 ? 2'd2 : queue_free_next[1:0];
+            issue_space <= grants_two ? issue_room[2] : grants_one ? issue_room[1] : issue_room[0];
+            queue_space <= read_grant && write_grant ? queue_room[2] : read_grant || write_grant ? queue_room[1] : queue_room[0];
         end
     end
 
     // STATUS
-    // Allocations and retires are counted instead of reading 1,024 valid bits. A retire
-    // always names an allocated entry, so the count is exact.
+    // Allocations and retires are counted instead of reading 1,024 valid bits. An allocation
+    // is counted at the end of L2, before its request can retire, so the count is exact.
     logic [10:0]            entry_count;
     logic [10:0]            entry_count_next;
     logic [INDEX_WIDTH+1:0] park_pending;
     logic                   busy_next;
 
-    assign entry_count_next = entry_count + 11'(replay_allocate) + 11'(read_allocate) + 11'(write_allocate)
+    assign entry_count_next = entry_count + 11'(replay_l2_send) + 11'(read_l2_send) + 11'(write_l2_send)
                               - 11'(retire_valid[0]) - 11'(retire_valid[1]);
 
     assign busy_next = entry_count_next != 11'd0 || queue_count != 6'd0 || (|bank_busy) || snoop_done_valid

@@ -304,6 +304,7 @@ module mesh_bridge #(
     logic [255:0] merger_flit_data;
 
     logic         snoop_answered;
+    logic [7:0]   response_check_txnid;
     logic [7:0]   response_txnid;
     logic [7:0]   response_dbid;
     logic         comp_expected;
@@ -312,7 +313,9 @@ module mesh_bridge #(
     logic         dbid_ready;
     logic         comp_accept;
     logic         dbid_accept;
-    logic [7:0]   data_txnid;
+    logic [7:0]   data_check_txnid;
+    logic         data_check_dataid;
+    logic [6:0]   data_slot;
     logic         data_dataid;
     logic [255:0] data_payload;
     logic         data_expected;
@@ -507,37 +510,38 @@ module mesh_bridge #(
 
     // WRITE BUFFER
     write_buffer u_write_buffer (
-        .clk                (clk),
-        .rst_n              (write_buffer_rst_n),
-        .slot_available     (buffer_slot_available),
-        .tail_slot          (buffer_slot),
-        .write              (buffer_write),
-        .write_data         (buffer_write_data),
-        .write_strobe       (buffer_write_strobe),
-        .line_mask          (buffer_line_mask),
-        .allocate           (buffer_allocate),
-        .allocate_full      (buffer_allocate_full),
-        .allocate_last      (buffer_allocate_last),
-        .allocate_id        (buffer_allocate_id),
-        .flit_read          (buffer_read),
-        .flit_read_slot     (buffer_read_slot),
-        .flit_read_half     (buffer_read_half),
-        .merge_read_request (merge_read_request),
-        .merge_read_slot    (merge_read_slot),
-        .merge_read_grant   (merge_read_grant),
-        .read_data          (buffer_read_data),
-        .read_mask          (buffer_read_mask),
-        .response_txnid     (response_txnid),
-        .dbid_expected      (dbid_expected_buffer),
-        .dbid_accept        (dbid_accept),
-        .partial_done       (partial_done),
-        .partial_done_slot  (partial_done_slot),
-        .retire_write_valid (retire_write_valid),
-        .retire_write_txnid (retire_write_txnid),
-        .b_push             (b_push),
-        .b_push_id          (b_push_id),
-        .b_space            (b_space),
-        .idle               (buffer_idle)
+        .clk                  (clk),
+        .rst_n                (write_buffer_rst_n),
+        .slot_available       (buffer_slot_available),
+        .tail_slot            (buffer_slot),
+        .write                (buffer_write),
+        .write_data           (buffer_write_data),
+        .write_strobe         (buffer_write_strobe),
+        .line_mask            (buffer_line_mask),
+        .allocate             (buffer_allocate),
+        .allocate_full        (buffer_allocate_full),
+        .allocate_last        (buffer_allocate_last),
+        .allocate_id          (buffer_allocate_id),
+        .flit_read            (buffer_read),
+        .flit_read_slot       (buffer_read_slot),
+        .flit_read_half       (buffer_read_half),
+        .merge_read_request   (merge_read_request),
+        .merge_read_slot      (merge_read_slot),
+        .merge_read_grant     (merge_read_grant),
+        .read_data            (buffer_read_data),
+        .read_mask            (buffer_read_mask),
+        .response_check_txnid (response_check_txnid),
+        .response_txnid       (response_txnid),
+        .dbid_expected        (dbid_expected_buffer),
+        .dbid_accept          (dbid_accept),
+        .partial_done         (partial_done),
+        .partial_done_slot    (partial_done_slot),
+        .retire_write_valid   (retire_write_valid),
+        .retire_write_txnid   (retire_write_txnid),
+        .b_push               (b_push),
+        .b_push_id            (b_push_id),
+        .b_space              (b_space),
+        .idle                 (buffer_idle)
     );
 
     // FLIT PACKER
@@ -618,15 +622,18 @@ module mesh_bridge #(
         .partial_allocate       (partial_allocate),
         .partial_allocate_addr  (partial_allocate_addr),
         .buffer_tail_slot       (buffer_slot),
-        .data_txnid             (data_txnid),
+        .data_check_txnid       (data_check_txnid),
+        .data_check_dataid      (data_check_dataid),
+        .data_expected          (data_expected),
+        .data_slot              (data_slot),
         .data_dataid            (data_dataid),
         .data_payload           (data_payload),
-        .data_expected          (data_expected),
         .data_ready             (data_ready),
         .data_accept            (data_accept),
-        .response_txnid         (response_txnid),
+        .response_check_txnid   (response_check_txnid),
         .comp_expected          (comp_expected),
         .dbid_expected          (dbid_expected_merger),
+        .response_txnid         (response_txnid),
         .comp_accept            (comp_accept),
         .dbid_accept            (dbid_accept),
         .snoop_done_valid       (snoop_done_valid),
@@ -701,6 +708,7 @@ module mesh_bridge #(
         .snoop_txnid               (snoop_txnid),
         .snoop_opcode              (snoop_opcode),
         .snoop_answered            (snoop_answered),
+        .response_check_txnid      (response_check_txnid),
         .response_txnid            (response_txnid),
         .response_dbid             (response_dbid),
         .comp_expected             (comp_expected),
@@ -709,7 +717,9 @@ module mesh_bridge #(
         .dbid_ready                (dbid_ready),
         .comp_accept               (comp_accept),
         .dbid_accept               (dbid_accept),
-        .data_txnid                (data_txnid),
+        .data_check_txnid          (data_check_txnid),
+        .data_check_dataid         (data_check_dataid),
+        .data_slot                 (data_slot),
         .data_dataid               (data_dataid),
         .data_payload              (data_payload),
         .data_expected             (data_expected),

@@ -52,7 +52,9 @@ module reg_file (
     logic                  park_clk;
     logic                  snoop_clk;
     logic [31:0]           park_count;
+    logic                  park_low_full;       // park_count[15:0] is all ones
     logic [31:0]           snoop_count;
+    logic                  snoop_low_full;
     logic [31:0]           read_data;
     logic                  mapped;
 
@@ -113,12 +115,19 @@ module reg_file (
         .gated_clk (park_clk)
     );
 
+    // Each counter counts in two halves. The upper half steps when the lower half wraps, seen
+    // from a flag registered with the lower half, so that no carry runs through 32 bits.
     always_ff @(posedge park_clk) begin
         if (!rst_n) begin
-            park_count <= '0;
+            park_count    <= '0;
+            park_low_full <= 1'b0;
         end
         else begin
-            park_count <= park_count + 32'd1;
+            park_count[15:0] <= park_count[15:0] + 16'd1;
+            park_low_full    <= park_count[15:0] == 16'hFFFE;
+            if (park_low_full) begin
+                park_count[31:16] <= park_count[31:16] + 16'd1;
+            end
         end
     end
 
@@ -131,10 +140,15 @@ module reg_file (
 
     always_ff @(posedge snoop_clk) begin
         if (!rst_n) begin
-            snoop_count <= '0;
+            snoop_count    <= '0;
+            snoop_low_full <= 1'b0;
         end
         else begin
-            snoop_count <= snoop_count + 32'd1;
+            snoop_count[15:0] <= snoop_count[15:0] + 16'd1;
+            snoop_low_full    <= snoop_count[15:0] == 16'hFFFE;
+            if (snoop_low_full) begin
+                snoop_count[31:16] <= snoop_count[31:16] + 16'd1;
+            end
         end
     end
 

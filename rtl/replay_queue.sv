@@ -15,7 +15,7 @@ module replay_queue #(
     output logic [1:0]                  candidate_kind,
     input  logic                        candidate_taken,
 
-    // LINE CHECKS OF THE NEW READ AND WRITE, L1
+    // LINE CHECKS OF THE NEW READ AND WRITE, lines offered in L0, outcomes in L1
     input  logic [1:0][45:0]            check_line,
     output logic [1:0]                  check_behind,         // an entry of the line is queued
     output logic [1:0][INDEX_WIDTH-1:0] check_ahead_index,    // its youngest entry
@@ -183,6 +183,9 @@ module replay_queue #(
     // OLDEST WOKEN ENTRY
     logic [DEPTH-1:0] ready;
     logic [DEPTH-1:0] oldest;
+    logic [45:0]      oldest_line;
+    logic [7:0]       oldest_txnid;
+    logic [1:0]       oldest_kind;
 
     assign ready = entry_valid & entry_woken & ~entry_in_flight;
 
@@ -198,30 +201,72 @@ module replay_queue #(
     end
 
     always_comb begin
-        candidate_line = '0;
-        candidate_txnid = '0;
-        candidate_kind = '0;
+        oldest_line = '0;
+        oldest_txnid = '0;
+        oldest_kind = '0;
         for (int i = 0; i < DEPTH; i++) begin
-            candidate_line = candidate_line | ({46{oldest[i]}} & entry_line[i]);
-            candidate_txnid = candidate_txnid | ({8{oldest[i]}} & entry_txnid[i]);
-            candidate_kind = candidate_kind | ({2{oldest[i]}} & entry_kind[i]);
+            oldest_line = oldest_line | ({46{oldest[i]}} & entry_line[i]);
+            oldest_txnid = oldest_txnid | ({8{oldest[i]}} & entry_txnid[i]);
+            oldest_kind = oldest_kind | ({2{oldest[i]}} & entry_kind[i]);
         end
     end
 
-    assign candidate_valid = |ready;
-    assign candidate_index = encode(oldest);
+    // CANDIDATE REGISTER
+    // The candidate is picked a cycle ahead, so that the L0 arbiter starts from flops. A ready
+    // entry stays ready until it is taken, and the pick made in the cycle of a take still sees
+    // the taken entry, so no candidate is offered in the cycle after a take.
+    logic [DEPTH-1:0] candidate_select;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            candidate_valid <= 1'b0;
+            candidate_select <= '0;
+        end
+        else begin
+            candidate_valid <= |ready && !candidate_taken;
+            candidate_select <= oldest;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        candidate_index <= encode(oldest);
+        candidate_line <= oldest_line;
+        candidate_txnid <= oldest_txnid;
+        candidate_kind <= oldest_kind;
+    end
 
     // LINE CHECKS
     // Only the youngest entry of a line matches, so a new request queues behind exactly one entry.
+    // The lines are compared in L0 with every entry as it will stand in L1, an entry written at
+    // the end of L0 included, and the matches are registered. The entry flags are applied in L1.
+    logic [DEPTH-1:0] line_match [2];
+    logic [DEPTH-1:0] set_line_match [2];
     logic [DEPTH-1:0] tail_match [2];
     logic [DEPTH-1:0] set_match [2];
 
-    always_comb begin
+    always_ff @(posedge clk) begin
         for (int c = 0; c < 2; c++) begin
             for (int i = 0; i < DEPTH; i++) begin
-                tail_match[c][i] = entry_valid[i] && entry_tail[i] && entry_line[i] == check_line_of[c];
-                set_match[c][i] = entry_valid[i] && entry_on_set[i] && entry_line[i][7:0] == check_line_of[c][7:0];
+                if (insert_here[0][i]) begin
+                    line_match[c][i] <= check_line_of[c] == insert_line[0];
+                    set_line_match[c][i] <= check_line_of[c][7:0] == insert_set[0];
+                end
+                else if (insert_here[1][i]) begin
+                    line_match[c][i] <= check_line_of[c] == insert_line[1];
+                    set_line_match[c][i] <= check_line_of[c][7:0] == insert_set[1];
+                end
+                else begin
+                    line_match[c][i] <= check_line_of[c] == entry_line[i];
+                    set_line_match[c][i] <= check_line_of[c][7:0] == entry_line[i][7:0];
+                end
             end
+        end
+    end
+
+    always_comb begin
+        for (int c = 0; c < 2; c++) begin
+            tail_match[c] = entry_valid & entry_tail & line_match[c];
+            set_match[c] = entry_valid & entry_on_set & set_line_match[c];
         end
     end
 
@@ -284,7 +329,7 @@ module replay_queue #(
         end
     end
 
-    assign taken_here = candidate_taken ? oldest : '0;
+    assign taken_here = candidate_taken ? candidate_select : '0;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -5,6 +5,8 @@ module reset_buffer (
     output logic rst_n_out
 );
 
+    // Kept, or synthesis merges the copies of all units back into one flop.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n_in) begin
         if (!rst_n_in) begin
             rst_n_out <= 1'b0;

@@ -9,7 +9,7 @@ module response_merger (
     output logic [6:0]   read_slot,
     input  logic         read_allocate,
     input  logic [7:0]   read_allocate_id,
-    input  logic [7:0]   read_allocate_beats,
+    input  logic [7:0]   read_allocate_beats,   // the cycle after read_allocate
     input  logic         read_allocate_last,
 
     output logic         partial_slot_available,
@@ -19,17 +19,20 @@ module response_merger (
     input  logic [6:0]   buffer_tail_slot,
 
     // DATA FLITS FROM THE MESH
-    input  logic [7:0]   data_txnid,
+    input  logic [7:0]   data_check_txnid,      // arriving flit, for data_expected
+    input  logic         data_check_dataid,
+    output logic         data_expected,
+    input  logic [6:0]   data_slot,             // flit at the head, for data_accept
     input  logic         data_dataid,
     input  logic [255:0] data_payload,
-    output logic         data_expected,
     output logic         data_ready,
     input  logic         data_accept,
 
     // RESPONSES FROM THE MESH
-    input  logic [7:0]   response_txnid,
+    input  logic [7:0]   response_check_txnid,  // arriving response, for the expected flags
     output logic         comp_expected,
     output logic         dbid_expected,
+    input  logic [7:0]   response_txnid,        // response at the head, for the accepts
     input  logic         comp_accept,
     input  logic         dbid_accept,
 
@@ -116,6 +119,9 @@ module response_merger (
     logic [7:0]   read_id [96];
     logic [7:0]   read_beats [96];
     logic [95:0]  read_last;
+    logic         read_pending;         // read slot allocated last cycle, flags not yet written
+    logic [6:0]   read_pending_slot;
+    logic [7:0]   read_pending_id;
 
     logic [5:0]   partial_tail;
     logic [5:0]   partial_release;
@@ -133,24 +139,33 @@ module response_merger (
     assign partial_tail_index    = partial_tail[4:0];
     assign partial_release_index = partial_release[4:0];
 
-    assign read_slot_available    = read_count != READ_SLOTS;
     assign read_slot              = read_tail;
-    assign partial_slot_available = (partial_tail - partial_release) != 6'd32;
     assign partial_slot           = {2'b11, partial_tail_index};
 
     // MESH CHECKS
-    logic [6:0] data_slot;
-    logic [6:0] response_slot;
+    // Flits are checked as they arrive, and taken later from the head of their buffer.
+    logic [6:0] data_check_slot;
+    logic [6:0] response_check_slot;
+    logic [4:0] response_check_index;
+    logic       response_check_partial;
     logic [4:0] response_index;
     logic       response_partial;
 
-    assign data_slot        = data_txnid[6:0];
-    assign data_expected    = data_txnid[7] && busy[data_slot] && !(data_dataid ? half_high[data_slot] : half_low[data_slot]);
-    assign response_slot    = response_txnid[6:0];
-    assign response_index   = response_slot[4:0];
-    assign response_partial = response_txnid[7:5] == 3'b111;
-    assign comp_expected    = response_partial && busy[response_slot] && !comp[response_index];
-    assign dbid_expected    = response_partial && owned[response_index] && !dbid_taken[response_index];
+    // Each half is looked up as one flag per slot, formed before the slot multiplexer.
+    logic [127:0] wait_low;
+    logic [127:0] wait_high;
+
+    assign wait_low         = busy & ~half_low;
+    assign wait_high        = busy & ~half_high;
+    assign data_check_slot        = data_check_txnid[6:0];
+    assign data_expected          = data_check_txnid[7] && (data_check_dataid ? wait_high[data_check_slot] : wait_low[data_check_slot]);
+    assign response_check_slot    = response_check_txnid[6:0];
+    assign response_check_index   = response_check_slot[4:0];
+    assign response_check_partial = response_check_txnid[7:5] == 3'b111;
+    assign comp_expected          = response_check_partial && busy[response_check_slot] && !comp[response_check_index];
+    assign dbid_expected          = response_check_partial && owned[response_check_index] && !dbid_taken[response_check_index];
+    assign response_index         = response_txnid[4:0];
+    assign response_partial       = response_txnid[7:5] == 3'b111;
 
     // DATA WRITE STAGE
     logic         data_valid;
@@ -227,17 +242,30 @@ module response_merger (
     assign snoop_pop        = (snoop_response && response_ready) || snoop_data_done;
     assign snoop_answered   = snoop_pop;
 
-    assign snoop_data_valid = snoop_head_valid && snoop_head_data;
     assign snoop_data_txnid = snoop_txnid[snoop_head];
     assign snoop_data_slot  = snoop_index[snoop_head];
 
+    // snoop_data_valid, a data answer at the head, is a flop for the packer's DAT issue. It is
+    // formed for both outcomes of this cycle's pop, including a snoop pushed into an empty queue.
+    logic [1:0] snoop_head_after;
+    logic       data_at_head;
+    logic       data_after_head;
+
+    assign snoop_head_after = snoop_head + 2'd1;
+    assign data_at_head     = snoop_push && snoop_tail == snoop_head ? snoop_push_data
+                                                                     : snoop_head_valid && snoop_head_data;
+    assign data_after_head  = snoop_push && snoop_tail == snoop_head_after ? snoop_push_data
+                                                                           : snoop_valid[snoop_head_after] && snoop_with_data[snoop_head_after];
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            snoop_valid <= '0;
-            snoop_head  <= '0;
-            snoop_tail  <= '0;
+            snoop_valid      <= '0;
+            snoop_head       <= '0;
+            snoop_tail       <= '0;
+            snoop_data_valid <= 1'b0;
         end
         else begin
+            snoop_data_valid <= snoop_pop ? data_after_head : data_at_head;
             if (snoop_push) begin
                 snoop_valid[snoop_tail] <= 1'b1;
                 snoop_tail              <= snoop_tail + 2'd1;
@@ -258,10 +286,12 @@ module response_merger (
     end
 
     // MERGE
-    // One partial line at a time: read its bytes and mask from the write buffer, write them
-    // into the slot through the bit mask, send CompAck, then queue the WriteBackFull.
+    // One partial line at a time: look up its write-buffer slot, read its bytes and mask from
+    // the write buffer, write them into the slot through the bit mask, send CompAck, then queue
+    // the WriteBackFull.
     typedef enum logic [2:0] {
         MERGE_IDLE,
+        MERGE_SLOT,
         MERGE_READ,
         MERGE_DATA,
         MERGE_WRITE,
@@ -271,6 +301,7 @@ module response_merger (
 
     merge_state_t merge_state;
     logic [4:0]   merge_index;
+    logic [6:0]   merge_buffer_slot;    // write-buffer slot of merge_index, a flop for the read address
     logic [31:0]  merge_ready;
     logic         merge_found;
     logic [4:0]   merge_pick;
@@ -295,12 +326,12 @@ module response_merger (
     end
 
     assign merge_read_request = merge_state == MERGE_READ;
-    assign merge_read_slot    = partial_buffer_slot[merge_index];
+    assign merge_read_slot    = merge_buffer_slot;
     assign merge_write        = merge_state == MERGE_WRITE;
     assign ack_response       = merge_state == MERGE_ACK;
     assign ack_taken          = ack_response && !snoop_response && response_ready;
     assign partial_done       = ack_taken;
-    assign partial_done_slot  = partial_buffer_slot[merge_index];
+    assign partial_done_slot  = merge_buffer_slot;
 
     assign writeback_valid = merge_state == MERGE_WRITEBACK;
     assign writeback_txnid = {3'b111, merge_index};
@@ -308,16 +339,21 @@ module response_merger (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            merge_state <= MERGE_IDLE;
-            merge_index <= '0;
+            merge_state       <= MERGE_IDLE;
+            merge_index       <= '0;
+            merge_buffer_slot <= '0;
         end
         else begin
             case (merge_state)
                 MERGE_IDLE: begin
                     if (merge_found) begin
-                        merge_state <= MERGE_READ;
+                        merge_state <= MERGE_SLOT;
                         merge_index <= merge_pick;
                     end
+                end
+                MERGE_SLOT: begin
+                    merge_state       <= MERGE_READ;
+                    merge_buffer_slot <= partial_buffer_slot[merge_index];
                 end
                 MERGE_READ: begin
                     if (merge_read_grant) begin
@@ -365,71 +401,156 @@ module response_merger (
 
     // R READ
     // The slot after the line on the read port is read ahead. A line that the R stage could
-    // not take is simply read again, since its slot stays put until it is taken.
-    logic       r_pending;
-    logic [6:0] r_pending_slot;
+    // not take is simply read again, since its slot stays put until it is taken. The line on
+    // the read port is the next one exactly when the read ahead and the R load agree.
+    // The complete flags of the next two slots are kept in flops, formed a cycle ahead for
+    // both outcomes of the R load, so that the read address starts from flops and axi_rready
+    // only picks a result.
     logic [6:0] read_after;
+    logic [6:0] read_after_next;        // the slot after read_after
+    logic       next_complete;
+    logic       after_complete;
+    logic [2:0] complete_ahead;         // next state of complete for read_next, read_after and the slot after
+    logic       r_read_ahead;
     logic       r_read;
     logic [6:0] r_read_slot;
     logic       r_load;
+    logic       r_release;
+    logic [6:0] r_release_slot;
 
-    assign read_after   = read_next == LAST_READ_SLOT ? 7'd0 : read_next + 7'd1;
-    assign r_line_valid = r_pending && r_pending_slot == read_next;
-    assign r_load       = r_line_valid && r_line_ready;
-    assign r_read_slot  = r_line_valid && complete[read_after] ? read_after : read_next;
-    assign r_read       = !flit_read && complete[r_read_slot];
+    assign r_load         = r_line_valid && r_line_ready;
+    assign r_read_ahead   = r_line_valid && after_complete;
+    assign r_read_slot    = r_read_ahead ? read_after : read_next;
+    assign r_read         = !flit_read && (r_read_ahead || next_complete);
 
-    assign r_line_id    = read_id[read_next];
-    assign r_line_beats = read_beats[read_next];
-    assign r_line_last  = read_last[read_next];
+    // The burst fields are read through a copy of read_next, so that the read address keeps a
+    // small load. Both are kept, or synthesis would merge them.
+    logic [6:0] read_field_slot;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_next <= '0;
+        end
+        else if (r_load) begin
+            read_next <= read_after;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_field_slot <= '0;
+        end
+        else if (r_load) begin
+            read_field_slot <= read_after;
+        end
+    end
+
+    assign r_line_id    = read_id[read_field_slot];
+    assign r_line_beats = read_beats[read_field_slot];
+    assign r_line_last  = read_last[read_field_slot];
+
+    always_comb begin
+        logic [6:0] slot [3];
+        slot[0] = read_next;
+        slot[1] = read_after;
+        slot[2] = read_after_next;
+        for (int k = 0; k < 3; k++) begin
+            complete_ahead[k] = (complete[slot[k]] || (data_line_done && data_write_slot == slot[k]))
+                                && !(read_pending && read_pending_slot == slot[k])
+                                && !(r_release && r_release_slot == slot[k]);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            r_pending      <= 1'b0;
-            r_pending_slot <= '0;
+            r_line_valid   <= 1'b0;
+            next_complete  <= 1'b0;
+            after_complete <= 1'b0;
+            r_release      <= 1'b0;
         end
         else begin
-            r_pending      <= r_read;
-            r_pending_slot <= r_read_slot;
+            r_line_valid   <= r_read && r_read_ahead == r_load;
+            next_complete  <= r_load ? complete_ahead[1] : complete_ahead[0];
+            after_complete <= r_load ? complete_ahead[2] : complete_ahead[1];
+            r_release      <= r_load;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (r_load) begin
+            r_release_slot <= read_next;
         end
     end
 
     // READ RING
+    // A slot is counted free, and its flags are cleared, a cycle after its line leaves, from
+    // r_release, so that axi_rready reaches only the ring pointers. Slot availability is
+    // registered and ignores a slot freed in the same cycle.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            read_tail  <= '0;
-            read_next  <= '0;
-            read_count <= '0;
+            read_tail           <= '0;
+            read_after          <= 7'd1;
+            read_after_next     <= 7'd2;
+            read_count          <= '0;
+            read_slot_available <= 1'b1;
         end
         else begin
             if (read_allocate) begin
                 read_tail <= read_tail == LAST_READ_SLOT ? 7'd0 : read_tail + 7'd1;
             end
             if (r_load) begin
-                read_next <= read_after;
+                read_after      <= read_after_next;
+                read_after_next <= read_after_next == LAST_READ_SLOT ? 7'd0 : read_after_next + 7'd1;
             end
-            if (read_allocate && !r_load) begin
+            if (read_allocate && !r_release) begin
                 read_count <= read_count + 7'd1;
             end
-            else if (r_load && !read_allocate) begin
+            else if (r_release && !read_allocate) begin
                 read_count <= read_count - 7'd1;
             end
+            read_slot_available <= read_allocate ? read_count != READ_SLOTS - 7'd1 : read_count != READ_SLOTS;
+        end
+    end
+
+    // The flags and burst fields of a read slot are written a cycle after its allocation, from
+    // flops. No flit for the slot can arrive that early.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_pending <= 1'b0;
+        end
+        else begin
+            read_pending <= read_allocate;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (read_allocate) begin
-            read_id[read_tail]    <= read_allocate_id;
-            read_beats[read_tail] <= read_allocate_beats;
-            read_last[read_tail]  <= read_allocate_last;
+        read_pending_slot <= read_tail;
+        read_pending_id   <= read_allocate_id;
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_pending) begin
+            read_id[read_pending_slot]    <= read_pending_id;
+            read_beats[read_pending_slot] <= read_allocate_beats;
+            read_last[read_pending_slot]  <= read_allocate_last;
         end
     end
 
     // PARTIAL RING
     // A slot is released in order once its entry has retired and no SnpRespData still has
-    // to read it.
-    logic partial_pinned;
-    logic partial_step;
+    // to read it. Its flags, address and buffer slot are written a cycle after the allocation,
+    // from flops, and the release pointer stops at partial_allocated, the tail as the flags
+    // see it, so that it never passes a slot whose old flags are still standing.
+    logic        partial_pinned;
+    logic        partial_step;
+    logic [5:0]  partial_used;
+    logic        partial_pending;
+    logic [4:0]  partial_pending_index;
+    logic [45:0] partial_pending_addr;
+    logic [6:0]  partial_pending_buffer_slot;
+    logic [5:0]  partial_allocated;
 
     always_comb begin
         partial_pinned = 1'b0;
@@ -440,12 +561,14 @@ module response_merger (
         end
     end
 
-    assign partial_step = partial_release != partial_tail && retired[partial_release_index] && !partial_pinned;
+    assign partial_step = partial_release != partial_allocated && retired[partial_release_index] && !partial_pinned;
+    assign partial_used = partial_tail - partial_release;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            partial_tail    <= '0;
-            partial_release <= '0;
+            partial_tail           <= '0;
+            partial_release        <= '0;
+            partial_slot_available <= 1'b1;
         end
         else begin
             if (partial_allocate) begin
@@ -454,13 +577,32 @@ module response_merger (
             if (partial_step) begin
                 partial_release <= partial_release + 6'd1;
             end
+            partial_slot_available <= partial_allocate ? partial_used != 6'd31 : partial_used != 6'd32;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (partial_allocate) begin
-            partial_addr[partial_tail_index]        <= partial_allocate_addr;
-            partial_buffer_slot[partial_tail_index] <= buffer_tail_slot;
+        if (!rst_n) begin
+            partial_pending   <= 1'b0;
+            partial_allocated <= '0;
+        end
+        else begin
+            partial_pending   <= partial_allocate;
+            partial_allocated <= partial_tail;
+        end
+    end
+
+    // Loaded in every cycle, so that the late allocate reaches only partial_pending.
+    always_ff @(posedge clk) begin
+        partial_pending_index       <= partial_tail_index;
+        partial_pending_addr        <= partial_allocate_addr;
+        partial_pending_buffer_slot <= buffer_tail_slot;
+    end
+
+    always_ff @(posedge clk) begin
+        if (partial_pending) begin
+            partial_addr[partial_pending_index]        <= partial_pending_addr;
+            partial_buffer_slot[partial_pending_index] <= partial_pending_buffer_slot;
         end
     end
 
@@ -478,13 +620,13 @@ module response_merger (
         end
         else begin
             for (int i = 0; i < 128; i++) begin
-                if ((read_allocate && read_tail == 7'(i)) || (partial_allocate && partial_slot == 7'(i))) begin
+                if ((read_pending && read_pending_slot == 7'(i)) || (partial_pending && {2'b11, partial_pending_index} == 7'(i))) begin
                     busy[i]      <= 1'b1;
                     half_low[i]  <= 1'b0;
                     half_high[i] <= 1'b0;
                     complete[i]  <= 1'b0;
                 end
-                else if ((r_load && read_next == 7'(i)) || (partial_step && {2'b11, partial_release_index} == 7'(i))) begin
+                else if ((r_release && r_release_slot == 7'(i)) || (partial_step && {2'b11, partial_release_index} == 7'(i))) begin
                     busy[i]     <= 1'b0;
                     complete[i] <= 1'b0;
                 end
@@ -516,7 +658,7 @@ module response_merger (
         end
         else begin
             for (int p = 0; p < 32; p++) begin
-                if (partial_allocate && partial_tail_index == 5'(p)) begin
+                if (partial_pending && partial_pending_index == 5'(p)) begin
                     comp[p]       <= 1'b0;
                     merging[p]    <= 1'b0;
                     owned[p]      <= 1'b0;

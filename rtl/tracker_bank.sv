@@ -5,12 +5,14 @@ module tracker_bank (
     input  logic            scan_en,
 
     // LOOKUP, L0
+    input  logic            lookup_wanted,      // a candidate targets this bank, granted or not
     input  logic            lookup_valid,
     input  logic            lookup_request,     // replay, read or write; a snoop only compares
     input  logic [5:0]      lookup_set,
     input  logic [37:0]     lookup_tag,
     input  logic [7:0]      lookup_txnid,
     input  logic [1:0]      lookup_kind,
+    input  logic [3:0]      lookup_retire,      // ways of lookup_set that retire in its L1 cycle
     output logic            busy,               // lookup in L1, the bank may write this cycle
 
     // OUTCOME, L1
@@ -30,13 +32,25 @@ module tracker_bank (
     localparam int SETS = 64;
     localparam int WAYS = 4;
 
+    // RETIRE FIELDS
+    logic [5:0] retire_set [2];
+    logic [1:0] retire_way [2];
+
+    for (genvar k = 0; k < 2; k++) begin : gen_retire
+        assign retire_set[k] = retire_location[k][7:2];
+        assign retire_way[k] = retire_location[k][1:0];
+    end
+
     // L1 REGISTER
-    logic        lookup_clk;
-    logic        l1_request;
-    logic [5:0]  l1_set;
-    logic [37:0] l1_tag;
-    logic [7:0]  l1_txnid;
-    logic [1:0]  l1_kind;
+    logic            lookup_clk;
+    logic            l1_request;
+    logic [5:0]      l1_set;
+    logic [37:0]     l1_tag;
+    logic [7:0]      l1_txnid;
+    logic [1:0]      l1_kind;
+    logic [WAYS-1:0] l1_valid;
+    logic [WAYS-1:0] l1_retire;
+    logic [WAYS-1:0] lookup_valid_bits;
 
     clock_gate u_lookup_gate (
         .clk       (clk),
@@ -60,17 +74,21 @@ module tracker_bank (
         l1_tag <= lookup_tag;
         l1_txnid <= lookup_txnid;
         l1_kind <= lookup_kind;
+        l1_valid <= lookup_valid_bits;
+        l1_retire <= lookup_retire;
     end
 
     // SET SRAM
     // The address follows busy, not allocate, so that it leaves a flop. A lookup is never
-    // issued to a busy bank, so the L0 read and the L1 write never meet.
+    // issued to a busy bank, so the L0 read and the L1 write never meet. The bank is read
+    // whenever a candidate wants it, so that the enable waits for no grant. A read that was
+    // not granted is never looked at, because busy stays low after it.
     logic         sram_enable;
     logic [5:0]   sram_address;
     logic [255:0] read_data;
     logic [255:0] write_data;
 
-    assign sram_enable = lookup_valid | allocate;
+    assign sram_enable = (lookup_wanted && !busy) | allocate;
     assign sram_address = busy ? l1_set : lookup_set;
 
     sram_1p_64x256 u_sram (
@@ -82,35 +100,45 @@ module tracker_bank (
         .read_data  (read_data)
     );
 
-    // RETIRE FIELDS
-    logic [5:0] retire_set [2];
-    logic [1:0] retire_way [2];
-
-    for (genvar k = 0; k < 2; k++) begin : gen_retire
-        assign retire_set[k] = retire_location[k][7:2];
-        assign retire_way[k] = retire_location[k][1:0];
-    end
-
     // VALID BITS OF THE SET
+    // The set's valid bits are read in L0, with that cycle's retires applied and the pending
+    // allocation of the bank's last L1 included, and registered beside the tag together with the
+    // ways that retire in the L1 cycle. Clearing those gives the bits as they stand in L1. No
+    // other allocation in this bank falls between, because the bank is never issued to in the
+    // cycle after a lookup.
     logic [WAYS-1:0] entry_valid [SETS];
     logic [WAYS-1:0] set_valid;
+    logic            allocation_pending;
+    logic [5:0]      allocation_set;
+    logic [1:0]      allocation_way;
 
     always_comb begin
-        set_valid = entry_valid[l1_set];
+        lookup_valid_bits = entry_valid[lookup_set];
+        if (allocation_pending && allocation_set == lookup_set) begin
+            lookup_valid_bits[allocation_way] = 1'b1;
+        end
         for (int k = 0; k < 2; k++) begin
-            if (retire_valid[k] && retire_set[k] == l1_set) begin
-                set_valid[retire_way[k]] = 1'b0;
+            if (retire_valid[k] && retire_set[k] == lookup_set) begin
+                lookup_valid_bits[retire_way[k]] = 1'b0;
             end
         end
     end
 
-    // TAG COMPARE AND HIT SELECT
-    logic [WAYS-1:0] way_match;
+    assign set_valid = l1_valid & ~l1_retire;
 
-    always_comb begin
-        for (int w = 0; w < WAYS; w++) begin
-            way_match[w] = set_valid[w] && read_data[64*w +: 38] == l1_tag;
+    // TAG COMPARE AND HIT SELECT
+    // Each way's tag is compared in groups of up to eight bits whose results are kept as nets,
+    // so that synthesis builds the compare as a two-level tree instead of a chain of gates.
+    (* keep *) logic [WAYS-1:0][4:0] tag_group_match;
+    logic [WAYS-1:0]                 way_match;
+
+    for (genvar w = 0; w < WAYS; w++) begin : gen_way
+        for (genvar g = 0; g < 4; g++) begin : gen_group
+            assign tag_group_match[w][g] = read_data[64*w + 8*g +: 8] == l1_tag[8*g +: 8];
         end
+
+        assign tag_group_match[w][4] = read_data[64*w + 32 +: 6] == l1_tag[37:32];
+        assign way_match[w] = set_valid[w] && &tag_group_match[w];
     end
 
     always_comb begin
@@ -159,10 +187,26 @@ module tracker_bank (
     end
 
     // VALID FLOPS
-    // An allocation into a way that retires in the same cycle wins, because the free-way
-    // pick already saw the retire.
+    // An allocation sets its valid bit a cycle later, from allocation_pending, and the L0 read
+    // above takes the pending bit as well. A way that retired in the allocation's own cycle is
+    // cleared first and set again, so the allocation wins, as the free-way pick already saw
+    // the retire.
     logic [WAYS-1:0] valid_clear [SETS];
     logic [WAYS-1:0] valid_set [SETS];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            allocation_pending <= 1'b0;
+        end
+        else begin
+            allocation_pending <= allocate;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        allocation_set <= l1_set;
+        allocation_way <= free_way;
+    end
 
     always_comb begin
         for (int s = 0; s < SETS; s++) begin
@@ -172,7 +216,7 @@ module tracker_bank (
                     valid_clear[s] = valid_clear[s] | (WAYS'(1) << retire_way[k]);
                 end
             end
-            valid_set[s] = (allocate && l1_set == 6'(s)) ? WAYS'(1) << free_way : '0;
+            valid_set[s] = (allocation_pending && allocation_set == 6'(s)) ? WAYS'(1) << allocation_way : '0;
         end
     end
 

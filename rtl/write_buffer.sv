@@ -29,7 +29,8 @@ module write_buffer (
     output logic [63:0]  read_mask,
 
     // LINE EVENTS
-    input  logic [7:0]   response_txnid,
+    input  logic [7:0]   response_check_txnid,  // arriving response, for dbid_expected
+    input  logic [7:0]   response_txnid,        // response at the head, for dbid_accept
     output logic         dbid_expected,
     input  logic         dbid_accept,
     input  logic         partial_done,       // CompAck of a partial line sent
@@ -93,48 +94,147 @@ module write_buffer (
     logic         dbid_received;
     logic         data_sent;
     logic [7:0]   tail;
+    logic [7:0]   tail_after;              // tail + 1
     logic [7:0]   b_pointer;
+    logic [7:0]   b_pointer_after;         // b_pointer + 1
     logic [7:0]   release_pointer;
+    logic [7:0]   release_after;           // release_pointer + 1
     logic [6:0]   b_slot;
     logic [6:0]   release_slot;
     logic         b_step;
+    logic         b_end;
     logic         release_step;
     logic [127:0] waiting;                   // full line, CompDBIDResp still to come
     logic [127:0] done;
     logic [127:0] freed;
     logic [127:0] burst_end;
     logic [7:0]   burst_id [128];
+    logic         allocate_pending;
+    logic [6:0]   allocate_slot;
+    logic         allocate_pending_full;
+    logic         allocate_pending_last;
+    logic [7:0]   allocate_pending_id;
+    logic [7:0]   allocated;               // tail as the slot flags see it
+    logic         dbid_pending;            // CompDBIDResp taken last cycle, flags not yet written
+    logic [6:0]   dbid_pending_slot;
 
     assign tail_slot      = tail[6:0];
     assign b_slot         = b_pointer[6:0];
     assign release_slot   = release_pointer[6:0];
-    assign slot_available = (tail - release_pointer) != 8'd128;
-    assign dbid_expected  = !response_txnid[7] && waiting[response_txnid[6:0]];
+    assign dbid_expected  = !response_check_txnid[7] && waiting[response_check_txnid[6:0]]
+                            && !(dbid_pending && dbid_pending_slot == response_check_txnid[6:0]);
     assign dbid_received  = dbid_accept && !response_txnid[7];
     assign data_sent      = retire_write_valid && !retire_write_txnid[7];
 
-    assign b_step       = b_pointer != tail && done[b_slot] && (b_space || !burst_end[b_slot]);
+    assign b_end        = burst_end[b_slot];
+    assign b_step       = b_pointer != allocated && done[b_slot] && (!b_end || (b_space && !b_push));
     assign release_step = release_pointer != b_pointer && freed[release_slot];
-    assign b_push       = b_step && burst_end[b_slot];
-    assign b_push_id    = burst_id[b_slot];
+
+    // Slot availability is registered and ignores a slot released in the same cycle. The
+    // pointers keep their successors in flops, and the sums after those are kept as nets, so
+    // that a step only picks values formed from flops.
+    (* keep *) logic [7:0] tail_later;          // tail + 2
+    (* keep *) logic [7:0] b_pointer_later;     // b_pointer + 2
+    (* keep *) logic [7:0] release_later;       // release_pointer + 2
+
+    assign tail_later      = tail_after + 8'd1;
+    assign b_pointer_later = b_pointer_after + 8'd1;
+    assign release_later   = release_after + 8'd1;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             tail            <= '0;
-            b_pointer       <= '0;
+            tail_after      <= 8'd1;
+            b_pointer_after <= 8'd1;
             release_pointer <= '0;
+            release_after   <= 8'd1;
+            slot_available  <= 1'b1;
         end
         else begin
             if (allocate) begin
-                tail <= tail + 8'd1;
+                tail       <= tail_after;
+                tail_after <= tail_later;
             end
+            slot_available <= (allocate ? tail_after ^ release_pointer : tail ^ release_pointer) != 8'h80;
             if (b_step) begin
-                b_pointer <= b_pointer + 8'd1;
+                b_pointer_after <= b_pointer_later;
             end
             if (release_step) begin
-                release_pointer <= release_pointer + 8'd1;
+                release_pointer <= release_after;
+                release_after   <= release_later;
             end
         end
+    end
+
+    // b_pointer and its copy b_id_slot below are both kept, or synthesis would merge them.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            b_pointer <= '0;
+        end
+        else if (b_step) begin
+            b_pointer <= b_pointer_after;
+        end
+    end
+
+    // B PUSH
+    // A B response leaves from flops. axi_port sees it a cycle after the step, so a step that
+    // pushes waits while the last push is on its way.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            b_push <= 1'b0;
+        end
+        else begin
+            b_push <= b_step && b_end;
+        end
+    end
+
+    // The burst ID is read every cycle through a copy of the B pointer, so that the step
+    // decision and its flag lookups keep a small load.
+    logic [6:0] b_id_slot;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            b_id_slot <= '0;
+        end
+        else if (b_step) begin
+            b_id_slot <= b_pointer_after[6:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        b_push_id <= burst_id[b_id_slot];
+    end
+
+    // ALLOCATION AND RESPONSE STAGE
+    // The slot flags and burst fields are written in the cycle after an allocation or a
+    // CompDBIDResp, from flops, so that those late decisions do not reach the 128 slots. A
+    // second CompDBIDResp for the slot in that cycle is refused by the check above.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            allocate_pending <= 1'b0;
+            allocated        <= '0;
+            dbid_pending     <= 1'b0;
+        end
+        else begin
+            allocate_pending <= allocate;
+            allocated        <= tail;
+            dbid_pending     <= dbid_received;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (dbid_received) begin
+            dbid_pending_slot <= response_txnid[6:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        allocate_slot         <= tail_slot;
+        allocate_pending_full <= allocate_full;
+        allocate_pending_last <= allocate_last;
+        allocate_pending_id   <= allocate_id;
     end
 
     always_ff @(posedge clk) begin
@@ -145,13 +245,13 @@ module write_buffer (
         end
         else begin
             for (int i = 0; i < 128; i++) begin
-                if (allocate && tail_slot == 7'(i)) begin
-                    waiting[i] <= allocate_full;
+                if (allocate_pending && allocate_slot == 7'(i)) begin
+                    waiting[i] <= allocate_pending_full;
                     done[i]    <= 1'b0;
                     freed[i]   <= 1'b0;
                 end
                 else begin
-                    if (dbid_received && response_txnid[6:0] == 7'(i)) begin
+                    if (dbid_pending && dbid_pending_slot == 7'(i)) begin
                         waiting[i] <= 1'b0;
                         done[i]    <= 1'b1;
                     end
@@ -168,12 +268,12 @@ module write_buffer (
     end
 
     always_ff @(posedge clk) begin
-        if (allocate) begin
-            burst_end[tail_slot] <= allocate_last;
-            burst_id[tail_slot]  <= allocate_id;
+        if (allocate_pending) begin
+            burst_end[allocate_slot] <= allocate_pending_last;
+            burst_id[allocate_slot]  <= allocate_pending_id;
         end
     end
 
-    assign idle = tail == release_pointer;
+    assign idle = tail == release_pointer && !b_push;
 
 endmodule
