@@ -67,3 +67,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      -
      - 26,147
      - ``r05_ci_flow.rst``
+   * - r06
+     - placement (CI flow)
+     - e1f4ebf
+     - -0.172
+     - -4.09
+     -
+     -
+     -
+     - 26,013
+     - ``r06_rtl_timing.rst``

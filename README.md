@@ -2,13 +2,13 @@
 
 `mesh_bridge` connects one AXI4 agent (512-bit data, 52-bit addresses) to one stop of the processor's coherent mesh (request, snoop, response and data channels with 256-bit data flits). It splits bursts into 64-byte line requests, keeps two requests to one line apart in a hazard tracker with a replay queue, buffers write lines and packs them into flits against credits, and joins returning data, responses and partial-write bytes into completions. It is one flat ASAP7 block at 1.06 GHz with 21 SRAM macros, placed as a 4:1 strip between the mesh stop (north) and the agent (south).
 
-![Placed mesh_bridge, run r05: tracker banks in the request band, write-buffer row under the north edge, merger row over the south edge](runs/r05_placement.png)
+![Placed mesh_bridge, run r06: tracker banks in the request band, write-buffer row under the north edge, merger row over the south edge](runs/r06_placement.png)
 
-The placed design of run r05 (473.0 x 121.0 um core). Macros are orange, standard cells blue and spare groups green.
+The placed design of run r06 (484.3 x 121.0 um core). Macros are orange, standard cells blue and spare groups green.
 
 ## Status
 
-Revision A0 is **not signed off**. The RTL is complete and passes its bench, and the flow runs from synthesis through placement on the designed floorplan. Placed setup timing misses the clock by far, because of logic depth in the RTL that is being restructured, and the clock tree, routing, GDS and the full sign-off run have not been done on the real design yet. Revision B0 (the two metal-only changes) has not been started. Every open item is in `signoff/pending`.
+Revision A0 is **not signed off**. The RTL is complete and passes its bench, and the flow runs from synthesis through placement on the designed floorplan. Placed setup timing misses the placement bound by 125 ps, in the hazard tracker, and the clock tree, routing, GDS and the full sign-off run have not been done on the real design yet. Revision B0 (the two metal-only changes) has not been started. Every open item is in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -16,11 +16,11 @@ Revision A0 is **not signed off**. The RTL is complete and passes its bench, and
 | Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload` | 63cca16 |
 | Read request latency | at most 6 cycles | 5 | bench `latency` | 63cca16 |
 | Bench runs | all pass | 10 of 10 | signoff `--only design,bench` | 63cca16 |
-| Mutants caught | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 95% (19 of 20) | r03 | 6e7121b |
+| Mutants caught | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 90% (18 of 20) | r06 | e1f4ebf |
 | Cells | about 50,000 (estimate) | 94,825 mapped at REPLAY_DEPTH 8 | r01 | 627daac |
-| Placed setup WNS at SS | -47 ps at placement, 0 at sign-off | -0.500 ns (TNS -2,865 ns) | r05 | 48c793e |
-| Utilization | 46% | 45.7% of a 473.0 x 121.0 um core | r05 | 48c793e |
-| Spare cells | 2% of cell area, every cell within 25 um | 2.19% in 218 groups, farthest cell 15.0 um | r05 | 48c793e |
+| Placed setup WNS at SS | -47 ps at placement, 0 at sign-off | -0.172 ns (TNS -4.09 ns) | r06 | e1f4ebf |
+| Utilization | 46% | 44.4% of a 484.3 x 121.0 um core | r06 | e1f4ebf |
+| Spare cells | 2% of cell area, every cell within 25 um | 2.14% in 212 groups, farthest cell 15.7 um | r06 | e1f4ebf |
 | Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,298 or 1,299 flops, 1 of 53; 16 of 16 shift clean on the r04 database | r05 | 48c793e |
 | Hold at SS and FF | 0 | not yet run | | |
 | SLVT share | at most 25% of cells | 2.1% of placed cells (`scripts/slvt_share.tcl`) | r04 | e268103 |
