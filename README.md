@@ -12,10 +12,10 @@ Revision A0 is **not signed off**. The RTL is complete and passes its bench, and
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, signoff `--only design,bench` | 63cca16 |
-| Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload` | 63cca16 |
-| Read request latency | at most 6 cycles | 5 | bench `latency` | 63cca16 |
-| Bench runs | all pass | 10 of 10 | signoff `--only design,bench` | 63cca16 |
+| Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload` (r06) | e1f4ebf |
+| Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload` (r06) | e1f4ebf |
+| Read request latency | at most 6 cycles | 5 | bench `latency` (r06) | e1f4ebf |
+| Bench runs | all pass | 10 of 10 | signoff `--only design,bench` (r06) | e1f4ebf |
 | Mutants caught | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 90% (18 of 20) | r06 | e1f4ebf |
 | Cells | about 50,000 (estimate) | 94,825 mapped at REPLAY_DEPTH 8 | r01 | 627daac |
 | Placed setup WNS at SS | -47 ps at placement, 0 at sign-off | -0.172 ns (TNS -4.09 ns) | r06 | e1f4ebf |
