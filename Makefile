@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 DESIGN := mesh_bridge
 RESULTS := build/$(DESIGN)
+export RESULTS_DIR := $(abspath $(RESULTS))
 LOGS := $(RESULTS)/logs
 STAMPS := $(RESULTS)/stamps
 THREADS := 4

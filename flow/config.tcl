@@ -2,6 +2,9 @@
 set design_name mesh_bridge
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set results_dir $project_dir/build/mesh_bridge
+if {[info exists ::env(RESULTS_DIR)]} {
+    set results_dir $::env(RESULTS_DIR)
+}
 set reports_dir $results_dir/reports
 
 # PLATFORM

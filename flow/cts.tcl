@@ -224,8 +224,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TREE ARRIVALS
-# Midpoint of the early and late arrival of the rising clock edge at a pin, in ps. The caller brings
-# the timing up to date first (sta::find_timing).
+# Midpoint of the early and late arrival of the rising clock edge at a pin, in ps, or empty where the
+# arrival is not known. Edits are made in batches with one timing update (sta::find_timing) after
+# each, since every update also times the data paths behind the edited branches again.
 proc clock_arrival {pin corner} {
     set times {}
     set vertex [lindex [$pin vertices] 0]
@@ -250,7 +251,6 @@ proc sta_pin {iterm} {
 }
 
 proc mean_arrival {pins corner} {
-    sta::find_timing
     set times {}
     foreach pin $pins {
         set time [clock_arrival $pin $corner]
@@ -294,6 +294,10 @@ proc walk_tree {net} {
 # place of the pin judged.
 set bin_size 10.0
 set leaf_fanout 24
+
+# A net takes at most four hung pins, so no branch above a leaf gets slow under the added load.
+set hung_limit 4
+set hung {}
 proc index_pins {iterms} {
     set bins {}
     foreach iterm $iterms {
@@ -304,7 +308,6 @@ proc index_pins {iterms} {
 }
 
 proc attach {iterm bins radius targets} {
-    sta::find_timing
     lassign [location $iterm] x y
     set nearest {}
     while {![dict size $nearest] && $radius < 1000.0} {
@@ -319,7 +322,8 @@ proc attach {iterm bins radius targets} {
                     lassign $entry pin px py
                     set net [$pin getNet]
                     set distance [expr {abs($px - $x) + abs($py - $y)}]
-                    if {$distance > $radius || $net eq [$iterm getNet] || [llength [$net getITerms]] > $::leaf_fanout} {
+                    if {$distance > $radius || $net eq [$iterm getNet] || [llength [$net getITerms]] > $::leaf_fanout
+                        || [dict exists $::hung $net] && [dict get $::hung $net] >= $::hung_limit} {
                         continue
                     }
                     if {![dict exists $nearest $net] || $distance < [lindex [dict get $nearest $net] 1]} {
@@ -335,10 +339,11 @@ proc attach {iterm bins radius targets} {
     }
     set best ""
     dict for {net entry} $nearest {
-        lassign $entry pin - px py
+        lassign $entry pin distance px py
         set error 0.0
         dict for {corner target} $targets {
-            set error [expr {max($error, abs([clock_arrival [sta_pin $pin] $corner] - $target))}]
+            set arrival [clock_arrival [sta_pin $pin] $corner]
+            set error [expr {$arrival eq "" ? 1e6 + $distance : max($error, abs($arrival - $target))}]
         }
         if {$best eq "" || $error < [lindex $best 1]} {
             set best [list $net $error $px $py]
@@ -347,26 +352,37 @@ proc attach {iterm bins radius targets} {
     lassign $best net error px py
     if {[$iterm getNet] ne $net} {
         if {[$iterm getNet] ne "NULL"} {
+            dict incr ::hung [$iterm getNet] -1
             $iterm disconnect
         }
         $iterm connect $net
+        dict incr ::hung $net
     }
     return [list $error $px $py]
 }
 
-# Hangs a clock gate or SRAM driver on the tree so that its sinks meet the targets. The first round
-# places it on a guess, the second corrects for its own delay as measured there.
-proc hang {input sinks bins radius targets} {
-    set guess [dict map {corner target} $targets {expr {$target - 30.0}}]
-    attach $input $bins $radius $guess
+# Hangs clock gates or SRAM drivers on the tree so that their sinks meet the targets. Each entry is
+# an input pin, its sinks and the targets. The first round places every entry on a guess, the second
+# corrects for each one's own delay as measured there. Returns each entry's error and place.
+proc hang_all {entries bins radius} {
     sta::find_timing
-    set input_pin [sta_pin $input]
-    set corrected {}
-    dict for {corner target} $targets {
-        set delay [expr {[mean_arrival $sinks $corner] - [clock_arrival $input_pin $corner]}]
-        dict set corrected $corner [expr {$target - $delay}]
+    foreach entry $entries {
+        lassign $entry input sinks targets
+        attach $input $bins $radius [dict map {corner target} $targets {expr {$target - 30.0}}]
     }
-    return [attach $input $bins $radius $corrected]
+    sta::find_timing
+    set corrected {}
+    foreach entry $entries {
+        lassign $entry input sinks targets
+        set input_pin [sta_pin $input]
+        set shifted [dict map {corner target} $targets {
+            expr {$target - [mean_arrival $sinks $corner] + [clock_arrival $input_pin $corner]}
+        }]
+        lappend corrected [list $input $shifted]
+    }
+    set results [lmap entry $corrected {attach {*}[linsert $entry 1 $bins $radius]}]
+    sta::find_timing
+    return $results
 }
 
 # TAP BALANCE
@@ -374,6 +390,7 @@ proc hang {input sinks bins radius targets} {
 # mean register arrival up to the latest one at SS.
 set corners_timed {slow fast}
 set delay_master [$db findMaster BUFx4_ASAP7_75t_[lindex $vt_flavours 0]]
+sta::find_timing
 set region_insertion {}
 foreach driver $tap_drivers {
     set registers [dict get [walk_tree [[$driver findITerm Y] getNet]] registers]
@@ -416,16 +433,24 @@ foreach driver $tap_drivers {
 
 # CLOCK GATES
 # A leaf gate adds a stage above its registers. Each gate joins the nearby tree net that lines its
-# registers up with the ungated registers of its clock at both corners.
-foreach clock {clk reg_clk} {
-    set tree [walk_tree [[$block findBTerm $clock] getNet]]
-    set bins [index_pins [dict get $tree pins]]
+# registers up with the ungated registers of its clock at both corners. Only nets below the taps
+# qualify, so the feed and the spine stay unloaded.
+set tap_outputs [lmap driver $tap_drivers {[$driver findITerm Y] getNet}]
+foreach clock {clk reg_clk} roots [list $tap_outputs [list $register_clock_net]] {
+    set pins {}
+    set registers {}
+    foreach root $roots {
+        set tree [walk_tree $root]
+        lappend pins {*}[dict get $tree pins]
+        lappend registers {*}[dict get $tree registers]
+    }
+    set bins [index_pins $pins]
+    sta::find_timing
     set targets {}
     foreach corner $corners_timed {
-        dict set targets $corner [mean_arrival [dict get $tree registers] $corner]
+        dict set targets $corner [mean_arrival $registers $corner]
     }
-    set worst 0.0
-    set count 0
+    set entries {}
     foreach entry $leaf_gates {
         lassign $entry gate gate_clock
         if {$gate_clock ne $clock} {
@@ -437,10 +462,12 @@ foreach clock {clk reg_clk} {
                 lappend sinks [sta_pin $iterm]
             }
         }
-        set worst [expr {max($worst, [lindex [hang [$gate findITerm CLK] $sinks $bins 12.0 $targets] 0])}]
-        incr count
+        if {[llength $sinks]} {
+            lappend entries [list [$gate findITerm CLK] $sinks $targets]
+        }
     }
-    puts [format "Clock: %d gates on %s, worst mismatch %.1f ps" $count $clock $worst]
+    set errors [lmap result [hang_all $entries $bins 12.0] {lindex $result 0}]
+    puts [format "Clock: %d gates on %s, worst mismatch %.1f ps" [llength $entries] $clock [tcl::mathfunc::max 0.0 {*}$errors]]
 }
 estimate_parasitics -placement
 
@@ -451,10 +478,6 @@ estimate_parasitics -placement
 # It then moves beside the pin it joins, so the long wire is its own, and is hung once more from there.
 set sram_lead 55.0
 set sram_driver_master [$db findMaster BUFx8_ASAP7_75t_[lindex $vt_flavours 0]]
-set register_pins [lmap pin [all_registers -clock clk -clock_pins -edge_triggered] {
-    expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : $pin}
-}]
-set target [dict create fast [expr {[mean_arrival $register_pins fast] - $sram_lead}]]
 set sram_drivers {}
 foreach entry $sram_clock_pins {
     lassign $entry inst pin_name
@@ -470,28 +493,30 @@ foreach entry $sram_clock_pins {
     }
     [$inst findITerm $pin_name] connect [[[dict get $sram_drivers $inst] findITerm Y] getNet]
 }
-set tree [walk_tree $clock_net]
-set bins [index_pins [dict get $tree pins]]
+
+set register_pins [lmap pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : $pin}
+}]
+sta::find_timing
+set target [dict create fast [expr {[mean_arrival $register_pins fast] - $sram_lead}]]
+set entries {}
 dict for {inst driver} $sram_drivers {
     set sinks [lmap entry $sram_clock_pins {
         expr {[lindex $entry 0] eq $inst ? [sta_pin [$inst findITerm [lindex $entry 1]]] : [continue]}
     }]
-    lassign [hang [$driver findITerm A] $sinks $bins 60.0 $target] - x y
-    lassign [free_location $x $y] x y
+    lappend entries [list [$driver findITerm A] $sinks $target]
+}
+set pins {}
+foreach root $tap_outputs {
+    lappend pins {*}[dict get [walk_tree $root] pins]
+}
+set bins [index_pins $pins]
+foreach driver [dict values $sram_drivers] result [hang_all $entries $bins 60.0] {
+    lassign [free_location {*}[lrange $result 1 2]] x y
     $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    estimate_parasitics -placement
-    hang [$driver findITerm A] $sinks $bins 20.0 $target
 }
 estimate_parasitics -placement
-
-set fast_mean [mean_arrival $register_pins fast]
-set slow_mean [mean_arrival $register_pins slow]
-foreach entry $sram_clock_pins {
-    lassign $entry inst pin_name
-    set pin [sta_pin [$inst findITerm $pin_name]]
-    puts [format "Clock: %-55s %6.1f ps at FF, %6.1f ps at SS from the register mean" [get_full_name $pin] \
-        [expr {[clock_arrival $pin fast] - $fast_mean}] [expr {[clock_arrival $pin slow] - $slow_mean}]]
-}
+hang_all $entries $bins 20.0
 
 # CONSTRAINTS AFTER THE TREE
 # Port delays now count from the registers' mean clock arrival.
@@ -500,11 +525,9 @@ read_sdc $project_dir/constraints/func.sdc
 estimate_parasitics -placement
 
 # TIMING REPAIR
-set setup_margin 10
-set hold_margin 5
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 5
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -521,4 +544,4 @@ tee -file $report_file -append -quiet {report_tns -max}
 tee -file $report_file -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 10}
 tee -file $report_file -append -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 10}
 tee -file $report_file -append -quiet {report_clock_skew}
-tee -file $report_file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report_file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}

@@ -67,4 +67,4 @@ tee -file $report_file -append -quiet {report_checks -path_delay max -scenes slo
 tee -file $report_file -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 10}
 tee -file $report_file -append -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 10}
 tee -file $report_file -append -quiet {report_clock_skew}
-tee -file $report_file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report_file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}

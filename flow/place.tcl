@@ -9,8 +9,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # passes, and again on the final one.
 global_placement -skip_nesterov_place
 buffer_scan_enable
-global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density \
-    -timing_driven_net_reweight_overflow {30}
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
 write_db $output_dir/3_1_gpl.odb
 
 # SCAN CHAINS

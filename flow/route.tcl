@@ -31,11 +31,6 @@ if {![grt::have_routes]} {
     global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
     check_placement -verbose
 
-    # ANTENNAS
-    if {[check_antennas -report_file $report_dir/5_1_antennas.rpt]} {
-        repair_antennas -iterations 5 -ratio_margin 30
-        check_placement -verbose
-    }
     write_db $output_dir/5_1_grt.odb
 
     # GLOBAL ROUTE REPORTS
@@ -47,26 +42,33 @@ if {![grt::have_routes]} {
     tee -file $report_file -append -quiet {report_checks -path_delay max -scenes slow -format end -group_path_count 10}
     tee -file $report_file -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 10}
     tee -file $report_file -append -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 10}
-    tee -file $report_file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    tee -file $report_file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
 }
 
 # DETAILED ROUTE
 detailed_route \
     -output_drc $report_dir/5_route_drc.rpt \
     -output_maze $output_dir/5_route_maze.log \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
     -drc_report_iter_step 5 \
     -verbose 1
 
-# ANTENNAS AFTER ROUTING
+# ANTENNAS
+# The ASAP7 technology LEF defines no antenna rules, so the checker has nothing to judge there. With
+# rules, each round of repair is followed by detailed routing of the changed nets.
+set antenna_rules 0
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+        set antenna_rules 1
+    }
+}
+if {!$antenna_rules} {
+    puts "Antennas: no antenna rules in the technology LEF"
+}
 set antenna_rounds 0
-while {[check_antennas -report_file $report_dir/5_route_antennas.rpt] && $antenna_rounds < 3} {
+while {$antenna_rules && [check_antennas -report_file $report_dir/5_route_antennas.rpt] && $antenna_rounds < 3} {
     repair_antennas
     detailed_route \
         -output_drc $report_dir/5_route_drc.rpt \
-        -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer \
         -verbose 1
     incr antenna_rounds
 }

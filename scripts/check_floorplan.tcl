@@ -96,20 +96,20 @@ verdict utilization [expr {abs($utilization - $core_utilization) <= 0.03}] \
     [format "%.1f%% of the core, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 
 # MACROS
-proc find_macros {master_name pattern count} {
+proc find_macros {label master_name pattern count} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName] -> index]} {
             dict set found $index $inst
         }
     }
-    verdict "macros $pattern" [expr {[dict size $found] == $count}] "[dict size $found] of $count found"
+    verdict "macros $label" [expr {[dict size $found] == $count}] "[dict size $found] of $count found"
     return $found
 }
-set tracker_banks [find_macros fakeram7_64x256 {^u_hazard_tracker\.gen_bank\\?\[(\d+)\\?\]\.} 4]
-set write_columns [find_macros fakeregfile_128x64 {^u_write_buffer\.gen_column\\?\[(\d+)\\?\]\.} 8]
-set mask_macros [find_macros fakeregfile_128x64 {^u_write_buffer\.u_mask_sram\.()} 1]
-set merger_columns [find_macros fakeregfile_128x64 {^u_response_merger\.gen_column\\?\[(\d+)\\?\]\.} 8]
+set tracker_banks [find_macros "tracker banks" fakeram7_64x256 {^u_hazard_tracker\.gen_bank\\?\[(\d+)\\?\]\.} 4]
+set write_columns [find_macros "write buffer" fakeregfile_128x64 {^u_write_buffer\.gen_column\\?\[(\d+)\\?\]\.} 8]
+set mask_macros [find_macros "write mask" fakeregfile_128x64 {^u_write_buffer\.u_mask_sram\.()} 1]
+set merger_columns [find_macros "merger" fakeregfile_128x64 {^u_response_merger\.gen_column\\?\[(\d+)\\?\]\.} 8]
 
 foreach inst $macros {
     set box [$inst getBBox]
