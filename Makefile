@@ -156,3 +156,80 @@ clean:
 	rm -rf $(RESULTS)
 
 FORCE:
+
+# UTILIZATION, SPARES AND FLOORPLAN RULES
+# Each runs on CHECK_INPUT, the final database unless given.
+.PHONY: utilization spares floorplan-check power-sources
+utilization: $(CHECK_INPUT)
+	@mkdir -p $(LOGS)
+	STAGE_INPUT=$< $(OPENROAD) -log $(LOGS)/utilization.log scripts/check_utilization.tcl
+
+spares: $(CHECK_INPUT)
+	@mkdir -p $(LOGS)
+	STAGE_INPUT=$< $(OPENROAD) -log $(LOGS)/spares.log scripts/check_spares.tcl
+
+floorplan-check: $(CHECK_INPUT)
+	@mkdir -p $(LOGS)
+	STAGE_INPUT=$< $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# IR-drop feed points at the crossings of the processor grid with the M7 straps. The file is kept
+# in signoff/ beside the configuration that includes it.
+power-sources: $(CHECK_INPUT)
+	STAGE_INPUT=$< SOURCES_OUTPUT=signoff/$(DESIGN).sources.toml $(OPENROAD) scripts/power_sources.tcl
+
+# BAD-INPUT CASES
+# Each breaks a copy of CHECK_INPUT in memory and expects its check to fail with the listed rules.
+CASE_DIR := $(RESULTS)/cases
+.PHONY: utilization-case spares-case floorplan-case scan-shift-case
+utilization-case: $(CHECK_INPUT)
+	CASE_DIR=$(CASE_DIR) THREADS=$(THREADS) scripts/bad_input.sh utilization scripts/check_utilization.tcl $<
+
+spares-case: $(CHECK_INPUT)
+	CASE_DIR=$(CASE_DIR) THREADS=$(THREADS) scripts/bad_input.sh spares scripts/check_spares.tcl $<
+
+floorplan-case: $(CHECK_INPUT)
+	CASE_DIR=$(CASE_DIR) THREADS=$(THREADS) scripts/bad_input.sh floorplan scripts/check_floorplan.tcl $<
+
+# Chain 5 skips a flop and chain 9 has an open scan input.
+scan-shift-case: $(CHECK_INPUT)
+	@mkdir -p $(CASE_DIR)/scan_shift
+	STAGE_INPUT=$< SCAN_CHAINS=$(SCAN_CHAINS) STAGE_OUTPUT=$(CASE_DIR)/scan_shift/broken.v \
+		$(OPENROAD) -log $(CASE_DIR)/scan_shift/break.log tests/scan/break_scan_chain.tcl
+	! SCAN_DIR=$(CASE_DIR)/scan_shift/run THREADS=$(THREADS) scripts/scan_shift.sh $(CASE_DIR)/scan_shift/broken.v $(SCAN_CHAINS)
+	grep -q "^chain  5: FAIL" $(CASE_DIR)/scan_shift/run/scan_shift.log
+	grep -q "^chain  9: FAIL" $(CASE_DIR)/scan_shift/run/scan_shift.log
+	@echo "scan_shift case: PASS, chains 5 and 9 fail"
+
+# SIGN-OFF
+# Builds the layout to GDS, then runs the sign-off command and every own check and bad-input case,
+# each to its end whatever the others gave. The checks never rebuild the final database, so a
+# failed build costs one attempt and its checks fail on the missing file. A row passes on exit
+# code 0, and the sign-off row only on SIGNOFF PASS. The target fails if any row did.
+SUMMARY := $(RESULTS)/signoff_summary.txt
+CHECK_MAKE := $(MAKE) -o $(RESULTS)/6_final.odb
+define signoff_row
+	rc=0; $(2) || rc=$$?; echo "$(1)|$$rc" >> $(SUMMARY)
+endef
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(LOGS) && rm -f $(SUMMARY) $(LOGS)/signoff.log
+	$(call signoff_row,layout,$(MAKE) final)
+	$(call signoff_row,power-sources,$(CHECK_MAKE) power-sources)
+	$(call signoff_row,signoff,signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full 2>&1 \
+		| tee $(LOGS)/signoff.log && grep -q "^SIGNOFF PASS" $(LOGS)/signoff.log)
+	$(call signoff_row,xcheck,$(MAKE) xcheck)
+	$(call signoff_row,scan-shift,$(CHECK_MAKE) scan-shift)
+	$(call signoff_row,clock-report,$(CHECK_MAKE) clock-report CLOCK_STAGE=6_final)
+	$(call signoff_row,slvt-share,$(CHECK_MAKE) slvt-share)
+	$(call signoff_row,utilization,$(CHECK_MAKE) utilization)
+	$(call signoff_row,spares,$(CHECK_MAKE) spares)
+	$(call signoff_row,floorplan-check,$(CHECK_MAKE) floorplan-check)
+	$(call signoff_row,utilization-case,$(CHECK_MAKE) utilization-case)
+	$(call signoff_row,spares-case,$(CHECK_MAKE) spares-case)
+	$(call signoff_row,floorplan-case,$(CHECK_MAKE) floorplan-case)
+	$(call signoff_row,scan-shift-case,$(CHECK_MAKE) scan-shift-case)
+	@echo
+	@grep -h "^SIGNOFF " $(LOGS)/signoff.log | tail -1 || echo "signoff gave no verdict"
+	@awk -F'|' '{ printf "%-18s %s\n", $$1, $$2 == 0 ? "pass" : "FAIL (exit " $$2 ")" }' $(SUMMARY)
+	@awk -F'|' '$$2 != 0 { failed++ } END { printf "%d of %d failed\n", failed, NR; exit failed > 0 }' $(SUMMARY)

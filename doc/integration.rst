@@ -44,7 +44,7 @@ The register port is a four-phase request-acknowledge handshake in ``reg_clk`` (
 Power
 -----
 
-The supply pins are the M7 straps of the block (VDD and VSS), which run north to south. The processor grid above crosses them, and supply is taken at the crossings, at a pitch that the chip team gives. The static IR drop of the block is measured from those crossings and must stay within the 3% per rail of Mesh bridge specification, section Power. The drop in the processor grid down to the crossings adds to it, so the measured drop of the block is its share of the budget of the chip. The pitch used in the analysis of the block is recorded with its result in the table of runs, and a coarser processor grid needs a new analysis.
+The supply pins are the M7 straps of the block (VDD and VSS), which run north to south. The processor grid above crosses them, and supply is taken at the crossings, at a pitch that the chip team gives. The analysis of the block assumes processor M8 straps of each rail every 20 um, with the VSS straps midway between the VDD straps. That is a little under twice the 10.8 um pitch of the M7 straps of the block, because a supply grid usually coarsens by a small factor from one layer to the next. The static IR drop of the block is measured from those crossings and must stay within the 3% per rail of Mesh bridge specification, section Power. The drop in the processor grid down to the crossings adds to it, so the measured drop of the block is its share of the budget of the chip. The pitch used in the analysis of the block is recorded with its result in the table of runs, and a coarser processor grid needs a new analysis.
 
 Scan
 ----

@@ -276,8 +276,9 @@ proc buffer_scan_enable {} {
         for {set first 0} {$first < [llength $order]} {incr first $fanout} {
             set index [expr {$first / $fanout}]
             set group [lrange $order $first [expr {$first + $fanout - 1}]]
+            # A written Verilog netlist cannot hold a net and an instance of one name.
             set buffer [odb::dbInst_create $block $master "scan_enable_${level}_$index"]
-            set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
+            set net [odb::dbNet_create $block "scan_enable_${level}_${index}_net"]
             [$buffer findITerm Y] connect $net
             set x 0
             set y 0

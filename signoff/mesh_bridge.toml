@@ -1,4 +1,4 @@
-include = "signoff/mesh_bridge.limits.toml"
+include = ["signoff/mesh_bridge.limits.toml", "signoff/mesh_bridge.sources.toml"]
 design = "design.json"
 
 [files]
