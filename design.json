@@ -64,7 +64,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=review"
     ],
     "data": [
       "tests/cases/bursts.hex"

@@ -276,6 +276,7 @@ module mesh_bridge_tb;
     endtask
 
     `include "bench_tests.svh"
+    `include "review_cases.svh"
 
     // TEST SELECTION
     initial begin
@@ -294,6 +295,7 @@ module mesh_bridge_tb;
             "reg_reset":    test_reg_reset();
             "registers":    test_registers();
             "random":       test_random();
+            "review":       test_review();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_bench();

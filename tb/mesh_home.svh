@@ -32,6 +32,7 @@ int bridge_credits[3] = '{default: 0};            // transmit credits the bridge
 int stop_backlog[3] = '{default: 0};              // credits the stop owes the bridge
 int grant_allowance[3] = '{-1, -1, -1};
 int grant_percent = 100;
+int grant_start = 16;                             // release edges before the stop grants transmit credits
 int extra_grants[3] = '{default: 0};
 int initial_credits[3] = '{15, 15, 15};
 int home_credits[3] = '{default: 0};              // receive credits the home holds (SNP, RSP, DAT)
@@ -167,7 +168,7 @@ function automatic void grant_transmit_credits();
             grant[channel] = 1;
             extra_grants[channel]--;
         end
-        else if (release_edges >= 16 && stop_backlog[channel] > 0 && grant_allowance[channel] != 0 &&
+        else if (release_edges >= grant_start && stop_backlog[channel] > 0 && grant_allowance[channel] != 0 &&
                  chance(grant_percent)) begin
             grant[channel] = 1;
             stop_backlog[channel]--;

@@ -14,6 +14,7 @@ logic [31:0] register_result = '0;
 bit          register_result_error = 0;
 bit          register_acked_in_core_reset = 0;   // ack seen in the first edges of a core reset
 bit          register_acked_after_core_reset = 0;
+bit          register_ack_seen = 0;
 int          register_wait = 0;
 bit          register_core_reset_seen = 0;
 bit          register_late_reported = 0;
@@ -54,12 +55,14 @@ function automatic void register_step();
                 register_late_reported = 0;
                 register_acked_in_core_reset = 0;
                 register_acked_after_core_reset = 0;
+                register_ack_seen = 0;
             end
         end
         REGISTER_WAIT_ACK: begin
             register_wait++;
             if (!rst_n) register_core_reset_seen = 1;
             if (reg_ack) begin
+                register_ack_seen = 1;
                 register_result = reg_rdata;
                 register_result_error = reg_error;
                 reg_req = 0;
