@@ -1,7 +1,7 @@
 Mesh bridge design review
 =========================
 
-Before design work began, the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and recomputed its budgets, and they reported only faults that they could show with a failing case. Every fix below is in Mesh bridge specification. A cover marked planned has not run yet. Results of the covers that have run are in the table of runs (runs r03 and r04) and in the specification, section Protocol models.
+The plan was reviewed against the requirements before design work began, and each finding below is a fault that a failing case shows, worked through the plan or through its recomputed budgets. Findings R14 to R18 come from a second review of the plan. Every fix is in Mesh bridge specification or Mesh bridge interface. A cover marked planned has not run yet. Results of the covers that have run are in the table of runs and in the specification, section Protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,28 @@ Before design work began, the plan was reviewed by reviewers who had no part in 
      - minor
      - A 30 um pitch, which reaches 21 um.
      - Spare-distance check of ``scripts/check_floorplan`` on the placed and on the routed database, planned.
+   * - R14
+     - Write A to line X finds X busy and is between L1 and its write into the replay queue when the older write retires. A younger same-ID write B to X reaches L0, misses A among the parked entries, finds X free and issues before A replays, so memory ends with A's data.
+     - serious
+     - Each new candidate is compared with the requests of its line from L1 to the queue write, as well as with the parked entries, and parks behind a match (rule T6 of the tracker model). This was already in the design.
+     - Tracker pipeline model (T6). Bench run ``review``, case 1: B 0 to 6 cycles behind A against the retire of the older write at 19 offsets, and an A that replays and parks again, memory and B order checked: passes.
+   * - R15
+     - After a clean drain a core reset clears the credit counts of the bridge while the mesh stop keeps its own. The stop then sends no more flits, or overruns the receive buffers when the bridge grants them again.
+     - serious
+     - Every core reset, drained or not, clears the mesh stop's credit counts for the port of the bridge (Mesh bridge interface, section Resets). The bridge holds no transmit credit after release and grants its receive room from 16 cycles after release. This was already in the specification.
+     - Bench run ``review``, case 2: three reset lengths and grant delays, credits checked cycle by cycle, with credit conservation checked in the home model: passes.
+   * - R16
+     - A parked partial write waits for a merger slot that reads behind a parked read of its line have filled, and the read waits for the partial write.
+     - serious
+     - Partial writes have merger slots of their own, and every read and partial write takes its slot in the splitter before its first lookup and keeps it until its data has left. This was already in the design; the specification now states the rule.
+     - Bench run ``review``, case 3: the 96 read slots filled behind a parked read of the line of a parked partial write: completes, merged data and R order checked.
+   * - R17
+     - A read stream whose lines all fall in one bank takes every lookup of that bank, so a write to the bank waits for ever.
+     - minor
+     - A write that lost its bank to a read wins the next time both compete, so the two alternate. This was already in the design; the specification now states it. Snoops go first but are limited by the four snoop credits and their round trip (see the weakness listed in the specification).
+     - Bench run ``review``, case 4: a write against a read stream in one bank at home latencies of 2 and 200 cycles, a read against a write stream, and a read and a write against back-to-back snoops, each within 64 cycles: passes.
+   * - R18
+     - A core reset clears the read data of an access that the core has already acknowledged, and the register port, which sees the reset two ``reg_clk`` edges later, returns zeros with a good acknowledge. A register-port reset can change the address and data that the core is sampling.
+     - serious
+     - The address, write data, write flag and read data words of the crossing have no reset and change only when a request is taken or answered. This was already in the design.
+     - Bench run ``review``, case 5: a core reset at 1 ns steps across reads of SNOOP_COUNT and ID, and a register-port reset at 1 ns steps across writes, with every writable register read back: passes.

@@ -210,7 +210,12 @@ Same-ID writes behind a parked request to one line  Leave for the mesh in AW acc
                                                     that order.
 Request to a line with an outstanding request       Parked in the replay queue until that line retires, then issued in arrival
                                                     order. No two requests of the bridge to one line are on the mesh together.
+Request to a line whose older request is on its way Parks behind the older request, which is compared from L1 up to its write
+to the replay queue                                 into the queue. Requests to one line issue in arrival order.
 Request to a set whose four ways are busy           Parked until any line of the set retires.
+Reads that fill every read slot behind a parked     No effect on partial writes, which have slots of their own (see
+read                                                Transaction IDs). A read or partial write holds its slot from before its
+                                                    first lookup until its last R beat or its WriteBackFull data has left.
 New requests while the replay queue is full         Wait in the splitter. Snoops and woken requests go on.
 Snoop against an own request, not owned             SnpResp, state I, at once. The own request goes on unchanged.
 Snoop against an owned line                         SnpRespData with the merged line, state I. The following CopyBackWrData
@@ -219,7 +224,10 @@ Write data against SnpRespData for a DAT credit     SnpRespData first at a line 
                                                     credit unused.
 Register access during a core reset                 Held unacknowledged until the core is out of reset, then performed on the
                                                     reset registers.
-Register access during a register-port reset        Abandoned. A write already passed to the core may take effect or not.
+Register access during a register-port reset        Abandoned. A write already passed to the core may take effect or not, and
+                                                    only with its own address and data.
+Core reset after the core has answered a read       Acknowledged with the data that the core read. The words that cross have
+                                                    no reset and change only when a request is taken or answered.
 =================================================== ============================================================================
 
 Register port

@@ -82,7 +82,7 @@ Tag     51:14  38 bits, stored in the tracker entry.
 
 A tracker entry is 64 bits, so the four ways of a set fill one 256-bit SRAM word. The entry holds the tag (38 bits), the transaction ID (8 bits) and the request kind (read, full-line write or partial write), and 16 bits are spare. The valid bits of the 1,024 entries are kept in flops, so that a retire clears its entry without an SRAM cycle. The two sets of slots allow at most 256 lines in flight, a quarter of the tracker entries, so a set fills up only when addresses collide in bits 13:6.
 
-Reads and partial writes take a merger slot and full-line writes a write-buffer slot. A partial write also keeps its write-buffer slot, which holds its bytes and mask, until the merge. The transaction ID is the slot number (see Mesh bridge interface, section Transaction IDs), so a returning flit addresses its slot directly. Retires name the transaction ID, and the tracker keeps a 256-entry map from transaction ID to bank, set and way for them.
+Reads and partial writes take a merger slot and full-line writes a write-buffer slot. A partial write also keeps its write-buffer slot, which holds its bytes and mask, until the merge. The splitter takes the slot before the request's first lookup, and the slot is freed only after the last R beat that reads it or the WriteBackFull data that it holds has left, so a parked request always holds the slot that it needs to issue. Partial writes draw on their own 32 slots, so reads that fill the 96 read slots behind a parked read cannot keep a parked partial write of the same line from issuing. The transaction ID is the slot number (see Mesh bridge interface, section Transaction IDs), so a returning flit addresses its slot directly. Retires name the transaction ID, and the tracker keeps a 256-entry map from transaction ID to bank, set and way for them.
 
 Tracker pipeline
 ----------------
@@ -96,7 +96,7 @@ The tracker lookup is the centre of the block and runs in three stages:
    * - Stage
      - Work
    * - L0
-     - The arbiter picks up to two lookups for two different free banks from four candidates, in this priority: snoop, oldest woken replay, new read, new write. The bank reads are issued.
+     - The arbiter picks up to two lookups for two different free banks from four candidates, in this priority: snoop, oldest woken replay, new read, new write. A write that lost its bank to a read goes ahead of the read the next time both want a bank. The bank reads are issued.
    * - L1
      - The SRAM word arrives together with the valid bits of its set. The valid bits are read from the flops in L0 and registered, and the retires that take effect in L1 are applied to them from a mask matched against the lookup's set in L0, so L1 sees the same values as a read in L1 would. Four tag compares, hit select and a free-way pick follow. The updated set is written back into the bank at the end of L1 and the outcome is registered.
    * - L2
@@ -104,7 +104,7 @@ The tracker lookup is the centre of the block and runs in three stages:
 
 Each bank has a copy of the L1 logic, placed beside its pins. A bank is busy on two consecutive edges, for the read at the end of L0 and for the write at the end of L1, so the arbiter does not issue to a bank that it issued to in the previous cycle. The next lookup to the same set then follows two cycles later at the earliest and reads the SRAM word as written, without a bypass. The valid bit of an allocation is set one cycle after L1 and is bypassed into the L0 read of the valid flops meanwhile.
 
-Reads and writes reach the arbiter as separate candidates. A read stream and a write stream in the same bank phase settle one line apart and each keep one lookup every two cycles. Full duplex needs one lookup a cycle against the two that the banks offer, and the second lookup leaves room for snoops and replays. A stream whose lines all fall in one bank gets one lookup every two cycles, which still carries that one stream at full rate.
+Reads and writes reach the arbiter as separate candidates. A read stream and a write stream in the same bank phase settle one line apart and each keep one lookup every two cycles. Full duplex needs one lookup a cycle against the two that the banks offer, and the second lookup leaves room for snoops and replays. A stream whose lines all fall in one bank gets one lookup every two cycles, which still carries that one stream at full rate. A read stream and a write stream in one bank alternate, so each keeps one lookup every four cycles. Snoops go ahead of both, and only their credits bound them: the four snoop buffers are credited back as each snoop takes its lookup, so snoops can hold a bank only while the home sends them to that bank faster than the credit round trip allows. With a round trip of eight cycles or less and every snoop to one bank, a new request of that bank would wait as long as the stream lasts. No age limit guards this case, and we list it as a weakness.
 
 Three rules keep the replay queue from losing or reordering a request:
 
@@ -341,7 +341,7 @@ Protocol models
 Verification
 ------------
 
-The specification and a reference model in Python (``model/reference.py``) come before the RTL. The two Murphi models of the protocol and the tracker pipeline run with ``make model``, outside CI. A self-checking testbench (``mesh_bridge_tb``) is written from this specification and Mesh bridge interface by someone other than the RTL author. Its ten runs must cover the following:
+The specification and a reference model in Python (``model/reference.py``) come before the RTL. The two Murphi models of the protocol and the tracker pipeline run with ``make model``, outside CI. A self-checking testbench (``mesh_bridge_tb``) is written from this specification and Mesh bridge interface by someone other than the RTL author. Its eleven runs must cover the following:
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +369,8 @@ The specification and a reference model in Python (``model/reference.py``) come 
      - The register map, unmapped addresses, the write-one-to-clear ERROR bits, DRAIN and IDLE.
    * - ``random``, seed 1
      - Mixed random traffic with snoops.
+   * - ``review``
+     - The cases of findings R14 to R18: a younger same-line write against an older one on its way to the replay queue, credits after a core reset with the mesh stop's port reset, the read slots of the merger filled behind a parked read, the wait of a new request in one bank against a read stream, a write stream and back-to-back snoops, and register accesses crossed with each reset at 1 ns steps.
 
 Each counterexample found by the Murphi models becomes a directed case in one of these runs. The ``signoff`` command runs the bench on the RTL and the netlists and adds mutants and coverage. The B0 patch is checked with the same runs and by equivalence of the B0 database with the B0 RTL.
 
