@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -159,11 +160,9 @@ dict for {gate clock} $gates {
 }
 puts "Clock: [dict size $gates] clock gates, $clone_count leaf copies added"
 
-# The tree builder would put the gates on trees of their own, apart from the registers, so they come
-# off the clock here and go back onto the register trees once these are built.
-foreach entry $leaf_gates {
-    [[lindex $entry 0] findITerm CLK] disconnect
-}
+# The copies share the scan-enable leaf of their original, so the scan_en tree is built again for the
+# new loads.
+buffer_scan_enable
 
 set clock_sinks [$clock_net getITerms]
 
@@ -209,9 +208,14 @@ foreach iterm $clock_sinks {
 }
 
 # REGIONAL TREES
-set tree_roots [concat $tap_nets [list $register_clock_net]]
+# Clock gates are sinks of the regional trees, and the net below each gate is listed too, so that the
+# tree builder balances each gated branch, with its gate, against the ungated registers. The names go
+# as one plain string, because the tree builder splits it at spaces and a Tcl list would brace escaped
+# names.
+set gated_nets [lmap entry $leaf_gates {[[lindex $entry 0] findITerm GCLK] getNet}]
+set tree_roots [concat $tap_nets [list $register_clock_net] $gated_nets]
 clock_tree_synthesis \
-    -clk_nets [lmap net $tree_roots {$net getName}] \
+    -clk_nets [join [lmap net $tree_roots {$net getName}] " "] \
     -buf_list $clock_buffers \
     -root_buf [lindex $clock_buffers 0] \
     -sink_clustering_enable \
@@ -288,103 +292,6 @@ proc walk_tree {net} {
     return [dict create pins $pins registers $registers]
 }
 
-# Moves a pin onto the nearby tree net whose arrival best meets the target at each corner given.
-# Candidates are the nets of the indexed pins within the radius, each judged at its pin nearest the
-# one that moves. The radius doubles until some net qualifies. Returns the remaining error and the
-# place of the pin judged.
-set bin_size 10.0
-set leaf_fanout 24
-
-# A net takes at most four hung pins, so no branch above a leaf gets slow under the added load.
-set hung_limit 4
-set hung {}
-proc index_pins {iterms} {
-    set bins {}
-    foreach iterm $iterms {
-        lassign [location $iterm] x y
-        dict lappend bins [list [expr {int($x / $::bin_size)}] [expr {int($y / $::bin_size)}]] [list $iterm $x $y]
-    }
-    return $bins
-}
-
-proc attach {iterm bins radius targets} {
-    lassign [location $iterm] x y
-    set nearest {}
-    while {![dict size $nearest] && $radius < 1000.0} {
-        set reach [expr {int(ceil($radius / $::bin_size))}]
-        for {set i -$reach} {$i <= $reach} {incr i} {
-            for {set j -$reach} {$j <= $reach} {incr j} {
-                set key [list [expr {int($x / $::bin_size) + $i}] [expr {int($y / $::bin_size) + $j}]]
-                if {![dict exists $bins $key]} {
-                    continue
-                }
-                foreach entry [dict get $bins $key] {
-                    lassign $entry pin px py
-                    set net [$pin getNet]
-                    set distance [expr {abs($px - $x) + abs($py - $y)}]
-                    if {$distance > $radius || $net eq [$iterm getNet] || [llength [$net getITerms]] > $::leaf_fanout
-                        || [dict exists $::hung $net] && [dict get $::hung $net] >= $::hung_limit} {
-                        continue
-                    }
-                    if {![dict exists $nearest $net] || $distance < [lindex [dict get $nearest $net] 1]} {
-                        dict set nearest $net [list $pin $distance $px $py]
-                    }
-                }
-            }
-        }
-        set radius [expr {2 * $radius}]
-    }
-    if {[$iterm getNet] ne "NULL"} {
-        dict set nearest [$iterm getNet] [list $iterm 0 $x $y]
-    }
-    set best ""
-    dict for {net entry} $nearest {
-        lassign $entry pin distance px py
-        set error 0.0
-        dict for {corner target} $targets {
-            set arrival [clock_arrival [sta_pin $pin] $corner]
-            set error [expr {$arrival eq "" ? 1e6 + $distance : max($error, abs($arrival - $target))}]
-        }
-        if {$best eq "" || $error < [lindex $best 1]} {
-            set best [list $net $error $px $py]
-        }
-    }
-    lassign $best net error px py
-    if {[$iterm getNet] ne $net} {
-        if {[$iterm getNet] ne "NULL"} {
-            dict incr ::hung [$iterm getNet] -1
-            $iterm disconnect
-        }
-        $iterm connect $net
-        dict incr ::hung $net
-    }
-    return [list $error $px $py]
-}
-
-# Hangs clock gates or SRAM drivers on the tree so that their sinks meet the targets. Each entry is
-# an input pin, its sinks and the targets. The first round places every entry on a guess, the second
-# corrects for each one's own delay as measured there. Returns each entry's error and place.
-proc hang_all {entries bins radius} {
-    sta::find_timing
-    foreach entry $entries {
-        lassign $entry input sinks targets
-        attach $input $bins $radius [dict map {corner target} $targets {expr {$target - 30.0}}]
-    }
-    sta::find_timing
-    set corrected {}
-    foreach entry $entries {
-        lassign $entry input sinks targets
-        set input_pin [sta_pin $input]
-        set shifted [dict map {corner target} $targets {
-            expr {$target - [mean_arrival $sinks $corner] + [clock_arrival $input_pin $corner]}
-        }]
-        lappend corrected [list $input $shifted]
-    }
-    set results [lmap entry $corrected {attach {*}[linsert $entry 1 $bins $radius]}]
-    sta::find_timing
-    return $results
-}
-
 # TAP BALANCE
 # Regions with fewer registers get shallower trees. Buffers ahead of their taps bring every region's
 # mean register arrival up to the latest one at SS.
@@ -431,53 +338,48 @@ foreach driver $tap_drivers {
     puts [format "Clock: tap %s, %d delay stages, %.1f ps short at SS" [$driver getName] $count $shortfall]
 }
 
-# CLOCK GATES
-# A leaf gate adds a stage above its registers. Each gate joins the nearby tree net that lines its
-# registers up with the ungated registers of its clock at both corners. Only nets below the taps
-# qualify, so the feed and the spine stay unloaded.
-set tap_outputs [lmap driver $tap_drivers {[$driver findITerm Y] getNet}]
-foreach clock {clk reg_clk} roots [list $tap_outputs [list $register_clock_net]] {
-    set pins {}
-    set registers {}
-    foreach root $roots {
-        set tree [walk_tree $root]
-        lappend pins {*}[dict get $tree pins]
-        lappend registers {*}[dict get $tree registers]
-    }
-    set bins [index_pins $pins]
-    sta::find_timing
-    set targets {}
-    foreach corner $corners_timed {
-        dict set targets $corner [mean_arrival $registers $corner]
-    }
-    set entries {}
-    foreach entry $leaf_gates {
-        lassign $entry gate gate_clock
-        if {$gate_clock ne $clock} {
-            continue
-        }
-        set sinks {}
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend sinks [sta_pin $iterm]
-            }
-        }
-        if {[llength $sinks]} {
-            lappend entries [list [$gate findITerm CLK] $sinks $targets]
+# TREE NAVIGATION
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
     }
-    set errors [lmap result [hang_all $entries $bins 12.0] {lindex $result 0}]
-    puts [format "Clock: %d gates on %s, worst mismatch %.1f ps" [llength $entries] $clock [tcl::mathfunc::max 0.0 {*}$errors]]
+    return ""
 }
-estimate_parasitics -placement
+
+# Nets from a tree net up to its region's tap, nearest first. The spine above the taps stays unloaded.
+proc ancestors {net} {
+    set chain [list $net]
+    while {[lsearch -exact $::tap_nets $net] < 0} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        lappend chain $net
+    }
+    return $chain
+}
+
+proc move_input {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
 
 # SRAM CLOCKS
-# The SRAM inputs need 55 ps of hold at every corner. Each SRAM gets its own clock buffer, since a
-# clock pin loads 25 fF. The buffer joins the tree net within 60 um that brings the SRAM clock that
-# much ahead of the register mean at FF, where the offset is smallest (at SS it comes out near 90 ps).
-# It then moves beside the pin it joins, so the long wire is its own, and is hung once more from there.
+# The SRAM inputs need 55 ps of hold at every corner. Each SRAM gets its own clock buffer beside its
+# clock pin, since a clock pin loads 25 fF. The buffer joins the branch of the nearest leaf buffer at
+# the level that brings the SRAM clock that much ahead of the register mean at FF, where the offset is
+# smallest (at SS it comes out larger).
 set sram_lead 55.0
 set sram_driver_master [$db findMaster BUFx8_ASAP7_75t_[lindex $vt_flavours 0]]
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaf_drivers $inst
+    }
+}
 set sram_drivers {}
 foreach entry $sram_clock_pins {
     lassign $entry inst pin_name
@@ -489,34 +391,74 @@ foreach entry $sram_clock_pins {
         lassign [free_location {*}[location [$inst findITerm $pin_name]]] x y
         $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $driver setPlacementStatus PLACED
+        set nearest ""
+        foreach leaf $leaf_drivers {
+            lassign [location [$leaf findITerm Y]] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+                set nearest [list $leaf $distance]
+            }
+        }
+        [$driver findITerm A] connect [[[lindex $nearest 0] findITerm Y] getNet]
         dict set sram_drivers $inst $driver
     }
     [$inst findITerm $pin_name] connect [[[dict get $sram_drivers $inst] findITerm Y] getNet]
 }
+estimate_parasitics -placement
 
 set register_pins [lmap pin [all_registers -clock clk -clock_pins -edge_triggered] {
     expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : $pin}
 }]
 sta::find_timing
-set target [dict create fast [expr {[mean_arrival $register_pins fast] - $sram_lead}]]
-set entries {}
+set sram_target [expr {[mean_arrival $register_pins fast] - $sram_lead}]
+set sram_errors {}
 dict for {inst driver} $sram_drivers {
-    set sinks [lmap entry $sram_clock_pins {
-        expr {[lindex $entry 0] eq $inst ? [sta_pin [$inst findITerm [lindex $entry 1]]] : [continue]}
-    }]
-    lappend entries [list [$driver findITerm A] $sinks $target]
-}
-set pins {}
-foreach root $tap_outputs {
-    lappend pins {*}[dict get [walk_tree $root] pins]
-}
-set bins [index_pins $pins]
-foreach driver [dict values $sram_drivers] result [hang_all $entries $bins 60.0] {
-    lassign [free_location {*}[lrange $result 1 2]] x y
-    $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set input [$driver findITerm A]
+    set own_delay [expr {[clock_arrival [sta_pin [$driver findITerm Y]] fast] - [clock_arrival [sta_pin $input] fast]}]
+    set best ""
+    foreach net [ancestors [$input getNet]] {
+        set source [driver_of $net]
+        set arrival [expr {[clock_arrival [sta_pin [$source findITerm Y]] fast] + $own_delay}]
+        set error [expr {abs($arrival - $sram_target)}]
+        if {$best eq "" || $error < [lindex $best 1]} {
+            set best [list $net $error]
+        }
+    }
+    if {[lindex $best 0] ne [$input getNet]} {
+        move_input $input [lindex $best 0]
+    }
+    lappend sram_errors [lindex $best 1]
 }
 estimate_parasitics -placement
-hang_all $entries $bins 20.0
+
+# The added wire from a higher net is not in the estimate, so each SRAM whose measured lead falls short
+# by more than a stage moves one level further up, twice at most.
+for {set round 0} {$round < 2} {incr round} {
+    sta::find_timing
+    set moved 0
+    dict for {inst driver} $sram_drivers {
+        set pins [lmap entry $sram_clock_pins {expr {[lindex $entry 0] eq $inst ? [sta_pin [$inst findITerm [lindex $entry 1]]] : [continue]}}]
+        set lead [expr {$sram_target + $sram_lead - [mean_arrival $pins fast]}]
+        set input [$driver findITerm A]
+        set chain [ancestors [$input getNet]]
+        if {$lead < $sram_lead - 15.0 && [llength $chain] > 1} {
+            move_input $input [lindex $chain 1]
+            incr moved
+        }
+    }
+    estimate_parasitics -placement
+    puts "Clock: SRAM correction round $round, $moved moved up"
+}
+
+sta::find_timing
+set leads {}
+foreach entry $sram_clock_pins {
+    lassign $entry inst pin_name
+    lappend leads [expr {$sram_target + $sram_lead - [clock_arrival [sta_pin [$inst findITerm $pin_name]] fast]}]
+}
+puts [format "Clock: %d SRAM clocks, predicted error up to %.1f ps; measured lead at FF %.1f to %.1f ps" \
+    [dict size $sram_drivers] [tcl::mathfunc::max {*}$sram_errors] \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 # CONSTRAINTS AFTER THE TREE
 # Port delays now count from the registers' mean clock arrival.

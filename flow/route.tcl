@@ -4,6 +4,8 @@ set output_dir [file dirname $::env(STAGE_OUTPUT)]
 set report_dir [file join $output_dir reports]
 file mkdir $report_dir
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+# scan_en is left free, as in placement, so that repair drives its tree and holds the shift paths.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # A run restarted from 5_1_grt.odb keeps its guides and goes straight to detailed routing.
