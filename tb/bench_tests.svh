@@ -374,6 +374,47 @@ task automatic retire_in_other_set();
     end
 endtask
 
+// Partial writes own one line in way 0 of half the sets of a bank, a full-line write and a read retire in way 0 of
+// the other half, and a snoop to each owned line must still be answered with its data.
+task automatic retire_beside_owned_lines();
+    for (int bank = 0; bank < 4; bank++) begin
+        for (int half = 0; half < 2; half++) begin
+            int other = 32 * (1 - half) + 8 * bank;
+            string where = $sformatf("retire beside owned lines, bank %0d, sets %0d to %0d", bank, 32 * half, 32 * half + 31);
+            Burst retiring[2];
+            Snoop snoops[$];
+
+            // Owned lines
+            for (int set = 32 * half; set < 32 * half + 32; set++) begin
+                hold_write_back(line_of(address_of(260, set, bank)));
+                issue(line_write(8'(set % 8), address_of(260, set, bank), partial_mask()));
+            end
+            for (int set = 32 * half; set < 32 * half + 32; set++) wait_owned(line_of(address_of(260, set, bank)), 600, where);
+
+            // Retires in the other half
+            retiring[0] = line_write(8'd8, address_of(261, other, bank), FULL_MASK);
+            retiring[1] = read_burst(8'd8, address_of(261, other + 1, bank), 0, 6, BURST_INCR);
+            issue(retiring[0]);
+            issue(retiring[1]);
+            foreach (retiring[i]) wait_finished(retiring[i], 200, where);
+            while (busy_lines.exists(line_of(address_of(261, other, bank)))) @(posedge clk);
+            wait_cycles(8);
+
+            // Snoops of the owned lines
+            for (int set = 32 * half; set < 32 * half + 32; set++)
+                plan_snoop(line_of(address_of(260, set, bank)), set % 2 ? OP_SNP_SHARED : OP_SNP_UNIQUE, set % 32);
+            while (snoop_plans.size() > 0) @(posedge clk);
+            for (int i = snoop_log.size() - 32; i < snoop_log.size(); i++) snoops.push_back(snoop_log[i]);
+            foreach (snoops[i]) begin
+                wait_snoop(snoops[i], 200, where);
+                if (!snoops[i].answered_with_data) fail($sformatf("%s: snoop of owned line %h answered without data", where, snoops[i].line));
+            end
+            for (int set = 32 * half; set < 32 * half + 32; set++) release_write_back(line_of(address_of(260, set, bank)), now);
+            wait_quiet(1000, where);
+        end
+    end
+endtask
+
 // Same-line writes W1, W2 and W3 behind an outstanding W0, with W0's retire swept across their lookups.
 task automatic write_retire_sweep();
     for (int spacing = 1; spacing <= 3; spacing++) begin
@@ -463,6 +504,60 @@ task automatic queue_limit_parks();
     end
 endtask
 
+// Reads fill the 96 read slots from slot 32 on: slots 32 to 63 and the wrapped slots 0 to 31 complete, slots 64 to
+// 95 held. R beats then stream past the held slots, partial writes complete in all 32 partial slots, and the held
+// reads are answered two at a time in slot order. An R beat that leaves ahead of its CompData shows a complete flag
+// taken from another slot.
+task automatic merger_slot_flags();
+    string where = "merger slot flags";
+    logic [51:0] probe_address = address_of(280, 0, 0);
+    Burst probe = read_burst(8'd0, probe_address, 0, 6, BURST_INCR);
+    Burst reads[$];
+    Burst last;
+    int fillers;
+
+    // Ring position
+    issue(probe);
+    wait_busy(line_of(probe_address), 100, where);
+    fillers = (32 + 96 - 1 - int'(busy_lines[line_of(probe_address)].txnid[6:0])) % 96;
+    wait_finished(probe, 200, where);
+    for (int i = 0; i < fillers; i++) issue(read_burst(8'd1, address_of(281 + i / 64, i % 64, i % 4), 0, 6, BURST_INCR));
+    wait_quiet(1000, where);
+
+    // Held and complete reads
+    response_ready_percent = 0;
+    for (int i = 0; i < 96; i++) begin
+        logic [51:0] address = address_of(283 + i / 64, i % 64, i % 4);
+        reads.push_back(read_burst(8'(i % 8), address, 0, 6, BURST_INCR));
+        if (i >= 32 && i < 64) hold_line(line_of(address));
+        issue(reads[i]);
+    end
+    foreach (reads[i]) begin
+        if (i < 32 || i >= 64) while (!reads[i].read_lines[0].complete) @(posedge clk);
+    end
+    wait_cycles(20);
+    response_ready_percent = 100;
+    wait_finished(reads[31], 200, where);
+
+    // Partial writes in every partial slot
+    for (int i = 0; i < 32; i++) begin
+        last = line_write(8'(i % 8), address_of(285, i, i % 4), partial_mask());
+        issue(last);
+    end
+    wait_finished(last, 1000, where);
+    for (int i = 0; i < 32; i++) while (busy_lines.exists(line_of(address_of(285, i, i % 4)))) @(posedge clk);
+    wait_cycles(20);
+
+    // Answers two at a time
+    for (int i = 32; i < 64; i += 2) begin
+        release_line(reads[i].read_lines[0].line, now);
+        release_line(reads[i + 1].read_lines[0].line, now);
+        wait_finished(reads[i + 1], 200, where);
+        wait_cycles(4);
+    end
+    wait_quiet(1000, where);
+endtask
+
 task automatic test_conflict();
     watchdog_limit = edges + 40000;
     same_line_conflicts();
@@ -473,6 +568,8 @@ task automatic test_conflict();
     write_retire_sweep();
     woken_writes_sweep();
     queue_limit_parks();
+    retire_beside_owned_lines();
+    merger_slot_flags();
     finish_test("conflict");
 endtask
 
@@ -582,7 +679,12 @@ task automatic starve_channel(int channel);
     flits_before = flits_sent[channel];
     grant_allowance[channel] = 0;
     case (channel)
-        REQ: for (int i = 0; i < 20; i++) issue(read_burst(8'(i), address_of(140, i, i % 4), 0, 6, BURST_INCR));
+        REQ: begin
+            for (int i = 0; i < 48; i++) begin
+                if (i % 3 == 2) issue(line_write(8'(i), address_of(140, i, i % 4), FULL_MASK));
+                else issue(read_burst(8'(i), address_of(140, i, i % 4), 0, 6, BURST_INCR));
+            end
+        end
         RSP: begin
             for (int i = 0; i < 24; i++) plan_snoop(line_of(address_of(141, i, i % 4)), OP_SNP_SHARED);
             wait_cycles(60);
@@ -954,6 +1056,13 @@ task automatic test_registers();
     register_write(REG_ERROR, 32'h0);
     register_expect(REG_ERROR, 32'h1 << ERROR_UNEXPECTED_DATA, 32'hFFFF_FFFF, "ERROR after writing zero");
     register_write(REG_ERROR, 32'hFFFF_FFFF);
+
+    // A second CompDBIDResp for each write-buffer slot after its line is done
+    for (int i = 0; i < 128; i++) issue(line_write(8'(i % 8), address_of(204 + i / 64, i % 64, i % 4), FULL_MASK));
+    wait_quiet(1000, "full-line writes in every write-buffer slot");
+    for (int i = 0; i < 128; i++) inject_flit(0, OP_COMP_DBID_RESP, 8'(i));
+    while (response_flits.size() > 0) @(posedge clk);
+    expect_error_bit(ERROR_UNEXPECTED_RESPONSE, "CompDBIDResp for a done write-buffer slot");
     check_settled("injected flits");
 
     // REPLAY STATUS AND PARK_COUNT
@@ -973,11 +1082,16 @@ task automatic test_registers();
     // IDLE WITH WORK IN THE AXI PORT
     response_ready_percent = 0;
     issue(line_write(8'd9, address_of(203, 0, 0), FULL_MASK));
+    wait_cycles(80);
+    register_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_IDLE, "STATUS.IDLE with a B waiting");
+    response_ready_percent = 100;
+    wait_quiet(200, "B waiting");
+    response_ready_percent = 0;
     issue(read_burst(8'd9, address_of(203, 1, 1), 0, 6, BURST_INCR));
     wait_cycles(80);
-    register_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_IDLE, "STATUS.IDLE with B and R waiting");
+    register_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_IDLE, "STATUS.IDLE with an R beat waiting");
     response_ready_percent = 100;
-    wait_quiet(200, "B and R waiting");
+    wait_quiet(200, "R waiting");
     held = write_burst(8'd10, address_of(203, 2, 2), 1, 6, BURST_INCR, 0);
     issue(held);
     held.data_not_before = 32'h7FFF_FFFF;
