@@ -4,12 +4,20 @@ set output_dir [file dirname $::env(STAGE_OUTPUT)]
 set report_dir [file join $output_dir reports]
 file mkdir $report_dir
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-# scan_en is left free, as in placement, so that repair drives its tree and holds the shift paths.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
 
 # A run restarted from 5_1_grt.odb keeps its guides and goes straight to detailed routing.
 if {![grt::have_routes]} {
+
+    # REPAIR BEFORE GLOBAL ROUTE
+    # scan_en is left free, as in placement, so that repair drives its tree and holds the shift paths.
+    # Hold is repaired here on placement estimates: at global route each inserted buffer reroutes
+    # its nets again, which took over half an hour without finishing on this design.
+    unset_case_analysis [get_ports scan_en]
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -hold -hold_margin 5
+    detailed_placement
+    check_placement -verbose
 
     # GLOBAL ROUTE
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
@@ -19,16 +27,10 @@ if {![grt::have_routes]} {
         -verbose
 
     # REPAIR AT GLOBAL ROUTE
+    # Setup only, since hold was repaired before global routing.
     estimate_parasitics -global_routing
-    repair_design
     global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
-
-    estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 5 -repair_tns 100
-    repair_timing -hold -hold_margin 5
-    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
     check_placement -verbose
