@@ -94,9 +94,9 @@ The plan was reviewed against the requirements before design work began, and eac
      - Bench run ``review``, case 3: the 96 read slots filled behind a parked read of the line of a parked partial write: completes, merged data and R order checked.
    * - R17
      - A read stream whose lines all fall in one bank takes every lookup of that bank, so a write to the bank waits for ever.
-     - minor
-     - A write that lost its bank to a read wins the next time both compete, so the two alternate. This was already in the design; the specification now states it. Snoops go first but are limited by the four snoop credits and their round trip (see the weakness listed in the specification).
-     - Bench run ``review``, case 4: a write against a read stream in one bank at home latencies of 2 and 200 cycles, a read against a write stream, and a read and a write against back-to-back snoops, each within 64 cycles: passes.
+     - serious
+     - A write that lost its bank to a read wins the next time both compete, so the two alternate. This was already in the design. Snoops go first, and back-to-back snoops to one bank hold back a new request of that bank for as long as they last: a new read or write that has waited 16 cycles now takes its bank ahead of snoops and replays for one lookup (run r09).
+     - Bench run ``review``, case 4: a write against a read stream in one bank at home latencies of 2 and 200 cycles and a read against a write stream pass; a new read against back-to-back snoops to its bank waited 565 cycles against the bench's 64 on the RTL of run r08, and passes with the age limit (run r09).
    * - R18
      - A core reset clears the read data of an access that the core has already acknowledged, and the register port, which sees the reset two ``reg_clk`` edges later, returns zeros with a good acknowledge. A register-port reset can change the address and data that the core is sampling.
      - serious

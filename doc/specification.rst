@@ -96,7 +96,7 @@ The tracker lookup is the centre of the block and runs in three stages:
    * - Stage
      - Work
    * - L0
-     - The arbiter picks up to two lookups for two different free banks from four candidates, in this priority: snoop, oldest woken replay, new read, new write. A write that lost its bank to a read goes ahead of the read the next time both want a bank. The bank reads are issued.
+     - The arbiter picks up to two lookups for two different free banks from four candidates, in this priority: snoop, oldest woken replay, new read, new write. A write that lost its bank to a read goes ahead of the read the next time both want a bank, and a new request that has waited 16 cycles goes ahead of snoops and replays once. The bank reads are issued.
    * - L1
      - The SRAM word arrives together with the valid bits of its set. The valid bits are read from the flops in L0 and registered, and the retires that take effect in L1 are applied to them from a mask matched against the lookup's set in L0, so L1 sees the same values as a read in L1 would. Four tag compares, hit select and a free-way pick follow. The updated set is written back into the bank at the end of L1 and the outcome is registered.
    * - L2
@@ -104,7 +104,7 @@ The tracker lookup is the centre of the block and runs in three stages:
 
 Each bank has a copy of the L1 logic, placed beside its pins. A bank is busy on two consecutive edges, for the read at the end of L0 and for the write at the end of L1, so the arbiter does not issue to a bank that it issued to in the previous cycle. The next lookup to the same set then follows two cycles later at the earliest and reads the SRAM word as written, without a bypass. The valid bit of an allocation is set one cycle after L1 and is bypassed into the L0 read of the valid flops meanwhile.
 
-Reads and writes reach the arbiter as separate candidates. A read stream and a write stream in the same bank phase settle one line apart and each keep one lookup every two cycles. Full duplex needs one lookup a cycle against the two that the banks offer, and the second lookup leaves room for snoops and replays. A stream whose lines all fall in one bank gets one lookup every two cycles, which still carries that one stream at full rate. A read stream and a write stream in one bank alternate, so each keeps one lookup every four cycles. Snoops go ahead of both, and only their credits bound them: the four snoop buffers are credited back as each snoop takes its lookup, so snoops can hold a bank only while the home sends them to that bank faster than the credit round trip allows. With a round trip of eight cycles or less and every snoop to one bank, a new request of that bank would wait as long as the stream lasts. No age limit guards this case, and we list it as a weakness.
+Reads and writes reach the arbiter as separate candidates. A read stream and a write stream in the same bank phase settle one line apart and each keep one lookup every two cycles. Full duplex needs one lookup a cycle against the two that the banks offer, and the second lookup leaves room for snoops and replays. A stream whose lines all fall in one bank gets one lookup every two cycles, which still carries that one stream at full rate. A read stream and a write stream in one bank alternate, so each keeps one lookup every four cycles. Snoops go ahead of both, and only their credits bound them: the four snoop buffers are credited back as each snoop takes its lookup, so snoops can hold a bank only while the home sends them to that bank faster than the credit round trip allows. With a round trip of eight cycles or less and every snoop to one bank, a new request of that bank would wait as long as the stream lasts (finding R17). A new read or write that has waited 16 cycles therefore takes its bank ahead of snoops and replays for one lookup, if the issue and replay queues have room for it, so a snoop loses at most one lookup to it.
 
 Three rules keep the replay queue from losing or reordering a request:
 

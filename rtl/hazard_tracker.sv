@@ -165,6 +165,8 @@ module hazard_tracker #(
     logic [3:0] replay_target;
     logic [3:0] read_target;
     logic [3:0] write_target;
+    logic [3:0] snoop_claim;
+    logic [3:0] replay_claim;
     logic [3:0] replay_free;
     logic [3:0] read_free;
     logic [3:0] write_free;
@@ -181,6 +183,58 @@ module hazard_tracker #(
     logic       room_for_new;
     logic       room_for_two;
 
+    // AGE LIMIT
+    // A new read or write that has waited AGE_LIMIT cycles takes its bank ahead of snoops for
+    // one lookup, and replays and the other new candidate wait meanwhile. Otherwise a snoop in
+    // every free cycle of a bank could hold back new requests to it for as long as the snoops
+    // last. The override is registered for timing. It is set only when the aged request had
+    // room in the last cycle, and a held issue queue or a full replay queue clears it within a
+    // cycle, to keep snoops and replays draining.
+    localparam int AGE_LIMIT = 16;
+
+    logic [4:0] read_age;           // saturates at AGE_LIMIT
+    logic [4:0] write_age;
+    logic       read_aged_next;
+    logic       write_aged_next;
+    logic       aged_open;
+    logic       aged_read;          // the aged request is the read
+    logic       aged_write;
+    logic       aged_now;
+    logic [3:0] aged_hold;          // its bank
+
+    assign read_aged_next = read_valid && !read_grant && read_age >= 5'(AGE_LIMIT - 1);
+    assign write_aged_next = write_valid && !write_grant && write_age >= 5'(AGE_LIMIT - 1) && !read_aged_next;
+    assign aged_open = request_open && issue_space != 2'd0 && queue_space != 2'd0;
+    assign aged_now = aged_read || aged_write;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_age <= '0;
+            write_age <= '0;
+            aged_read <= 1'b0;
+            aged_write <= 1'b0;
+            aged_hold <= '0;
+        end
+        else begin
+            if (!read_valid || read_grant) begin
+                read_age <= '0;
+            end
+            else if (read_age != 5'(AGE_LIMIT)) begin
+                read_age <= read_age + 5'd1;
+            end
+            if (!write_valid || write_grant) begin
+                write_age <= '0;
+            end
+            else if (write_age != 5'(AGE_LIMIT)) begin
+                write_age <= write_age + 5'd1;
+            end
+            aged_read <= aged_open && read_aged_next;
+            aged_write <= aged_open && write_aged_next;
+            aged_hold <= !aged_open ? 4'b0000 : read_aged_next ? read_target : write_aged_next ? write_target : 4'b0000;
+        end
+    end
+
+    // GRANTS
     assign snoop_bank = snoop_addr[1:0];
     assign replay_bank = candidate_line[1:0];
     assign read_bank = read_addr[1:0];
@@ -193,11 +247,14 @@ module hazard_tracker #(
     assign read_target = read_valid ? 4'b0001 << read_bank : 4'b0000;
     assign write_target = write_valid ? 4'b0001 << write_bank : 4'b0000;
 
-    assign replay_free = replay_target & ~bank_busy & ~snoop_target;
-    assign read_free = read_target & ~bank_busy & ~snoop_target & ~replay_target;
-    assign write_free = write_target & ~bank_busy & ~snoop_target & ~replay_target;
+    assign snoop_claim = snoop_target & ~aged_hold;
+    assign replay_claim = aged_now ? 4'b0000 : replay_target;
 
-    assign snoop_grant = |(snoop_target & ~bank_busy);
+    assign replay_free = replay_claim & ~bank_busy & ~snoop_claim;
+    assign read_free = aged_write ? 4'b0000 : read_target & ~bank_busy & ~snoop_claim & ~replay_claim;
+    assign write_free = aged_read ? 4'b0000 : write_target & ~bank_busy & ~snoop_claim & ~replay_claim;
+
+    assign snoop_grant = |(snoop_claim & ~bank_busy);
     assign replay_grant = request_open && issue_space != 2'd0 && |replay_free;
 
     assign room_for_new = !(snoop_grant && replay_grant) && (issue_space == 2'd2 || !replay_grant) && issue_space != 2'd0
@@ -208,7 +265,8 @@ module hazard_tracker #(
     assign write_open = request_open && room_for_new && |write_free;
 
     // Reads go first unless a write lost to a read before and has not been granted since.
-    // This keeps a read stream and a write stream in one bank sharing its lookups.
+    // This keeps a read stream and a write stream in one bank sharing its lookups. An aged
+    // request is always the favoured one, so that the other new request cannot take its room.
     always_comb begin
         if (write_favoured) begin
             write_grant = write_open;
@@ -223,6 +281,9 @@ module hazard_tracker #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_favoured <= 1'b0;
+        end
+        else if (read_aged_next || write_aged_next) begin
+            write_favoured <= write_aged_next;
         end
         else if (write_grant) begin
             write_favoured <= 1'b0;
@@ -239,37 +300,42 @@ module hazard_tracker #(
     // BANK READS
     // Each bank takes its fields from the candidate that would win it, chosen from the
     // targets alone, so that the wide multiplexers wait for no grant. Only the enable waits.
+    // The choice is one-hot and kept as nets, so that it stays a few gates from the flops and
+    // the field multiplexers are a single AND-OR.
+    (* keep *) logic [3:0] field_snoop;
+    (* keep *) logic [3:0] field_replay;
+    (* keep *) logic [3:0] field_read;
+    (* keep *) logic [3:0] field_write;
+
     assign lookup_wanted = snoop_target | replay_target | read_target | write_target;
     assign lookup_valid = (snoop_grant ? snoop_target : 4'b0000)
                           | (replay_grant ? replay_target : 4'b0000)
                           | (read_grant ? read_target : 4'b0000)
                           | (write_grant ? write_target : 4'b0000);
 
+    assign field_snoop = snoop_claim;
+    assign field_replay = replay_claim & ~snoop_claim;
+    assign field_read = read_target & ~snoop_claim & ~replay_claim & ~(write_favoured ? write_target : 4'b0000);
+    assign field_write = ~snoop_claim & ~replay_claim & ~field_read;
+
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            lookup_request[b] = 1'b1;
-            lookup_set[b] = write_addr[7:2];
-            lookup_tag[b] = write_addr[45:8];
-            lookup_txnid[b] = write_txnid;
-            lookup_kind[b] = write_kind;
-            if (snoop_target[b]) begin
-                lookup_request[b] = 1'b0;
-                lookup_set[b] = snoop_addr[7:2];
-                lookup_tag[b] = snoop_addr[45:8];
-                lookup_txnid[b] = snoop_txnid;
-            end
-            else if (replay_target[b]) begin
-                lookup_set[b] = candidate_line[7:2];
-                lookup_tag[b] = candidate_line[45:8];
-                lookup_txnid[b] = candidate_txnid;
-                lookup_kind[b] = candidate_kind;
-            end
-            else if (read_target[b] && !(write_favoured && write_target[b])) begin
-                lookup_set[b] = read_addr[7:2];
-                lookup_tag[b] = read_addr[45:8];
-                lookup_txnid[b] = read_txnid;
-                lookup_kind[b] = KIND_READ;
-            end
+            lookup_request[b] = !field_snoop[b];
+            lookup_set[b] = ({6{field_snoop[b]}} & snoop_addr[7:2])
+                            | ({6{field_replay[b]}} & candidate_line[7:2])
+                            | ({6{field_read[b]}} & read_addr[7:2])
+                            | ({6{field_write[b]}} & write_addr[7:2]);
+            lookup_tag[b] = ({38{field_snoop[b]}} & snoop_addr[45:8])
+                            | ({38{field_replay[b]}} & candidate_line[45:8])
+                            | ({38{field_read[b]}} & read_addr[45:8])
+                            | ({38{field_write[b]}} & write_addr[45:8]);
+            lookup_txnid[b] = ({8{field_snoop[b]}} & snoop_txnid)
+                              | ({8{field_replay[b]}} & candidate_txnid)
+                              | ({8{field_read[b]}} & read_txnid)
+                              | ({8{field_write[b]}} & write_txnid);
+            lookup_kind[b] = ({2{field_replay[b]}} & candidate_kind)
+                             | ({2{field_read[b]}} & KIND_READ)
+                             | ({2{field_write[b]}} & write_kind);
         end
     end
 
@@ -372,6 +438,19 @@ module hazard_tracker #(
     assign read_blocked = check_behind[0] || check_set_waiting[0];
     assign write_blocked = check_behind[1] || check_set_waiting[1];
 
+    // Retires that will be applied in the L1 cycle of this cycle's lookups are matched a cycle
+    // early, so that the free-way pick in L1 starts from flops. Each candidate's set is compared
+    // beside the arbiter, and a bank keeps the match of the candidate whose fields it takes.
+    logic [1:0][3:0] retire_next_match;     // snoop, replay, read, write
+
+    for (genvar k = 0; k < 2; k++) begin : gen_retire_match
+        logic [5:0] retire_next_set;
+
+        assign retire_next_set = retire_location_next[k][9:4];
+        assign retire_next_match[k] = {retire_next_set == write_addr[7:2], retire_next_set == read_addr[7:2],
+                                       retire_next_set == candidate_line[7:2], retire_next_set == snoop_addr[7:2]};
+    end
+
     for (genvar b = 0; b < 4; b++) begin : gen_bank
         logic [1:0]      retire_here;
         logic [1:0][7:0] retire_set_way;
@@ -380,15 +459,13 @@ module hazard_tracker #(
         assign bank_block[b] = (read_l1_valid && read_l1_bank == 2'(b) && read_blocked)
                                || (write_l1_valid && write_l1_bank == 2'(b) && write_blocked);
 
-        // Retires that will be applied in the L1 cycle of this cycle's lookup are matched
-        // against its set a cycle early, so that the free-way pick in L1 starts from flops.
         for (genvar k = 0; k < 2; k++) begin : gen_retire
             logic next_here;
 
             assign retire_here[k] = retire_valid[k] && retire_location[k][3:2] == 2'(b);
             assign retire_set_way[k] = {retire_location[k][9:4], retire_location[k][1:0]};
             assign next_here = retire_valid_next[k] && retire_location_next[k][3:2] == 2'(b)
-                               && retire_location_next[k][9:4] == lookup_set[b];
+                               && |({field_write[b], field_read[b], field_replay[b], field_snoop[b]} & retire_next_match[k]);
             assign retire_clear[k] = next_here ? 4'b0001 << retire_location_next[k][1:0] : 4'b0000;
         end
 

@@ -31,6 +31,7 @@ module tracker_bank (
 
     localparam int SETS = 64;
     localparam int WAYS = 4;
+    localparam int GROUP = 8;
 
     // RETIRE FIELDS
     logic [5:0] retire_set [2];
@@ -48,9 +49,9 @@ module tracker_bank (
     logic [37:0]     l1_tag;
     logic [7:0]      l1_txnid;
     logic [1:0]      l1_kind;
-    logic [WAYS-1:0] l1_valid;
-    logic [WAYS-1:0] l1_retire;
-    logic [WAYS-1:0] lookup_valid_bits;
+    logic [GROUP-1:0][WAYS-1:0] l1_valid;       // the sets of lookup_set[5:3]
+    logic [WAYS-1:0]            l1_retire;
+    logic [GROUP-1:0][WAYS-1:0] lookup_valid_bits;
 
     clock_gate u_lookup_gate (
         .clk       (clk),
@@ -79,52 +80,48 @@ module tracker_bank (
     end
 
     // SET SRAM
-    // The address follows busy, not allocate, so that it leaves a flop. A lookup is never
-    // issued to a busy bank, so the L0 read and the L1 write never meet. The bank is read
+    // The address follows busy, not the lookup outcome, so that it leaves a flop. A lookup is
+    // never issued to a busy bank, so the L0 read and the L1 write never meet. The bank is read
     // whenever a candidate wants it, so that the enable waits for no grant. A read that was
     // not granted is never looked at, because busy stays low after it.
     logic         sram_enable;
+    logic         sram_write;
     logic [5:0]   sram_address;
     logic [255:0] read_data;
     logic [255:0] write_data;
 
-    assign sram_enable = (lookup_wanted && !busy) | allocate;
+    assign sram_enable = (lookup_wanted && !busy) | sram_write;
     assign sram_address = busy ? l1_set : lookup_set;
 
     sram_1p_64x256 u_sram (
         .clk        (clk),
         .enable     (sram_enable),
-        .write      (allocate),
+        .write      (sram_write),
         .address    (sram_address),
         .write_data (write_data),
         .read_data  (read_data)
     );
 
     // VALID BITS OF THE SET
-    // The set's valid bits are read in L0, with that cycle's retires applied and the pending
-    // allocation of the bank's last L1 included, and registered beside the tag together with the
-    // ways that retire in the L1 cycle. Clearing those gives the bits as they stand in L1. No
-    // other allocation in this bank falls between, because the bank is never issued to in the
-    // cycle after a lookup.
+    // The valid bits are read from the next state of the valid flops, which has that cycle's
+    // retires and the pending allocation of the bank's last L1 applied. The read is split over
+    // L0 and L1 to keep the late lookup_set short: L0 registers the eight sets that
+    // lookup_set[5:3] names, and L1 picks one of them with l1_set[2:0]. The ways that retire in
+    // the L1 cycle are registered beside them and cleared, which gives the bits as they stand in
+    // L1. No other allocation in this bank falls between, because the bank is never issued to in
+    // the cycle after a lookup.
     logic [WAYS-1:0] entry_valid [SETS];
+    logic [WAYS-1:0] valid_next [SETS];
     logic [WAYS-1:0] set_valid;
     logic            allocation_pending;
     logic [5:0]      allocation_set;
     logic [1:0]      allocation_way;
 
-    always_comb begin
-        lookup_valid_bits = entry_valid[lookup_set];
-        if (allocation_pending && allocation_set == lookup_set) begin
-            lookup_valid_bits[allocation_way] = 1'b1;
-        end
-        for (int k = 0; k < 2; k++) begin
-            if (retire_valid[k] && retire_set[k] == lookup_set) begin
-                lookup_valid_bits[retire_way[k]] = 1'b0;
-            end
-        end
+    for (genvar g = 0; g < GROUP; g++) begin : gen_group_read
+        assign lookup_valid_bits[g] = valid_next[{lookup_set[5:3], 3'(g)}];
     end
 
-    assign set_valid = l1_valid & ~l1_retire;
+    assign set_valid = l1_valid[l1_set[2:0]] & ~l1_retire;
 
     // TAG COMPARE AND HIT SELECT
     // Each way's tag is compared in groups of up to eight bits whose results are kept as nets,
@@ -141,18 +138,18 @@ module tracker_bank (
         assign way_match[w] = set_valid[w] && &tag_group_match[w];
     end
 
+    // A line has at most one valid way, so the hit fields are an AND-OR of the way matches.
     always_comb begin
-        hit_way = 2'd0;
-        for (int w = WAYS - 1; w >= 0; w--) begin
-            if (way_match[w]) begin
-                hit_way = 2'(w);
-            end
+        hit_txnid = '0;
+        hit_kind = '0;
+        for (int w = 0; w < WAYS; w++) begin
+            hit_txnid = hit_txnid | ({8{way_match[w]}} & read_data[64*w + 38 +: 8]);
+            hit_kind = hit_kind | ({2{way_match[w]}} & read_data[64*w + 46 +: 2]);
         end
     end
 
     assign hit = |way_match;
-    assign hit_txnid = read_data[64*hit_way + 38 +: 8];
-    assign hit_kind = read_data[64*hit_way + 46 +: 2];
+    assign hit_way = {way_match[3] | way_match[2], way_match[3] | way_match[1]};
 
     // FREE-WAY PICK
     logic full;
@@ -169,28 +166,25 @@ module tracker_bank (
     assign full = &set_valid;
     assign allocate = busy && l1_request && !lookup_block && !hit && !full;
 
-    // WRITE-BACK DATA
-    // Bits 63:48 of an entry are spare, written as zero and never read.
+    // WRITE-BACK
+    // Every request lookup in a set with a free way writes its entry into each free way, so
+    // that the write enable and the write data select come from the valid bits and not from the
+    // tag compare or the free-way pick. Only the way picked for an allocation becomes valid,
+    // and the others stay invalid and are never read. Bits 63:48 of an entry are spare, written
+    // as zero and never read.
     logic [63:0] new_entry;
 
+    assign sram_write = busy && l1_request && !full;
     assign new_entry = {16'd0, l1_kind, l1_txnid, l1_tag};
 
-    always_comb begin
-        for (int w = 0; w < WAYS; w++) begin
-            if (free_way == 2'(w)) begin
-                write_data[64*w +: 64] = new_entry;
-            end
-            else begin
-                write_data[64*w +: 64] = read_data[64*w +: 64];
-            end
-        end
+    for (genvar w = 0; w < WAYS; w++) begin : gen_write
+        assign write_data[64*w +: 64] = set_valid[w] ? read_data[64*w +: 64] : new_entry;
     end
 
     // VALID FLOPS
-    // An allocation sets its valid bit a cycle later, from allocation_pending, and the L0 read
-    // above takes the pending bit as well. A way that retired in the allocation's own cycle is
-    // cleared first and set again, so the allocation wins, as the free-way pick already saw
-    // the retire.
+    // An allocation sets its valid bit a cycle later, from allocation_pending. A retire and a
+    // pending allocation never name the same way, because the free-way pick in L1 already saw
+    // every retire up to that cycle.
     logic [WAYS-1:0] valid_clear [SETS];
     logic [WAYS-1:0] valid_set [SETS];
 
@@ -217,6 +211,7 @@ module tracker_bank (
                 end
             end
             valid_set[s] = (allocation_pending && allocation_set == 6'(s)) ? WAYS'(1) << allocation_way : '0;
+            valid_next[s] = (entry_valid[s] & ~valid_clear[s]) | valid_set[s];
         end
     end
 
@@ -226,7 +221,7 @@ module tracker_bank (
                 entry_valid[s] <= '0;
             end
             else begin
-                entry_valid[s] <= (entry_valid[s] & ~valid_clear[s]) | valid_set[s];
+                entry_valid[s] <= valid_next[s];
             end
         end
     end
