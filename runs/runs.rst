@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) with 28 ps uncertainty and 5% OCV, on ideal clocks before the tree. Hold, overflow and DRC are blank until the stages that produce them have run.
+One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) with 28 ps uncertainty and 5% OCV, on ideal clocks before the tree and on propagated clocks from the tree on; hold is the worse of SS and FF. Hold, overflow and DRC are blank until the stages that produce them have run.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,33 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      -
      - 26,013
      - ``r06_rtl_timing.rst``
+   * - r07
+     - clock tree
+     - 37ed080
+     - -0.062 (placed), +0.010 (tree)
+     - -0.64 (placed), 0 (tree)
+     - -0.072
+     -
+     -
+     - 28,499
+     - ``r07_clock_tree.rst``
+   * - r08
+     - global route (detailed routing running)
+     - e79103c
+     - +0.005
+     - 0
+     - -0.012
+     - 0
+     -
+     - 28,611
+     - ``r08_first_route.rst``
+   * - r09
+     - placement
+     - 1f0c0bc
+     - -0.006
+     - -0.012
+     -
+     -
+     -
+     - 25,905
+     - ``r09_tracker_age_limit.rst``

@@ -8,25 +8,30 @@ The placed design of run r06 (484.3 x 121.0 um core). Macros are orange, standar
 
 ## Status
 
-Revision A0 is **not signed off**. The RTL is complete and passes its bench, and the flow runs from synthesis through placement on the designed floorplan. Placed setup timing misses the placement bound by 125 ps, in the hazard tracker, and the clock tree, routing, GDS and the full sign-off run have not been done on the real design yet. Revision B0 (the two metal-only changes) has not been started. Every open item is in `signoff/pending`.
+Revision A0 is **not signed off**. The whole design has been taken once through placement, clock tree and global routing on its floorplan (runs r07 and r08): placement at -61.6 ps, the clock tree met setup, and global routing left no overflow with setup met (+5.1 ps) and hold 12 ps short. Detailed routing of that pass had not finished when this revision of the README was written, so there is no GDS, no full sign-off run and no routed figure yet. The bench failed one case on the RTL of that layout (a new read held back by back-to-back snoops to its bank, finding R17). The tracker RTL since has an age limit for new requests and passes all eleven runs, with placed setup at -6.3 ps (run r09); the next layout run takes it in. RTL freeze has not been declared. Revision B0 (the two metal-only changes) has not been started. Every open item is in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload` (r06) | e1f4ebf |
 | Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload` (r06) | e1f4ebf |
 | Read request latency | at most 6 cycles | 5 | bench `latency` (r06) | e1f4ebf |
-| Bench runs | all pass | 10 of 10 | signoff `--only design,bench` (r06) | e1f4ebf |
+| Bench runs | all pass | 11 of 11 (10 of 11 on the RTL of the r08 layout, where `review` failed, R17) | signoff `--only design,bench` (r09) | 1f0c0bc |
 | Mutants caught | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 90% (18 of 20) | r06 | e1f4ebf |
+| Line and branch coverage | 90% each | 99.4% and 99.1% (10 runs, RTL before the age limit) | r08 | e1f4ebf |
 | Cells | about 50,000 (estimate) | 94,825 mapped at REPLAY_DEPTH 8 | r01 | 627daac |
-| Placed setup WNS at SS | -47 ps at placement, 0 at sign-off | -0.172 ns (TNS -4.09 ns) | r06 | e1f4ebf |
-| Utilization | 46% | 44.4% of a 484.3 x 121.0 um core | r06 | e1f4ebf |
-| Spare cells | 2% of cell area, every cell within 25 um | 2.14% in 212 groups, farthest cell 15.7 um | r06 | e1f4ebf |
-| Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,298 or 1,299 flops, 1 of 53; 16 of 16 shift clean on the r04 database | r05 | 48c793e |
-| Hold at SS and FF | 0 | not yet run | | |
-| SLVT share | at most 25% of cells | 2.1% of placed cells (`scripts/slvt_share.tcl`) | r04 | e268103 |
+| Placed setup WNS at SS | -47 ps at placement, 0 at sign-off | -6.3 ps (TNS -0.012 ns) with the age-limit RTL; -61.6 ps before it, +5.1 ps at its global route | r09; r07, r08 | 1f0c0bc; e79103c |
+| Hold at SS and FF | 0 | -10.8 ps at FF, -12.4 ps at SS, at global route | r08 | e79103c |
+| Utilization | 46% | 49% of a 484.3 x 121.0 um core at global route | r08 | e79103c |
+| Spare cells | 2% of cell area, every cell within 25 um | 2.19% in 212 groups, farthest cell 14.9 to 16.1 um from each kind of spare | r07 | 2c1bbfe |
+| Credit-to-issue slack for B0 | at least 60 ps at SS | +224.5 ps at placement | r09 | 1f0c0bc |
+| Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,356 or 1,357 flops, 1 of 53 | r07 | 2c1bbfe |
+| SLVT share | at most 25% of cells | 3.5% of placed cells (`scripts/slvt_share.tcl`) | r07 | 2c1bbfe |
+| Port-register skew | within 47 ps of the mean | 107 ps at SS, 59 ps at FF (`scripts/clock_report.tcl`) | r07 | 37ed080 |
+| Clock slew at TT | at most 60 ps | 60.5 ps worst, 2 registers over | r07 | 37ed080 |
+| Routing | no overflow, M1 to M7 | no overflow at global route, 20% of resources | r08 | e79103c |
 | Static IR drop | at most 3% per rail | not yet run | | |
-| Port-register skew | within 47 ps of the mean | not yet run | | |
-| Clock slew at TT | at most 60 ps | not yet run | | |
+
+The design is one flat level, so no flat-timing script across a hierarchy is needed.
 
 ## Tools
 
@@ -41,6 +46,8 @@ The project needs the installed tools of the `chip` machine: Yosys (with `read_s
 | `make model` | The two Murphi models (outside CI, about seven minutes). |
 | `make xcheck` | The four-state reset simulation in Icarus. |
 | `signoff run signoff/mesh_bridge.toml` | The full sign-off, once a routed database and GDS exist. |
+| `make signoff` | Builds to GDS, then runs the full sign-off and every own check (four-state reset, scan shift through every chain, clock report, SLVT share, utilization, spare distance, floorplan rules) with the bad-input case of each, and prints a table; only `SIGNOFF PASS` counts as a pass. |
+| `make clock-report CLOCK_STAGE=6_final` | Port-register arrival against the mean, insertion delay, SRAM clock lead and hold buffers at SS and FF, clock slew at TT. |
 
 ## Layout of the repository
 
