@@ -51,6 +51,8 @@ Clock report (``scripts/clock_report.tcl``) on each trial's database, ``clk`` on
 
 The kept tree met setup at SS after repair (WNS +10 ps on estimated wires, a clock-gate enable in the tracker) and left a hold miss of -72 ps at FF on the ``mesh_dat_rx_data`` input registers, which are gated and sit about 60 ps after the mean at FF. Port registers stay outside the 47 ps window of finding R7 at both corners; the latest are gated registers in the splitter and the receive buffers. The repair after the tree also met a 4.5 ns slew on the scan-enable branch net, because the functional constraints hold ``scan_en`` at 0 and repair leaves a constant net alone. Routing now frees ``scan_en`` before its repair, as placement does.
 
+The placement picture (``r07_placement.png``) shows the east quarter of the core nearly empty between its write-buffer and merger columns, while the logic between the west columns and around the tracker is dense. The cells follow their connections to the west and middle, so the outline at freeze should be judged with this picture, not from utilization alone.
+
 A trial with ICGx3 copies was stopped unread once the kept tree met the slew limit with ICGx2.
 
 Not done here: the port-register window, the hold miss on the input registers and the scan-enable slew remain open for the routed database (run r08).
