@@ -32,4 +32,9 @@ Placement of the new RTL with the flow of commit e79103c at four threads (``make
 
 Paths from the DAT credit counter, which carry the credit-to-issue term that change (a) of B0 rewires, keep +224.5 ps of setup slack on this placement (``report_checks -from u_flit_packer.dat_credit*/CLK``, worst to ``u_flit_packer.dat_credit[1]``), against the 60 ps that B0 needs.
 
-``signoff run --only design,bench`` on the new RTL: 15 of 15 items pass, with all eleven runs, 2.0 cycles per line each way and a read request latency of 5. The mutant draw was not repeated on this exact RTL; on an earlier working copy of the same change it caught 29 of 30 and 19 of 20 control. The layout of r08 does not contain this change.
+``signoff run --only design,bench`` on the new RTL: 15 of 15 items pass, with all eleven runs, 2.0 cycles per line each way and a read request latency of 5. ``make function`` in a fresh clone of commit 881a035 (``signoff run --only lock,design,bench,mutants -j 6``) then passed every check: the lock, the design, all eleven bench runs, and mutants at 96.7% (29 of 30) and 95% (19 of 20 control) in 1,221 s. Two survivors remain, each with its reason:
+
+- 18, a compare of the last replay entry against the second insert port (``replay_queue.sv``, ``check_line_of``) stuck at 1. That entry is written from the second port only when the other seven are valid, and the replay queue then has no room, so no new lookup uses the result in that cycle.
+- 100 (control), the issue-queue count of two sends in L2 (``hazard_tracker.sv``, line 821) stuck at 1. It over-counts how full the issue queue is and only admits fewer new lookups; every run passes with it, and the workload stays at 2.0 cycles per line.
+
+The layout of r08 does not contain this change.

@@ -15,8 +15,8 @@ Revision A0 is **not signed off**. The whole design has been taken once through 
 | Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload` (r06) | e1f4ebf |
 | Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload` (r06) | e1f4ebf |
 | Read request latency | at most 6 cycles | 5 | bench `latency` (r06) | e1f4ebf |
-| Bench runs | all pass | 11 of 11 (10 of 11 on the RTL of the r08 layout, where `review` failed, R17) | signoff `--only design,bench` (r09) | 1f0c0bc |
-| Mutants caught | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 90% (18 of 20) | r06 | e1f4ebf |
+| Bench runs | all pass | 11 of 11 (10 of 11 on the RTL of the r08 layout, where `review` failed, R17) | `make function` in a fresh clone (r09) | 881a035 |
+| Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20) | `make function` in a fresh clone (r09) | 881a035 |
 | Line and branch coverage | 90% each | 99.4% and 99.1% (10 runs, RTL before the age limit) | r08 | e1f4ebf |
 | Cells | about 50,000 (estimate) | 94,825 mapped at REPLAY_DEPTH 8 | r01 | 627daac |
 | Placed setup WNS at SS | -47 ps at placement, 0 at sign-off | -6.3 ps (TNS -0.012 ns) with the age-limit RTL; -61.6 ps before it, +5.1 ps at its global route | r09; r07, r08 | 1f0c0bc; e79103c |
