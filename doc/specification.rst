@@ -104,7 +104,7 @@ The tracker lookup is the centre of the block and runs in three stages:
 
 Each bank has a copy of the L1 logic, placed beside its pins. A bank is busy on two consecutive edges, for the read at the end of L0 and for the write at the end of L1, so the arbiter does not issue to a bank that it issued to in the previous cycle. The next lookup to the same set then follows two cycles later at the earliest and reads the SRAM word as written, without a bypass. The valid bit of an allocation is set one cycle after L1 and is bypassed into the L0 read of the valid flops meanwhile.
 
-Reads and writes reach the arbiter as separate candidates. A read stream and a write stream in the same bank phase settle one line apart and each keep one lookup every two cycles. Full duplex needs one lookup a cycle against the two that the banks offer, and the second lookup leaves room for snoops and replays. A stream whose lines all fall in one bank gets one lookup every two cycles, which still carries that one stream at full rate. A read stream and a write stream in one bank alternate, so each keeps one lookup every four cycles. Snoops go ahead of both, and only their credits bound them: the four snoop buffers are credited back as each snoop takes its lookup, so snoops can hold a bank only while the home sends them to that bank faster than the credit round trip allows. With a round trip of eight cycles or less and every snoop to one bank, a new request of that bank would wait as long as the stream lasts (finding R17). A new read or write that has waited 16 cycles therefore takes its bank ahead of snoops and replays for one lookup, if the issue and replay queues have room for it, so a snoop loses at most one lookup to it.
+Reads and writes reach the arbiter as separate candidates. A read stream and a write stream in the same bank phase settle one line apart and each keep one lookup every two cycles. Full duplex needs one lookup a cycle against the two that the banks offer, and the second lookup leaves room for snoops and replays. A stream whose lines all fall in one bank gets one lookup every two cycles, which still carries that one stream at full rate. A read stream and a write stream in one bank alternate, so each keeps one lookup every four cycles. Snoops go ahead of both, and only their credits bound them: the four snoop buffers are credited back as each snoop takes its lookup, so snoops can hold a bank only while the home sends them to that bank faster than the credit round trip allows. With a round trip of eight cycles or less and every snoop to one bank, a new request of that bank would wait as long as the stream lasts (finding R17). A new read or write that has waited 16 cycles therefore takes its bank ahead of snoops and replays for one lookup, if the issue and replay queues have room for it. A snoop loses one lookup to each aged request, and one more each time the queues fill between the cycle that ages the request and its lookup. The description of the valid read in L0 and L1 above still gives the structure before this change (run r09), in which the valid bits are now read from the next state of the valid flops over L0 and L1.
 
 Three rules keep the replay queue from losing or reordering a request:
 
