@@ -72,11 +72,20 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha256
 place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
-$(STAMPS)/cts.sha256: $(RESULTS)/3_place.odb flow/cts.tcl $(SETUP) FORCE
+# The tree (4_1_tree.odb), then the port-register balance and timing repair on it (4_cts.odb). Both
+# run as the stage cts of flow/config.tcl, with both corners loaded.
+$(STAMPS)/cts.sha256: $(RESULTS)/3_place.odb flow/cts.tcl flow/clock_tools.tcl flow/scan.tcl $(SETUP) FORCE
 	$(call stamp)
 
-$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256
+$(RESULTS)/4_1_tree.odb: $(STAMPS)/cts.sha256
 	$(call openroad_stage,cts,$(RESULTS)/3_place.odb)
+
+$(STAMPS)/cts_repair.sha256: $(RESULTS)/4_1_tree.odb flow/cts_repair.tcl flow/clock_tools.tcl $(SETUP) FORCE
+	$(call stamp)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts_repair.sha256
+	@mkdir -p $(LOGS)
+	STAGE=cts STAGE_INPUT=$(RESULTS)/4_1_tree.odb STAGE_OUTPUT=$@ $(OPENROAD) -log $(LOGS)/cts_repair.log flow/cts_repair.tcl
 
 cts: $(RESULTS)/4_cts.odb
 
@@ -143,7 +152,7 @@ reference:
 # Four-state reset simulation in Icarus. The Icarus model of the clock-gate cell stands in for the kit cell.
 xcheck:
 	@mkdir -p build/xcheck
-	iverilog -g2012 -o build/xcheck/reset_xcheck sim/ICGx1_ASAP7_75t_L.v sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv \
+	iverilog -g2012 -o build/xcheck/reset_xcheck sim/ICGx1_ASAP7_75t_L.v sim/BUFx2_ASAP7_75t_L.v sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv \
 		$(RTL) tests/xcheck/reset_xcheck_tb.sv 2> build/xcheck/compile.log || { cat build/xcheck/compile.log; exit 1; }
 	vvp -n build/xcheck/reset_xcheck | tee build/xcheck/run.log
 	grep -q "reset_xcheck: 1 passed, 0 failed" build/xcheck/run.log

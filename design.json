@@ -5,6 +5,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_buffer.sv",
     "rtl/clock_gate.sv",
+    "rtl/eco_buffer.sv",
     "rtl/sram_1p_64x256.sv",
     "rtl/sram_2p_128x64.sv",
     "rtl/axi_port.sv",

@@ -19,7 +19,7 @@ Sizing parameter  ``REPLAY_DEPTH``
 Units and data flow
 -------------------
 
-Each unit is a module in a separate file. SRAMs, clock gates, synchronizers and reset synchronizers are reached only through the wrappers ``sram_1p_64x256``, ``sram_2p_128x64``, ``clock_gate``, ``sync_cell`` and ``reset_sync``.
+Each unit is a module in a separate file. SRAMs, clock gates, synchronizers and reset synchronizers are reached only through the wrappers ``sram_1p_64x256``, ``sram_2p_128x64``, ``clock_gate``, ``sync_cell`` and ``reset_sync``. The two nets that the B0 changes rewire each pass through ``eco_buffer``, a kit buffer that synthesis and repair keep.
 
 .. list-table::
    :header-rows: 1
@@ -175,14 +175,14 @@ Two changes belong to the B0 stepping. A0 ships without them and both revisions 
 Change (a), two credits for write data. Two-socket validation showed write data starving snoop responses. In B0 the packer sends a write-data flit only while two or more DAT credits are held, which keeps the last credit for SnpRespData. A0 prepares for it as follows:
 
 - The net for two or more credits (any of bits 3:1 of the DAT credit count) and the net for one or more credits (that net ORed with bit 0) are both kept through synthesis.
-- In A0 both write data and SnpRespData use the one-or-more net. Change (a) moves the write-data input of the issue logic to the two-or-more net.
+- In A0 both write data and SnpRespData use the one-or-more net. Write data reads it through the kept buffer ``u_flit_packer.u_write_credit_eco``, whose output ``write_data_credit_ok`` is the only credit input of the write-data issue terms. Change (a) moves that buffer's input to the two-or-more net. Without the buffer, synthesis merges the credit nets into the issue logic and the change would need several spare gates.
 - The credit-to-issue path keeps at least 60 ps of setup slack at SS in A0, derived under Timing budgets, for the spare gate and detour that the change may need.
 
 Change (b), sticky replay-queue-full flag. B0 adds ERROR.REPLAY_FULL, which is set in each cycle in which all replay entries are in use and cleared by writing 1. A0 prepares for it as follows:
 
 - ERROR is already a sticky write-one-to-clear register in A0, with bits 31:4 free, so its write decode and its read select exist. The clear term of bit 4 is kept through synthesis, so write-data bit 4 keeps its flops in both clock domains.
 - Bit 4 of the read data is already driven by STATUS.REPLAY_BUSY and by the two counters, so the read-data flops of bit 4 exist in both clock domains and are not removed by synthesis.
-- The queue-full net exists in A0, because it holds new requests in the splitter.
+- The queue-full compare also holds new requests in the splitter, but synthesis folds it into that logic. A kept buffer in ``reg_file`` (``u_reg_file.u_replay_full_eco``) holds it as a net of its own, ``replay_full_tap``, which is the set term of the B0 flag and has no load in A0.
 
 In B0 the flag is a spare scan flop on an ungated leaf of ``clk``, with its reset taken through a spare gate from the synchronized core reset. A few more spare gates form the set and clear terms, where a set in the same cycle as a clearing write wins, and add the flag to bit 4 of the ERROR read select.
 
@@ -258,7 +258,7 @@ Clocking
 
 ``clk`` enters at the west edge. An unloaded, buffered feed on the upper layers carries it to the middle of the strip, where a balanced spine runs east and west at mid-height. The spine feeds regional trees built by CTS, so the port registers at both ends of the strip see the same arrival. A trunk driven from the west end would not meet the skew limit below. At about 0.35 ps/um (M7 with repeaters at SS) it would spread port registers between x = 30 and 350 um by about 110 ps, and the west end would arrive about 73 ps ahead of the mean.
 
-Port registers must arrive within 47 ps of their mean arrival, which is 5% of the 943 ps period. Clock slew at the registers must be within 60 ps at TT. Clock gates are ICG cells at the leaves, with their test enable on ``scan_en``. ``reg_clk`` has a small tree of its own in the control band.
+Port registers must arrive within 47 ps of their mean arrival, which is 5% of the 943 ps period. Clock slew at the registers must be within 60 ps at TT. Clock gates are ICG cells at the leaves, with their test enable on ``scan_en``. A gate delays its registers by 60 to 110 ps at SS, more than the window allows, so no register on a port path is gated. The AXI W and R data registers, the DAT output of the packer, the DAT input of the receive buffers and the merger's merge and flit registers load through an enable on the free-running clock. ``reg_clk`` has a small tree of its own in the control band.
 
 The SRAM macros have one typical view, which we derate by 10%, so their inputs need 55 ps of hold (50 ps in the view) at all corners. A register gives only about 28 ps of clock-to-output at FF, so with a common clock arrival each of the roughly 3,500 SRAM input pins would need about 35 ps of hold buffering. The SRAM clock pins are therefore taken off before CTS and attached afterwards at a tree level that reaches them ahead of the register mean. The offset is made of tree delay, and an ASAP7 LVT buffer is about 1.7 times slower at SS than at FF (``BUFx4_ASAP7_75t_L`` at 20 ps input slew and 11.5 fF, 43 ps against 25 ps). We set the offset to 55 ps at FF, which is about 90 ps at SS. SRAM input paths lose the offset in setup and SRAM read paths gain it. Hold buffers for what remains at FF are counted in the cell area.
 

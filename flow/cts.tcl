@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] clock_tools.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -18,38 +19,6 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 set clock_net [[$block findBTerm clk] getNet]
 set register_clock_net [[$block findBTerm reg_clk] getNet]
 set trunk_master [$db findMaster [lindex $clock_buffers 0]]
-
-proc location {iterm} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# A point on a macro or its channel edge moves to the nearest side outside it.
-proc free_location {x y} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set clearance 3.0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set left [expr {double([$box xMin]) / $dbu - $clearance}]
-        set right [expr {double([$box xMax]) / $dbu + $clearance}]
-        set bottom [expr {double([$box yMin]) / $dbu - $clearance}]
-        set top [expr {double([$box yMax]) / $dbu + $clearance}]
-        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
-            continue
-        }
-        set moves {}
-        foreach {nx ny} [list $left $y $right $y $x $bottom $x $top] {
-            lappend moves [list [expr {abs($nx - $x) + abs($ny - $y)}] $nx $ny]
-        }
-        lassign [lindex [lsort -real -index 0 $moves] 0] - x y
-    }
-    return [list $x $y]
-}
 
 proc add_clock_buffer {name input x y} {
     set block [ord::get_db_block]
@@ -227,71 +196,6 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# TREE ARRIVALS
-# Midpoint of the early and late arrival of the rising clock edge at a pin, in ps, or empty where the
-# arrival is not known. Edits are made in batches with one timing update (sta::find_timing) after
-# each, since every update also times the data paths behind the edited branches again.
-proc clock_arrival {pin corner} {
-    set times {}
-    set vertex [lindex [$pin vertices] 0]
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> scene] && $scene eq $corner} {
-                lappend times [$path arrival]
-            }
-        }
-        $paths finish
-    }
-    if {![llength $times]} {
-        return ""
-    }
-    return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
-
-proc sta_pin {iterm} {
-    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc mean_arrival {pins corner} {
-    set times {}
-    foreach pin $pins {
-        set time [clock_arrival $pin $corner]
-        if {$time ne ""} {
-            lappend times $time
-        }
-    }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Clock pins below a net, down to the first gate: every input pin and the registers among them.
-proc walk_tree {net} {
-    set pins {}
-    set registers {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            lappend pins $iterm
-            if {[string match BUF* [$master getName]]} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend queue $output
-                }
-            } elseif {![string match ICG* [$master getName]] && ![$master isBlock]} {
-                lappend registers [sta_pin $iterm]
-            }
-        }
-    }
-    return [dict create pins $pins registers $registers]
-}
-
 # TAP BALANCE
 # Regions with fewer registers get shallower trees. Buffers ahead of their taps bring every region's
 # mean register arrival up to the latest one at SS.
@@ -336,35 +240,6 @@ foreach driver $tap_drivers {
         incr count
     }
     puts [format "Clock: tap %s, %d delay stages, %.1f ps short at SS" [$driver getName] $count $shortfall]
-}
-
-# TREE NAVIGATION
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-# Nets from a tree net up to its region's tap, nearest first. The spine above the taps stays unloaded.
-proc ancestors {net} {
-    set chain [list $net]
-    while {[lsearch -exact $::tap_nets $net] < 0} {
-        set driver [driver_of $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            break
-        }
-        set net [[$driver findITerm A] getNet]
-        lappend chain $net
-    }
-    return $chain
-}
-
-proc move_input {iterm net} {
-    $iterm disconnect
-    $iterm connect $net
 }
 
 # SRAM CLOCKS
@@ -460,30 +335,5 @@ puts [format "Clock: %d SRAM clocks, predicted error up to %.1f ps; measured lea
     [dict size $sram_drivers] [tcl::mathfunc::max {*}$sram_errors] \
     [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
-# CONSTRAINTS AFTER THE TREE
-# Port delays now count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $project_dir/constraints/func.sdc
-estimate_parasitics -placement
-
-# TIMING REPAIR
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 5
-
-# DETAILED PLACEMENT
-detailed_placement
-optimize_mirroring
-check_placement -verbose
+# The tree is saved before the port-register balance and timing repair (flow/cts_repair.tcl).
 write_db $::env(STAGE_OUTPUT)
-
-# REPORTS
-estimate_parasitics -placement
-set report_file [file join $report_dir 4_cts.rpt]
-tee -file $report_file -quiet {report_design_area}
-tee -file $report_file -append -quiet {report_checks -path_delay max -scenes slow -format end -group_path_count 10}
-tee -file $report_file -append -quiet {report_tns -max}
-tee -file $report_file -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 10}
-tee -file $report_file -append -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 10}
-tee -file $report_file -append -quiet {report_clock_skew}
-tee -file $report_file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}

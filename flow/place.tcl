@@ -4,6 +4,18 @@ source [file join [file dirname [info script]] scan.tcl]
 set output_dir [file dirname $::env(STAGE_OUTPUT)]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# ECO POINTS
+# Repair must not resize or remove the buffers that the B0 metal change rewires.
+set eco_buffers [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match *_eco.u_buffer [$inst getName]] ? $inst : [continue]}
+}]
+if {[llength $eco_buffers] != 2} {
+    error "expected 2 ECO buffers, found [llength $eco_buffers]"
+}
+foreach inst $eco_buffers {
+    $inst setDoNotTouch 1
+}
+
 # GLOBAL PLACEMENT
 # The scan_en tree is first clustered on the initial placement, ahead of the timing-driven
 # passes, and again on the final one.

@@ -2,7 +2,6 @@
 module axi_port (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         scan_en,
     input  logic         drain,
 
     // AXI WRITE ADDRESS
@@ -169,8 +168,6 @@ module axi_port (
     logic                    w_spare_next;
     logic                    w_head_enable;
     logic                    w_spare_enable;
-    logic                    w_head_clk;
-    logic                    w_spare_clk;
     logic [WRITE_FIELDS-1:0] w_head;
     logic [WRITE_FIELDS-1:0] w_spare;
 
@@ -195,26 +192,18 @@ module axi_port (
         end
     end
 
-    clock_gate u_w_head_gate (
-        .clk       (clk),
-        .enable    (w_head_enable),
-        .scan_en   (scan_en),
-        .gated_clk (w_head_clk)
-    );
-
-    clock_gate u_w_spare_gate (
-        .clk       (clk),
-        .enable    (w_spare_enable),
-        .scan_en   (scan_en),
-        .gated_clk (w_spare_clk)
-    );
-
-    always_ff @(posedge w_head_clk) begin
-        w_head <= w_spare_valid ? w_spare : {axi_wstrb, axi_wdata};
+    // The W registers take AXI inputs, so they stay on the free-running clock: behind a gate they
+    // would miss the port-register skew window.
+    always_ff @(posedge clk) begin
+        if (w_head_enable) begin
+            w_head <= w_spare_valid ? w_spare : {axi_wstrb, axi_wdata};
+        end
     end
 
-    always_ff @(posedge w_spare_clk) begin
-        w_spare <= {axi_wstrb, axi_wdata};
+    always_ff @(posedge clk) begin
+        if (w_spare_enable) begin
+            w_spare <= {axi_wstrb, axi_wdata};
+        end
     end
 
     assign {w_strb, w_data} = w_head;
@@ -255,7 +244,6 @@ module axi_port (
     logic       r_load;
     logic       r_beat_taken;
     logic       r_line_end;
-    logic       r_data_clk;
     logic [7:0] r_beats_left;
     logic       r_burst_end;
 
@@ -286,15 +274,10 @@ module axi_port (
         end
     end
 
-    clock_gate u_r_data_gate (
-        .clk       (clk),
-        .enable    (r_load),
-        .scan_en   (scan_en),
-        .gated_clk (r_data_clk)
-    );
-
-    always_ff @(posedge r_data_clk) begin
-        axi_rdata <= r_line_data;
+    always_ff @(posedge clk) begin
+        if (r_load) begin
+            axi_rdata <= r_line_data;
+        end
     end
 
     // IDLE

@@ -2,7 +2,6 @@
 module flit_packer (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         scan_en,
 
     // MESH REQUEST TRANSMIT
     output logic         mesh_req_tx_valid,
@@ -385,7 +384,12 @@ module flit_packer (
 
     assign dat_credit_two       = |dat_credit[3:1];
     assign dat_credit_one       = dat_credit_two || dat_credit[0];
-    assign write_data_credit_ok = dat_credit_one;
+
+    // B0 moves this buffer's input to dat_credit_two.
+    eco_buffer u_write_credit_eco (
+        .in  (dat_credit_one),
+        .out (write_data_credit_ok)
+    );
 
     assign snoop_waiting = snoop_data_valid && !snoop_data_done;
     assign snoop_start   = !line_active && snoop_waiting && dat_credit_one;
@@ -472,7 +476,6 @@ module flit_packer (
     logic        stage3_retire;
     logic [7:0]  stage3_own;
 
-    logic        dat_data_clk;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -551,22 +554,18 @@ module flit_packer (
         end
     end
 
-    clock_gate u_dat_data_gate (
-        .clk       (clk),
-        .enable    (stage3_valid),
-        .scan_en   (scan_en),
-        .gated_clk (dat_data_clk)
-    );
-
-    always_ff @(posedge dat_data_clk) begin
-        if (stage3_merger) begin
-            mesh_dat_tx_data <= merger_flit_data;
-        end
-        else if (stage3_half) begin
-            mesh_dat_tx_data <= buffer_read_data[511:256];
-        end
-        else begin
-            mesh_dat_tx_data <= buffer_read_data[255:0];
+    // Output register on the free-running clock, for the port-register skew window.
+    always_ff @(posedge clk) begin
+        if (stage3_valid) begin
+            if (stage3_merger) begin
+                mesh_dat_tx_data <= merger_flit_data;
+            end
+            else if (stage3_half) begin
+                mesh_dat_tx_data <= buffer_read_data[511:256];
+            end
+            else begin
+                mesh_dat_tx_data <= buffer_read_data[255:0];
+            end
         end
     end
 

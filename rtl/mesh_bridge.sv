@@ -350,7 +350,6 @@ module mesh_bridge #(
     axi_port u_axi_port (
         .clk          (clk),
         .rst_n        (axi_port_rst_n),
-        .scan_en      (scan_en),
         .drain        (drain),
         .axi_awvalid  (axi_awvalid),
         .axi_awready  (axi_awready),
@@ -548,7 +547,6 @@ module mesh_bridge #(
     flit_packer u_flit_packer (
         .clk                   (clk),
         .rst_n                 (flit_packer_rst_n),
-        .scan_en               (scan_en),
         .mesh_req_tx_valid     (mesh_req_tx_valid),
         .mesh_req_tx_opcode    (mesh_req_tx_opcode),
         .mesh_req_tx_txnid     (mesh_req_tx_txnid),

@@ -88,7 +88,6 @@ module mesh_receive (
     logic [7:0]   dat_in_txnid;
     logic         dat_in_dataid;
     logic [255:0] dat_in_data;
-    logic         dat_in_clk;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -116,18 +115,14 @@ module mesh_receive (
         end
     end
 
-    clock_gate u_dat_in_gate (
-        .clk       (clk),
-        .enable    (mesh_dat_rx_valid),
-        .scan_en   (scan_en),
-        .gated_clk (dat_in_clk)
-    );
-
-    always_ff @(posedge dat_in_clk) begin
-        dat_in_opcode <= mesh_dat_rx_opcode;
-        dat_in_txnid  <= mesh_dat_rx_txnid;
-        dat_in_dataid <= mesh_dat_rx_dataid;
-        dat_in_data   <= mesh_dat_rx_data;
+    // Input register on the free-running clock, for the port-register skew window.
+    always_ff @(posedge clk) begin
+        if (mesh_dat_rx_valid) begin
+            dat_in_opcode <= mesh_dat_rx_opcode;
+            dat_in_txnid  <= mesh_dat_rx_txnid;
+            dat_in_dataid <= mesh_dat_rx_dataid;
+            dat_in_data   <= mesh_dat_rx_data;
+        end
     end
 
     // HEAD REGISTERS

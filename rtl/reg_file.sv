@@ -63,6 +63,13 @@ module reg_file (
     // needs and a metal-only change cannot add.
     logic [ERROR_BITS-1:0]            error_event;
     (* keep *) logic [ERROR_BITS-1:0] error_clear;
+    logic                             replay_full_tap;     // set term of the B0 flag
+
+    // The queue-full compare has no other load, so a kit buffer holds it for B0.
+    eco_buffer u_replay_full_eco (
+        .in  (replay_full),
+        .out (replay_full_tap)
+    );
 
     // WRITE DECODE
     assign control_write = access_valid && access_write && access_addr == CONTROL_ADDRESS;
@@ -95,7 +102,7 @@ module reg_file (
     assign status_word = {18'b0, status_replay_count, 3'b0, status_replay_busy, 2'b0, drain && status_idle, status_idle};
 
     // ERROR
-    assign error_event = {replay_full, credit_overflow_event, unknown_snoop_event, unexpected_data_event, unexpected_response_event};
+    assign error_event = {replay_full_tap, credit_overflow_event, unknown_snoop_event, unexpected_data_event, unexpected_response_event};
     assign error_clear = {ERROR_BITS{error_write}} & access_wdata[ERROR_BITS-1:0];
 
     always_ff @(posedge clk) begin

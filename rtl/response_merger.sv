@@ -307,7 +307,6 @@ module response_merger (
     logic [4:0]   merge_pick;
     logic [511:0] merge_data;
     logic [63:0]  merge_mask;
-    logic         merge_clk;
     logic         ack_taken;
 
     for (genvar p = 0; p < 32; p++) begin : gen_merge_ready
@@ -380,16 +379,12 @@ module response_merger (
         end
     end
 
-    clock_gate u_merge_gate (
-        .clk       (clk),
-        .enable    (merge_state == MERGE_DATA),
-        .scan_en   (scan_en),
-        .gated_clk (merge_clk)
-    );
-
-    always_ff @(posedge merge_clk) begin
-        merge_data <= buffer_read_data;
-        merge_mask <= buffer_read_mask;
+    // Some merge and flit registers lie on port paths, so both stay on the free-running clock.
+    always_ff @(posedge clk) begin
+        if (merge_state == MERGE_DATA) begin
+            merge_data <= buffer_read_data;
+            merge_mask <= buffer_read_mask;
+        end
     end
 
     // RESPONSES
@@ -700,7 +695,6 @@ module response_merger (
     logic [511:0] read_data;
     logic         flit_pending;
     logic         flit_pending_half;
-    logic         flit_clk;
 
     assign write_address = merge_write ? {2'b11, merge_index} : data_write_slot;
     assign read_address  = flit_read ? flit_read_slot : r_read_slot;
@@ -739,15 +733,10 @@ module response_merger (
         end
     end
 
-    clock_gate u_flit_gate (
-        .clk       (clk),
-        .enable    (flit_pending),
-        .scan_en   (scan_en),
-        .gated_clk (flit_clk)
-    );
-
-    always_ff @(posedge flit_clk) begin
-        flit_data <= flit_pending_half ? read_data[511:256] : read_data[255:0];
+    always_ff @(posedge clk) begin
+        if (flit_pending) begin
+            flit_data <= flit_pending_half ? read_data[511:256] : read_data[255:0];
+        end
     end
 
     assign idle = read_count == 7'd0 && partial_release == partial_tail && snoop_valid == 4'd0 && !data_valid && merge_state == MERGE_IDLE;
