@@ -242,3 +242,31 @@ signoff:
 	@grep -h "^SIGNOFF " $(LOGS)/signoff.log | tail -1 || echo "signoff gave no verdict"
 	@awk -F'|' '{ printf "%-18s %s\n", $$1, $$2 == 0 ? "pass" : "FAIL (exit " $$2 ")" }' $(SUMMARY)
 	@awk -F'|' '$$2 != 0 { failed++ } END { printf "%d of %d failed\n", failed, NR; exit failed > 0 }' $(SUMMARY)
+
+# B0 RTL AND SYNTHESIS
+# The B0 RTL is a copy of rtl/ with eco/b0_rtl.patch applied, and its design.json is the A0 one with
+# the RTL paths moved to that copy. The patch is applied with no fuzz, so an edit to any of its context
+# lines in the A0 RTL stops the build.
+B0 := build/b0
+B0_RTL := $(patsubst rtl/%,$(B0)/rtl/%,$(RTL))
+
+.PHONY: b0-rtl b0-synth
+$(B0)/design.json: design.json $(RTL) eco/b0_rtl.patch
+	rm -rf $(B0)/rtl $@
+	mkdir -p $(B0)
+	cp -r rtl $(B0)/rtl
+	patch -p1 -d $(B0) --fuzz=0 --no-backup-if-mismatch < eco/b0_rtl.patch
+	jq '.files |= map(sub("^rtl/"; "$(B0)/rtl/")) | .generated = "by make b0-rtl from design.json and eco/b0_rtl.patch"' design.json > $@
+
+$(B0_RTL): $(B0)/design.json ;
+
+b0-rtl: $(B0)/design.json
+
+$(B0)/stamps/synth.sha256: $(B0)/design.json $(B0_RTL) flow/synth.tcl flow/config.tcl FORCE
+	$(call stamp)
+
+$(B0)/1_synth.v: $(B0)/stamps/synth.sha256
+	@mkdir -p $(B0)/logs
+	TMPDIR=/tmp DESIGN_JSON=$(B0)/design.json SYNTH_NETLIST=$@ yosys -q -l $(B0)/logs/synth.log -c flow/synth.tcl
+
+b0-synth: $(B0)/1_synth.v
