@@ -11,6 +11,105 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# PORT REGISTERS
+# Registers that a data input reaches, or that reach an output, through logic alone.
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] ni {clk reg_clk rst_n reg_rst_n scan_en}} {
+        lappend data_inputs [sta::find_pin [get_name $port]]
+    }
+}
+set data_outputs [lmap port [all_outputs] {sta::find_pin [get_name $port]}]
+set port_instances {}
+foreach pin [sta::find_fanout_pins $data_inputs 1 1 0 0 0 0] {
+    dict set port_instances [get_full_name [$pin instance]] 1
+}
+foreach pin [sta::find_fanin_pins $data_outputs 1 1 0 0 0 0] {
+    if {[$pin instance] ne "NULL"} {
+        dict set port_instances [get_full_name [$pin instance]] 1
+    }
+}
+set register_pins {}
+set port_pins {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+    }
+    lappend register_pins $pin
+    if {[dict exists $port_instances [get_full_name [$pin instance]]]} {
+        lappend port_pins $pin
+    }
+}
+
+# PORT REGISTER BALANCE
+# Port registers must arrive within 5% of the period (47 ps) of the register mean (finding R7).
+# Ungated registers on shallow leaves come early, since the mean also holds every gated register.
+# A delay buffer goes ahead of each leaf buffer whose port registers are early at SS, one a round.
+proc gate_above {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $driver
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set delay_master [$db findMaster BUFx4_ASAP7_75t_[lindex $vt_flavours 0]]
+set port_leaves {}
+foreach pin $port_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [driver_of [$iterm getNet]]
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && [gate_above [$iterm getNet]] eq ""} {
+        dict lappend port_leaves $driver $pin
+    }
+}
+set early_limit -30.0
+set delay_count 0
+for {set round 0} {$round < 3} {incr round} {
+    sta::find_timing
+    set register_mean [mean_arrival $register_pins slow]
+    set added 0
+    dict for {leaf pins} $port_leaves {
+        set offsets [lmap pin $pins {expr {[clock_arrival $pin slow] - $register_mean}}]
+        if {[tcl::mathfunc::min {*}$offsets] > $early_limit} {
+            continue
+        }
+        set input [$leaf findITerm A]
+        set name "[$leaf getName]_port_delay_$round"
+        set stage [odb::dbInst_create $block $delay_master $name]
+        set stage_net [odb::dbNet_create $block $name]
+        $stage_net setSigType CLOCK
+        [$stage findITerm A] connect [$input getNet]
+        [$stage findITerm Y] connect $stage_net
+        move_input $input $stage_net
+        lassign [$leaf getLocation] x y
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+        incr added
+    }
+    incr delay_count $added
+    estimate_parasitics -placement
+    puts [format "Clock: early port registers, round %d, %d delay buffers added" $round $added]
+    if {!$added} {
+        break
+    }
+}
+
+sta::find_timing
+foreach corner {slow fast} {
+    set register_mean [mean_arrival $register_pins $corner]
+    set offsets [lmap pin $port_pins {expr {[clock_arrival $pin $corner] - $register_mean}}]
+    puts [format "Clock: port registers at %s, %.1f to %.1f ps from the register mean" $corner \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port delays now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
