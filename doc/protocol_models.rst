@@ -1,4 +1,4 @@
-We check the mesh protocol of the bridge and the hazard tracker pipeline with two Murphi models, ``model/mesh_messages.m`` and ``model/tracker_pipeline.m``. Both are at the smallest size at which requests to one line collide. ``make model`` generates each verifier with rumur (Debian package ``rumur``), compiles it with ``cc -O2 -mcx16 -pthread`` and runs it with at most four threads. The work goes to ``build/model``, one log per run, with a summary in ``build/model/summary.txt``. The target runs outside CI and takes about seven minutes.
+We check the mesh protocol of the bridge and the hazard tracker pipeline with two Murphi models, ``model/mesh_messages.m`` and ``model/tracker_pipeline.m``. Both are at the smallest size at which requests to one line collide. ``make model`` generates each verifier with rumur (Debian package ``rumur``), compiles it with ``cc -O2 -mcx16 -pthread`` and runs it with at most four threads. The work goes to ``build/model``, one log per run, with a summary in ``build/model/summary.txt``. The target runs outside CI and takes about twelve minutes with the full runs on two threads.
 
 Rumur's own deadlock detection is off, because the clock and the other cache always have a move, and deadlock is checked as liveness instead. Each model has constants that remove one rule at a time. A run with a rule removed is expected to fail, and its log holds the counterexample. Those runs use one thread, so that the breadth-first search returns a shortest trace. Fields that carry no meaning in a state (message payloads, idle stage registers, free queue entries, retired requests) are undefined, so that equal states compare equal.
 
@@ -27,7 +27,7 @@ Constant ``COMPACK_AFTER_MERGE`` set to false makes the bridge send CompAck as s
 Tracker pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~
 
-One rule firing is one ``clk`` cycle. In each cycle the environment picks a new read line and a new write line for the two inputs, whether a snoop arrives, and up to two issued entries that retire. Two is the most that can retire in one cycle, one from a read completion on DAT receive and one from the last write flit on DAT transmit. An entry can retire from the cycle after its request left L2. Snoops go to bank 0 only, because bank 1 holds a single line that collides with nothing.
+One rule firing is one ``clk`` cycle. In each cycle the environment picks a new read line and a new write line for the two inputs, whether a snoop arrives, and up to two issued entries that retire. Two is the most that can retire in one cycle, one from a read completion on DAT receive and one from the last write flit on DAT transmit. An entry can retire from the cycle after its request left L2. Snoops go to bank 0 only, because bank 1 holds a single line that collides with nothing. A snoop can arrive whenever the snoop input is empty, so snoops can take bank 0 in every cycle in which it is free.
 
 .. list-table::
    :header-rows: 1
@@ -48,17 +48,21 @@ One rule firing is one ``clk`` cycle. In each cycle the environment picks a new 
    * - Requests per run
      - 4
      - Enough for every window of findings R1 and R2. A trial with five requests (and snoops to both banks) passed two million states in six minutes without the liveness proof and was stopped.
+   * - Age limit
+     - 4 cycles
+     - The RTL ages a request after 16 cycles. At 16 the run without an age limit alone needs 1,250,883 states and 334 s to reach its first failing wait, so the full runs would take far longer than five minutes.
 
 The model holds these registers and tables, with the timing given under Tracker pipeline:
 
-- L0 arbiter. Up to two lookups a cycle in different free banks, in the priority snoop, oldest woken replay, new read, new write. A bank issued to in the previous cycle is not free.
+- L0 arbiter. Up to two lookups a cycle in different free banks, in the priority snoop, oldest woken replay, new read, new write. A bank issued to in the previous cycle is not free. An aged request keeps snoops off its bank, replays off every bank and the other new request out, as under Age limit in the specification.
 - L1 per bank. Valid bits read with the retire of the same cycle applied, tag compare, first free way, and the set written back at the end of L1.
 - L2 per bank. Issue to the mesh or park. A snoop only occupies its bank.
 - Valid flops, tags and the request that holds each entry.
 - The replay queue in age order, each entry with its request, woken flag, in-flight flag and park reason (busy line or full set).
 - The read and write inputs from the splitter and the snoop input.
+- The wait of each new input, its registered age flag, and whether the queue had no room for it in any cycle of the wait.
 
-The three rules of the specification are in the model. A new request whose line matches a queue entry parks behind it in its L0 cycle without a lookup, and it compares that cycle's retire as it is written. The model adds no stall or bypass beyond the queue-space hold described under Decisions.
+Rules 1 and 2 of the specification, the order that rules 3 and 4 keep, and the age limit are in the model, with these differences from the RTL. A new request whose line matches a queue entry, or a park in L2, parks behind it in its L0 cycle without a lookup and without taking its bank, and it compares that cycle's retire as it is written. The RTL gives such a request a lookup and writes it into the queue at the end of L2, where it does not compare retires. Instead of rule 4, an entry may replay only when no older entry of its line is in the queue, and its woken flag is kept meanwhile. Rule 5 is not in the model. The model adds no stall or bypass beyond the queue-space hold described under Decisions.
 
 The model checks the following:
 
@@ -67,11 +71,12 @@ The model checks the following:
 - Every valid entry belongs to an issued request or to the request in L2 that allocated it.
 - The replay queue never overflows.
 - No lost wake-up. When no request is issued and L1 and L2 are empty, the queue is empty or holds a woken entry that may start.
+- Wait of a new request. A new read is granted within AGE_LIMIT + 1 cycles and a new write within AGE_LIMIT + 3, unless the queue had no room for it in some cycle of its wait. At the RTL's limit these are the 17 and 19 cycles of the specification. A trial with either limit one cycle lower failed, so both are reached.
 - Liveness. From every state every request can retire.
 
-Covers in the model confirm that the runs reach each window: a retire of the line in the L0, L1 and L2 cycles of a lookup and of a replay, a retire in the set in the L2 cycle of a full-set park, parks behind a queue entry and behind a park in L2, two lookups and two retires in one cycle, a full queue, and a woken replay held by the bank rule.
+Covers in the model confirm that the runs reach each window: a retire of the line in the L0, L1 and L2 cycles of a lookup and of a replay, a retire in the set in the L2 cycle of a full-set park, parks behind a queue entry and behind a park in L2, two lookups and two retires in one cycle, a full queue, a woken replay held by the bank rule, an aged request granted, an aged request that finds its bank busy, and a snoop kept off its bank by an aged request.
 
-Constant ``RULE_OFF`` removes one rule. Values 1 to 3 remove the three rules of the specification, 4 puts new requests ahead of woken replays, 5 to 7 remove the rules that the model added (see Decisions), and 8 removes rule 2 for parks on a full set only. Constant ``READS`` set to false restricts the agent to writes, so that the counterexamples show same-ID writes.
+Constant ``RULE_OFF`` removes one rule. Values 1 to 3 remove rules 1 to 3 of the specification, 4 puts new requests ahead of woken replays, 5 to 7 remove the rules that the model added (see Decisions), 8 removes rule 2 for parks on a full set only, and 9 removes the age limit. Constant ``READS`` set to false restricts the agent to writes, so that the counterexamples show same-ID writes.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -83,12 +88,14 @@ What the models leave out
 - The snoop answer in the tracker model. Ownership lives with the merger slot and is checked in the message model.
 - Transaction slots, the splitter and the packer. After the arbiter the tracker treats reads and writes alike.
 - Resets of either domain.
-- Fairness. The checks find lost wake-ups and deadlock, but not a request that a long stream of other requests keeps passing.
+- In the tracker model, the RTL's own form of rules 3 and 4 (see above), rule 5, the alternation of a read stream and a write stream in one bank (the model always takes the read first), the issue queue and ``issue_hold``, the replay candidate picked a cycle ahead and the cycle without a candidate after each replay, and the two cycles from a completion to its retire.
+- Waits of 5 to 16 cycles before a request ages. The bounds at the RTL's limit of 16 rest on the derivation in the specification.
+- Fairness of replays. The checks find lost wake-ups, deadlock and a new request held past its wait limit, but not a replay that snoops keep from its bank, which the RTL allows. A trial that bounded the wait of the oldest woken replay at 10 cycles failed with a snoop to its bank in every free cycle.
 
 Results
 ~~~~~~~
 
-All figures come from one run of ``make model`` on 2026-12-20 at 00:06 UTC with rumur v2025.02.02, on a machine of 15 cores (``build/model/summary.txt``). Time is the wall-clock time of the verifier, without generating and compiling it (about ten seconds a run). Full runs use four threads and the runs with a rule removed one.
+All figures come from one run of ``make model`` on 2026-12-20 at 16:04 UTC with rumur v2025.02.02, on a machine of 15 cores (``build/model/summary.txt``). Time is the wall-clock time of the verifier, without generating and compiling it (about ten seconds a run). The full runs had two threads for this run instead of the four that ``make model`` gives them, and the runs with a rule removed one.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +117,7 @@ All figures come from one run of ``make model`` on 2026-12-20 at 00:06 UTC with 
      - CompAck before the merge
      - 1,753
      - 4,294
-     - 1
+     - 0
      - fail
    * - ``messages_early_compack_data``
      - as above, no owner and read checks
@@ -120,66 +127,72 @@ All figures come from one run of ``make model`` on 2026-12-20 at 00:06 UTC with 
      - fail
    * - ``tracker``
      - none
-     - 127,725
-     - 790,304
-     - 90
+     - 312,135
+     - 1,774,341
+     - 181
      - pass
    * - ``tracker_depth2``
      - two queue entries
-     - 127,677
-     - 793,759
-     - 94
+     - 448,740
+     - 2,433,239
+     - 236
      - pass
    * - ``tracker_valid_in_l0``
      - rule 1 removed
-     - 10,587
-     - 28,412
+     - 14,239
+     - 35,298
      - 2
      - fail
    * - ``tracker_no_retire_compare``
      - rule 2 removed
-     - 1,861
-     - 4,585
+     - 2,404
+     - 5,444
      - 0
      - fail
    * - ``tracker_no_set_compare``
      - rule 2 removed for full-set parks only
-     - 10,141
-     - 45,672
-     - 4
+     - 14,590
+     - 58,798
+     - 3
      - fail
    * - ``tracker_no_park_behind``
      - rule 3 removed
-     - 9,268
-     - 43,931
-     - 4
+     - 13,780
+     - 56,503
+     - 3
      - fail
    * - ``tracker_new_before_woken``
      - new requests ahead of woken replays
-     - 125,463
-     - 785,048
-     - 88
+     - 295,155
+     - 1,732,491
+     - 181
      - pass
    * - ``tracker_replay_passes_line``
      - replay may pass an older entry of its line
-     - 23,013
-     - 139,585
-     - 10
+     - 37,074
+     - 216,405
+     - 12
      - fail
    * - ``tracker_match_queue_only``
      - rule 3 match misses the park in L2
-     - 9,724
-     - 44,083
+     - 13,984
+     - 56,799
      - 3
      - fail
    * - ``tracker_hold_when_full``
      - new requests wait only while the queue is full, two entries
-     - 19,398
-     - 75,578
+     - 46,832
+     - 119,397
      - 6
      - fail
+   * - ``tracker_no_age_limit``
+     - no age limit for new requests
+     - 93,219
+     - 336,870
+     - 17
+     - fail
 
-Of the full tracker runs, about 15 s is the search and the rest the liveness proof. Every failing run fails in the way expected, and no full run found a fault. In ``messages``, no snoop reaches the bridge between the ReadUnique completion and CompAck, so the answer SnpResp(I) that Mesh bridge interface gives to a snoop of a partial write before its CompAck is never sent there.
+Of the full tracker runs, 50 to 70 s is the search and the rest the liveness proof. Every failing run fails in the way expected, and no full run found a fault. The run without an age limit fails on the wait of a new read (T8). In ``messages``, no snoop reaches the bridge between the ReadUnique completion and CompAck, so the answer SnpResp(I) that Mesh bridge interface gives to a snoop of a partial write before its CompAck is never sent there.
 
 Putting new requests ahead of woken replays breaks none of the checks. The park-behind rule already keeps requests to one line in order. The priority serves fairness, so that a request parked on a full set gets the freed way, and fairness is outside these checks.
 
@@ -402,21 +415,54 @@ Bench case: W2 arrives so that its L0 is the L2 cycle of the parking W1, and W0 
      - R0 and W1 to X arrive
    * - 1
      - L0 R0 (reads first)
-     - R2 to X arrives
+     -
    * - 2
-     - L1 R0 allocates X
+     - L1 R0 allocates X. W1 waits for the bank
      -
    * - 3
-     - L2 R0 issues. L0 R2
-     - R3 to X arrives
+     - L2 R0 issues. L0 W1
+     - R2 and W3 to X arrive
    * - 4
-     - L1 R2 finds X busy
+     - L1 W1 finds X busy
      -
    * - 5
-     - L2 R2 parks. R3 and W1 park behind it in L0
+     - L2 W1 parks. R2 and W3 park behind it in L0
      -
 
 The queue was empty in cycle 5, so neither input was held, and three entries are written into two. Bench case: the queue filled to ``REPLAY_DEPTH`` - 1, then a park from L2 and parks of a new read and a new write of the same line in one cycle. No request may be lost, and STATUS.REPLAY_COUNT must not pass ``REPLAY_DEPTH``.
+
+**T8, no age limit** (``tracker_no_age_limit``, finding R17, snoops S to bank 0)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Pipeline
+     - Arrivals and retires
+   * - 0
+     -
+     - R0 and W1 to X arrive, and a snoop
+   * - 1
+     - L0 S. R0 and W1 wait
+     -
+   * - 2
+     - Bank 0 busy
+     - A snoop arrives
+   * - 3
+     - L0 S
+     -
+   * - 4
+     - Bank 0 busy
+     - A snoop arrives
+   * - 5
+     - L0 S
+     -
+   * - 6
+     - Bank 0 busy. R0 has waited six cycles against a limit of five
+     -
+
+The snoops can go on in this way for as long as the home sends them. With the age limit, R0 ages in cycle 4 and takes bank 0 in cycle 5, ahead of the snoop, and W1 follows in cycle 7. Bench case: run ``review``, case 4, back-to-back snoops to one bank against a new read and against a new write. The request flit of the read must reach the port within the bound that Mesh bridge specification, section Age limit, gives. The case offers each request in one phase of the snoop stream only.
 
 Decisions
 ~~~~~~~~~
@@ -430,5 +476,6 @@ Writing the models forced these choices. Each one belongs in the specification.
 - A park in L0 is written at the end of that cycle and compares its retire, like every other stage on the way to the queue.
 - A retire and an allocation of the same way in one cycle leave the way valid. L1 may pick a way that retires in that cycle, and the retire compares use the tag from before the allocation.
 - Up to two retires a cycle, and none before the cycle after the request leaves L2.
+- The wait limit of a new request is checked only while the queue has had room for it in every cycle of its wait, because a full queue holds new requests until lines retire, and the environment may put retires off. The age flag, as in the RTL, is set only in a cycle with room. A new request that parks in L0 leaves its input and counts as granted.
 - In the message model, the bridge owns a partially written line from the last part of its ReadUnique completion. It answers a snoop with data only from CompAck on, as Mesh bridge interface states. The answer SnpResp(I) before CompAck is correct only because CompAck follows the merge and the home honours it. B for a partial write is given at CompAck, and for a full write at CompDBIDResp.
 - Unordered channels, and a home that snoops the bridge on every request of the other agent.

@@ -38,7 +38,7 @@ Each unit is a module in a separate file. SRAMs, clock gates, synchronizers and 
      - Four banks of 64 sets with four ways. Allocates and retires lines and looks up snoops, with up to two lookups a cycle in different banks.
      - 4 ``fakeram7_64x256``
    * - ``replay_queue``
-     - Up to ``REPLAY_DEPTH`` requests parked on a busy line, a full set or an older parked request to the same line. Entries are woken by retires and replayed oldest first.
+     - Up to ``REPLAY_DEPTH`` requests parked on a busy line, a full set, an older parked request to the same line, or a set on which an older entry waits. Entries are woken by retires and replayed oldest first.
      - none
    * - ``write_buffer``
      - 128 line slots, allocated as a ring in AW order so that B responses leave in that order. Line data is spread over eight macros of 64 bits and the byte masks are in the ninth.
@@ -96,27 +96,15 @@ The tracker lookup is the centre of the block and runs in three stages:
    * - Stage
      - Work
    * - L0
-     - The arbiter picks up to two lookups for two different free banks from four candidates, in this priority: snoop, oldest woken replay, new read, new write. A write that lost its bank to a read goes ahead of the read the next time both want a bank, and a new request that has waited 16 cycles goes ahead of snoops and replays once. The bank reads are issued.
+     - The arbiter grants up to two lookups in two different banks that are not busy. Each free bank that a candidate wants reads its SRAM word, and the lines of the new read and the new write are compared with the replay queue.
    * - L1
-     - The SRAM word arrives together with the valid bits of its set. The valid bits are read from the flops in L0 and registered, and the retires that take effect in L1 are applied to them from a mask matched against the lookup's set in L0, so L1 sees the same values as a read in L1 would. Four tag compares, hit select and a free-way pick follow. The updated set is written back into the bank at the end of L1 and the outcome is registered.
+     - The SRAM word arrives together with the valid bits of its set. Four tag compares, hit select and a free-way pick follow, and the outcome is registered. A request lookup in a set with a free way writes the set back at the end of L1.
    * - L2
-     - The request flit is queued for the packer, the request is parked in the replay queue, or a snoop response is queued.
+     - A request that allocated is sent to the packer or joins the issue queue. A request that did not is written into the replay queue at the end of L2. The outcome of a snoop goes to the packer.
 
-Each bank has a copy of the L1 logic, placed beside its pins. A bank is busy on two consecutive edges, for the read at the end of L0 and for the write at the end of L1, so the arbiter does not issue to a bank that it issued to in the previous cycle. The next lookup to the same set then follows two cycles later at the earliest and reads the SRAM word as written, without a bypass. The valid bit of an allocation is set one cycle after L1 and is bypassed into the L0 read of the valid flops meanwhile.
+Each bank has a copy of the L1 logic, placed beside its pins. A bank is busy in the cycle after it is granted, because its SRAM is read at the end of L0 and written at the end of L1, so the arbiter never grants a bank in two consecutive cycles. The next lookup to the same set follows two cycles later at the earliest and reads the SRAM word as written, without a bypass. The write-back puts the new entry into every free way of the set, so that the write enable and data do not wait for the tag compare, but only the way that an allocation picks is marked valid. A line has at most one valid way.
 
-Reads and writes reach the arbiter as separate candidates. A read stream and a write stream in the same bank phase settle one line apart and each keep one lookup every two cycles. Full duplex needs one lookup a cycle against the two that the banks offer, and the second lookup leaves room for snoops and replays. A stream whose lines all fall in one bank gets one lookup every two cycles, which still carries that one stream at full rate. A read stream and a write stream in one bank alternate, so each keeps one lookup every four cycles. Snoops go ahead of both, and only their credits bound them: the four snoop buffers are credited back as each snoop takes its lookup, so snoops can hold a bank only while the home sends them to that bank faster than the credit round trip allows. With a round trip of eight cycles or less and every snoop to one bank, a new request of that bank would wait as long as the stream lasts (finding R17). A new read or write that has waited 16 cycles therefore takes its bank ahead of snoops and replays for one lookup, if the issue and replay queues have room for it. A snoop loses one lookup to each aged request, and one more each time the queues fill between the cycle that ages the request and its lookup. The description of the valid read in L0 and L1 above still gives the structure before this change (run r09), in which the valid bits are now read from the next state of the valid flops over L0 and L1.
-
-Three rules keep the replay queue from losing or reordering a request:
-
-- The valid bits that L1 uses have every retire of that cycle applied. The flops are read in L0 for timing, and the retires of the L1 cycle are applied through a mask, which gives the same values.
-- Each stage from L1 to the write into the queue compares each retire with its request. A request whose line retired in that window (or, when it parks on a full set, any line of its set) enters the queue already woken.
-- A new request whose line matches a parked entry parks behind it without a lookup, so requests to one line leave in arrival order. Woken entries go ahead of new requests.
-
-New requests wait in the splitter unless the queue has room for every request that could still park: those in L1 and L2 and those taken in the same cycle, besides the free entries needed for the queue's own writes. Waiting only while the queue is full lets it overflow (counterexample T7 of the tracker model). Snoops and woken entries go on, and retires do not depend on the queue, so a full queue drains as lines retire.
-
-A retire takes effect two cycles after the unit that completes the request signals it, because the map from transaction ID to bank, set and way is read in a registered cycle. Replays start at most every other cycle. Both only delay a request and change no outcome.
-
-Two further rules keep order, both found by the tracker model. The match of rule 3 also covers a request of the same line that is parking in L2 in that cycle (T6), and an entry does not replay while an older entry of its line is still in the queue (T5).
+The issue queue holds four requests that have allocated. One request leaves for the packer in each cycle, the oldest first, and a request in L2 goes straight to the packer when the queue is empty.
 
 Without contention and with a REQ credit held, a single-line read takes five cycles from its AR handshake to the request flit on the port:
 
@@ -129,6 +117,78 @@ Without contention and with a REQ credit held, a single-line read takes five cyc
 
 The sixth cycle that the requirements allow is kept free for a wire stage.
 
+Arbitration
+~~~~~~~~~~~
+
+Four candidates reach the arbiter in each cycle: the snoop at the head of the snoop buffer, the replay candidate of the replay queue, a new read and a new write from the splitter. Each wants the bank that its line address bits 7:6 name. Without an aged request (see Age limit below) they are granted as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Candidate
+     - Granted when
+   * - Snoop
+     - Its bank is not busy. A snoop does not wait for room in either queue or for ``issue_hold``.
+   * - Replay
+     - Its bank is not busy, no snoop wants that bank, ``issue_hold`` is low and the issue queue has room.
+   * - New read or write
+     - Its bank is not busy, neither the snoop nor the replay candidate wants that bank, ``issue_hold`` is low, the issue queue and the replay queue have room, and no snoop and replay are both granted. The issue queue needs room for two when a replay is granted. The read goes first, unless the write was held back by a granted read before and has not been granted since. Both are granted in one cycle only when they want different banks, no snoop or replay is granted, and each queue has room for two.
+
+A new request thus never takes a bank that the snoop or the replay candidate wants, even in a cycle in which that candidate is not granted, and no cycle grants more than two lookups.
+
+Room is counted a cycle ahead, from flops. Every request from L1 up to the issue queue counts against its four entries, less the request that leaves in the next cycle. The replay queue counts its entries in use, the parks in L2, every new request in L1 and the new requests granted in the same cycle against its ``REPLAY_DEPTH`` entries, less an entry that a replay frees by issuing from L2. A new request is therefore granted only while the queue can still take it together with every new request ahead of it that may park. Waiting only while the queue is full lets it overflow (counterexample T7 of the tracker model). Snoops and replays go on, and retires do not depend on the queue, so a full queue drains as lines retire.
+
+Reads and writes reach the arbiter as separate candidates. A read stream and a write stream in the same bank phase settle one line apart and each keep one lookup every two cycles. Full duplex needs one lookup a cycle against the two that the banks offer, and the second lookup leaves room for snoops and replays. A stream whose lines all fall in one bank gets one lookup every two cycles, which still carries that one stream at full rate. A read stream and a write stream in one bank alternate, so each keeps one lookup every four cycles.
+
+Age limit
+~~~~~~~~~
+
+Snoops go ahead of new requests, and only their credits bound them. The four snoop buffers are credited back as each snoop takes its lookup, so with a credit round trip of eight cycles or less the home can send a snoop to one bank in every cycle in which that bank is free. A new request of that bank would then wait as long as the stream lasts (finding R17). The arbiter therefore ages new requests:
+
+- The read input and the write input each count the cycles in which their request is offered and not granted. The count saturates at 16 and clears when the request is granted.
+- A request that is not granted in a cycle in which its count is 15 or more has aged. When both age in the same cycle, the read is taken. If ``issue_hold`` is low and both queues have room in that cycle, a registered flag marks the aged request and its bank for the next cycle.
+- While the flag is set, no snoop is granted to that bank, no replay is granted to any bank, and the other new request waits. The aged request is granted if its bank is not busy and the queues still have room. Otherwise it ages again and the flag is renewed under the same condition.
+- The aged request also becomes the favoured one of the read and the write.
+
+While ``issue_hold`` stays low and both queues have room, a new read is granted at most 17 cycles after the splitter first offers it, and a new write at most 19 cycles. A read ages in its 16th cycle. In the 17th its bank can still be busy with a lookup granted in the 16th, but the flag keeps every other lookup off the bank, so the read is granted in the 18th at the latest. The write is later when a read ages one cycle after it and takes the flag while the write's bank is still busy. With the write offered in cycle 0 and the read in cycle 1, both in a bank that snoops take in every odd cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Arbiter
+   * - 15
+     - The write ages, and a snoop takes the bank.
+   * - 16
+     - Flag on the write. The bank is busy, so the write waits, and no snoop is granted to the bank. The read ages and takes the flag.
+   * - 17
+     - Flag on the read. The read is granted, and the write ages again.
+   * - 18
+     - Flag on the write. The bank is busy with the read, and no snoop is granted to it.
+   * - 19
+     - Flag on the write. The write is granted.
+
+A single-line read that meets such a snoop stream, with the issue queue empty and a REQ credit held, has its request flit on the port at most 22 cycles after its AR handshake. A snoop loses one lookup of its bank to each aged request, and one more each time the queues fill between the cycle that ages the request and its lookup.
+
+Replays have no age limit. Only the oldest woken entry is offered, so snoops that take the bank of that entry in every cycle in which it is free hold back every replay for as long as they last.
+
+Replay queue
+~~~~~~~~~~~~
+
+A request parks when its line has a valid entry (a busy line), when its set has no free way (a full set), or, for a new request, when the queue holds an entry of its line or an entry waiting for a free way in its set. The first four of these rules keep the queue from losing or reordering a request, and the fifth keeps new requests from taking freed ways ahead of it:
+
+1. L1 uses the valid bits as they stand in L1, with the retires of that cycle applied. To keep the late set address short, L0 registers the valid bits of the eight sets that set bits 5:3 name, taken from the next state of the valid flops, which has the retires of the L0 cycle and the allocation of the bank's previous L1 applied. L1 picks the set with bits 2:0 and clears the ways that retire in the L1 cycle, which were matched against the candidate's set a cycle early. An allocation sets its valid bit at the end of the cycle after L1, where the next lookup of the bank reads it from the next state.
+2. A retire in the L0 or L1 cycle of a lookup is seen through the valid bits, so the request finds the line free. A request that parks compares the retires of its L2 cycle as it is written into the queue, and a replay that parks again does the same in its own entry. It enters woken when a retire names its set and the way that it hit or, when it parks on its set, any way of the set. From then on each entry compares every retire in the same way.
+3. In L0 the line of the new read and of the new write is compared with every queue entry as it will stand in L1, including an entry written at the end of that L0 cycle, and the match is applied in L1. A new request that matches the youngest entry of its line takes its bank like any other lookup, and the set is read and written back, but in L1 it is kept from allocating whatever the compare finds. It is written into the queue at the end of L2 behind that entry, so requests to one line leave in arrival order. Two requests of one line share a bank, so an older request that parks is in L2 no later than the L0 cycle of the younger one, and the L0 compare sees its write (counterexample T6).
+4. An entry that parked behind another is not woken by retires. When the entry ahead issues, it takes over the way that entry allocated and waits for that way to retire, so it never replays while an older entry of its line is still in the queue (T5).
+5. A new request whose set has an entry waiting for a free way is kept from allocating in the same way, even when a way is free, and parks on its set, or on the way that it hit. Requests already waiting on a full set thus take the freed ways ahead of new requests.
+
+The replay candidate is the oldest woken entry that is not in flight, picked a cycle ahead. An entry taken for a replay keeps its place from L0 to L2. It is freed when it issues, or it parks again in its own entry. No candidate is offered in the cycle after a take, so replays start at most every other cycle.
+
+A retire takes effect two cycles after the unit that completes the request signals it, because the map from transaction ID to bank, set and way is read in a registered cycle. The retire delay and the replay spacing only delay a request and change no outcome.
+
 Mesh operations
 ---------------
 
@@ -140,7 +200,7 @@ The bridge uses four requests, whose opcodes and message sequences are given in 
 
 The bridge owns a partially written line from the ReadUnique completion until the line retires. Sending CompAck only after the merge keeps the home from snooping the line before the merged data exists. A snoop that hits an owned line is answered with SnpRespData from the merger slot. The line is then marked snooped, and the CopyBackWrData that follows carries state I. Any other snoop is answered at once with SnpResp in state I.
 
-Snoops do not park in the replay queue, because the home may be waiting for their response before it completes a request of the bridge to the same line. For that reason a snoop has the highest priority in L0 and is answered from L2.
+Snoops do not park in the replay queue, because the home may be waiting for their response before it completes a request of the bridge to the same line. For that reason a snoop goes ahead of every other lookup in L0, except a new request at its age limit, and is answered from L2.
 
 AXI ordering
 ------------

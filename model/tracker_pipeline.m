@@ -11,6 +11,7 @@ const
   --   7 new requests wait only while the queue is full, with no entries kept
   --     for the requests in L1 and L2
   --   8 as 2 for a park on a full set only, the line compare kept
+  --   9 no age limit, so snoops and replays may hold a new request back
   RULE_OFF : 0;
 
   -- false restricts the agent to writes, so that a counterexample shows
@@ -24,6 +25,16 @@ const
   DEPTH : 3;                -- replay queue entries
   REQUESTS : 4;             -- agent line requests in one run
   RETIRES : 2;              -- per cycle, one from DAT receive and one from DAT transmit
+
+  -- A new request that has waited AGE_LIMIT cycles goes ahead of snoops and
+  -- replays. With room in the queue, a read is granted after at most
+  -- READ_WAIT_LIMIT cycles and a write, which may wait for one aged read
+  -- first, after at most WRITE_WAIT_LIMIT. The RTL waits 16 cycles. The
+  -- model ages a request after 4, which gives the same sequences from the
+  -- cycle the request ages and keeps each run under five minutes.
+  AGE_LIMIT : 4;
+  READ_WAIT_LIMIT : AGE_LIMIT + 1;
+  WRITE_WAIT_LIMIT : AGE_LIMIT + 3;
 
   ENTRIES : BANKS * WAYS;
   RETIRE_SETS : 1 << ENTRIES;
@@ -43,6 +54,7 @@ type
   slot_t : 0..DEPTH-1;
   fill_t : 0..DEPTH;
   retire_t : 0..RETIRE_SETS-1;
+  wait_t : 0..WRITE_WAIT_LIMIT+1;
 
   tag_array_t : array [bank_t] of array [way_t] of line_t;
   valid_array_t : array [bank_t] of array [way_t] of boolean;
@@ -85,6 +97,8 @@ type
     read_park : boolean;
     write_lookup : boolean;
     write_park : boolean;
+    room : boolean;         -- the queue has room for one new request
+    write_room : boolean;   -- and for the write after the read
   end;
 
 var
@@ -94,6 +108,13 @@ var
   read_in : req_t;          -- undefined when empty
   write_in : req_t;
   snoop_in : boolean;
+
+  read_wait : wait_t;       -- cycles without a grant, undefined when empty
+  write_wait : wait_t;
+  read_held : boolean;      -- found no room in the queue in one of them
+  write_held : boolean;
+  aged_read : boolean;      -- registered age flags, at most one set
+  aged_write : boolean;
 
   issued_last : array [bank_t] of boolean;
   l1 : array [bank_t] of l1_t;
@@ -217,6 +238,7 @@ var
   g : grant_t;
   l : line_t;
   reserved : 0..DEPTH + 2 * BANKS + 2;
+  aged_bank : bank_t;
 begin
   for b : bank_t do g.taken[b] := false; end;
   g.snoop := false;
@@ -225,15 +247,22 @@ begin
   g.read_park := false;
   g.write_lookup := false;
   g.write_park := false;
+  g.write_room := false;
 
-  if snoop_in & !issued_last[SNOOP_BANK] then
+  -- An aged request keeps snoops off its own bank and replays off every bank.
+  undefine aged_bank;
+  if aged_read then aged_bank := bank_of(request[read_in].line); end;
+  if aged_write then aged_bank := bank_of(request[write_in].line); end;
+
+  if snoop_in & !issued_last[SNOOP_BANK]
+     & !((aged_read | aged_write) & aged_bank = SNOOP_BANK) then
     g.snoop := true;
     g.taken[SNOOP_BANK] := true;
   end;
 
   -- oldest woken replay, behind no older entry of its line
   for s : slot_t do
-    if s < queue_fill & g.replay = NO_SLOT then
+    if s < queue_fill & g.replay = NO_SLOT & !aged_read & !aged_write then
       if queue[s].woken & !queue[s].in_flight then
         if RULE_OFF = 5 | !older_entry_of_line(s) then g.replay := s; end;
       end;
@@ -253,8 +282,9 @@ begin
   -- left L2, so a park never finds the queue full.
   reserved := queue_fill;
   if RULE_OFF != 7 then reserved := reserved + fresh_in_pipe(); end;
+  g.room := reserved < DEPTH;
 
-  if !isundefined(read_in) & reserved < DEPTH then
+  if !isundefined(read_in) & g.room & !aged_write then
     l := request[read_in].line;
     if RULE_OFF != 3 & (queue_has_line(l) | (RULE_OFF != 6 & l2_fresh_park_has_line(l))) then
       g.read_park := true;
@@ -266,7 +296,8 @@ begin
     end;
   end;
 
-  if !isundefined(write_in) & reserved < DEPTH then
+  g.write_room := reserved < DEPTH;
+  if !isundefined(write_in) & g.write_room & !aged_read then
     l := request[write_in].line;
     if RULE_OFF != 3 & (queue_has_line(l) | (RULE_OFF != 6 & l2_fresh_park_has_line(l))
                         | (g.read_park & request[read_in].line = l)) then
@@ -366,6 +397,12 @@ begin
   undefine read_in;
   undefine write_in;
   snoop_in := false;
+  undefine read_wait;
+  undefine write_wait;
+  undefine read_held;
+  undefine write_held;
+  aged_read := false;
+  aged_write := false;
   for b : bank_t do
     issued_last[b] := false;
     l1[b].full := false;
@@ -419,6 +456,8 @@ var
   old_valid : valid_array_t;
   old_holder : holder_array_t;
   replay : req_t;
+  read_aged : boolean;
+  write_aged : boolean;
 begin
   old_tag := tag;
   old_valid := valid;
@@ -473,6 +512,15 @@ begin
         cover "woken replay waits for its bank" true;
       end;
     end;
+  end;
+  if (aged_read & (g.read_lookup | g.read_park)) | (aged_write & (g.write_lookup | g.write_park)) then
+    cover "aged request granted" true;
+  end;
+  if (aged_read & !g.read_lookup & !g.read_park) | (aged_write & !g.write_lookup & !g.write_park) then
+    cover "aged request waits a second cycle" true;
+  end;
+  if snoop_in & !issued_last[SNOOP_BANK] & !g.snoop then
+    cover "aged request keeps a snoop off its bank" true;
   end;
 
   -- QUEUE WAKE-UP
@@ -651,18 +699,48 @@ begin
     end;
   end;
 
-  if g.read_lookup | g.read_park then undefine read_in; end;
-  if g.write_lookup | g.write_park then undefine write_in; end;
+  -- AGE LIMIT
+  -- An age flag is set only when the queue has room for one new request, and
+  -- a read that ages in the same cycle as a write goes first.
+  read_aged := false;
+  write_aged := false;
+  if !isundefined(read_in) & !g.read_lookup & !g.read_park then
+    read_aged := read_wait >= AGE_LIMIT - 1;
+    if !g.room then read_held := true; end;
+    if read_wait <= WRITE_WAIT_LIMIT then read_wait := read_wait + 1; end;
+  end;
+  if !isundefined(write_in) & !g.write_lookup & !g.write_park then
+    write_aged := write_wait >= AGE_LIMIT - 1 & !read_aged;
+    if !g.write_room then write_held := true; end;
+    if write_wait <= WRITE_WAIT_LIMIT then write_wait := write_wait + 1; end;
+  end;
+  aged_read := RULE_OFF != 9 & g.room & read_aged;
+  aged_write := RULE_OFF != 9 & g.room & write_aged;
+
+  if g.read_lookup | g.read_park then
+    undefine read_in;
+    undefine read_wait;
+    undefine read_held;
+  end;
+  if g.write_lookup | g.write_park then
+    undefine write_in;
+    undefine write_wait;
+    undefine write_held;
+  end;
 
   -- ARRIVALS FOR THE NEXT CYCLE
   if new_read != NO_LINE then
     read_in := arrived;
+    read_wait := 0;
+    read_held := false;
     request[arrived].status := INPUT;
     request[arrived].line := new_read;
     arrived := arrived + 1;
   end;
   if new_write != NO_LINE then
     write_in := arrived;
+    write_wait := 0;
+    write_held := false;
     request[arrived].status := INPUT;
     request[arrived].line := new_write;
     arrived := arrived + 1;
@@ -696,6 +774,12 @@ invariant "no lost wake-up"
   (exists s : slot_t do
      s < queue_fill & queue[s].woken & (RULE_OFF = 5 | !older_entry_of_line(s))
    end);
+
+-- Snoops to one bank in every other cycle would otherwise hold a new request
+-- of that bank back for as long as they last.
+invariant "new request granted within its wait limit"
+  (!isundefined(read_in) -> (read_held | read_wait <= READ_WAIT_LIMIT))
+  & (!isundefined(write_in) -> (write_held | write_wait <= WRITE_WAIT_LIMIT));
 
 liveness "every request retires"
   forall r : req_t do

@@ -43,7 +43,7 @@ The project needs the installed tools of the `chip` machine: Yosys (with `read_s
 |---|---|
 | `make ci` | The test command: reference-model tests, four-state reset check, `signoff --only lock,design,bench,mutants`, synthesis through placement with the placed-database and floorplan checks, and `signoff --early` on the placed database. `.ci/run` installs what it needs and calls it. |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | One flow stage each; a stage is redone when the content of its inputs changes. Databases go to `build/mesh_bridge/`. |
-| `make model` | The two Murphi models (outside CI, about seven minutes). |
+| `make model` | The two Murphi models (outside CI, about twelve minutes with two threads for the full runs). |
 | `make xcheck` | The four-state reset simulation in Icarus. |
 | `signoff run signoff/mesh_bridge.toml` | The full sign-off, once a routed database and GDS exist. |
 | `make signoff` | Builds to GDS, then runs the full sign-off and every own check (four-state reset, scan shift through every chain, clock report, SLVT share, utilization, spare distance, floorplan rules) with the bad-input case of each, and prints a table; only `SIGNOFF PASS` counts as a pass. |
