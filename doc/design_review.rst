@@ -1,7 +1,7 @@
 Mesh bridge design review
 =========================
 
-The plan was reviewed against the requirements before design work began, and each finding below is a fault that a failing case shows, worked through the plan or through its recomputed budgets. Findings R14 to R18 come from a second review of the plan. Every fix is in Mesh bridge specification or Mesh bridge interface. A cover marked planned has not run yet. Results of the covers that have run are in the table of runs and in the specification, section Protocol models.
+The plan was reviewed against the requirements before design work began, and each finding below is a fault that a failing case shows, worked through the plan or through its recomputed budgets. Findings R14 to R18 come from a second review of the plan, and R19 and R20 from the rewrite of the tracker sections of the specification against the RTL. Every fix is in Mesh bridge specification or Mesh bridge interface. A cover marked planned has not run yet. Results of the covers that have run are in the table of runs and in the specification, section Protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ The plan was reviewed against the requirements before design work began, and eac
    * - R2
      - W1 (ID 3, line X) is parked. X retires, the woken W1 is held off by the bank rule, and a new W2 (ID 3, line X) finds X free and allocates. The two writes reach the mesh in reverse order and memory keeps the older data of W1. A request parked on a full set can also lose the freed way again and again.
      - serious
-     - A new request whose line matches a parked entry parks behind it without a lookup. Woken entries go ahead of new requests.
+     - A new request whose line matches a parked entry parks behind it, whatever its lookup finds (the plan said without a lookup, and the RTL takes one but never allocates from it, Mesh bridge specification, section Replay queue). Woken entries go ahead of new requests.
      - The message model and the tracker pipeline model (``make model``) check order: pass. Bench run ``conflict``, same-ID writes behind a parked request with memory and B order checked, and counterexamples T4 to T7: passes.
    * - R3
      - Single-line reads at A and A+64 and writes at B and B+64 (A and B 256-byte aligned) arrive as pairs in bank 0 and then bank 1. One new-request input and the bank rule give 3 cycles a pair, 22.6 GB/s each way against 33.9 GB/s.
@@ -102,3 +102,13 @@ The plan was reviewed against the requirements before design work began, and eac
      - serious
      - The address, write data, write flag and read data words of the crossing have no reset and change only when a request is taken or answered. This was already in the design.
      - Bench run ``review``, case 5: a core reset at 1 ns steps across reads of SNOOP_COUNT and ID, and a register-port reset at 1 ns steps across writes, with every writable register read back: passes.
+   * - R19
+     - A read to line X is parked and X retires, so the read becomes the oldest woken entry and the only replay candidate. Snoops to the bank of X arrive every second cycle, each taking the bank in the cycle after it was busy. The replay is never granted, every later entry waits behind it, and once the queue is full every new request stops in every bank. The stall lasts as long as the snoop stream.
+     - minor
+     - None in A0, whose RTL is frozen. The stall ends with the snoop stream, whose rate the requests of other agents bound, so no request is lost. The fix is an age limit on the replay candidate like the one for new requests, for a later revision.
+     - No test. Tracker pipeline model: a copy with a 10-cycle bound on the wait of the oldest woken replay fails, which confirms the case.
+   * - R20
+     - A set is full and write E parks on it. One way retires and wakes E. A new read F to the same set is blocked in L1 by the set-wait rule and parks on the set, although a way is free, and waits for a later retire in the set.
+     - minor
+     - None. F is delayed, never lost or reordered against its line, and the rule keeps the freed way for E, which is older. The specification now states the rule (section Replay queue).
+     - No bench case and not in the tracker pipeline model, which lacks the rule.
