@@ -144,7 +144,7 @@ slvt-share: $(CHECK_INPUT)
 SIGNOFF_JOBS ?= 6
 
 function:
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 reference:
 	python3 -m pytest -q tests/test_reference.py

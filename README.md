@@ -41,7 +41,7 @@ The project needs the installed tools of the `chip` machine: Yosys (with `read_s
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: reference-model tests, four-state reset check, `signoff --only lock,design,bench,mutants`, synthesis through placement with the placed-database and floorplan checks, and `signoff --early` on the placed database. `.ci/run` installs what it needs and calls it. |
+| `make ci` | The test command: reference-model tests, four-state reset check, `signoff --only lock,design,bench,coverage,mutants` (coverage from RTL freeze on), synthesis through placement with the placed-database and floorplan checks, and `signoff --early` on the placed database. `.ci/run` installs what it needs and calls it. |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | One flow stage each; a stage is redone when the content of its inputs changes. Databases go to `build/mesh_bridge/`. |
 | `make model` | The two Murphi models (outside CI, about twelve minutes with two threads for the full runs). |
 | `make xcheck` | The four-state reset simulation in Icarus. |
