@@ -113,6 +113,51 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sha256
 
 final: $(RESULTS)/6_final.odb
 
+# HAND-OFF VIEWS
+# One OpenROAD session a view on the final database and its SPEF, then copies of the netlist, SPEF and
+# GDS. Views, stamp and logs go beside the database, so another revision's database gets its own set.
+# The SDC views are written by write_sdc from the loaded design rather than copied from constraints/,
+# so each at_mean_arrival is resolved to a reference pin and no file outside the repository is named.
+# ESTIMATED_PARASITICS=1 lets a trial on an earlier database (VIEWS_INPUT=build/mesh_bridge/4_cts.odb)
+# go without SPEF.
+VIEWS_INPUT ?= $(RESULTS)/6_final.odb
+VIEWS_HOME := $(patsubst %/,%,$(dir $(VIEWS_INPUT)))
+VIEWS := $(VIEWS_HOME)/views
+VIEWS_STEM := $(basename $(VIEWS_INPUT))
+ESTIMATED_PARASITICS ?= 0
+VIEWS_SPEF := $(if $(filter 1,$(ESTIMATED_PARASITICS)),$(wildcard $(VIEWS_STEM).spef),$(VIEWS_STEM).spef)
+VIEWS_STAMP := $(VIEWS_HOME)/stamps/views.sha256
+VIEW_COPIES := $(addprefix $(VIEWS)/$(DESIGN),.v .spef .gds)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .pins .sdc _shift.sdc _slow.lib _fast.lib) $(VIEW_COPIES)
+
+define views_session
+	@mkdir -p $(VIEWS_HOME)/logs
+	VIEW=$(1) VIEWS_DIR=$(VIEWS) STAGE_INPUT=$(VIEWS_INPUT) ESTIMATED_PARASITICS=$(ESTIMATED_PARASITICS) \
+		$(OPENROAD) -log $(VIEWS_HOME)/logs/views_$(1).log flow/views.tcl
+endef
+
+.PHONY: views
+$(VIEWS_STAMP): $(VIEWS_INPUT) $(VIEWS_SPEF) flow/views.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(call stamp,ESTIMATED_PARASITICS=$(ESTIMATED_PARASITICS))
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins &: $(VIEWS_STAMP)
+	$(call views_session,physical)
+
+$(VIEWS)/$(DESIGN).sdc: $(VIEWS_STAMP)
+	$(call views_session,func)
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS_STAMP)
+	$(call views_session,shift)
+
+$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib: $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).sdc
+	$(call views_session,$*)
+
+$(VIEW_COPIES): $(VIEWS)/$(DESIGN).%: $(VIEWS_STEM).% $(VIEWS_STAMP)
+	cp $< $@
+
+views: $(VIEW_FILES)
+	tclsh scripts/check_views.tcl $(VIEWS) $(DESIGN)
+
 # CLOCK REPORT
 # Port register skew, insertion delay, SRAM clock offset, hold buffers and clock slew of one stage's database.
 CLOCK_STAGE ?= 4_cts

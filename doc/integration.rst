@@ -54,19 +54,23 @@ The scan ports are ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` on the 
 Hand-off views
 --------------
 
-The Makefile builds these views for each revision:
+``make views`` writes these views of a final database into a ``views`` folder beside it, so each revision gets its own set:
 
-========= ========================================================================
-View      Content
-========= ========================================================================
-GDS       Layout
-LEF       Outline, pins, routing obstructions and supply straps
-Liberty   Timing abstract at the sign-off corners (SS for setup, SS and FF for hold)
-Netlist   Verilog netlist after scan insertion and routing
-SPEF      Parasitics extracted from the routed layout
-SDC       Constraints of the ``func`` and ``shift`` modes
-Pin order Order of the pins along each edge
-========= ========================================================================
+========= ==================================================== =====================================================================
+View      File                                                 Content
+========= ==================================================== =====================================================================
+GDS       ``mesh_bridge.gds``                                  Layout
+LEF       ``mesh_bridge.lef``                                  Outline, pins, supply straps on M7 and obstructions on M1 to M7
+Liberty   ``mesh_bridge_slow.lib``, ``mesh_bridge_fast.lib``   Timing abstract at the sign-off corners, SS and FF
+Netlist   ``mesh_bridge.v``                                    Verilog netlist after scan insertion and routing, without fill and taps
+SPEF      ``mesh_bridge.spef``                                 Parasitics extracted from the routed layout
+SDC       ``mesh_bridge.sdc``, ``mesh_bridge_shift.sdc``       Constraints of the ``func`` and ``shift`` modes
+Pin order ``mesh_bridge.pins``                                 Edge, layer and position of every pin, in order along each edge
+========= ==================================================== =====================================================================
+
+The SDC views are written by the timing tool from the routed design with both corners loaded. Their port delays count from the clock arrival at one register near the mean arrival of each clock (``-reference_pin``), as the flow does, so they apply to the netlist with its SPEF. The reasons for the timing exceptions are given in the constraints of the repository.
+
+The Liberty views are written in one session per corner, from the ``func`` constraints without their driving cells. They hold the delays of the block alone, clock tree included, and leave the OCV derates and clock uncertainty to the top. Note that each clock-to-output arc is the latest arrival at its corner, so hold at the top is slightly optimistic for an output that more than one register can drive. Scan shift has no timing view.
 
 The B0 ECO scripts are delivered with the B0 views.
 
