@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work began, and eac
      - A clock trunk fed from the west end spreads port registers between x = 30 and 350 um by about 110 ps. The west end arrives about 73 ps early against the 47 ps allowed.
      - serious
      - An unloaded feed to the middle of the strip and a balanced spine both ways.
-     - Clock report of the first clock-tree run (``scripts/clock_report.tcl``), port-register arrival against the mean at SS and FF, planned.
+     - Clock report (``scripts/clock_report.tcl``) of the clock-tree database of run r10: port registers at most 34.4 ps from the mean at SS and 26.2 ps at FF, after delay stages ahead of the early leaves. Run r07 had 107 ps at SS, with the late registers behind clock gates.
    * - R8
      - The core raises its acknowledge, ``rst_n`` asserts, and ``reg_port`` still passes the acknowledge with reset data.
      - minor
@@ -56,7 +56,7 @@ The plan was reviewed against the requirements before design work began, and eac
      - An SRAM clock offset of 60 ps set at SS is about 35 ps at FF, against 55 ps of SRAM hold at all corners.
      - minor
      - The offset is set for FF (55 ps, about 90 ps at SS), the setup loss is budgeted on SRAM inputs and the remaining hold buffers are counted in the cell area.
-     - Clock report of the first clock-tree run (``scripts/clock_report.tcl``), SRAM clock arrivals and hold buffer count at FF, planned.
+     - Clock report (``scripts/clock_report.tcl``) of the clock-tree database of run r10: SRAM clocks 37.4 to 63.3 ps ahead of the register mean at FF and 63.6 to 113.8 ps at SS, no hold buffer at SRAM inputs, 8,937 hold buffers in all.
    * - R10
      - 18,500 um2 in a core of 405 x 101 um is already 45.2% before scan, clock tree and repair add their cells.
      - minor

@@ -1,0 +1,70 @@
+r10: first full pass of the frozen RTL
+======================================
+
+Commit 3774933 (RTL of 1fc6415) was built from an empty build folder with ``make cts THREADS=8`` and then ``make route THREADS=8``. The RTL takes the port registers of the AXI W and R data, the DAT transmit data, the DAT receive buffers and the merger off their clock gates: they load through an enable on the free-running clock. On the tree of r09's RTL those gated port registers arrived up to 117 ps after the register mean at SS. The clock-tree repair step now also puts a BUFx4 stage ahead of each leaf buffer whose ungated port registers arrive more than 30 ps before the mean at SS, in up to three rounds.
+
+.. code-block:: text
+
+   102727 2.41E+04 cells                                         (synthesis)
+   Spares: 206 groups (100 on a 25.0 um grid, 106 dense), 306 um2, 2.04% of 15019 um2 of cells
+   Scan: chain  0 on clk      1365 flops, 266 clock-gate changes  (15 chains on clk, 1 of 53 flops on reg_clk)
+   Clock: early port registers, round 0, 21 delay buffers added
+   Clock: early port registers, round 1, 4 delay buffers added
+   Clock: port registers at slow, -28.1 to 32.2 ps from the register mean
+   Clock: port registers at fast, -19.8 to 23.1 ps from the register mean
+
+Placement left the DAT receive registers 420.9 ps short at SS (TNS -37.8 ns). Their load enable comes from ``mesh_dat_rx_valid``, one input pin that now drives the enable of 269 registers, and the paths closed once the clock-tree step repaired them on the real clock (+10.2 ps). The clock report of the tree database (``make clock-report CLOCK_STAGE=4_cts``) met every limit:
+
+.. code-block:: text
+
+   clk: 20884 registers, 2759 on port paths, period 943 ps, port skew limit 47.2 ps
+     slow insertion 505.9 / 558.5 / 599.3 ps (min / mean / max), port register mean 556.4 ps
+     slow worst port register 34.4 ps from the mean (u_hazard_tracker.gen_map[29].location[3]/CLK)
+     fast worst port register 26.2 ps from the mean (u_hazard_tracker.gen_map[29].location[3]/CLK)
+     typical clock slew at the registers 46.6 ps worst (u_axi_port.w_head[486]/CLK), 0 over 60 ps
+   reg_clk: 65 registers, 50 on port paths, ... slow worst port register 3.6 ps from the mean
+   SRAM clock pins at slow: 38, -113.8 to -63.6 ps from the register mean
+   SRAM clock pins at fast: 38, -63.3 to -37.4 ps from the register mean
+   Hold buffers: 8937, 0 of them at SRAM inputs
+   Clock report: every limit met on build/mesh_bridge/4_cts.odb
+
+Global routing left no overflow, with every layer at a third of its capacity or less:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1312460        454695           34.64%             0 /  0 /  0
+   M3             1780634        535929           30.10%             0 /  0 /  0
+   M4             1376186        358857           26.08%             0 /  0 /  0
+   M5             1416162        170583           12.05%             0 /  0 /  0
+   M6             1024473        158039           15.43%             0 /  0 /  0
+   M7             1026408         10820            1.05%             0 /  0 /  0
+   Total          7936323       1688923           21.28%             0 /  0 /  0
+   Design area 28624 um^2 48% utilization.
+   worst slack max 4.76
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS
+     - Hold
+     - Area (um2)
+     - Notes
+   * - Placement
+     - -420.9 ps (TNS -37.8 ns)
+     -
+     - 26,544
+     - DAT receive registers behind the 269-load enable
+   * - Clock tree and repair
+     - +10.2 ps
+     - +5 ps margin met (2,188 buffers)
+     - 28,606
+     - 25 port delay stages, port registers -28.1 to +32.2 ps at SS
+   * - Global route
+     - +4.8 ps
+     - +5 ps margin met before global route (191 buffers)
+     - 28,624
+     - no overflow, 21% of resources, 1,194 mm of wire
+
+Detailed routing of the first iteration took an hour at eight threads and left 51,202 violations, and it needed up to 46.3 GB of the 48 GB. A 16 GB swap file under /var/cache was added while it ran, and every other job was held back.
