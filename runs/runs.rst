@@ -107,3 +107,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      -
      - 25,905
      - ``r09_tracker_age_limit.rst``
+   * - r10
+     - global route (detailed routing running)
+     - 3774933
+     - -0.421 (placed), +0.010 (tree), +0.005 (global route)
+     - -37.8 (placed), 0
+     - 5 ps margin met on estimates
+     - 0
+     -
+     - 28,624
+     - ``r10_first_full_pass.rst``

@@ -8,30 +8,45 @@ The placed design of run r07 (484.3 x 121.0 um core), the input of the first clo
 
 ## Status
 
-Revision A0 is **not signed off**. The whole design has been taken once through placement, clock tree and global routing on its floorplan (runs r07 and r08): placement at -61.6 ps, the clock tree met setup, and global routing left no overflow with setup met (+5.1 ps) and hold 12 ps short. Detailed routing of that pass had not finished when this revision of the README was written, so there is no GDS, no full sign-off run and no routed figure yet. The bench failed one case on the RTL of that layout (a new read held back by back-to-back snoops to its bank, finding R17). The tracker RTL since has an age limit for new requests and passes all eleven runs, with placed setup at -6.3 ps (run r09); the next layout run takes it in. RTL freeze has not been declared. Revision B0 (the two metal-only changes) has not been started. Every open item is in `signoff/pending`.
+Revision A0 is **not signed off**. The RTL is frozen at commit 1fc6415 (see RTL freeze below). Run r10 took it from an empty build folder through placement, clock tree and global routing: port registers within 35 ps of the register mean, no overflow, setup +4.8 ps and hold repaired with a 5 ps margin. Detailed routing of r10 was still running when this revision of the README was written, so there is no GDS, no full sign-off run and no routed figure yet. Revision B0 has its RTL patch, synthesis and sign-off configuration (`eco/b0_rtl.patch`, `make b0-rtl b0-synth`, `signoff/mesh_bridge_b0.toml`); its layout scripts wait for the routed A0 database. Every open item is in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload` (r06) | e1f4ebf |
-| Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload` (r06) | e1f4ebf |
-| Read request latency | at most 6 cycles | 5 | bench `latency` (r06) | e1f4ebf |
-| Bench runs | all pass | 11 of 11 (10 of 11 on the RTL of the r08 layout, where `review` failed, R17) | `make function` in a fresh clone (r09) | 881a035 |
-| Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20) | `make function` in a fresh clone (r09) | 881a035 |
-| Line and branch coverage | 90% each | 99.4% and 99.1% (10 runs, RTL before the age limit) | r08 | e1f4ebf |
-| Cells | about 50,000 (estimate) | 94,825 mapped at REPLAY_DEPTH 8 | r01 | 627daac |
-| Placed setup WNS at SS | -47 ps at placement, 0 at sign-off | -6.3 ps (TNS -0.012 ns) with the age-limit RTL; -61.6 ps before it, +5.1 ps at its global route | r09; r07, r08 | 1f0c0bc; e79103c |
-| Hold at SS and FF | 0 | -10.8 ps at FF, -12.4 ps at SS, at global route | r08 | e79103c |
-| Utilization | 46% | 49% of a 484.3 x 121.0 um core at global route | r08 | e79103c |
-| Spare cells | 2% of cell area, every cell within 25 um | 2.19% in 212 groups, farthest cell 14.9 to 16.1 um from each kind of spare | r07 | 2c1bbfe |
+| Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload` (r10) | 1fc6415 |
+| Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload` (r10) | 1fc6415 |
+| Read request latency | at most 6 cycles | 5 | bench `latency` (r10) | 1fc6415 |
+| Bench runs | all pass | 11 of 11 | `signoff run --only bench` (r10) | 1fc6415 |
+| Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20); the two survivors have no test yet | `signoff run --only coverage,mutants` (r10) | 1fc6415 |
+| Line and branch coverage | 90% each | 99.6% and 99.3% | `signoff run --only coverage,mutants` (r10) | 1fc6415 |
+| Cells | about 50,000 (estimate) | 102,727 mapped at REPLAY_DEPTH 8, 24,088 um2 with macros | r10 | 3774933 |
+| Setup WNS at SS | -47 ps at placement, 0 at sign-off | -420.9 ps placed (DAT receive enable), +10.2 ps after the tree, +4.8 ps at global route | r10 | 3774933 |
+| Hold at SS and FF | 0 | 5 ps margin met on estimates before global route (2,188 and 191 buffers) | r10 | 3774933 |
+| Utilization | 46% | 48% of a 484.3 x 121.0 um core at global route (28,624 um2 with macros) | r10 | 3774933 |
+| Spare cells | 2% of cell area, every cell within 25 um | 2.04% in 206 groups; distance not yet measured on this layout | r10 | 3774933 |
 | Credit-to-issue slack for B0 | at least 60 ps at SS | +224.5 ps at placement | r09 | 1f0c0bc |
-| Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,356 or 1,357 flops, 1 of 53 | r07 | 2c1bbfe |
+| Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,364 or 1,365 flops, 1 of 53 | r10 | 3774933 |
 | SLVT share | at most 25% of cells | 3.5% of placed cells (`scripts/slvt_share.tcl`) | r07 | 2c1bbfe |
-| Port-register skew | within 47 ps of the mean | 107 ps at SS, 59 ps at FF (`scripts/clock_report.tcl`) | r07 | 37ed080 |
-| Clock slew at TT | at most 60 ps | 60.5 ps worst, 2 registers over | r07 | 37ed080 |
-| Routing | no overflow, M1 to M7 | no overflow at global route, 20% of resources | r08 | e79103c |
+| Port-register skew | within 47 ps of the mean | 34.4 ps at SS, 26.2 ps at FF after the tree (`make clock-report`) | r10 | 3774933 |
+| Clock slew at TT | at most 60 ps | 46.6 ps worst after the tree | r10 | 3774933 |
+| Routing | no overflow, M1 to M7 | no overflow at global route, 21% of resources | r10 | 3774933 |
 | Static IR drop | at most 3% per rail | not yet run | | |
 
 The design is one flat level, so no flat-timing script across a hierarchy is needed.
+
+## RTL freeze
+
+The RTL is frozen at commit 1fc6415. From there on an RTL change needs a reason from a report, a review finding or a failing test, and is recorded in `runs/`. Open at freeze: finding R19 (a woken replay can be held back by back-to-back snoops to its bank for as long as they last) and the two surviving mutants, which have no test yet.
+
+The outline follows from the cell area of run r10 at global route, where no cell is added after it (fill is left out):
+
+| Figure | Value |
+|---|---|
+| Standard cells, with spares, taps, clock and repair buffers | 17,624 um2 |
+| Macros (4 of 33.25 x 46.80 um, 17 of 8.36 x 33.60 um) | 11,000 um2 |
+| Core area at 46% utilization | 62,226 um2 |
+| 4:1 core | 498.8 x 124.7 um |
+
+The r10 layout still has the older core of 484.3 x 121.0 um (48%). The next layout takes the outline above, which then joins the limits as a goal on `die_area_um2`.
 
 ## Tools
 
@@ -58,6 +73,7 @@ The project needs the installed tools of the `chip` machine: Yosys (with `read_s
 - `rtl/` the RTL, one module per file, and `sim/` the behavioural models of the macros and the clock-gate cell
 - `tb/` the self-checking bench, `model/` the reference model and the Murphi models, `tests/` the project's own tests and cases
 - `constraints/` one SDC per mode (`func`, `shift`), `flow/` the flow scripts by stage, `scripts/` the project's own checks
-- `signoff/` the sign-off configuration, the locked limits and the pending list
+- `signoff/` the sign-off configurations of A0 and B0, the locked limits and the pending list
+- `eco/` the B0 RTL patch
 - `doc/` the specification, the interface note, the design review and the integration notes
 - `runs/` the table of runs and a record of each run that decided something
