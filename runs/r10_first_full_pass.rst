@@ -68,3 +68,7 @@ Global routing left no overflow, with every layer at a third of its capacity or 
      - no overflow, 21% of resources, 1,194 mm of wire
 
 Detailed routing of the first iteration took an hour at eight threads and left 51,202 violations, and it needed up to 46.3 GB of the 48 GB. A 16 GB swap file under /var/cache was added while it ran, and every other job was held back.
+
+.. image:: r10_placement.png
+
+The placement (``build/mesh_bridge/3_place.png`` of this run) packs the logic densely around the west end of the data band, where the write-buffer and merger columns meet the request band, and leaves the east quarter of the strip nearly empty, as in r07. Global routing sees no overflow there, but the detailed router spends most of its time in those dense regions.

@@ -2,9 +2,9 @@
 
 `mesh_bridge` connects one AXI4 agent (512-bit data, 52-bit addresses) to one stop of the processor's coherent mesh (request, snoop, response and data channels with 256-bit data flits). It splits bursts into 64-byte line requests, keeps two requests to one line apart in a hazard tracker with a replay queue, buffers write lines and packs them into flits against credits, and joins returning data, responses and partial-write bytes into completions. It is one flat ASAP7 block at 1.06 GHz with 21 SRAM macros, placed as a 4:1 strip between the mesh stop (north) and the agent (south).
 
-![Placed mesh_bridge, run r07: tracker banks in the request band, write-buffer row under the north edge, merger row over the south edge](runs/r07_placement.png)
+![Placed mesh_bridge, run r10: tracker banks in the request band, write-buffer row under the north edge, merger row over the south edge](runs/r10_placement.png)
 
-The placed design of run r07 (484.3 x 121.0 um core), the input of the first clock tree and routing. Macros are orange, standard cells blue and spare groups green.
+The placed design of run r10 (484.3 x 121.0 um core), the frozen RTL. Macros are orange, standard cells blue and spare groups green.
 
 ## Status
 
