@@ -71,4 +71,4 @@ Detailed routing of the first iteration took an hour at eight threads and left 5
 
 .. image:: r10_placement.png
 
-The placement (``build/mesh_bridge/3_place.png`` of this run) packs the logic densely around the west end of the data band, where the write-buffer and merger columns meet the request band, and leaves the east quarter of the strip nearly empty, as in r07. Global routing sees no overflow there, but the detailed router spends most of its time in those dense regions.
+The placement (``build/mesh_bridge/3_place.png`` of this run) packs the logic densely around the west end of the data band, where the write-buffer and merger columns meet the request band, and leaves the east quarter of the strip nearly empty, as in r07. Global routing sees no overflow there. Where the detailed router spends its time was not measured.
