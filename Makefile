@@ -315,3 +315,38 @@ $(B0)/1_synth.v: $(B0)/stamps/synth.sha256
 	TMPDIR=/tmp DESIGN_JSON=$(B0)/design.json SYNTH_NETLIST=$@ yosys -q -l $(B0)/logs/synth.log -c flow/synth.tcl
 
 b0-synth: $(B0)/1_synth.v
+
+# B0 LAYOUT
+# The ECO scripts rewire spares on the routed A0 database. An unrouted database (the clock tree
+# stage) can stand in to try them with B0_UNROUTED=1 and B0_DIR elsewhere, since its outputs are
+# no B0 layout.
+B0_DIR ?= $(B0)
+B0_INPUT ?= $(RESULTS)/6_final.odb
+B0_UNROUTED ?= 0
+ECO_SCRIPTS := eco/b0.tcl eco/b0_credit.tcl eco/b0_replay_flag.tcl
+.PHONY: b0-layout b0-cones b0-cones-case
+
+$(B0_DIR)/6_final.odb: $(B0_INPUT) $(ECO_SCRIPTS) flow/scan.tcl $(SETUP)
+	@mkdir -p $(B0_DIR)/logs
+	STAGE=final STAGE_INPUT=$< STAGE_OUTPUT=$@ B0_UNROUTED=$(B0_UNROUTED) \
+		$(OPENROAD) -log $(B0_DIR)/logs/b0.log eco/b0.tcl
+
+b0-layout: $(B0_DIR)/6_final.odb
+
+# The logic that the scripts changed, proved against the B0 RTL.
+b0-cones: $(B0)/design.json $(B0_DIR)/6_final.odb
+	CONE_DIR=$(B0_DIR)/cones B0_RTL=$(B0)/rtl B0_NETLIST=$(B0_DIR)/6_final.v B0_SPARES=$(B0_DIR)/b0_spares.txt \
+		yosys -q -l $(B0_DIR)/logs/cones.log -c eco/check_cones.tcl | tee $(B0_DIR)/logs/cones.txt
+
+# The flag's clear term moved to write-data bit 3 must fail the flag's next state and nothing else.
+b0-cones-case: $(B0)/design.json $(B0_DIR)/6_final.odb
+	@mkdir -p $(B0_DIR)/cases
+	STAGE_INPUT=$(B0_DIR)/6_final.odb B0_SPARES=$(B0_DIR)/b0_spares.txt STAGE_OUTPUT=$(B0_DIR)/cases/broken.v \
+		$(OPENROAD) -log $(B0_DIR)/cases/break.log tests/cases/b0_cones/break_b0_cones.tcl
+	! CONE_DIR=$(B0_DIR)/cases/cones B0_RTL=$(B0)/rtl B0_NETLIST=$(B0_DIR)/cases/broken.v B0_SPARES=$(B0_DIR)/b0_spares.txt \
+		yosys -q -l $(B0_DIR)/cases/cones.log -c eco/check_cones.tcl > $(B0_DIR)/cases/cones.txt
+	cat $(B0_DIR)/cases/cones.txt
+	grep -q "^FAIL flag next state:" $(B0_DIR)/cases/cones.txt
+	grep -q "^PASS credit buffer input:" $(B0_DIR)/cases/cones.txt
+	grep -q "^PASS read data bit 4:" $(B0_DIR)/cases/cones.txt
+	@echo "b0_cones case: PASS, the flag next state fails and the other points pass"

@@ -246,6 +246,8 @@ Change (b), sticky replay-queue-full flag. B0 adds ERROR.REPLAY_FULL, which is s
 
 In B0 the flag is a spare scan flop on an ungated leaf of ``clk``, with its reset taken through a spare gate from the synchronized core reset. A few more spare gates form the set and clear terms, where a set in the same cycle as a clearing write wins, and add the flag to bit 4 of the ERROR read select.
 
+The scripts in ``eco/`` find the nets they rewire by the registers behind them rather than by net name. Global placement removes the buffer that carries the name of the two-or-more net, so change (a) takes the OR of count bits 3 to 1 that feeds the one-or-more net. Change (b) uses one spare flop and six spare gates (three NOR2, a NAND2, an inverter and an OAI21). The flop holds the flag inverted and joins the ``clk`` chain link that it lengthens least, ahead of any hold buffers of that link. ``make b0-cones`` proves the changed logic against the B0 RTL, and ``make b0-cones-case`` shows that it fails when the clear term is taken from the wrong write-data bit.
+
 Floorplan
 ---------
 
