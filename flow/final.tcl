@@ -12,6 +12,22 @@ filler_placement [list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour]
 global_connect
 check_placement -verbose
 
+# NET NAMES
+# The clock scripts name a new buffer and its output net alike. A netlist keeps nets and instances
+# in one namespace, so such a net takes a suffix.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+    dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+    if {[dict exists $instance_names [$net getName]]} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "Nets renamed apart from instances: $renamed"
+
 # FINAL DATABASE AND DEF
 # Both are written ahead of extraction, which drops the router's patches.
 write_db $::env(STAGE_OUTPUT)
