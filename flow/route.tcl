@@ -50,10 +50,17 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
+# DROUTE_END_ITER stops the router after that many iterations and keeps its result, violations and
+# all, so that a first pass reaches the later checks within a working day.
+set route_limit {}
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+    set route_limit [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
 detailed_route \
     -output_drc $report_dir/5_route_drc.rpt \
     -output_maze $output_dir/5_route_maze.log \
-    -drc_report_iter_step 5 \
+    -drc_report_iter_step 1 \
+    {*}$route_limit \
     -verbose 1
 
 # ANTENNAS

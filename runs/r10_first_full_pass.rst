@@ -67,7 +67,18 @@ Global routing left no overflow, with every layer at a third of its capacity or 
      - 28,624
      - no overflow, 21% of resources, 1,194 mm of wire
 
-Detailed routing of the first iteration took an hour at eight threads and left 51,202 violations, and it needed up to 46.3 GB of the 48 GB. A 16 GB swap file under /var/cache was added while it ran, and every other job was held back.
+Detailed routing converged too slowly to finish in a working day. Each of the first three iterations took 60 to 90 minutes at eight threads, and the router held 44 to 47.8 GB of the 48 GB throughout (a 16 GB swap file under /var/cache was added while it ran, and every other job was held back):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 51202.      (iteration 0, 1:00:25)
+   [INFO DRT-0199]   Number of violations = 8615.       (iteration 1, 1:31:01)
+   [INFO DRT-0199]   Number of violations = 6533.       (iteration 2, 1:13:48)
+   [INFO DRT-0267] ... peak = 47781.67 (MB)
+
+The router was stopped early in iteration 3. Global routing uses at most a third of any layer, so the violations come from local crowding or pin access rather than from a lack of tracks, but the router wrote no violation report before it was stopped (it reported every fifth iteration). The route stage now reports after every iteration, and ``DROUTE_END_ITER`` can stop the router after a given number of iterations and keep its result.
+
+To take the layout through the later checks once, however dirty, detailed routing was run again from the saved global route with ``DROUTE_END_ITER=1 make droute THREADS=8``, which keeps the result of iteration 0.
 
 .. image:: r10_placement.png
 
