@@ -301,7 +301,7 @@ $(B0)/design.json: design.json $(RTL) eco/b0_rtl.patch
 	mkdir -p $(B0)
 	cp -r rtl $(B0)/rtl
 	patch -p1 -d $(B0) --fuzz=0 --no-backup-if-mismatch < eco/b0_rtl.patch
-	jq '.files |= map(sub("^rtl/"; "$(B0)/rtl/")) | .generated = "by make b0-rtl from design.json and eco/b0_rtl.patch"' design.json > $@
+	jq '.files |= map(sub("^rtl/"; "$(B0)/rtl/")) | .bench.defines = ["MESH_BRIDGE_B0"] | .generated = "by make b0-rtl from design.json and eco/b0_rtl.patch"' design.json > $@
 
 $(B0_RTL): $(B0)/design.json ;
 

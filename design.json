@@ -66,7 +66,8 @@
       "+test=reg_reset",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=review"
+      "+test=review",
+      "+test=b0_changes"
     ],
     "data": [
       "tests/cases/bursts.hex"

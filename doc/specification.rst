@@ -403,7 +403,7 @@ Protocol models
 Verification
 ------------
 
-The specification and a reference model in Python (``model/reference.py``) come before the RTL. The two Murphi models of the protocol and the tracker pipeline run with ``make model``, outside CI. A self-checking testbench (``mesh_bridge_tb``) is written from this specification and Mesh bridge interface by someone other than the RTL author. Its eleven runs must cover the following:
+The specification and a reference model in Python (``model/reference.py``) come before the RTL. The two Murphi models of the protocol and the tracker pipeline run with ``make model``, outside CI. A self-checking testbench (``mesh_bridge_tb``) is written from this specification and Mesh bridge interface by someone other than the RTL author. Its twelve runs must cover the following:
 
 .. list-table::
    :header-rows: 1
@@ -433,8 +433,10 @@ The specification and a reference model in Python (``model/reference.py``) come 
      - Mixed random traffic with snoops.
    * - ``review``
      - The cases of findings R14 to R18: a younger same-line write against an older one on its way to the replay queue, credits after a core reset with the mesh stop's port reset, the read slots of the merger filled behind a parked read, the wait of a new request in one bank against a read stream, a write stream and back-to-back snoops, and register accesses crossed with each reset at 1 ns steps.
+   * - ``b0_changes``
+     - DAT credits granted one at a time against write data and SnpRespData, a write stream with credits to spare, and ERROR.REPLAY_FULL when the replay queue fills, one entry short of full, after it drains, under each kind of write and after each reset.
 
-Each counterexample found by the Murphi models becomes a directed case in one of these runs. The ``signoff`` command runs the bench on the RTL and the netlists and adds mutants and coverage. The B0 patch is checked with the same runs and by equivalence of the B0 database with the B0 RTL.
+Each counterexample found by the Murphi models becomes a directed case in one of these runs. The ``signoff`` command runs the bench on the RTL and the netlists and adds mutants and coverage. The bench expects A0 behaviour unless ``MESH_BRIDGE_B0`` is defined, and then expects B0 behaviour in every run. The B0 patch is checked with the same runs, with that define, and by equivalence of the B0 database with the B0 RTL.
 
 Project scripts cover what the command does not measure:
 

@@ -264,7 +264,8 @@ task automatic full_replay_queue();
     register_read(REG_STATUS, status);
     if (!status[STATUS_REPLAY_BUSY] || status[13:8] < 8 || status[13:8] > 32)
         fail($sformatf("full replay queue: STATUS %h, expected REPLAY_BUSY and a count of 8 to 32", status));
-    register_expect(REG_ERROR, 32'h0, 32'h1 << ERROR_REPLAY_FULL, "REPLAY_FULL in A0");
+    register_expect(REG_ERROR, 32'(REVISION_B0) << ERROR_REPLAY_FULL, 32'h1 << ERROR_REPLAY_FULL,
+                    "REPLAY_FULL with the queue full");
     requests_before = flits_sent[REQ];
     bystander = read_burst(8'd99, address_of(81, 9, 0), 0, 6, BURST_INCR);
     issue(bystander);
@@ -663,6 +664,17 @@ task automatic expect_data_flit(int from, logic [3:0] opcode, logic dataid, stri
                        data_log[from].opcode, data_log[from].txnid, data_log[from].dataid, opcode, dataid));
 endtask
 
+// Grants a number of DAT credits, one per cycle, and expects one flit or none within 40 cycles.
+task automatic expect_after_grant(int grants, logic [3:0] opcode, logic dataid, string what);
+    int from = data_log.size();
+    grant_allowance[DAT] = grants;
+    wait_cycles(40);
+    if (opcode != NO_FLIT) expect_data_flit(from, opcode, dataid, what);
+    else if (data_log.size() != from)
+        fail($sformatf("%s: %0d DAT flits sent, expected none (first opcode %0d data ID %0d)", what,
+                       data_log.size() - from, data_log[from].opcode, data_log[from].dataid));
+endtask
+
 task automatic wait_full_credits(int channel);
     int waited = 0;
     while (bridge_credits[channel] != CREDIT_LIMIT && waited < 200) begin
@@ -675,6 +687,7 @@ endtask
 
 task automatic starve_channel(int channel);
     int flits_before;
+    int expected = CREDIT_LIMIT;
     wait_full_credits(channel);
     flits_before = flits_sent[channel];
     grant_allowance[channel] = 0;
@@ -690,12 +703,15 @@ task automatic starve_channel(int channel);
             wait_cycles(60);
             for (int i = 0; i < 3; i++) issue(line_write(8'(i), address_of(146, i, i), partial_mask()));
         end
-        default: for (int i = 0; i < 12; i++) issue(line_write(8'(i), address_of(142, i, i % 4), FULL_MASK));
+        default: begin
+            for (int i = 0; i < 12; i++) issue(line_write(8'(i), address_of(142, i, i % 4), FULL_MASK));
+            if (REVISION_B0) expected = CREDIT_LIMIT - 1;
+        end
     endcase
     wait_cycles(120);
-    if (flits_sent[channel] - flits_before != CREDIT_LIMIT)
-        fail($sformatf("credit starvation on channel %0d: %0d flits sent on %0d credits", channel,
-                       flits_sent[channel] - flits_before, CREDIT_LIMIT));
+    if (flits_sent[channel] - flits_before != expected)
+        fail($sformatf("credit starvation on channel %0d: %0d flits sent on %0d credits, expected %0d", channel,
+                       flits_sent[channel] - flits_before, CREDIT_LIMIT, expected));
     grant_allowance[channel] = -1;
     grant_percent = 25;
     wait_quiet(3000, "credit starvation");
@@ -728,36 +744,31 @@ task automatic last_data_credit();
     owner = owned_lines[owned_line];
     wait_cycles(10);
 
-    // Credits used up mid-line
+    // Credits used up
     wait_full_credits(DAT);
     grant_allowance[DAT] = 0;
     from = data_log.size();
     for (int i = 0; i < 10; i++) issue(line_write(8'(16 + i), address_of(151, i, i % 4), FULL_MASK));
     wait_cycles(120);
-    if (data_log.size() - from != CREDIT_LIMIT) fail($sformatf("last data credit: %0d DAT flits on 15 credits", data_log.size() - from));
-
+    if (data_log.size() - from != CREDIT_LIMIT - int'(REVISION_B0))
+        fail($sformatf("last data credit: %0d DAT flits on 15 credits", data_log.size() - from));
     plan_snoop(owned_line, OP_SNP_UNIQUE);
-    wait_cycles(40);
 
-    from = data_log.size();
-    grant_allowance[DAT] = 1;
-    wait_cycles(30);
-    expect_data_flit(from, OP_NON_COPY_BACK_WR_DATA, 1'b1, "line in flight finishes first");
-
-    from = data_log.size();
-    grant_allowance[DAT] = 1;
-    wait_cycles(30);
-    expect_data_flit(from, OP_SNP_RESP_DATA, 1'b0, "snoop data first at a line boundary");
-
-    from = data_log.size();
-    grant_allowance[DAT] = 1;
-    wait_cycles(30);
-    expect_data_flit(from, OP_SNP_RESP_DATA, 1'b1, "snoop data second half");
-
-    from = data_log.size();
-    grant_allowance[DAT] = 1;
-    wait_cycles(30);
-    expect_data_flit(from, OP_NON_COPY_BACK_WR_DATA, 1'b0, "write data on the last credit");
+    // One grant at a time
+    // A0 stops mid-line with no credit. B0 stops at a line boundary with one credit, which the snoop data takes.
+    if (REVISION_B0) begin
+        expect_after_grant(0, OP_SNP_RESP_DATA, 1'b0, "snoop data on the credit that write data left");
+        expect_after_grant(1, OP_SNP_RESP_DATA, 1'b1, "snoop data second half");
+        expect_after_grant(1, NO_FLIT, 1'b0, "write data held on one credit");
+        expect_after_grant(1, OP_NON_COPY_BACK_WR_DATA, 1'b0, "write data on two credits");
+    end
+    else begin
+        expect_after_grant(0, NO_FLIT, 1'b0, "no credit left");
+        expect_after_grant(1, OP_NON_COPY_BACK_WR_DATA, 1'b1, "line in flight finishes first");
+        expect_after_grant(1, OP_SNP_RESP_DATA, 1'b0, "snoop data first at a line boundary");
+        expect_after_grant(1, OP_SNP_RESP_DATA, 1'b1, "snoop data second half");
+        expect_after_grant(1, OP_NON_COPY_BACK_WR_DATA, 1'b0, "write data on the last credit");
+    end
 
     grant_allowance[DAT] = -1;
     release_write_back(owned_line, now);
@@ -921,7 +932,9 @@ task automatic register_reset_in_traffic();
     finish_test("register-port reset in traffic", 6000);
 
     // CORE REGISTERS KEEP THEIR VALUES
-    register_expect(REG_ERROR, 32'h1 << ERROR_UNKNOWN_SNOOP, 32'hFFFF_FFFF, "ERROR across register-port resets");
+    // The traffic can fill the replay queue, so REPLAY_FULL is left out of the B0 compare.
+    register_expect(REG_ERROR, 32'h1 << ERROR_UNKNOWN_SNOOP, ~(32'(REVISION_B0) << ERROR_REPLAY_FULL),
+                    "ERROR across register-port resets");
     register_expect(REG_SNOOP_COUNT, 32'(snoops_sent), 32'hFFFF_FFFF, "SNOOP_COUNT across register-port resets");
     register_write(REG_CONTROL, 32'h1);
     set_register_reset(1);

@@ -24,6 +24,7 @@ localparam logic [3:0] OP_SNP_RESP_DATA = 4'd1;
 localparam logic [3:0] OP_NON_COPY_BACK_WR_DATA = 4'd2;
 localparam logic [3:0] OP_COPY_BACK_WR_DATA = 4'd3;
 localparam logic [3:0] OP_COMP_DATA = 4'd1;
+localparam logic [3:0] NO_FLIT = 4'd0;                 // unused opcode, for an expected silence
 
 localparam logic [1:0] STATE_I = 2'd0;
 localparam logic [1:0] STATE_UC = 2'd2;
@@ -164,6 +165,7 @@ class DataRecord;
     logic [3:0]    opcode = '0;
     logic [7:0]    txnid = '0;
     logic          dataid = '0;
+    int            sent_edge = 0;
 endclass
 
 // RANDOM NUMBERS

@@ -89,6 +89,13 @@ module mesh_bridge_tb;
 
     mesh_bridge dut (.*);
 
+    // REVISION
+`ifdef MESH_BRIDGE_B0
+    localparam bit REVISION_B0 = 1;
+`else
+    localparam bit REVISION_B0 = 0;
+`endif
+
     // BENCH STATE
     int    now = 0;                   // the clk edge that the current step drives towards
     int    edges = 0;
@@ -277,12 +284,14 @@ module mesh_bridge_tb;
 
     `include "bench_tests.svh"
     `include "review_cases.svh"
+    `include "b0_cases.svh"
 
     // TEST SELECTION
     initial begin
         int seed;
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         if ($value$plusargs("seed=%d", seed)) random_state = (64'(seed) + 64'd1) * 64'h9E37_79B9_7F4A_7C15;
+        $display("bench expects revision %s", REVISION_B0 ? "B0" : "A0");
         start_bench();
         case (test_name)
             "workload":     test_workload();
@@ -296,6 +305,7 @@ module mesh_bridge_tb;
             "registers":    test_registers();
             "random":       test_random();
             "review":       test_review();
+            "b0_changes":   test_b0_changes();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_bench();

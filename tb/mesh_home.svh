@@ -318,11 +318,19 @@ endfunction
 function automatic void take_bridge_data();
     DataRecord record;
     if (!mesh_dat_tx_valid) return;
+
+    // The count here may include a grant that the bridge had not yet seen when it chose the flit, so this check
+    // misses a flit sent one cycle early. The directed credit cases space their grants apart to catch it.
+    if (REVISION_B0 && bridge_credits[DAT] < 2 &&
+        (mesh_dat_tx_opcode == OP_NON_COPY_BACK_WR_DATA || mesh_dat_tx_opcode == OP_COPY_BACK_WR_DATA))
+        fail($sformatf("write data with ID %02h sent on %0d DAT credits, B0 needs two", mesh_dat_tx_txnid,
+                       bridge_credits[DAT]));
     use_transmit_credit(DAT, "DAT");
     record = new;
     record.opcode = mesh_dat_tx_opcode;
     record.txnid = mesh_dat_tx_txnid;
     record.dataid = mesh_dat_tx_dataid;
+    record.sent_edge = now - 1;
     data_log.push_back(record);
     if (mesh_dat_tx_be !== '1) fail("DAT byte enables not all ones");
     if (!data_open) begin
