@@ -15,7 +15,7 @@ Revision A0 is **not signed off**. The RTL is frozen at commit 1fc6415 (see RTL 
 | Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload` (r10) | 1fc6415 |
 | Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload` (r10) | 1fc6415 |
 | Read request latency | at most 6 cycles | 5 | bench `latency` (r10) | 1fc6415 |
-| Bench runs | all pass | 11 of 11 | `signoff run --only bench` (r10) | 1fc6415 |
+| Bench runs | all pass | 12 of 12 on the A0 RTL; with `MESH_BRIDGE_B0`, 12 of 12 on the B0 RTL | `signoff run --only bench` | f4ec717 |
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20); the two survivors have no test yet | `signoff run --only coverage,mutants` (r10) | 1fc6415 |
 | Line and branch coverage | 90% each | 99.6% and 99.3% | `signoff run --only coverage,mutants` (r10) | 1fc6415 |
 | Cells | about 50,000 (estimate) | 102,727 mapped at REPLAY_DEPTH 8, 24,088 um2 with macros | r10 | 3774933 |
