@@ -571,6 +571,8 @@ task automatic test_conflict();
     queue_limit_parks();
     retire_beside_owned_lines();
     merger_slot_flags();
+    line_match_beside_parking();
+    for (int phase = 0; phase < 4; phase++) duplex_with_rereads(phase);
     finish_test("conflict");
 endtask
 

@@ -285,6 +285,7 @@ module mesh_bridge_tb;
     `include "bench_tests.svh"
     `include "review_cases.svh"
     `include "b0_cases.svh"
+    `include "tracker_cases.svh"
 
     // TEST SELECTION
     initial begin
