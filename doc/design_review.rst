@@ -1,7 +1,7 @@
 Mesh bridge design review
 =========================
 
-The plan was reviewed against the requirements before design work began, and each finding below is a fault that a failing case shows, worked through the plan or through its recomputed budgets. Findings R14 to R18 come from a second review of the plan, and R19 and R20 from the rewrite of the tracker sections of the specification against the RTL. Every fix is in Mesh bridge specification or Mesh bridge interface. A cover marked planned has not run yet. Results of the covers that have run are in the table of runs and in the specification, section Protocol models.
+The plan was reviewed against the requirements before design work began, and each finding below is a fault that a failing case shows, worked through the plan or through its recomputed budgets. Findings R14 to R18 come from a second review of the plan, R19 and R20 from the rewrite of the tracker sections of the specification against the RTL, and R21 from bench probes written to catch a surviving mutant. Every fix is in Mesh bridge specification or Mesh bridge interface. A cover marked planned has not run yet. Results of the covers that have run are in the table of runs and in the specification, section Protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,8 @@ The plan was reviewed against the requirements before design work began, and eac
      - minor
      - None. F is delayed, never lost or reordered against its line, and the rule keeps the freed way for E, which is older. The specification now states the rule (section Replay queue).
      - No bench case and not in the tracker pipeline model, which lacks the rule.
+   * - R21
+     - Full-duplex streams fall short of one line every two cycles in patterns other than the workload's: with a SnpShared every 8, 16 or 24 cycles and the write stream one or three lines off the read stream's bank phase, writes take 2.085 to 2.192 cycles a line; with every read issued twice in bursts of one or two lines, 4.0 cycles a line; with every write burst issued twice, reads fall to 4.0 at one phase.
+     - minor
+     - None in A0, whose RTL is frozen. Repeated lines are conflicts, which stall by design. The snoop case is a loss of 4 to 10% at some phases against the requirement of sustained throughput, and the workload run, whose phase the plan fixes, meets 2.0.
+     - Bench probes outside the committed bench (not kept). The committed ``conflict`` case reads four-line bursts twice, the pattern that holds 2.0 cycles a line, so the misses above have no test yet.
