@@ -78,7 +78,13 @@ Detailed routing converged too slowly to finish in a working day. Each of the fi
 
 The router was stopped early in iteration 3. Global routing uses at most a third of any layer, so the violations come from local crowding or pin access rather than from a lack of tracks, but the router wrote no violation report before it was stopped (it reported every fifth iteration). The route stage now reports after every iteration, and ``DROUTE_END_ITER`` can stop the router after a given number of iterations and keep its result.
 
-To take the layout through the later checks once, however dirty, detailed routing was run again from the saved global route with ``DROUTE_END_ITER=1 make droute THREADS=8``, which keeps the result of iteration 0.
+To take the layout through the later checks once, however dirty, detailed routing was run again from the saved global route with ``DROUTE_END_ITER=1 make droute THREADS=8``. Iteration 0 repeated the first run exactly (51,202 violations in 1:02:04, peak 44.4 GB), but the router then went on into iteration 1 and wrote no violation report after iteration 0, although the variable had reached it (``-droute_end_iter 1 -drc_report_iter_step 1``). It was stopped in iteration 1 to leave the machine to the bench runs below, so this run has no routed database, GDS, extraction or full sign-off run.
+
+What the next layout run needs, in order:
+
+- The outline recorded at RTL freeze (about 498.8 x 124.7 um, 46%), which spreads the dense middle of the data band.
+- A violation report from an early iteration (a limit of 0, or the report of iteration 1) to learn which rules and layers the violations are on before any setting is changed.
+- A machine with more memory than 48 GB, or a route that holds less: the router held 44 to 48 GB at eight threads whatever the iteration.
 
 .. image:: r10_placement.png
 

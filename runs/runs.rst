@@ -108,7 +108,7 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 25,905
      - ``r09_tracker_age_limit.rst``
    * - r10
-     - global route (detailed routing running)
+     - detailed route iteration 2, stopped (6,533 violations)
      - 3774933
      - -0.421 (placed), +0.010 (tree), +0.005 (global route)
      - -37.8 (placed), 0

@@ -8,7 +8,7 @@ The placed design of run r10 (484.3 x 121.0 um core), the frozen RTL. Macros are
 
 ## Status
 
-Revision A0 is **not signed off**. The RTL is frozen at commit 1fc6415 (see RTL freeze below). Run r10 took it from an empty build folder through placement, clock tree and global routing: port registers within 35 ps of the register mean, no overflow, setup +4.8 ps and hold repaired with a 5 ps margin. Detailed routing of r10 was still running when this revision of the README was written, so there is no GDS, no full sign-off run and no routed figure yet. Revision B0 has its RTL patch, synthesis and sign-off configuration (`eco/b0_rtl.patch`, `make b0-rtl b0-synth`, `signoff/mesh_bridge_b0.toml`); its layout scripts wait for the routed A0 database. Every open item is in `signoff/pending`.
+Revision A0 is **not signed off**. The RTL is frozen at commit 1fc6415 (see RTL freeze below). Run r10 took it from an empty build folder through placement, clock tree and global routing: port registers within 35 ps of the register mean, no overflow, setup +4.8 ps and hold repaired with a 5 ps margin. Detailed routing of r10 did not converge within the working day (51,202, 8,615 and 6,533 violations after its first three iterations of 60 to 90 minutes each, at 44 to 48 GB) and was stopped, so there is no GDS, no full sign-off run and no routed figure yet. Revision B0 has its RTL patch, synthesis and sign-off configuration (`eco/b0_rtl.patch`, `make b0-rtl b0-synth`, `signoff/mesh_bridge_b0.toml`); its layout scripts wait for the routed A0 database. Every open item is in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
