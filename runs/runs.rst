@@ -114,6 +114,6 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - -37.8 (placed), 0
      - 5 ps margin met on estimates
      - 0
-     -
+     - 6,533 after iteration 2
      - 28,624
      - ``r10_first_full_pass.rst``
