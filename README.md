@@ -16,8 +16,8 @@ Revision A0 is **not signed off**. The RTL is frozen at commit 1fc6415 (see RTL 
 | Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0 | 33c5a65 |
 | Read request latency | at most 6 cycles | 5 | bench `latency`, A0 and B0 | 33c5a65 |
 | Bench runs | all pass | 12 of 12 on the A0 RTL; 12 of 12 on the B0 RTL with `MESH_BRIDGE_B0` (`signoff/mesh_bridge_b0.toml`) | `signoff run --only lock,design,bench` and the B0 configuration's `--only design,bench` | 33c5a65 |
-| Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 100% (20 of 20); survivor 19 compares replay entry 7, which no granted read can use at depth 8 | `signoff run --only mutants` on the bench of 2c987e8 before the B0 run joined | 2c987e8 |
-| Line and branch coverage | 90% each | 99.6% and 99.3% | `signoff run --only coverage,mutants` (r10) | 1fc6415 |
+| Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 100% (20 of 20); survivor 19 compares replay entry 7, which no granted read can use at depth 8 | `signoff run --only coverage,mutants` | 77fe227 |
+| Line and branch coverage | 90% each | 99.6% and 99.3% (1,511 of 1,517 lines, 677 of 682 branches) | `signoff run --only coverage,mutants` | 77fe227 |
 | Cells | about 50,000 (estimate) | 102,727 mapped at REPLAY_DEPTH 8, 24,088 um2 with macros | r10 | 3774933 |
 | Setup WNS at SS | -47 ps at placement, 0 at sign-off | -420.9 ps placed (DAT receive enable), +10.2 ps after the tree, +4.8 ps at global route | r10 | 3774933 |
 | Hold at SS and FF | 0 | 5 ps margin met on estimates before global route (2,188 and 191 buffers) | r10 | 3774933 |
