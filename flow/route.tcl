@@ -50,11 +50,18 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-# DROUTE_END_ITER stops the router after that many iterations and keeps its result, violations and
-# all, so that a first pass reaches the later checks within a working day.
+# DROUTE_END_ITER=N ends the router after iteration N (iterations 0 to N run) and keeps its result,
+# violations and all, so that a first pass reaches the later checks within a working day.
+# DROUTE_SNAPSHOT_DIR makes the router write its database after every iteration (drt_iterN.odb),
+# which equals the result of DROUTE_END_ITER=N at the same thread count.
 set route_limit {}
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
     set route_limit [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+if {[info exists ::env(DROUTE_SNAPSHOT_DIR)] && $::env(DROUTE_SNAPSHOT_DIR) ne ""} {
+    file mkdir $::env(DROUTE_SNAPSHOT_DIR)
+    set_debug_level DRT snapshot 1
+    detailed_route_debug -snapshot_dir $::env(DROUTE_SNAPSHOT_DIR)
 }
 detailed_route \
     -output_drc $report_dir/5_route_drc.rpt \
