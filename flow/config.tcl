@@ -66,12 +66,20 @@ set synth_dont_use_cells [concat $dont_use_cells {SDF* ICG*}]
 
 # FLOORPLAN
 set core_utilization 0.46
+# Core area at RTL freeze: the standard cells of run r10 at global route (spares, taps, clock and
+# repair buffers, 17,624 um2) and the macros (11,000 um2) over 46% (README, RTL freeze). Empty
+# falls back to the estimate from the synthesized area.
+set core_area_target 62226
 set core_aspect_ratio 4
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # PLACEMENT
 set place_density 0.60
+# One site of padding each side of every cell in global and detailed placement (place, cts and
+# route stages). Run r10's detailed router found most of its violations on M2 between the pins of
+# abutting cells (end-of-line keep-out, shorts and spacing, 35,000 of 51,202 after iteration 0).
+set cell_pad_sites 1
 
 # CLOCK TREE
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}

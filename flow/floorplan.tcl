@@ -36,6 +36,12 @@ set core_height [expr {$height_step * ceil(sqrt($core_target / $core_aspect_rati
 set row_count [expr {round($core_height / 0.27)}]
 set tap_estimate [expr {$row_count * (ceil($core_height * $core_aspect_ratio / $tap_distance) + 2) * $tap_area}]
 set core_target [expr {$core_target + $tap_estimate / $core_utilization}]
+# The measured area at freeze already holds taps, buffers and spares.
+if {$core_area_target ne ""} {
+    set core_target $core_area_target
+    set core_height [expr {$height_step * ceil(sqrt($core_target / $core_aspect_ratio) / $height_step)}]
+    puts [format "Core sizing: %.0f um2 from the measured area at RTL freeze" $core_target]
+}
 set core_width [expr {$width_step * ceil($core_target / $core_height / $width_step)}]
 
 puts [format "Core sizing: %.0f um2 of cells after synthesis, %.0f um2 with %.0f%% growth, %.0f um2 of spares, %.0f um2 of taps, %.0f um2 of macros" \

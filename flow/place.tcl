@@ -21,7 +21,8 @@ foreach inst $eco_buffers {
 # passes, and again on the final one.
 global_placement -skip_nesterov_place
 buffer_scan_enable
-global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density \
+    -pad_left $cell_pad_sites -pad_right $cell_pad_sites
 write_db $output_dir/3_1_gpl.odb
 
 # SCAN CHAINS

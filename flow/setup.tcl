@@ -23,6 +23,9 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
     link_design $design_name
 }
 set_dont_use $dont_use_cells
+if {$::env(STAGE) in {place cts route}} {
+    set_placement_padding -global -left $cell_pad_sites -right $cell_pad_sites
+}
 
 # PARASITICS
 # Clock wires are estimated as M5 (19 ohm/um). The kit's 51 ohm/um would overstate the tree's insertion delay.
