@@ -20,9 +20,9 @@ if {![grt::have_routes]} {
     check_placement -verbose
 
     # GLOBAL ROUTE
-    # Half of each layer's tracks are held back, as in the flow's default: run r10 at 0.25 used a
-    # third of M2 at most, yet its detailed router met most violations on crowded M2.
-    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.5
+    # A quarter of each layer's tracks is held back. Half, the flow's default, left overflow on this
+    # design that 17 extra iterations (20 minutes) had not removed (run r11).
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
     global_route \
         -congestion_iterations 50 \
         -congestion_report_file $report_dir/5_1_congestion.rpt \
