@@ -255,8 +255,8 @@ scan-shift-case: $(CHECK_INPUT)
 	@echo "scan_shift case: PASS, chains 5 and 9 fail"
 
 # SIGN-OFF
-# Builds the layout to GDS, then runs the sign-off command and every own check and bad-input case,
-# each to its end whatever the others gave. The checks never rebuild the final database, so a
+# Builds the layout to GDS, then runs the sign-off command (its figures go to runs/signoff.csv) and
+# every own check and bad-input case, each to its end whatever the others gave. The checks never rebuild the final database, so a
 # failed build costs one attempt and its checks fail on the missing file. A row passes on exit
 # code 0, and the sign-off row only on SIGNOFF PASS. The target fails if any row did.
 SUMMARY := $(RESULTS)/signoff_summary.txt
@@ -270,7 +270,7 @@ signoff:
 	@mkdir -p $(LOGS) && rm -f $(SUMMARY) $(LOGS)/signoff.log
 	$(call signoff_row,layout,$(MAKE) final)
 	$(call signoff_row,power-sources,$(CHECK_MAKE) power-sources)
-	$(call signoff_row,signoff,signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full 2>&1 \
+	$(call signoff_row,signoff,signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out build/signoff/full 2>&1 \
 		| tee $(LOGS)/signoff.log && grep -q "^SIGNOFF PASS" $(LOGS)/signoff.log)
 	$(call signoff_row,xcheck,$(MAKE) xcheck)
 	$(call signoff_row,scan-shift,$(CHECK_MAKE) scan-shift)
