@@ -29,13 +29,17 @@ if {![grt::have_routes]} {
         -verbose
 
     # REPAIR AT GLOBAL ROUTE
-    # Setup only, since hold was repaired before global routing.
+    # Setup only, since hold was repaired before global routing. The repair works on the parasitics of
+    # the first global route, and the whole design is routed again after it: the incremental router
+    # stopped run r11 with GRT-0229 (an edge usage of 65528, a count gone below zero) during the repair.
     estimate_parasitics -global_routing
-    global_route -start_incremental
     repair_timing -setup -setup_margin 5 -repair_tns 100
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
     check_placement -verbose
+    global_route \
+        -congestion_iterations 50 \
+        -congestion_report_file $report_dir/5_1_congestion_timing.rpt \
+        -verbose
 
     write_db $output_dir/5_1_grt.odb
 
