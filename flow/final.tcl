@@ -8,7 +8,13 @@ set flavour [lindex $vt_flavours 0]
 
 # FILL
 # Plain fillers only: decap cells carry M1 shapes that can break spacing to wires already routed.
-filler_placement [list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour]
+# Each threshold flavour has its own fillers, and the placer fills a gap beside a cell with those of
+# the cell's flavour.
+set fillers {}
+foreach vt $vt_flavours {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
