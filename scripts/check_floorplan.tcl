@@ -83,6 +83,10 @@ foreach inst [$block getInsts] {
         lappend macros $inst
         continue
     }
+    # Fill is left out, so that the rules read the same on the final database as on the placed one.
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
         set spare_area [expr {$spare_area + $area}]
@@ -264,17 +268,32 @@ set layers {M1 M2 M3 M4 M5 M6 M7}
 set low [lsearch $layers $min_routing_layer]
 set high [lsearch $layers $max_routing_layer]
 verdict "routing layer settings" [expr {$low >= 0 && $high >= $low}] "$min_routing_layer to $max_routing_layer"
+# Each wire is decoded: a path, junction or rectangle names its layer, and a via the top layer it
+# reaches.
 set high_wires 0
+set layer_ops [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+    $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_RECT]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[lsearch $layers [[$shape getTechLayer] getName]] < 0} {
-                incr high_wires
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        set layer ""
+        if {$op in $layer_ops} {
+            set layer [[$decoder getLayer] getName]
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+            set layer [[[$decoder getTechVia] getTopLayer] getName]
+        } elseif {$op == $::odb::dbWireDecoder_VIA} {
+            set layer [[[$decoder getVia] getTopLayer] getName]
+        }
+        if {$layer ne "" && [lsearch $layers $layer] < 0} {
+            incr high_wires
         }
     }
 }
