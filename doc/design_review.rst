@@ -41,12 +41,12 @@ The plan was reviewed against the requirements before design work began, and eac
      - The spares cannot build change (b). A spare flop behind a register-write clock gate misses sets, the SDFH has no reset pin, and a read-data bit that no A0 register drives is removed in the ``reg_clk`` domain, which had no spares.
      - serious
      - Spare flops on ungated leaves, resets through spare gates, a few spare groups with ``reg_clk`` flops, and a flag bit position that A0 registers already drive.
-     - Spare report of the floorplan and placement run (leaves of the spare flops, read path of ERROR bit 4), planned. B0 equivalence run, planned.
+     - Spare check (``scripts/check_spares.tcl``, ``make spares``) on the final database of run r11: every spare flop on an ungated leaf of ``clk`` (402) or ``reg_clk`` (10), every spare input on a tie cell, every cell within 19.7 um of each spare kind; spare area 1.78% of the other cells against 1.8% (open). Read path of ERROR bit 4 and the B0 equivalence run: planned.
    * - R7
      - A clock trunk fed from the west end spreads port registers between x = 30 and 350 um by about 110 ps. The west end arrives about 73 ps early against the 47 ps allowed.
      - serious
      - An unloaded feed to the middle of the strip and a balanced spine both ways.
-     - Clock report (``scripts/clock_report.tcl``) of the clock-tree database of run r10: port registers at most 34.4 ps from the mean at SS and 26.2 ps at FF, after delay stages ahead of the early leaves. Run r07 had 107 ps at SS, with the late registers behind clock gates.
+     - Clock report (``scripts/clock_report.tcl``) of the final database of run r11, with its extracted wires: port registers at most 38.5 ps from the mean at SS and 29.2 ps at FF, after delay stages ahead of the early leaves. Run r07 had 107 ps at SS, with the late registers behind clock gates.
    * - R8
      - The core raises its acknowledge, ``rst_n`` asserts, and ``reg_port`` still passes the acknowledge with reset data.
      - minor
@@ -56,7 +56,7 @@ The plan was reviewed against the requirements before design work began, and eac
      - An SRAM clock offset of 60 ps set at SS is about 35 ps at FF, against 55 ps of SRAM hold at all corners.
      - minor
      - The offset is set for FF (55 ps, about 90 ps at SS), the setup loss is budgeted on SRAM inputs and the remaining hold buffers are counted in the cell area.
-     - Clock report (``scripts/clock_report.tcl``) of the clock-tree database of run r10: SRAM clocks 37.4 to 63.3 ps ahead of the register mean at FF and 63.6 to 113.8 ps at SS, no hold buffer at SRAM inputs, 8,937 hold buffers in all.
+     - Clock report (``scripts/clock_report.tcl``) of the final database of run r11: SRAM clocks 42.8 to 68.1 ps ahead of the register mean at FF and 64.4 to 118.0 ps at SS, no hold buffer at SRAM inputs, 8,550 hold buffers in all.
    * - R10
      - 18,500 um2 in a core of 405 x 101 um is already 45.2% before scan, clock tree and repair add their cells.
      - minor

@@ -117,3 +117,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 6,533 after iteration 2
      - 28,624
      - ``r10_first_full_pass.rst``
+   * - r11
+     - detailed route iteration 0 (45,975 violations), GDS, extraction, full sign-off run
+     - 3d54517
+     - -0.295 (placed), +0.007 (tree), -0.009 (global route), -0.055 (extracted)
+     - -23.9 (placed), -0.31 (global route), -4.64 (extracted)
+     - -0.007 (extracted, FF)
+     - 0
+     - 45,975 after iteration 0
+     - 28,719
+     - ``r11_routed_pass.rst``

@@ -1,0 +1,140 @@
+r11: first routed pass, GDS and full sign-off run
+=================================================
+
+Commit 3d54517 (RTL of 1fc6415, the frozen RTL) was built from an empty build folder with ``make cts THREADS=8`` and ``DROUTE_SNAPSHOT_DIR=... make route THREADS=8``. Against r10 the flow changed in three ways, each from a finding of r10:
+
+- The core is 496.8 x 125.28 um (die 501.12 x 129.6 um), from the area measured at RTL freeze (62,226 um2, README, RTL freeze), instead of 484.3 x 121.0 um from the synthesized area.
+- Every cell has one site of padding on each side in global and detailed placement (``cell_pad_sites`` in ``flow/config.tcl``). Run r10's detailed router found 35,000 of its 51,202 violations after iteration 0 on M2, between the pins of abutting cells (end-of-line keep-out, rechecks, shorts and end-of-line spacing).
+- Global routing repairs setup on the parasitics of a first global route and then routes the whole design again. The incremental router (``global_route -start_incremental`` and ``-end_incremental`` around ``repair_timing``) stopped the first attempt of this run with ``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (526, 153) usage=65528 limit=3400``, a count gone below zero.
+
+A global route that held back half of every layer (the flow's default, against a quarter in r10) was also tried on this placement. It left overflow that 17 extra iterations, 20 minutes, had not removed, and was stopped; the quarter stays.
+
+Placement and clock tree
+------------------------
+
+.. code-block:: text
+
+   Core sizing: 496.80 x 125.28 um (62239 um2) for 46% utilization
+   Scan: chain  0 on clk      1365 flops, 267 clock-gate changes   (15 chains on clk of 1,364 or 1,365 flops, 1 of 53 on reg_clk)
+   Spares: 206 groups (100 on a 25.3 um grid, 106 dense), 306 um2, 2.03% of 15093 um2 of cells
+   Design area 26620 um^2 43% utilization.                          (placed)
+   worst slack max -294.8                                           (placed, SS)
+   Clock: early port registers, round 0, 25 delay buffers added     (rounds 1 and 2: 7 and 1)
+   Clock: port registers at slow, -29.7 to 35.1 ps from the register mean
+   Clock: port registers at fast, -24.9 to 19.3 ps from the register mean
+   Clock: 21 SRAM clocks, predicted error up to 12.4 ps; measured lead at FF 31.9 to 58.6 ps
+
+Global placement with padding reached a routing congestion of 1.068 (top 0.5% of tiles 1.12, 0.21% of tiles overflowed in its estimate) at a target density of 0.60. The repair after the tree ended at +6.9 ps of setup at SS, with 842 hold buffers and hold 13.4 ps short of its 5 ps margin on a few scan inputs, which the repair before global routing then took to its margin with 296 more.
+
+Global route
+------------
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1375012        521521           37.93%             0 /  0 /  0
+   M3             1860977        587589           31.57%             0 /  0 /  0
+   M4             1436368        383907           26.73%             0 /  0 /  0
+   M5             1473995        149555           10.15%             0 /  0 /  0
+   M6             1059048        159278           15.04%             0 /  0 /  0
+   M7             1064702          9420            0.88%             0 /  0 /  0
+   Total          8270102       1811270           21.90%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1271416 um
+   Design area 28719 um^2 46% utilization.
+   worst slack max -8.92
+   tns max -308.40
+
+The worst setup paths at global route end on the AXI W head register (``u_axi_port.w_head[234]/D``, -8.9 ps at SS) and the request entries of the flit packer; the worst hold at global route is -3.0 ps at SS on tracker scan inputs and -2.1 ps at FF on ``u_axi_port.w_spare[557]/D``. One pin exceeds its slew limit (441 ps against 320 ps).
+
+Detailed route
+--------------
+
+Pin access and track assignment took a few minutes and iteration 0 of the detailed router 2 hours 24 minutes at eight threads (18.5 CPU-hours), against 1 hour in r10, at up to 47.4 GB of the 48 GB (a 16 GB swap file under ``/var/cache`` was on and unused). It ended with 45,975 violations, against 51,202 after iteration 0 of r10:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    459      0    284      0     21      0      0      0
+   EOL                  0      0   2936      0    360      0    217      0     16      0      1      0      0
+   Metal Spacing      341      0   1033      0   2711      0    820      0    169      0     10      0      0
+   Recheck             21      0   6667      0   4540      0   1284      0    185      0     19      0      2
+   Short                0      1   4232    106    813     30    581     37    127      3     17      3      0
+   eolKeepOut           0      0  15501      0   1306      0   1050      0     69      0      3      0      0
+   Total wire length = 1055020 um, 1,418,522 vias (830,043 from M2 to M3)
+
+The padding took the M2 end-of-line keep-out count only from 16,449 to 15,501, and the M2 shorts from 4,795 to 4,232, so the crowding between abutting cells was not the main cause: the keep-out violations sit between the wires that reach two pins of one cell, which padding does not separate, and the padded placement made the iteration more than twice as slow. The next layout run should go back to no padding and look at the pin access of the cells with the most markers.
+
+With iteration 1 expected to take another 1.5 hours, the router was stopped at its start, and ``build/mesh_bridge/5_route.odb`` is the router's database after iteration 0 (``drt_iter0.odb`` from ``DROUTE_SNAPSHOT_DIR``). ``DROUTE_END_ITER=0 make route THREADS=8`` gives the same database from the committed files. The layout is fully routed with these 45,975 violations in it; it is not a clean route.
+
+Fill, GDS and extraction
+------------------------
+
+``make final`` placed fillers of all three threshold flavours (the placer wants, for each gap, fillers of the flavour of the cell beside it, and stopped on ``[ERROR DPL-0050] No fillers found for RVTN`` with the first flavour alone), wrote the database, DEF and netlist, streamed the GDS with the platform's layer map (the SRAMs have no GDS and stay empty cells) and extracted the SPEF. Global routing had no overflow, so it wrote no congestion report. Reading the SPEF back warns ``[WARNING STA-1652] ... pin mesh_dat_tx_data[110]:8 not found`` for bus ports, over 1,000 times; which nets lose parasitics by it was not measured.
+
+The extracted timing of the unclean route (``build/mesh_bridge/reports/6_final.rpt``) is setup -55.2 ps at SS (TNS -4.64 ns), worst on the tracker's ``retire_location_next`` and the flit packer's ``request_entry[*][36]``, hold -4.1 ps at SS and -6.8 ps at FF on scan inputs of the burst splitter and the AXI read data, and one pin at 569 ps against its 320 ps slew limit. The router's shorts and detours are in these figures.
+
+.. image:: r11_routed.png
+
+The picture (``build/mesh_bridge/6_final.png``, drawn from the GDS by ``flow/route_image.py``) shows the whole die at once, where the cell layers cover the core evenly and the wiring cannot be told apart; only the macros, with their pin and blockage metal, stand out. A picture of the routing layers alone is still to be made.
+
+Own checks on the final database
+--------------------------------
+
+Each ran with ``make -o build/mesh_bridge/6_final.odb THREADS=3 <target>``, beside the sign-off run:
+
+.. code-block:: text
+
+   reset_xcheck: 1 passed, 0 failed                                                   (make xcheck)
+   Clock report: every limit met on build/mesh_bridge/6_final.odb                      (make clock-report CLOCK_STAGE=6_final)
+     clk: slow worst port register 38.5 ps from the mean, fast 29.2 ps, limit 47.2 ps
+     clk: typical clock slew at the registers 52.4 ps worst, 0 over 60 ps
+     SRAM clock pins at fast: 38, -68.1 to -42.8 ps from the register mean; hold buffers 8550, 0 at SRAM inputs
+   slvt_share: PASS, 3.1% SLVT against a limit of 25%                                  (make slvt-share)
+   PASS utilization: 46.1% of the core, target 46%, accepted 44% to 48%               (make utilization)
+   FAIL spare area: 306 um2 in 206 groups, 1.78% of 17208 um2 of other cells, accepted 1.8% to 3%
+   PASS spare distance ...: every kind within 17.8 to 19.7 um, limit 25 um             (make spares, 10 of 11 rules)
+   Trace: 16 chains, 0 with faults; chain 0 to 15: PASS                                (make scan-shift)
+   utilization case: PASS; spares case: PASS (3 expected failures)
+
+``make floorplan-check`` first stopped on the routed database (``$wire getShapes`` is no method of a wire in Tcl) and, once it ran, counted the fillers as cells (95.9% utilization). The script now decodes each wire for the signal-layer rule and leaves fill out, and gives 86 of 87 rules passed on the final database:
+
+.. code-block:: text
+
+   PASS signal layers: 0 signal shapes outside M1 to M7
+   FAIL spare area: 1.76% of cell area in 206 groups
+   PASS spare distance: farthest cell hold20337 at 18.5 um from a spare group, limit 25 um
+   86 passed, 1 failed
+   floorplan case: PASS, check_floorplan.tcl stopped with code 1 and all 6 expected failures
+   scan_shift case: PASS, chains 5 and 9 fail
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/mesh_bridge.toml -j 11 --record --out build/signoff/full`` was started on the final database, GDS and SPEF of this run at 04:24 and had not finished at 05:07, when it was stopped so that this record could be written, so it has no verdict and wrote no ``runs/signoff.csv`` row. Its KLayout DRC had finished 28 of 133 windows. What it had printed by then is below; the checks coverage, mutants, gatesim, rtl, macros, grid, routing, power, ir, drc, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record had not reported.
+
+.. code-block:: text
+
+   signoff 1.6d: mesh_bridge (block, asap7); logs in /var/cache/mesh_bridge/build/signoff/full
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 80 s
+   PASS  design       14 of 14 items passed, 100 s
+   FAIL  structure    4 of 6 items passed, 103 s
+           fail constant_output: 41 constant outputs not listed under [[allow]] what = "constant_output": axi_bresp[0], axi_bresp[1], axi_rresp[0], axi_rresp[1], mesh_dat_tx_be[0] and 36 more
+           fail unread_input: 32 unread inputs not listed under [[allow]] what = "unread_input": axi_wlast, mesh_dat_rx_state[0], mesh_dat_rx_state[1], mesh_rsp_rx_state[0], mesh_rsp_rx_state[1] and 27 more
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 1337 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  placement    4 of 4 items passed, 1354 s
+   PASS  bench        16 of 16 items passed, 1398 s
+   PASS  crossings    6 of 6 items passed, 1435 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: other/rst_n
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   FAIL  lvs          6 of 7 items passed, 1622 s
+           fail shorts: 3088 shorts: VDD to VSS to _001098_ to _001153_, axi_araddr[41] to clknet_leaf_69_clock_spine_3_2_regs to scan_enable_leaf_136_net, axi_rdata[119] to net10188 to u_response_merger.gen_column[1].u_sram.read_data[55], axi_rdata[264] to axi_wdata[266], axi_rdata[274] to axi_rdata[290] and 3083 more
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeregfile_128x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted

@@ -2,13 +2,13 @@
 
 `mesh_bridge` connects one AXI4 agent (512-bit data, 52-bit addresses) to one stop of the processor's coherent mesh (request, snoop, response and data channels with 256-bit data flits). It splits bursts into 64-byte line requests, keeps two requests to one line apart in a hazard tracker with a replay queue, buffers write lines and packs them into flits against credits, and joins returning data, responses and partial-write bytes into completions. It is one flat ASAP7 block at 1.06 GHz with 21 SRAM macros, placed as a 4:1 strip between the mesh stop (north) and the agent (south).
 
-![Placed mesh_bridge, run r10: tracker banks in the request band, write-buffer row under the north edge, merger row over the south edge](runs/r10_placement.png)
+![Placed mesh_bridge, run r11: tracker banks in the request band, write-buffer row under the north edge, merger row over the south edge](runs/r11_placement.png)
 
-The placed design of run r10 (484.3 x 121.0 um core), the frozen RTL. Macros are orange, standard cells blue and spare groups green.
+The placed design of run r11 (496.8 x 125.28 um core, the outline of the RTL freeze), the frozen RTL. Macros are orange, standard cells blue and spare groups green. The routed GDS of the same run is `runs/r11_routed.png`.
 
 ## Status
 
-Revision A0 is **not signed off**. The RTL is frozen at commit 1fc6415 (see RTL freeze below). Run r10 took it from an empty build folder through placement, clock tree and global routing: port registers within 35 ps of the register mean, no overflow, setup +4.8 ps and hold repaired with a 5 ps margin. Detailed routing of r10 did not converge within the working day (51,202, 8,615 and 6,533 violations after its first three iterations of 60 to 90 minutes each, at 44 to 48 GB) and was stopped, so there is no GDS, no full sign-off run and no routed figure yet. Revision B0 has its RTL patch, synthesis and sign-off configuration (`eco/b0_rtl.patch`, `make b0-rtl b0-synth`, `signoff/mesh_bridge_b0.toml`); its layout scripts wait for the routed A0 database. Every open item is in `signoff/pending`.
+Revision A0 is **not signed off**. The RTL is frozen at commit 1fc6415 (see RTL freeze below). Run r11 took it from an empty build folder through placement, clock tree, global routing (no overflow), detailed routing, fill, GDS and extraction, on the outline recorded at freeze. Its detailed routing was stopped after the router's first iteration (2 h 24 min at eight threads) with 45,975 rule violations in it, so the layout is fully routed but not clean, and every layout and timing figure below comes from that unclean route. The full sign-off run on this layout (`signoff run signoff/mesh_bridge.toml`) was started and stopped before its end, with no verdict: of the checks that reported, lock, size, design, equivalence, placement, bench and crossings passed, and structure (constant outputs and unread inputs not yet listed with reasons) and LVS (3,088 shorts of the unclean route, VDD to VSS among them) failed; `runs/r11_routed_pass.rst` lists what had not reported. Revision B0 has its RTL patch, synthesis and sign-off configuration (`eco/b0_rtl.patch`, `make b0-rtl b0-synth`, `signoff/mesh_bridge_b0.toml`); its routing ECO has not run. Every open item is in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -18,18 +18,18 @@ Revision A0 is **not signed off**. The RTL is frozen at commit 1fc6415 (see RTL 
 | Bench runs | all pass | 12 of 12 on the A0 RTL; 12 of 12 on the B0 RTL with `MESH_BRIDGE_B0` (`signoff/mesh_bridge_b0.toml`) | `signoff run --only lock,design,bench` and the B0 configuration's `--only design,bench` | 33c5a65 |
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 100% (20 of 20); survivor 19 compares replay entry 7, which no granted read can use at depth 8 | `signoff run --only coverage,mutants` | 77fe227 |
 | Line and branch coverage | 90% each | 99.6% and 99.3% (1,511 of 1,517 lines, 677 of 682 branches) | `signoff run --only coverage,mutants` | 77fe227 |
-| Cells | about 50,000 (estimate) | 102,727 mapped at REPLAY_DEPTH 8, 24,088 um2 with macros | r10 | 3774933 |
-| Setup WNS at SS | -47 ps at placement, 0 at sign-off | -420.9 ps placed (DAT receive enable), +10.2 ps after the tree, +4.8 ps at global route | r10 | 3774933 |
-| Hold at SS and FF | 0 | 5 ps margin met on estimates before global route (2,188 and 191 buffers) | r10 | 3774933 |
-| Utilization | 46% | 48% of a 484.3 x 121.0 um core at global route (28,624 um2 with macros) | r10 | 3774933 |
-| Spare cells | 2% of cell area, every cell within 25 um | 2.04% in 206 groups; distance not yet measured on this layout | r10 | 3774933 |
+| Cells | about 50,000 (estimate) | 102,727 mapped at REPLAY_DEPTH 8; 1.5 times the plan at most (`signoff` size: pass) | r11 | 3d54517 |
+| Setup WNS at SS | -47 ps at placement, 0 at sign-off | -294.8 ps placed, +6.9 ps after the tree, -8.9 ps at global route, -55.2 ps on the extracted unclean route (`u_hazard_tracker.retire_location_next`) | r11 | 3d54517 |
+| Hold at SS and FF | 0 | 5 ps margin met on estimates before global route (842 and 296 buffers); -4.1 ps at SS and -6.8 ps at FF on the extracted unclean route | r11 | 3d54517 |
+| Utilization | 46% | 46.1% of the 496.8 x 125.28 um core on the final database (`make utilization`) | r11 | 3d54517 |
+| Spare cells | 2% of cell area, every cell within 25 um | 306 um2, 1.78% of the other cells (miss, `spares_area`); every cell within 19.7 um of each spare kind (`make spares`) | r11 | 3d54517 |
 | Credit-to-issue slack for B0 | at least 60 ps at SS | +224.5 ps at placement | r09 | 1f0c0bc |
-| Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,364 or 1,365 flops, 1 of 53 | r10 | 3774933 |
-| SLVT share | at most 25% of cells | 3.5% of placed cells (`scripts/slvt_share.tcl`) | r07 | 2c1bbfe |
-| Port-register skew | within 47 ps of the mean | 34.4 ps at SS, 26.2 ps at FF after the tree (`make clock-report`) | r10 | 3774933 |
-| Clock slew at TT | at most 60 ps | 46.6 ps worst after the tree | r10 | 3774933 |
-| Routing | no overflow, M1 to M7 | no overflow at global route, 21% of resources | r10 | 3774933 |
-| Static IR drop | at most 3% per rail | not yet run | | |
+| Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,364 or 1,365 flops, 1 of 53; every chain shifts a pattern through the final netlist (`make scan-shift`) | r11 | 3d54517 |
+| SLVT share | at most 25% of cells | 3.1% of the final cells (`make slvt-share`) | r11 | 3d54517 |
+| Port-register skew | within 47 ps of the mean | 38.5 ps at SS, 29.2 ps at FF on the final database (`make clock-report CLOCK_STAGE=6_final`) | r11 | 3d54517 |
+| Clock slew at TT | at most 60 ps | 52.4 ps worst on the final database | r11 | 3d54517 |
+| Routing | no overflow, M1 to M7 | no overflow at global route (22% of resources); detailed routing stopped after iteration 0 with 45,975 violations (miss, `routed_layout`) | r11 | 3d54517 |
+| Static IR drop | at most 3% per rail | not yet measured: the sign-off run of r11 was stopped before its IR check reported | r11 | 3d54517 |
 
 The design is one flat level, so no flat-timing script across a hierarchy is needed.
 
@@ -46,7 +46,7 @@ The outline follows from the cell area of run r10 at global route, where no cell
 | Core area at 46% utilization | 62,226 um2 |
 | 4:1 core | 498.8 x 124.7 um |
 
-The r10 layout still has the older core of 484.3 x 121.0 um (48%). The next layout takes the outline above, which then joins the limits as a goal on `die_area_um2`.
+Run r11 lays out this outline: the floorplan takes the core area of 62,226 um2 (`core_area_target` in `flow/config.tcl`) at the 2.16 um height step, a core of 496.8 x 125.28 um and a die of 501.12 x 129.6 um, where the final database measures 46.1%. The outline is still to join the limits as a goal on `die_area_um2`.
 
 ## Tools
 
