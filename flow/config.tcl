@@ -77,8 +77,9 @@ set tap_distance 25
 # PLACEMENT
 set place_density 0.60
 # One site of padding each side of every cell in global and detailed placement (place, cts and
-# route stages). Run r10's detailed router found most of its violations on M2 between the pins of
-# abutting cells (end-of-line keep-out, shorts and spacing, 35,000 of 51,202 after iteration 0).
+# route stages). Run r10's detailed router found 31,553 of its 51,202 violations after iteration 0
+# on M2 (end-of-line keep-out, rechecks, shorts and spacing). In run r11 the padding took the M2
+# end-of-line keep-out count only from 16,449 to 15,501 and made iteration 0 2.4 times as slow.
 set cell_pad_sites 1
 
 # CLOCK TREE

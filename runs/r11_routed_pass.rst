@@ -4,7 +4,7 @@ r11: first routed pass, GDS and full sign-off run
 Commit 3d54517 (RTL of 1fc6415, the frozen RTL) was built from an empty build folder with ``make cts THREADS=8`` and ``DROUTE_SNAPSHOT_DIR=... make route THREADS=8``. Against r10 the flow changed in three ways, each from a finding of r10:
 
 - The core is 496.8 x 125.28 um (die 501.12 x 129.6 um), from the area measured at RTL freeze (62,226 um2, README, RTL freeze), instead of 484.3 x 121.0 um from the synthesized area.
-- Every cell has one site of padding on each side in global and detailed placement (``cell_pad_sites`` in ``flow/config.tcl``). Run r10's detailed router found 35,000 of its 51,202 violations after iteration 0 on M2, between the pins of abutting cells (end-of-line keep-out, rechecks, shorts and end-of-line spacing).
+- Every cell has one site of padding on each side in global and detailed placement (``cell_pad_sites`` in ``flow/config.tcl``). Run r10's detailed router found 31,553 of its 51,202 violations after iteration 0 on M2 (end-of-line keep-out, rechecks, shorts and end-of-line spacing), which pointed to crowding between the pins of abutting cells.
 - Global routing repairs setup on the parasitics of a first global route and then routes the whole design again. The incremental router (``global_route -start_incremental`` and ``-end_incremental`` around ``repair_timing``) stopped the first attempt of this run with ``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (526, 153) usage=65528 limit=3400``, a count gone below zero.
 
 A global route that held back half of every layer (the flow's default, against a quarter in r10) was also tried on this placement. It left overflow that 17 extra iterations, 20 minutes, had not removed, and was stopped; the quarter stays.
@@ -49,7 +49,7 @@ The worst setup paths at global route end on the AXI W head register (``u_axi_po
 Detailed route
 --------------
 
-Pin access and track assignment took a few minutes and iteration 0 of the detailed router 2 hours 24 minutes at eight threads (18.5 CPU-hours), against 1 hour in r10, at up to 47.4 GB of the 48 GB (a 16 GB swap file under ``/var/cache`` was on and unused). It ended with 45,975 violations, against 51,202 after iteration 0 of r10:
+Pin access and track assignment took about six minutes, and iteration 0 of the detailed router 2 hours 24 minutes at eight threads (18.5 CPU-hours), against 1 hour in r10, at up to 47.4 GB of the 48 GB (a 16 GB swap file under ``/var/cache`` was on and unused). It ended with 45,975 violations, against 51,202 after iteration 0 of r10:
 
 .. code-block:: text
 
