@@ -64,7 +64,7 @@ Pin access and track assignment took about six minutes, and iteration 0 of the d
 
 The padding took the M2 end-of-line keep-out count only from 16,449 to 15,501, and the M2 shorts from 4,795 to 4,232, so the crowding between abutting cells was not the main cause: the keep-out violations sit between the wires that reach two pins of one cell, which padding does not separate, and the padded placement made the iteration more than twice as slow. The next layout run should go back to no padding and look at the pin access of the cells with the most markers.
 
-With iteration 1 expected to take another 1.5 hours, the router was stopped at its start, and ``build/mesh_bridge/5_route.odb`` is the router's database after iteration 0 (``drt_iter0.odb`` from ``DROUTE_SNAPSHOT_DIR``). ``DROUTE_END_ITER=0 make route THREADS=8`` gives the same database from the committed files. The layout is fully routed with these 45,975 violations in it; it is not a clean route.
+With iteration 1 expected to take another 1.5 hours, the router was stopped at its start, and ``build/mesh_bridge/5_route.odb`` is the router's database after iteration 0 (``drt_iter0.odb`` from ``DROUTE_SNAPSHOT_DIR``). ``DROUTE_END_ITER=0 make route THREADS=8`` stops the router at the same point and should give the same database from the committed files; that run has not been made. The layout is fully routed with these 45,975 violations in it; it is not a clean route.
 
 Fill, GDS and extraction
 ------------------------

@@ -58,7 +58,7 @@ The project needs the installed tools of the `chip` machine: Yosys (with `read_s
 |---|---|
 | `make ci` | The test command: reference-model tests, four-state reset check, `signoff --only lock,design,bench,coverage,mutants` (coverage from RTL freeze on), synthesis through placement with the placed-database and floorplan checks, and `signoff --early` on the placed database. `.ci/run` installs what it needs and calls it. |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | One flow stage each; a stage is redone when the content of its inputs changes. Databases go to `build/mesh_bridge/`. |
-| `DROUTE_END_ITER=N make route`, `make droute` | Detailed routing ends after its iteration N and keeps that result; `DROUTE_SNAPSHOT_DIR=DIR` writes the router's database after each iteration; `make droute` reruns detailed routing alone from the saved global route. Run r11's database is `DROUTE_END_ITER=0` at `THREADS=8`. |
+| `DROUTE_END_ITER=N make route`, `make droute` | Detailed routing ends after its iteration N and keeps that result; `DROUTE_SNAPSHOT_DIR=DIR` writes the router's database after each iteration; `make droute` reruns detailed routing alone from the saved global route. Run r11's database is the snapshot after iteration 0 at `THREADS=8`, where `DROUTE_END_ITER=0` stops the router (not yet rerun that way). |
 | `make model` | The two Murphi models (outside CI, about twelve minutes with two threads for the full runs). |
 | `make xcheck` | The four-state reset simulation in Icarus. |
 | `signoff run signoff/mesh_bridge.toml` | The full sign-off, once a routed database and GDS exist. |
