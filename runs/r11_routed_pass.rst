@@ -110,7 +110,7 @@ Each ran with ``make -o build/mesh_bridge/6_final.odb THREADS=3 <target>``, besi
 Full sign-off run
 -----------------
 
-``signoff run signoff/mesh_bridge.toml -j 11 --record --out build/signoff/full`` was started on the final database, GDS and SPEF of this run at 04:24 and had not finished at 05:07, when it was stopped so that this record could be written, so it has no verdict and wrote no ``runs/signoff.csv`` row. Its KLayout DRC had finished 28 of 133 windows. What it had printed by then is below; the checks coverage, mutants, gatesim, rtl, macros, grid, routing, power, ir, drc, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record had not reported.
+``signoff run signoff/mesh_bridge.toml -j 11 --record --out build/signoff/full`` was started on the final database, GDS and SPEF of this run at 04:24 and had not finished at 05:35, when it was stopped so that this record could be written, so it has no verdict and wrote no ``runs/signoff.csv`` row. What it had printed by then is below; the checks macros, routing, power, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record had not reported.
 
 .. code-block:: text
 
@@ -138,3 +138,29 @@ Full sign-off run
            fail shorts: 3088 shorts: VDD to VSS to _001098_ to _001153_, axi_araddr[41] to clknet_leaf_69_clock_spine_3_2_regs to scan_enable_leaf_136_net, axi_rdata[119] to net10188 to u_response_merger.gen_column[1].u_sram.read_data[55], axi_rdata[264] to axi_wdata[266], axi_rdata[274] to axi_rdata[290] and 3083 more
            note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeregfile_128x64
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  coverage     3 of 3 items passed, 2793 s
+   PASS  gatesim      24 of 24 items passed, 3001 s
+   PASS  rtl          6 of 6 items passed, 3008 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  grid         7 of 7 items passed, 3064 s
+   PASS  mutants      2 of 2 items passed, 3526 s
+           note: all: set aside by rule, without proof, and redrawn: 12. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 19 (all): rtl/replay_queue.sv:255: u_hazard_tracker.u_replay_queue.check_line_of[79] stuck at 1 in 'check_line_of[c] == insert_line[1]', in the logic of u_hazard_tracker.u_replay_queue.line_match (Yosys's $eq, pin A, bit 33 of 46)
+   FAIL  drc          3 of 17 items passed, 3550 s
+           fail rule/M2.S.6: 4 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (119.66, 38.48) in mesh_bridge, (279.28, 74.39) in mesh_bridge, (379.07, 100.92) in mesh_bridge and 1 more; stock blocks have none
+           fail rule/M3.S.6: 6 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (266.72, 103.81) in mesh_bridge, (318.88, 38.75) in mesh_bridge, (331.26, 89.23) in mesh_bridge and 3 more; stock blocks have none
+           fail rule/M4.AUX.3: 111 of 'M4 may not bend' at (283.21, 85.32) in mesh_bridge, (283.31, 85.32) in mesh_bridge, (283.21, 85.85) in mesh_bridge and 108 more; stock blocks have none
+           fail rule/M4.S.1: 98 of 'Min. vertical spacing between M4 : 24nm' at (283.45, 88.84) in mesh_bridge, (283.45, 88.85) in mesh_bridge, (283.45, 87.74) in mesh_bridge and 95 more; stock blocks have none
+           fail rule/M4.S.2: 173 of 'Min. horizontal spacing between M4 : 40nm' at (244.40, 75.76) in mesh_bridge, (244.41, 75.76) in mesh_bridge, (243.53, 75.95) in mesh_bridge and 170 more; stock blocks have none
+           fail rule/M5.AUX.3: 4 of 'M5 may not bend' at (267.31, 78.39) in mesh_bridge, (267.31, 78.48) in mesh_bridge, (65.34, 51.79) in mesh_bridge and 1 more; stock blocks have none
+           fail rule/M5.S.2: 8 of 'Min. vertical spacing between M5 : 40nm' at (143.68, 23.88) in mesh_bridge, (143.68, 23.84) in mesh_bridge, (279.32, 79.67) in mesh_bridge and 5 more; stock blocks have none
+           fail rule/M6.AUX.3: 8 of 'M6 may not bend' at (275.24, 78.42) in mesh_bridge, (275.36, 78.42) in mesh_bridge, (279.25, 78.42) in mesh_bridge and 5 more; stock blocks have none
+           fail rule/M6.S.2: 2 of 'Min. horizontal spacing between M6 : 40nm' at (282.13, 87.76) in mesh_bridge, (282.13, 87.76) in mesh_bridge; stock blocks have none
+           fail rule/V3.S.1: 3 of 'Min. spacing between V3 instances on parallel M4 tracks, if they are not aligned with each other : 27nm' at (115.83, 36.70) in mesh_bridge, (348.07, 91.79) in mesh_bridge, (348.05, 91.79) in mesh_bridge; stock blocks have none
+           fail rule/V3.S.2: 6 of 'Min. corner-to-corner spacing between two V3 instances—both with a 5 nm M4 end-cap : 23nm' at (115.82, 36.70) in mesh_bridge, (115.84, 36.70) in mesh_bridge, (348.05, 91.78) in mesh_bridge and 3 more; stock blocks have none
+           fail rule/V3.W.1: 4 of 'Min. width of V3 : 18nm' at (375.23, 99.62) in mesh_bridge, (375.23, 99.62) in mesh_bridge, (342.83, 15.94) in mesh_bridge and 1 more; stock blocks have none
+           and 2 more in report.json
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeregfile_128x64
+           note: the deck ran on 133 of the die's 663 windows; --seed draws others
+           note: 52610 markers lie in 16 rules that stock blocks break too, and are not judged

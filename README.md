@@ -8,7 +8,7 @@ The placed design of run r11 (496.8 x 125.28 um core, the outline of the RTL fre
 
 ## Status
 
-Revision A0 is **not signed off**. The RTL is frozen at commit 1fc6415 (see RTL freeze below). Run r11 took it from an empty build folder through placement, clock tree, global routing (no overflow), detailed routing, fill, GDS and extraction, on the outline recorded at freeze. Its detailed routing was stopped after the router's first iteration (2 h 24 min at eight threads) with 45,975 rule violations in it, so the layout is fully routed but not clean, and every layout and timing figure below comes from that unclean route. The full sign-off run on this layout (`signoff run signoff/mesh_bridge.toml`) was started and stopped before its end, with no verdict: of the checks that reported, lock, size, design, equivalence, placement, bench and crossings passed, and structure (constant outputs and unread inputs not yet listed with reasons) and LVS (3,088 shorts of the unclean route, VDD to VSS among them) failed; `runs/r11_routed_pass.rst` lists what had not reported. Revision B0 has its RTL patch, synthesis and sign-off configuration (`eco/b0_rtl.patch`, `make b0-rtl b0-synth`, `signoff/mesh_bridge_b0.toml`); its routing ECO has not run. Every open item is in `signoff/pending`.
+Revision A0 is **not signed off**. The RTL is frozen at commit 1fc6415 (see RTL freeze below). Run r11 took it from an empty build folder through placement, clock tree, global routing (no overflow), detailed routing, fill, GDS and extraction, on the outline recorded at freeze. Its detailed routing was stopped after the router's first iteration (2 h 24 min at eight threads) with 45,975 rule violations in it, so the layout is fully routed but not clean, and every layout and timing figure below comes from that unclean route. The full sign-off run on this layout (`signoff run signoff/mesh_bridge.toml`) was started and stopped before its end, with no verdict: of the checks that reported, lock, size, design, bench, coverage, mutants, gate-level simulation, equivalence, RTL match, placement, grid and crossings passed, and structure (constant outputs and unread inputs not yet listed with reasons), LVS (3,088 shorts of the unclean route, VDD to VSS among them) and DRC (spacing, bend and via rules on M2 to M6 in 133 of 663 windows) failed; timing, power and IR had not reported; `runs/r11_routed_pass.rst` lists what had not reported. Revision B0 has its RTL patch, synthesis and sign-off configuration (`eco/b0_rtl.patch`, `make b0-rtl b0-synth`, `signoff/mesh_bridge_b0.toml`); its routing ECO has not run. Every open item is in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
