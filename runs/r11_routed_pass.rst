@@ -110,7 +110,7 @@ Each ran with ``make -o build/mesh_bridge/6_final.odb THREADS=3 <target>``, besi
 Full sign-off run
 -----------------
 
-``signoff run signoff/mesh_bridge.toml -j 11 --record --out build/signoff/full`` was started on the final database, GDS and SPEF of this run at 04:24 and had not finished at 05:35, when it was stopped so that this record could be written, so it has no verdict and wrote no ``runs/signoff.csv`` row. What it had printed by then is below; the checks macros, routing, power, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record had not reported.
+``signoff run signoff/mesh_bridge.toml -j 11 --record --out build/signoff/full`` was started on the final database, GDS and SPEF of this run at 04:24 and had not finished at 05:46, when it was stopped so that this record could be written, so it has no verdict and wrote no ``runs/signoff.csv`` row. What it had printed by then is below; the checks macros, routing, power, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record had not reported.
 
 .. code-block:: text
 
