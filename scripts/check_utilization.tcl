@@ -73,8 +73,8 @@ puts [format "  %d fill and decap cells (%.1f um2) left out" [dict get $counts f
 
 # UTILIZATION
 # The final figure sets the outline at RTL freeze, so a miss of more than two points fails and
-# means a new outline. check_floorplan.tcl allows three points at placement, where the tree and
-# hold repair are still to come.
+# means a new outline. check_floorplan.tcl also reads placed databases and reaches further below,
+# by what the tree and hold repair add after placement.
 set target [expr {100 * $core_utilization}]
 set band 2.0
 verdict utilization [expr {abs($utilization - $target) <= $band}] \
