@@ -70,6 +70,9 @@ set core_utilization 0.46
 # repair buffers, 17,624 um2) and the macros (11,000 um2) over 46% (README, RTL freeze). Empty
 # falls back to the estimate from the synthesized area.
 set core_area_target 62226
+# Utilization that the clock tree, hold repair and the repair at global route add after placement:
+# run r11, 42.8% on the placed database and 46.1% on the final one.
+set placed_utilization_growth 0.033
 set core_aspect_ratio 4
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
