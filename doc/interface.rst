@@ -129,7 +129,7 @@ The bridge splits each burst into line requests. Consecutive beats whose address
 - Read line. The bridge fetches the whole line and returns one R beat for each beat of the burst in that line. Each R beat carries the whole line on ``axi_rdata``, and the agent takes the lanes that it asked for.
 - Write line. The line's byte mask is the OR of the strobes of its beats. Where two beats of one line (a FIXED or narrow burst) write the same byte, the later beat wins. Only bytes whose strobe is set are written. A line whose mask is all ones is a full-line write, and any other line, an empty mask included, is a partial write.
 
-AW and W are independent: W beats may arrive before their AW. R beats leave in the order in which the AR requests were accepted, and B responses in the order in which the AW requests were accepted, whatever their IDs. This is stricter than AXI4 requires. A B response is sent once every line of its burst is done, as defined under the mesh flows below. ``axi_bresp`` and ``axi_rresp`` are always OKAY.
+AW and W are independent: W beats may arrive before their AW. R beats leave in the order in which the AR requests were accepted, and B responses in the order in which the AW requests were accepted, whatever their IDs. This is stricter than AXI4 requires. A B response is sent once every line of its burst is done, as defined under the mesh flows below. ``axi_bresp`` and ``axi_rresp`` are always OKAY. A burst's length is taken from ``axi_awlen``, so ``axi_wlast`` is not read.
 
 The ready signals come from two-entry skid buffers. While CONTROL.DRAIN is set, ``axi_awready`` and ``axi_arready`` are low. W beats of bursts already accepted are still taken, and every accepted burst completes.
 
