@@ -29,8 +29,22 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
+# Two percent of the final cell area. The tree, hold repair and the repair at global route add 14%
+# to the placed cells (run r11: 15,093 um2 placed, 17,208 um2 final), and a budget taken from the
+# placed area came to 1.78% at the end. The final cell area is the one the outline is sized for: the
+# core at the target utilization, less the macros.
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set core_box [$block getCoreArea]
+set core_area [expr {double([$core_box dx]) * [$core_box dy] / $dbu / $dbu}]
+set final_cell_area [expr {max($cell_area, $core_area * $core_utilization - $macro_area)}]
 set spare_share 0.02
-set spare_budget [expr {$spare_share * $cell_area}]
+set spare_budget [expr {$spare_share * $final_cell_area}]
 
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
@@ -182,6 +196,6 @@ foreach object $untouchable {
 }
 
 set spare_area [expr {$group * $group_area}]
-puts [format "Spares: %d groups (%d on a %.1f um grid, %d dense), %.0f um2, %.2f%% of %.0f um2 of cells" \
+puts [format "Spares: %d groups (%d on a %.1f um grid, %d dense), %.0f um2, %.2f%% of %.0f um2 of placed cells, %.2f%% of %.0f um2 expected at the end" \
     $group [llength $base_points] $base_pitch [llength $dense_points] $spare_area \
-    [expr {100 * $spare_area / $cell_area}] $cell_area]
+    [expr {100 * $spare_area / $cell_area}] $cell_area [expr {100 * $spare_area / $final_cell_area}] $final_cell_area]
