@@ -17,7 +17,7 @@ SETUP := flow/config.tcl flow/setup.tcl constraints/func.sdc
 
 -include model/model.mk
 
-.PHONY: synth floorplan pdn place cts route ci-flow clean FORCE
+.PHONY: synth floorplan pdn place cts grt route ci-flow clean FORCE
 
 # STAGE STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage is
@@ -90,19 +90,26 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts_repair.sha256
 cts: $(RESULTS)/4_cts.odb
 
 # ROUTING
-$(STAMPS)/route.sha256: $(RESULTS)/4_cts.odb flow/route.tcl $(SETUP) FORCE
+# Global routing with the repairs around it (flow/grt.tcl, 5_1_grt.odb), then detailed routing from
+# its guides (flow/route.tcl, 5_route.odb). Both run as the stage route of flow/config.tcl.
+$(STAMPS)/grt.sha256: $(RESULTS)/4_cts.odb flow/grt.tcl $(SETUP) FORCE
 	$(call stamp)
 
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha256
+	@mkdir -p $(LOGS)
+	STAGE=route STAGE_INPUT=$(RESULTS)/4_cts.odb STAGE_OUTPUT=$@ $(OPENROAD) -log $(LOGS)/grt.log flow/grt.tcl
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(STAMPS)/route.sha256: $(RESULTS)/5_1_grt.odb flow/route.tcl $(SETUP) FORCE
+	$(call stamp,DROUTE_END_ITER=$(DROUTE_END_ITER))
+
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha256
-	$(call openroad_stage,route,$(RESULTS)/4_cts.odb)
+	$(call openroad_stage,route,$(RESULTS)/5_1_grt.odb)
 
 route: $(RESULTS)/5_route.odb
 
-# Detailed routing again from the saved global route, when only detailed routing changed.
-.PHONY: droute final clock-report
-droute:
-	STAGE=route STAGE_INPUT=$(RESULTS)/5_1_grt.odb STAGE_OUTPUT=$(RESULTS)/5_route.odb \
-		$(OPENROAD) -log $(LOGS)/droute.log flow/route.tcl
+.PHONY: final clock-report
 
 # FILL, FINAL DATABASE AND GDS
 $(STAMPS)/final.sha256: $(RESULTS)/5_route.odb flow/final.tcl flow/route_image.py $(SETUP) FORCE

@@ -5,54 +5,9 @@ set report_dir [file join $output_dir reports]
 file mkdir $report_dir
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
-# A run restarted from 5_1_grt.odb keeps its guides and goes straight to detailed routing.
+# Detailed routing reads the guides of 5_1_grt.odb (flow/grt.tcl).
 if {![grt::have_routes]} {
-
-    # REPAIR BEFORE GLOBAL ROUTE
-    # scan_en is left free, as in placement, so that repair drives its tree and holds the shift paths.
-    # Hold is repaired here on placement estimates: at global route each inserted buffer reroutes
-    # its nets again, which took over half an hour without finishing on this design.
-    unset_case_analysis [get_ports scan_en]
-    estimate_parasitics -placement
-    repair_design
-    repair_timing -hold -hold_margin 5
-    detailed_placement
-    check_placement -verbose
-
-    # GLOBAL ROUTE
-    # A quarter of each layer's tracks is held back. Half, the flow's default, left overflow on this
-    # design that 17 extra iterations (20 minutes) had not removed (run r11).
-    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-    global_route \
-        -congestion_iterations 50 \
-        -congestion_report_file $report_dir/5_1_congestion.rpt \
-        -verbose
-
-    # REPAIR AT GLOBAL ROUTE
-    # Setup only, since hold was repaired before global routing. The repair works on the parasitics of
-    # the first global route, and the whole design is routed again after it: the incremental router
-    # stopped run r11 with GRT-0229 (an edge usage of 65528, a count gone below zero) during the repair.
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 5 -repair_tns 100
-    detailed_placement
-    check_placement -verbose
-    global_route \
-        -congestion_iterations 50 \
-        -congestion_report_file $report_dir/5_1_congestion_timing.rpt \
-        -verbose
-
-    write_db $output_dir/5_1_grt.odb
-
-    # GLOBAL ROUTE REPORTS
-    estimate_parasitics -global_routing
-    set report_file $report_dir/5_1_grt.rpt
-    tee -file $report_file -quiet {report_design_area}
-    tee -file $report_file -append -quiet {report_worst_slack -max}
-    tee -file $report_file -append -quiet {report_tns -max}
-    tee -file $report_file -append -quiet {report_checks -path_delay max -scenes slow -format end -group_path_count 10}
-    tee -file $report_file -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 10}
-    tee -file $report_file -append -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 10}
-    tee -file $report_file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
+    error "$::env(STAGE_INPUT) holds no global route"
 }
 
 # DETAILED ROUTE
