@@ -210,8 +210,9 @@ xcheck:
 	grep -q "reset_xcheck: 1 passed, 0 failed" build/xcheck/run.log
 
 # CONTINUOUS INTEGRATION
-ci: reference xcheck function
-	$(MAKE) ci-flow THREADS=8
+# The function checks (six jobs) and the flow to placement (eight threads) run side by side.
+ci: reference xcheck
+	$(MAKE) -j 2 --output-sync=target function ci-flow THREADS=8
 
 clean:
 	rm -rf $(RESULTS)
