@@ -165,6 +165,20 @@ $(VIEW_COPIES): $(VIEWS)/$(DESIGN).%: $(VIEWS_STEM).% $(VIEWS_STAMP)
 views: $(VIEW_FILES)
 	tclsh scripts/check_views.tcl $(VIEWS) $(DESIGN)
 
+# A broken copy of the views (a pin, an obstruction layer, a sourced file and the fast Liberty view)
+# must fail check_views on every rule listed in tests/cases/views/expected_failures.txt.
+VIEWS_CASE := $(VIEWS_HOME)/cases/views
+.PHONY: views-case
+views-case: $(VIEW_FILES)
+	rm -rf $(VIEWS_CASE) && mkdir -p $(VIEWS_CASE)
+	cp $(addprefix $(VIEWS)/$(DESIGN),.lef .pins .sdc _shift.sdc _slow.lib _fast.lib) $(VIEWS_CASE)/
+	python3 tests/cases/views/break_views.py $(VIEWS_CASE) $(DESIGN)
+	! tclsh scripts/check_views.tcl $(VIEWS_CASE) $(DESIGN) > $(VIEWS_CASE)/check.log
+	@while read -r rule; do \
+		grep -q "^FAIL $$rule:" $(VIEWS_CASE)/check.log || { echo "views case: FAIL, no FAIL line for $$rule"; exit 1; }; \
+	done < tests/cases/views/expected_failures.txt
+	@echo "views case: PASS, check_views failed on all $$(grep -c . tests/cases/views/expected_failures.txt) expected rules"
+
 # CLOCK REPORT
 # Port register skew, insertion delay, SRAM clock offset, hold buffers and clock slew of one stage's database.
 CLOCK_STAGE ?= 4_cts
@@ -291,6 +305,8 @@ signoff:
 	$(call signoff_row,spares-case,$(CHECK_MAKE) spares-case)
 	$(call signoff_row,floorplan-case,$(CHECK_MAKE) floorplan-case)
 	$(call signoff_row,scan-shift-case,$(CHECK_MAKE) scan-shift-case)
+	$(call signoff_row,views,$(CHECK_MAKE) views)
+	$(call signoff_row,views-case,$(CHECK_MAKE) views-case)
 	@echo
 	@grep -h "^SIGNOFF " $(LOGS)/signoff.log | tail -1 || echo "signoff gave no verdict"
 	@awk -F'|' '{ printf "%-18s %s\n", $$1, $$2 == 0 ? "pass" : "FAIL (exit " $$2 ")" }' $(SUMMARY)

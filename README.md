@@ -64,6 +64,7 @@ The project needs the installed tools of the `chip` machine: Yosys (with `read_s
 | `signoff run signoff/mesh_bridge.toml` | The full sign-off, once a routed database and GDS exist. |
 | `make signoff` | Builds to GDS, then runs the full sign-off and every own check (four-state reset, scan shift through every chain, clock report, SLVT share, utilization, spare distance, floorplan rules) with the bad-input case of each, and prints a table; only `SIGNOFF PASS` counts as a pass. |
 | `make views` | Writes the hand-off views of the final database to `build/mesh_bridge/views/` (LEF, pin order, SDC of both modes, Liberty at SS and FF, netlist, SPEF and GDS) and checks their pins, supply straps, obstructions and the clock-to-output arc at both corners. |
+| `make views-case` | Breaks a copy of the views (one pin, the M3 obstruction, a sourced file in the SDC, the slow Liberty view copied over the fast one) and expects `scripts/check_views.tcl` to fail on the six rules of `tests/cases/views/expected_failures.txt`. |
 | `make clock-report CLOCK_STAGE=6_final` | Port-register arrival against the mean, insertion delay, SRAM clock lead and hold buffers at SS and FF, clock slew at TT. |
 | `make b0-rtl` | Copies `rtl/` to `build/b0/rtl/`, applies `eco/b0_rtl.patch` with no fuzz and writes `build/b0/design.json` for the copy. |
 | `make b0-synth` | Synthesizes the B0 RTL to `build/b0/1_synth.v`, the netlist that the B0 layout is proved against. |
