@@ -42,6 +42,30 @@ opt -purge
 splitnets
 yosys rename -wire -move-to-cell -suffix _reg t:\$_*DFF*
 
+# One that drives a bit of an output bus would keep the bit's name (axi_rid[3]), which is also the name of
+# the port's net. A SPEF reader then takes the net's nodes (axi_rid[3]:10) for pins of the flop and drops
+# them, so such a flop gets _reg before its index (axi_rid_reg[3]).
+set names_file [file join [file dirname $netlist] synth_names.txt]
+tee -q -o $names_file select -list o:*
+set fd [open $names_file]
+set output_ports [lmap line [split [string trim [read $fd]] \n] {lindex [split $line /] end}]
+close $fd
+tee -q -o $names_file select -list t:\$_*DFF*
+set fd [open $names_file]
+set flops [lmap line [split [string trim [read $fd]] \n] {join [lrange [split $line /] 1 end] /}]
+close $fd
+file delete $names_file
+set renamed 0
+yosys cd $design_name
+foreach flop $flops {
+    if {[regexp {^(.+)\[(\d+)\]$} $flop -> base index] && $base in $output_ports} {
+        yosys rename $flop "${base}_reg\[$index\]"
+        incr renamed
+    }
+}
+yosys cd ..
+puts "Register names: $renamed flops on output bus bits renamed"
+
 # FLIP-FLOPS
 set flop_lib [lsearch -inline $slow_libs *_SEQ_[lindex $vt_flavours 0]VT_*]
 dfflibmap -liberty $flop_lib {*}$dont_use
