@@ -30,7 +30,11 @@ global_route \
 # Setup only, since hold was repaired before global routing. The repair works on the parasitics of
 # the first global route, and the whole design is routed again after it: the incremental router
 # stopped run r11 with GRT-0229 (an edge usage of 65528, a count gone below zero) during the repair.
+# Slew and capacitance are repaired here too, on the global route's wires. Placement estimates had left
+# a decode net of 72 loads across the tracker whose far pins saw 417 to 453 ps at global route (run r12)
+# and 534 ps at sign-off, against 320 ps, with 214 pins over in the sign-off run of r11.
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 detailed_placement
 check_placement -verbose
