@@ -16,6 +16,13 @@ foreach inst $eco_buffers {
     $inst setDoNotTouch 1
 }
 
+# PORT BUFFERS
+# Every input that switches meets one buffer, which then drives all its loads. In run r11, 79 inputs
+# still drove logic at sign-off: the resets, and inputs whose hold repair had buffered some loads and
+# left the rest on the port. buffer_ports leaves out the clocks and scan_en, which is under case
+# analysis here and gets its own tree.
+buffer_ports -inputs -buffer_cell [lindex $pass_buffer 0]
+
 # GLOBAL PLACEMENT
 # The scan_en tree is first clustered on the initial placement, ahead of the timing-driven
 # passes, and again on the final one.

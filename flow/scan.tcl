@@ -178,12 +178,20 @@ proc stitch_scan_chains {chain_file} {
             }
             set members [concat $openers $members]
 
+            # scan_in drives one buffer beside the chain's first flop, which drives the chain.
             set scan_in [$block findBTerm "scan_in\[$chain\]"]
-            set previous [$scan_in getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-                $scan_in connect $previous
+            set port_net [$scan_in getNet]
+            if {$port_net eq "NULL"} {
+                set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+                $scan_in connect $port_net
             }
+            set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::pass_buffer 0]] "scan_in_buffer_$chain"]
+            set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+            [$in_buffer findITerm [lindex $::pass_buffer 1]] connect $port_net
+            [$in_buffer findITerm [lindex $::pass_buffer 2]] connect $previous
+            lassign [[lindex $members 0] getLocation] x y
+            $in_buffer setLocation $x $y
+            $in_buffer setPlacementStatus PLACED
             set crossings 0
             set last_gate [dict get $gates [lindex $members 0]]
             foreach inst $members {
@@ -199,28 +207,32 @@ proc stitch_scan_chains {chain_file} {
                 }
             }
 
-            # Synthesis ties scan_out low, through a buffer per bit. The buffer goes, and the
-            # tie cell too once nothing else uses it.
+            # Synthesis ties scan_out low, through a buffer per bit. The buffer stays as the port's
+            # buffer, now fed by the chain, and the tie cell goes once nothing else uses it. In run
+            # r11, where the buffer went, three chains ended on a flop's output at the port.
             set scan_out [$block findBTerm "scan_out\[$chain\]"]
             set old_net [$scan_out getNet]
-            $scan_out connect $previous
+            set port_buffer NULL
             if {$old_net ne "NULL"} {
                 foreach iterm [$old_net getITerms] {
-                    set driver [$iterm getInst]
-                    $iterm disconnect
-                    if {[regexp {^BUF} [[$driver getMaster] getName]]} {
-                        set tie_net [[$driver findITerm A] getNet]
-                        odb::dbInst_destroy $driver
-                        if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-                            set tie [[lindex [$tie_net getITerms] 0] getInst]
-                            if {[string match TIE* [[$tie getMaster] getName]]} {
-                                odb::dbInst_destroy $tie
-                                odb::dbNet_destroy $tie_net
-                            }
-                        }
+                    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                        set port_buffer [$iterm getInst]
                     }
                 }
-                odb::dbNet_destroy $old_net
+            }
+            if {$port_buffer eq "NULL"} {
+                error "scan_out\[$chain\] has no buffer from synthesis"
+            }
+            set input [$port_buffer findITerm A]
+            set tie_net [$input getNet]
+            $input disconnect
+            $input connect $previous
+            if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+                set tie [[lindex [$tie_net getITerms] 0] getInst]
+                if {[string match TIE* [[$tie getMaster] getName]]} {
+                    odb::dbInst_destroy $tie
+                    odb::dbNet_destroy $tie_net
+                }
             }
 
             puts $chain_out "chain $chain $port [llength $members] scan_in\[$chain\] scan_out\[$chain\]"
