@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work began, and eac
      - 18,500 um2 in a core of 405 x 101 um is already 45.2% before scan, clock tree and repair add their cells.
      - minor
      - The core is sized for 20% growth, about 417 x 104 um.
-     - Utilization of the placed database, 46% in a core derived from the measured area (run r04). The check at later stages and the outline fixed at RTL freeze are planned.
+     - Utilization of the placed database, 46% in a core derived from the measured area (run r04). On the outline fixed at RTL freeze: 42.9% placed (``scripts/check_floorplan.tcl``, run r12) and 46.1% on the final database (``make utilization``, run r11).
    * - R11
      - Bands of 30, 170 and 150 um fill 350 um of a 405 um core.
      - minor
@@ -71,12 +71,12 @@ The plan was reviewed against the requirements before design work began, and eac
      - The port budgets inside the block left out port-register skew and flop timing.
      - minor
      - The inner budgets now count both, with OCV (Mesh bridge specification, section Timing budgets).
-     - Placed timing of the port paths at SS, planned.
+     - Port paths at SS in the sign-off run on the extracted, unclean route of run r11 (``timing/func/SS/sta.tsv``): input to register -18.8 ps at worst (``axi_arvalid`` to the AR skid register), 33 of 2,374 input paths short; register to output +254.6 ps at worst, none of 928 short. Placed timing of the port paths was not reported on its own.
    * - R13
      - A spare grid of 35 um pitch reaches 24.7 um, which leaves 0.3 um against the 25 um limit.
      - minor
      - A 30 um pitch, which reaches 21 um.
-     - Spare-distance check of ``scripts/check_floorplan`` on the placed and on the routed database, planned.
+     - Spare-distance check of ``scripts/check_floorplan.tcl``: farthest cell 17.5 um from a spare group on the placed database (run r12, 30 um grid pitch at most, 21.8 um used) and 18.5 um on the routed one (run r11); ``make spares`` gives 17.8 to 19.7 um for each spare kind on the routed database of run r11.
    * - R14
      - Write A to line X finds X busy and is between L1 and its write into the replay queue when the older write retires. A younger same-ID write B to X reaches L0, misses A among the parked entries, finds X free and issues before A replays, so memory ends with A's data.
      - serious
