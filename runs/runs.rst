@@ -127,3 +127,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 45,975 after iteration 0
      - 28,719
      - ``r11_routed_pass.rst``
+   * - r12
+     - global route; detailed route killed for memory at over 80% of iteration 0
+     - 284819f
+     - -0.295 (placed), +0.006 (tree), -0.055 (global route)
+     - -23.96 (placed), -0.76 (global route)
+     - -0.009 (global route, FF)
+     - 0
+     - 26,702 at 80% of iteration 0
+     - 28,830
+     - ``r12_route_oom.rst``
