@@ -110,57 +110,37 @@ Each ran with ``make -o build/mesh_bridge/6_final.odb THREADS=3 <target>``, besi
 Full sign-off run
 -----------------
 
-``signoff run signoff/mesh_bridge.toml -j 11 --record --out build/signoff/full`` was started on the final database, GDS and SPEF of this run at 04:24 and had not finished at 05:46, when it was stopped so that this record could be written, so it has no verdict and wrote no ``runs/signoff.csv`` row. What it had printed by then is below; the checks macros, routing, power, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record had not reported.
+A first ``signoff run signoff/mesh_bridge.toml -j 11 --record --out build/signoff/full``, started at 04:24 on the final database, GDS and SPEF of this run, was stopped unfinished at 05:46. The same command at ``-j 7``, from commit f8301c9 (the [[allow]] entries for the constant outputs and unread inputs had been added in between), ran on the same layout from 07:28 to 12:05 that day, beside run r12, and reached its verdict:
 
 .. code-block:: text
 
-   signoff 1.6d: mesh_bridge (block, asap7); logs in /var/cache/mesh_bridge/build/signoff/full
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  size         2 of 2 items passed, 80 s
-   PASS  design       14 of 14 items passed, 100 s
-   FAIL  structure    4 of 6 items passed, 103 s
-           fail constant_output: 41 constant outputs not listed under [[allow]] what = "constant_output": axi_bresp[0], axi_bresp[1], axi_rresp[0], axi_rresp[1], mesh_dat_tx_be[0] and 36 more
-           fail unread_input: 32 unread inputs not listed under [[allow]] what = "unread_input": axi_wlast, mesh_dat_rx_state[0], mesh_dat_rx_state[1], mesh_rsp_rx_state[0], mesh_rsp_rx_state[1] and 27 more
-   N/A   antenna      the kit has no antenna rules
-   PASS  equiv        6 of 6 items passed, 1337 s
-           note: compared only with scan_en = 0
-           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
-   PASS  placement    4 of 4 items passed, 1354 s
-   PASS  bench        16 of 16 items passed, 1398 s
-   PASS  crossings    6 of 6 items passed, 1435 s
-           note: mode shift only shifts scan chains, and was not searched
-           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
-           note: listed with a reason, and not verified: other/rst_n
-           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-   FAIL  lvs          6 of 7 items passed, 1622 s
-           fail shorts: 3088 shorts: VDD to VSS to _001098_ to _001153_, axi_araddr[41] to clknet_leaf_69_clock_spine_3_2_regs to scan_enable_leaf_136_net, axi_rdata[119] to net10188 to u_response_merger.gen_column[1].u_sram.read_data[55], axi_rdata[264] to axi_wdata[266], axi_rdata[274] to axi_rdata[290] and 3083 more
-           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeregfile_128x64
-           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-   PASS  coverage     3 of 3 items passed, 2793 s
-   PASS  gatesim      24 of 24 items passed, 3001 s
-   PASS  rtl          6 of 6 items passed, 3008 s
-           note: compared only with scan_en = 0
-           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
-   PASS  grid         7 of 7 items passed, 3064 s
-   PASS  mutants      2 of 2 items passed, 3526 s
-           note: all: set aside by rule, without proof, and redrawn: 12. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
-           note: survivor 19 (all): rtl/replay_queue.sv:255: u_hazard_tracker.u_replay_queue.check_line_of[79] stuck at 1 in 'check_line_of[c] == insert_line[1]', in the logic of u_hazard_tracker.u_replay_queue.line_match (Yosys's $eq, pin A, bit 33 of 46)
-   FAIL  drc          3 of 17 items passed, 3550 s
-           fail rule/M2.S.6: 4 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (119.66, 38.48) in mesh_bridge, (279.28, 74.39) in mesh_bridge, (379.07, 100.92) in mesh_bridge and 1 more; stock blocks have none
-           fail rule/M3.S.6: 6 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (266.72, 103.81) in mesh_bridge, (318.88, 38.75) in mesh_bridge, (331.26, 89.23) in mesh_bridge and 3 more; stock blocks have none
-           fail rule/M4.AUX.3: 111 of 'M4 may not bend' at (283.21, 85.32) in mesh_bridge, (283.31, 85.32) in mesh_bridge, (283.21, 85.85) in mesh_bridge and 108 more; stock blocks have none
-           fail rule/M4.S.1: 98 of 'Min. vertical spacing between M4 : 24nm' at (283.45, 88.84) in mesh_bridge, (283.45, 88.85) in mesh_bridge, (283.45, 87.74) in mesh_bridge and 95 more; stock blocks have none
-           fail rule/M4.S.2: 173 of 'Min. horizontal spacing between M4 : 40nm' at (244.40, 75.76) in mesh_bridge, (244.41, 75.76) in mesh_bridge, (243.53, 75.95) in mesh_bridge and 170 more; stock blocks have none
-           fail rule/M5.AUX.3: 4 of 'M5 may not bend' at (267.31, 78.39) in mesh_bridge, (267.31, 78.48) in mesh_bridge, (65.34, 51.79) in mesh_bridge and 1 more; stock blocks have none
-           fail rule/M5.S.2: 8 of 'Min. vertical spacing between M5 : 40nm' at (143.68, 23.88) in mesh_bridge, (143.68, 23.84) in mesh_bridge, (279.32, 79.67) in mesh_bridge and 5 more; stock blocks have none
-           fail rule/M6.AUX.3: 8 of 'M6 may not bend' at (275.24, 78.42) in mesh_bridge, (275.36, 78.42) in mesh_bridge, (279.25, 78.42) in mesh_bridge and 5 more; stock blocks have none
-           fail rule/M6.S.2: 2 of 'Min. horizontal spacing between M6 : 40nm' at (282.13, 87.76) in mesh_bridge, (282.13, 87.76) in mesh_bridge; stock blocks have none
-           fail rule/V3.S.1: 3 of 'Min. spacing between V3 instances on parallel M4 tracks, if they are not aligned with each other : 27nm' at (115.83, 36.70) in mesh_bridge, (348.07, 91.79) in mesh_bridge, (348.05, 91.79) in mesh_bridge; stock blocks have none
-           fail rule/V3.S.2: 6 of 'Min. corner-to-corner spacing between two V3 instances—both with a 5 nm M4 end-cap : 23nm' at (115.82, 36.70) in mesh_bridge, (115.84, 36.70) in mesh_bridge, (348.05, 91.78) in mesh_bridge and 3 more; stock blocks have none
-           fail rule/V3.W.1: 4 of 'Min. width of V3 : 18nm' at (375.23, 99.62) in mesh_bridge, (375.23, 99.62) in mesh_bridge, (342.83, 15.94) in mesh_bridge and 1 more; stock blocks have none
-           and 2 more in report.json
-           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeregfile_128x64
-           note: the deck ran on 133 of the die's 663 windows; --seed draws others
-           note: 52610 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  lock, size, structure, design, equiv, placement, bench, coverage, rtl, gatesim, crossings, mutants,
+         grid, corners, exceptions, constrained, clocks, macros, sdc, goals, faults          (21 passed)
+   OPEN  drc          3 of 17 items passed, 5684 s      (pending row mesh_bridge:drc)
+   OPEN  lvs          6 of 7 items passed, 6072 s       (pending row mesh_bridge:lvs, 3,088 shorts)
+   ERROR power        0 of 1 items passed, 6466 s
+           error run: the parasitics do not fit the layout (pin axi_rid[3]:10 not found)
+   ERROR ir           0 of 1 items passed, 6466 s       (the same)
+   FAIL  parasitics   0 of 3 items passed, 7552 s
+           fail SS: 894 of 121317 loaded nets have no or partial parasitics (unrouted or open?): mesh_rsp_tx_opcode[1], axi_rid[4], ...
+   FAIL  electrical   6 of 13 items passed, 7552 s
+           fail slew/func/SS: 214 pins over; worst _119421_/B1 0.5335 ns (at most 0.32)
+           fail port_buffers: 82 ports meet logic with no buffer or pad between: axi_rready, axi_wdata[201], ...
+   FAIL  slack        41 of 48 items passed, 7559 s
+           fail setup/func/SS: -0.055226 ns (at least 0), u_flit_packer.retire_write_txnid[1]/QN to u_hazard_tracker.retire_location_next[6]/D; 274 of 45704 endpoints miss
+           fail hold/func/SS: -0.015204 ns (at least 0), axi_wstrb[44] to u_axi_port.w_spare[556]/D; 15 of 45690 endpoints miss
+           fail hold/func/FF: -0.009784 ns (at least 0), axi_wstrb[44] to u_axi_port.w_spare[556]/D; 60 of 45690 endpoints miss
+   FAIL  routing      3 of 35 items passed, 16513 s
+           fail shorts: 4561 shorts ...; 30,846 router markers in all, 15,393 of them M2 end-of-line keep-out
+   N/A   frozen, rebuilt, antenna, levels, record
+   figures: ... die_area_um2=64945 core_area_um2=62239 cell_area_um2=17515 wire_length_um=1.055e+06 period_ns=0.943 setup_slack_ns=-0.055226 hold_slack_ns=-0.015204 ...
+   SIGNOFF FAIL mesh_bridge (not signed off): 21 passed; failed: routing, power, ir, parasitics, slack, electrical; open: drc, lvs; not applicable: frozen, antenna, rebuilt, levels, record
+
+The run wrote its 15 figures to ``runs/signoff.csv``. What each failure comes from:
+
+- power, ir and parasitics: 894 flops on output bus bits carried the names of the port nets they drive (``axi_rid[3]``). In the SPEF, a node of such a net (``axi_rid[3]:10``) reads as pin ``10`` of the flop, so OpenSTA drops it (STA-1652), the 894 port nets lose their parasitics, and the power and IR checks stop. Synthesis now puts ``_reg`` before the index (``flow/synth.tcl``); no layout has it yet. There is no IR drop figure.
+- electrical: the 214 slow pins are the far loads of one family of decode nets in the tracker (72 loads on a BUFx10), which repair had sized on placement estimates only; ``flow/grt.tcl`` now repairs slew on the global route's wires. The 82 ports are the two resets, 77 inputs whose hold repair buffered some loads and left the rest on the port, and three ``scan_out`` ports driven by a chain's last flop; placement now buffers every input and scan port (``flow/place.tcl``, ``flow/scan.tcl``).
+- slack: the setup path runs through the same decode net and from a regional clock tree one level deeper than the capturing one (run r12's record); the hold misses are input paths of the AXI W skid register. All come from the unclean route's parasitics as well.
+- routing, drc and lvs: the router's violations after its iteration 0 (``routed_layout``).
+
+The check took 4 h 37 min at seven jobs, most of it in two single-threaded timing audits (about 70 minutes each) and the routing check's tiles, one of which held 10 GB.
