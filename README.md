@@ -8,7 +8,7 @@ The placed design of run r11 (496.8 x 125.28 um core, the outline of the RTL fre
 
 ## Status
 
-Revision A0 is **not signed off**. The RTL is frozen at commit 1fc6415 (see RTL freeze below). Run r11 took it from an empty build folder through placement, clock tree, global routing (no overflow), detailed routing, fill, GDS and extraction, on the outline recorded at freeze. Its detailed routing was stopped after the router's first iteration (2 h 24 min at eight threads) with 45,975 rule violations in it, so the layout is fully routed but not clean, and every layout and timing figure below comes from that unclean route. The full sign-off run on this layout (`signoff run signoff/mesh_bridge.toml`) was started and stopped before its end, with no verdict: of the checks that reported, lock, size, design, bench, coverage, mutants, gate-level simulation, equivalence, RTL match, placement, grid and crossings passed, and structure (constant outputs and unread inputs not yet listed with reasons), LVS (3,088 shorts of the unclean route, VDD to VSS among them) and DRC (spacing, bend and via rules on M2 to M6 in 133 of 663 windows) failed; timing, power and IR had not reported; `runs/r11_routed_pass.rst` lists what had not reported. Revision B0 has its RTL patch, synthesis and sign-off configuration (`eco/b0_rtl.patch`, `make b0-rtl b0-synth`, `signoff/mesh_bridge_b0.toml`); its routing ECO has not run. Every open item is in `signoff/pending`.
+Revision A0 is **not signed off**. The RTL is frozen at commit 1fc6415 (see RTL freeze below). Run r11 took it from an empty build folder through placement, clock tree, global routing (no overflow), detailed routing, fill, GDS and extraction, on the outline recorded at freeze. Its detailed routing was stopped after the router's first iteration (2 h 24 min at eight threads) with 45,975 rule violations in it, so the layout is fully routed but not clean, and every layout and timing figure below comes from that unclean route. The full sign-off run on this layout (`signoff run signoff/mesh_bridge.toml --record`, commit f8301c9) reached its verdict, **SIGNOFF FAIL**: 21 checks passed (among them lock, size, structure, design, bench, coverage, mutants, gate-level simulation, equivalence, RTL match, crossings, placement, grid, clocks, sdc, constrained, exceptions, corners, macros, goals and faults); routing (30,846 router markers, 4,561 shorts), slack (setup -55.2 ps, hold -15.2 ps), electrical (214 pins over the slew limit, 82 ports without a buffer), parasitics, power and IR failed; DRC and LVS are open with their rows. Power, IR and parasitics failed on a naming fault: 894 flops carried the names of the output-bus nets they drive, so the SPEF's nodes of those nets read as pins of the flops. Synthesis, global routing and placement now fix the naming, the slow decode net and the port buffers, but no layout has those fixes yet: run r12 (the spare sizing) lost its detailed route to the memory limit at over 80% of the router's first iteration, and run r13 has reached placement only. `runs/r11_routed_pass.rst` and `runs/r12_route_oom.rst` give the details. Revision B0 has its RTL patch, synthesis and sign-off configuration (`eco/b0_rtl.patch`, `make b0-rtl b0-synth`, `signoff/mesh_bridge_b0.toml`); its routing ECO has not run. Every open item is in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -19,19 +19,28 @@ Revision A0 is **not signed off**. The RTL is frozen at commit 1fc6415 (see RTL 
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 100% (20 of 20); survivor 19 compares replay entry 7, which no granted read can use at depth 8 | `signoff run --only coverage,mutants` | 77fe227 |
 | Line and branch coverage | 90% each | 99.6% and 99.3% (1,511 of 1,517 lines, 677 of 682 branches) | `signoff run --only coverage,mutants` | 77fe227 |
 | Cells | about 50,000 (estimate) | 102,727 mapped at REPLAY_DEPTH 8; 1.5 times the plan at most (`signoff` size: pass) | r11 | 3d54517 |
-| Setup WNS at SS | -47 ps at placement, 0 at sign-off | -294.8 ps placed, +6.9 ps after the tree, -8.9 ps at global route, -55.2 ps on the extracted unclean route (`u_hazard_tracker.retire_location_next`) | r11 | 3d54517 |
-| Hold at SS and FF | 0 | 5 ps margin met on estimates before global route (842 and 296 buffers); -4.1 ps at SS and -6.8 ps at FF on the extracted unclean route | r11 | 3d54517 |
+| Setup WNS at SS | -47 ps at placement, 0 at sign-off | -294.8 ps placed, +6.9 ps after the tree, -8.9 ps at global route, -55.2 ps on the extracted unclean route and in the sign-off run (`u_hazard_tracker.retire_location_next`, 274 endpoints short) | r11, sign-off run of f8301c9 | 3d54517 |
+| Hold at SS and FF | 0 | 5 ps margin met on estimates before global route (842 and 296 buffers); -15.2 ps at SS and -9.8 ps at FF in the sign-off run on the unclean route (`axi_wstrb[44]` to the AXI W skid register) | r11, sign-off run of f8301c9 | 3d54517 |
 | Utilization | 46% | 46.1% of the 496.8 x 125.28 um core on the final database (`make utilization`) | r11 | 3d54517 |
-| Spare cells | 2% of cell area, every cell within 25 um | 306 um2, 1.78% of the other cells (miss, `spares_area`); every cell within 19.7 um of each spare kind (`make spares`) | r11 | 3d54517 |
+| Spare cells | 2% of cell area, every cell within 25 um | 306 um2, 1.78% of the other cells on the final database (miss, `spares_area`); every cell within 19.7 um of each spare kind (`make spares`). Sized from the final area since run r12: 363 um2, 2.06% of the area expected at the end, not yet measured on a final database | r11; r12 | 3d54517; 284819f |
 | Credit-to-issue slack for B0 | at least 60 ps at SS | +224.5 ps at placement | r09 | 1f0c0bc |
 | Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,364 or 1,365 flops, 1 of 53; every chain shifts a pattern through the final netlist (`make scan-shift`) | r11 | 3d54517 |
 | SLVT share | at most 25% of cells | 3.1% of the final cells (`make slvt-share`) | r11 | 3d54517 |
 | Port-register skew | within 47 ps of the mean | 38.5 ps at SS, 29.2 ps at FF on the final database (`make clock-report CLOCK_STAGE=6_final`) | r11 | 3d54517 |
 | Clock slew at TT | at most 60 ps | 52.4 ps worst on the final database | r11 | 3d54517 |
-| Routing | no overflow, M1 to M7 | no overflow at global route (22% of resources); detailed routing stopped after iteration 0 with 45,975 violations (miss, `routed_layout`) | r11 | 3d54517 |
-| Static IR drop | at most 3% per rail | not yet measured: the sign-off run of r11 was stopped before its IR check reported | r11 | 3d54517 |
+| Routing | no overflow, M1 to M7 | no overflow at global route (22% of resources); detailed routing stopped after iteration 0 with 45,975 violations, 30,846 router markers in the sign-off run (miss, `routed_layout`, `mesh_bridge:routing`); r12's detailed route killed for memory | r11; r12 | 3d54517; 284819f |
+| Static IR drop | at most 3% per rail | not measured: the IR check of the sign-off run on r11 stopped on the SPEF naming fault (`mesh_bridge:ir`); the fix is in synthesis and not yet laid out | r11, sign-off run of f8301c9 | 3d54517 |
 
 The design is one flat level, so no flat-timing script across a hierarchy is needed.
+
+## Known weaknesses
+
+- Detailed routing of this design takes 1 to 2.5 hours for the router's first iteration at eight threads and grows to about 46 GB of the machine's 48; nothing else heavy can run beside it (run r12 lost its route that way). No iteration after the first has been run.
+- The regional clock trees under the spine's taps differ by a buffer level, so a register under a deeper tree launches up to about 100 ps after one under a shallower tree at SS; the tap balance evens out the mean arrival of each region only (run r12).
+- CI took 4,879 s on its last run, with the function checks and the flow in series, against an aim of 20 minutes; they now run side by side, which has not been timed yet. Placement alone takes about 35 minutes at eight threads.
+- Findings R19 and R21 are open (see RTL freeze below). B0's routing ECO has not run, since there is no clean A0 route to start from.
+- The design maps to about 102,700 cells against the plan's 50,000 (within the size check's 1.5 times the synthesized logic).
+- The routed picture (`runs/r11_routed.png`) shows the whole die, where the wiring cannot be made out.
 
 ## RTL freeze
 
