@@ -39,7 +39,7 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 - The regional clock trees under the spine's taps differ by a buffer level, so a register under a deeper tree launches up to about 100 ps after one under a shallower tree at SS; the tap balance evens out the mean arrival of each region only (run r12).
 - CI took 4,879 s on its last run, with the function checks and the flow in series, against an aim of 20 minutes; they now run side by side, which has not been timed yet. Placement alone takes about 35 minutes at eight threads.
 - Findings R19 and R21 are open (see RTL freeze below). B0's routing ECO has not run, since there is no clean A0 route to start from.
-- The design maps to about 102,700 cells against the plan's 50,000 (within the size check's 1.5 times the synthesized logic).
+- The design maps to about 102,700 cells against the plan's 50,000; the size check, which counts logic cells without buffers and ties against 1.5 times the plan, passes.
 - The routed picture (`runs/r11_routed.png`) shows the whole die, where the wiring cannot be made out.
 
 ## RTL freeze
