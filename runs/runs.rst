@@ -137,3 +137,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 26,702 at 80% of iteration 0
      - 28,830
      - ``r12_route_oom.rst``
+   * - r13
+     - placement
+     - 2b1b376
+     - -0.140 (placed)
+     - -19.0 (placed)
+     -
+     -
+     -
+     - 26,872
+     - ``r13_placement.rst``
