@@ -1,7 +1,7 @@
 r13: placement with the sign-off fixes
 ======================================
 
-Commit 2b1b376 was built in ``build/r13`` from an empty folder with ``make place RESULTS=build/r13 THREADS=8``, after the detailed route of r12 had been killed. Against r12 it brings the fixes for the sign-off run on r11: flops on output bus bits are named ``base_reg[i]`` in synthesis (894 renamed, none left with a port net's name), every input that switches meets one buffer at the start of placement and each scan port keeps or gets one, and global routing repairs slew on its own wires (not reached here).
+The flow of commit 2b1b376 (the commits after it up to this record change documents only) was built in ``build/r13`` from an empty folder with ``make place RESULTS=build/r13 THREADS=8``, after the detailed route of r12 had been killed. Against r12 it brings the fixes for the sign-off run on r11: flops on output bus bits are named ``base_reg[i]`` in synthesis (894 renamed, none left with a port net's name), every input that switches meets one buffer at the start of placement and each scan port keeps or gets one, and global routing repairs slew on its own wires (not reached here).
 
 .. code-block:: text
 
