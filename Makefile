@@ -92,7 +92,7 @@ cts: $(RESULTS)/4_cts.odb
 # ROUTING
 # Global routing with the repairs around it (flow/grt.tcl, 5_1_grt.odb), then detailed routing from
 # its guides (flow/route.tcl, 5_route.odb). Both run as the stage route of flow/config.tcl.
-$(STAMPS)/grt.sha256: $(RESULTS)/4_cts.odb flow/grt.tcl $(SETUP) FORCE
+$(STAMPS)/grt.sha256: $(RESULTS)/4_cts.odb flow/grt.tcl flow/reports.tcl $(SETUP) FORCE
 	$(call stamp)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha256
@@ -112,7 +112,7 @@ route: $(RESULTS)/5_route.odb
 .PHONY: final clock-report
 
 # FILL, FINAL DATABASE AND GDS
-$(STAMPS)/final.sha256: $(RESULTS)/5_route.odb flow/final.tcl flow/route_image.py $(SETUP) FORCE
+$(STAMPS)/final.sha256: $(RESULTS)/5_route.odb flow/final.tcl flow/reports.tcl flow/route_image.py $(SETUP) FORCE
 	$(call stamp)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha256

@@ -81,12 +81,5 @@ foreach corner $corners {
 }
 
 # REPORTS
-set report_file [file join $report_dir 6_final.rpt]
-tee -file $report_file -quiet {report_design_area}
-tee -file $report_file -append -quiet {report_worst_slack -max}
-tee -file $report_file -append -quiet {report_tns -max}
-tee -file $report_file -append -quiet {report_checks -path_delay max -scenes slow -format end -group_path_count 10}
-tee -file $report_file -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 10}
-tee -file $report_file -append -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 10}
-tee -file $report_file -append -quiet {report_clock_skew}
-tee -file $report_file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
+source [file join [file dirname [info script]] reports.tcl]
+write_timing_report [file join $report_dir 6_final.rpt] {{report_clock_skew}}

@@ -47,11 +47,5 @@ write_db $::env(STAGE_OUTPUT)
 
 # GLOBAL ROUTE REPORTS
 estimate_parasitics -global_routing
-set report_file $report_dir/5_1_grt.rpt
-tee -file $report_file -quiet {report_design_area}
-tee -file $report_file -append -quiet {report_worst_slack -max}
-tee -file $report_file -append -quiet {report_tns -max}
-tee -file $report_file -append -quiet {report_checks -path_delay max -scenes slow -format end -group_path_count 10}
-tee -file $report_file -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 10}
-tee -file $report_file -append -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 10}
-tee -file $report_file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
+source [file join [file dirname [info script]] reports.tcl]
+write_timing_report $report_dir/5_1_grt.rpt
