@@ -14,4 +14,6 @@ The flow of commit 2b1b376 (the commits after it up to this record change docume
    PASS spare distance: farthest cell _123020_ at 16.2 um from a spare group, limit 25 um
    87 passed, 0 failed                                                 (scripts/check_floorplan.tcl)
 
+``signoff run signoff/mesh_bridge.toml -j 8 --early build/r13/3_place.odb`` passes lock, placement, exceptions, constrained and sdc (``SIGNOFF PARTIAL``, 5 passed, 190 s), as CI requires.
+
 These are the steps that CI runs after synthesis, so they stand for CI's flow on this commit. The tree, routing and the later checks have not run on this netlist.
