@@ -138,9 +138,9 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 28,830
      - ``r12_route_oom.rst``
    * - r13
-     - placement
+     - clock tree
      - 2b1b376
-     - -0.140 (placed)
+     - -0.140 (placed), +0.010 (tree)
      - -19.0 (placed)
      -
      -
