@@ -24,7 +24,7 @@ These are the steps that CI runs after synthesis, so they stand for CI's flow on
 
    Clock: port registers at slow, -28.1 to 25.8 ps from the register mean
    Clock: port registers at fast, -18.6 to 13.2 ps from the register mean
-   final |  2 |  614 |  6 |  2 |  5 |  +0.0% |  10.016 | ...   (setup repair: WNS +10.0 ps at SS, no endpoint short)
+   final |  2 |  614 |  6 |  2 |  5 |  +0.0% |  10.016 | ...   (setup repair: WNS +10.0 ps at SS; after the hold repair 4_cts.rpt gives TNS -5.6 ps)
    [INFO RSZ-0032] Inserted 7236 hold buffers.                   (hold met to its 5 ps margin, r12: 808 and short of it)
 
 Global routing, detailed routing and the later checks have not run on this netlist.
