@@ -106,7 +106,10 @@ proc fanout_registers {net} {
             }
             set inst [$iterm getInst]
             if {[is_register $inst]} {
-                dict set registers [$inst getName] $inst
+                # The scan input is no functional load, and the scan order changes with each layout.
+                if {[[$iterm getMTerm] getName] ne "SI"} {
+                    dict set registers [$inst getName] $inst
+                }
                 continue
             }
             foreach output [$inst getITerms] {

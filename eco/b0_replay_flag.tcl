@@ -85,7 +85,7 @@ set park_reach [fanout_registers [[$park_flop findITerm QN] getNet]]
 set snoop_reach [fanout_registers [[$snoop_flop findITerm QN] getNet]]
 set read_flops [lmap name [dict keys $park_reach] {expr {[dict exists $snoop_reach $name] ? [dict get $park_reach $name] : [continue]}}]
 if {[llength $read_flops] != 1} {
-    error "bit 4 of both counters reaches [llength $read_flops] flops, expected the read-data flop alone"
+    error "bit 4 of both counters reaches [llength $read_flops] flops ([lmap flop $read_flops {$flop getName}]), expected the read-data flop alone"
 }
 set read_flop [lindex $read_flops 0]
 set read_data [[$read_flop findITerm D] getNet]

@@ -39,7 +39,23 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 3
+
+# Cells that repair left as they were are locked while the new and resized ones are legalized, so
+# that no routed cell moves to make room for them.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $locations $name]
+        && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $locked] cells held in place"
 check_placement -verbose
 
 # TOUCHED NETS
