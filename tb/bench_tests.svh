@@ -572,6 +572,7 @@ task automatic test_conflict();
     retire_beside_owned_lines();
     merger_slot_flags();
     line_match_beside_parking();
+    line_match_reused_entry();
     for (int phase = 0; phase < 4; phase++) duplex_with_rereads(phase);
     finish_test("conflict");
 endtask
