@@ -24,6 +24,8 @@ Clocks and resets
 
 ``clk`` runs at 1.06 GHz and ``reg_clk`` at 200 MHz. The two clocks are asynchronous, and the block needs no phase or frequency relation between them because all crossings are synchronized inside it. The agent and the mesh stop must run on ``clk``, because the AXI and mesh ports are timed to it without synchronizers.
 
+``clk`` enters on the west edge at y = 64.8 um and ``reg_clk`` just above it. Inside the block ``clk`` runs along a spine to eight regional trees, and the port delays of the block count from the mean arrival at its registers (Mesh bridge specification, section Timing budgets). The Liberty views carry that insertion delay in their arcs, so the top balances its own registers against the views rather than against a fixed number. The SRAM clock pins are reached about 55 ps at FF ahead of the register mean, which the views also include.
+
 The port budgets outside the block are those of Mesh bridge specification, section Timing budgets. They assume that each input is driven by a ``BUFx4_ASAP7_75t_L`` and that each output drives 4 fF.
 
 Both resets are active low, may be asserted at any time, and are released through synchronizers inside the block. Each acts on its domain only (see Mesh bridge interface, section Resets). A core reset with work outstanding must be part of a reset of the agent and the mesh stop as well, because the home may be waiting for the bridge. To reset the bridge alone, software drains it first:
@@ -73,6 +75,8 @@ The SDC views are written by the timing tool from the routed design with both co
 The Liberty views are written in one session per corner, from the ``func`` constraints without their driving cells. They hold the delays of the block alone, clock tree included, and leave the OCV derates and clock uncertainty to the top. Note that each clock-to-output arc is the latest arrival at its corner, so hold at the top is slightly optimistic for an output that more than one register can drive. Scan shift has no timing view.
 
 The B0 ECO scripts are delivered with the B0 views.
+
+Every figure that involves an SRAM rests on the typical view of the macros, derated by 10% at both sign-off corners (Mesh bridge specification, section Timing budgets). This covers the setup and hold of every path into or out of a macro, the Liberty arcs of the ports whose paths pass through a macro, and the macros' share of the power and IR-drop figures. These figures are estimates until the memory compiler's slow and fast views are available.
 
 Revisions A0 and B0
 -------------------

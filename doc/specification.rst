@@ -460,7 +460,7 @@ The specification and a reference model in Python (``model/reference.py``) come 
    * - ``bursts``
      - Each burst type, size and length, unaligned and wrapping starts, FIXED and narrow writes, partial and empty masks.
    * - ``conflict``
-     - A retire in the L0, L1 and L2 cycle of a conflicting read. Same-ID writes behind a parked request to one line, with memory and B order checked. Full sets and a full replay queue. A new read or write whose line differs in one tag bit from that of a write parking in replay entry 0 to 6, which must reach the mesh while that line is held. Four-line read bursts, each read twice, beside a write stream, at 2.0 cycles per line each way.
+     - A retire in the L0, L1 and L2 cycle of a conflicting read. Same-ID writes behind a parked request to one line, with memory and B order checked. Full sets and a full replay queue. A new read or write whose line differs in one tag bit from that of a write parking in replay entry 0 to 6, which must reach the mesh while that line is held. A new read or write of a free line beside a read or write parking into an entry that last held that line, which must reach the mesh within 40 cycles. Four-line read bursts, each read twice, beside a write stream, at 2.0 cycles per line each way.
    * - ``snoop_window``
      - A snoop in each cycle between a ReadUnique completion and its merge, with a home model that honours CompAck. Snoops against owned and unowned lines.
    * - ``credits``
