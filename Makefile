@@ -101,11 +101,17 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha256
 
 grt: $(RESULTS)/5_1_grt.odb
 
+# The router keeps every worker of a batch, a quarter of the die, until the batch ends, so its memory
+# does not depend on the thread count (run r17). The count is pinned, since the route depends on it.
+ROUTE_THREADS := 12
+
 $(STAMPS)/route.sha256: $(RESULTS)/5_1_grt.odb flow/route.tcl $(SETUP) FORCE
-	$(call stamp,DROUTE_END_ITER=$(DROUTE_END_ITER))
+	$(call stamp,DROUTE_END_ITER=$(DROUTE_END_ITER) THREADS=$(ROUTE_THREADS))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha256
-	$(call openroad_stage,route,$(RESULTS)/5_1_grt.odb)
+	@mkdir -p $(LOGS)
+	STAGE=route STAGE_INPUT=$(RESULTS)/5_1_grt.odb STAGE_OUTPUT=$@ \
+		openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/route.log flow/route.tcl
 
 route: $(RESULTS)/5_route.odb
 

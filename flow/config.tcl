@@ -50,8 +50,10 @@ set tree_stages {route final}
 
 # DONT USE
 # The xp and x1p sizes stay out, as in the kit's own flow, to ease routing. DFFHQx4 and DFFLQx4 have no scan
-# twin, so the scan swap could not replace them.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+# twin, so the scan swap could not replace them. AO221, AO32 and OA211x2 drew 2.0, 0.6 and 0.34 router markers
+# a cell on M1 and M2 after the first iteration of run r17, against 0.18 for the scan flop and 0.13 for AO21,
+# so they stay out as well (runs/r17_routed.rst).
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* AO221x*_ASAP7* AO32x*_ASAP7* OA211x2_ASAP7*}
 
 # SYNTHESIS
 set clock_period 943

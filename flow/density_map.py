@@ -35,7 +35,7 @@ def read_lefs(paths):
 
 
 # Die, rows, standard cells and macros of a placed DEF, as boxes in um. Fillers are left out.
-def read_def(path, sites, masters):
+def read_def(path, sites, masters, cell_masters=None):
     with open(path) as def_file:
         text = def_file.read()
     units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
@@ -77,6 +77,8 @@ def read_def(path, sites, masters):
             continue
         elif kind.startswith(("CORE", "ENDCAP")):
             cells.append(box)
+            if cell_masters is not None:
+                cell_masters.append(master)
         else:
             raise RuntimeError("%s: %s has master class %s" % (path, name, kind))
     return die, rows, cells, macros

@@ -39,7 +39,8 @@ if step:
     raise RuntimeError("%s ends inside a marker" % drc_report)
 
 sites, masters = density_map.read_lefs(density_map.kit_lefs)
-die, rows, cells, macros = density_map.read_def(def_file, sites, masters)
+cell_masters = []
+die, rows, cells, macros = density_map.read_def(def_file, sites, masters, cell_masters)
 
 # COUNTS BY TYPE AND LAYER
 by_type = collections.Counter(kind for kind, layer, centre in markers)
@@ -75,6 +76,37 @@ for (column, line), kinds in sorted(windows.items(), key=lambda item: (-len(item
                                         die.left + (column + 1) * size, die.bottom + (line + 1) * size)
     main, count = collections.Counter(kinds).most_common(1)[0]
     print("%-24s %8d  %s (%d)" % (corner, len(kinds), main, count))
+
+# MARKERS BY CELL
+# A marker on M1, V1 or M2 counts against the standard cell whose outline holds the centre of its box,
+# with the threshold flavour dropped from the master's name. Fillers and taps count as cells too.
+pin_layers = ("M1", "V1", "M2")
+column_width = 5.0
+columns = collections.defaultdict(list)
+for index, box in enumerate(cells):
+    for column in range(int(box.left // column_width), int(box.right // column_width) + 1):
+        columns[column].append(index)
+def family(master):
+    return re.sub(r"_ASAP7_75t_[A-Z]+$", "", master)
+cells_of = collections.Counter(family(master) for master in cell_masters)
+markers_of = collections.Counter()
+pin_markers = 0
+between = 0
+for kind, layer, centre in markers:
+    if layer not in pin_layers:
+        continue
+    pin_markers += 1
+    holders = [index for index in columns[int(centre.x // column_width)] if cells[index].contains(centre)]
+    if not holders:
+        between += 1
+        continue
+    markers_of[family(cell_masters[holders[0]])] += 1
+print()
+print("Markers on %s by the cell under them: %d, %d over no cell" % (", ".join(pin_layers), pin_markers, between))
+print("%-16s %8s %8s %8s %10s" % ("Cell", "Cells", "Markers", "Share", "Per cell"))
+for name, count in markers_of.most_common(15):
+    print("%-16s %8d %8d %7.1f%% %10.3f" % (name, cells_of[name], count, 100.0 * count / max(pin_markers, 1),
+                                              count / max(cells_of[name], 1)))
 
 # PICTURE
 # The most common layer is drawn first, so that the rarer ones stay visible on top.
