@@ -177,3 +177,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      -
      - 24,260 (synthesis)
      - ``r16_rtl_batch.rst``
+   * - r17
+     - detailed route, iteration 0 (stopped in iteration 1)
+     - 8172fa1 (RTL of fa446a4)
+     - -0.016 (global route)
+     - -0.102
+     - -0.005
+     - 0
+     - 38,065 (iteration 0)
+     - 28,884 (global route)
+     - ``r17_routed.rst``
