@@ -55,6 +55,25 @@ Global route
 
 Global routing has no overflow. Repair on its wires added 879 hold buffers. The second global route reads -16.5 ps of setup at SS on clock-gate enables of the tracker's map (``gen_map[165].u_map_gate``), hold -4.7 ps on tracker scan inputs, and one pin at 351 ps against the 320 ps slew limit, all left to the post-route ECO stage.
 
+Clock report at global route
+----------------------------
+
+``make clock-report CLOCK_STAGE=5_1_grt RESULTS=build/r17`` (5 minutes) on the global-routed database:
+
+.. code-block:: text
+
+   clk tree skew at slow: 83.8 ps, earliest 531.2 ps (u_hazard_tracker.replay_l1_index[2]/CLK), latest 615.0 ps (u_hazard_tracker.gen_bank[2].u_bank.l1_tag[12]/CLK)
+   clk tree skew at fast: 56.2 ps, earliest 326.6 ps (u_write_buffer.freed[5]/CLK), latest 382.8 ps (u_hazard_tracker.gen_bank[2].u_bank.l1_tag[12]/CLK)
+   clk setup paths at slow: capture minus launch down to -75.0 ps from u_hazard_tracker.gen_bank[2].u_bank.l1_tag[12] to u_hazard_tracker.replay_l2_way[0] (slack 50.1 ps)
+   clk hold paths at slow: capture minus launch up to 64.6 ps from u_hazard_tracker.u_replay_queue.candidate_line[36] to u_hazard_tracker.replay_l1_line[36] (slack 27.3 ps)
+   clk hold paths at fast: capture minus launch up to 42.6 ps from u_hazard_tracker.gen_bank[2].u_bank.entry_valid[1][80] to u_hazard_tracker.gen_bank[2].u_bank.entry_valid[0][114] (slack 6.4 ps)
+   slow worst port register 42.5 ps from the mean, fast 29.7 ps (limit 47.2 ps)
+   typical clock slew at the registers 41.8 ps worst, 0 over 60 ps
+   SRAM clock pins at fast: 38, -63.9 to -40.7 ps from the register mean
+   Hold buffers: 6742, 0 of them at SRAM inputs
+
+The latest leaves sit in tracker bank 2, whose tag and valid registers are clocked about 54 ps after the mean at SS. The worst setup path with a late launch still has 50 ps of slack, so the late side costs hold buffers rather than setup. Every limit of the report is met.
+
 Detailed-routing memory
 -----------------------
 
