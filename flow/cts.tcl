@@ -181,10 +181,14 @@ foreach iterm $clock_sinks {
 # tree builder balances each gated branch, with its gate, against the ungated registers. The names go
 # as one plain string, because the tree builder splits it at spaces and a Tcl list would brace escaped
 # names.
+# Every root would get a rule of double width and spacing. With 1,144 roots that put 2,288 nets under the
+# rule in the crowded tracker rows, and 57% of the router's shorts after its first iteration touched a clock
+# net (run r17), so the trees keep the default rule.
 set gated_nets [lmap entry $leaf_gates {[[lindex $entry 0] findITerm GCLK] getNet}]
 set tree_roots [concat $tap_nets [list $register_clock_net] $gated_nets]
 clock_tree_synthesis \
     -clk_nets [join [lmap net $tree_roots {$net getName}] " "] \
+    -apply_ndr none \
     -buf_list $clock_buffers \
     -root_buf [lindex $clock_buffers 0] \
     -sink_clustering_enable \
