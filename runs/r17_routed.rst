@@ -146,6 +146,8 @@ The router writes no report for iteration 0, so the markers were taken from that
 
 The markers crowd the tracker's rows above and below its four banks, where the map and the replay queue put their multiplexers. Three cells stand out. AO221x1 (six pins in ten sites) draws 2.0 markers a cell, ten to fifteen times the scan flop or AO21x1, so under 2% of the cells carry a quarter of the pin-level markers. AO32x1 (six pins in eight sites) draws 0.6 and OA211x2 0.34. Together they hold 39% of the markers on M1 and M2. The flow now keeps AO221, AO32 and OA211x2 out of synthesis and repair (``flow/config.tcl``), so that the mapper builds that logic from AO21, AO22 and simple gates. The scan flop's rate is close to that of the common gates, and its count is fixed by the design.
 
+The shorts point at the clock. Of the 5,747 shorts, 3,286 touch a clock net (2,084 of them on M2, at the registers' clock pins), although clock nets are 5% of the nets. The tree builder gives each root that it is handed a rule of double width and spacing, and the flow hands it 1,144 roots (the eight taps, the register clock and the net below every leaf clock gate), so 2,288 clock nets carried the rule into the densest rows. The flow now builds the trees with the default rule (``-apply_ndr none``, commit 48b3f7f). A further 1,244 spacing markers on M3 are between signal wires and the supply vias that join the M2 rails to the M5 straps. They are left as they are for now.
+
 The routed signal wiring after iteration 0 (``flow/route_image.py`` on the database's DEF, fill and supply left out):
 
 .. image:: r17_iter0_routed.png
@@ -158,4 +160,4 @@ The B0 scripts ran on the tree database of this run (``make b0-layout b0-cones B
 Not done
 --------
 
-No routed database, ECO, final database, GDS or sign-off run comes from this run. The next run (r18) places the same RTL without the three cells, and its route is judged against the marker counts above.
+No routed database, ECO, final database, GDS or sign-off run comes from this run. The next run (r18) lays out the same RTL without the three cells and without the clock rule, and its route is judged against the marker counts above.

@@ -15,7 +15,10 @@ The RTL was frozen at commit 1fc6415 and changed once after that, at commit fa44
 Run r17 found the two causes that hold the route back:
 
 - The router keeps every worker of a batch, a quarter of the die, until the batch ends, so its memory follows the die and not the thread count (r17 at twelve threads matched r14 at eight point for point). The route stage now runs at a pinned twelve threads, but the memory stays at about 45 GB.
-- A quarter of the markers on M1 and M2 sit on AO221x1 cells, which are under 2% of the cells (2.0 markers a cell, against 0.13 to 0.18 for AO21x1 and the scan flop), and AO32x1 and OA211x2 add 14% more. The flow now keeps these three cells out of synthesis and repair (commit d2217a3). Run r18 lays out the RTL with that flow; its synthesis has 104,438 cells, 871 fewer than before, in 0.2% more area.
+- A quarter of the markers on M1 and M2 sit on AO221x1 cells, which are under 2% of the cells (2.0 markers a cell, against 0.13 to 0.18 for AO21x1 and the scan flop), and AO32x1 and OA211x2 add 14% more. The flow now keeps these three cells out of synthesis and repair (commit d2217a3).
+- 57% of the router's shorts touch a clock net. The tree builder had put 2,288 clock nets under a rule of double width and spacing, one pair for each of its 1,144 roots. The trees now keep the default rule (commit 48b3f7f).
+
+Run r18 lays out the RTL with both changes; its synthesis has 104,438 cells, 871 fewer than before, in 0.2% more area.
 
 The last full sign-off run (`signoff run signoff/mesh_bridge.toml --record`, commit f8301c9) judged run r11 on the frozen RTL and gave **SIGNOFF FAIL** (`runs/r11_routed_pass.rst`). The bench's run `throughput` holds the probes of finding R21 and fails on A0 and B0 alike, as a listed miss in `signoff/pending`. The B0 scripts run clean on the tree database of r17 and the changed cones equal the B0 RTL, but they have no routed A0 to start from. Every open item is in `signoff/pending`.
 
