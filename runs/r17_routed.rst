@@ -161,3 +161,36 @@ Not done
 --------
 
 No routed database, ECO, final database, GDS or sign-off run comes from this run. The next run (r18) lays out the same RTL without the three cells and without the clock rule, and its route is judged against the marker counts above.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Wall time
+   * - Synthesis, floorplan, grid
+     - 8
+     - about 4 min
+   * - Placement (CI flow)
+     - 8
+     - about 30 min
+   * - Clock tree (``4_1_tree.odb``)
+     - 6
+     - 15 min
+   * - Repair after the tree (``4_cts.odb``)
+     - 6
+     - 19 min
+   * - Global route with its repairs
+     - 8
+     - 16 min
+   * - Detailed route: pin access and iteration 0
+     - 12
+     - 6 min and 1 h 33 min
+   * - Detailed route: iteration 1
+     - 12
+     - stopped at 10% after 13 min 40 s
+
+Up to the global route the layout takes about 1 h 25 min. With iteration 1 at over two hours and later iterations still to come, and the sign-off run of r11 at 4 h 37 min, one ``make signoff`` does not yet fit in about six hours.
