@@ -96,7 +96,7 @@ The plan was reviewed against the requirements before design work began, and eac
      - A read stream whose lines all fall in one bank takes every lookup of that bank, so a write to the bank waits for ever.
      - serious
      - A write that lost its bank to a read wins the next time both compete, so the two alternate. This was already in the design. Snoops go first, and back-to-back snoops to one bank held back a new request of that bank for as long as they lasted. A new read or write that has waited 16 cycles now takes its bank ahead of snoops and replays, so a new read is granted within 17 cycles and a new write within 19 while the queues have room (Mesh bridge specification, section Age limit, run r09). Replays have no such limit, and back-to-back snoops to the bank of the oldest woken entry still hold every replay back. That case is open.
-     - Bench run ``review``, case 4: a write against a read stream in one bank at home latencies of 2 and 200 cycles and a read against a write stream pass. A new read against back-to-back snoops to its bank waited 565 cycles on the RTL of run r08. With the age limit its request reaches the port 21 cycles after the AR handshake (a new write 25 cycles after AW), against the bench's own limit of 64 and the 22 that the specification gives for a read. Tracker pipeline model (``make model``): the wait limit holds in ``tracker``, and ``tracker_no_age_limit`` fails (T8). The replay case has no test.
+     - Bench run ``review``, case 4: a write against a read stream in one bank at home latencies of 2 and 200 cycles and a read against a write stream pass. A new read against back-to-back snoops to its bank waited 565 cycles on the RTL of run r08. With the age limit its request reaches the port 21 cycles after the AR handshake (a new write 25 cycles after AW), against the bench's own limit of 64 and the 22 that the specification gives for a read. Tracker pipeline model (``make model``): the wait limit holds in ``tracker``, and ``tracker_no_age_limit`` fails (T8). Case 7 measures the port bounds of the age limit against a snoop stream to the read's bank, with the read's handshake at four offsets against the stream: 22 of 22 cycles without a woken replay and 24 of 24 with one in the same bank, the replay itself within 17 cycles of its pass without snoops. It fails on the RTL before the replay age limit and on a copy whose age threshold is raised by two.
    * - R18
      - A core reset clears the read data of an access that the core has already acknowledged, and the register port, which sees the reset two ``reg_clk`` edges later, returns zeros with a good acknowledge. A register-port reset can change the address and data that the core is sampling.
      - serious

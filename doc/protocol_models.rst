@@ -471,7 +471,7 @@ The queue was empty in cycle 5, so neither input was held, and three entries are
      - Bank 0 busy. R0 has waited six cycles against a limit of five
      -
 
-The snoops can go on in this way for as long as the home sends them. With the age limit, R0 ages in cycle 4 and takes bank 0 in cycle 5, ahead of the snoop, and W1 follows in cycle 7. Bench case: run ``review``, case 4, back-to-back snoops to one bank against a new read and against a new write. The request flit of the read must reach the port within the bound that Mesh bridge specification, section Age limit, gives. The case offers each request in one phase of the snoop stream only.
+The snoops can go on in this way for as long as the home sends them. With the age limit, R0 ages in cycle 4 and takes bank 0 in cycle 5, ahead of the snoop, and W1 follows in cycle 7. Bench case: run ``review``, case 4, back-to-back snoops to one bank against a new read and against a new write. The request flit of the read must reach the port within the bound that Mesh bridge specification, section Age limit, gives. The case offers each request in one phase of the snoop stream only, and case 7 sweeps the read over four phases, with and without a woken replay in its bank.
 
 Decisions
 ~~~~~~~~~

@@ -551,12 +551,159 @@ task automatic replay_against_snoop_stream(int bank);
                        bank, stream_delay - quiet_delay, REPLAY_AGE_LIMIT));
 endtask
 
+// AGE-LIMIT BOUNDS AT THE PORTS
+// A single-line read of bank 1 meets snoops to that bank in every cycle in which the bank is free. Each trial
+// starts the stream from rest, so the offset of the AR handshake alone sets its phase against the stream. With a
+// woken replay, read P of line X parks behind read A, which the home holds, and the home answers A so that P is
+// first offered `lead` cycles before the read.
+localparam int READ_BOUND = 22;                  // AR handshake to request flit, no woken replay
+localparam int READ_REPLAY_BOUND = 24;           // the same with a woken replay in the read's bank
+localparam int BOUND_BANK = 1;
+localparam int BOUND_SNOOPS = 80;
+localparam int BOUND_WARMUP = 24;                // cycles of stream ahead of the first AR offset
+localparam int BOUND_OFFSETS = 4;
+
+task automatic read_against_stream(int tag, int offset, bit replay, int lead, int quiet_delay, output int read_delay,
+                                   output int replay_delay, output int snooped);
+    logic [51:0] read_address = address_of(tag, 21, BOUND_BANK);
+    logic [51:0] parked_address = address_of(tag, 22, BOUND_BANK);
+    line_address_t parked_line = line_of(parked_address);
+    Burst read = read_burst(8'd4, read_address, 0, 6, BURST_INCR);
+    Burst parked = read_burst(8'd2, parked_address, 0, 6, BURST_INCR);
+    MeshRequest holder;
+    int first_snoop;
+    int handshake;
+    int release_edge;
+    int waited = 0;
+    string where = $sformatf("read against bank %0d snoops, offset %0d", BOUND_BANK, offset);
+    if (replay) where = $sformatf("read beside a woken replay against bank %0d snoops, lead %0d, offset %0d", BOUND_BANK,
+                                  lead, offset);
+
+    // PARKED READ
+    read_delay = -1;
+    replay_delay = -1;
+    snooped = 0;
+    if (replay) begin
+        hold_line(parked_line);
+        issue(read_burst(8'd1, parked_address, 0, 6, BURST_INCR));
+        wait_busy(parked_line, 100, where);
+        holder = busy_lines[parked_line];
+        issue(parked);
+        wait_cycles(20);
+    end
+
+    // STREAM AND READ
+    first_snoop = snoop_log.size();
+    for (int i = 0; i < BOUND_SNOOPS; i++)
+        plan_snoop(line_of(address_of(600, i % 64, BOUND_BANK)), i % 2 ? OP_SNP_UNIQUE : OP_SNP_SHARED);
+    handshake = now + BOUND_WARMUP + offset;
+    issue(read, BOUND_WARMUP + offset);
+
+    // RETIRE
+    // The two CompData flits of A take the release edge and the next. P is then offered quiet_delay - 3 cycles after
+    // the second, and the read 2 cycles after its handshake.
+    if (replay) begin
+        release_edge = handshake + 4 - quiet_delay - lead;
+        release_line(parked_line, release_edge);
+    end
+
+    // READ REQUEST
+    request_wait(read, 4 * BOUND_SNOOPS, read_delay);
+    if (read.accept_edge != handshake) fail($sformatf("%s: AR taken on edge %0d, expected %0d", where, read.accept_edge,
+                                                      handshake));
+    if (read_delay < 0) fail($sformatf("%s: no request of the read within %0d cycles", where, 4 * BOUND_SNOOPS));
+    else if (read_delay > (replay ? READ_REPLAY_BOUND : READ_BOUND))
+        fail($sformatf("%s: request flit %0d cycles after the AR handshake, the specification allows %0d", where,
+                       read_delay, replay ? READ_REPLAY_BOUND : READ_BOUND));
+
+    // STREAM STRENGTH
+    // The bank takes a snoop every second cycle, less one lookup for each aged request, so the floor allows for two
+    // aged lookups and a snoop cut off at each end of the wait.
+    for (int i = first_snoop; i < snoop_log.size(); i++) begin
+        if (snoop_log[i].sent_edge > handshake && snoop_log[i].sent_edge <= handshake + read_delay) snooped++;
+    end
+    if (read_delay > 0 && snooped < read_delay / 2 - 3)
+        fail($sformatf("%s: only %0d snoops in the %0d cycles of the read's wait", where, snooped, read_delay));
+
+    // REPLAY
+    if (replay) begin
+        while (request_edge_of(parked) <= 0 && waited < 4 * BOUND_SNOOPS) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (holder.completion_edge != release_edge + 1)
+            fail($sformatf("%s: last CompData of the older read on edge %0d, expected %0d", where,
+                           holder.completion_edge, release_edge + 1));
+        if (request_edge_of(parked) > 0 && holder.completion_done)
+            replay_delay = request_edge_of(parked) - holder.completion_edge - quiet_delay;
+        if (replay_delay < 0)
+            fail($sformatf("%s: parked read not replayed while the stream lasted", where));
+        else if (replay_delay > REPLAY_AGE_LIMIT)
+            fail($sformatf("%s: replay %0d cycles later than without snoops, the specification allows %0d", where,
+                           replay_delay, REPLAY_AGE_LIMIT));
+    end
+    wait_quiet(4 * BOUND_SNOOPS + 400, where);
+endtask
+
+task automatic age_limit_bounds();
+    int quiet_delay;
+    int read_delay;
+    int replay_delay;
+    int worst_read = 0;
+    int worst_with_replay = 0;
+    int worst_replay = 0;
+    int snooped;
+    int fewest_snoops = BOUND_SNOOPS;
+    int fewest_wait = 0;
+    string delays;
+
+    // WITHOUT A REPLAY
+    delays = "";
+    for (int offset = 0; offset < BOUND_OFFSETS; offset++) begin
+        read_against_stream(520 + offset, offset, 0, 0, 0, read_delay, replay_delay, snooped);
+        delays = {delays, $sformatf(" %0d", read_delay)};
+        if (read_delay > worst_read) worst_read = read_delay;
+        if (snooped < fewest_snoops) begin
+            fewest_snoops = snooped;
+            fewest_wait = read_delay;
+        end
+    end
+    $display("read against bank %0d snoops: request after%s cycles at offsets 0 to %0d", BOUND_BANK, delays,
+             BOUND_OFFSETS - 1);
+
+    // WITH A WOKEN REPLAY
+    replay_after_retire(BOUND_BANK, 530, 0, quiet_delay);
+    for (int lead = -3; lead <= 3; lead++) begin
+        string replays = "";
+        delays = "";
+        for (int offset = 0; offset < BOUND_OFFSETS; offset++) begin
+            read_against_stream(540 + 4 * (lead + 3) + offset, offset, 1, lead, quiet_delay, read_delay, replay_delay,
+                                snooped);
+            delays = {delays, $sformatf(" %0d", read_delay)};
+            replays = {replays, $sformatf(" %0d", replay_delay)};
+            if (read_delay > worst_with_replay) worst_with_replay = read_delay;
+            if (replay_delay > worst_replay) worst_replay = replay_delay;
+            if (snooped < fewest_snoops) begin
+                fewest_snoops = snooped;
+                fewest_wait = read_delay;
+            end
+        end
+        $display("read beside a replay %0d cycles ahead: read request after%s cycles, replay%s cycles later than quiet",
+                 lead, delays, replays);
+    end
+
+    $display("age-limit bounds: fewest snoops sent during a read's wait, %0d in %0d cycles", fewest_snoops, fewest_wait);
+    $display("BOUND read_vs_snoops %0d of %0d", worst_read, READ_BOUND);
+    $display("BOUND read_vs_snoops_and_replay %0d of %0d", worst_with_replay, READ_REPLAY_BOUND);
+    $display("BOUND replay_vs_snoops %0d of %0d", worst_replay, REPLAY_AGE_LIMIT);
+endtask
+
 // REVIEW RUN
 task automatic test_review();
-    string names[6] = '{"same-line overtaking", "core reset after a clean drain", "merger filled behind a parked read",
+    string names[7] = '{"same-line overtaking", "core reset after a clean drain", "merger filled behind a parked read",
                         "lookup fairness in one bank", "register access against resets",
-                        "replay against back-to-back snoops"};
-    watchdog_limit = edges + 60000;
+                        "replay against back-to-back snoops", "age-limit bounds at the ports"};
+    watchdog_limit = edges + 75000;
     foreach (names[i]) begin
         int errors = error_count;
         int started = edges;
@@ -566,7 +713,8 @@ task automatic test_review();
             2: merger_filled();
             3: lookup_fairness();
             4: register_against_resets();
-            default: replay_against_snoop_stream(2);
+            5: replay_against_snoop_stream(2);
+            default: age_limit_bounds();
         endcase
         finish_test(names[i]);
         report_case($sformatf("case %0d, %s", i + 1, names[i]), errors, edges - started);
