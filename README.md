@@ -53,7 +53,7 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 - The clock leaf balance only delays early leaves. The late side of the tree (+54 ps at SS, tracker bank 2) stays, and costs hold buffers.
 - Hold repair still adds about 6,700 buffers, mostly for input paths, whose minimum input delay is 0 at the register mean, and for scan links.
 - CI passed in 2,387 s on its last landing (commit 8172fa1), with the function checks and the flow side by side.
-- Finding R21 is open: the `throughput` run fails on A0 and B0 (see RTL freeze below). B0's routing ECO has not run, since there is no routed A0. On the tree database the B0 read-data flop of ERROR bit 4 shows -1.5 ps of hold at placement estimates.
+- Finding R21 is open: the `throughput` run fails on A0 and B0 (see RTL freeze below). B0's routing ECO has not run, since there is no routed A0. On the tree database the B0 read-data flop of ERROR bit 4 shows -1.5 ps of hold at placement estimates. The specification bounds a new write against a snoop stream only at the arbiter's grant (22 cycles), so the bench checks the port bounds of reads only (`review`, case 7).
 - The design maps to about 104,400 cells against the plan's 50,000; the size check, which counts logic cells without buffers and ties against 1.5 times the plan, passed on r11.
 - The full `make model` has not been run on the changed tracker model; its full run took 397 s on a loaded machine, over the five minutes aimed at.
 
