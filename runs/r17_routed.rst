@@ -107,7 +107,7 @@ The router divides the die into workers of seven by seven global-routing cells (
      - stopped at 80%
      - 1 h 33 min, 45.1 GB, 26,033 (38,065 with the rechecks at the end), peak 47.3 GB
 
-At twelve threads the memory follows r14's at eight, point for point. So it grows with the number of workers that a batch holds, which is a quarter of the die, and not with the thread count, the allocator (r12's trials with jemalloc and two arenas) or the debug snapshots. Each worker's graph holds every routing layer from M1 to M7 over the union of the layers' track positions, and M7 is one of the signal layers that the requirements set. On this die a detailed route therefore needs about 45 GB at any thread count, against the 36 GB aimed at, and the thread count can go up to what the machine has, which shortens the route without costing memory.
+At twelve threads the memory follows r14's at eight, point for point. So it grows with the number of workers that a batch holds, which is a quarter of the die, and not with the thread count, the allocator (r12's trials with jemalloc and two arenas) or the debug snapshots. The thread count can therefore go up to what the machine has, which shortens the route without costing memory. What a worker keeps depends on how hard its area is to route. Run r18, with the cells and the clock rule that the diagnosis below points at changed, held 18.5 GB at the end of the first batch against r17's 35.0 GB (``runs/r18_pin_access.rst``).
 
 Iteration 0
 -----------
