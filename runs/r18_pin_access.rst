@@ -55,3 +55,59 @@ Before detailed routing
      - none, none
 
 The placed setup is worse at its worst endpoint (``u_mesh_receive.rsp_ok``) and better in total, and the repair on the tree takes it to +9.0 ps. The tree's late side fell from +58.8 to +43.6 ps at SS, the register paths with a late capture fell from 368 to 173, and hold repair needed fewer buffers. The placement changed as well, so these figures do not separate the effect of the wire rule from that of the new cell mix.
+
+Detailed route
+--------------
+
+The route converged. Pin access took 6 min 32 s, and the router reached zero violations in its fifth iteration, 45 min 39 s later, with a peak of 23.9 GB at twelve threads:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 29382.
+   [INFO DRT-0267] cpu time = 03:32:09, elapsed time = 00:19:37, memory = 22255.60 (MB), peak = 23098.13 (MB)
+   [INFO DRT-0199]   Number of violations = 2860.
+   [INFO DRT-0267] cpu time = 03:13:24, elapsed time = 00:18:02, memory = 22358.38 (MB), peak = 23923.52 (MB)
+   [INFO DRT-0199]   Number of violations = 1146.
+   [INFO DRT-0267] cpu time = 01:02:07, elapsed time = 00:05:59, memory = 22192.44 (MB), peak = 23923.52 (MB)
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0195] Start 4th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 08:02:35, elapsed time = 00:45:39, memory = 22192.48 (MB), peak = 23923.52 (MB)
+   Total wire length = 1025568 um.
+   Total number of vias = 1290846.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration 0 at twelve threads
+     - r17
+     - r18
+   * - End of the first batch (30%)
+     - 12 min 53 s, 35.0 GB, 7,663
+     - 4 min 47 s, 18.5 GB, 5,368
+   * - 60%
+     - 39 min 39 s, 38.9 GB, 16,009
+     - 10 min 46 s, 20.5 GB, 11,056
+   * - End of the iteration
+     - 1 h 33 min, 38,065 violations, 47.3 GB peak
+     - 19 min 37 s, 29,382 violations, 23.1 GB peak
+   * - Iteration 1
+     - stopped at 10% after 13 min 40 s
+     - 18 min 2 s, 2,860 violations
+   * - Whole route
+     - none
+     - 52 min with pin access, 0 violations, 23.9 GB
+
+Iteration 0 took a fifth of the time and half the memory, and iteration 1 removed nine tenths of its violations, where r17's was slower than its iteration 0. The markers that the three cells and the double-spaced clock nets caused were the ones that the router could not clear, and each worker spent its time and held its memory on them. The route meets the aim of about three hours or less at no more than 36 GB.
+
+The routed signal wiring, fill and supply nets left out (``flow/route_image.py`` on the DEF of ``5_route.odb``), and a 100 x 60 um window at the middle of the strip:
+
+.. image:: r18_routed.png
+
+.. image:: r18_routed_window.png
+
+Not done
+--------
+
+The post-route ECO stage (``make eco``) was started on this database at the end of the working session and stopped before it ended. No final database, GDS, sign-off run or B0 layout comes from this run yet. The next steps are ``make eco`` and ``make final`` from ``5_route.odb``, then the sign-off run and the B0 scripts on the final database.

@@ -187,3 +187,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 38,065 (iteration 0)
      - 28,884 (global route)
      - ``r17_routed.rst``
+   * - r18
+     - detailed route, 0 violations
+     - 48b3f7f (RTL of fa446a4)
+     - -0.011 (global route)
+     - -0.073
+     - -0.008
+     - 0
+     - 0
+     - 29,030 (global route)
+     - ``r18_pin_access.rst``

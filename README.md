@@ -2,23 +2,20 @@
 
 `mesh_bridge` connects one AXI4 agent (512-bit data, 52-bit addresses) to one stop of the processor's coherent mesh (request, snoop, response and data channels with 256-bit data flits). It splits bursts into 64-byte line requests, keeps two requests to one line apart in a hazard tracker with a replay queue, buffers write lines and packs them into flits against credits, and joins returning data, responses and partial-write bytes into completions. It is one flat ASAP7 block at 1.06 GHz with 21 SRAM macros, placed as a 4:1 strip between the mesh stop (north) and the agent (south).
 
-![Placed mesh_bridge, run r17: tracker banks in the request band, write-buffer row under the north edge, merger row over the south edge](runs/r17_placement.png)
+![Routed mesh_bridge, run r18: signal wiring on M2 to M7, with the tracker banks in the request band and the SRAM columns along the north and south edges](runs/r18_routed.png)
 
-The placed design of run r17 (496.8 x 125.28 um core, the outline of the RTL freeze), the RTL of commit fa446a4, with the cells spread to the outline's density of 0.46. Macros are orange, standard cells blue and spare groups green. Its density map, the router's marker map and the routed signal wiring after the router's first iteration are `runs/r17_density.png`, `runs/r17_markers.png` and `runs/r17_iter0_routed.png`.
+The routed signal wiring of run r18 (496.8 x 125.28 um core, the outline of the RTL freeze), the RTL of commit fa446a4, without fill and supply nets; macros are drawn as outlines. The placement of run r17 is `runs/r17_placement.png`, and the marker map that led to run r18 is `runs/r17_markers.png`.
 
 ## Status
 
-Revision A0 is **not signed off**, and revision B0 has no layout. No detailed route of this design has reached zero violations, so there is no final database, GDS or sign-off run of the current RTL.
+Revision A0 is **not signed off**, and revision B0 has no layout. Run r18 is the first detailed route of this design with zero violations, but its post-route ECO, final database, GDS and sign-off run are still to come.
 
-The RTL was frozen at commit 1fc6415 and changed once after that, at commit fa446a4, for findings R19 and R21 and the worst setup path of every layout so far (`runs/r16_rtl_batch.rst`). Run r17 lays that RTL out with the flow of commit 8172fa1 (`runs/r17_routed.rst`). The clock tree meets every limit of the clock report, global routing has no overflow, and setup reads -16.5 ps at SS on the global route. Detailed routing ended its first iteration with 38,065 violations after 1 h 33 min at twelve threads (r11: 45,975 after 2 h 24 min at eight), at a peak of 47.3 GB. It was stopped in its second iteration, which was running at over two hours.
+The RTL was frozen at commit 1fc6415 and changed once after that, at commit fa446a4, for findings R19 and R21 and the worst setup path of every layout so far (`runs/r16_rtl_batch.rst`). Run r17 laid that RTL out with the flow of commit 8172fa1 (`runs/r17_routed.rst`). Its router took 1 h 33 min and 47.3 GB for the first iteration, ended it with 38,065 violations, and ran its second at over two hours, so it was stopped. Its markers showed two causes:
 
-Run r17 found the two causes that hold the route back:
+- A quarter of the markers on M1 and M2 sat on AO221x1 cells, which are under 2% of the cells (2.0 markers a cell, against 0.13 to 0.18 for AO21x1 and the scan flop), and AO32x1 and OA211x2 added 14% more. The flow now keeps these three cells out of synthesis and repair (commit d2217a3).
+- 57% of the router's shorts touched a clock net. The tree builder had put 2,288 clock nets under a rule of double width and spacing, one pair for each of its 1,144 roots. The trees now keep the default rule (commit 48b3f7f).
 
-- The router keeps every worker of a batch, a quarter of the die, until the batch ends, so its memory follows the die and not the thread count (r17 at twelve threads matched r14 at eight point for point). The route stage now runs at a pinned twelve threads, but the memory stays at about 45 GB.
-- A quarter of the markers on M1 and M2 sit on AO221x1 cells, which are under 2% of the cells (2.0 markers a cell, against 0.13 to 0.18 for AO21x1 and the scan flop), and AO32x1 and OA211x2 add 14% more. The flow now keeps these three cells out of synthesis and repair (commit d2217a3).
-- 57% of the router's shorts touch a clock net. The tree builder had put 2,288 clock nets under a rule of double width and spacing, one pair for each of its 1,144 roots. The trees now keep the default rule (commit 48b3f7f).
-
-Run r18 lays out the RTL with both changes; its synthesis has 104,438 cells, 871 fewer than before, in 0.2% more area.
+Run r18 lays out the same RTL with both changes (`runs/r18_pin_access.rst`). Setup after the repair on the tree is +9.0 ps at SS, hold repair adds 5,506 buffers in all, global routing has no overflow and reads -10.9 ps of setup, and detailed routing reaches zero violations in five iterations, 52 minutes with pin access at twelve threads and a peak of 23.9 GB. The router keeps every worker of a batch, a quarter of the die, until the batch ends, so its memory follows how hard those workers are and not the thread count, and the route stage now runs at a pinned twelve threads.
 
 The last full sign-off run (`signoff run signoff/mesh_bridge.toml --record`, commit f8301c9) judged run r11 on the frozen RTL and gave **SIGNOFF FAIL** (`runs/r11_routed_pass.rst`). The bench's run `throughput` holds the probes of finding R21 and fails on A0 and B0 alike, as a listed miss in `signoff/pending`. The B0 scripts run clean on the tree database of r17 and the changed cones equal the B0 RTL, but they have no routed A0 to start from. Every open item is in `signoff/pending`.
 
