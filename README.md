@@ -24,33 +24,34 @@ The last full sign-off run (`signoff run signoff/mesh_bridge.toml --record`, com
 | Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0 | 33c5a65 |
 | Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0 | 33c5a65 |
 | Read request latency | at most 6 cycles | 5 | bench `latency`, A0 and B0 | 33c5a65 |
-| Bench runs | all pass | 11 of 12 on the RTL of fa446a4, and 11 of 12 on it with the B0 patch; `throughput` (the R21 probes) fails on both with the same figures, a listed miss (`throughput_phases`). On the frozen RTL: 12 of 12 for A0 and B0 | `signoff run --only lock,design,bench` | aa0c9fd; 33c5a65 |
+| Bench runs | all pass | 11 of 12 on the RTL of fa446a4, and 11 of 12 on it with the B0 patch; `throughput` (the R21 probes) fails on both with the same figures, a listed miss (`throughput_phases`). On the frozen RTL: 12 of 12 for A0 and B0 | `signoff run --only lock,design,bench` (B0: `signoff run signoff/mesh_bridge_b0.toml`) | aa510a8; 18fff2a; 33c5a65 |
 | Mutants caught | 85% of 30, 70% of 20 control | RTL of fa446a4, on the eleven runs other than `throughput` (outside the sign-off, which draws no mutants while a run fails: `mesh_bridge:mutants`): 96.7% (29 of 30), 100% (20 of 20). The `conflict` run's reused-entry case catches survivor 26; survivor 20 is one that no test at a replay depth of 8 reaches, by the argument in `signoff/pending`. Frozen RTL: 96.7% and 100% | `signoff run --only coverage,mutants` on a copy of the configuration without `throughput` | 4f07279; 77fe227 |
 | Line and branch coverage | 90% each | RTL of fa446a4, on the eleven runs other than `throughput` (outside the sign-off: `mesh_bridge:coverage`): 99.61% and 99.14%. Frozen RTL: 99.6% and 99.3% | as above | 4f07279; 77fe227 |
 | Cells | about 50,000 (estimate) | 105,309 mapped for the RTL of fa446a4, 104,438 without AO221, AO32 and OA211x2 (r18); 1.5 times the plan at most in the size check, which counts logic cells without buffers and ties (`signoff` size: pass on r11) | r17, r18 synthesis; r11 | 8172fa1; d2217a3; 3d54517 |
-| Setup WNS at SS | -47 ps at placement, 0 at sign-off | r17: -101.5 ps placed (before any timing repair), -5.5 ps after the repair on the tree, -35.5 ps after hold repair (clock-gate enables of the replay queue), -16.5 ps on the second global route (TNS -0.10 ns). r11: -55.2 ps in the sign-off run on its unclean route | r17; r11 and its sign-off run | 8172fa1; 3d54517 |
-| Hold at SS and FF | 0 | r17: 5,863 hold buffers after the tree and 879 on the global route (r14: 6,141 and 205); before repair 1,367 endpoints from inputs, 1,890 scan inputs and 368 register paths across regions under the 5 ps margin at FF; -4.7 ps on a scan input at global route. r11: -15.2 ps at SS and -9.8 ps at FF in the sign-off run | r17; r11 and its sign-off run | 8172fa1; 3d54517 |
+| Setup WNS at SS | -47 ps at placement, 0 at sign-off | r18: -147.0 ps placed (before any timing repair), +9.0 ps after the repair on the tree, -5.9 ps after hold repair, -10.9 ps on the second global route (TNS -0.07 ns); not yet measured on the routed database. r17: -101.5, -5.5, -35.5 and -16.5 ps at the same points. r11: -55.2 ps in the sign-off run on its unclean route | r18; r17; r11 and its sign-off run | 48b3f7f; 8172fa1; 3d54517 |
+| Hold at SS and FF | 0 | r18: 5,369 hold buffers after the tree and 137 on the global route (r17: 5,863 and 879); before repair 1,457 endpoints from inputs, 1,765 scan inputs and 173 register paths across regions under the 5 ps margin at FF; -7.8 ps at global route. r11: -15.2 ps at SS and -9.8 ps at FF in the sign-off run | r18; r11 and its sign-off run | 48b3f7f; 3d54517 |
 | Utilization | 46% | 46.1% of the 496.8 x 125.28 um core on the final database (`make utilization`) | r11 | 3d54517 |
 | Spare cells | 2% of cell area, every cell within 25 um | r11: 306 um2, 1.78% of the other cells on the final database (miss, `spares_area`); every cell within 19.7 um of each spare kind (`make spares`). Sized from the final area since run r12: r14 places 382 um2 in 257 groups, 2.17% of the 17,630 um2 expected at the end, not yet measured on a final database | r11; r14 | 3d54517; 62f61ed |
 | Credit-to-issue slack for B0 | at least 60 ps at SS | +224.5 ps at placement | r09 | 1f0c0bc |
 | Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,364 or 1,365 flops, 1 of 53; every chain shifts a pattern through the final netlist (`make scan-shift`) | r11 | 3d54517 |
 | SLVT share | at most 25% of cells | 3.1% of the final cells (`make slvt-share`) | r11 | 3d54517 |
-| Port-register skew | within 47 ps of the mean | r17 at global route: 42.5 ps at SS, 29.7 ps at FF (`make clock-report CLOCK_STAGE=5_1_grt`); r11 final database: 38.5 ps at SS, 29.2 ps at FF | r17; r11 | 8172fa1; 3d54517 |
+| Port-register skew | within 47 ps of the mean | r18 after the tree: -27.1 to 36.2 ps at SS, -13.7 to 19.8 ps at FF. r17 at global route: 42.5 ps at SS, 29.7 ps at FF (`make clock-report CLOCK_STAGE=5_1_grt`) | r18; r17 | 48b3f7f; 8172fa1 |
 | Clock slew at TT | at most 60 ps | r17 at global route: 41.8 ps worst; r11 final database: 52.4 ps | r17; r11 | 8172fa1; 3d54517 |
-| Spread of the `clk` tree at SS | none set (launch and capture skew) | r17 at global route: 83.8 ps at SS and 56.2 ps at FF over all registers (114.8 ps at SS before the leaf balance); worst capture minus launch on a timed path at SS -75.0 ps for setup (50.1 ps of slack left) and +64.6 ps for hold | r17 | 8172fa1 |
-| Routing | no overflow, M1 to M7 | r17: no overflow at global route (23.9% of resources, M2 45.7%); detailed routing's iteration 0 ended with 38,065 violations in 1 h 33 min at 12 threads, 47.3 GB peak, and the route was stopped in iteration 1. r11: 45,975 after iteration 0, 30,846 router markers in the sign-off run (miss, `routed_layout`, `mesh_bridge:routing`) | r17; r11 | 8172fa1; 3d54517 |
+| Spread of the `clk` tree at SS | none set (launch and capture skew) | r18 after the tree: 68.2 ps at SS (-24.6 to +43.6 ps), 48.0 ps at FF. r17 at global route: 83.8 ps at SS and 56.2 ps at FF; worst capture minus launch on a timed path at SS -75.0 ps for setup (50.1 ps of slack left) and +64.6 ps for hold | r18; r17 | 48b3f7f; 8172fa1 |
+| Routing | no overflow, M1 to M7 | r18: no overflow at global route (23.5% of resources, M2 45.6%); detailed routing with 0 violations after five iterations, 52 min with pin access at 12 threads, 23.9 GB peak. r17: 38,065 violations after iteration 0 (1 h 33 min, 47.3 GB), stopped. r11: 30,846 router markers in the sign-off run of its unclean route (`mesh_bridge:routing`) | r18; r17; r11 | 48b3f7f; 8172fa1; 3d54517 |
 | Static IR drop | at most 3% per rail | not measured: the IR check of the sign-off run on r11 stopped on the SPEF naming fault (`mesh_bridge:ir`); the fix is in synthesis and not yet laid out | r11, sign-off run of f8301c9 | 3d54517 |
 
 The design is one flat level, so no flat-timing script across a hierarchy is needed.
 
 ## Known weaknesses
 
-- Detailed routing holds about 45 GB of the machine's 48 at any thread count, because the router keeps a quarter of the die's workers alive at once (run r17), so nothing heavy can run beside it. The 36 GB aimed at is not met. The layers in each worker's graph are M1 to M7, which the requirements set.
-- No route of this design has gone past the router's second iteration. Iteration 0 takes 1 h 33 min at twelve threads, and iteration 1 was running at over two hours when it was stopped, so a route to zero violations does not yet fit in about three hours. The cells kept out in d2217a3 are the first fix at the cause; their effect on the router is not yet measured.
-- The clock leaf balance only delays early leaves. The late side of the tree (+54 ps at SS, tracker bank 2) stays, and costs hold buffers.
-- Hold repair still adds about 6,700 buffers, mostly for input paths, whose minimum input delay is 0 at the register mean, and for scan links.
+- Run r18's route has had no post-route ECO, extraction or sign-off yet, so its setup, hold and slew on the routed wires are not known. The one `make signoff` from a clean checkout has not been run on the current flow.
+- Detailed routing holds a quarter of the die's workers at once. Its memory follows how hard they are (47.3 GB in r17, 23.9 GB in r18), so a flow change that brings back hard-to-reach cells or wide clock wires brings the memory back too.
+- The clock leaf balance only delays early leaves. The late side of the tree (+44 ps at SS in r18) stays, and costs hold buffers.
+- Hold repair still adds about 5,500 buffers, mostly for input paths, whose minimum input delay is 0 at the register mean, and for scan links.
 - CI passed in 2,387 s on its last landing (commit 8172fa1), with the function checks and the flow side by side.
-- Finding R21 is open: the `throughput` run fails on A0 and B0 (see RTL freeze below). B0's routing ECO has not run, since there is no routed A0. On the tree database the B0 read-data flop of ERROR bit 4 shows -1.5 ps of hold at placement estimates. The specification bounds a new write against a snoop stream only at the arbiter's grant (22 cycles), so the bench checks the port bounds of reads only (`review`, case 7).
+- Finding R21 is open: the `throughput` run fails on A0 and B0 (see RTL freeze below). B0's routing ECO has not run on a routed A0. On the tree database of r17 the B0 read-data flop of ERROR bit 4 showed -1.5 ps of hold at placement estimates. The specification bounds a new write against a snoop stream only at the arbiter's grant (22 cycles), so the bench checks the port bounds of reads only (`review`, case 7).
+- Utilization rose from 46% to 47% at global route with the three cells kept out (the own check accepts 44% to 48%).
 - The design maps to about 104,400 cells against the plan's 50,000; the size check, which counts logic cells without buffers and ties against 1.5 times the plan, passed on r11.
 - The full `make model` has not been run on the changed tracker model; its full run took 397 s on a loaded machine, over the five minutes aimed at.
 
