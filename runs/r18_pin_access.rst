@@ -107,7 +107,32 @@ The routed signal wiring, fill and supply nets left out (``flow/route_image.py``
 
 .. image:: r18_routed_window.png
 
+Post-route ECO
+--------------
+
+``make eco RESULTS=build/r18 THREADS=12`` extracts the routed database and repairs it. Before the repair, on extracted parasitics (``reports/5_2_eco_before.rpt``):
+
+.. code-block:: text
+
+   worst slack max -13.01      tns max -14.51                                     (SS, ps)
+   axi_rlast_reg/D (SDFHx1_ASAP7_75t_L) 1246.44 1259.44  -13.01 (VIOLATED)
+   u_response_merger.merge_data[40]/SI (SDFHx1_ASAP7_75t_L)  261.22  249.22  -12.01 (VIOLATED)
+   u_response_merger.partial_pending_addr[4]/SI (SDFHx1_ASAP7_75t_L)  427.50  418.15   -9.35 (VIOLATED)
+   _121535_/B                            320.00  344.73  -24.73 (VIOLATED)        (max slew)
+
+Two setup endpoints, a few scan-input hold endpoints and one slew pin are short. The repair then buffered four nets, resized 18 cells and added 211 hold buffers, with 122,899 cells held in place, and left 267 nets to route again:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 4 buffers in 4 nets.
+   [INFO RSZ-0051] Resized 18 instances: 1 up, 0 up match, 0 down, 17 VT
+   [INFO RSZ-0032] Inserted 211 hold buffers.
+   ECO: 122899 cells held in place
+   ECO: 267 nets to route again
+
+The incremental detailed route that follows did not work as intended. After pin access and track assignment its first iteration counted 1,558,384 violations at 30% (3 min 46 s, 28.8 GB), about one for each via of the routed database, where the 267 rerouted nets could account for a few hundred at most. The router's own checker had counted 22,961 markers on r17's iteration-0 database in a fresh session, so reading a routed database back is not the cause by itself. The stage was stopped, and its cause is not yet found. ``flow/eco.tcl`` must not be used on a sign-off path until it is.
+
 Not done
 --------
 
-The post-route ECO stage (``make eco``) was started on this database at the end of the working session and stopped before it ended. No final database, GDS, sign-off run or B0 layout comes from this run yet. The next steps are ``make eco`` and ``make final`` from ``5_route.odb``, then the sign-off run and the B0 scripts on the final database.
+No ECO database, final database, GDS, sign-off run or B0 layout comes from this run. The routed database ``5_route.odb`` is kept. No final database, GDS, sign-off run or B0 layout comes from this run yet. The next steps are ``make eco`` and ``make final`` from ``5_route.odb``, then the sign-off run and the B0 scripts on the final database.

@@ -45,7 +45,7 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 
 ## Known weaknesses
 
-- Run r18's route has had no post-route ECO, extraction or sign-off yet, so its setup, hold and slew on the routed wires are not known. The one `make signoff` from a clean checkout has not been run on the current flow.
+- Run r18's route has had no working post-route ECO and no sign-off yet. Extracted, before the ECO, it reads -13.0 ps of setup at SS, -12.0 ps of hold on scan inputs and one pin at 345 ps of slew. The ECO stage's repair ran, but its incremental detailed route counted 1.56 million violations at 30% of its first iteration and was stopped; the cause is not yet found (`runs/r18_pin_access.rst`). The one `make signoff` from a clean checkout has not been run on the current flow.
 - Detailed routing holds a quarter of the die's workers at once. Its memory follows how hard they are (47.3 GB in r17, 23.9 GB in r18), so a flow change that brings back hard-to-reach cells or wide clock wires brings the memory back too.
 - The clock leaf balance only delays early leaves. The late side of the tree (+44 ps at SS in r18) stays, and costs hold buffers.
 - Hold repair still adds about 5,500 buffers, mostly for input paths, whose minimum input delay is 0 at the register mean, and for scan links.
@@ -90,7 +90,7 @@ The project needs the installed tools of the `chip` machine: Yosys (with `read_s
 |---|---|
 | `make ci` | The test command: reference-model tests, four-state reset check, `signoff --only lock,design,bench,mutants` and `--only coverage` as two calls side by side, synthesis through placement with the placed-database and floorplan checks, and `signoff --early` on the placed database, all started at once. `.ci/run` installs what it needs and calls it. |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | One flow stage each; a stage is redone when the content of its inputs changes. `grt` is global routing with the repairs around it (`5_1_grt.odb`), `route` detailed routing from its guides, always at twelve threads (`ROUTE_THREADS`). Databases go to `build/mesh_bridge/` (`RESULTS=build/NAME` puts a run elsewhere). |
-| `make eco` | The post-route ECO stage on `5_route.odb`: extraction, repair of setup, hold, slew and capacitance on the extracted parasitics, and detailed routing of the touched nets only (`5_2_eco.odb`, which `make final` reads). Not yet run on a routed database. |
+| `make eco` | The post-route ECO stage on `5_route.odb`: extraction, repair of setup, hold, slew and capacitance on the extracted parasitics, and detailed routing of the touched nets only (`5_2_eco.odb`, which `make final` reads). On r18 its incremental route went wrong (1.56 million violations at 30% of its first iteration) and was stopped. |
 | `make density-map`, `make marker-map` | The standard-cell density of the placed DEF in 5 um bins, and the router's markers (`DRC_REPORT=`, the stage's report by default), as two pictures of one frame with their tables. The marker map also counts the markers on M1, V1 and M2 by the cell under them. |
 | `make route-picture` | The routed signal wiring from the final DEF, without fill and supply nets: the whole die and a window (`ROUTE_WINDOW=x0,y0,x1,y1` in um). |
 | `DROUTE_END_ITER=N make route` | Detailed routing ends after its iteration N and keeps that result; `DROUTE_SNAPSHOT_DIR=DIR` writes the router's database after each iteration. Run r11's database is the snapshot after iteration 0 at `THREADS=8`, where `DROUTE_END_ITER=0` stops the router (not rerun that way). |
