@@ -118,19 +118,23 @@ route: $(RESULTS)/5_route.odb
 # POST-ROUTE ECO
 # Setup, hold, slew and capacitance repaired on extracted parasitics, and only the touched nets routed
 # again (flow/eco.tcl, 5_2_eco.odb).
+# Its detailed route runs at the route stage's pinned thread count.
 $(STAMPS)/eco.sha256: $(RESULTS)/5_route.odb flow/eco.tcl flow/reports.tcl $(SETUP) FORCE
-	$(call stamp)
+	$(call stamp,THREADS=$(ROUTE_THREADS))
 
 $(RESULTS)/5_2_eco.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(LOGS)
-	STAGE=route STAGE_INPUT=$(RESULTS)/5_route.odb STAGE_OUTPUT=$@ $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+	ECO_PHASE=extract STAGE=route STAGE_INPUT=$(RESULTS)/5_route.odb STAGE_OUTPUT=$@ \
+		openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco_extract.log flow/eco.tcl
+	ECO_PHASE=repair STAGE=route STAGE_INPUT=$(RESULTS)/5_route.odb STAGE_OUTPUT=$@ \
+		openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco.log flow/eco.tcl
 
 eco: $(RESULTS)/5_2_eco.odb
 
 .PHONY: eco final clock-report
 
 # FILL, FINAL DATABASE AND GDS
-$(STAMPS)/final.sha256: $(RESULTS)/5_2_eco.odb flow/final.tcl flow/reports.tcl flow/route_image.py $(SETUP) FORCE
+$(STAMPS)/final.sha256: $(RESULTS)/5_2_eco.odb flow/final.tcl flow/outputs.tcl flow/reports.tcl flow/route_image.py $(SETUP) FORCE
 	$(call stamp)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha256
@@ -391,19 +395,20 @@ $(B0)/1_synth.v: $(B0)/stamps/synth.sha256
 b0-synth: $(B0)/1_synth.v
 
 # B0 LAYOUT
-# The ECO scripts rewire spares on the routed A0 database. An unrouted database (the clock tree
-# stage) can stand in to try them with B0_UNROUTED=1 and B0_DIR elsewhere, since its outputs are
-# no B0 layout.
+# The ECO scripts rewire spares on the routed A0 database, route the touched nets at the route
+# stage's pinned thread count, and end with A0's GDS and extraction steps (flow/outputs.tcl). An
+# unrouted database (the clock tree stage) can stand in to try them with B0_UNROUTED=1 and B0_DIR
+# elsewhere, since its outputs are no B0 layout.
 B0_DIR ?= $(B0)
 B0_INPUT ?= $(RESULTS)/6_final.odb
 B0_UNROUTED ?= 0
 ECO_SCRIPTS := eco/b0.tcl eco/b0_credit.tcl eco/b0_replay_flag.tcl
 .PHONY: b0-layout b0-cones b0-cones-case
 
-$(B0_DIR)/6_final.odb: $(B0_INPUT) $(ECO_SCRIPTS) flow/scan.tcl $(SETUP)
+$(B0_DIR)/6_final.odb: $(B0_INPUT) $(ECO_SCRIPTS) flow/scan.tcl flow/outputs.tcl flow/reports.tcl flow/route_image.py $(SETUP)
 	@mkdir -p $(B0_DIR)/logs
 	STAGE=final STAGE_INPUT=$< STAGE_OUTPUT=$@ B0_UNROUTED=$(B0_UNROUTED) \
-		$(OPENROAD) -log $(B0_DIR)/logs/b0.log eco/b0.tcl
+		openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(B0_DIR)/logs/b0.log eco/b0.tcl
 
 b0-layout: $(B0_DIR)/6_final.odb
 

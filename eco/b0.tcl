@@ -504,6 +504,14 @@ write_db $::env(STAGE_OUTPUT)
 write_def $output_dir/6_final.def
 write_verilog -remove_cells [list FILLER*_ASAP7_75t_* TAPCELL_ASAP7_75t_*] $output_dir/6_final.v
 
+# GDS, ROUTED PICTURES, EXTRACTION AND REPORTS
+# The same steps as A0's final stage. An unrouted trial has nothing to stream or extract.
+if {!$unrouted} {
+    set report_dir [file join $output_dir reports]
+    file mkdir $report_dir
+    source [file join [file dirname [info script]] .. flow outputs.tcl]
+}
+
 puts "B0: $failures failed checks"
 if {$failures > 0} {
     exit 1

@@ -9,7 +9,29 @@ foreach {layers adjustment} $routing_layer_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# NET NAMES
+# The clock scripts name a new buffer and its output net alike. The SPEF reader takes such a net's
+# nodes (clock_spine_3_6:78) for pins of the instance and drops them (STA-1652 on the spine and leaf
+# nets in run r18), so the net takes a suffix before the first extraction, as in flow/final.tcl.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+    dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+    if {[dict exists $instance_names [$net getName]]} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "ECO: nets renamed apart from instances: $renamed"
+
 # EXTRACTED PARASITICS
+# Extraction rewrites the routed wires and drops the router's patches, which left the incremental
+# detailed route of run r18 with 1,557,372 violations at 30% of its first iteration, about one for
+# each via. The ECO therefore runs in two sessions on the routed database: ECO_PHASE=extract writes
+# the SPEF and the report before the edits, and the repair session reads that SPEF, so that its own
+# wires are never extracted before they are routed and written.
 proc extract {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
@@ -18,9 +40,18 @@ proc extract {spef} {
         read_spef -corner $corner $spef
     }
 }
-extract $output_dir/5_2_eco_before.spef
 source [file join [file dirname [info script]] reports.tcl]
-write_timing_report [file join $report_dir 5_2_eco_before.rpt]
+if {$::env(ECO_PHASE) eq "extract"} {
+    extract $output_dir/5_2_eco_before.spef
+    write_timing_report [file join $report_dir 5_2_eco_before.rpt]
+    exit
+}
+if {$::env(ECO_PHASE) ne "repair"} {
+    error "ECO_PHASE is '$::env(ECO_PHASE)', not extract or repair"
+}
+foreach corner $corners {
+    read_spef -corner $corner $output_dir/5_2_eco_before.spef
+}
 
 # STATE BEFORE THE EDITS
 set locations [dict create]
