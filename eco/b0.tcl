@@ -232,7 +232,9 @@ foreach inst [$block getInsts] {
 }
 
 # Clock nets are those from the clock ports through buffers, inverters and clock gates. A clock
-# net is recorded with its pins and, when routed, the size and extent of its wire.
+# net is recorded with its pins. Its wires are left to the sign-off's [frozen] clock_tree check
+# against the A0 database. The router writes every wire anew, so a comparison of the encoded
+# wires flagged all 6,280 clock nets in the first B0 route of run r18, whatever their shapes.
 proc clock_nets {} {
     set block [ord::get_db_block]
     set nets [dict create]
@@ -243,9 +245,7 @@ proc clock_nets {} {
             continue
         }
         set pins [lsort [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-        set wire [$net getWire]
-        set shape [expr {$wire eq "NULL" ? "" : [list [$wire getLength] [$wire count] [[$wire getBBox] xMin] [[$wire getBBox] yMin] [[$wire getBBox] xMax] [[$wire getBBox] yMax]]}]
-        dict set nets [$net getName] [list $pins $shape]
+        dict set nets [$net getName] $pins
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
@@ -440,7 +440,7 @@ set end_clocks [clock_nets]
 set clock_changes [lmap name [dict keys $start_clocks] {
     expr {[dict exists $end_clocks $name] && [dict get $end_clocks $name] eq [dict get $start_clocks $name] ? [continue] : $name}
 }]
-set clock_detail [expr {$unrouted ? "pins compared, no wires on an unrouted input" : "pins and wires compared"}]
+set clock_detail "pins compared"
 verdict "clock nets" [expr {[llength $clock_changes] == 0 && [dict size $end_clocks] == [dict size $start_clocks]}] \
     "[llength $clock_changes] of [dict size $start_clocks] changed, [dict size $end_clocks] after the change, $clock_detail [lrange $clock_changes 0 4]"
 

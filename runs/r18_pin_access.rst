@@ -130,9 +130,9 @@ Two setup endpoints, a few scan-input hold endpoints and one slew pin are short.
    ECO: 122899 cells held in place
    ECO: 267 nets to route again
 
-The incremental detailed route that follows did not work as intended. After pin access and track assignment its first iteration counted 1,558,384 violations at 30% (3 min 46 s, 28.8 GB), about one for each via of the routed database, where the 267 rerouted nets could account for a few hundred at most. The router's own checker had counted 22,961 markers on r17's iteration-0 database in a fresh session, so reading a routed database back is not the cause by itself. The stage was stopped, and its cause is not yet found. ``flow/eco.tcl`` must not be used on a sign-off path until it is.
+The incremental detailed route that follows did not work as intended. After pin access and track assignment its first iteration counted 1,558,384 violations at 30% (3 min 46 s, 28.8 GB), about one for each via of the routed database, where the 267 rerouted nets could account for a few hundred at most. The router's own checker had counted 22,961 markers on r17's iteration-0 database in a fresh session, so reading a routed database back is not the cause by itself. The stage was stopped. The cause, found later, was the extraction in the same session ahead of the route, which drops the router's patches; the ECO of r18 that followed is recorded in ``runs/r18_eco.rst``.
 
-Not done
---------
+Not done here
+-------------
 
-No ECO database, final database, GDS, sign-off run or B0 layout comes from this run. The routed database ``5_route.odb`` is kept. No final database, GDS, sign-off run or B0 layout comes from this run yet. The next steps are ``make eco`` and ``make final`` from ``5_route.odb``, then the sign-off run and the B0 scripts on the final database.
+The ECO, final database, GDS and sign-off checks of this route are recorded in ``runs/r18_eco.rst``.
