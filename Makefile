@@ -8,7 +8,9 @@ RESULTS := build/$(DESIGN)
 export RESULTS_DIR := $(abspath $(RESULTS))
 LOGS := $(RESULTS)/logs
 STAMPS := $(RESULTS)/stamps
-THREADS := 4
+# Thread count of the flow stages and own checks. Placement and the tree repeat exactly only at a
+# fixed count; run r18 and CI ran at eight.
+THREADS := 8
 REPLAY_DEPTH ?=
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
@@ -331,25 +333,40 @@ scan-shift-case: $(CHECK_INPUT)
 	@echo "scan_shift case: PASS, chains 5 and 9 fail"
 
 # SIGN-OFF
-# Builds the layout to GDS, then runs the sign-off command (its figures go to runs/signoff.csv) and
-# every own check and bad-input case, each to its end whatever the others gave. The checks never rebuild the final database, so a
-# failed build costs one attempt and its checks fail on the missing file. A row passes on exit
-# code 0, and the sign-off row only on SIGNOFF PASS. The target fails if any row did.
+# Builds A0 to GDS and its views, then B0 from the routed A0 with its views, then runs the sign-off
+# command on both revisions side by side (their figures go to runs/signoff.csv) and every own check
+# and bad-input case, each to its end whatever the others gave. The checks never rebuild a final
+# database, so a failed build costs one attempt and its checks fail on the missing file. A row
+# passes on exit code 0, and a sign-off row only on SIGNOFF PASS. The target fails if any row did.
+# SIGNOFF_THREADS jobs go to each of the two sign-off runs.
 SUMMARY := $(RESULTS)/signoff_summary.txt
 CHECK_MAKE := $(MAKE) -o $(RESULTS)/6_final.odb
+B0_CHECK_MAKE := $(CHECK_MAKE) -o $(B0)/6_final.odb
+SIGNOFF_THREADS ?= 7
 define signoff_row
 	rc=0; $(2) || rc=$$?; echo "$(1)|$$rc" >> $(SUMMARY)
+endef
+define signoff_run
+	signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --record --out build/signoff/$(2) > $(LOGS)/signoff_$(2).log 2>&1; \
+	grep -q "^SIGNOFF PASS" $(LOGS)/signoff_$(2).log
 endef
 
 .PHONY: signoff
 signoff:
-	@mkdir -p $(LOGS) && rm -f $(SUMMARY) $(LOGS)/signoff.log
+	@mkdir -p $(LOGS) && rm -f $(SUMMARY) $(LOGS)/signoff_*.log
 	$(call signoff_row,layout,$(MAKE) final)
 	$(call signoff_row,power-sources,$(CHECK_MAKE) power-sources)
-	$(call signoff_row,signoff,signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out build/signoff/full 2>&1 \
-		| tee $(LOGS)/signoff.log && grep -q "^SIGNOFF PASS" $(LOGS)/signoff.log)
+	$(call signoff_row,views,$(CHECK_MAKE) views)
+	$(call signoff_row,b0-synth,$(MAKE) b0-synth)
+	$(call signoff_row,b0-layout,$(CHECK_MAKE) b0-layout)
+	$(call signoff_row,b0-views,$(B0_CHECK_MAKE) views VIEWS_INPUT=$(B0)/6_final.odb)
+	$(call signoff_row,signoff,$(call signoff_run,$(DESIGN),full)) & \
+	$(call signoff_row,signoff-b0,$(call signoff_run,$(DESIGN)_b0,b0)) & \
+	wait
 	$(call signoff_row,xcheck,$(MAKE) xcheck)
 	$(call signoff_row,scan-shift,$(CHECK_MAKE) scan-shift)
+	$(call signoff_row,b0-scan-shift,$(B0_CHECK_MAKE) scan-shift CHECK_INPUT=$(B0)/6_final.odb)
+	$(call signoff_row,b0-cones,$(B0_CHECK_MAKE) b0-cones)
 	$(call signoff_row,clock-report,$(CHECK_MAKE) clock-report CLOCK_STAGE=6_final)
 	$(call signoff_row,slvt-share,$(CHECK_MAKE) slvt-share)
 	$(call signoff_row,utilization,$(CHECK_MAKE) utilization)
@@ -359,10 +376,11 @@ signoff:
 	$(call signoff_row,spares-case,$(CHECK_MAKE) spares-case)
 	$(call signoff_row,floorplan-case,$(CHECK_MAKE) floorplan-case)
 	$(call signoff_row,scan-shift-case,$(CHECK_MAKE) scan-shift-case)
-	$(call signoff_row,views,$(CHECK_MAKE) views)
+	$(call signoff_row,b0-cones-case,$(B0_CHECK_MAKE) b0-cones-case)
 	$(call signoff_row,views-case,$(CHECK_MAKE) views-case)
 	@echo
-	@grep -h "^SIGNOFF " $(LOGS)/signoff.log | tail -1 || echo "signoff gave no verdict"
+	@for log in $(LOGS)/signoff_full.log $(LOGS)/signoff_b0.log; do \
+		echo "$$log: $$(grep -h "^SIGNOFF " $$log | tail -1 || echo "no verdict")"; done
 	@awk -F'|' '{ printf "%-18s %s\n", $$1, $$2 == 0 ? "pass" : "FAIL (exit " $$2 ")" }' $(SUMMARY)
 	@awk -F'|' '$$2 != 0 { failed++ } END { printf "%d of %d failed\n", failed, NR; exit failed > 0 }' $(SUMMARY)
 
@@ -411,6 +429,14 @@ $(B0_DIR)/6_final.odb: $(B0_INPUT) $(ECO_SCRIPTS) flow/scan.tcl flow/outputs.tcl
 		openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(B0_DIR)/logs/b0.log eco/b0.tcl
 
 b0-layout: $(B0_DIR)/6_final.odb
+
+# Setup slack at SS of the credit-to-issue path on the extracted A0 (before change a) and B0 (after it).
+.PHONY: b0-credit-slack
+b0-credit-slack: $(B0_INPUT) $(B0_DIR)/6_final.odb
+	@for db in $^; do \
+		STAGE_INPUT=$$db $(OPENROAD) -log $(B0_DIR)/logs/credit_slack_$$(basename $$(dirname $$db)).log eco/credit_slack.tcl \
+			| grep "^credit_slack:" || exit 1; \
+	done
 
 # The logic that the scripts changed, proved against the B0 RTL.
 b0-cones: $(B0)/design.json $(B0_DIR)/6_final.odb

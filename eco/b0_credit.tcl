@@ -32,10 +32,23 @@ if {$credit_two eq ""} {
 puts "B0: two-credit net [$credit_two getName], driven by [[$credit_driver getInst] getName] ([[[$credit_driver getInst] getMaster] getName]) from $upper_flops"
 
 # REWIRE
-reconnect $credit_buffer [[$credit_input getMTerm] getName] $credit_two
+# The two-credit net's driver lay 27.7 um from the buffer in run r18. Wired straight to the buffer,
+# that wire loaded the OR gate, whose other load leads to the credit count, and took the count's
+# bit 3 to -3.3 ps of setup at SS on the first routed B0. Two spare inverters carry the net instead:
+# one beside the driver, which then sees one more input only, and one beside the buffer.
+set near_driver [nearest_spare credit_near_driver inverter [location [$credit_driver getInst]]]
+set near_buffer [nearest_spare credit_near_buffer inverter [location $credit_buffer]]
+set credit_two_n [new_net b0_credit_two_n]
+set credit_two_carried [new_net b0_credit_two]
+reconnect $near_driver A $credit_two
+reconnect $near_driver Y $credit_two_n
+reconnect $near_buffer A $credit_two_n
+reconnect $near_buffer Y $credit_two_carried
+reconnect $credit_buffer [[$credit_input getMTerm] getName] $credit_two_carried
 lappend eco_pins [$credit_buffer getName]/[[$credit_input getMTerm] getName]
 
 lassign [location [$credit_driver getInst]] driver_x driver_y
 lassign [location $credit_buffer] buffer_x buffer_y
-puts [format "B0: %s moved from %s to %s, %.1f um from its new driver" \
-    [$credit_buffer getName] [$credit_one getName] [$credit_two getName] [expr {hypot($driver_x - $buffer_x, $driver_y - $buffer_y)}]]
+puts [format "B0: %s moved from %s to %s through %s and %s, %.1f um from the net's driver" \
+    [$credit_buffer getName] [$credit_one getName] [$credit_two getName] [$near_driver getName] [$near_buffer getName] \
+    [expr {hypot($driver_x - $buffer_x, $driver_y - $buffer_y)}]]

@@ -188,12 +188,12 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 28,884 (global route)
      - ``r17_routed.rst``
    * - r18
-     - detailed route, 0 violations
-     - 48b3f7f (RTL of fa446a4)
-     - -0.011 (global route)
-     - -0.073
-     - -0.008
+     - final database and GDS after the post-route ECO; sign-off checks by group
+     - 48b3f7f to the route, 35e0beb for the ECO and final stages (RTL of fa446a4)
+     - +0.003 (sign-off, SS); +0.009 (flow, final)
      - 0
+     - +0.003 (sign-off, FF)
      - 0
-     - 29,030 (global route)
-     - ``r18_pin_access.rst``
+     - 0 (router); 0 beyond the stock rules (deck, 133 windows)
+     - 29,069 (final)
+     - ``r18_pin_access.rst``, ``r18_eco.rst``, ``r18_signoff_checks.rst``

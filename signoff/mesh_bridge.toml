@@ -94,3 +94,22 @@ reason = "the line state received with Comp and CompData is not used by the brid
 what = "unread_input"
 names = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has bits above 4: reserved bits ignore writes"
+
+# HAND-OFF VIEWS
+# The small text views of A0 are committed under views/a0/ and must equal those that make views
+# builds from build/mesh_bridge/6_final.odb; the netlist, SPEF and GDS stay build products.
+[[rebuilt]]
+committed = "views/a0/*.lef"
+built = "build/mesh_bridge/views/*.lef"
+
+[[rebuilt]]
+committed = "views/a0/*.pins"
+built = "build/mesh_bridge/views/*.pins"
+
+[[rebuilt]]
+committed = "views/a0/*.sdc"
+built = "build/mesh_bridge/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/a0/*.lib"
+built = "build/mesh_bridge/views/*.lib"

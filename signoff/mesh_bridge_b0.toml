@@ -61,3 +61,22 @@ reason = "register-port handshake levels and the core reset seen in reg_clk, eac
 scheme = "qualified"
 from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata", "u_reg_port.response_rdata", "u_reg_port.response_error"]
 reason = "request and response words held stable while the handshake level that enables their capture crosses"
+
+# HAND-OFF VIEWS
+# The small text views of B0 are committed under views/b0/ and must equal those that make views
+# builds from build/b0/6_final.odb; the netlist, SPEF and GDS stay build products.
+[[rebuilt]]
+committed = "views/b0/*.lef"
+built = "build/b0/views/*.lef"
+
+[[rebuilt]]
+committed = "views/b0/*.pins"
+built = "build/b0/views/*.pins"
+
+[[rebuilt]]
+committed = "views/b0/*.sdc"
+built = "build/b0/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/b0/*.lib"
+built = "build/b0/views/*.lib"
