@@ -360,8 +360,8 @@ signoff:
 	$(call signoff_row,b0-synth,$(MAKE) b0-synth)
 	$(call signoff_row,b0-layout,$(CHECK_MAKE) b0-layout)
 	$(call signoff_row,b0-views,$(B0_CHECK_MAKE) views VIEWS_INPUT=$(B0)/6_final.odb)
-	$(call signoff_row,signoff,$(call signoff_run,$(DESIGN),full)) & \
-	$(call signoff_row,signoff-b0,$(call signoff_run,$(DESIGN)_b0,b0)) & \
+	( $(call signoff_row,signoff,$(call signoff_run,$(DESIGN),full)) ) & \
+	( $(call signoff_row,signoff-b0,$(call signoff_run,$(DESIGN)_b0,b0)) ) & \
 	wait
 	$(call signoff_row,xcheck,$(MAKE) xcheck)
 	$(call signoff_row,scan-shift,$(CHECK_MAKE) scan-shift)

@@ -62,6 +62,39 @@ scheme = "qualified"
 from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata", "u_reg_port.response_rdata", "u_reg_port.response_error"]
 reason = "request and response words held stable while the handshake level that enables their capture crosses"
 
+# Outputs that the interface fixes (Mesh bridge interface, sections AXI4 behaviour, Mesh channels and
+# Opcodes and states) and inputs that it leaves unread. Each is a tie cell or an open input in the
+# final netlist.
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "B and R responses are always OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["mesh_dat_tx_be"]
+reason = "partial writes are merged into whole lines before they are sent, so every DAT flit has all byte enables set"
+
+[[allow]]
+what = "constant_output"
+names = ["mesh_req_tx_opcode[3]", "mesh_rsp_tx_opcode[2]", "mesh_rsp_tx_opcode[3]", "mesh_dat_tx_opcode[2]", "mesh_dat_tx_opcode[3]"]
+reason = "the opcodes sent are 1 to 4 on REQ and 1 to 3 on RSP and DAT, so these bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast"]
+reason = "a burst's length is taken from axi_awlen"
+
+[[allow]]
+what = "unread_input"
+names = ["mesh_rsp_rx_state", "mesh_dat_rx_state"]
+reason = "the line state received with Comp and CompData is not used by the bridge"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has bits above 4: reserved bits ignore writes"
+
 # HAND-OFF VIEWS
 # The small text views of B0 are committed under views/b0/ and must equal those that make views
 # builds from build/b0/6_final.odb; the netlist, SPEF and GDS stay build products.
