@@ -6,7 +6,96 @@ The final database of run r18 (``runs/r18_eco.rst``) was judged by the sign-off 
 Sign-off command
 ----------------
 
-GROUP_TABLE_PLACEHOLDER
+Each call ran in a worktree of commit 35e0beb whose build folder holds the databases of r18, as ``signoff run signoff/mesh_bridge.toml -j N --only GROUP --out build/signoff/GROUP``, several side by side. Where a check failed only because a pending row had nothing left under it, the row is removed in this commit; the table gives the check's own verdict. The worktree lies outside the project's usual place, so ``lock`` had no lock to compare there (N/A).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call (jobs)
+     - Check
+     - Verdict
+     - Figures and notes
+   * - ``layout`` (2)
+     - placement, macros, grid
+     - pass (4 of 4, 11 of 11, 7 of 7)
+     - 46.7% utilization, 17,865 um2 of placed cells, die 64,945 um2
+   * -
+     - routing
+     - pass but for the stale row
+     - 0 router violations, 1,026,456 um of wire, 1,294,644 vias; 5,164 s, the longest check
+   * -
+     - antenna
+     - N/A
+     - the kit has no antenna rules
+   * -
+     - power, ir
+     - pass but for the stale rows
+     - 232.6 mW on the workload (170.1 mW of it the SRAMs, from ``power.macro_mw``); static drop 2.74% (19.2 mV) on VSS and 2.41% on VDD from 276 feed points a rail
+   * - ``decks`` (2), ``drc`` (6)
+     - lvs
+     - pass but for the stale row
+     - every pin traced to its net, no open or short; the SRAMs are black boxes (578 s)
+   * -
+     - drc
+     - pass but for the stale row
+     - no marker outside the 15 rules that stock blocks break (49,321 markers in those) on 133 of the 663 windows (3,061 s). The first ``decks`` call was stopped during its DRC to give the B0 route memory and rerun as ``drc``
+   * - ``timing`` (2)
+     - corners
+     - pass (11 of 11)
+     - one set of RC rules serves the slow and the fast corner
+   * -
+     - slack, electrical, parasitics
+     - pass but for the stale rows
+     - setup +2.7 ps at SS (``u_axi_port.w_spare[60]`` from ``axi_wvalid``), +110.3 ps at TT, +155.1 ps at FF; hold +2.9 ps at FF, +4.0 ps at TT and +6.0 ps at SS, all on scan inputs; worst slew 315.4 ps at SS against 320 ps
+   * -
+     - clocks, sdc, constrained, exceptions
+     - TIMING_AUDITS_PLACEHOLDER
+     -
+   * - ``logic`` (2), then ``rtl,crossings`` (2)
+     - size, structure, equiv, rtl, crossings
+     - pass (2 of 2, 7 of 7, 6 of 6, 6 of 6, 6 of 6)
+     - equiv and rtl compare with ``scan_en`` at 0 and leave the 16 scan outputs out; 54 crossings. The first ``logic`` call was stopped after equiv for memory and the rest rerun
+   * -
+     - frozen
+     - N/A
+     - A0 freezes nothing
+   * - ``lock,design,bench,coverage,mutants,gatesim`` (3)
+     - design
+     - pass (14 of 14)
+     -
+   * -
+     - bench
+     - open, 15 of 16
+     - run ``throughput`` fails as listed (``throughput_phases``); read and write 2.0 cycles a line, read request latency 5 cycles
+   * -
+     - coverage, mutants
+     - open
+     - not computed while a bench run fails, as listed
+   * -
+     - gatesim
+     - open, 22 of 24
+     - every other run passes on the synthesized and the final netlist from three random starts and from all ones; ``throughput`` fails on both, as listed
+   * - ``rebuilt,levels,goals,faults`` (2), then ``rebuilt``
+     - faults
+     - pass (1 of 1)
+     - the planted reset fault fails ``make xcheck``
+   * -
+     - levels
+     - N/A
+     - no hardened block inside
+   * -
+     - goals
+     - error
+     - a call without the bench and placement has no figures to judge; the figures measured in the other calls (2.0, 2.0, 5 cycles, 64,945 um2) lie within the goals
+   * -
+     - rebuilt
+     - pass (6 of 6)
+     - the views committed under ``views/a0/`` equal those built from the final database; the first call read the configuration of 35e0beb, which listed none
+   * - none
+     - record
+     - not run
+     - no call used ``--record``, so ``runs/signoff.csv`` still holds the figures of r11
+
 
 Own checks
 ----------

@@ -1,5 +1,8 @@
 include = ["signoff/mesh_bridge.limits.toml", "signoff/mesh_bridge.sources.toml"]
 design = "design.json"
+# The timing audits of this 123,000-cell block took about 70 minutes each on an idle machine
+# (run r11) and over 60 minutes beside other runs (r18), past the default time-out.
+patience = 6
 
 [files]
 synth = "build/mesh_bridge/1_synth.v"
