@@ -49,8 +49,8 @@ Each call ran in a worktree of commit 35e0beb whose build folder holds the datab
      - setup +2.7 ps at SS (``u_axi_port.w_spare[60]`` from ``axi_wvalid``), +110.3 ps at TT, +155.1 ps at FF; hold +2.9 ps at FF, +4.0 ps at TT and +6.0 ps at SS, all on scan inputs; worst slew 315.4 ps at SS against 320 ps
    * -
      - clocks, sdc, constrained, exceptions
-     - TIMING_AUDITS_PLACEHOLDER
-     -
+     - error, no verdict
+     - the audit of ``func`` at SS had not finished after 60 minutes (the tool's default time-out at ``patience = 3``) while the machine ran the B0 route and other checks beside it; the configuration now sets ``patience = 6``, and the audits were started again as ``clocks,sdc,constrained,exceptions`` (2)
    * - ``logic`` (2), then ``rtl,crossings`` (2)
      - size, structure, equiv, rtl, crossings
      - pass (2 of 2, 7 of 7, 6 of 6, 6 of 6, 6 of 6)
