@@ -19,6 +19,27 @@ file mkdir $views_dir
 
 # Each view opens with a comment that names its generator and its database, as make names it.
 set source_name [expr {[file pathtype $database] eq "relative" ? $database : [string map [list $project_dir/ ""] $database]}]
+# write_sdc lists the derates of the SRAM cells in an order that changed between sessions (A0 and B0
+# of run r18), so each run of consecutive derates by library cell is sorted.
+proc sort_cell_derates {file} {
+    set fd [open $file]
+    set lines [split [read $fd] \n]
+    close $fd
+    set sorted {}
+    set block {}
+    foreach line $lines {
+        if {[regexp {^set_timing_derate .*\[get_lib_cells } $line]} {
+            lappend block $line
+            continue
+        }
+        lappend sorted {*}[lsort $block] $line
+        set block {}
+    }
+    lappend sorted {*}[lsort $block]
+    set fd [open $file w]
+    puts -nonewline $fd [join $sorted \n]
+    close $fd
+}
 proc prepend_header {file open_comment close_comment} {
     set fd [open $file]
     set body [read $fd]
@@ -151,10 +172,12 @@ if {$estimated} {
 # The port delays keep the register that the flow measured from as -reference_pin, and name no file.
 if {$view eq "func"} {
     write_sdc -no_timestamp $views_dir/$design_name.sdc
+    sort_cell_derates $views_dir/$design_name.sdc
     prepend_header $views_dir/$design_name.sdc "#" ""
     exit
 } elseif {$view eq "shift"} {
     write_sdc -no_timestamp $views_dir/${design_name}_shift.sdc
+    sort_cell_derates $views_dir/${design_name}_shift.sdc
     prepend_header $views_dir/${design_name}_shift.sdc "#" ""
     exit
 }
