@@ -65,3 +65,26 @@ Credit-to-issue slack
      - +8.8 ps
 
 Wired straight, the buffer skipped two gates of A0's one-credit logic but loaded the OR gate with the long wire, and the gate's other path, into bit 3 of the credit count, lost 28 ps. The two inverters keep that path as in A0 and put their own delay on the credit path. Neither meets the plan's 60 ps for this path, which A0 misses as well (``credit_slack_b0`` in ``signoff/pending``); B0's setup is met at every endpoint of the flow's report.
+
+Sign-off checks of the second B0
+--------------------------------
+
+Run by group as for A0 (``runs/r18_signoff_checks.rst``), with ``signoff/mesh_bridge_b0.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call (jobs)
+     - Result
+   * - ``logic`` (2)
+     - size, structure, equiv, rtl, crossings and frozen pass (2 of 2, 7 of 7, 6 of 6, 6 of 6, 6 of 6, 7 of 7). The first call, on the first B0 with the configuration of 35e0beb, failed structure on the constant outputs and unread inputs that A0 lists under ``[[allow]]`` and B0 did not; the B0 configuration now lists them too
+   * - ``decks`` (5)
+     - lvs passes (7 of 7)
+   * - ``layout`` (2)
+     - placement, grid, macros and power pass (4 of 4, 7 of 7, 11 of 11, 4 of 4); antenna N/A
+   * - ``timing`` (3)
+     - from the slack check's tables: setup +2.7 ps at SS and hold +2.9 ps at FF, as on A0; ``u_flit_packer.dat_credit[3]`` +27.9 ps at SS; the flag flop's scan input +7.8 ps and read-data bit 4 +12.5 ps of hold at FF
+   * - ``rebuilt`` (1)
+     - the views committed under ``views/b0/`` equal those built (6 of 6)
+
+Own checks on B0: ``make b0-cones`` proves the credit buffer's input, the flag's next state and read-data bit 4 equal to the B0 RTL (3 of 3), and ``make scan-shift CHECK_INPUT=build/b0/6_final.odb`` passes all 16 chains, chain 0 with 1,369 flops.

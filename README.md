@@ -14,7 +14,7 @@ The RTL was frozen at commit 1fc6415 and changed once after that, at commit fa44
 
 The post-route ECO stage now works on that route (`runs/r18_eco.rst`). Its first attempt had extracted the routed database in the session that then routed it, and extraction drops the router's patches (209,913 in the DEF before, 2,122 after), so the router saw a violation at nearly every via. Extraction now runs in a session of its own. The ECO added 515 hold buffers and four slew buffers and routed the 513 touched nets to zero violations in 28 minutes with pin access, with every other net fixed.
 
-B0 is built by its scripts from the final A0 database of r18 (`runs/r18_b0.rst`): spares only rewired, no cell added, moved or resized, the clock nets' pins unchanged, and the flag flop stitched into chain 0 (1,368 to 1,369 flops). The touched nets routed to zero violations in one iteration. On the first B0 the sign-off's `frozen` check found ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's. Its credit change, wired straight to the two-credit gate, took a credit-count path to -3.3 ps; two spare inverters now carry the net, which meets setup everywhere but leaves the credit path at 36.0 ps against the plan's 60 ps (A0: 55.1 ps), a listed miss (`credit_slack_b0`).
+B0 is built by its scripts from the final A0 database of r18 (`runs/r18_b0.rst`): spares only rewired, no cell added, moved or resized, the clock nets' pins unchanged, and the flag flop stitched into chain 0 (1,368 to 1,369 flops). The touched nets routed to zero violations in one iteration. On the current B0 the sign-off's `frozen` check finds ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's, `equiv` and `rtl` prove the layout netlist equal to the synthesized B0 netlist and the B0 RTL, and `lvs`, `placement` and `grid` pass; the sign-off's timing gives B0 the same worst setup (+2.7 ps at SS) and hold (+2.9 ps at FF) as A0, with the credit count's bit 3 at +27.9 ps. The scan shift passes through all 16 chains of the B0 netlist, and the changed cones equal the B0 RTL (`make b0-cones`). The LEF, pin-order and SDC views of A0 and B0 are identical but for their header. Its credit change, wired straight to the two-credit gate, took a credit-count path to -3.3 ps; two spare inverters now carry the net, which meets setup everywhere but leaves the credit path at 36.0 ps against the plan's 60 ps (A0: 55.1 ps), a listed miss (`credit_slack_b0`).
 
 The sign-off's four timing audits (clocks, sdc, constrained, exceptions) ran past their time-out of 60 minutes on A0 while the machine was full, so they have no verdict yet; the configurations now give them six times the default (`patience = 6`).
 
