@@ -8,13 +8,13 @@ The signal wiring of the final database of run r18 (496.8 x 125.28 um core in a 
 
 ## Status
 
-Revision A0 is **not signed off**: no single `signoff run` has judged its layout yet, and the bench run `throughput` (finding R21) is a listed miss that keeps A0 and B0 at `SIGNOFF OPEN` at best. Run r18 is the first layout of the current RTL to reach a final database and GDS. Its checks have been run by group, each with `signoff run signoff/mesh_bridge.toml --only GROUP` on the final database of commit 35e0beb, and by the project's own scripts (`runs/r18_signoff_checks.rst`).
+Revisions A0 and B0 are **not signed off**, and release 1.0 is not made: no single `signoff run` has judged either layout yet, and the bench run `throughput` (finding R21) is a listed miss that keeps A0 and B0 at `SIGNOFF OPEN` at best. Run r18 is the first layout of the current RTL to reach a final database and GDS. Its checks have been run by group, each with `signoff run signoff/mesh_bridge.toml --only GROUP` on the final database of commit 35e0beb, and by the project's own scripts (`runs/r18_signoff_checks.rst`).
 
 The RTL was frozen at commit 1fc6415 and changed once after that, at commit fa446a4, for findings R19 and R21 and the worst setup path of every layout so far (`runs/r16_rtl_batch.rst`). Run r17 laid that RTL out and showed why the router had never converged: a quarter of the markers on M1 and M2 sat on AO221x1 cells, and 57% of the shorts touched clock nets under a double-width rule (`runs/r17_routed.rst`). Run r18 keeps AO221, AO32 and OA211x2 out and gives the clock trees the default wire rule, and its detailed route reached zero violations in five iterations, 52 minutes with pin access at twelve threads and a peak of 23.9 GB (`runs/r18_pin_access.rst`).
 
 The post-route ECO stage now works on that route (`runs/r18_eco.rst`). Its first attempt had extracted the routed database in the session that then routed it, and extraction drops the router's patches (209,913 in the DEF before, 2,122 after), so the router saw a violation at nearly every via. Extraction now runs in a session of its own. The ECO added 515 hold buffers and four slew buffers and routed the 513 touched nets to zero violations in 28 minutes with pin access, with every other net fixed.
 
-B0 is built by its scripts from the final A0 database of r18 (`runs/r18_b0.rst`): spares only rewired, no cell added, moved or resized, the clock nets' pins unchanged, and the flag flop stitched into chain 0 (1,368 to 1,369 flops). The touched nets routed to zero violations in one iteration. On the current B0 the sign-off's `frozen` check finds ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's, `equiv` and `rtl` prove the layout netlist equal to the synthesized B0 netlist and the B0 RTL, and `lvs`, `placement` and `grid` pass; the sign-off's timing gives B0 the same worst setup (+2.7 ps at SS) and hold (+2.9 ps at FF) as A0, with the credit count's bit 3 at +27.9 ps. The scan shift passes through all 16 chains of the B0 netlist, and the changed cones equal the B0 RTL (`make b0-cones`). The LEF, pin-order and SDC views of A0 and B0 are identical but for their header. Its credit change, wired straight to the two-credit gate, took a credit-count path to -3.3 ps; two spare inverters now carry the net, which meets setup everywhere but leaves the credit path at 36.0 ps against the plan's 60 ps (A0: 55.1 ps), a listed miss (`credit_slack_b0`).
+B0 is built by its scripts from the final A0 database of r18 (`runs/r18_b0.rst`): spares only rewired, no cell added, moved or resized, the clock nets' pins unchanged, and the flag flop stitched into chain 0 (1,368 to 1,369 flops). The touched nets routed to zero violations in one iteration. On the current B0 the sign-off's `frozen` check finds ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's, `equiv` and `rtl` prove the layout netlist equal to the synthesized B0 netlist and the B0 RTL, and `lvs`, `placement` and `grid` pass; the sign-off's timing gives B0 the same worst setup (+2.7 ps at SS) and hold (+2.9 ps at FF) as A0, with the credit count's bit 3 at +27.9 ps. The scan shift passes through all 16 chains of the B0 netlist, and the changed cones equal the B0 RTL (`make b0-cones`). A0 and B0 are identical below M1: the `frozen` check's `base_layers` item passes for B0 against the A0 database of run r18. The LEF, pin-order and SDC views of A0 and B0 are identical but for their header. Its credit change, wired straight to the two-credit gate, took a credit-count path to -3.3 ps; two spare inverters now carry the net, which meets setup everywhere but leaves the credit path at 36.0 ps against the plan's 60 ps (A0: 55.1 ps), a listed miss (`credit_slack_b0`).
 
 The sign-off's four timing audits (clocks, sdc, constrained, exceptions) ran past their time-out of 60 minutes on A0 while the machine was full, so they have no verdict yet; the configurations now give them six times the default (`patience = 6`).
 
@@ -31,7 +31,7 @@ The sign-off's four timing audits (clocks, sdc, constrained, exceptions) ran pas
 | Hold at SS and FF | 0 | r18 final: +2.9 ps at FF and +6.0 ps at SS in the sign-off's timing, after 6,021 hold buffers (5,369 after the tree, 137 on the global route, 515 in the ECO). The flow's own report, whose port model differs, shows -0.54 and -0.16 ps on two AXI write-address registers at FF | r18 sign-off `slack`; `make clock-report` | 35e0beb |
 | Utilization | 46% | 46.7% of the 496.8 x 125.28 um core on the final database (`make utilization`, check band 44% to 48%) | r18 | 35e0beb |
 | Spare cells | 2% of cell area, every cell within 25 um | 375 um2 in 252 groups, 2.14% of the other cells; every cell within 17.8 um of each spare kind (`make spares`) | r18 | 35e0beb |
-| Credit-to-issue slack for B0 | at least 60 ps at SS | A0 routed: 55.1 ps at the credit buffer on extracted parasitics (`make b0-credit-slack`); first routed B0: 85.9 ps there, but the count's bit 3 at -3.3 ps in the flow's report, which the two-inverter wiring now in `eco/b0_credit.tcl` addresses (not yet measured) | r18 | 35e0beb; 93458e1 |
+| Credit-to-issue slack for B0 | at least 60 ps at SS | at the credit buffer on extracted parasitics (`make b0-credit-slack`): 55.1 ps on A0, 36.0 ps on B0 with the net carried by two spare inverters (miss, `credit_slack_b0`); the first B0, wired straight to the gate, had 85.9 ps there but the count's bit 3 at -3.3 ps. The sign-off's timing of B0 meets setup everywhere, bit 3 at +27.9 ps | r18 | 35e0beb; 93458e1 |
 | Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,367 or 1,368 flops, 1 of 53; every chain shifts a pattern through the final netlist (`make scan-shift`). B0 adds the flag flop to chain 0 | r18 | 35e0beb |
 | SLVT share | at most 25% of cells | 1.5% of the final cells (`make slvt-share`) | r18 | 35e0beb |
 | Port-register skew | within 47 ps of the mean | 40.3 ps at SS, 34.5 ps at FF on the final database (`make clock-report CLOCK_STAGE=6_final`) | r18 | 35e0beb |
