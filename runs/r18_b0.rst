@@ -79,11 +79,13 @@ Run by group as for A0 (``runs/r18_signoff_checks.rst``), with ``signoff/mesh_br
    * - ``logic`` (2)
      - size, structure, equiv, rtl, crossings and frozen pass (2 of 2, 7 of 7, 6 of 6, 6 of 6, 6 of 6, 7 of 7). The first call, on the first B0 with the configuration of 35e0beb, failed structure on the constant outputs and unread inputs that A0 lists under ``[[allow]]`` and B0 did not; the B0 configuration now lists them too
    * - ``decks`` (5)
-     - lvs passes (7 of 7)
+     - lvs passes (7 of 7); drc passes (3 of 3): no marker outside the 15 rules that stock blocks break (49,321 markers in those) on 133 of the 663 windows
    * - ``layout`` (2)
      - placement, grid, macros and power pass (4 of 4, 7 of 7, 11 of 11, 4 of 4); antenna N/A
    * - ``timing`` (3)
-     - from the slack check's tables: setup +2.7 ps at SS and hold +2.9 ps at FF, as on A0; ``u_flit_packer.dat_credit[3]`` +27.9 ps at SS; the flag flop's scan input +7.8 ps and read-data bit 4 +12.5 ps of hold at FF
+     - slack, electrical, parasitics and corners pass (48 of 48, 13 of 13, 3 of 3, 11 of 11): setup +2.7 ps at SS and hold +2.9 ps at FF, as on A0; from the slack check's tables, ``u_flit_packer.dat_credit[3]`` +27.9 ps at SS, the flag flop's scan input +7.8 ps and read-data bit 4 +12.5 ps of hold at FF
+   * - ``design,bench,gatesim`` (2)
+     - design passes (14 of 14); bench open at 15 of 16 and gatesim open at 22 of 24, on run ``throughput`` alone, as listed for B0; read and write 2.0 cycles a line, read request latency 5 cycles
    * - ``rebuilt`` (1)
      - the views committed under ``views/b0/`` equal those built (6 of 6)
 
