@@ -39,7 +39,7 @@ The nets whose pins changed lost their wires and were routed again by the increm
    [INFO DRT-0199]   Number of violations = 0.
    [INFO DRT-0267] cpu time = 03:51:49, elapsed time = 00:24:26, memory = 28301.83 (MB), peak = 29663.05 (MB)
 
-The first run reached zero violations in its first iteration. The whole stage, with the scripts' checks, GDS and extraction, took about 50 minutes beside the sign-off checks of A0. With other runs beside it, its 29.7 GB peak pushed the machine into swap for several minutes.
+The second run reached zero violations in its second iteration (32 after the first). The whole stage, with the scripts' checks, GDS and extraction, took about 50 minutes beside the sign-off checks of A0. With other runs beside it, its 29.7 GB peak pushed the machine into swap for several minutes.
 
 The first run's clock check compared the routed clock wires entry by entry and flagged all 6,280 clock nets, because the router writes every wire anew; the script now compares the clock nets' pins and leaves their wires to the sign-off's ``[frozen]`` clock-tree check against A0. On the first run's database that check passed (7 of 7 frozen items: ports, pins, pin order, outline, placement, base layers, clock tree).
 
@@ -81,7 +81,7 @@ Run by group as for A0 (``runs/r18_signoff_checks.rst``), with ``signoff/mesh_br
    * - ``decks`` (5)
      - lvs passes (7 of 7); drc passes (3 of 3): no marker outside the 15 rules that stock blocks break (49,321 markers in those) on 133 of the 663 windows
    * - ``layout`` (2)
-     - placement, grid, macros and power pass (4 of 4, 7 of 7, 11 of 11, 4 of 4); antenna N/A
+     - placement, grid, macros, power and ir pass (4 of 4, 7 of 7, 11 of 11, 4 of 4, 2 of 2): static drop 2.74% (19.2 mV) on VSS and 2.41% on VDD, as on A0; antenna N/A. routing passes (0 router violations).
    * - ``timing`` (3)
      - slack, electrical, parasitics and corners pass (48 of 48, 13 of 13, 3 of 3, 11 of 11): setup +2.7 ps at SS and hold +2.9 ps at FF, as on A0; from the slack check's tables, ``u_flit_packer.dat_credit[3]`` +27.9 ps at SS, the flag flop's scan input +7.8 ps and read-data bit 4 +12.5 ps of hold at FF
    * - ``design,bench,gatesim`` (2)

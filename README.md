@@ -14,9 +14,9 @@ The RTL was frozen at commit 1fc6415 and changed once after that, at commit fa44
 
 The post-route ECO stage now works on that route (`runs/r18_eco.rst`). Its first attempt had extracted the routed database in the session that then routed it, and extraction drops the router's patches (209,913 in the DEF before, 2,122 after), so the router saw a violation at nearly every via. Extraction now runs in a session of its own. The ECO added 515 hold buffers and four slew buffers and routed the 513 touched nets to zero violations in 28 minutes with pin access, with every other net fixed.
 
-B0 is built by its scripts from the final A0 database of r18 (`runs/r18_b0.rst`): spares only rewired, no cell added, moved or resized, the clock nets' pins unchanged, and the flag flop stitched into chain 0 (1,368 to 1,369 flops). The touched nets routed to zero violations in one iteration. On the current B0 the sign-off's `frozen` check finds ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's, `equiv` and `rtl` prove the layout netlist equal to the synthesized B0 netlist and the B0 RTL, and `lvs`, `placement` and `grid` pass; the sign-off's timing gives B0 the same worst setup (+2.7 ps at SS) and hold (+2.9 ps at FF) as A0, with the credit count's bit 3 at +27.9 ps. The scan shift passes through all 16 chains of the B0 netlist, and the changed cones equal the B0 RTL (`make b0-cones`). A0 and B0 are identical below M1: the `frozen` check's `base_layers` item passes for B0 against the A0 database of run r18. The LEF, pin-order and SDC views of A0 and B0 are identical but for their header. Its credit change, wired straight to the two-credit gate, took a credit-count path to -3.3 ps; two spare inverters now carry the net, which meets setup everywhere but leaves the credit path at 36.0 ps against the plan's 60 ps (A0: 55.1 ps), a listed miss (`credit_slack_b0`).
+B0 is built by its scripts from the final A0 database of r18 (`runs/r18_b0.rst`): spares only rewired, no cell added, moved or resized, the clock nets' pins unchanged, and the flag flop stitched into chain 0 (1,368 to 1,369 flops). The touched nets routed to zero violations in two iterations. On the current B0 the sign-off's `frozen` check finds ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's, `equiv` and `rtl` prove the layout netlist equal to the synthesized B0 netlist and the B0 RTL, and `lvs`, `drc`, `placement`, `grid`, `macros`, `power`, `ir`, `slack`, `electrical`, `parasitics` and `corners` pass; the sign-off's timing gives B0 the same worst setup (+2.7 ps at SS) and hold (+2.9 ps at FF) as A0, with the credit count's bit 3 at +27.9 ps. The scan shift passes through all 16 chains of the B0 netlist, and the changed cones equal the B0 RTL (`make b0-cones`). A0 and B0 are identical below M1: the `frozen` check's `base_layers` item passes for B0 against the A0 database of run r18. The LEF, pin-order and SDC views of A0 and B0 are identical but for their header. Its credit change, wired straight to the two-credit gate, took a credit-count path to -3.3 ps; two spare inverters now carry the net, which meets setup everywhere but leaves the credit path at 36.0 ps against the plan's 60 ps (A0: 55.1 ps), a listed miss (`credit_slack_b0`).
 
-The sign-off's four timing audits (clocks, sdc, constrained, exceptions) ran past their time-out of 60 minutes on A0 while the machine was full, so they have no verdict yet; the configurations now give them six times the default (`patience = 6`).
+The sign-off's four timing audits (clocks, sdc, constrained, exceptions) ran past their time-out of 60 minutes on A0 while the machine was full, so they have no verdict yet on either revision; the configurations now give them six times the default (`patience = 6`), and the calls started again on A0 and B0 had not ended when this record was made, so they were stopped. B0's `routing` check passes (0 router violations). Neither revision has a verdict from `record`: `runs/signoff.csv` still holds the figures of run r11.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -38,8 +38,8 @@ The sign-off's four timing audits (clocks, sdc, constrained, exceptions) ran pas
 | Clock slew at TT | at most 60 ps | 40.3 ps worst | r18 | 35e0beb |
 | Spread of the `clk` tree | none set (launch and capture skew) | 77.2 ps at SS, 60.6 ps at FF; worst capture minus launch on a timed path -47.2 ps for setup at SS (73.4 ps of slack left) and +42.1 ps for hold at FF (3.1 ps left) | r18 | 35e0beb |
 | Routing | no overflow, M1 to M7 | no overflow at global route; detailed route 0 violations (52 min, 23.9 GB), ECO route of 513 nets 0 violations; sign-off `routing` passes (1,026,456 um of wire, 1,294,644 vias) | r18 | 48b3f7f; 35e0beb |
-| DRC and LVS | the kit's deck, traced connectivity | no marker beyond the 15 rules that stock blocks break (49,321 of those) on the 133 windows that the check draws; every pin traced to its net, no open or short | r18 sign-off `drc`, `lvs` | 35e0beb |
-| Static IR drop | at most 3% per rail | 2.74% on VSS (19.2 mV) and 2.41% on VDD, from 276 feed points, at 232.6 mW for the workload (170.1 mW of it the SRAMs' estimate) | r18 sign-off `power`, `ir` | 35e0beb |
+| DRC and LVS | the kit's deck, traced connectivity | A0 and B0 alike: no marker beyond the 15 rules that stock blocks break (49,321 of those) on the 133 windows that the check draws; every pin traced to its net, no open or short | r18 sign-off `drc`, `lvs` | 35e0beb |
+| Static IR drop | at most 3% per rail | A0 and B0 alike: 2.74% on VSS (19.2 mV) and 2.41% on VDD, from 276 feed points, at 232.6 mW for the workload (170.1 mW of it the SRAMs' estimate) | r18 sign-off `power`, `ir` | 35e0beb |
 
 The design is one flat level, so no flat-timing script across a hierarchy is needed.
 
