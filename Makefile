@@ -334,55 +334,69 @@ scan-shift-case: $(CHECK_INPUT)
 
 # SIGN-OFF
 # Builds A0 to GDS and its views, then B0 from the routed A0 with its views, then runs the sign-off
-# command on both revisions side by side (their figures go to runs/signoff.csv) and every own check
-# and bad-input case, each to its end whatever the others gave. The checks never rebuild a final
-# database, so a failed build costs one attempt and its checks fail on the missing file. A row
-# passes on exit code 0, and a sign-off row only on SIGNOFF PASS. The target fails if any row did.
-# SIGNOFF_THREADS jobs go to each of the two sign-off runs.
+# command on both revisions (their figures go to runs/signoff.csv) and every own check and bad-input
+# case, each to its end whatever the others gave. The checks never rebuild a final database, so a failed
+# build costs one attempt and its checks fail on the missing file. A row passes on exit code 0, and a
+# sign-off row only on SIGNOFF PASS. The target fails if any row did.
+# The work runs in branches that the machine's memory allows side by side:
+#   - B0 synthesis and the reset simulation beside the A0 layout, which needs the route's twelve threads;
+#   - once A0's final database is there, A0's views, its sign-off run and then its own checks in one
+#     branch, and B0's layout, views, sign-off run and own checks in another. The B0 route (about 30 GB
+#     at its peak) overlaps the A0 sign-off run.
+# Each row of the summary gives its wall time; the summary's last line gives the whole target's.
 SUMMARY := $(RESULTS)/signoff_summary.txt
 CHECK_MAKE := $(MAKE) -o $(RESULTS)/6_final.odb
-B0_CHECK_MAKE := $(CHECK_MAKE) -o $(B0)/6_final.odb
+B0_CHECK_MAKE = $(CHECK_MAKE) -o $(B0)/6_final.odb
 SIGNOFF_THREADS ?= 7
+CHECK_THREADS ?= 4
 define signoff_row
-	rc=0; $(2) || rc=$$?; echo "$(1)|$$rc" >> $(SUMMARY)
+	rc=0; t0=$$(date +%s); $(2) || rc=$$?; echo "$(1)|$$rc|$$(( $$(date +%s) - t0 ))" >> $(SUMMARY)
 endef
 define signoff_run
-	signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --record --out build/signoff/$(2) > $(LOGS)/signoff_$(2).log 2>&1; \
-	grep -q "^SIGNOFF PASS" $(LOGS)/signoff_$(2).log
+	{ signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --record --out build/signoff/$(2) > $(LOGS)/signoff_$(2).log 2>&1; \
+	grep -q "^SIGNOFF PASS" $(LOGS)/signoff_$(2).log; }
 endef
 
-.PHONY: signoff
+.PHONY: signoff signoff-a0-branch signoff-b0-branch
 signoff:
 	@mkdir -p $(LOGS) && rm -f $(SUMMARY) $(LOGS)/signoff_*.log
-	$(call signoff_row,layout,$(MAKE) final)
-	$(call signoff_row,power-sources,$(CHECK_MAKE) power-sources)
-	$(call signoff_row,views,$(CHECK_MAKE) views)
-	$(call signoff_row,b0-synth,$(MAKE) b0-synth)
-	$(call signoff_row,b0-layout,$(CHECK_MAKE) b0-layout)
-	$(call signoff_row,b0-views,$(B0_CHECK_MAKE) views VIEWS_INPUT=$(B0)/6_final.odb)
-	( $(call signoff_row,signoff,$(call signoff_run,$(DESIGN),full)) ) & \
-	( $(call signoff_row,signoff-b0,$(call signoff_run,$(DESIGN)_b0,b0)) ) & \
-	wait
-	$(call signoff_row,xcheck,$(MAKE) xcheck)
-	$(call signoff_row,scan-shift,$(CHECK_MAKE) scan-shift)
-	$(call signoff_row,b0-scan-shift,$(B0_CHECK_MAKE) scan-shift CHECK_INPUT=$(B0)/6_final.odb)
-	$(call signoff_row,b0-cones,$(B0_CHECK_MAKE) b0-cones)
-	$(call signoff_row,clock-report,$(CHECK_MAKE) clock-report CLOCK_STAGE=6_final)
-	$(call signoff_row,slvt-share,$(CHECK_MAKE) slvt-share)
-	$(call signoff_row,utilization,$(CHECK_MAKE) utilization)
-	$(call signoff_row,spares,$(CHECK_MAKE) spares)
-	$(call signoff_row,floorplan-check,$(CHECK_MAKE) floorplan-check)
-	$(call signoff_row,utilization-case,$(CHECK_MAKE) utilization-case)
-	$(call signoff_row,spares-case,$(CHECK_MAKE) spares-case)
-	$(call signoff_row,floorplan-case,$(CHECK_MAKE) floorplan-case)
-	$(call signoff_row,scan-shift-case,$(CHECK_MAKE) scan-shift-case)
-	$(call signoff_row,b0-cones-case,$(B0_CHECK_MAKE) b0-cones-case)
-	$(call signoff_row,views-case,$(CHECK_MAKE) views-case)
+	t_start=$$(date +%s); \
+	( $(call signoff_row,b0-synth,$(MAKE) b0-synth); $(call signoff_row,xcheck,$(MAKE) xcheck) ) & pre=$$!; \
+	$(call signoff_row,layout,$(MAKE) final); \
+	wait $$pre; \
+	$(MAKE) signoff-a0-branch & a0=$$!; \
+	$(MAKE) signoff-b0-branch & b0=$$!; \
+	wait $$a0; wait $$b0; \
+	echo "make signoff|0|$$(( $$(date +%s) - t_start ))" >> $(SUMMARY)
 	@echo
 	@for log in $(LOGS)/signoff_full.log $(LOGS)/signoff_b0.log; do \
 		echo "$$log: $$(grep -h "^SIGNOFF " $$log | tail -1 || echo "no verdict")"; done
-	@awk -F'|' '{ printf "%-18s %s\n", $$1, $$2 == 0 ? "pass" : "FAIL (exit " $$2 ")" }' $(SUMMARY)
-	@awk -F'|' '$$2 != 0 { failed++ } END { printf "%d of %d failed\n", failed, NR; exit failed > 0 }' $(SUMMARY)
+	@awk -F'|' '{ printf "%-18s %-16s %3d min\n", $$1, $$2 == 0 ? "pass" : "FAIL (exit " $$2 ")", ($$3 + 30) / 60 }' $(SUMMARY)
+	@awk -F'|' '$$2 != 0 { failed++ } END { printf "%d of %d failed\n", failed, NR - 1; exit failed > 0 }' $(SUMMARY)
+
+signoff-a0-branch:
+	$(call signoff_row,power-sources,$(CHECK_MAKE) power-sources)
+	$(call signoff_row,views,$(CHECK_MAKE) -j 3 views)
+	$(call signoff_row,signoff,$(call signoff_run,$(DESIGN),full))
+	$(call signoff_row,scan-shift,$(CHECK_MAKE) scan-shift THREADS=$(CHECK_THREADS) SCAN_DIR=$(abspath build/scan/a0))
+	$(call signoff_row,clock-report,$(CHECK_MAKE) clock-report CLOCK_STAGE=6_final THREADS=$(CHECK_THREADS))
+	$(call signoff_row,slvt-share,$(CHECK_MAKE) slvt-share THREADS=$(CHECK_THREADS))
+	$(call signoff_row,utilization,$(CHECK_MAKE) utilization THREADS=$(CHECK_THREADS))
+	$(call signoff_row,spares,$(CHECK_MAKE) spares THREADS=$(CHECK_THREADS))
+	$(call signoff_row,floorplan-check,$(CHECK_MAKE) floorplan-check THREADS=$(CHECK_THREADS))
+	$(call signoff_row,utilization-case,$(CHECK_MAKE) utilization-case THREADS=$(CHECK_THREADS))
+	$(call signoff_row,spares-case,$(CHECK_MAKE) spares-case THREADS=$(CHECK_THREADS))
+	$(call signoff_row,floorplan-case,$(CHECK_MAKE) floorplan-case THREADS=$(CHECK_THREADS))
+	$(call signoff_row,scan-shift-case,$(CHECK_MAKE) scan-shift-case THREADS=$(CHECK_THREADS))
+	$(call signoff_row,views-case,$(CHECK_MAKE) views-case THREADS=$(CHECK_THREADS))
+
+signoff-b0-branch:
+	$(call signoff_row,b0-layout,$(CHECK_MAKE) b0-layout)
+	$(call signoff_row,b0-views,$(B0_CHECK_MAKE) -j 3 views VIEWS_INPUT=$(B0)/6_final.odb)
+	$(call signoff_row,signoff-b0,$(call signoff_run,$(DESIGN)_b0,b0))
+	$(call signoff_row,b0-scan-shift,$(B0_CHECK_MAKE) scan-shift CHECK_INPUT=$(B0)/6_final.odb THREADS=$(CHECK_THREADS) SCAN_DIR=$(abspath build/scan/b0))
+	$(call signoff_row,b0-cones,$(B0_CHECK_MAKE) b0-cones THREADS=$(CHECK_THREADS))
+	$(call signoff_row,b0-cones-case,$(B0_CHECK_MAKE) b0-cones-case THREADS=$(CHECK_THREADS))
 
 # B0 RTL AND SYNTHESIS
 # The B0 RTL is a copy of rtl/ with eco/b0_rtl.patch applied, and its design.json is the A0 one with
