@@ -8,50 +8,50 @@ The signal wiring of the final database of run r18 (496.8 x 125.28 um core in a 
 
 ## Status
 
-Revisions A0 and B0 are **not signed off**, and release 1.0 is not made: no single `signoff run` has judged either layout yet, and the bench run `throughput` (finding R21) is a listed miss that keeps A0 and B0 at `SIGNOFF OPEN` at best. Run r18 is the first layout of the current RTL to reach a final database and GDS. Its checks have been run by group, each with `signoff run signoff/mesh_bridge.toml --only GROUP` on the final database of commit 35e0beb, and by the project's own scripts (`runs/r18_signoff_checks.rst`).
+Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. In run r19's sign-off run of A0, every check that had ended when this was written passed or was N/A, but for the bench, coverage, mutants and gatesim rows that the listed miss below keeps open: the four timing audits (clocks, sdc, constrained, exceptions) pass for the first time, within the six-fold time-out; `routing`, `goals`, `faults` and `record` were still running. B0's run had passed or was N/A on everything but the same four open rows and the checks still running (`routing`, the timing audits, `goals`, `faults`, `record`). The bench run `throughput` (finding R21) is a listed miss that keeps both at `SIGNOFF OPEN` at best, since only `SIGNOFF PASS` is signed off and a release may have nothing open.
 
-The RTL was frozen at commit 1fc6415 and changed once after that, at commit fa446a4, for findings R19 and R21 and the worst setup path of every layout so far (`runs/r16_rtl_batch.rst`). Run r17 laid that RTL out and showed why the router had never converged: a quarter of the markers on M1 and M2 sat on AO221x1 cells, and 57% of the shorts touched clock nets under a double-width rule (`runs/r17_routed.rst`). Run r18 keeps AO221, AO32 and OA211x2 out and gives the clock trees the default wire rule, and its detailed route reached zero violations in five iterations, 52 minutes with pin access at twelve threads and a peak of 23.9 GB (`runs/r18_pin_access.rst`).
+Run r19 is the first `make signoff` from a clean checkout (commit 6912a96, on a new machine with an empty build folder, `runs/r19_make_signoff.rst`). It built A0 to GDS in 2 h 23 min, B0 from it in 40 minutes, the views of both, and ran both sign-off runs with `--record` and every own check. The layout is run r18's again, figure for figure, and the hand-off views equal those committed from r18, so the flow repeats from committed files at its pinned thread counts. The target was still running its sign-off runs when this was written, after 5 h 42 min.
 
-The post-route ECO stage now works on that route (`runs/r18_eco.rst`). Its first attempt had extracted the routed database in the session that then routed it, and extraction drops the router's patches (209,913 in the DEF before, 2,122 after), so the router saw a violation at nearly every via. Extraction now runs in a session of its own. The ECO added 515 hold buffers and four slew buffers and routed the 513 touched nets to zero violations in 28 minutes with pin access, with every other net fixed.
+The RTL was frozen at commit 1fc6415 and changed once after that, at commit fa446a4, for findings R19 and R21 and the worst setup path of every layout so far (`runs/r16_rtl_batch.rst`). Run r17 laid that RTL out and showed why the router had never converged: a quarter of the markers on M1 and M2 sat on AO221x1 cells, and 57% of the shorts touched clock nets under a double-width rule (`runs/r17_routed.rst`). Run r18 keeps AO221, AO32 and OA211x2 out and gives the clock trees the default wire rule, and its detailed route reached zero violations (`runs/r18_pin_access.rst`); in r19 it took 42 minutes with pin access at twelve threads and a peak of 24.5 GB.
 
-B0 is built by its scripts from the final A0 database of r18 (`runs/r18_b0.rst`): spares only rewired, no cell added, moved or resized, the clock nets' pins unchanged, and the flag flop stitched into chain 0 (1,368 to 1,369 flops). The touched nets routed to zero violations in two iterations. On the current B0 the sign-off's `frozen` check finds ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's, `equiv` and `rtl` prove the layout netlist equal to the synthesized B0 netlist and the B0 RTL, and `lvs`, `drc`, `placement`, `grid`, `macros`, `power`, `ir`, `slack`, `electrical`, `parasitics` and `corners` pass; the sign-off's timing gives B0 the same worst setup (+2.7 ps at SS) and hold (+2.9 ps at FF) as A0, with the credit count's bit 3 at +27.9 ps. The scan shift passes through all 16 chains of the B0 netlist, and the changed cones equal the B0 RTL (`make b0-cones`). A0 and B0 are identical below M1: the `frozen` check's `base_layers` item passes for B0 against the A0 database of run r18. The LEF, pin-order and SDC views of A0 and B0 are identical but for their header. Its credit change, wired straight to the two-credit gate, took a credit-count path to -3.3 ps; two spare inverters now carry the net, which meets setup everywhere but leaves the credit path at 36.0 ps against the plan's 60 ps (A0: 55.1 ps), a listed miss (`credit_slack_b0`).
+The post-route ECO stage extracts the routed database in a session of its own (extraction drops the router's patches), repairs on that SPEF and routes only the touched nets: 515 hold buffers and four slew buffers, 0 violations (`runs/r18_eco.rst`).
 
-The sign-off's four timing audits (clocks, sdc, constrained, exceptions) ran past their time-out of 60 minutes on A0 while the machine was full, so they have no verdict yet on either revision; the configurations now give them six times the default (`patience = 6`), and the calls started again on A0 and B0 had not ended when this record was made, so they were stopped. B0's `routing` check passes (0 router violations). Neither revision has a verdict from `record`: `runs/signoff.csv` still holds the figures of run r11.
+B0 is built by its scripts from the final A0 database (`runs/r18_b0.rst`): spares only rewired, no cell added, moved or resized, the clock nets' pins unchanged, and the flag flop stitched into chain 0 (1,368 to 1,369 flops). The sign-off's `frozen` check finds ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's, so A0 and B0 are identical below M1 (`base_layers`, run r19). `equiv` and `rtl` prove the B0 layout netlist equal to the synthesized B0 netlist and the B0 RTL. The LEF, pin-order and SDC views of A0 and B0 are identical but for their header. The credit change meets setup everywhere but leaves the credit path at 36.0 ps against the plan's 60 ps (A0: 55.1 ps), a listed miss (`credit_slack_b0`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0 | 33c5a65 |
-| Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0 | 33c5a65 |
-| Read request latency | at most 6 cycles | 5 | bench `latency`, A0 and B0 | 33c5a65 |
-| Bench runs | all pass | 11 of 12 on the RTL of fa446a4, and 11 of 12 on it with the B0 patch; `throughput` (the R21 probes) fails on both with the same figures, a listed miss (`throughput_phases`). On the frozen RTL: 12 of 12 for A0 and B0 | `signoff run --only lock,design,bench` (B0: `signoff run signoff/mesh_bridge_b0.toml`) | aa510a8; 18fff2a; 33c5a65 |
+| Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0, in r19's sign-off runs | 6912a96 |
+| Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0, in r19's sign-off runs | 6912a96 |
+| Read request latency | at most 6 cycles | 5 | bench `latency`, A0 and B0, in r19's sign-off runs | 6912a96 |
+| Bench runs | all pass | 11 of 12 on the RTL of fa446a4, and 11 of 12 on it with the B0 patch; `throughput` (the R21 probes) fails on both with the same figures, a listed miss (`throughput_phases`). On the frozen RTL: 12 of 12 for A0 and B0 | r19's sign-off runs of A0 and B0 (`bench`, 15 of 16 items) | 6912a96 |
 | Mutants caught | 85% of 30, 70% of 20 control | RTL of fa446a4, on the eleven runs other than `throughput` (outside the sign-off, which draws no mutants while a run fails: `mesh_bridge:mutants`): 96.7% (29 of 30), 100% (20 of 20). The `conflict` run's reused-entry case catches survivor 26; survivor 20 is one that no test at a replay depth of 8 reaches, by the argument in `signoff/pending`. Frozen RTL: 96.7% and 100% | `signoff run --only coverage,mutants` on a copy of the configuration without `throughput` | 4f07279; 77fe227 |
 | Line and branch coverage | 90% each | RTL of fa446a4, on the eleven runs other than `throughput` (outside the sign-off: `mesh_bridge:coverage`): 99.61% and 99.14%. Frozen RTL: 99.6% and 99.3% | as above | 4f07279; 77fe227 |
-| Cells | about 50,000 (estimate) | 104,438 mapped (r18), 123,436 placed in the final database without taps and fill; the size check, which counts logic cells without buffers and ties against 1.5 times the plan, passes | r18 synthesis; r18 sign-off `size` | d2217a3; 35e0beb |
-| Setup at SS | -47 ps at placement, 0 at sign-off | r18 final: +2.7 ps in the sign-off's timing (`u_axi_port.w_spare[60]` from `axi_wvalid`), +8.8 ps in the flow's report; -147.0 ps placed before any repair, +9.0 ps after the repair on the tree | r18 sign-off `slack`; r18 | 35e0beb; 48b3f7f |
-| Hold at SS and FF | 0 | r18 final: +2.9 ps at FF and +6.0 ps at SS in the sign-off's timing, after 6,021 hold buffers (5,369 after the tree, 137 on the global route, 515 in the ECO). The flow's own report, whose port model differs, shows -0.54 and -0.16 ps on two AXI write-address registers at FF | r18 sign-off `slack`; `make clock-report` | 35e0beb |
-| Utilization | 46% | 46.7% of the 496.8 x 125.28 um core on the final database (`make utilization`, check band 44% to 48%) | r18 | 35e0beb |
-| Spare cells | 2% of cell area, every cell within 25 um | 375 um2 in 252 groups, 2.14% of the other cells; every cell within 17.8 um of each spare kind (`make spares`) | r18 | 35e0beb |
-| Credit-to-issue slack for B0 | at least 60 ps at SS | at the credit buffer on extracted parasitics (`make b0-credit-slack`): 55.1 ps on A0, 36.0 ps on B0 with the net carried by two spare inverters (miss, `credit_slack_b0`); the first B0, wired straight to the gate, had 85.9 ps there but the count's bit 3 at -3.3 ps. The sign-off's timing of B0 meets setup everywhere, bit 3 at +27.9 ps | r18 | 35e0beb; 93458e1 |
-| Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,367 or 1,368 flops, 1 of 53; every chain shifts a pattern through the final netlist (`make scan-shift`). B0 adds the flag flop to chain 0 | r18 | 35e0beb |
-| SLVT share | at most 25% of cells | 1.5% of the final cells (`make slvt-share`) | r18 | 35e0beb |
-| Port-register skew | within 47 ps of the mean | 40.3 ps at SS, 34.5 ps at FF on the final database (`make clock-report CLOCK_STAGE=6_final`) | r18 | 35e0beb |
-| Clock slew at TT | at most 60 ps | 40.3 ps worst | r18 | 35e0beb |
-| Spread of the `clk` tree | none set (launch and capture skew) | 77.2 ps at SS, 60.6 ps at FF; worst capture minus launch on a timed path -47.2 ps for setup at SS (73.4 ps of slack left) and +42.1 ps for hold at FF (3.1 ps left) | r18 | 35e0beb |
-| Routing | no overflow, M1 to M7 | no overflow at global route; detailed route 0 violations (52 min, 23.9 GB), ECO route of 513 nets 0 violations; sign-off `routing` passes (1,026,456 um of wire, 1,294,644 vias) | r18 | 48b3f7f; 35e0beb |
-| DRC and LVS | the kit's deck, traced connectivity | A0 and B0 alike: no marker beyond the 15 rules that stock blocks break (49,321 of those) on the 133 windows that the check draws; every pin traced to its net, no open or short | r18 sign-off `drc`, `lvs` | 35e0beb |
-| Static IR drop | at most 3% per rail | A0 and B0 alike: 2.74% on VSS (19.2 mV) and 2.41% on VDD, from 276 feed points, at 232.6 mW for the workload (170.1 mW of it the SRAMs' estimate) | r18 sign-off `power`, `ir` | 35e0beb |
+| Cells | about 50,000 (estimate) | 104,438 mapped (r18), 123,436 placed in the final database without taps and fill; the size check, which counts logic cells without buffers and ties against 1.5 times the plan, passes | r19 (as r18); r19 sign-off `size` | 6912a96 |
+| Setup at SS | -47 ps at placement, 0 at sign-off | r18 final: +2.7 ps in the sign-off's timing (`u_axi_port.w_spare[60]` from `axi_wvalid`), +8.8 ps in the flow's report; -147.0 ps placed before any repair, +9.0 ps after the repair on the tree | r19 sign-off `slack` (as r18); r18 | 6912a96; 48b3f7f |
+| Hold at SS and FF | 0 | r18 final: +2.9 ps at FF and +6.0 ps at SS in the sign-off's timing, after 6,021 hold buffers (5,369 after the tree, 137 on the global route, 515 in the ECO). The flow's own report, whose port model differs, shows -0.54 and -0.16 ps on two AXI write-address registers at FF | r19 sign-off `slack`; `make clock-report` (both as r18) | 6912a96 |
+| Utilization | 46% | 46.7% of the 496.8 x 125.28 um core on the final database (`make utilization`, check band 44% to 48%) | r19 (as r18) | 6912a96 |
+| Spare cells | 2% of cell area, every cell within 25 um | 375 um2 in 252 groups, 2.14% of the other cells; every cell within 17.8 um of each spare kind (`make spares`) | r19 (as r18) | 6912a96 |
+| Credit-to-issue slack for B0 | at least 60 ps at SS | at the credit buffer on extracted parasitics (`make b0-credit-slack`): 55.1 ps on A0, 36.0 ps on B0 with the net carried by two spare inverters (miss, `credit_slack_b0`); the first B0, wired straight to the gate, had 85.9 ps there but the count's bit 3 at -3.3 ps. The sign-off's timing of B0 meets setup everywhere, bit 3 at +27.9 ps | r19 (as r18) | 6912a96 |
+| Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,367 or 1,368 flops, 1 of 53; every chain shifts a pattern through the final netlist (`make scan-shift`). B0 adds the flag flop to chain 0 | r19 (as r18) | 6912a96 |
+| SLVT share | at most 25% of cells | 1.5% of the final cells (`make slvt-share`) | r19 (as r18) | 6912a96 |
+| Port-register skew | within 47 ps of the mean | 40.3 ps at SS, 34.5 ps at FF on the final database (`make clock-report CLOCK_STAGE=6_final`) | r19 (as r18) | 6912a96 |
+| Clock slew at TT | at most 60 ps | 40.3 ps worst | r19 (as r18) | 6912a96 |
+| Spread of the `clk` tree | none set (launch and capture skew) | 77.2 ps at SS, 60.6 ps at FF; worst capture minus launch on a timed path -47.2 ps for setup at SS (73.4 ps of slack left) and +42.1 ps for hold at FF (3.1 ps left) | r19 (as r18) | 6912a96 |
+| Routing | no overflow, M1 to M7 | no overflow at global route; detailed route 0 violations (42 min with pin access, 24.5 GB at twelve threads), ECO route of 513 nets 0 violations; sign-off `routing` still running in r19 (r18: passes, 1,026,456 um of wire, 1,294,644 vias) | r19 | 6912a96 |
+| DRC and LVS | the kit's deck, traced connectivity | A0 and B0 alike: no marker beyond the 15 rules that stock blocks break (49,321 of those) on the 133 windows that the check draws; every pin traced to its net, no open or short | r19 sign-off `drc`, `lvs` (as r18) | 6912a96 |
+| Static IR drop | at most 3% per rail | A0 and B0 alike: 2.74% on VSS (19.2 mV) and 2.41% on VDD, from 276 feed points, at 232.6 mW for the workload (170.1 mW of it the SRAMs' estimate) | r19 sign-off `power`, `ir` (as r18) | 6912a96 |
 
 The design is one flat level, so no flat-timing script across a hierarchy is needed.
 
 ## Known weaknesses
 
-- No single sign-off run has judged the final A0 database, and none has judged B0's layout yet; the figures above come from sign-off calls by group (`runs/r18_signoff_checks.rst`). The release run, `make signoff` from a clean checkout, has not been run on the current flow, and at about two and a half hours to the routed database, 45 minutes of ECO and sign-off groups of up to 86 minutes for each revision, it is not yet shown to end within six hours.
-- The first routed B0 put the credit count's bit 3 at -3.3 ps of setup at SS in the flow's report, because the moved credit buffer's 27.7 um wire loaded the two-credit gate. `eco/b0_credit.tcl` now carries the net through two spare inverters; that layout is not yet measured.
+- `make signoff` from a clean checkout had run 5 h 42 min in r19 with both sign-off runs still going: the A0 layout takes 2 h 23 min and each sign-off run over three hours, of which the timing audits (about 45 minutes a mode, one after another) and the tiled routing check, which waits for memory beside the other run, take most.
+- The credit change of B0 loses 19 ps on the credit path (55.1 ps on A0, 36.0 ps on B0 against the plan's 60 ps), because the two-credit net lies 27.7 um from the credit buffer and two spare inverters carry it; wired straight, the wire's load took the credit count's bit 3 to -3.3 ps. A0 itself keeps 55.1 ps, under the plan's 60 ps, since the flow gives the path no margin of its own.
 - The ECO route visits every worker of the die in its first two iterations, so even a change of a few nets takes about 28 minutes with pin access and up to 29.5 GB on the filled B0 database.
 - Detailed routing holds a quarter of the die's workers at once. Its memory follows how hard they are (47.3 GB in r17, 23.9 GB in r18), so a flow change that brings back hard-to-reach cells or wide clock wires brings the memory back too.
 - The clock leaf balance only delays early leaves. The late side of the tree stays (77.2 ps of spread at SS on the final database), and costs hold buffers: 6,021 in r18, mostly for input paths, whose minimum input delay is 0 at the register mean, and for scan links.
 - The flow's own timing report and the sign-off's differ at the ports: the flow reports -0.54 ps of hold on `u_axi_port.aw_spare[43]` at FF where the sign-off finds every hold path met.
-- CI passed in 2,387 s on its last recorded landing (commit 8172fa1), with the function checks and the flow side by side.
+- CI passed in 2,387 s on commit 8172fa1, with the function checks and the flow side by side; no CI failure is on record for the later landings, whose times were not recorded.
 - Finding R21 is open: the `throughput` run fails on A0 and B0 (see RTL freeze below). The specification bounds a new write against a snoop stream only at the arbiter's grant (22 cycles), so the bench checks the port bounds of reads only (`review`, case 7).
 - The design maps to about 104,400 cells against the plan's 50,000; the size check, which counts logic cells without buffers and ties against 1.5 times the plan, passes.
 - The full `make model` has not been run on the changed tracker model; its full run took 397 s on a loaded machine, over the five minutes aimed at.
@@ -98,7 +98,7 @@ The project needs the installed tools of the `chip` machine: Yosys (with `read_s
 | `make model` | The two Murphi models (outside CI; about twelve minutes with two threads for the full runs before the replay age limit, not timed since). |
 | `make xcheck` | The four-state reset simulation in Icarus. |
 | `signoff run signoff/mesh_bridge.toml` | The full sign-off, once a routed database and GDS exist. |
-| `make signoff` | Builds A0 to GDS with its views, then B0 from the routed A0 with its views, runs the sign-off of both revisions side by side with `--record` (`SIGNOFF_THREADS` jobs each), then every own check (four-state reset, scan shift through every chain of both revisions, the B0 cones, clock report, SLVT share, utilization, spare distance, floorplan rules, hand-off views) with the bad-input case of each, and prints a table; only `SIGNOFF PASS` counts as a pass. |
+| `make signoff` | Builds A0 to GDS with B0 synthesis and the four-state reset check beside it, then runs two branches side by side: A0's views, its sign-off run with `--record` and its own checks; and B0's layout from the final A0 database, its views, its sign-off run with `--record` and its own checks (scan shift through every chain of both revisions, the B0 cones, clock report, SLVT share, utilization, spare distance, floorplan rules, hand-off views, each with its bad-input case). It prints a table with each row's wall time; only `SIGNOFF PASS` counts as a pass. Run r19 is one such call from a clean checkout. |
 | `make views` | Writes the hand-off views of the final database to `build/mesh_bridge/views/` (`VIEWS_INPUT=build/b0/6_final.odb` for B0: `build/b0/views/`): LEF, pin order, SDC of both modes, Liberty at SS and FF, netlist, SPEF and GDS, and checks their pins, supply straps, obstructions and the clock-to-output arc at both corners. The small text views are committed under `views/a0/` and `views/b0/`, and the sign-off's `rebuilt` check holds them equal to the built ones. |
 | `make views-case` | Breaks a copy of the views (one pin, the M3 obstruction, a sourced file in the SDC, the slow Liberty view copied over the fast one) and expects `scripts/check_views.tcl` to fail on the six rules of `tests/cases/views/expected_failures.txt`. |
 | `make clock-report CLOCK_STAGE=6_final` | Port-register arrival against the mean, insertion delay, SRAM clock lead and hold buffers at SS and FF, clock slew at TT. |
