@@ -56,7 +56,48 @@ The A0 stages ran one after another at eight threads (twelve for detailed routin
 Sign-off runs
 -------------
 
-Both runs were started by the target with ``-j 7 --record``. When this record was written, at 19:05, A0's run had passed ``lock``, ``rebuilt`` (6 of 6), ``design``, ``size``, ``structure``, ``equiv``, ``rtl``, ``crossings``, ``lvs``, ``drc``, ``grid``, ``placement``, ``macros``, ``power``, ``ir``, ``electrical``, ``parasitics``, ``slack``, ``corners`` and the four timing audits ``clocks``, ``sdc``, ``constrained`` and ``exceptions``, the audits for the first time (11,146 s into the run, within ``patience = 6``); ``frozen`` and ``antenna`` are N/A; ``bench`` (15 of 16), ``coverage``, ``mutants`` and ``gatesim`` (22 of 24) are open on the listed miss ``throughput_phases``; ``routing``, ``goals``, ``faults`` and ``record`` had not ended. B0's run had passed the same checks and ``frozen`` (7 of 7), with its timing audits, ``routing``, ``goals``, ``faults`` and ``record`` not ended.
+Both runs were started by the target with ``-j 7 --record``.
+
+A0 (``signoff run signoff/mesh_bridge.toml``, 11,808 s): **SIGNOFF OPEN**, 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures and notes
+   * - lock, rebuilt, design, size, structure, equiv, rtl, crossings
+     - pass
+     - ``rebuilt`` 6 of 6 views equal to ``views/a0/``; 104,417 cells synthesized; equiv and rtl with ``scan_en`` at 0; 54 crossings
+   * - bench, coverage, mutants, gatesim
+     - open
+     - bench 15 of 16 and gatesim 22 of 24: run ``throughput`` fails as listed (``throughput_phases``); coverage and mutants are not computed while a bench run fails; read and write 2.0 cycles a line, read request latency 5 cycles
+   * - placement, macros, grid
+     - pass
+     - 46.7% utilization, 17,865 um2 of placed cells, die 64,945 um2
+   * - routing
+     - pass (5 of 5)
+     - 0 router violations, 1,026,456 um of wire, 1,294,644 vias; 11,773 s
+   * - power, ir
+     - pass
+     - 232.6 mW on the workload (170.1 mW of it the SRAMs' estimate); 2.74% (19.2 mV) static drop on VSS
+   * - drc, lvs
+     - pass
+     - no marker outside the 15 rules that stock blocks break (49,321 in those) on 133 of 663 windows; every pin on its net
+   * - corners, parasitics, slack, electrical
+     - pass
+     - setup +2.7 ps at SS, +110.3 ps at TT, +155.1 ps at FF in ``func``; hold +2.9 ps at FF, +4.0 ps at TT, +6.0 ps at SS; ``shift`` setup +774.6 ps at SS
+   * - clocks, sdc, constrained, exceptions
+     - pass (16, 21, 19 and 3 items)
+     - the first verdict of the timing audits on any layout: about 45 minutes a mode at SS, ended 11,146 s into the run, within ``patience = 6``
+   * - goals, faults
+     - pass
+     - the planted reset fault fails ``make xcheck``
+   * - frozen, antenna, levels, record
+     - N/A
+     - A0 freezes nothing; no antenna rules in the kit; no hardened block; ``--record`` wrote 16 figures to ``runs/signoff.csv``
+
+B0 (``signoff run signoff/mesh_bridge_b0.toml``): had not ended when this record was written. It had passed ``lock``, ``rebuilt``, ``design``, ``size``, ``structure``, ``equiv``, ``rtl``, ``frozen`` (7 of 7), ``crossings``, ``lvs``, ``drc``, ``grid``, ``placement``, ``macros``, ``power``, ``ir``, ``electrical``, ``parasitics``, ``slack`` and ``corners``, with ``bench``, ``coverage``, ``mutants`` and ``gatesim`` open on the same listed miss.
 
 The routing check runs in tiles, each a session of its own, and started no new tile while the two runs' timing audits and their own processes (11 and 13 GB) held the memory.
 

@@ -2,15 +2,16 @@ name,figure,value
 mesh_bridge,bench_read_cycles_per_line,2
 mesh_bridge,bench_read_request_latency_cycles,5
 mesh_bridge,bench_write_cycles_per_line,2
-mesh_bridge,cell_area_um2,17514.7
+mesh_bridge,cell_area_um2,17865.1
 mesh_bridge,core_area_um2,62239.1
 mesh_bridge,die_area_um2,64945.2
 mesh_bridge,excepted_endpoints,216
 mesh_bridge,exceptions,14
-mesh_bridge,hold_slack_ns,-0.015204
+mesh_bridge,hold_slack_ns,0.002898
 mesh_bridge,max_delays_ns,0.943
 mesh_bridge,period_ns,0.943
-mesh_bridge,setup_slack_ns,-0.055226
-mesh_bridge,synth_cells,102706
-mesh_bridge,timed_endpoints,93288
-mesh_bridge,wire_length_um,1.05502e+06
+mesh_bridge,power_mw,232.649
+mesh_bridge,setup_slack_ns,0.002668
+mesh_bridge,synth_cells,104417
+mesh_bridge,timed_endpoints,93682
+mesh_bridge,wire_length_um,1.02646e+06

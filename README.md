@@ -8,7 +8,7 @@ The signal wiring of the final database of run r18 (496.8 x 125.28 um core in a 
 
 ## Status
 
-Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. In run r19's sign-off run of A0, every check that had ended when this was written passed or was N/A, but for the bench, coverage, mutants and gatesim rows that the listed miss below keeps open: the four timing audits (clocks, sdc, constrained, exceptions) pass for the first time, within the six-fold time-out; `routing`, `goals`, `faults` and `record` were still running. B0's run had passed or was N/A on everything but the same four open rows and the checks still running (`routing`, the timing audits, `goals`, `faults`, `record`). The bench run `throughput` (finding R21) is a listed miss that keeps both at `SIGNOFF OPEN` at best, since only `SIGNOFF PASS` is signed off and a release may have nothing open.
+Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. Run r19's sign-off run of A0 (`signoff run signoff/mesh_bridge.toml --record`, commit 6912a96) ends `SIGNOFF OPEN`: 26 checks pass, among them `routing`, `drc`, `lvs`, `slack`, `electrical` and, for the first time, the four timing audits (`clocks`, `sdc`, `constrained`, `exceptions`); `frozen`, `antenna`, `levels` and `record` are N/A (A0 freezes nothing, the kit has no antenna rules, there is no hardened block inside, and `--record` wrote the figures to `runs/signoff.csv`); `bench`, `coverage`, `mutants` and `gatesim` are open, all on the listed miss `throughput_phases`. B0's run had not ended when this was written: it had passed or was N/A on everything but the same four open rows and the checks still running (`routing`, the timing audits, `goals`, `faults`, `record`). The bench run `throughput` (finding R21) is a listed miss that keeps both at `SIGNOFF OPEN` at best, since only `SIGNOFF PASS` is signed off and a release may have nothing open.
 
 Run r19 is the first `make signoff` from a clean checkout (commit 6912a96, on a new machine with an empty build folder, `runs/r19_make_signoff.rst`). It built A0 to GDS in 2 h 23 min, B0 from it in 40 minutes, the views of both, and ran both sign-off runs with `--record` and every own check. The layout is run r18's again, figure for figure, and the hand-off views equal those committed from r18, so the flow repeats from committed files at its pinned thread counts. The target was still running its sign-off runs when this was written, after 5 h 42 min.
 
@@ -37,7 +37,7 @@ B0 is built by its scripts from the final A0 database (`runs/r18_b0.rst`): spare
 | Port-register skew | within 47 ps of the mean | 40.3 ps at SS, 34.5 ps at FF on the final database (`make clock-report CLOCK_STAGE=6_final`) | r19 (as r18) | 6912a96 |
 | Clock slew at TT | at most 60 ps | 40.3 ps worst | r19 (as r18) | 6912a96 |
 | Spread of the `clk` tree | none set (launch and capture skew) | 77.2 ps at SS, 60.6 ps at FF; worst capture minus launch on a timed path -47.2 ps for setup at SS (73.4 ps of slack left) and +42.1 ps for hold at FF (3.1 ps left) | r19 (as r18) | 6912a96 |
-| Routing | no overflow, M1 to M7 | no overflow at global route; detailed route 0 violations (42 min with pin access, 24.5 GB at twelve threads), ECO route of 513 nets 0 violations; sign-off `routing` still running in r19 (r18: passes, 1,026,456 um of wire, 1,294,644 vias) | r19 | 6912a96 |
+| Routing | no overflow, M1 to M7 | no overflow at global route; detailed route 0 violations (42 min with pin access, 24.5 GB at twelve threads), ECO route of 513 nets 0 violations; sign-off `routing` passes (0 router violations, 1,026,456 um of wire, 1,294,644 vias) | r19 | 6912a96 |
 | DRC and LVS | the kit's deck, traced connectivity | A0 and B0 alike: no marker beyond the 15 rules that stock blocks break (49,321 of those) on the 133 windows that the check draws; every pin traced to its net, no open or short | r19 sign-off `drc`, `lvs` (as r18) | 6912a96 |
 | Static IR drop | at most 3% per rail | A0 and B0 alike: 2.74% on VSS (19.2 mV) and 2.41% on VDD, from 276 feed points, at 232.6 mW for the workload (170.1 mW of it the SRAMs' estimate) | r19 sign-off `power`, `ir` (as r18) | 6912a96 |
 
@@ -45,7 +45,7 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 
 ## Known weaknesses
 
-- `make signoff` from a clean checkout had run 5 h 42 min in r19 with both sign-off runs still going: the A0 layout takes 2 h 23 min and each sign-off run over three hours, of which the timing audits (about 45 minutes a mode, one after another) and the tiled routing check, which waits for memory beside the other run, take most.
+- `make signoff` from a clean checkout does not end within six hours: in r19 the A0 layout took 2 h 23 min and A0's sign-off run 3 h 17 min (11,808 s), with B0's run, which started 40 minutes later, still going at 6 h, of which the timing audits (about 45 minutes a mode, one after another) and the tiled routing check, which waits for memory beside the other run, take most.
 - The credit change of B0 loses 19 ps on the credit path (55.1 ps on A0, 36.0 ps on B0 against the plan's 60 ps), because the two-credit net lies 27.7 um from the credit buffer and two spare inverters carry it; wired straight, the wire's load took the credit count's bit 3 to -3.3 ps. A0 itself keeps 55.1 ps, under the plan's 60 ps, since the flow gives the path no margin of its own.
 - The ECO route visits every worker of the die in its first two iterations, so even a change of a few nets takes about 28 minutes with pin access and up to 29.5 GB on the filled B0 database.
 - Detailed routing holds a quarter of the die's workers at once. Its memory follows how hard they are (47.3 GB in r17, 23.9 GB in r18), so a flow change that brings back hard-to-reach cells or wide clock wires brings the memory back too.
