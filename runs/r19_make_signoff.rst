@@ -97,7 +97,7 @@ A0 (``signoff run signoff/mesh_bridge.toml``, 11,808 s): **SIGNOFF OPEN**, 26 pa
      - N/A
      - A0 freezes nothing; no antenna rules in the kit; no hardened block; ``--record`` wrote 16 figures to ``runs/signoff.csv``
 
-B0 (``signoff run signoff/mesh_bridge_b0.toml``): had not ended when this record was written. It had passed ``lock``, ``rebuilt``, ``design``, ``size``, ``structure``, ``equiv``, ``rtl``, ``frozen`` (7 of 7), ``crossings``, ``lvs``, ``drc``, ``grid``, ``placement``, ``macros``, ``power``, ``ir``, ``electrical``, ``parasitics``, ``slack`` and ``corners``, with ``bench``, ``coverage``, ``mutants`` and ``gatesim`` open on the same listed miss.
+B0 (``signoff run signoff/mesh_bridge_b0.toml``, 11,818 s): **SIGNOFF OPEN**, 26 passed; open: bench, coverage, mutants, gatesim (the same listed miss, with B0's expected behaviour); not applicable: antenna, levels, faults (no fault is listed for B0), record. ``frozen`` passes 7 of 7 against the final A0 database (ports, pins, pin order, outline, placement, base layers, clock tree); ``equiv`` and ``rtl`` prove the B0 layout netlist against the B0 synthesis and RTL; ``rebuilt`` finds ``views/b0/`` equal to the built views. Its figures equal A0's but for the wiring: setup +2.7 ps at SS, hold +2.9 ps at FF, 232.6 mW, 2.74% drop, 0 router violations, 1,026,611 um of wire and 1,294,724 vias.
 
 The routing check runs in tiles, each a session of its own, and started no new tile while the two runs' timing audits and their own processes (11 and 13 GB) held the memory.
 
@@ -105,7 +105,7 @@ The routing check runs in tiles, each a session of its own, and started no new t
 Own checks
 ----------
 
-The target runs every own check after each revision's sign-off run. The same targets were also run by hand on the final databases of r19 while the sign-off runs went on (``make -o build/mesh_bridge/6_final.odb -o build/b0/6_final.odb TARGET THREADS=2``), so that their results were known before the target reached them; the table gives those runs.
+The target runs every own check after each revision's sign-off run, and all passed there (its summary below). The same targets were also run by hand on the final databases of r19 while the sign-off runs went on (``make -o build/mesh_bridge/6_final.odb -o build/b0/6_final.odb TARGET THREADS=2``), so that their results were known before the target reached them; the table gives those runs.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +140,38 @@ The target runs every own check after each revision's sign-off run. The same tar
    * - ``utilization-case``, ``spares-case``, ``floorplan-case``, ``scan-shift-case``, ``views-case``
      - each fails its check on the broken copy with all the expected rules (1, 3, 6, chains 5 and 9, 6)
      - 35, 97, 228, 232 and 2 s (the views were built already)
+
+The target's summary
+--------------------
+
+``make signoff`` took 23,729 s (6 h 35 min) from start to end. Its rows, with their wall times in minutes:
+
+.. code-block:: text
+
+   b0-synth           pass               2 min
+   xcheck             pass               0 min
+   layout             pass             143 min
+   power-sources      pass               0 min
+   views              pass               6 min
+   b0-layout          pass              40 min
+   b0-views           pass               6 min
+   signoff            FAIL (exit 1)    197 min
+   scan-shift         pass               4 min
+   clock-report       pass               8 min
+   slvt-share         pass               0 min
+   utilization        pass               0 min
+   spares             pass               1 min
+   floorplan-check    pass               3 min
+   utilization-case   pass               1 min
+   spares-case        pass               2 min
+   floorplan-case     pass               4 min
+   scan-shift-case    pass               4 min
+   views-case         pass               0 min
+   signoff-b0         FAIL (exit 1)    197 min
+   b0-scan-shift      pass               4 min
+   b0-cones           pass               3 min
+   b0-cones-case      pass               3 min
+   make signoff       pass             395 min
+   2 of 23 failed
+
+The two failed rows are the sign-off runs, which end ``SIGNOFF OPEN`` and so are no pass. The last row is the whole target's wall time. The six-hour aim is missed by 35 minutes; the sign-off runs are the larger part, and the B0 branch is the longer one.

@@ -198,7 +198,7 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 29,069 (final)
      - ``r18_pin_access.rst``, ``r18_eco.rst``, ``r18_signoff_checks.rst``
    * - r19
-     - ``make signoff`` from a clean checkout: A0 and B0 to GDS, views, both sign-off runs with ``--record``, own checks; r18's layout repeated exactly
+     - ``make signoff`` from a clean checkout in 6 h 35 min: A0 and B0 to GDS, views, both sign-off runs with ``--record`` (each SIGNOFF OPEN, 26 passed, open only on the listed throughput miss), every own check passed; r18's layout repeated exactly
      - 6912a96 (RTL of fa446a4)
      - +0.003 (sign-off, SS); +0.009 (flow, final)
      - 0

@@ -15,3 +15,19 @@ mesh_bridge,setup_slack_ns,0.002668
 mesh_bridge,synth_cells,104417
 mesh_bridge,timed_endpoints,93682
 mesh_bridge,wire_length_um,1.02646e+06
+mesh_bridge_b0,bench_read_cycles_per_line,2
+mesh_bridge_b0,bench_read_request_latency_cycles,5
+mesh_bridge_b0,bench_write_cycles_per_line,2
+mesh_bridge_b0,cell_area_um2,17865.1
+mesh_bridge_b0,core_area_um2,62239.1
+mesh_bridge_b0,die_area_um2,64945.2
+mesh_bridge_b0,excepted_endpoints,216
+mesh_bridge_b0,exceptions,14
+mesh_bridge_b0,hold_slack_ns,0.002897
+mesh_bridge_b0,max_delays_ns,0.943
+mesh_bridge_b0,period_ns,0.943
+mesh_bridge_b0,power_mw,232.649
+mesh_bridge_b0,setup_slack_ns,0.002668
+mesh_bridge_b0,synth_cells,104587
+mesh_bridge_b0,timed_endpoints,93686
+mesh_bridge_b0,wire_length_um,1.02661e+06

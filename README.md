@@ -8,9 +8,9 @@ The signal wiring of the final database of run r18 (496.8 x 125.28 um core in a 
 
 ## Status
 
-Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. Run r19's sign-off run of A0 (`signoff run signoff/mesh_bridge.toml --record`, commit 6912a96) ends `SIGNOFF OPEN`: 26 checks pass, among them `routing`, `drc`, `lvs`, `slack`, `electrical` and, for the first time, the four timing audits (`clocks`, `sdc`, `constrained`, `exceptions`); `frozen`, `antenna`, `levels` and `record` are N/A (A0 freezes nothing, the kit has no antenna rules, there is no hardened block inside, and `--record` wrote the figures to `runs/signoff.csv`); `bench`, `coverage`, `mutants` and `gatesim` are open, all on the listed miss `throughput_phases`. B0's run had not ended when this was written: it had passed or was N/A on everything but the same four open rows and the checks still running (`routing`, the timing audits, `goals`, `faults`, `record`). The bench run `throughput` (finding R21) is a listed miss that keeps both at `SIGNOFF OPEN` at best, since only `SIGNOFF PASS` is signed off and a release may have nothing open.
+Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. Run r19's sign-off run of A0 (`signoff run signoff/mesh_bridge.toml --record`, commit 6912a96) ends `SIGNOFF OPEN`: 26 checks pass, among them `routing`, `drc`, `lvs`, `slack`, `electrical` and, for the first time, the four timing audits (`clocks`, `sdc`, `constrained`, `exceptions`); `frozen`, `antenna`, `levels` and `record` are N/A (A0 freezes nothing, the kit has no antenna rules, there is no hardened block inside, and `--record` wrote the figures to `runs/signoff.csv`); `bench`, `coverage`, `mutants` and `gatesim` are open, all on the listed miss `throughput_phases`. B0's run (`signoff run signoff/mesh_bridge_b0.toml --record`) ends `SIGNOFF OPEN` the same way: 26 passed, `frozen` among them (7 of 7 against the A0 database), open on the same four rows, with `antenna`, `levels`, `faults` (no fault is listed for B0) and `record` N/A. The bench run `throughput` (finding R21) is a listed miss that keeps both at `SIGNOFF OPEN` at best, since only `SIGNOFF PASS` is signed off and a release may have nothing open.
 
-Run r19 is the first `make signoff` from a clean checkout (commit 6912a96, on a new machine with an empty build folder, `runs/r19_make_signoff.rst`). It built A0 to GDS in 2 h 23 min, B0 from it in 40 minutes, the views of both, and ran both sign-off runs with `--record` and every own check. The layout is run r18's again, figure for figure, and the hand-off views equal those committed from r18, so the flow repeats from committed files at its pinned thread counts. The target was still running its sign-off runs when this was written, after 5 h 42 min.
+Run r19 is the first `make signoff` from a clean checkout (commit 6912a96, on a new machine with an empty build folder, `runs/r19_make_signoff.rst`). It built A0 to GDS in 2 h 23 min, B0 from it in 40 minutes, the views of both, and ran both sign-off runs with `--record` and every own check. The layout is run r18's again, figure for figure, and the hand-off views equal those committed from r18, so the flow repeats from committed files at its pinned thread counts. The whole target took 6 h 35 min (23,729 s): every own check of both revisions passed, and only the two sign-off rows count as failed, since `SIGNOFF OPEN` is no pass.
 
 The RTL was frozen at commit 1fc6415 and changed once after that, at commit fa446a4, for findings R19 and R21 and the worst setup path of every layout so far (`runs/r16_rtl_batch.rst`). Run r17 laid that RTL out and showed why the router had never converged: a quarter of the markers on M1 and M2 sat on AO221x1 cells, and 57% of the shorts touched clock nets under a double-width rule (`runs/r17_routed.rst`). Run r18 keeps AO221, AO32 and OA211x2 out and gives the clock trees the default wire rule, and its detailed route reached zero violations (`runs/r18_pin_access.rst`); in r19 it took 42 minutes with pin access at twelve threads and a peak of 24.5 GB.
 
@@ -45,7 +45,7 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 
 ## Known weaknesses
 
-- `make signoff` from a clean checkout does not end within six hours: in r19 the A0 layout took 2 h 23 min and A0's sign-off run 3 h 17 min (11,808 s), with B0's run, which started 40 minutes later, still going at 6 h, of which the timing audits (about 45 minutes a mode, one after another) and the tiled routing check, which waits for memory beside the other run, take most.
+- `make signoff` from a clean checkout does not end within six hours: it took 6 h 35 min in r19. The A0 layout takes 2 h 23 min and each sign-off run about 3 h 17 min (11,808 and 11,818 s), of which the timing audits (about 45 minutes a mode, one after another) and the tiled routing check, which started no new tile while the two runs side by side held the memory, take most. B0's branch, 40 minutes of layout and 6 of views before its run, sets the end.
 - The credit change of B0 loses 19 ps on the credit path (55.1 ps on A0, 36.0 ps on B0 against the plan's 60 ps), because the two-credit net lies 27.7 um from the credit buffer and two spare inverters carry it; wired straight, the wire's load took the credit count's bit 3 to -3.3 ps. A0 itself keeps 55.1 ps, under the plan's 60 ps, since the flow gives the path no margin of its own.
 - The ECO route visits every worker of the die in its first two iterations, so even a change of a few nets takes about 28 minutes with pin access and up to 29.5 GB on the filled B0 database.
 - Detailed routing holds a quarter of the die's workers at once. Its memory follows how hard they are (47.3 GB in r17, 23.9 GB in r18), so a flow change that brings back hard-to-reach cells or wide clock wires brings the memory back too.
