@@ -115,5 +115,5 @@ The plan was reviewed against the requirements before design work began, and eac
    * - R21
      - Full-duplex streams fall short of one line every two cycles in patterns other than the workload's: with a SnpShared every 8, 16 or 24 cycles and the write stream one or three lines off the read stream's bank phase, writes take 2.085 to 2.192 cycles a line; with every read issued twice in bursts of one or two lines, 4.0 cycles a line; with every write burst issued twice, reads fall to 4.0 at one phase.
      - minor
-     - None in the RTL. Repeated lines are conflicts, which the tracker serializes by design. With snoops at those phases the write stream loses 4 to 10% over its first 1,000 cycles and then runs at 2.0. The specification states the conditions under which one line every two cycles holds, with the arithmetic of the DAT channel that write data and snoop data share (section Throughput).
-     - Bench run ``throughput``: the twelve probes (snoops every 8, 16 and 24 cycles at write offsets of one and three lines, reads issued twice in bursts of one and two lines, write bursts issued twice at four phases). All twelve fail against one line every two cycles and stay in the bench as a listed miss (``signoff/pending``). The worst read figure with repeated writes was 2.065, not the 4.0 first reported.
+     - Changed after the RTL freeze a second time (``runs/r20_rtl_r21.rst``). The issue queue has six entries instead of four, since its room counts the lookups that will park. A write that waits while a read is granted takes the turn, even when its own bank was still busy, so reads no longer run ahead into the merger's read slots at the writes' cost. While the issue queue has room for two, a stream whose new requests parked in the last 16 cycles gives the turn to the other. The specification gives the turn's rules (section Arbitration) and the conditions under which one line every two cycles holds, with the arithmetic of the DAT channel that write data and snoop data share (section Throughput).
+     - Bench run ``throughput``: the twelve probes (snoops every 8, 16 and 24 cycles at write offsets of one and three lines, reads issued twice in bursts of one and two lines, write bursts issued twice at four phases) all pass on the RTL of this change, A0 and B0, in both windows; on the RTL of fa446a4 all twelve failed. The ``conflict`` run's full duplex with rereads passes on both. Tracker pipeline model: the read or the write may be favoured in any cycle.

@@ -104,7 +104,7 @@ The tracker lookup is the centre of the block and runs in three stages:
 
 Each bank has a copy of the L1 logic, placed beside its pins. A bank is busy in the cycle after it is granted, because its SRAM is read at the end of L0 and written at the end of L1, so the arbiter never grants a bank in two consecutive cycles. The next lookup to the same set follows two cycles later at the earliest and reads the SRAM word as written, without a bypass. The write-back puts the new entry into every free way of the set, so that the write enable and data do not wait for the tag compare, but only the way that an allocation picks is marked valid. A line has at most one valid way.
 
-The issue queue holds four requests that have allocated. One request leaves for the packer in each cycle, the oldest first, and a request in L2 goes straight to the packer when the queue is empty.
+The issue queue holds six requests that have allocated. One request leaves for the packer in each cycle, the oldest first, and a request in L2 goes straight to the packer when the queue is empty. Its room counts every lookup from L1 on, including lookups that will park, so with four entries a stream that repeats its lines left REQ idle while its parks held the room (finding R21); six entries keep REQ busy beside such a stream.
 
 Without contention and with a REQ credit held, a single-line read takes five cycles from its AR handshake to the request flit on the port:
 
@@ -133,11 +133,20 @@ Four candidates reach the arbiter in each cycle: the snoop at the head of the sn
    * - Replay
      - Its bank is not busy, no snoop wants that bank, ``issue_hold`` is low and the issue queue has room.
    * - New read or write
-     - Its bank is not busy, neither the snoop nor the replay candidate wants that bank, ``issue_hold`` is low, the issue queue and the replay queue have room, and no snoop and replay are both granted. The issue queue needs room for two when a replay is granted. The read goes first, unless the write was held back by a granted read before and has not been granted since. Both are granted in one cycle only when they want different banks, no snoop or replay is granted, and each queue has room for two.
+     - Its bank is not busy, neither the snoop nor the replay candidate wants that bank, ``issue_hold`` is low, the issue queue and the replay queue have room, and no snoop and replay are both granted. The issue queue needs room for two when a replay is granted. Which of the two goes first is set by the turn below. Both are granted in one cycle only when they want different banks, no snoop or replay is granted, and each queue has room for two.
 
 A new request thus never takes a bank that the snoop or the replay candidate wants, even in a cycle in which that candidate is not granted, and no cycle grants more than two lookups.
 
-Room is counted a cycle ahead, from flops. Every request from L1 up to the issue queue counts against its four entries, less the request that leaves in the next cycle. The replay queue counts its entries in use, the parks in L2, every new request in L1 and the new requests granted in the same cycle against its ``REPLAY_DEPTH`` entries, less an entry that a replay frees by issuing from L2. A new request is therefore granted only while the queue can still take it together with every new request ahead of it that may park. Waiting only while the queue is full lets it overflow (counterexample T7 of the tracker model). Snoops and replays go on, and retires do not depend on the queue, so a full queue drains as lines retire.
+The turn between the new read and the new write is a registered flag, the write's turn, updated at each edge by the first of these rules that applies:
+
+1. A new request that ages (see Age limit) takes the turn.
+2. While the issue queue has room for two, a stream whose new requests parked in the last 16 cycles gives the turn to the other stream, if that one's did not park. The lookups, not REQ, then bound the streams, and a stream whose lines repeat spends a lookup on each park without a request.
+3. A granted write gives the turn to the read.
+4. A write that is not granted while it could have been, or while a read is granted, takes the turn. The second case covers a write whose bank is still busy with the read of the cycle before, which otherwise loses its turn to the next read again.
+
+Rules 3 and 4 share REQ between a read stream and a write stream when REQ is full: after each read granted while a write waits, the write is favoured, so a read goes ahead of a waiting write only in a cycle in which the write cannot be granted, and reads no longer run ahead into the merger's read slots at the cost of writes (finding R21). Each bank takes its fields from the favoured request when both want it.
+
+Room is counted a cycle ahead, from flops. Every request from L1 up to the issue queue counts against its six entries, less the request that leaves in the next cycle. The replay queue counts its entries in use, the parks in L2, every new request in L1 and the new requests granted in the same cycle against its ``REPLAY_DEPTH`` entries, less an entry that a replay frees by issuing from L2. A new request is therefore granted only while the queue can still take it together with every new request ahead of it that may park. Waiting only while the queue is full lets it overflow (counterexample T7 of the tracker model). Snoops and replays go on, and retires do not depend on the queue, so a full queue drains as lines retire.
 
 Reads and writes reach the arbiter as separate candidates. A read stream and a write stream in the same bank phase settle one line apart and each keep one lookup every two cycles. Full duplex needs one lookup a cycle against the two that the banks offer, and the second lookup leaves room for snoops and replays. A stream whose lines all fall in one bank gets one lookup every two cycles, which still carries that one stream at full rate. A read stream and a write stream in one bank alternate, so each keeps one lookup every four cycles. The section Throughput below gives the conditions under which full duplex keeps one line every two cycles.
 
@@ -257,8 +266,8 @@ The rate holds in both directions at once for reads and full-line writes of dist
 
 - Snoop data. The write stream gets the DAT cycles that SnpRespData leaves. With one SnpRespData every N cycles that is N - 2 of every N flit cycles, or 2N / (N - 2) cycles a line, which is 2.67 at N = 8, 2.29 at N = 16 and 2.18 at N = 24. SnpResp travels on RSP and takes no DAT cycle.
 - Partial writes. A stream of partial writes beside a read stream at the same rate needs three requests for each pair of lines, so REQ bounds both to three cycles a line.
-- Repeated lines. A request to a line whose earlier request is still outstanding parks until that request retires, a home round trip later, and then takes a second lookup as a replay. Streams that repeat their lines stall by design and are not covered by the rate. How far they fall depends on the home latency and on ``REPLAY_DEPTH``.
-- Bank phase. REQ has no spare cycle at full duplex, so a cycle in which the tracker sends no request is lost for good. Reads can run ahead of their data by up to the 96 read slots of the merger, and while they do, the read and the write both wait at the arbiter and only one of them is granted in a cycle. The read goes first unless the write lost the last turn to it while its own bank was free. With the write stream one or three lines off the read stream's bank phase, the write's bank is often still busy with the read of the cycle before, so the read is granted again and takes about five of every eight requests. A snoop every 8 to 24 cycles moves the streams into that phase. The writes then lose REQ cycles, and the DAT cycles behind them, until the read slots are full, which gives 2.085 to 2.192 cycles a write line over 1,280 cycles (finding R21). The loss recurs each time the read stream has free slots to catch up with, such as at the start of a stream. Reads keep 2.0.
+- Repeated lines. A request to a line whose earlier request is still outstanding parks until that request retires, a home round trip later, and then takes a second lookup as a replay. Streams that repeat their lines stall by design and are not covered by the rate. How far they fall depends on the home latency and on ``REPLAY_DEPTH``. A stream of distinct lines beside them keeps one line every two cycles: the issue queue's six entries keep REQ busy while parks hold room, and while the lookups bound the streams, the stream that parks gives the turn to the other (section Arbitration).
+- Bank phase. REQ has no spare cycle at full duplex, so a cycle in which the tracker sends no request is lost for good. Reads can run ahead of their data by up to the 96 read slots of the merger, and while they do, the read and the write both wait at the arbiter and only one of them is granted in a cycle. A write whose bank is still busy with the read of the cycle before takes the turn all the same (section Arbitration, rule 4), so the read is granted again only while the write cannot be, and a snoop that moves the streams one or three lines off each other's phase costs neither stream its rate in the bench's probes. Before that rule, reads took about five of every eight requests in that phase until the read slots were full, and writes fell to 2.085 to 2.192 cycles a line over 1,280 cycles (finding R21).
 
 Resets
 ------

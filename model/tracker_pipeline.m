@@ -107,7 +107,8 @@ type
     write_lookup : boolean;
     write_park : boolean;
     room : boolean;         -- the queue has room for one new request
-    write_room : boolean;   -- and for the write after the read
+    read_room : boolean;    -- room for the read, after the write if it went first
+    write_room : boolean;   -- room for the write, after the read if it went first
   end;
 
 var
@@ -124,6 +125,7 @@ var
   write_held : boolean;
   aged_read : boolean;      -- registered age flags, at most one set
   aged_write : boolean;
+  write_first : boolean;    -- the write is the favoured new request in this cycle
   replay_wait : wait_t;     -- cycles that the replay candidate waited,
                             -- undefined for none or none yet
   held_replay : req_t;      -- the aged replay candidate, undefined for none
@@ -304,9 +306,31 @@ begin
   if RULE_OFF != 7 then reserved := reserved + fresh_in_pipe(); end;
   g.room := reserved < DEPTH;
 
-  if !isundefined(read_in) & g.room & !aged_write then
+  -- The RTL favours the read or the write by its recent grants and parks,
+  -- and an aged request is always the favoured one. The model leaves the
+  -- order to the environment in every cycle, so its checks hold for any rule
+  -- that picks one of the two.
+  g.read_room := g.room;
+  if write_first then
+    g.write_room := g.room;
+    if !isundefined(write_in) & g.write_room & !aged_read then
+      l := request[write_in].line;
+      if RULE_OFF != 3 & (queue_has_line(l) | (RULE_OFF != 6 & l2_fresh_park_has_line(l))) then
+        g.write_park := true;
+        if RULE_OFF != 7 then reserved := reserved + 1; end;
+      elsif !issued_last[bank_of(l)] & !g.taken[bank_of(l)] then
+        g.write_lookup := true;
+        g.taken[bank_of(l)] := true;
+        if RULE_OFF != 7 then reserved := reserved + 1; end;
+      end;
+    end;
+    g.read_room := reserved < DEPTH;
+  end;
+
+  if !isundefined(read_in) & g.read_room & !aged_write then
     l := request[read_in].line;
-    if RULE_OFF != 3 & (queue_has_line(l) | (RULE_OFF != 6 & l2_fresh_park_has_line(l))) then
+    if RULE_OFF != 3 & (queue_has_line(l) | (RULE_OFF != 6 & l2_fresh_park_has_line(l))
+                        | (g.write_park & request[write_in].line = l)) then
       g.read_park := true;
       if RULE_OFF != 7 then reserved := reserved + 1; end;
     elsif !issued_last[bank_of(l)] & !g.taken[bank_of(l)] then
@@ -316,15 +340,17 @@ begin
     end;
   end;
 
-  g.write_room := reserved < DEPTH;
-  if !isundefined(write_in) & g.write_room & !aged_read then
-    l := request[write_in].line;
-    if RULE_OFF != 3 & (queue_has_line(l) | (RULE_OFF != 6 & l2_fresh_park_has_line(l))
-                        | (g.read_park & request[read_in].line = l)) then
-      g.write_park := true;
-    elsif !issued_last[bank_of(l)] & !g.taken[bank_of(l)] then
-      g.write_lookup := true;
-      g.taken[bank_of(l)] := true;
+  if !write_first then
+    g.write_room := reserved < DEPTH;
+    if !isundefined(write_in) & g.write_room & !aged_read then
+      l := request[write_in].line;
+      if RULE_OFF != 3 & (queue_has_line(l) | (RULE_OFF != 6 & l2_fresh_park_has_line(l))
+                          | (g.read_park & request[read_in].line = l)) then
+        g.write_park := true;
+      elsif !issued_last[bank_of(l)] & !g.taken[bank_of(l)] then
+        g.write_lookup := true;
+        g.taken[bank_of(l)] := true;
+      end;
     end;
   end;
 
@@ -423,6 +449,7 @@ begin
   undefine write_held;
   aged_read := false;
   aged_write := false;
+  write_first := false;
   undefine replay_wait;
   undefine held_replay;
   for b : bank_t do
@@ -449,10 +476,10 @@ end;
 -- CLOCK CYCLE
 
 -- In each cycle the environment picks the line of a new read and of a new
--- write (NO_LINE for none), whether a snoop arrives, and the issued entries
--- that retire.
+-- write (NO_LINE for none), whether a snoop arrives, the issued entries that
+-- retire, and which new request the arbiter favours in the next cycle.
 ruleset new_read : 0..LINES; new_write : 0..LINES; new_snoop : boolean;
-        retire : retire_t do
+        retire : retire_t; next_write_first : boolean do
 -- An input takes a new request when it is empty or hands its request over in
 -- this cycle.
 rule "cycle"
@@ -751,7 +778,7 @@ begin
   write_aged := false;
   if !isundefined(read_in) & !g.read_lookup & !g.read_park then
     read_aged := read_wait >= AGE_LIMIT - 1;
-    if !g.room then read_held := true; end;
+    if !g.read_room then read_held := true; end;
     if read_wait <= WRITE_WAIT_LIMIT then read_wait := read_wait + 1; end;
   end;
   if !isundefined(write_in) & !g.write_lookup & !g.write_park then
@@ -794,6 +821,7 @@ begin
     arrived := arrived + 1;
   end;
   if new_snoop then snoop_in := true; end;
+  write_first := next_write_first;
 
   update_derived();
 end;

@@ -55,7 +55,7 @@ module hazard_tracker #(
 );
 
     localparam int INDEX_WIDTH = $clog2(REPLAY_DEPTH);
-    localparam int ISSUE_DEPTH = 4;
+    localparam int ISSUE_DEPTH = 6;
 
     localparam logic [1:0] KIND_READ = 2'd0;
     localparam logic [1:0] KIND_WRITE_FULL = 2'd1;
@@ -217,6 +217,11 @@ module hazard_tracker #(
     logic       write_grant;
     logic       room_for_new;
     logic       room_for_two;
+    logic [3:0] read_park_recent;   // cycles left since a new read parked
+    logic [3:0] write_park_recent;
+    logic       read_parking;
+    logic       write_parking;
+    logic [1:0] park_valid;         // a new read, a new write parks in L2
 
     // AGE LIMIT
     // A new read or write, or the replay candidate, that has waited AGE_LIMIT cycles takes its
@@ -319,8 +324,12 @@ module hazard_tracker #(
     assign read_open = request_open && room_for_new && |read_free;
     assign write_open = request_open && room_for_new && |write_free;
 
-    // Reads go first unless a write lost to a read before and has not been granted since.
-    // This keeps a read stream and a write stream in one bank sharing its lookups. An aged
+    // Reads go first unless a write lost to a read before and has not been granted since,
+    // whether it lost the lookup itself or found its bank still busy with the read of the
+    // cycle before. This shares REQ between a read stream and a write stream when REQ is full.
+    // While the issue queue has room for two, the lookups rather than REQ bound the streams,
+    // and a stream whose new requests parked in the last 16 cycles, while the other's did
+    // not, gives way: its lookups repeat lines and carry less than one request each. An aged
     // request is always the favoured one, so that the other new request cannot take its room.
     always_comb begin
         if (write_favoured) begin
@@ -340,11 +349,31 @@ module hazard_tracker #(
         else if (read_aged_next || write_aged_next) begin
             write_favoured <= write_aged_next;
         end
+        else if (issue_space == 2'd2 && read_parking && !write_parking) begin
+            write_favoured <= 1'b1;
+        end
+        else if (issue_space == 2'd2 && write_parking && !read_parking) begin
+            write_favoured <= 1'b0;
+        end
         else if (write_grant) begin
             write_favoured <= 1'b0;
         end
-        else if (write_open) begin
+        else if (write_open || (write_valid && read_grant)) begin
             write_favoured <= 1'b1;
+        end
+    end
+
+    assign read_parking = read_park_recent != 4'd0;
+    assign write_parking = write_park_recent != 4'd0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_park_recent <= '0;
+            write_park_recent <= '0;
+        end
+        else begin
+            read_park_recent <= park_valid[0] ? 4'd15 : read_parking ? read_park_recent - 4'd1 : 4'd0;
+            write_park_recent <= park_valid[1] ? 4'd15 : write_parking ? write_park_recent - 4'd1 : 4'd0;
         end
     end
 
@@ -624,7 +653,6 @@ module hazard_tracker #(
     logic                        write_l2_valid;
     logic                        read_l2_send;
     logic                        write_l2_send;
-    logic [1:0]                  park_valid;
     logic                        read_park_clk;
     logic [45:0]                 read_park_line;
     logic [7:0]                  read_park_txnid;
@@ -844,12 +872,16 @@ module hazard_tracker #(
     // leaves the queue next cycle. A new request holds a replay entry in reserve from L0 until
     // it issues or parks. Both sums are formed from flops, and this cycle's grants only pick
     // one of three results at the end. The issue count is a thermometer code (bit k set while
-    // it exceeds k), in which adding the small counts of L2 and L1 is a shift.
+    // it exceeds k), in which adding the small counts of L2 and L1 is a shift. At most two
+    // lookups are granted in a cycle, so the sum never exceeds ISSUE_DEPTH + 2 and the code
+    // is wide enough not to saturate.
+    localparam int FILL_WIDTH = ISSUE_DEPTH + 2;
+
     logic                   grants_one;
     logic                   grants_two;
     logic [ISSUE_DEPTH-1:0] queue_fill;
-    logic [5:0]             waiting_fill;   // issue queue and L2 sends
-    logic [5:0]             held_fill;      // less the two that leave by next cycle, plus L1
+    logic [FILL_WIDTH-1:0]  waiting_fill;   // issue queue and L2 sends
+    logic [FILL_WIDTH-1:0]  held_fill;      // less the two that leave by next cycle, plus L1
     logic                   sends_one;
     logic                   sends_two;
     logic                   lookups_one;
@@ -858,10 +890,10 @@ module hazard_tracker #(
     logic [1:0]             issue_room [3];
     logic [1:0]             queue_room [3];
 
-    function automatic logic [5:0] fill_add(input logic [5:0] fill, input logic one, input logic two);
-        logic [7:0] extended;
+    function automatic logic [FILL_WIDTH-1:0] fill_add(input logic [FILL_WIDTH-1:0] fill, input logic one, input logic two);
+        logic [FILL_WIDTH+1:0] extended;
         extended = {fill, 2'b11};
-        for (int k = 0; k < 6; k++) begin
+        for (int k = 0; k < FILL_WIDTH; k++) begin
             fill_add[k] = extended[k + 2] || (one && extended[k + 1]) || (two && extended[k]);
         end
     endfunction
@@ -877,8 +909,8 @@ module hazard_tracker #(
     assign sends_two = (replay_l2_send && read_l2_send) || (replay_l2_send && write_l2_send) || (read_l2_send && write_l2_send);
     assign lookups_one = replay_l1_valid || read_l1_valid || write_l1_valid;
     assign lookups_two = (replay_l1_valid && read_l1_valid) || (replay_l1_valid && write_l1_valid) || (read_l1_valid && write_l1_valid);
-    assign waiting_fill = fill_add(6'(queue_fill), sends_one, sends_two);
-    assign held_fill = fill_add({2'b00, waiting_fill[5:2]}, lookups_one, lookups_two);
+    assign waiting_fill = fill_add(FILL_WIDTH'(queue_fill), sends_one, sends_two);
+    assign held_fill = fill_add({2'b00, waiting_fill[FILL_WIDTH-1:2]}, lookups_one, lookups_two);
     assign queue_held = {1'b0, queue_count} + {6'b0, park_valid[0]} + {6'b0, park_valid[1]}
                         - {6'b0, replay_l2_valid && replay_l2_issued}
                         + {6'b0, read_l1_valid} + {6'b0, write_l1_valid};

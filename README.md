@@ -52,7 +52,8 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 - The clock leaf balance only delays early leaves. The late side of the tree stays (77.2 ps of spread at SS on the final database), and costs hold buffers: 6,021 in r18, mostly for input paths, whose minimum input delay is 0 at the register mean, and for scan links.
 - The flow's own timing report and the sign-off's differ at the ports: the flow reports -0.54 ps of hold on `u_axi_port.aw_spare[43]` at FF where the sign-off finds every hold path met.
 - CI passed in 2,387 s on commit 8172fa1, with the function checks and the flow side by side; no CI failure is on record for the later landings, whose times were not recorded.
-- Finding R21 is open: the `throughput` run fails on A0 and B0 (see RTL freeze below). The specification bounds a new write against a snoop stream only at the arbiter's grant (22 cycles), so the bench checks the port bounds of reads only (`review`, case 7).
+- The specification bounds a new write against a snoop stream only at the arbiter's grant (22 cycles), so the bench checks the port bounds of reads only (`review`, case 7). The bounds rest on the derivation in the specification; the tracker model checks them at its age limit of 4 with the read-write turn left free.
+- The turn rule for streams that park (finding R21) was chosen from trials on the bench's probes (`runs/r20_rtl_r21.rst`); it is a heuristic of 16 cycles, and other repeat patterns than the bench's may still fall short of one line every two cycles for the stream of distinct lines.
 - The design maps to about 104,400 cells against the plan's 50,000; the size check, which counts logic cells without buffers and ties against 1.5 times the plan, passes.
 - The full `make model` has not been run on the changed tracker model; its full run took 397 s on a loaded machine, over the five minutes aimed at.
 
@@ -68,7 +69,17 @@ One batch of changes followed, at commit fa446a4 (`runs/r16_rtl_batch.rst`):
 | Retires reach the tracker a cycle ahead and are decoded per quarter of the retire map beside it | the worst setup path of r11 to r13, -55.2 ps at SS in the sign-off run of r11 (`retire_write_txnid` to `retire_location_next`, through a 72-load decode net) |
 | The merger's snooped mark is set from flops a cycle later | the snooped lookup, -56 and -108 ps in trial placements |
 
-Finding R21 keeps its cause: a fairer turn between new reads and writes recovered the snoop probes but broke the rereads of the `conflict` run, so the probes stay in the bench as run `throughput`, failing.
+In that batch, a fairer turn between new reads and writes recovered the snoop probes of finding R21 but broke the rereads of the `conflict` run, so the probes stayed in the bench as run `throughput`, failing.
+
+A second change followed for finding R21 (`runs/r20_rtl_r21.rst`), in `rtl/hazard_tracker.sv` only:
+
+| Change | Reason |
+|---|---|
+| The issue queue has six entries instead of four, and its room count is two bits wider | its room counts the lookups that will park, so beside a stream that repeats its lines REQ idled (reads 2.061 to 2.065 cycles a line beside repeated writes, writes 4.0 beside repeated reads) |
+| A write that waits while a read is granted takes the turn, even when its own bank was busy | with snoops moving the streams off each other's bank phase, reads took five of eight requests until the merger's read slots were full (writes 2.085 to 2.192) |
+| While the issue queue has room for two, the stream whose requests parked in the last 16 cycles gives the turn | the lookups, not REQ, bound the streams there, and the rereading stream won the bank ties (writes 2.151 beside single-line rereads) |
+
+All twelve probes of run `throughput` and the `conflict` run's rereads pass on this RTL, A0 and B0.
 
 The outline follows from the cell area of run r10 at global route, where no cell is added after it (fill is left out):
 
