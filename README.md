@@ -8,7 +8,7 @@ The signal wiring of the final database of run r18 (496.8 x 125.28 um core in a 
 
 ## Status
 
-Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. Run r19's sign-off run of A0 (`signoff run signoff/mesh_bridge.toml --record`, commit 6912a96) ends `SIGNOFF OPEN`: 26 checks pass, among them `routing`, `drc`, `lvs`, `slack`, `electrical` and, for the first time, the four timing audits (`clocks`, `sdc`, `constrained`, `exceptions`); `frozen`, `antenna`, `levels` and `record` are N/A (A0 freezes nothing, the kit has no antenna rules, there is no hardened block inside, and `--record` wrote the figures to `runs/signoff.csv`); `bench`, `coverage`, `mutants` and `gatesim` are open, all on the listed miss `throughput_phases`. B0's run (`signoff run signoff/mesh_bridge_b0.toml --record`) ends `SIGNOFF OPEN` the same way: 26 passed, `frozen` among them (7 of 7 against the A0 database), open on the same four rows, with `antenna`, `levels`, `faults` (no fault is listed for B0) and `record` N/A. The bench run `throughput` (finding R21) is a listed miss that keeps both at `SIGNOFF OPEN` at best, since only `SIGNOFF PASS` is signed off and a release may have nothing open.
+Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. The RTL changed at commit 78d27dc for finding R21 (see RTL freeze below): on it all twelve bench runs pass on A0 and B0 in the sign-off's `bench` check, with coverage at 99.6% of lines and 99.3% of branches, so the throughput miss that kept r19 open is closed; the layout of this RTL (run r20) and its sign-off runs are still to come, and the figures below are those of r19 on the RTL of fa446a4. Run r19's sign-off run of A0 (`signoff run signoff/mesh_bridge.toml --record`, commit 6912a96) ends `SIGNOFF OPEN`: 26 checks pass, among them `routing`, `drc`, `lvs`, `slack`, `electrical` and, for the first time, the four timing audits (`clocks`, `sdc`, `constrained`, `exceptions`); `frozen`, `antenna`, `levels` and `record` are N/A (A0 freezes nothing, the kit has no antenna rules, there is no hardened block inside, and `--record` wrote the figures to `runs/signoff.csv`); `bench`, `coverage`, `mutants` and `gatesim` are open, all on the listed miss `throughput_phases`. B0's run (`signoff run signoff/mesh_bridge_b0.toml --record`) ends `SIGNOFF OPEN` the same way: 26 passed, `frozen` among them (7 of 7 against the A0 database), open on the same four rows, with `antenna`, `levels`, `faults` (no fault is listed for B0) and `record` N/A. The bench run `throughput` (finding R21) is a listed miss that keeps both at `SIGNOFF OPEN` at best, since only `SIGNOFF PASS` is signed off and a release may have nothing open.
 
 Run r19 is the first `make signoff` from a clean checkout (commit 6912a96, on a new machine with an empty build folder, `runs/r19_make_signoff.rst`). It built A0 to GDS in 2 h 23 min, B0 from it in 40 minutes, the views of both, and ran both sign-off runs with `--record` and every own check. The layout is run r18's again, figure for figure, and the hand-off views equal those committed from r18, so the flow repeats from committed files at its pinned thread counts. The whole target took 6 h 35 min (23,729 s): every own check of both revisions passed, and only the two sign-off rows count as failed, since `SIGNOFF OPEN` is no pass.
 
@@ -23,7 +23,7 @@ B0 is built by its scripts from the final A0 database (`runs/r18_b0.rst`): spare
 | Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0, in r19's sign-off runs | 6912a96 |
 | Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0, in r19's sign-off runs | 6912a96 |
 | Read request latency | at most 6 cycles | 5 | bench `latency`, A0 and B0, in r19's sign-off runs | 6912a96 |
-| Bench runs | all pass | 11 of 12 on the RTL of fa446a4, and 11 of 12 on it with the B0 patch; `throughput` (the R21 probes) fails on both with the same figures, a listed miss (`throughput_phases`). On the frozen RTL: 12 of 12 for A0 and B0 | r19's sign-off runs of A0 and B0 (`bench`, 15 of 16 items) | 6912a96 |
+| Bench runs | all pass | 12 of 12 on the RTL of 78d27dc, A0 and B0 (`signoff --only lock,design,bench,coverage`, run r20, `runs/r20_rtl_r21.rst`). 11 of 12 on the RTL of fa446a4, and 11 of 12 on it with the B0 patch; `throughput` (the R21 probes) fails on both with the same figures, a listed miss (`throughput_phases`). On the frozen RTL: 12 of 12 for A0 and B0 | r19's sign-off runs of A0 and B0 (`bench`, 15 of 16 items) | 6912a96 |
 | Mutants caught | 85% of 30, 70% of 20 control | RTL of fa446a4, on the eleven runs other than `throughput` (outside the sign-off, which draws no mutants while a run fails: `mesh_bridge:mutants`): 96.7% (29 of 30), 100% (20 of 20). The `conflict` run's reused-entry case catches survivor 26; survivor 20 is one that no test at a replay depth of 8 reaches, by the argument in `signoff/pending`. Frozen RTL: 96.7% and 100% | `signoff run --only coverage,mutants` on a copy of the configuration without `throughput` | 4f07279; 77fe227 |
 | Line and branch coverage | 90% each | RTL of fa446a4, on the eleven runs other than `throughput` (outside the sign-off: `mesh_bridge:coverage`): 99.61% and 99.14%. Frozen RTL: 99.6% and 99.3% | as above | 4f07279; 77fe227 |
 | Cells | about 50,000 (estimate) | 104,438 mapped (r18), 123,436 placed in the final database without taps and fill; the size check, which counts logic cells without buffers and ties against 1.5 times the plan, passes | r19 (as r18); r19 sign-off `size` | 6912a96 |
