@@ -62,7 +62,7 @@ The model holds these registers and tables, with the timing given under Tracker 
 - The read and write inputs from the splitter and the snoop input.
 - The wait of each new input, its registered age flag, and whether the queue had no room for it in any cycle of the wait.
 
-Rules 1 and 2 of the specification, the order that rules 3 and 4 keep, and the age limit are in the model, with these differences from the RTL. A new request whose line matches a queue entry, or a park in L2, parks behind it in its L0 cycle without a lookup and without taking its bank, and it compares that cycle's retire as it is written. The RTL gives such a request a lookup and writes it into the queue at the end of L2, where it does not compare retires. Instead of rule 4, an entry may replay only when no older entry of its line is in the queue, and its woken flag is kept meanwhile. Rule 5 is not in the model. The model adds no stall or bypass beyond the queue-space hold described under Decisions.
+Rules 1 and 2 of the specification, the order that rules 3 and 4 keep, and the age limit are in the model, with these differences from the RTL. A new request whose line matches a queue entry, or a park in L2, parks behind it in its L0 cycle without a lookup and without taking its bank, and it compares that cycle's retire as it is written. The RTL gives such a request a lookup and writes it into the queue at the end of L2, where it does not compare retires. Instead of rule 4, an entry may replay only when no older entry of its line is in the queue, and its woken flag is kept meanwhile. Rule 5 is not in the model. The model adds no stall or bypass beyond the queue-space hold described under Decisions. Which of the new read and the new write goes first is chosen by the environment in every cycle, so the checks hold for any turn rule, the RTL's among them (section Arbitration of the specification).
 
 The model checks the following:
 
@@ -89,7 +89,7 @@ What the models leave out
 - The snoop answer in the tracker model. Ownership lives with the merger slot and is checked in the message model.
 - Transaction slots, the splitter and the packer. After the arbiter the tracker treats reads and writes alike.
 - Resets of either domain.
-- In the tracker model, the RTL's own form of rules 3 and 4 (see above), rule 5, the alternation of a read stream and a write stream in one bank (the model always takes the read first), the issue queue and ``issue_hold``, the replay candidate picked a cycle ahead and the cycle without a candidate after each replay, and the two cycles from a completion to its retire.
+- In the tracker model, the RTL's own form of rules 3 and 4 (see above), rule 5, the RTL's turn between the new read and the new write (the model lets either go first in any cycle), the issue queue and ``issue_hold``, the replay candidate picked a cycle ahead and the cycle without a candidate after each replay, and the two cycles from a completion to its retire.
 - Waits of 5 to 16 cycles before a request ages. The bounds at the RTL's limit of 16 rest on the derivation in the specification.
 - Fairness of replays. The RTL frozen for A0 let snoops keep the oldest woken replay from its bank for as long as they lasted, and a trial that bounded its wait at 10 cycles failed with a snoop to its bank in every free cycle (finding R19). The replay candidate now ages like a new request, and the model checks its wait.
 

@@ -481,7 +481,7 @@ The specification and a reference model in Python (``model/reference.py``) come 
    * - ``random``, seed 1
      - Mixed random traffic with snoops.
    * - ``review``
-     - The cases of findings R14 to R19: a younger same-line write against an older one on its way to the replay queue, credits after a core reset with the mesh stop's port reset, the read slots of the merger filled behind a parked read, the wait of a new request in one bank against a read stream, a write stream and back-to-back snoops, register accesses crossed with each reset at 1 ns steps, a woken replay against snoops to its bank every second cycle, and the port bounds of section Age limit for a single-line read against a snoop stream, with and without a woken replay in its bank.
+     - The cases of findings R14 to R19: a younger same-line write against an older one on its way to the replay queue, credits after a core reset with the mesh stop's port reset, the read slots of the merger filled behind a parked read, the wait of a new request in one bank against a read stream, a write stream and back-to-back snoops, register accesses crossed with each reset at 1 ns steps, a woken replay against snoops to its bank every second cycle, and the port bounds of section Age limit for a single-line read against a snoop stream, with and without a woken replay in its bank. A last case fills the 32 partial slots of the merger with partial writes whose Comp goes well ahead of their CompData, and holds the data of slot 125 until every other line has been written back.
    * - ``throughput``
      - The probes of finding R21, each printing its figures on a ``THROUGHPUT`` line: snoops every 8, 16 and 24 cycles with the write stream one and three lines off the read stream's bank phase, reads issued twice in bursts of one and two lines, and write bursts issued twice at four phases. A stream of distinct lines must reach one line every two cycles, less the DAT flits that snoop data takes (section Throughput).
    * - ``b0_changes``

@@ -821,7 +821,13 @@ begin
     arrived := arrived + 1;
   end;
   if new_snoop then snoop_in := true; end;
-  write_first := next_write_first;
+
+  -- The order matters only with both inputs full, and is kept at false
+  -- otherwise, so that equal states compare equal.
+  write_first := false;
+  if !isundefined(read_in) & !isundefined(write_in) then
+    write_first := next_write_first;
+  end;
 
   update_derived();
 end;

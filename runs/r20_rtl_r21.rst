@@ -129,3 +129,18 @@ The THROUGHPUT lines of the bench on this RTL (A0; B0 gives the same):
    rewrite_phase3   write 2.184 read 2.000    late 2.000 2.000    (writes repeat)
 
 A write figure under 2.0 in the first window is the write stream catching up on lines whose data it took earlier; the DAT channel carries at most one line every two cycles.
+
+Mutants
+-------
+
+The first mutant run on this RTL (``signoff run signoff/mesh_bridge.toml -j 3 --only lock,design,bench,coverage,mutants``) caught 28 of 30 and 20 of 20. The draw changes with the design, and one new survivor came up: mutant 22, the compare ``data_write_slot == 7'(i)`` stuck at 1 for merger slot 125 (``rtl/response_merger.sv``, line 631), which sets that partial slot's ``complete`` flag whenever any line's data is written. A partial write in slot 125 could then merge before its own CompData, if its Comp came first. No case had all 32 partial slots in use. Bench run ``review`` gains case 8: 32 partial writes whose home holds each line's CompData while the Comp goes ahead, then releases every line but the one in slot 125, and checks that no CompAck for slot 125 leaves before its data, and the merged line in memory. On a copy of the RTL with the mutant written in by hand the case fails ("CompAck with ID fd sent while the home still held its CompData"), and the run passes on the RTL.
+
+.. code-block:: text
+
+   signoff run signoff/mesh_bridge.toml -j 3 --only lock,design,bench,coverage,mutants    (with case 8)
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     lines 99.613 % (1543 of 1549), branches 99.293 % (702 of 707)
+   PASS  mutants      all 96.667 % (29 of 30 caught, 1 proved equivalent, 1 set aside), control 100 % (20 of 20)
+         survivor 20: rtl/replay_queue.sv:262, check_line_of[79] stuck at 1 in 'check_line_of[c] == insert_line[1]' (line_match)
+
+Survivor 20 is the one left by run r16: entry 7 of the replay queue is written only when the seven others are in use or filling, while a new read is granted only with room for it, so by that argument, which no proof has checked, no test at a depth of 8 reaches it.

@@ -4,6 +4,7 @@ int         applied_writes[line_address_t];
 int         awaiting_data[line_address_t];
 int         hold_until[line_address_t];
 int         write_back_hold_until[line_address_t];
+int         data_hold_until[line_address_t];     // CompData held back while the Comp goes ahead
 MeshRequest request_by_txnid[logic [7:0]];
 MeshRequest request_by_dbid[logic [7:0]];
 bit         dbid_in_use[logic [7:0]];
@@ -76,6 +77,14 @@ function automatic void release_write_back(line_address_t line, int edge_number)
     write_back_hold_until[line] = edge_number;
 endfunction
 
+function automatic void hold_data(line_address_t line);
+    data_hold_until[line] = 32'h7FFF_FFFF;
+endfunction
+
+function automatic void release_data(line_address_t line, int edge_number);
+    data_hold_until[line] = edge_number;
+endfunction
+
 function automatic void plan_snoop(line_address_t line, logic [3:0] opcode, int delay = 0);
     SnoopPlan plan = new;
     plan.line = line;
@@ -137,6 +146,7 @@ function automatic void reset_home();
     awaiting_data.delete();
     hold_until.delete();
     write_back_hold_until.delete();
+    data_hold_until.delete();
     request_by_txnid.delete();
     request_by_dbid.delete();
     dbid_in_use.delete();
@@ -586,9 +596,14 @@ function automatic void flit_sent(Flit flit);
     end
 endfunction
 
+function automatic bit data_held(Flit flit);
+    if (!flit.data_channel || flit.request == null || !data_hold_until.exists(flit.request.line)) return 0;
+    return data_hold_until[flit.request.line] > now;
+endfunction
+
 function automatic Flit pick_flit(ref Flit flits[$]);
     foreach (flits[i]) begin
-        if (flits[i].ready_at <= now) begin
+        if (flits[i].ready_at <= now && !data_held(flits[i])) begin
             Flit flit = flits[i];
             flits.delete(i);
             return flit;

@@ -698,11 +698,75 @@ task automatic age_limit_bounds();
     $display("BOUND replay_vs_snoops %0d of %0d", worst_replay, REPLAY_AGE_LIMIT);
 endtask
 
+// COMP AHEAD OF DATA IN A PARTIAL SLOT
+// Partial writes take all 32 partial slots of the merger, and the home sends each Comp at once but holds every line's
+// CompData. The other lines are then answered, merged and written back while the line in slot 125 still waits for its
+// data, so a complete flag that another slot's data sets shows as a CompAck for slot 125 ahead of its CompData.
+localparam int PARTIAL_SLOTS = 32;
+localparam logic [7:0] WATCHED_TXNID = 8'hFD;    // merger slot 125, the partial slot that the case watches
+
+task automatic comp_ahead_of_data();
+    Burst writes[$];
+    MeshRequest requests[$];
+    line_address_t watched_line;
+    int watched = -1;
+    int waited = 0;
+    int settled = 0;
+    bit early_ack = 0;
+    string where = "Comp ahead of CompData in merger slot 125";
+
+    // PARTIAL WRITES IN EVERY PARTIAL SLOT
+    for (int i = 0; i < PARTIAL_SLOTS; i++) begin
+        logic [51:0] address = address_of(620, i, i % 4);
+        hold_data(line_of(address));
+        writes.push_back(line_write(8'(i % 8), address, partial_mask()));
+        issue(writes[i]);
+    end
+    foreach (writes[i]) wait_busy(writes[i].write_lines[0].line, 300, where);
+    foreach (writes[i]) begin
+        requests.push_back(busy_lines[writes[i].write_lines[0].line]);
+        if (requests[i].txnid == WATCHED_TXNID) watched = i;
+    end
+    if (watched < 0) begin
+        fail($sformatf("%s: no ReadUnique carried ID %02h with all partial slots in use", where, WATCHED_TXNID));
+        foreach (writes[i]) release_data(writes[i].write_lines[0].line, now);
+        wait_quiet(2000, where);
+        return;
+    end
+    watched_line = writes[watched].write_lines[0].line;
+    foreach (requests[i]) while (!requests[i].completion_started) @(posedge clk);
+    wait_cycles(10);
+
+    // OTHER LINES COMPLETE
+    // The RSP port is sampled at the falling edge, as the mesh model samples it.
+    foreach (writes[i]) if (i != watched) release_data(writes[i].write_lines[0].line, now);
+    while (settled < 20 && waited < 1500) begin
+        int busy = 0;
+        @(negedge clk);
+        waited++;
+        if (!early_ack && mesh_rsp_tx_valid && mesh_rsp_tx_opcode == OP_COMP_ACK && mesh_rsp_tx_txnid == WATCHED_TXNID) begin
+            early_ack = 1;
+            fail($sformatf("%s: CompAck with ID %02h sent while the home still held its CompData", where, WATCHED_TXNID));
+        end
+        foreach (writes[i]) if (i != watched && busy_lines.exists(writes[i].write_lines[0].line)) busy++;
+        settled = busy == 0 ? settled + 1 : 0;
+    end
+    if (settled < 20) fail($sformatf("%s: the other partial writes did not retire within %0d cycles", where, waited));
+
+    // DATA OF SLOT 125
+    release_data(watched_line, now);
+    wait_finished(writes[PARTIAL_SLOTS - 1], 400, where);
+    wait_quiet(1000, where);
+    if (home_line(watched_line) !== expected_memory[watched_line])
+        fail($sformatf("%s: memory line %h does not hold the write merged into the home's line", where, watched_line));
+endtask
+
 // REVIEW RUN
 task automatic test_review();
-    string names[7] = '{"same-line overtaking", "core reset after a clean drain", "merger filled behind a parked read",
+    string names[8] = '{"same-line overtaking", "core reset after a clean drain", "merger filled behind a parked read",
                         "lookup fairness in one bank", "register access against resets",
-                        "replay against back-to-back snoops", "age-limit bounds at the ports"};
+                        "replay against back-to-back snoops", "age-limit bounds at the ports",
+                        "Comp ahead of CompData in a partial slot"};
     watchdog_limit = edges + 75000;
     foreach (names[i]) begin
         int errors = error_count;
@@ -714,7 +778,8 @@ task automatic test_review();
             3: lookup_fairness();
             4: register_against_resets();
             5: replay_against_snoop_stream(2);
-            default: age_limit_bounds();
+            6: age_limit_bounds();
+            default: comp_ahead_of_data();
         endcase
         finish_test(names[i]);
         report_case($sformatf("case %0d, %s", i + 1, names[i]), errors, edges - started);
