@@ -144,3 +144,43 @@ The first mutant run on this RTL (``signoff run signoff/mesh_bridge.toml -j 3 --
          survivor 20: rtl/replay_queue.sv:262, check_line_of[79] stuck at 1 in 'check_line_of[c] == insert_line[1]' (line_match)
 
 Survivor 20 is the one left by run r16: entry 7 of the replay queue is written only when the seven others are in use or filling, while a new read is granted only with room for it, so by that argument, which no proof has checked, no test at a depth of 8 reaches it.
+
+Layout of this RTL
+------------------
+
+``make final`` from the synthesis of this RTL, with the bench and model runs beside it (so the placement took 28 minutes against r19's 19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r19 (RTL of fa446a4)
+     - r20 (this RTL)
+   * - Synthesis
+     - 105,309 cells, 24,259.7 um2
+     - 106,008 cells, 24,423.0 um2
+   * - Placement, worst setup at SS (flow report)
+     - -147.0 ps
+     - -88.2 ps
+   * - Tree and its repair
+     - 5,369 hold buffers, setup met
+     - 5,062 hold buffers, setup met
+   * - Global route
+     - +9.0 ps, 137 hold buffers
+     - +2.6 ps, 1,350 hold buffers
+   * - Detailed route at twelve threads
+     - 0 violations, 42 min with pin access, 24.5 GB
+     - 0 violations (29,262 after iteration 0), 45 min with pin access, 24.4 GB
+   * - Post-route ECO
+     - 515 hold and 4 slew buffers; +8.8 ps after the ECO route
+     - 203 hold buffers, 29 threshold swaps, 1 upsize; -94.6 ps after the ECO route (TNS -1.34 ns), slew 467.9 ps against 320 ps
+
+The ECO's repair met setup on the parasitics of the routed database (-22.4 ps to +6.6 ps), but the extraction after its route gave -94.6 ps at ``u_axi_port.aw_spare[43]``, and 29 more AW input registers failed. The path from ``axi_awvalid`` runs through ``place11778`` (BUFx10), which drives a 91-pin net to the AW registers' input multiplexers; the net's wire took 137 ps, with 411 ps of slew at the far loads:
+
+.. code-block:: text
+
+     90   92.6   43.2   34.5 1184.2 v place11778/Y (BUFx10_ASAP7_75t_SL)
+                411.5  137.0 1321.2 v _130092_/A (NAND2x2_ASAP7_75t_SL)
+      1    0.6  112.3   75.7 1396.9 ^ _130092_/Y (NAND2x2_ASAP7_75t_SL)
+
+Of the net's 91 cells, the ECO changed one: ``_130109_`` from NAND2x1 to NAND2x2. A net keeps its wires only if its pins and cells stay as they were, so the whole 91-pin net was routed again, through the routed die. The ECO stage now keeps its hands off such nets: the cells on nets of more than 32 pins, and those nets, are marked dont-touch for the repair and released after it, and a threshold swap, which keeps the cell's outline and pin shapes (the three LEF views of a cell differ only in the name and the implant layer), no longer sends a net back to the router.

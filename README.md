@@ -23,9 +23,9 @@ B0 is built by its scripts from the final A0 database (`runs/r18_b0.rst`): spare
 | Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0, in r19's sign-off runs | 6912a96 |
 | Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0, in r19's sign-off runs | 6912a96 |
 | Read request latency | at most 6 cycles | 5 | bench `latency`, A0 and B0, in r19's sign-off runs | 6912a96 |
-| Bench runs | all pass | 12 of 12 on the RTL of 78d27dc, A0 and B0 (`signoff --only lock,design,bench,coverage`, run r20, `runs/r20_rtl_r21.rst`). 11 of 12 on the RTL of fa446a4, and 11 of 12 on it with the B0 patch; `throughput` (the R21 probes) fails on both with the same figures, a listed miss (`throughput_phases`). On the frozen RTL: 12 of 12 for A0 and B0 | r19's sign-off runs of A0 and B0 (`bench`, 15 of 16 items) | 6912a96 |
-| Mutants caught | 85% of 30, 70% of 20 control | RTL of fa446a4, on the eleven runs other than `throughput` (outside the sign-off, which draws no mutants while a run fails: `mesh_bridge:mutants`): 96.7% (29 of 30), 100% (20 of 20). The `conflict` run's reused-entry case catches survivor 26; survivor 20 is one that no test at a replay depth of 8 reaches, by the argument in `signoff/pending`. Frozen RTL: 96.7% and 100% | `signoff run --only coverage,mutants` on a copy of the configuration without `throughput` | 4f07279; 77fe227 |
-| Line and branch coverage | 90% each | RTL of fa446a4, on the eleven runs other than `throughput` (outside the sign-off: `mesh_bridge:coverage`): 99.61% and 99.14%. Frozen RTL: 99.6% and 99.3% | as above | 4f07279; 77fe227 |
+| Bench runs | all pass | 12 of 12 on the RTL of 78d27dc, A0 and B0, with the bench of 9c9ab2f (`signoff --only lock,design,bench,coverage,mutants`, `runs/r20_rtl_r21.rst`); on the RTL of fa446a4, 11 of 12 (`throughput` failed, finding R21) | r20 (function checks of A0 and B0, outside a full sign-off run) | 9c9ab2f |
+| Mutants caught | 85% of 30, 70% of 20 control | A0 and B0: 96.7% (29 of 30), 100% (20 of 20). Survivor 22 of the first draw on this RTL (slot 125's complete flag in the merger) is caught by the `review` run's case 8; survivor 20 is one that no test at a replay depth of 8 reaches, by the argument in `runs/r20_rtl_r21.rst`, which no proof has checked | r20 (function checks of A0 and B0) | 9c9ab2f |
+| Line and branch coverage | 90% each | A0 and B0: 99.61% of lines (1,543 of 1,549) and 99.29% of branches (702 of 707) | r20 (function checks of A0 and B0) | 9c9ab2f |
 | Cells | about 50,000 (estimate) | 104,438 mapped (r18), 123,436 placed in the final database without taps and fill; the size check, which counts logic cells without buffers and ties against 1.5 times the plan, passes | r19 (as r18); r19 sign-off `size` | 6912a96 |
 | Setup at SS | -47 ps at placement, 0 at sign-off | r18 final: +2.7 ps in the sign-off's timing (`u_axi_port.w_spare[60]` from `axi_wvalid`), +8.8 ps in the flow's report; -147.0 ps placed before any repair, +9.0 ps after the repair on the tree | r19 sign-off `slack` (as r18); r18 | 6912a96; 48b3f7f |
 | Hold at SS and FF | 0 | r18 final: +2.9 ps at FF and +6.0 ps at SS in the sign-off's timing, after 6,021 hold buffers (5,369 after the tree, 137 on the global route, 515 in the ECO). The flow's own report, whose port model differs, shows -0.54 and -0.16 ps on two AXI write-address registers at FF | r19 sign-off `slack`; `make clock-report` (both as r18) | 6912a96 |
