@@ -96,7 +96,7 @@ What the models leave out
 Results
 ~~~~~~~
 
-Except the two rows named below the table, all figures come from one run of ``make model`` on 2026-12-20 at 16:04 UTC with rumur v2025.02.02, on a machine of 15 cores (``build/model/summary.txt``). Time is the wall-clock time of the verifier, without generating and compiling it (about ten seconds a run). The full runs had two threads for this run instead of the four that ``make model`` gives them, and the runs with a rule removed one.
+All figures come from one run of ``make model`` on 2026-12-23 at 00:42 UTC with rumur v2025.02.02, on a machine of 15 cores that was also routing the block (``build/model/summary.txt``). Time is the wall-clock time of the verifier, without generating and compiling it (about ten seconds a run). The full runs had four threads and the runs with a rule removed one.
 
 .. list-table::
    :header-rows: 1
@@ -128,80 +128,80 @@ Except the two rows named below the table, all figures come from one run of ``ma
      - fail
    * - ``tracker``
      - none
-     - 473,196
-     - 2,309,115
-     - 397
+     - 691,191
+     - 6,355,624
+     - 964
      - pass
    * - ``tracker_depth2``
      - two queue entries
-     - 448,740
-     - 2,433,239
-     - 236
+     - 1,065,879
+     - 9,482,158
+     - 1,402
      - pass
    * - ``tracker_valid_in_l0``
      - rule 1 removed
-     - 14,239
-     - 35,298
-     - 2
+     - 14,518
+     - 70,595
+     - 5
      - fail
    * - ``tracker_no_retire_compare``
      - rule 2 removed
      - 2,404
-     - 5,444
+     - 10,887
      - 0
      - fail
    * - ``tracker_no_set_compare``
      - rule 2 removed for full-set parks only
-     - 14,590
-     - 58,798
-     - 3
+     - 15,651
+     - 118,591
+     - 8
      - fail
    * - ``tracker_no_park_behind``
      - rule 3 removed
-     - 13,780
-     - 56,503
-     - 3
+     - 14,662
+     - 113,006
+     - 7
      - fail
    * - ``tracker_new_before_woken``
      - new requests ahead of woken replays
-     - 295,155
-     - 1,732,491
-     - 181
+     - 695,307
+     - 6,377,560
+     - 1,018
      - pass
    * - ``tracker_replay_passes_line``
      - replay may pass an older entry of its line
-     - 37,074
-     - 216,405
-     - 12
+     - 62,628
+     - 589,936
+     - 55
      - fail
    * - ``tracker_match_queue_only``
      - rule 3 match misses the park in L2
-     - 13,984
-     - 56,799
-     - 3
+     - 14,758
+     - 113,598
+     - 9
      - fail
    * - ``tracker_hold_when_full``
      - new requests wait only while the queue is full, two entries
-     - 46,832
-     - 119,397
-     - 6
+     - 106,615
+     - 403,268
+     - 37
      - fail
    * - ``tracker_no_age_limit``
      - no age limit for new requests
-     - 93,219
-     - 336,870
-     - 17
+     - 591,328
+     - 4,319,381
+     - 453
      - fail
    * - ``tracker_no_replay_age_limit``
      - no age limit for the replay candidate
-     - 383,138
-     - 1,780,556
-     - 170
+     - 643,653
+     - 5,683,283
+     - 562
      - fail
 
-The rows ``tracker`` and ``tracker_no_replay_age_limit`` come from the model with the age limit of the replay candidate (finding R19), on a loaded machine. The other rows come from the model before that change and have not been run again on it. The full ``tracker`` run now takes 397 s of verifier time, over the five minutes aimed at. Without the replay age limit the model fails on the wait of the replay candidate, with snoops to bank 0 in every free cycle against two woken entries (finding R19).
+The tracker model now leaves the order of the new read and the new write to the environment whenever both inputs are full (finding R21), which took the full ``tracker`` run from 473,196 to 691,191 states and to 964 s of verifier time, and ``tracker_depth2`` to 1,402 s. Both are over the five minutes aimed at, and the model has not been cut down for it. Without the replay age limit the model fails on the wait of the replay candidate, with snoops to bank 0 in every free cycle against two woken entries (finding R19).
 
-Of the full tracker runs, 50 to 70 s is the search and the rest the liveness proof. Every failing run fails in the way expected, and no full run found a fault. The run without an age limit fails on the wait of a new read (T8). In ``messages``, no snoop reaches the bridge between the ReadUnique completion and CompAck, so the answer SnpResp(I) that Mesh bridge interface gives to a snoop of a partial write before its CompAck is never sent there.
+Of the full tracker runs, about a quarter of the time is the search and the rest the liveness proof. Every failing run fails in the way expected, and no full run found a fault. The run without an age limit fails on the wait of a new read (T8). In ``messages``, no snoop reaches the bridge between the ReadUnique completion and CompAck, so the answer SnpResp(I) that Mesh bridge interface gives to a snoop of a partial write before its CompAck is never sent there.
 
 Putting new requests ahead of woken replays breaks none of the checks. The park-behind rule already keeps requests to one line in order. The priority serves fairness, so that a request parked on a full set gets the freed way, and fairness is outside these checks.
 

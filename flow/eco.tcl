@@ -54,44 +54,14 @@ foreach corner $corners {
 }
 
 # STATE BEFORE THE EDITS
-# A threshold-voltage swap keeps the cell's outline and pin shapes, so a cell is kept apart from its
-# flavour suffix when deciding whether its nets keep their wires.
-proc footprint {master} {
-    regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
-    return $base
-}
 set locations [dict create]
-set footprints [dict create]
 foreach inst [$block getInsts] {
     dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    dict set footprints [$inst getName] [list [$inst getLocation] [footprint [[$inst getMaster] getName]]]
 }
 set connections [dict create]
 foreach net [$block getNets] {
     dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
-
-# HIGH-FANOUT NETS
-# A resized cell sends its nets back to the router. In run r20 an upsized load of the 91-pin AW valid
-# net had that net routed again around the routed die, 137 ps of wire and -94.6 ps at SS. The cells on
-# nets of more than 32 pins, and those nets, are therefore kept as they are during the repair.
-set kept_cells {}
-set kept_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 32 || [$net isDoNotTouch]} {
-        continue
-    }
-    $net setDoNotTouch 1
-    lappend kept_nets $net
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend kept_cells $inst
-        }
-    }
-}
-puts "ECO: [llength $kept_nets] nets of more than 32 pins and their [llength $kept_cells] cells kept"
 
 # REPAIR
 # scan_en is left free, as in placement and global routing, so that shift paths keep their hold.
@@ -100,9 +70,6 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 3
-foreach object [concat $kept_cells $kept_nets] {
-    $object setDoNotTouch 0
-}
 
 # Cells that repair left as they were are locked while the new and resized ones are legalized, so
 # that no routed cell moves to make room for them.
@@ -134,8 +101,8 @@ foreach net [$block getNets] {
     if {!$touched} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            set state [list [$inst getLocation] [footprint [[$inst getMaster] getName]]]
-            if {![dict exists $footprints [$inst getName]] || [dict get $footprints [$inst getName]] ne $state} {
+            set state [list [$inst getLocation] [[$inst getMaster] getName]]
+            if {![dict exists $locations [$inst getName]] || [dict get $locations [$inst getName]] ne $state} {
                 set touched 1
                 break
             }

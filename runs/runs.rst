@@ -207,3 +207,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 0 (router); 0 beyond the stock rules (deck, 133 windows)
      - 29,069 (final)
      - ``r19_make_signoff.rst``
+   * - r20
+     - RTL change for finding R21 laid out to the final database (A0 only); all twelve bench runs pass on A0 and B0; the ECO route routed a 91-pin net again and lost setup
+     - 9c9ab2f (RTL of 78d27dc)
+     - -0.095 (flow, final)
+     - -1.34
+     - +0.003 (flow, FF)
+     - 0
+     - 0 (router)
+     - 29,172 (final)
+     - ``r20_rtl_r21.rst``

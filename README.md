@@ -8,7 +8,7 @@ The signal wiring of the final database of run r18 (496.8 x 125.28 um core in a 
 
 ## Status
 
-Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. The RTL changed at commit 78d27dc for finding R21 (see RTL freeze below): on it all twelve bench runs pass on A0 and B0 in the sign-off's `bench` check, with coverage at 99.6% of lines and 99.3% of branches, so the throughput miss that kept r19 open is closed; the layout of this RTL (run r20) and its sign-off runs are still to come, and the figures below are those of r19 on the RTL of fa446a4. Run r19's sign-off run of A0 (`signoff run signoff/mesh_bridge.toml --record`, commit 6912a96) ends `SIGNOFF OPEN`: 26 checks pass, among them `routing`, `drc`, `lvs`, `slack`, `electrical` and, for the first time, the four timing audits (`clocks`, `sdc`, `constrained`, `exceptions`); `frozen`, `antenna`, `levels` and `record` are N/A (A0 freezes nothing, the kit has no antenna rules, there is no hardened block inside, and `--record` wrote the figures to `runs/signoff.csv`); `bench`, `coverage`, `mutants` and `gatesim` are open, all on the listed miss `throughput_phases`. B0's run (`signoff run signoff/mesh_bridge_b0.toml --record`) ends `SIGNOFF OPEN` the same way: 26 passed, `frozen` among them (7 of 7 against the A0 database), open on the same four rows, with `antenna`, `levels`, `faults` (no fault is listed for B0) and `record` N/A. The bench run `throughput` (finding R21) is a listed miss that keeps both at `SIGNOFF OPEN` at best, since only `SIGNOFF PASS` is signed off and a release may have nothing open.
+Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. The RTL changed at commit 78d27dc for finding R21 (see RTL freeze below): on it all twelve bench runs pass on A0 and B0 in the sign-off's `bench` check, with coverage at 99.6% of lines and 99.3% of branches, so the throughput miss that kept r19 open is closed; run r20 laid this RTL out to a routed final database with 0 router violations, but its post-route ECO routed a 91-pin net again and left setup at -94.6 ps at SS in the flow's report, so no view, own check, B0 layout or sign-off run has been run on it (`runs/r20_rtl_r21.rst`). The layout figures below are those of r19 on the RTL of fa446a4. Run r19's sign-off run of A0 (`signoff run signoff/mesh_bridge.toml --record`, commit 6912a96) ends `SIGNOFF OPEN`: 26 checks pass, among them `routing`, `drc`, `lvs`, `slack`, `electrical` and, for the first time, the four timing audits (`clocks`, `sdc`, `constrained`, `exceptions`); `frozen`, `antenna`, `levels` and `record` are N/A (A0 freezes nothing, the kit has no antenna rules, there is no hardened block inside, and `--record` wrote the figures to `runs/signoff.csv`); `bench`, `coverage`, `mutants` and `gatesim` are open, all on the listed miss `throughput_phases`. B0's run (`signoff run signoff/mesh_bridge_b0.toml --record`) ends `SIGNOFF OPEN` the same way: 26 passed, `frozen` among them (7 of 7 against the A0 database), open on the same four rows, with `antenna`, `levels`, `faults` (no fault is listed for B0) and `record` N/A. The bench run `throughput` (finding R21) is a listed miss that keeps both at `SIGNOFF OPEN` at best, since only `SIGNOFF PASS` is signed off and a release may have nothing open.
 
 Run r19 is the first `make signoff` from a clean checkout (commit 6912a96, on a new machine with an empty build folder, `runs/r19_make_signoff.rst`). It built A0 to GDS in 2 h 23 min, B0 from it in 40 minutes, the views of both, and ran both sign-off runs with `--record` and every own check. The layout is run r18's again, figure for figure, and the hand-off views equal those committed from r18, so the flow repeats from committed files at its pinned thread counts. The whole target took 6 h 35 min (23,729 s): every own check of both revisions passed, and only the two sign-off rows count as failed, since `SIGNOFF OPEN` is no pass.
 
@@ -45,6 +45,8 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 
 ## Known weaknesses
 
+- The post-route ECO sends a whole net back to the router when any cell on it changes. In r20 one upsized load had the 91-pin AW valid net routed again, 137 ps of wire and -94.6 ps at SS. Keeping the cells of large nets untouched stopped the repair (`RSZ-3006`), so the ECO script is unchanged; the next layout needs a fix of this stage.
+- The tracker model's full runs take 964 to 1,402 s with the read-write order left free, over the five minutes aimed at.
 - `make signoff` from a clean checkout does not end within six hours: it took 6 h 35 min in r19. The A0 layout takes 2 h 23 min and each sign-off run about 3 h 17 min (11,808 and 11,818 s), of which the timing audits (about 45 minutes a mode, one after another) and the tiled routing check, which started no new tile while the two runs side by side held the memory, take most. B0's branch, 40 minutes of layout and 6 of views before its run, sets the end.
 - The credit change of B0 loses 19 ps on the credit path (55.1 ps on A0, 36.0 ps on B0 against the plan's 60 ps), because the two-credit net lies 27.7 um from the credit buffer and two spare inverters carry it; wired straight, the wire's load took the credit count's bit 3 to -3.3 ps. A0 itself keeps 55.1 ps, under the plan's 60 ps, since the flow gives the path no margin of its own.
 - The ECO route visits every worker of the die in its first two iterations, so even a change of a few nets takes about 28 minutes with pin access and up to 29.5 GB on the filled B0 database.
@@ -55,7 +57,6 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 - The specification bounds a new write against a snoop stream only at the arbiter's grant (22 cycles), so the bench checks the port bounds of reads only (`review`, case 7). The bounds rest on the derivation in the specification; the tracker model checks them at its age limit of 4 with the read-write turn left free.
 - The turn rule for streams that park (finding R21) was chosen from trials on the bench's probes (`runs/r20_rtl_r21.rst`); it is a heuristic of 16 cycles, and other repeat patterns than the bench's may still fall short of one line every two cycles for the stream of distinct lines.
 - The design maps to about 104,400 cells against the plan's 50,000; the size check, which counts logic cells without buffers and ties against 1.5 times the plan, passes.
-- The full `make model` has not been run on the changed tracker model; its full run took 397 s on a loaded machine, over the five minutes aimed at.
 
 ## RTL freeze
 
