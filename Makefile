@@ -119,7 +119,10 @@ route: $(RESULTS)/5_route.odb
 
 # POST-ROUTE ECO
 # Setup, hold, slew and capacitance repaired on extracted parasitics, and only the touched nets routed
-# again (flow/eco.tcl, 5_2_eco.odb).
+# again (flow/eco.tcl), in two passes: the second repairs what the first's extracted routes show.
+# Each pass swaps thresholds first in a session of its own (5_2_eco_0.odb, 5_2_eco_2.odb), then
+# repairs what is left and routes (5_2_eco_1.odb, 5_2_eco_3.odb); a last swap session, which needs no
+# route, writes 5_2_eco.odb.
 # Its detailed route runs at the route stage's pinned thread count.
 $(STAMPS)/eco.sha256: $(RESULTS)/5_route.odb flow/eco.tcl flow/reports.tcl $(SETUP) FORCE
 	$(call stamp,THREADS=$(ROUTE_THREADS))
@@ -128,8 +131,21 @@ $(RESULTS)/5_2_eco.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(LOGS)
 	ECO_PHASE=extract STAGE=route STAGE_INPUT=$(RESULTS)/5_route.odb STAGE_OUTPUT=$@ \
 		openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco_extract.log flow/eco.tcl
-	ECO_PHASE=repair STAGE=route STAGE_INPUT=$(RESULTS)/5_route.odb STAGE_OUTPUT=$@ \
+	ECO_PHASE=swap ECO_PASS=1 ECO_SPEF=$(RESULTS)/5_2_eco_before.spef STAGE=route STAGE_INPUT=$(RESULTS)/5_route.odb \
+		STAGE_OUTPUT=$(RESULTS)/5_2_eco_0.odb \
+		openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco_swap.log flow/eco.tcl
+	ECO_PHASE=repair ECO_PASS=1 ECO_SPEF=$(RESULTS)/5_2_eco_before.spef STAGE=route STAGE_INPUT=$(RESULTS)/5_2_eco_0.odb \
+		STAGE_OUTPUT=$(RESULTS)/5_2_eco_1.odb \
 		openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco.log flow/eco.tcl
+	ECO_PHASE=swap ECO_PASS=2 ECO_SPEF=$(RESULTS)/5_2_eco_1.spef STAGE=route STAGE_INPUT=$(RESULTS)/5_2_eco_1.odb \
+		STAGE_OUTPUT=$(RESULTS)/5_2_eco_2.odb \
+		openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco_swap_2.log flow/eco.tcl
+	ECO_PHASE=repair ECO_PASS=2 ECO_SPEF=$(RESULTS)/5_2_eco_1.spef STAGE=route STAGE_INPUT=$(RESULTS)/5_2_eco_2.odb \
+		STAGE_OUTPUT=$(RESULTS)/5_2_eco_3.odb \
+		openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco_2.log flow/eco.tcl
+	ECO_PHASE=swap ECO_PASS=3 ECO_SPEF=$(RESULTS)/5_2_eco_3.spef STAGE=route STAGE_INPUT=$(RESULTS)/5_2_eco_3.odb \
+		STAGE_OUTPUT=$@ \
+		openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco_swap_3.log flow/eco.tcl
 
 eco: $(RESULTS)/5_2_eco.odb
 
@@ -437,9 +453,14 @@ B0_UNROUTED ?= 0
 ECO_SCRIPTS := eco/b0.tcl eco/b0_credit.tcl eco/b0_replay_flag.tcl
 .PHONY: b0-layout b0-cones b0-cones-case
 
-$(B0_DIR)/6_final.odb: $(B0_INPUT) $(ECO_SCRIPTS) flow/scan.tcl flow/outputs.tcl flow/reports.tcl flow/route_image.py $(SETUP)
+# The stamp holds the content of the A0 database and the scripts, so the B0 layout is drawn again
+# when they change, also when make is told to take the A0 database as it is (make -o).
+$(B0_DIR)/stamps/layout.sha256: $(B0_INPUT) $(ECO_SCRIPTS) flow/scan.tcl flow/outputs.tcl flow/reports.tcl flow/route_image.py $(SETUP) FORCE
+	$(call stamp,B0_UNROUTED=$(B0_UNROUTED) THREADS=$(ROUTE_THREADS))
+
+$(B0_DIR)/6_final.odb: $(B0_DIR)/stamps/layout.sha256
 	@mkdir -p $(B0_DIR)/logs
-	STAGE=final STAGE_INPUT=$< STAGE_OUTPUT=$@ B0_UNROUTED=$(B0_UNROUTED) \
+	STAGE=final STAGE_INPUT=$(B0_INPUT) STAGE_OUTPUT=$@ B0_UNROUTED=$(B0_UNROUTED) \
 		openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(B0_DIR)/logs/b0.log eco/b0.tcl
 
 b0-layout: $(B0_DIR)/6_final.odb

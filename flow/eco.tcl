@@ -46,30 +46,146 @@ if {$::env(ECO_PHASE) eq "extract"} {
     write_timing_report [file join $report_dir 5_2_eco_before.rpt]
     exit
 }
-if {$::env(ECO_PHASE) ne "repair"} {
-    error "ECO_PHASE is '$::env(ECO_PHASE)', not extract or repair"
+if {$::env(ECO_PHASE) ni {swap repair}} {
+    error "ECO_PHASE is '$::env(ECO_PHASE)', not extract, swap or repair"
 }
+# The repair runs in two passes, each of a swap session and a repair session on the routed database
+# of the one before and the SPEF extracted from it (ECO_SPEF): the first on 5_route.odb, the second on
+# the first's output. In run r20 a single pass predicted +6.55 ps at SS and measured -94.55 ps once
+# its rerouted nets were extracted.
+if {![info exists ::env(ECO_SPEF)] || ![file exists $::env(ECO_SPEF)]} {
+    error "ECO_SPEF names no SPEF of the input database"
+}
+# Every net is first estimated from its placement, then the SPEF replaces those estimates. A net that
+# the repair changes has lost its SPEF parasitics; without an estimate behind it, the resizer took it
+# for a wire of no resistance and capacitance (EST-0027, wire load models that the kit does not have).
+# In the first form of run r21 the first pass found no setup violation after its slew buffers and
+# measured -34.5 ps at SS once routed (a new buffer drove 57 loads through 89.7 ps of wire); the
+# second predicted +6.3 ps and measured -19.3 ps. With the SPEF read last, the timing of an untouched
+# database is that of the SPEF alone (-19.29 ps with and without the estimate, on that second pass).
+estimate_parasitics -placement
 foreach corner $corners {
-    read_spef -corner $corner $output_dir/5_2_eco_before.spef
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
+set pass_name [file rootname [file tail $::env(STAGE_OUTPUT)]]
+
+# The first pass repairs setup to a margin of 5 ps and hold to 3 ps; the second repairs only what
+# still fails on the first's extracted routes, so that after a first pass that closed it has nothing to
+# route. In run r21 the second pass's slew buffer on the AW valid net cost 7.3 ps once routed.
+# A last swap session (ECO_PASS=3) takes what the second pass's routes left, with swaps only.
+if {$::env(ECO_PASS) == 1} {
+    lassign {5 3} setup_margin hold_margin
+} elseif {$::env(ECO_PASS) in {2 3}} {
+    lassign {0 0} setup_margin hold_margin
+} else {
+    error "ECO_PASS is '$::env(ECO_PASS)', not 1, 2 or 3"
+}
+proc worst_setup {} {
+    return [expr {[sta::worst_slack_cmd max] * 1e12}]
+}
+puts [format "ECO: worst setup slack %.2f ps on the SPEF at the start" [worst_setup]]
+
 
 # STATE BEFORE THE EDITS
+# A cell keeps the wires on its pins if it kept its place, orientation, pin shapes and obstructions on
+# the routing layers: a threshold-voltage swap (the R, L and SL cells of one size share one outline)
+# changes the master only.
+set shapes [dict create]
+proc pin_shapes {master} {
+    global shapes
+    set name [$master getName]
+    if {![dict exists $shapes $name]} {
+        set list [list [$master getWidth] [$master getHeight]]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                }
+            }
+        }
+        # Obstructions count on the routing and cut layers only: the R, L and SL views of a cell
+        # differ in their implant layer (RVTN, LVTN, SLVTN and the P ones), which no router reads.
+        foreach box [$master getObstructions] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} {
+                continue
+            }
+            lappend list obstruction [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+        dict set shapes $name $list
+    }
+    return [dict get $shapes $name]
+}
+proc footprint {inst} {
+    return [list [$inst getLocation] [$inst getOrient] [pin_shapes [$inst getMaster]]]
+}
 set locations [dict create]
+set footprints [dict create]
 foreach inst [$block getInsts] {
     dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set footprints [$inst getName] [footprint $inst]
 }
 set connections [dict create]
 foreach net [$block getNets] {
     dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
+# THRESHOLD SWAPS (ECO_PHASE=swap)
+# A threshold swap keeps the cell's outline and pin shapes, so its nets keep their wires and their
+# SPEF parasitics, and the database that this session writes needs no routing. The resizer estimates
+# a changed cell's nets from the placement, so after each round of swaps the SPEF is read again and
+# the next round starts from the timing of the routed database itself. Every other move sends nets
+# back to the router, whose wires the estimate can miss by much: in run r20 a pin swap and an upsize
+# on the 91-pin AW valid decode net took its far loads from 89 ps to 137 ps of wire, and in the first
+# two forms of run r21 the slew buffers put on that net with a 25% slew margin left -34.5 and
+# -41.7 ps once routed where the repair saw none. The swaps run in a session of their own: with the
+# incremental global route open, repair_design could not rebuild a swapped cell's net from the
+# global routes afterwards (RSZ-0074), and without it the first swap crashed the router's callback.
+if {$::env(ECO_PHASE) eq "swap"} {
+    unset_case_analysis [get_ports scan_en]
+    global_route -start_incremental
+    for {set round 1} {$round <= 4 && [worst_setup] < $setup_margin} {incr round} {
+        repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100
+        foreach corner $corners {
+            read_spef -corner $corner $::env(ECO_SPEF)
+        }
+        puts [format "ECO: threshold swaps, round %d: worst setup slack %.2f ps on the SPEF" $round [worst_setup]]
+    }
+    # The database keeps its wires only if the swaps changed no cell's place or pin shapes and no net.
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $footprints [$inst getName]] || [dict get $footprints [$inst getName]] ne [footprint $inst]} {
+            incr changed
+        }
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $connections [$net getName]] || [dict get $connections [$net getName]] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+            incr changed
+        }
+    }
+    if {$changed > 0 || [llength [$block getInsts]] != [dict size $footprints]} {
+        error "the threshold swaps changed $changed cells or nets beyond their masters"
+    }
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {[lindex [dict get $locations [$inst getName]] 1] ne [[$inst getMaster] getName]} {
+            incr swapped
+        }
+    }
+    puts "ECO: $swapped cells swapped to another threshold, no net changed"
+    write_db $::env(STAGE_OUTPUT)
+    write_timing_report [file join $report_dir ${pass_name}.rpt]
+    exit
+}
+
 # REPAIR
 # scan_en is left free, as in placement and global routing, so that shift paths keep their hold.
 unset_case_analysis [get_ports scan_en]
+# Then the slew and capacitance limits and any setup left, with every move, and hold.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 3
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
 
 # Cells that repair left as they were are locked while the new and resized ones are legalized, so
 # that no routed cell moves to make room for them.
@@ -91,9 +207,19 @@ check_placement -verbose
 
 # TOUCHED NETS
 # A net keeps its wires only if its pins and every instance on it stayed as they were.
+# The repair drops the wires of the nets whose pins it connects or disconnects, and new nets have none:
+# those are routed too, and counted apart (in run r21 a second pass that had only such nets skipped
+# the router and left 23 nets without wires).
 set rerouted 0
+set unrouted 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial]} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+        }
         continue
     }
     set name [$net getName]
@@ -101,8 +227,7 @@ foreach net [$block getNets] {
     if {!$touched} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            set state [list [$inst getLocation] [[$inst getMaster] getName]]
-            if {![dict exists $locations [$inst getName]] || [dict get $locations [$inst getName]] ne $state} {
+            if {![dict exists $footprints [$inst getName]] || [dict get $footprints [$inst getName]] ne [footprint $inst]} {
                 set touched 1
                 break
             }
@@ -113,15 +238,18 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "ECO: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
+puts "ECO: $rerouted nets to route again, $unrouted nets without wires"
+global_route -end_incremental -congestion_report_file $report_dir/${pass_name}_congestion.rpt
 
 # DETAILED ROUTE OF THE TOUCHED NETS
-detailed_route \
-    -output_drc $report_dir/5_2_eco_drc.rpt \
-    -verbose 1
+# A pass that changed no net writes its input again.
+if {$rerouted + $unrouted > 0} {
+    detailed_route \
+        -output_drc $report_dir/${pass_name}_drc.rpt \
+        -verbose 1
+}
 write_db $::env(STAGE_OUTPUT)
 
 # REPORTS
-extract $output_dir/5_2_eco.spef
-write_timing_report [file join $report_dir 5_2_eco.rpt]
+extract [file rootname $::env(STAGE_OUTPUT)].spef
+write_timing_report [file join $report_dir ${pass_name}.rpt]

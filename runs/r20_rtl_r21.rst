@@ -183,7 +183,7 @@ The ECO's repair met setup on the parasitics of the routed database (-22.4 ps to
                 411.5  137.0 1321.2 v _130092_/A (NAND2x2_ASAP7_75t_SL)
       1    0.6  112.3   75.7 1396.9 ^ _130092_/Y (NAND2x2_ASAP7_75t_SL)
 
-Of the net's 91 cells, the ECO changed one: ``_130109_`` from NAND2x1 to NAND2x2. A net keeps its wires only if its pins and cells stay as they were, so the whole 91-pin net was routed again, through the routed die. The ECO stage now keeps its hands off such nets: the cells on nets of more than 32 pins, and those nets, are marked dont-touch for the repair and released after it, and a threshold swap, which keeps the cell's outline and pin shapes (the three LEF views of a cell differ only in the name and the implant layer), no longer sends a net back to the router.
+Of the net's 91 cells, the ECO changed one: ``_130109_`` from NAND2x1 to NAND2x2. (Correction from run r21, ``runs/r21_eco.rst``: it also swapped the inputs of ``_130092_``, and on the SPEF before the ECO the net already had 89 ps of wire and 270 ps of slew at its far loads.) A net keeps its wires only if its pins and cells stay as they were, so the whole 91-pin net was routed again, through the routed die. The ECO stage now keeps its hands off such nets: the cells on nets of more than 32 pins, and those nets, are marked dont-touch for the repair and released after it, and a threshold swap, which keeps the cell's outline and pin shapes (the three LEF views of a cell differ only in the name and the implant layer), no longer sends a net back to the router.
 
 The first form of that fix failed: the repair marked 51,728 cells on 1,309 nets of more than 32 pins (gated clock nets and wide selects among them), and ``repair_design`` stopped on a buffer it could not put in front of a kept clock-gate enable (``RSZ-3006``, ``u_hazard_tracker.gen_issue_slot[2].u_slot_gate.enable``). The ECO script is back at its r19 form, and the final database of r20 is the one with -94.6 ps. The next attempt keeps the wires of such a net rather than its cells: leave a net out of the router's list when its cells changed only in drive within their own row gap, or run a second repair and route of the touched nets on the new extraction. Neither has been run.
 

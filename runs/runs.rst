@@ -217,3 +217,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 0 (router)
      - 29,172 (final)
      - ``r20_rtl_r21.rst``
+   * - r21
+     - post-route ECO of r20's route reworked: threshold swaps on the SPEF first, two routed passes, a last swap session; setup, slew and capacitance met, hold at FF not (one scan input)
+     - this commit (RTL of 78d27dc; route of r20)
+     - +0.007 (flow, ECO)
+     - 0
+     - -0.006 (flow, FF)
+     - 0 (r20's global route)
+     - 0 (router, both ECO routes)
+     - 29,172 (ECO)
+     - ``r21_eco.rst``

@@ -8,7 +8,7 @@ The signal wiring of the final database of run r18 (496.8 x 125.28 um core in a 
 
 ## Status
 
-Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. The RTL changed at commit 78d27dc for finding R21 (see RTL freeze below): on it all twelve bench runs pass on A0 and B0 in the sign-off's `bench` check, with coverage at 99.6% of lines and 99.3% of branches, so the throughput miss that kept r19 open is closed; run r20 laid this RTL out to a routed final database with 0 router violations, but its post-route ECO routed a 91-pin net again and left setup at -94.6 ps at SS in the flow's report, so no view, own check, B0 layout or sign-off run has been run on it (`runs/r20_rtl_r21.rst`). The layout figures below are those of r19 on the RTL of fa446a4. Run r19's sign-off run of A0 (`signoff run signoff/mesh_bridge.toml --record`, commit 6912a96) ends `SIGNOFF OPEN`: 26 checks pass, among them `routing`, `drc`, `lvs`, `slack`, `electrical` and, for the first time, the four timing audits (`clocks`, `sdc`, `constrained`, `exceptions`); `frozen`, `antenna`, `levels` and `record` are N/A (A0 freezes nothing, the kit has no antenna rules, there is no hardened block inside, and `--record` wrote the figures to `runs/signoff.csv`); `bench`, `coverage`, `mutants` and `gatesim` are open, all on the listed miss `throughput_phases`. B0's run (`signoff run signoff/mesh_bridge_b0.toml --record`) ends `SIGNOFF OPEN` the same way: 26 passed, `frozen` among them (7 of 7 against the A0 database), open on the same four rows, with `antenna`, `levels`, `faults` (no fault is listed for B0) and `record` N/A. The bench run `throughput` (finding R21) is a listed miss that keeps both at `SIGNOFF OPEN` at best, since only `SIGNOFF PASS` is signed off and a release may have nothing open.
+Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. The RTL changed at commit 78d27dc for finding R21 (see RTL freeze below): on it all twelve bench runs pass on A0 and B0 in the sign-off's `bench` check, with coverage at 99.6% of lines and 99.3% of branches, so the throughput miss that kept r19 open is closed; run r20 laid this RTL out to a routed database with 0 router violations, but its post-route ECO routed a 91-pin net again and left setup at -94.6 ps at SS (`runs/r20_rtl_r21.rst`). Run r21 reworked that ECO stage (threshold swaps first, on the SPEF itself, then two routed passes and a last swap session, `runs/r21_eco.rst`): on r20's route it ends with setup met at SS (+7.16 ps) and slew and capacitance met in the flow's report, but hold at FF 5.64 ps short on one scan input of tracker bank 1, so A0 is not closed, and no view, own check, B0 layout or sign-off run has been run on r21. The layout figures below are those of r19 on the RTL of fa446a4. Run r19's sign-off run of A0 (`signoff run signoff/mesh_bridge.toml --record`, commit 6912a96) ends `SIGNOFF OPEN`: 26 checks pass, among them `routing`, `drc`, `lvs`, `slack`, `electrical` and, for the first time, the four timing audits (`clocks`, `sdc`, `constrained`, `exceptions`); `frozen`, `antenna`, `levels` and `record` are N/A (A0 freezes nothing, the kit has no antenna rules, there is no hardened block inside, and `--record` wrote the figures to `runs/signoff.csv`); `bench`, `coverage`, `mutants` and `gatesim` are open, all on the listed miss `throughput_phases`. B0's run (`signoff run signoff/mesh_bridge_b0.toml --record`) ends `SIGNOFF OPEN` the same way: 26 passed, `frozen` among them (7 of 7 against the A0 database), open on the same four rows, with `antenna`, `levels`, `faults` (no fault is listed for B0) and `record` N/A. The bench run `throughput` (finding R21) is a listed miss that keeps both at `SIGNOFF OPEN` at best, since only `SIGNOFF PASS` is signed off and a release may have nothing open.
 
 Run r19 is the first `make signoff` from a clean checkout (commit 6912a96, on a new machine with an empty build folder, `runs/r19_make_signoff.rst`). It built A0 to GDS in 2 h 23 min, B0 from it in 40 minutes, the views of both, and ran both sign-off runs with `--record` and every own check. The layout is run r18's again, figure for figure, and the hand-off views equal those committed from r18, so the flow repeats from committed files at its pinned thread counts. The whole target took 6 h 35 min (23,729 s): every own check of both revisions passed, and only the two sign-off rows count as failed, since `SIGNOFF OPEN` is no pass.
 
@@ -45,7 +45,8 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 
 ## Known weaknesses
 
-- The post-route ECO sends a whole net back to the router when any cell on it changes. In r20 one upsized load had the 91-pin AW valid net routed again, 137 ps of wire and -94.6 ps at SS. Keeping the cells of large nets untouched stopped the repair (`RSZ-3006`), so the ECO script is unchanged; the next layout needs a fix of this stage.
+- The post-route ECO sends a net back to the router whenever a cell on it changes other than by a threshold swap, and the resizer's estimate of a changed net can miss its routed wire by much: in r20 an input swap and an upsize on the 91-pin AW valid decode net took it from 89 to 137 ps of wire, and in r21 the second pass's one slew buffer on that net cost 7.3 ps once routed. The stage therefore swaps thresholds first and repairs in two passes on extracted routes (`runs/r21_eco.rst`); it does not bound what the last routed pass can lose.
+- The AW and W valid input paths are the block's worst setup paths in every layout: `axi_awvalid` passes two hold buffers (about 54 ps at SS), put there for other loads of the port, before it reaches the 91-pin decode net to the spare registers, whose clock arrives 72 ps before the edge that the port's input delay is counted from (485 against 557 ps at SS in r21). Neither the hold buffers' place nor that leaf's arrival has been changed.
 - The tracker model's full runs take 964 to 1,402 s with the read-write order left free, over the five minutes aimed at.
 - `make signoff` from a clean checkout does not end within six hours: it took 6 h 35 min in r19. The A0 layout takes 2 h 23 min and each sign-off run about 3 h 17 min (11,808 and 11,818 s), of which the timing audits (about 45 minutes a mode, one after another) and the tiled routing check, which started no new tile while the two runs side by side held the memory, take most. B0's branch, 40 minutes of layout and 6 of views before its run, sets the end.
 - The credit change of B0 loses 19 ps on the credit path (55.1 ps on A0, 36.0 ps on B0 against the plan's 60 ps), because the two-credit net lies 27.7 um from the credit buffer and two spare inverters carry it; wired straight, the wire's load took the credit count's bit 3 to -3.3 ps. A0 itself keeps 55.1 ps, under the plan's 60 ps, since the flow gives the path no margin of its own.
@@ -103,7 +104,7 @@ The project needs the installed tools of the `chip` machine: Yosys (with `read_s
 |---|---|
 | `make ci` | The test command: reference-model tests, four-state reset check, `signoff --only lock,design,bench,mutants` and `--only coverage` as two calls side by side, synthesis through placement with the placed-database and floorplan checks, and `signoff --early` on the placed database, all started at once. `.ci/run` installs what it needs and calls it. |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | One flow stage each; a stage is redone when the content of its inputs changes. `grt` is global routing with the repairs around it (`5_1_grt.odb`), `route` detailed routing from its guides, always at twelve threads (`ROUTE_THREADS`). Databases go to `build/mesh_bridge/` (`RESULTS=build/NAME` puts a run elsewhere). |
-| `make eco` | The post-route ECO stage on `5_route.odb`, at the route stage's twelve threads: extraction in a session of its own (it drops the router's patches), then repair of setup, hold, slew and capacitance on that SPEF, and detailed routing of the touched nets only, every other net fixed (`5_2_eco.odb`, which `make final` reads). About 45 minutes on r18. |
+| `make eco` | The post-route ECO stage on `5_route.odb`, at the route stage's twelve threads, in six sessions (`flow/eco.tcl`): extraction (it drops the router's patches, so it runs alone); threshold swaps only, with the SPEF read again after each round, written without routing since a swap keeps every pin shape; repair of slew, capacitance, any setup left and hold on that SPEF with the detailed route of the touched nets only; the swap and repair sessions again on the first pass's extracted result, with margins of 0; and a last swap session (`5_2_eco.odb`, which `make final` reads). About 100 minutes in r21 (`runs/r21_eco.rst`). |
 | `make density-map`, `make marker-map` | The standard-cell density of the placed DEF in 5 um bins, and the router's markers (`DRC_REPORT=`, the stage's report by default), as two pictures of one frame with their tables. The marker map also counts the markers on M1, V1 and M2 by the cell under them. |
 | `make route-picture` | The routed signal wiring from the final DEF, without fill and supply nets: the whole die and a window (`ROUTE_WINDOW=x0,y0,x1,y1` in um). |
 | `DROUTE_END_ITER=N make route` | Detailed routing ends after its iteration N and keeps that result; `DROUTE_SNAPSHOT_DIR=DIR` writes the router's database after each iteration. Run r11's database is the snapshot after iteration 0 at `THREADS=8`, where `DROUTE_END_ITER=0` stops the router (not rerun that way). |
