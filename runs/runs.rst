@@ -219,7 +219,7 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - ``r20_rtl_r21.rst``
    * - r21
      - post-route ECO of r20's route reworked: threshold swaps on the SPEF first, two routed passes, a last swap session; setup, slew and capacitance met, hold at FF not (one scan input)
-     - this commit (RTL of 78d27dc; route of r20)
+     - 7d1bd50 (RTL of 78d27dc; route of r20)
      - +0.007 (flow, ECO)
      - 0
      - -0.006 (flow, FF)
