@@ -91,7 +91,7 @@ Worst setup slack at SS and the worst hold endpoint at FF in the flow's report o
 
 Setup, slew and capacitance are met at the end of the stage; hold at FF is not, on one scan input of tracker bank 1 (-5.64 ps in the flow's report). The second pass's hold repair judged that endpoint on estimates and left it, so the miss stands in the flow's report; the sign-off's timing of this database has not been run. The threshold swaps, which keep every wire, close setup exactly as the SPEF predicts (-22.39 to +6.55 ps, -2.50 to +7.16 ps), while each routed pass moved away from its prediction (pass 1: +5 ps margin predicted, +4.78 ps measured; pass 2: met predicted, -2.50 ps measured).
 
-Own checks on the final database, each by its make target at two threads: ``slvt-share`` passes (1.5%), ``utilization`` passes (46.9%), ``spares`` passes (2.15% of the other cells' area, every cell within 13.6 um of each spare kind), ``views`` builds and checks the A0 views (committed under ``views/a0/``), and ``clock-report`` fails: the ``clk`` port registers lie 48.7 ps from the mean at SS against its limit of 47.2 ps. The clock tree is r20's; the ECO does not touch it. Not run on this database: B0, the scan-shift simulation, the floorplan check, the bad-input cases and the sign-off run.
+Own checks on the final database, each by its make target at two threads: ``slvt-share`` passes (1.5%), ``utilization`` passes (46.9%), ``spares`` passes (2.15% of the other cells' area, every cell within 13.6 um of each spare kind), ``floorplan-check`` passes (87 of 87), ``scan-shift`` passes (16 of 16 chains shift a pattern through the final netlist), ``views`` builds and checks the A0 views (committed under ``views/a0/``), and ``clock-report`` fails: the ``clk`` port registers lie 48.7 ps from the mean at SS against its limit of 47.2 ps. The clock tree is r20's; the ECO does not touch it. Not run on this database: B0, the bad-input cases and the sign-off run.
 
 Final database
 --------------

@@ -8,7 +8,7 @@ The signal wiring of the final database of run r18 (496.8 x 125.28 um core in a 
 
 ## Status
 
-Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. The RTL changed at commit 78d27dc for finding R21 (see RTL freeze below): on it all twelve bench runs pass on A0 and B0 in the sign-off's `bench` check, with coverage at 99.6% of lines and 99.3% of branches, so the throughput miss that kept r19 open is closed; run r20 laid this RTL out to a routed database with 0 router violations, but its post-route ECO routed a 91-pin net again and left setup at -94.6 ps at SS (`runs/r20_rtl_r21.rst`). Run r21 reworked that ECO stage (threshold swaps first, on the SPEF itself, then two routed passes and a last swap session, `runs/r21_eco.rst`): on r20's route it ends with setup met at SS (+7.16 ps) and slew and capacitance met in the flow's report, but hold at FF 5.64 ps short on one scan input of tracker bank 1, so A0 is not closed. On r21's final database `make clock-report` fails: the port registers of `clk` lie 48.7 ps from the mean at SS against the 47.2 ps limit (the tree is r20's, which the ECO leaves as it was); SLVT share (1.5%), utilization (46.9%) and spares (2.15%, every cell within 13.6 um) pass, and the A0 views under `views/a0/` are rebuilt from it. No B0 layout, B0 view, scan-shift simulation or sign-off run has been run on r21. The layout figures below are those of r19 on the RTL of fa446a4. Run r19's sign-off run of A0 (`signoff run signoff/mesh_bridge.toml --record`, commit 6912a96) ends `SIGNOFF OPEN`: 26 checks pass, among them `routing`, `drc`, `lvs`, `slack`, `electrical` and, for the first time, the four timing audits (`clocks`, `sdc`, `constrained`, `exceptions`); `frozen`, `antenna`, `levels` and `record` are N/A (A0 freezes nothing, the kit has no antenna rules, there is no hardened block inside, and `--record` wrote the figures to `runs/signoff.csv`); `bench`, `coverage`, `mutants` and `gatesim` are open, all on the listed miss `throughput_phases`. B0's run (`signoff run signoff/mesh_bridge_b0.toml --record`) ends `SIGNOFF OPEN` the same way: 26 passed, `frozen` among them (7 of 7 against the A0 database), open on the same four rows, with `antenna`, `levels`, `faults` (no fault is listed for B0) and `record` N/A. The bench run `throughput` (finding R21) is a listed miss that keeps both at `SIGNOFF OPEN` at best, since only `SIGNOFF PASS` is signed off and a release may have nothing open.
+Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. The RTL changed at commit 78d27dc for finding R21 (see RTL freeze below): on it all twelve bench runs pass on A0 and B0 in the sign-off's `bench` check, with coverage at 99.6% of lines and 99.3% of branches, so the throughput miss that kept r19 open is closed; run r20 laid this RTL out to a routed database with 0 router violations, but its post-route ECO routed a 91-pin net again and left setup at -94.6 ps at SS (`runs/r20_rtl_r21.rst`). Run r21 reworked that ECO stage (threshold swaps first, on the SPEF itself, then two routed passes and a last swap session, `runs/r21_eco.rst`): on r20's route it ends with setup met at SS (+7.16 ps) and slew and capacitance met in the flow's report, but hold at FF 5.64 ps short on one scan input of tracker bank 1, so A0 is not closed. On r21's final database `make clock-report` fails: the port registers of `clk` lie 48.7 ps from the mean at SS against the 47.2 ps limit (the tree is r20's, which the ECO leaves as it was); SLVT share (1.5%), utilization (46.9%), spares (2.15%, every cell within 13.6 um), the floorplan rules (87 of 87) and the scan-shift simulation (16 of 16 chains through the final netlist) pass, and the A0 views under `views/a0/` are rebuilt from it. No B0 layout, B0 view, bad-input case or sign-off run has been run on r21. The layout figures below are those of r19 on the RTL of fa446a4. Run r19's sign-off run of A0 (`signoff run signoff/mesh_bridge.toml --record`, commit 6912a96) ends `SIGNOFF OPEN`: 26 checks pass, among them `routing`, `drc`, `lvs`, `slack`, `electrical` and, for the first time, the four timing audits (`clocks`, `sdc`, `constrained`, `exceptions`); `frozen`, `antenna`, `levels` and `record` are N/A (A0 freezes nothing, the kit has no antenna rules, there is no hardened block inside, and `--record` wrote the figures to `runs/signoff.csv`); `bench`, `coverage`, `mutants` and `gatesim` are open, all on the listed miss `throughput_phases`. B0's run (`signoff run signoff/mesh_bridge_b0.toml --record`) ends `SIGNOFF OPEN` the same way: 26 passed, `frozen` among them (7 of 7 against the A0 database), open on the same four rows, with `antenna`, `levels`, `faults` (no fault is listed for B0) and `record` N/A. The bench run `throughput` (finding R21) is a listed miss that keeps both at `SIGNOFF OPEN` at best, since only `SIGNOFF PASS` is signed off and a release may have nothing open.
 
 Run r19 is the first `make signoff` from a clean checkout (commit 6912a96, on a new machine with an empty build folder, `runs/r19_make_signoff.rst`). It built A0 to GDS in 2 h 23 min, B0 from it in 40 minutes, the views of both, and ran both sign-off runs with `--record` and every own check. The layout is run r18's again, figure for figure, and the hand-off views equal those committed from r18, so the flow repeats from committed files at its pinned thread counts. The whole target took 6 h 35 min (23,729 s): every own check of both revisions passed, and only the two sign-off rows count as failed, since `SIGNOFF OPEN` is no pass.
 
