@@ -22,7 +22,7 @@ The block routes on M1 to M7, so M8 and above are left to the processor. The AXI
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.06 GHz and ``reg_clk`` at 200 MHz. The two clocks are asynchronous, and the block needs no phase or frequency relation between them because all crossings are synchronized inside it. The agent and the mesh stop must run on ``clk``, because the AXI and mesh ports are timed to it without synchronizers.
+``clk`` runs at 1.06 GHz and ``reg_clk`` at 200 MHz. The two clocks are asynchronous, and every crossing is synchronized inside the block. The crossings need no phase relation, but ``reg_clk`` must run at no more than a quarter of the ``clk`` frequency. ``reg_clk`` may be stopped while the core runs, since only register accesses need it. The agent and the mesh stop must run on ``clk``, because the AXI and mesh ports are timed to it without synchronizers.
 
 ``clk`` enters on the west edge at y = 64.8 um and ``reg_clk`` just above it. Inside the block ``clk`` runs along a spine to eight regional trees, and the port delays of the block count from the mean arrival at its registers (Mesh bridge specification, section Timing budgets). The Liberty views carry that insertion delay in their arcs, so the top balances its own registers against the views rather than against a fixed number. The SRAM clock pins are reached about 55 ps at FF ahead of the register mean, which the views also include.
 
@@ -85,7 +85,7 @@ B0 is a metal-only respin of A0. The two layouts are identical below M1 and shar
 
 At the ports and registers B0 differs in two ways:
 
-- A write-data flit (NonCopyBackWrData or CopyBackWrData) leaves only while two or more DAT credits are held, which keeps the last credit for SnpRespData. In A0 one credit is enough.
+- A write-data flit (NonCopyBackWrData or CopyBackWrData) leaves only while two or more DAT credits are held, which keeps the last credit for SnpRespData. In B0 the mesh stop must let the bridge hold at least two DAT credits at once, or write data never leaves. In A0 one credit is enough.
 - ERROR.REPLAY_FULL (bit 4) is set in each cycle in which the replay queue is full and is cleared by writing 1. In A0 the bit reads 0.
 
 The ID register reads the same in both revisions, so software cannot tell them apart from the block.

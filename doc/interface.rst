@@ -171,20 +171,20 @@ Flows
 - Read line. The bridge sends ReadOnce with a merger-slot ID. The home answers with two CompData flits in either order. When both have arrived the line is complete, its tracker entry retires and its R beats can leave.
 - Full-line write. The bridge sends WriteUniqueFull with a write-buffer slot ID. The home answers with CompDBIDResp, and the line is then done for B. The bridge sends the line as two NonCopyBackWrData flits whose transaction ID is the DBID. The entry retires when the second flit is sent.
 - Partial write. The bridge sends ReadUnique with a merger-slot ID. The home answers with two CompData flits and one Comp, in any order. The bridge then owns the line. It merges the write bytes (by mask) into the returned line, and only after the merged line is written into the merger slot does it send CompAck with the same ID. The line is then done for B. The bridge then sends WriteBackFull with the same ID, the home answers with CompDBIDResp, and the bridge sends two CopyBackWrData flits (state UD, transaction ID the DBID). The entry retires when the second flit is sent.
-- Snoop. If the snooped line is owned, which is the case from the CompAck of a partial write until its entry retires, the bridge answers SnpRespData: two flits with the merged line, state I and the snoop's transaction ID. The line is then marked snooped, and its CopyBackWrData carries state I, so the home drops that data. In every other case the bridge answers SnpResp with state I at once. A snoop never waits for a request of the bridge.
+- Snoop. If the snooped line is owned, which is the case from the CompAck of a partial write until its entry retires or it has answered a snoop with SnpRespData, the bridge answers SnpRespData: two flits with the merged line, state I and the snoop's transaction ID. The line is then marked snooped, and its CopyBackWrData carries state I, so the home drops that data. In every other case, a later snoop of a snooped line included, the bridge answers SnpResp with state I at once. A snoop never waits for a request of the bridge.
 
 The bridge assumes two things of the home. It never snoops a line for another agent between sending the completion of the bridge's ReadUnique and receiving the bridge's CompAck. It orders a request behind an earlier write to the same line whose data it still awaits.
 
-The data flits of one line leave on consecutive flits of the DAT channel, data ID 0 first, and lines never interleave, though a flit may wait for a credit. SnpRespData goes ahead of waiting write data at a line boundary. A snoop whose answer is not ready yet (its tracker lookup takes three cycles) does not hold back write data that is, so the CopyBackWrData of an owned line can leave with state UD a few cycles before the SnpRespData of a snoop to that line that arrived earlier. Both carry the same merged line.
+The data flits of one line leave on consecutive flits of the DAT channel, data ID 0 first, and lines never interleave, though a flit may wait for a credit. SnpRespData goes ahead of waiting write data at a line boundary. A snoop whose answer is not ready yet (its tracker lookup takes three cycles) does not hold back write data that is, so the CopyBackWrData of an owned line can leave with state UD a few cycles before the answer to a snoop of that line that arrived earlier, which is SnpRespData with the same merged line, or SnpResp with state I when the snoop's lookup comes after the entry retired.
 
 Credits
 ~~~~~~~
 
 Each channel is credited per flit. A transmitter may send a flit only while it holds a credit, and a receiver returns one credit per cycle in which its ``_crd`` wire is high.
 
-- Transmit. The bridge holds no transmit credit after reset. The mesh stop grants credits on ``mesh_req_tx_crd``, ``mesh_rsp_tx_crd`` and ``mesh_dat_tx_crd``, and must not grant more than 15 on a channel at once. A grant beyond 15 is dropped and sets ERROR.CREDIT_OVERFLOW.
+- Transmit. The bridge holds no transmit credit after reset. The mesh stop grants credits on ``mesh_req_tx_crd``, ``mesh_rsp_tx_crd`` and ``mesh_dat_tx_crd``, and the bridge holds at most 15 on a channel. A grant at an edge at which the bridge holds 15 credits and sends no flit on that channel is dropped and sets ERROR.CREDIT_OVERFLOW.
 - Receive. The bridge has room for 4 snoop, 8 response and 8 data flits. It grants this room on ``mesh_snp_rx_crd``, ``mesh_rsp_rx_crd`` and ``mesh_dat_rx_crd``, one credit per cycle on each channel, starting 16 clk cycles after the core reset is released (see Resets), and afterwards returns one credit for each flit that it takes out of its buffer.
-- Write data. In revision A0 a write-data flit (NonCopyBackWrData or CopyBackWrData) is sent when at least one DAT credit is held. In revision B0 it is sent only while two or more DAT credits are held, so the last credit is kept for SnpRespData. SnpRespData needs one credit in both revisions.
+- Write data. In revision A0 a write-data flit (NonCopyBackWrData or CopyBackWrData) is sent when at least one DAT credit is held. In revision B0 it is sent only while two or more DAT credits are held, so the last credit is kept for SnpRespData. In B0 the mesh stop must let the bridge hold at least two DAT credits at once, or write data never leaves. SnpRespData needs one credit in both revisions.
 
 Unexpected messages
 ~~~~~~~~~~~~~~~~~~~
@@ -212,14 +212,16 @@ Request to a line with an outstanding request       Parked in the replay queue u
                                                     order. No two requests of the bridge to one line are on the mesh together.
 Request to a line whose older request is on its way Parks behind the older request, which is compared from L1 up to its write
 to the replay queue                                 into the queue. Requests to one line issue in arrival order.
-Request to a set whose four ways are busy           Parked until any line of the set retires.
+Request to a set whose four ways are busy           Parked until any line of the set retires. Requests to different lines of
+                                                    the set issue in any order.
 Reads that fill every read slot behind a parked     No effect on partial writes, which have slots of their own (see
 read                                                Transaction IDs). A read or partial write holds its slot from before its
-                                                    first lookup until its last R beat or its WriteBackFull data has left.
+                                                    first lookup until its last R beat has been read out of the slot, or its
+                                                    WriteBackFull data has left.
 New requests while the replay queue is full         Wait in the splitter. Snoops and woken requests go on.
 Snoop against an own request, not owned             SnpResp, state I, at once. The own request goes on unchanged.
 Snoop against an owned line                         SnpRespData with the merged line, state I. The following CopyBackWrData
-                                                    carries state I.
+                                                    carries state I, and a later snoop of the line gets SnpResp, state I.
 Write data against SnpRespData for a DAT credit     SnpRespData first at a line boundary. In B0 write data also leaves the last
                                                     credit unused.
 Register access during a core reset                 Held unacknowledged until the core is out of reset, then performed on the
@@ -233,7 +235,7 @@ Core reset after the core has answered a read       Acknowledged with the data t
 Register port
 -------------
 
-The register port is a four-phase handshake in ``reg_clk``. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until it sees ``reg_ack`` high. The bridge raises ``reg_ack`` with ``reg_rdata`` and ``reg_error`` valid, and holds them until it sees ``reg_req`` low. It then lowers ``reg_ack``, and the next request may start once ``reg_ack`` is low. The request crosses to the ``clk`` domain and back through two-flop synchronizers, and an access takes at most 12 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` while the core runs.
+The register port is a four-phase handshake in ``reg_clk``. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until it sees ``reg_ack`` high. The bridge raises ``reg_ack`` with ``reg_rdata`` and ``reg_error`` valid, and holds them until it sees ``reg_req`` low. It then lowers ``reg_ack``, and the next request may start once ``reg_ack`` is low. The request crosses to the ``clk`` domain and back through two-flop synchronizers, and an access takes at most 12 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` while the core runs and ``reg_clk`` runs at no more than a quarter of the ``clk`` frequency.
 
 An address that is not a multiple of 4 or not in the map below gives ``reg_error`` high and ``reg_rdata`` zero, and a write to it changes nothing. Reserved bits read 0 and ignore writes.
 
@@ -257,13 +259,13 @@ Resets
 
 Each reset acts on its own domain, and each asserts asynchronously and is released through a two-flop synchronizer.
 
-While ``rst_n`` is low, from the first rising ``clk`` edge on, every AXI ready and valid output, every mesh valid and every receive credit wire is low. The bridge drops all outstanding work, all transmit credits and every register of the ``clk`` domain returns to its reset value. After ``rst_n`` rises, ``axi_awready``, ``axi_wready`` and ``axi_arready`` rise no earlier than the third rising ``clk`` edge. The agent may raise a valid in the first cycle after release and hold it until it is taken. The first receive credit is granted 16 to 20 ``clk`` cycles after ``rst_n`` rises.
+While ``rst_n`` is low, from the first rising ``clk`` edge on, every AXI ready and valid output, every mesh valid and every receive credit wire is low. The bridge drops all outstanding work, all transmit credits and every register of the ``clk`` domain returns to its reset value. After ``rst_n`` rises, ``axi_awready``, ``axi_wready`` and ``axi_arready`` rise no earlier than the third rising ``clk`` edge. The bridge ignores credit grants on the first three rising ``clk`` edges after ``rst_n`` rises, so the mesh stop grants its transmit credits from the fourth edge on. The agent may raise a valid in the first cycle after release and hold it until it is taken. The first receive credit is granted 16 to 20 ``clk`` cycles after ``rst_n`` rises.
 
 Credits restart with the bridge. The mesh stop must clear the receive credits that it holds from the bridge, and grant its transmit credits afresh, whenever ``rst_n`` is asserted, since the bridge grants its full receive room again after release and holds no transmit credit. ``rst_n`` must stay low for at least two ``reg_clk`` periods (10 ns) so that the register port sees it.
 
 Because the home is elsewhere on the mesh, a core reset with work outstanding must be a reset of the agent and the mesh stop too. Software first sets CONTROL.DRAIN and waits for STATUS.IDLE when the bridge alone is to be reset.
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low and the request in flight is abandoned. The core side returns to idle and the core registers keep their values.
+While ``reg_rst_n`` is low, ``reg_ack`` is low and the request in flight is abandoned. The core side returns to idle and the core registers keep their values. ``reg_rst_n`` must stay low for at least two ``reg_clk`` periods.
 
 While the core is in reset the register port sees a synchronized copy of the core reset and holds a request unacknowledged until the core is out of reset. The request is then performed on the reset registers and acknowledged.
 
@@ -271,10 +273,11 @@ Performance
 -----------
 
 - Read latency. Without contention and with a REQ credit held, ``mesh_req_tx_valid`` rises for a single-line read 5 cycles after the AR handshake: the AR is taken on edge 0 and the flit is on the port after edge 5. The specification allows at most 6.
+- Snoop streams. Against back-to-back snoops to its bank, with the issue queue empty and a REQ credit held, a single-line read has its request flit on the port at most 24 cycles after its AR handshake (22 without a woken replay), and a single-line write at most 27 cycles after the later of its AW handshake and its last W beat.
 - Throughput. One line every two cycles in each direction, reads and writes at once, for full-line bursts whose lines spread over the tracker banks (address bits 7:6). The DAT channels (one 256-bit flit a cycle) set this rate, and at full duplex the REQ channel is full too. Partial writes need two requests and run slower.
 - A stream whose lines all fall in one bank gets one tracker lookup every two cycles, which still carries one stream at full rate. A read and a write stream in one bank share that rate.
 
 Scan
 ----
 
-In the RTL the scan ports are declared and ``scan_out`` is tied low. After insertion, chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``reg_clk`` flip-flops. In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. In functional mode ``scan_en`` must be 0.
+In the RTL the scan ports are declared and ``scan_out`` is tied low. After insertion, chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``reg_clk`` flip-flops. In shift mode ``scan_en`` is 1, both clocks run at 10 ns, and the outputs other than ``scan_out`` are free, whatever ``rst_n``. In functional mode ``scan_en`` must be 0.

@@ -82,7 +82,7 @@ Tag     51:14  38 bits, stored in the tracker entry.
 
 A tracker entry is 64 bits, so the four ways of a set fill one 256-bit SRAM word. The entry holds the tag (38 bits), the transaction ID (8 bits) and the request kind (read, full-line write or partial write), and 16 bits are spare. The valid bits of the 1,024 entries are kept in flops, so that a retire clears its entry without an SRAM cycle. The two sets of slots allow at most 256 lines in flight, a quarter of the tracker entries, so a set fills up only when addresses collide in bits 13:6.
 
-Reads and partial writes take a merger slot and full-line writes a write-buffer slot. A partial write also keeps its write-buffer slot, which holds its bytes and mask, until the merge. The splitter takes the slot before the request's first lookup, and the slot is freed only after the last R beat that reads it or the WriteBackFull data that it holds has left, so a parked request always holds the slot that it needs to issue. Partial writes draw on their own 32 slots, so reads that fill the 96 read slots behind a parked read cannot keep a parked partial write of the same line from issuing. The transaction ID is the slot number (see Mesh bridge interface, section Transaction IDs), so a returning flit addresses its slot directly. Retires name the transaction ID, and the tracker keeps a 256-entry map from transaction ID to bank, set and way for them.
+Reads and partial writes take a merger slot and full-line writes a write-buffer slot. A partial write also keeps its write-buffer slot, which holds its bytes and mask, until the merge. The splitter takes the slot before the request's first lookup, and the request holds it until its last R beat has been read out of the slot, or its WriteBackFull data has left, so a parked request always holds the slot that it needs to issue. Partial writes draw on their own 32 slots, so reads that fill the 96 read slots behind a parked read cannot keep a parked partial write of the same line from issuing. The transaction ID is the slot number (see Mesh bridge interface, section Transaction IDs), so a returning flit addresses its slot directly. Retires name the transaction ID, and the tracker keeps a 256-entry map from transaction ID to bank, set and way for them.
 
 Tracker pipeline
 ----------------
@@ -189,7 +189,7 @@ While ``issue_hold`` stays low and both queues have room, the replay candidate i
    * - 22
      - Flag on the write. The write is granted.
 
-Without a woken replay the bounds are 17 cycles for a read and 20 for a write, from the same sequence without the two cycles of the replay. A single-line read that meets such a snoop stream, with the issue queue empty and a REQ credit held, has its request flit on the port at most 24 cycles after its AR handshake (22 without a woken replay).
+Without a woken replay the bounds are 17 cycles for a read and 20 for a write, from the same sequence without the two cycles of the replay. The bounds that follow at the ports are given in Mesh bridge interface, section Performance.
 
 A snoop loses one lookup of its bank to each aged request, and one more each time room runs out between the cycle that ages the request and its lookup. While the queues have room, a snoop at the head of the snoop buffer is granted within 7 cycles.
 
@@ -217,21 +217,21 @@ The bridge uses four requests, whose opcodes and message sequences are given in 
 - WriteUniqueFull for a full-line write. Its data leaves as two NonCopyBackWrData flits once CompDBIDResp has given the DBID.
 - ReadUnique, a merge and WriteBackFull for a partial write. ReadUnique completes with two data flits and a separate Comp, in any order. The write bytes are merged into the merger slot, and CompAck is sent once the merged line is written there. WriteBackFull follows with the same transaction ID, and its CopyBackWrData flits are read from the merger slot.
 
-The bridge owns a partially written line from the ReadUnique completion until the line retires. Sending CompAck only after the merge keeps the home from snooping the line before the merged data exists. A snoop that hits an owned line is answered with SnpRespData from the merger slot. The line is then marked snooped, and the CopyBackWrData that follows carries state I. Any other snoop is answered at once with SnpResp in state I.
+The bridge owns a partially written line from the ReadUnique completion until its entry retires or it has answered a snoop with SnpRespData. Sending CompAck only after the merge keeps the home from snooping the line before the merged data exists. A snoop that hits an owned line is answered with SnpRespData from the merger slot. The line is then marked snooped, and the CopyBackWrData that follows carries state I. Any other snoop, a later snoop of a snooped line included, is answered at once with SnpResp in state I.
 
 Snoops do not park in the replay queue, because the home may be waiting for their response before it completes a request of the bridge to the same line. For that reason a snoop goes ahead of every other lookup in L0, except a request at its age limit, and is answered from L2.
 
 AXI ordering
 ------------
 
-R beats leave in AR acceptance order and B responses in AW acceptance order, whatever their IDs (see Mesh bridge interface, section AXI4 behaviour). This is stricter than AXI4 needs, and it lets ``axi_port`` keep one R queue and one B queue instead of a table per ID. The splitter counts the lines of each write burst, and a B response waits at the head of its queue until every line of its burst is done. A line is done for B at CompDBIDResp for a full-line write and at CompAck for a partial write. The R queue frees a merger slot after the last beat that reads it.
+R beats leave in AR acceptance order and B responses in AW acceptance order, whatever their IDs (see Mesh bridge interface, section AXI4 behaviour). This is stricter than AXI4 needs, and it lets ``axi_port`` keep one R queue and one B queue instead of a table per ID. The splitter counts the lines of each write burst, and a B response waits at the head of its queue until every line of its burst is done. A line is done for B at CompDBIDResp for a full-line write and at CompAck for a partial write. The R queue frees a merger slot once the last beat has been read out of it.
 
 While CONTROL.DRAIN is set, AW and AR are refused and accepted bursts run to their end. STATUS.IDLE is the AND of the empty flags of the units, so it rises only when no burst, request, entry, slot, snoop or response is left in the block.
 
 Credits
 -------
 
-Transmit credits for REQ, RSP and DAT are kept in 4-bit counters, which is why the mesh stop may hold at most 15 on a channel (see Mesh bridge interface, section Credits). The receive buffers hold 4 snoop, 8 response and 8 data flits. At one flit a cycle, eight entries keep a channel at full rate while the loop from a freed entry, through the returned credit and the mesh stop, to the flit that refills it takes at most eight cycles. Snoops do not need the full rate, so four entries are enough.
+Transmit credits for REQ, RSP and DAT are kept in 4-bit counters, which is why the bridge holds at most 15 on a channel (see Mesh bridge interface, section Credits). The receive buffers hold 4 snoop, 8 response and 8 data flits. At one flit a cycle, eight entries keep a channel at full rate while the loop from a freed entry, through the returned credit and the mesh stop, to the flit that refills it takes at most eight cycles. Snoops do not need the full rate, so four entries are enough.
 
 After a core reset, ``mesh_receive`` grants its receive credits one per cycle on each channel, starting 16 cycles after the release (see Resets below).
 
@@ -265,7 +265,7 @@ One line every two cycles in each direction is the rate of the data channels, an
 The rate holds in both directions at once for reads and full-line writes of distinct lines, with the read and write streams in the same bank phase, snoops answered with SnpResp, and a mesh stop that returns credits within the loops given under Credits. The workload run measures this case. Outside it the limits are as follows:
 
 - Snoop data. The write stream gets the DAT cycles that SnpRespData leaves. With one SnpRespData every N cycles that is N - 2 of every N flit cycles, or 2N / (N - 2) cycles a line, which is 2.67 at N = 8, 2.29 at N = 16 and 2.18 at N = 24. SnpResp travels on RSP and takes no DAT cycle.
-- Partial writes. A stream of partial writes beside a read stream at the same rate needs three requests for each pair of lines, so REQ bounds both to three cycles a line.
+- Partial writes. A stream of partial writes beside a read stream at the same rate needs three requests for each pair of lines, so both run at three cycles a line, the rate that REQ allows.
 - Repeated lines. A request to a line whose earlier request is still outstanding parks until that request retires, a home round trip later, and then takes a second lookup as a replay. Streams that repeat their lines stall by design and are not covered by the rate. How far they fall depends on the home latency and on ``REPLAY_DEPTH``. A stream of distinct lines beside them keeps one line every two cycles: the issue queue's six entries keep REQ busy while parks hold room, and while the lookups bound the streams, the stream that parks gives the turn to the other (section Arbitration).
 - Bank phase. REQ has no spare cycle at full duplex, so a cycle in which the tracker sends no request is lost for good. Reads can run ahead of their data by up to the 96 read slots of the merger, and while they do, the read and the write both wait at the arbiter and only one of them is granted in a cycle. A write whose bank is still busy with the read of the cycle before takes the turn all the same (section Arbitration, rule 4), so the read is granted again only while the write cannot be, and a snoop that moves the streams one or three lines off each other's phase costs neither stream its rate in the bench's probes. Before that rule, reads took about five of every eight requests in that phase until the read slots were full, and writes fell to 2.085 to 2.192 cycles a line over 1,280 cycles (finding R21).
 
@@ -481,7 +481,7 @@ The specification and a reference model in Python (``model/reference.py``) come 
    * - ``random``, seed 1
      - Mixed random traffic with snoops.
    * - ``review``
-     - The cases of findings R14 to R19: a younger same-line write against an older one on its way to the replay queue, credits after a core reset with the mesh stop's port reset, the read slots of the merger filled behind a parked read, the wait of a new request in one bank against a read stream, a write stream and back-to-back snoops, register accesses crossed with each reset at 1 ns steps, a woken replay against snoops to its bank every second cycle, and the port bounds of section Age limit for a single-line read against a snoop stream, with and without a woken replay in its bank. A last case fills the 32 partial slots of the merger with partial writes whose Comp goes well ahead of their CompData, and holds the data of slot 125 until every other line has been written back.
+     - The cases of findings R14 to R19: a younger same-line write against an older one on its way to the replay queue, credits after a core reset with the mesh stop's port reset, the read slots of the merger filled behind a parked read, the wait of a new request in one bank against a read stream, a write stream and back-to-back snoops, register accesses crossed with each reset at 1 ns steps, a woken replay against snoops to its bank every second cycle, and the port bounds of Mesh bridge interface, section Performance, for a single-line read against a snoop stream, with and without a woken replay in its bank. A last case fills the 32 partial slots of the merger with partial writes whose Comp goes well ahead of their CompData, and holds the data of slot 125 until every other line has been written back.
    * - ``throughput``
      - The probes of finding R21, each printing its figures on a ``THROUGHPUT`` line: snoops every 8, 16 and 24 cycles with the write stream one and three lines off the read stream's bank phase, reads issued twice in bursts of one and two lines, and write bursts issued twice at four phases. A stream of distinct lines must reach one line every two cycles, less the DAT flits that snoop data takes (section Throughput).
    * - ``b0_changes``
