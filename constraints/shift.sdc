@@ -11,9 +11,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAMs have a typical view only, so their delays take 10% in place of 5%.
+# The SRAMs have a typical view only, so their delays take 10% in place of 5%, and their 50 ps setup
+# and hold checks grow to 55 ps. A hold check is an early check, so its factor is 1.10 as well.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 
 # MODE
 # Shift mode holds scan_en high, which turns every scan flop to its scan input and forces the clock gates on.

@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work began, and eac
      - The spares cannot build change (b). A spare flop behind a register-write clock gate misses sets, the SDFH has no reset pin, and a read-data bit that no A0 register drives is removed in the ``reg_clk`` domain, which had no spares.
      - serious
      - Spare flops on ungated leaves, resets through spare gates, a few spare groups with ``reg_clk`` flops, and a flag bit position that A0 registers already drive.
-     - Spare check (``scripts/check_spares.tcl``, ``make spares``) on the final database of run r11: every spare flop on an ungated leaf of ``clk`` (402) or ``reg_clk`` (10), every spare input on a tie cell, every cell within 19.7 um of each spare kind; spare area 1.78% of the other cells against 1.8% (open). Read path of ERROR bit 4 and the B0 equivalence run: planned.
+     - Spare check (``scripts/check_spares.tcl``, ``make spares``) on the final database of run r11: every spare flop on an ungated leaf of ``clk`` (402) or ``reg_clk`` (10), every spare input on a tie cell, every cell within 19.7 um of each spare kind. Both the spare check and the floorplan rules hold the spare area to at least 2.0% of the other cells on the final database; run r21 has 2.15%. Each check fails on a copy whose spare area lies between 1.8% and 2.0% (``make spares-case``, ``make floorplan-case``). Read path of ERROR bit 4 and the B0 equivalence run: planned.
    * - R7
      - A clock trunk fed from the west end spreads port registers between x = 30 and 350 um by about 110 ps. The west end arrives about 73 ps early against the 47 ps allowed.
      - serious
@@ -90,13 +90,13 @@ The plan was reviewed against the requirements before design work began, and eac
    * - R16
      - A parked partial write waits for a merger slot that reads behind a parked read of its line have filled, and the read waits for the partial write.
      - serious
-     - Partial writes have merger slots of their own, and every read and partial write takes its slot in the splitter before its first lookup and keeps it until its data has left. This was already in the design; the specification now states the rule.
+     - Partial writes have merger slots of their own, and every read and partial write takes its slot in the splitter before its first lookup and keeps it until its last R beat has been read out of the slot, or its WriteBackFull data has left. This was already in the design; the specification now states the rule.
      - Bench run ``review``, case 3: the 96 read slots filled behind a parked read of the line of a parked partial write: completes, merged data and R order checked.
    * - R17
      - A read stream whose lines all fall in one bank takes every lookup of that bank, so a write to the bank waits for ever.
      - serious
      - A write that lost its bank to a read wins the next time both compete, so the two alternate. This was already in the design. Snoops go first, and back-to-back snoops to one bank held back a new request of that bank for as long as they lasted. A new read or write that has waited 16 cycles now takes its bank ahead of snoops and replays, so a new read is granted within 17 cycles and a new write within 19 while the queues have room (Mesh bridge specification, section Age limit, run r09). Replays have no such limit, and back-to-back snoops to the bank of the oldest woken entry still hold every replay back. That case is open.
-     - Bench run ``review``, case 4: a write against a read stream in one bank at home latencies of 2 and 200 cycles and a read against a write stream pass. A new read against back-to-back snoops to its bank waited 565 cycles on the RTL of run r08. With the age limit its request reaches the port 21 cycles after the AR handshake (a new write 25 cycles after AW), against the bench's own limit of 64 and the 22 that the specification gives for a read. Tracker pipeline model (``make model``): the wait limit holds in ``tracker``, and ``tracker_no_age_limit`` fails (T8). Case 7 measures the port bounds of the age limit against a snoop stream to the read's bank, with the read's handshake at four offsets against the stream: 22 of 22 cycles without a woken replay and 24 of 24 with one in the same bank, the replay itself within 17 cycles of its pass without snoops. It fails on the RTL before the replay age limit and on a copy whose age threshold is raised by two.
+     - Bench run ``review``, case 4: a write against a read stream in one bank at home latencies of 2 and 200 cycles and a read against a write stream pass. A new read against back-to-back snoops to its bank waited 565 cycles on the RTL of run r08. With the age limit its request reaches the port 21 cycles after the AR handshake (a new write 25 cycles after AW), against the bench's own limit of 64 and the 22 that Mesh bridge interface, section Performance, gives for a read. Tracker pipeline model (``make model``): the wait limit holds in ``tracker``, and ``tracker_no_age_limit`` fails (T8). Case 7 measures the port bounds of the age limit against a snoop stream to the read's bank, with the read's handshake at four offsets against the stream: 22 of 22 cycles without a woken replay and 24 of 24 with one in the same bank, the replay itself within 17 cycles of its pass without snoops. It fails on the RTL before the replay age limit and on a copy whose age threshold is raised by two.
    * - R18
      - A core reset clears the read data of an access that the core has already acknowledged, and the register port, which sees the reset two ``reg_clk`` edges later, returns zeros with a good acknowledge. A register-port reset can change the address and data that the core is sampling.
      - serious

@@ -32,7 +32,8 @@ foreach inst [$block getInsts] {
 # Two percent of the final cell area. The tree, hold repair and the repair at global route add 14%
 # to the placed cells (run r11: 15,093 um2 placed, 17,208 um2 final), and a budget taken from the
 # placed area came to 1.78% at the end. The final cell area is the one the outline is sized for: the
-# core at the target utilization, less the macros.
+# core at the target utilization, less the macros. The final area can end above it (run r21: 18,170
+# um2 against 17,630 um2), so the budget is 2.2% of it to keep the final share at 2% or more.
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -43,7 +44,7 @@ foreach inst [$block getInsts] {
 set core_box [$block getCoreArea]
 set core_area [expr {double([$core_box dx]) * [$core_box dy] / $dbu / $dbu}]
 set final_cell_area [expr {max($cell_area, $core_area * $core_utilization - $macro_area)}]
-set spare_share 0.02
+set spare_share 0.022
 set spare_budget [expr {$spare_share * $final_cell_area}]
 
 set core [$block getCoreArea]

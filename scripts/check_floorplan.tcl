@@ -398,7 +398,7 @@ verdict "chain file" [expr {$listed eq $chain_members}] "$chain_file against the
 
 # SPARES
 set spare_share [expr {$spare_area / ($cell_area - $spare_area)}]
-verdict "spare area" [expr {$spare_share >= 0.018 && $spare_share <= 0.03}] \
+verdict "spare area" [expr {$spare_share >= 0.02 && $spare_share <= 0.03}] \
     [format "%.2f%% of cell area in %d groups" [expr {100 * $spare_share}] [dict size $spare_groups]]
 set centres {}
 set spare_clocks {}

@@ -58,11 +58,9 @@ if {[llength $cells] == 0} {
 }
 
 # SPARE AREA
-# The groups are sized at 2% of the final cell area that the outline is sized for, so the share
-# reads above 2% on a placed database and near 2% on the final one.
 set share [expr {100 * $spare_area / $cell_area}]
-verdict "spare area" [expr {$share >= 1.8 && $share <= 3.0}] \
-    [format "%.0f um2 in %d groups, %.2f%% of %.0f um2 of other cells, accepted 1.8%% to 3%%" \
+verdict "spare area" [expr {$share >= 2.0 && $share <= 3.0}] \
+    [format "%.0f um2 in %d groups, %.2f%% of %.0f um2 of other cells, accepted 2%% to 3%%" \
         $spare_area [dict size $groups] $share $cell_area]
 
 # TIED INPUTS AND CLOCKS

@@ -49,6 +49,9 @@ foreach iterm [$output getITerms] {
 }
 [$block findBTerm "scan_out\[15\]"] connect $output
 
+# SPARE AREA BETWEEN 1.8% AND 2%
+source [file join [file dirname [info script]] .. spare_area_under_2.tcl]
+
 write_db $::env(STAGE_OUTPUT)
 
 # CHAIN FILE

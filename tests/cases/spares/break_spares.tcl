@@ -43,4 +43,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SPARE AREA BETWEEN 1.8% AND 2%
+source [file join [file dirname [info script]] .. spare_area_under_2.tcl]
+
 write_db $::env(STAGE_OUTPUT)

@@ -55,7 +55,7 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 - The clock leaf balance only delays early leaves. The late side of the tree stays (77.2 ps of spread at SS on the final database), and costs hold buffers: 6,021 in r18, mostly for input paths, whose minimum input delay is 0 at the register mean, and for scan links.
 - The flow's own timing report and the sign-off's differ at the ports: the flow reports -0.54 ps of hold on `u_axi_port.aw_spare[43]` at FF where the sign-off finds every hold path met.
 - CI passed in 2,387 s on commit 8172fa1, with the function checks and the flow side by side; no CI failure is on record for the later landings, whose times were not recorded.
-- The specification bounds a new write against a snoop stream only at the arbiter's grant (22 cycles), so the bench checks the port bounds of reads only (`review`, case 7). The bounds rest on the derivation in the specification; the tracker model checks them at its age limit of 4 with the read-write turn left free.
+- The interface bounds a single-line read (24 cycles) and a single-line write (27 cycles) at the ports against a snoop stream, but the bench checks the read's bounds only (`review`, case 7). The bounds rest on the derivation in the specification's section Age limit; the tracker model checks them at its age limit of 4 with the read-write turn left free.
 - The turn rule for streams that park (finding R21) was chosen from trials on the bench's probes (`runs/r20_rtl_r21.rst`); it is a heuristic of 16 cycles, and other repeat patterns than the bench's may still fall short of one line every two cycles for the stream of distinct lines.
 - The design maps to about 104,400 cells against the plan's 50,000; the size check, which counts logic cells without buffers and ties against 1.5 times the plan, passes.
 
