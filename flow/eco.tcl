@@ -69,14 +69,16 @@ foreach corner $corners {
 }
 set pass_name [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
-# The first pass repairs setup to a margin of 5 ps and hold to 3 ps; the second repairs only what
-# still fails on the first's extracted routes, so that after a first pass that closed it has nothing to
-# route. In run r21 the second pass's slew buffer on the AW valid net cost 7.3 ps once routed.
-# A last swap session (ECO_PASS=3) takes what the second pass's routes left, with swaps only.
+# The first pass repairs setup to a margin of 5 ps and hold to 3 ps; the second repairs only the setup
+# that still fails on the first's extracted routes, so that after a first pass that closed it has
+# nothing to route. In run r21 the second pass's slew buffer on the AW valid net cost 7.3 ps once
+# routed, and its hold repair read +2.56 ps on an endpoint that the report read at -5.64 ps, so hold
+# keeps its 3 ps margin there. A last swap session (ECO_PASS=3) takes what the second pass's routes
+# left, with swaps only.
 if {$::env(ECO_PASS) == 1} {
     lassign {5 3} setup_margin hold_margin
 } elseif {$::env(ECO_PASS) in {2 3}} {
-    lassign {0 0} setup_margin hold_margin
+    lassign {0 3} setup_margin hold_margin
 } else {
     error "ECO_PASS is '$::env(ECO_PASS)', not 1, 2 or 3"
 }
