@@ -219,6 +219,8 @@ The bridge uses four requests, whose opcodes and message sequences are given in 
 
 The bridge owns a partially written line from the ReadUnique completion until its entry retires or it has answered a snoop with SnpRespData. Sending CompAck only after the merge keeps the home from snooping the line before the merged data exists. A snoop that hits an owned line is answered with SnpRespData from the merger slot. The line is then marked snooped, and the CopyBackWrData that follows carries state I. Any other snoop, a later snoop of a snooped line included, is answered at once with SnpResp in state I.
 
+The merges of several partial writes overlap, and their CompAcks leave in merge order, while WriteBackFulls may leave in another order. SnpResp and CompAck share RSP. A waiting SnpResp goes first, but once a SnpResp has left while a CompAck waits, that CompAck takes the next RSP credit. At most four merged lines wait for CompAck, so the CompAck of a line leaves with the eighth RSP flit after its merge at the latest.
+
 Snoops do not park in the replay queue, because the home may be waiting for their response before it completes a request of the bridge to the same line. For that reason a snoop goes ahead of every other lookup in L0, except a request at its age limit, and is answered from L2.
 
 AXI ordering
@@ -265,7 +267,7 @@ One line every two cycles in each direction is the rate of the data channels, an
 The rate holds in both directions at once for reads and full-line writes of distinct lines, with the read and write streams in the same bank phase, snoops answered with SnpResp, and a mesh stop that returns credits within the loops given under Credits. The workload run measures this case. Outside it the limits are as follows:
 
 - Snoop data. The write stream gets the DAT cycles that SnpRespData leaves. With one SnpRespData every N cycles that is N - 2 of every N flit cycles, or 2N / (N - 2) cycles a line, which is 2.67 at N = 8, 2.29 at N = 16 and 2.18 at N = 24. SnpResp travels on RSP and takes no DAT cycle.
-- Partial writes. A stream of partial writes beside a read stream at the same rate needs three requests for each pair of lines, so both run at three cycles a line, the rate that REQ allows.
+- Partial writes. A partial write takes two requests and, like a read, brings two data flits in. A stream of partial writes beside a read stream at the same rate therefore needs three requests and four incoming data flits for each pair of lines, so both run at four cycles a line, the rate of the DAT receive channel. Beside a read stream that the agent does not pace, the two streams keep that channel full and share it about as their merger slots do (96 to 32), reads at about 2.7 cycles a line and partial writes at about 7.5. A stream of partial writes alone runs at two cycles a line while its 32 slots cover the home's round trips.
 - Repeated lines. A request to a line whose earlier request is still outstanding parks until that request retires, a home round trip later, and then takes a second lookup as a replay. Streams that repeat their lines stall by design and are not covered by the rate. How far they fall depends on the home latency and on ``REPLAY_DEPTH``. A stream of distinct lines beside them keeps one line every two cycles: the issue queue's six entries keep REQ busy while parks hold room, and while the lookups bound the streams, the stream that parks gives the turn to the other (section Arbitration).
 - Bank phase. REQ has no spare cycle at full duplex, so a cycle in which the tracker sends no request is lost for good. Reads can run ahead of their data by up to the 96 read slots of the merger, and while they do, the read and the write both wait at the arbiter and only one of them is granted in a cycle. A write whose bank is still busy with the read of the cycle before takes the turn all the same (section Arbitration, rule 4), so the read is granted again only while the write cannot be, and a snoop that moves the streams one or three lines off each other's phase costs neither stream its rate in the bench's probes. Before that rule, reads took about five of every eight requests in that phase until the read slots were full, and writes fell to 2.085 to 2.192 cycles a line over 1,280 cycles (finding R21).
 
@@ -471,11 +473,11 @@ The specification and a reference model in Python (``model/reference.py``) come 
    * - ``conflict``
      - A retire in the L0, L1 and L2 cycle of a conflicting read. Same-ID writes behind a parked request to one line, with memory and B order checked. Full sets and a full replay queue. A new read or write whose line differs in one tag bit from that of a write parking in replay entry 0 to 6, which must reach the mesh while that line is held. A new read or write of a free line beside a read or write parking into an entry that last held that line, which must reach the mesh within 40 cycles. Four-line read bursts, each read twice, beside a write stream, at 2.0 cycles per line each way.
    * - ``snoop_window``
-     - A snoop in each cycle between a ReadUnique completion and its merge, with a home model that honours CompAck. Snoops against owned and unowned lines.
+     - A snoop in each cycle between a ReadUnique completion and its merge, with a home model that honours CompAck. Snoops against owned and unowned lines. A second snoop of an owned line 1, 3 or 6 cycles after the snoop that took its data, or after that snoop's answer, which must get SnpResp.
    * - ``credits``
-     - Credit starvation on each channel, grants beyond 15, and write data against SnpRespData for the last DAT credit.
+     - Credit starvation on each channel, grants beyond 15, and write data against SnpRespData for the last DAT credit. Four single-line partial writes against a snoop stream that keeps a SnpResp waiting, while the bridge may hold one RSP credit granted in about half the cycles. Their four B responses must return within 300 cycles, a bound of the bench.
    * - ``resets``
-     - ``rst_n`` when idle after a drain and in mid-traffic, with the agent and mesh models of the bench reset alike. An access in the first cycle after release, the start of the receive credits, and ``rst_n`` in each phase of a register handshake. ``reg_rst_n`` in mid-access and a register access in the first cycle after release.
+     - ``rst_n`` when idle after a drain and in mid-traffic, with the agent and mesh models of the bench reset alike. An access in the first cycle after release, the start of the receive credits, and ``rst_n`` in each phase of a register handshake. ``reg_rst_n`` in mid-access and a register access in the first cycle after release. A drain while the W beats of a four-line write lead its AW, followed by ``rst_n`` of the bridge alone for two ``reg_clk`` periods and 1 ns. STATUS.DRAINED must not be shown while the bridge holds W beats, and after release every line of that burst and the next must reach the mesh with its own bytes.
    * - ``registers``
      - The register map, unmapped addresses, the write-one-to-clear ERROR bits, DRAIN and IDLE.
    * - ``random``, seed 1
@@ -483,7 +485,7 @@ The specification and a reference model in Python (``model/reference.py``) come 
    * - ``review``
      - The cases of findings R14 to R19: a younger same-line write against an older one on its way to the replay queue, credits after a core reset with the mesh stop's port reset, the read slots of the merger filled behind a parked read, the wait of a new request in one bank against a read stream, a write stream and back-to-back snoops, register accesses crossed with each reset at 1 ns steps, a woken replay against snoops to its bank every second cycle, and the port bounds of Mesh bridge interface, section Performance, for a single-line read against a snoop stream, with and without a woken replay in its bank. A last case fills the 32 partial slots of the merger with partial writes whose Comp goes well ahead of their CompData, and holds the data of slot 125 until every other line has been written back.
    * - ``throughput``
-     - The probes of finding R21, each printing its figures on a ``THROUGHPUT`` line: snoops every 8, 16 and 24 cycles with the write stream one and three lines off the read stream's bank phase, reads issued twice in bursts of one and two lines, and write bursts issued twice at four phases. A stream of distinct lines must reach one line every two cycles, less the DAT flits that snoop data takes (section Throughput).
+     - The probes of finding R21, each printing its figures on a ``THROUGHPUT`` line: snoops every 8, 16 and 24 cycles with the write stream one and three lines off the read stream's bank phase, reads issued twice in bursts of one and two lines, and write bursts issued twice at four phases. A stream of distinct lines must reach one line every two cycles, less the DAT flits that snoop data takes (section Throughput). With the home answering reads after 40 cycles and writes after 16, partial writes (strobes 0x00ffff00ffff00ff) beside reads paced to them must take at most four cycles a line each, partial writes beside reads that are not paced must fill the DAT receive channel, and distinct reads or writes beside a stream that repeats 1, 2, 3 or 8 four-line bursts must take at most two.
    * - ``b0_changes``
      - DAT credits granted one at a time against write data and SnpRespData, a write stream with credits to spare, and ERROR.REPLAY_FULL when the replay queue fills, one entry short of full, after it drains, under each kind of write and after each reset.
 

@@ -177,9 +177,10 @@ module response_merger (
     logic         data_write;
     logic         data_line_done;
     logic         data_clk;
-    logic         merge_write;
+    logic         merge_write_low;
+    logic         merge_write_high;
 
-    assign data_write     = data_valid && !merge_write;
+    assign data_write     = data_valid && !(data_write_half ? merge_write_high : merge_write_low);
     assign data_ready     = !data_valid || data_write;
     assign data_line_done = data_write && (data_write_half ? half_low[data_write_slot] : half_high[data_write_slot]);
 
@@ -226,14 +227,24 @@ module response_merger (
     logic       snoop_head_valid;
     logic       snoop_head_data;
     logic       snoop_response;
+    logic       snoop_first;
     logic       ack_response;
 
+    // A line that has answered a snoop with data holds no valid copy any more, although it stays
+    // owned for its WriteBackFull. The mark of the answer of the cycle before is not yet in
+    // snooped, so it is compared here as well.
+    logic [31:0] owned_unsnooped;
+    logic        snooped_pending;
+
+    assign owned_unsnooped  = owned & ~snooped;
+    assign snooped_pending  = snooped_set && snooped_set_index == snoop_done_slot[4:0];
     assign snoop_push       = snoop_done_valid;
-    assign snoop_push_data  = snoop_done_hit && snoop_done_slot[7:5] == 3'b111 && owned[snoop_done_slot[4:0]] && (snoop_done_opcode == SNOOP_SHARED || snoop_done_opcode == SNOOP_UNIQUE);
+    assign snoop_push_data  = snoop_done_hit && snoop_done_slot[7:5] == 3'b111 && owned_unsnooped[snoop_done_slot[4:0]] && !snooped_pending
+                              && (snoop_done_opcode == SNOOP_SHARED || snoop_done_opcode == SNOOP_UNIQUE);
     assign snoop_head_valid = snoop_valid[snoop_head];
     assign snoop_head_data  = snoop_with_data[snoop_head];
     assign snoop_response   = snoop_head_valid && !snoop_head_data;
-    assign snoop_pop        = (snoop_response && response_ready) || snoop_data_done;
+    assign snoop_pop        = (snoop_first && response_ready) || snoop_data_done;
     assign snoop_answered   = snoop_pop;
 
     assign snoop_data_txnid = snoop_txnid[snoop_head];
@@ -280,28 +291,37 @@ module response_merger (
     end
 
     // MERGE
-    // One partial line at a time: look up its write-buffer slot, read its bytes and mask from
-    // the write buffer, write them into the slot through the bit mask, send CompAck, then queue
-    // the WriteBackFull.
-    typedef enum logic [2:0] {
-        MERGE_IDLE,
-        MERGE_SLOT,
-        MERGE_READ,
-        MERGE_DATA,
-        MERGE_WRITE,
-        MERGE_ACK,
-        MERGE_WRITEBACK
-    } merge_state_t;
+    // A partial line passes five stages of one line each: the pick, the lookup of its
+    // write-buffer slot, the write-buffer read, the bytes stage that registers the read data and
+    // mask, and the merge write. Merged lines wait in merge order in the ack queue for CompAck,
+    // and acknowledged lines are picked for their WriteBackFull.
+    localparam logic [2:0] ACK_DEPTH = 3'd4;
 
-    merge_state_t merge_state;
-    logic [4:0]   merge_index;
-    logic [6:0]   merge_buffer_slot;    // write-buffer slot of merge_index, a flop for the read address
     logic [31:0]  merge_ready;
     logic         merge_found;
     logic [4:0]   merge_pick;
+    logic         merge_take;
+    logic         merge_room;           // the ack queue can take every line from the bytes stage on
+    logic         lookup_valid;
+    logic [4:0]   lookup_index;
+    logic         lookup_move;
+    logic         fetch_valid;
+    logic         fetch_take;
+    logic [4:0]   fetch_index;
+    logic [6:0]   fetch_buffer_slot;    // write-buffer slot of fetch_index, a flop for the read address
+    logic         bytes_valid;
+    logic [4:0]   bytes_index;
+    logic [6:0]   bytes_buffer_slot;
+    logic         merge_valid;
+    logic [4:0]   merge_index;
+    logic [6:0]   merge_buffer_slot;
+    logic         merge_low;            // halves still to be written
+    logic         merge_high;
+    logic         merge_waited;
+    logic         merge_yield;
+    logic         merge_done;
     logic [511:0] merge_data;
     logic [63:0]  merge_mask;
-    logic         ack_taken;
 
     for (genvar p = 0; p < 32; p++) begin : gen_merge_ready
         assign merge_ready[p] = complete[96 + p] && comp[p] && !merging[p];
@@ -318,75 +338,192 @@ module response_merger (
         end
     end
 
-    assign merge_read_request = merge_state == MERGE_READ;
-    assign merge_read_slot    = merge_buffer_slot;
-    assign merge_write        = merge_state == MERGE_WRITE;
-    assign ack_response       = merge_state == MERGE_ACK;
-    assign ack_taken          = ack_response && !snoop_response && response_ready;
-    assign partial_done       = ack_taken;
-    assign partial_done_slot  = merge_buffer_slot;
-
-    assign writeback_valid = merge_state == MERGE_WRITEBACK;
-    assign writeback_txnid = {3'b111, merge_index};
-    assign writeback_addr  = partial_addr[merge_index];
+    // STAGE MOVES
+    assign merge_read_request = fetch_valid && merge_room;
+    assign merge_read_slot    = fetch_buffer_slot;
+    assign fetch_take         = !fetch_valid || merge_read_grant;
+    assign lookup_move        = lookup_valid && fetch_take;
+    assign merge_take         = merge_found && (!lookup_valid || fetch_take);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            merge_state       <= MERGE_IDLE;
-            merge_index       <= '0;
-            merge_buffer_slot <= '0;
+            lookup_valid <= 1'b0;
+            fetch_valid  <= 1'b0;
+            bytes_valid  <= 1'b0;
         end
         else begin
-            case (merge_state)
-                MERGE_IDLE: begin
-                    if (merge_found) begin
-                        merge_state <= MERGE_SLOT;
-                        merge_index <= merge_pick;
-                    end
-                end
-                MERGE_SLOT: begin
-                    merge_state       <= MERGE_READ;
-                    merge_buffer_slot <= partial_buffer_slot[merge_index];
-                end
-                MERGE_READ: begin
-                    if (merge_read_grant) begin
-                        merge_state <= MERGE_DATA;
-                    end
-                end
-                MERGE_DATA: begin
-                    merge_state <= MERGE_WRITE;
-                end
-                MERGE_WRITE: begin
-                    merge_state <= MERGE_ACK;
-                end
-                MERGE_ACK: begin
-                    if (ack_taken) begin
-                        merge_state <= MERGE_WRITEBACK;
-                    end
-                end
-                default: begin
-                    if (writeback_ready) begin
-                        merge_state <= MERGE_IDLE;
-                    end
-                end
-            endcase
+            lookup_valid <= merge_take || (lookup_valid && !fetch_take);
+            fetch_valid  <= lookup_move || (fetch_valid && !merge_read_grant);
+            bytes_valid  <= merge_read_grant;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (merge_take) begin
+            lookup_index <= merge_pick;
+        end
+        if (lookup_move) begin
+            fetch_index       <= lookup_index;
+            fetch_buffer_slot <= partial_buffer_slot[lookup_index];
+        end
+        if (merge_read_grant) begin
+            bytes_index       <= fetch_index;
+            bytes_buffer_slot <= fetch_buffer_slot;
+        end
+        if (bytes_valid) begin
+            merge_index       <= bytes_index;
+            merge_buffer_slot <= bytes_buffer_slot;
         end
     end
 
     // Some merge and flit registers lie on port paths, so both stay on the free-running clock.
     always_ff @(posedge clk) begin
-        if (merge_state == MERGE_DATA) begin
+        if (bytes_valid) begin
             merge_data <= buffer_read_data;
             merge_mask <= buffer_read_mask;
         end
     end
 
+    // MERGE WRITE
+    // The two halves of the merged line can be written in different cycles, each beside a data
+    // flit that writes the other half. In its first cycle the merge leaves its half to a data
+    // flit, unless the next line is in the bytes stage. Later it goes first. It is therefore
+    // done by the cycle in which the next line's bytes are registered, and the read grant needs
+    // no look at this stage.
+    assign merge_yield      = !merge_waited && !bytes_valid;
+    assign merge_write_low  = merge_valid && merge_low && !(merge_yield && data_valid && !data_write_half);
+    assign merge_write_high = merge_valid && merge_high && !(merge_yield && data_valid && data_write_half);
+    assign merge_done       = merge_valid && !(merge_yield && data_valid && (data_write_half ? merge_high : merge_low));
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            merge_valid  <= 1'b0;
+            merge_low    <= 1'b0;
+            merge_high   <= 1'b0;
+            merge_waited <= 1'b0;
+        end
+        else if (bytes_valid) begin
+            merge_valid  <= 1'b1;
+            merge_low    <= 1'b1;
+            merge_high   <= 1'b1;
+            merge_waited <= 1'b0;
+        end
+        else begin
+            merge_valid  <= merge_valid && !merge_done;
+            merge_low    <= merge_low && !merge_write_low;
+            merge_high   <= merge_high && !merge_write_high;
+            merge_waited <= merge_valid;
+        end
+    end
+
+    // ACK QUEUE
+    // A line reaches the read grant only while the queue has room for it and for every line
+    // ahead of it in the bytes and merge stages, so a merge never waits for the queue. The room
+    // is registered, formed from the next state of the queue and the stages, because the read
+    // request also holds write data in the packer.
+    logic [4:0] ack_index [4];
+    logic [6:0] ack_buffer_slot [4];
+    logic [1:0] ack_head;
+    logic [1:0] ack_tail;
+    logic [2:0] ack_count;
+    logic [4:0] ack_head_index;
+    logic       ack_taken;
+    logic       ack_turn;               // a SnpResp has left while CompAck waited
+    logic [2:0] ack_count_next;
+    logic       merge_valid_next;
+
+    assign ack_count_next    = ack_count + {2'd0, merge_done} - {2'd0, ack_taken};
+    assign merge_valid_next  = bytes_valid || (merge_valid && !merge_done);
+    assign ack_head_index    = ack_index[ack_head];
+    assign ack_response      = ack_count != 3'd0;
+    assign ack_taken         = ack_response && !snoop_first && response_ready;
+    assign partial_done      = ack_taken;
+    assign partial_done_slot = ack_buffer_slot[ack_head];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ack_head   <= '0;
+            ack_tail   <= '0;
+            ack_count  <= '0;
+            merge_room <= 1'b1;
+        end
+        else begin
+            if (merge_done) begin
+                ack_tail <= ack_tail + 2'd1;
+            end
+            if (ack_taken) begin
+                ack_head <= ack_head + 2'd1;
+            end
+            ack_count  <= ack_count_next;
+            merge_room <= ack_count_next + {2'd0, merge_read_grant} + {2'd0, merge_valid_next} < ACK_DEPTH;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (merge_done) begin
+            ack_index[ack_tail]       <= merge_index;
+            ack_buffer_slot[ack_tail] <= merge_buffer_slot;
+        end
+    end
+
     // RESPONSES
-    // A waiting SnpResp goes ahead of CompAck.
+    // A waiting SnpResp goes ahead of CompAck, but once a SnpResp has left while CompAck waits,
+    // CompAck takes the next credit. A snoop stream, which only its credits bound, would
+    // otherwise hold CompAck, and with it B, for as long as it lasts.
+    assign snoop_first        = snoop_response && !ack_turn;
     assign response_valid     = snoop_response || ack_response;
-    assign response_opcode    = snoop_response ? SNOOP_RESPONSE : COMP_ACK;
-    assign response_out_txnid = snoop_response ? snoop_txnid[snoop_head] : {3'b111, merge_index};
-    assign response_state     = snoop_response ? STATE_I : STATE_UD;
+    assign response_opcode    = snoop_first ? SNOOP_RESPONSE : COMP_ACK;
+    assign response_out_txnid = snoop_first ? snoop_txnid[snoop_head] : {3'b111, ack_head_index};
+    assign response_state     = snoop_first ? STATE_I : STATE_UD;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ack_turn <= 1'b0;
+        end
+        else if (ack_taken) begin
+            ack_turn <= 1'b0;
+        end
+        else if (snoop_first && response_ready && ack_response) begin
+            ack_turn <= 1'b1;
+        end
+    end
+
+    // WRITEBACK
+    logic [31:0] writeback_wait;        // CompAck sent, WriteBackFull not yet picked
+    logic        writeback_found;
+    logic [4:0]  writeback_pick;
+    logic        writeback_load;
+    logic [4:0]  writeback_index;
+
+    always_comb begin
+        writeback_found = 1'b0;
+        writeback_pick  = '0;
+        for (int p = 31; p >= 0; p--) begin
+            if (writeback_wait[p]) begin
+                writeback_found = 1'b1;
+                writeback_pick  = 5'(p);
+            end
+        end
+    end
+
+    assign writeback_load  = writeback_found && (!writeback_valid || writeback_ready);
+    assign writeback_txnid = {3'b111, writeback_index};
+    assign writeback_addr  = partial_addr[writeback_index];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            writeback_valid <= 1'b0;
+        end
+        else begin
+            writeback_valid <= writeback_load || (writeback_valid && !writeback_ready);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (writeback_load) begin
+            writeback_index <= writeback_pick;
+        end
+    end
 
     // R READ
     // The slot after the line on the read port is read ahead. A line that the R stage could
@@ -638,32 +775,38 @@ module response_merger (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            comp       <= '0;
-            merging    <= '0;
-            owned      <= '0;
-            snooped    <= '0;
-            dbid_taken <= '0;
-            retired    <= '0;
+            comp           <= '0;
+            merging        <= '0;
+            owned          <= '0;
+            writeback_wait <= '0;
+            snooped        <= '0;
+            dbid_taken     <= '0;
+            retired        <= '0;
         end
         else begin
             for (int p = 0; p < 32; p++) begin
                 if (partial_pending && partial_pending_index == 5'(p)) begin
-                    comp[p]       <= 1'b0;
-                    merging[p]    <= 1'b0;
-                    owned[p]      <= 1'b0;
-                    snooped[p]    <= 1'b0;
-                    dbid_taken[p] <= 1'b0;
-                    retired[p]    <= 1'b0;
+                    comp[p]           <= 1'b0;
+                    merging[p]        <= 1'b0;
+                    owned[p]          <= 1'b0;
+                    writeback_wait[p] <= 1'b0;
+                    snooped[p]        <= 1'b0;
+                    dbid_taken[p]     <= 1'b0;
+                    retired[p]        <= 1'b0;
                 end
                 else begin
                     if (comp_accept && response_index == 5'(p)) begin
                         comp[p] <= 1'b1;
                     end
-                    if (merge_state == MERGE_IDLE && merge_found && merge_pick == 5'(p)) begin
+                    if (merge_take && merge_pick == 5'(p)) begin
                         merging[p] <= 1'b1;
                     end
-                    if (ack_taken && merge_index == 5'(p)) begin
-                        owned[p] <= 1'b1;
+                    if (ack_taken && ack_head_index == 5'(p)) begin
+                        owned[p]          <= 1'b1;
+                        writeback_wait[p] <= 1'b1;
+                    end
+                    if (writeback_load && writeback_pick == 5'(p)) begin
+                        writeback_wait[p] <= 1'b0;
                     end
                     if (snooped_set && snooped_set_index == 5'(p)) begin
                         snooped[p] <= 1'b1;
@@ -699,19 +842,24 @@ module response_merger (
     assign snooped_answer = snooped[snooped_query] || (snooped_set && snooped_set_index == snooped_query);
 
     // MACROS
-    logic [6:0]   write_address;
+    logic [6:0]   write_address_low;
+    logic [6:0]   write_address_high;
     logic [6:0]   read_address;
     logic [7:0]   column_read;
     logic [511:0] read_data;
     logic         flit_pending;
     logic         flit_pending_half;
 
-    assign write_address = merge_write ? {2'b11, merge_index} : data_write_slot;
-    assign read_address  = flit_read ? flit_read_slot : r_read_slot;
-    assign column_read   = flit_read ? (flit_read_half ? 8'hF0 : 8'h0F) : {8{r_read}};
+    assign write_address_low  = merge_write_low ? {2'b11, merge_index} : data_write_slot;
+    assign write_address_high = merge_write_high ? {2'b11, merge_index} : data_write_slot;
+    assign read_address       = flit_read ? flit_read_slot : r_read_slot;
+    assign column_read        = flit_read ? (flit_read_half ? 8'hF0 : 8'h0F) : {8{r_read}};
 
     for (genvar j = 0; j < 8; j++) begin : gen_column
+        logic        merge_write;
         logic [63:0] bit_mask;
+
+        assign merge_write = j < 4 ? merge_write_low : merge_write_high;
 
         for (genvar b = 0; b < 8; b++) begin : gen_byte
             assign bit_mask[8*b +: 8] = merge_write ? {8{merge_mask[8*j + b]}} : 8'hFF;
@@ -720,7 +868,7 @@ module response_merger (
         sram_2p_128x64 u_sram (
             .clk           (clk),
             .write_enable  (merge_write || (data_write && data_write_half == 1'(j / 4))),
-            .write_address (write_address),
+            .write_address (j < 4 ? write_address_low : write_address_high),
             .write_data    (merge_write ? merge_data[64*j +: 64] : data_write_payload[64*(j % 4) +: 64]),
             .write_mask    (bit_mask),
             .read_enable   (column_read[j]),
@@ -749,6 +897,8 @@ module response_merger (
         end
     end
 
-    assign idle = read_count == 7'd0 && partial_release == partial_tail && snoop_valid == 4'd0 && !data_valid && merge_state == MERGE_IDLE;
+    // A partial slot is released only after its line has retired, so the partial ring also
+    // covers every merge stage, the ack queue and the WriteBackFull.
+    assign idle = read_count == 7'd0 && partial_release == partial_tail && snoop_valid == 4'd0 && !data_valid;
 
 endmodule

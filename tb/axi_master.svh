@@ -118,6 +118,7 @@ function automatic void accept_write_address();
     Burst burst = write_address_queue.pop_front();
     burst.accepted = 1;
     burst.accept_edge = now;
+    burst.beats_at_accept = burst.beats_sent;
     foreach (burst.write_lines[i]) begin
         WriteLine write_line = burst.write_lines[i];
         expected_writes[write_line.line].push_back(write_line);

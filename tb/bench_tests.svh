@@ -622,6 +622,57 @@ task automatic snoop_owned_lines();
     other_agent_writes = 0;
 endtask
 
+// An owned line with its WriteBackFull held is snooped twice, and the other agent writes the line after each SnpUnique.
+// The first snoop takes the merged line, so the second finds no valid copy in the bridge and must get SnpResp. The
+// second snoop follows the first by 1, 3 or 6 cycles, or waits for its answer.
+task automatic snoop_after_snoop_data();
+    int gaps[4] = '{1, 3, 6, 0};
+    other_agent_writes = 1;
+    for (int i = 0; i < 16; i++) begin
+        logic [51:0] address = address_of(132, i, i % 4);
+        line_address_t line = line_of(address);
+        logic [3:0] first_opcode = i % 2 ? OP_SNP_SHARED : OP_SNP_UNIQUE;
+        logic [3:0] second_opcode = i % 4 < 2 ? OP_SNP_UNIQUE : OP_SNP_SHARED;
+        int gap = gaps[i / 4];
+        string where = $sformatf("second snoop %0d cycles after the snoop that took line %h", gap, line);
+        MeshRequest owner;
+        Snoop first;
+        Snoop second;
+        int logged;
+
+        if (gap == 0) where = $sformatf("second snoop after the answer to the snoop that took line %h", line);
+        hold_write_back(line);
+        issue(line_write(8'd4, address, partial_mask()));
+        wait_owned(line, 200, where);
+        owner = owned_lines[line];
+        wait_cycles(4);
+
+        // Two snoops
+        logged = snoop_log.size();
+        plan_snoop(line, first_opcode);
+        if (gap > 0) plan_snoop(line, second_opcode, gap);
+        wait_snoop_sent(logged + 1);
+        first = snoop_log[logged];
+        if (gap == 0) begin
+            wait_snoop(first, 100, where);
+            plan_snoop(line, second_opcode);
+        end
+        wait_snoop_sent(logged + 2);
+        second = snoop_log[logged + 1];
+        wait_snoop(first, 100, where);
+        wait_snoop(second, 100, where);
+        if (!first.answered_with_data) fail($sformatf("%s: first snoop answered without data", where));
+        if (second.answered_with_data) fail($sformatf("%s: answered SnpRespData, expected SnpResp with state I", where));
+
+        release_write_back(line, now);
+        wait_quiet(300, where);
+        if (!owner.copy_back_seen || owner.copy_back_state != STATE_I)
+            fail($sformatf("%s: CopyBackWrData does not carry state I", where));
+        if (home_line(line) !== expected_memory[line]) fail($sformatf("%s: memory does not hold the other agent's write", where));
+    end
+    other_agent_writes = 0;
+endtask
+
 task automatic snoop_unowned_requests();
     for (int kind = 0; kind < 3; kind++) begin
         logic [51:0] address = address_of(131, kind, 2);
@@ -652,6 +703,7 @@ task automatic test_snoop_window();
     watchdog_limit = edges + 8000;
     snoop_after_completion_sweep();
     snoop_owned_lines();
+    snoop_after_snoop_data();
     snoop_unowned_requests();
     finish_test("snoop window");
 endtask
@@ -780,6 +832,50 @@ task automatic last_data_credit();
         fail("last data credit: CopyBackWrData after SnpRespData does not carry state I");
 endtask
 
+// The stop lets the bridge hold one RSP credit at a time and grants it in about half the cycles, while snoops of lines
+// that the bridge does not hold keep the snoop buffers full, so a SnpResp is always waiting for RSP. Four single-line
+// partial writes issued into the stream need a CompAck each for their B.
+localparam int ACK_STREAM_SNOOPS = 640;
+localparam int ACK_STREAM_LEAD = 200;
+localparam int ACK_WAIT_LIMIT = 300;             // the bench's own bound from the offer of the writes to the fourth B
+
+task automatic compack_against_snoop_stream();
+    Burst writes[4];
+    int first_snoop;
+    int waited = 0;
+    int snooped = 0;
+    string where = "CompAck against a SnpResp stream on one RSP credit";
+
+    credit_hold_limit[RSP] = 1;
+    channel_grant_percent[RSP] = 50;
+    for (int i = 0; i < ACK_STREAM_SNOOPS; i++)
+        plan_snoop(line_of(address_of(147 + i / 64, i % 64, i % 4)), i % 2 ? OP_SNP_UNIQUE : OP_SNP_SHARED);
+    wait_cycles(ACK_STREAM_LEAD);
+
+    // PARTIAL WRITES
+    first_snoop = snoop_log.size();
+    foreach (writes[i]) begin
+        writes[i] = line_write(8'(i), address_of(149, i, i), partial_mask());
+        issue(writes[i]);
+    end
+    while (!writes[3].finished && waited < ACK_WAIT_LIMIT + 1000) begin
+        @(posedge clk);
+        waited++;
+    end
+    snooped = snoop_log.size() - first_snoop;
+    $display("%s: fourth B %0d cycles after the writes were offered, %0d snoops sent meanwhile, %0d still to come", where,
+             waited, snooped, snoop_plans.size());
+    if (!writes[3].finished)
+        fail($sformatf("%s: no fourth B within %0d cycles, the bench allows %0d", where, waited, ACK_WAIT_LIMIT));
+    else if (waited > ACK_WAIT_LIMIT)
+        fail($sformatf("%s: the fourth B took %0d cycles, the bench allows %0d", where, waited, ACK_WAIT_LIMIT));
+    if (snoop_plans.size() == 0) fail($sformatf("%s: the snoop stream ended before the fourth B", where));
+
+    wait_quiet(3000, where);
+    credit_hold_limit[RSP] = CREDIT_LIMIT;
+    channel_grant_percent[RSP] = 100;
+endtask
+
 task automatic credit_overflow();
     int flits_before;
     register_write(REG_ERROR, 32'hFFFF_FFFF);
@@ -810,6 +906,7 @@ task automatic test_credits();
     starve_channel(DAT);
     slow_receive_credits();
     last_data_credit();
+    compack_against_snoop_stream();
     finish_test("credits before overflow");
     credit_overflow();
     finish_test("credits");
@@ -898,10 +995,70 @@ task automatic reset_in_traffic(int iteration);
     completion_shuffle = 0;
 endtask
 
+// The agent offers the W beats of a four-line write and holds its AW until CONTROL.DRAIN is set. The bridge may take
+// that AW under DRAIN when it already holds some of its beats, or take no beat ahead of its AW, but it never shows
+// DRAINED while it holds a beat. After rst_n of the bridge alone the agent goes on with that burst and a second one
+// whose beats also lead its AW, and each line must reach the mesh with its own bytes.
+task automatic drain_with_early_beats();
+    Burst early = write_burst(8'd5, address_of(166, 0, 0), 3, 6, BURST_INCR, 0);
+    Burst later = write_burst(8'd6, address_of(166, 1, 0), 3, 6, BURST_INCR, 0);
+    logic [31:0] status;
+    int beats_before_drain;
+    int polls = 0;
+    int held;
+    string outcome = "refused under DRAIN";
+    string where = "drain with W beats ahead of their AW";
+
+    // BEATS AHEAD OF THE AW
+    issue(early);
+    early.not_before = 32'h7FFF_FFFF;
+    wait_cycles(20);
+    register_write(REG_CONTROL, 32'h1);
+    beats_before_drain = early.beats_sent;
+    early.not_before = now;
+
+    // DRAIN
+    do begin
+        register_read(REG_STATUS, status);
+        polls++;
+        held = early.accepted ? 0 : early.beats_sent;
+        if (status[STATUS_DRAINED] && held > 0)
+            fail($sformatf("%s: STATUS.DRAINED with %0d W beats taken ahead of their AW", where, held));
+        if (status[STATUS_DRAINED] && response_queue.size() > 0)
+            fail($sformatf("%s: STATUS.DRAINED with a write burst waiting for its B", where));
+    end while (!status[STATUS_DRAINED] && polls < 80);
+    if (early.accepted) outcome = $sformatf("taken with %0d of its beats ahead", early.beats_at_accept);
+    $display("%s: %0d beats taken before DRAIN, AW %s, DRAINED after %0d STATUS reads", where, beats_before_drain, outcome,
+             polls);
+    if (early.accepted && early.beats_at_accept == 0)
+        fail($sformatf("%s: AW taken under CONTROL.DRAIN with none of its W beats in the bridge", where));
+    if (!status[STATUS_DRAINED]) begin
+        fail($sformatf("%s: STATUS %h never showed DRAINED", where, status));
+        register_write(REG_CONTROL, 32'h0);
+        finish_test(where);
+        return;
+    end
+
+    // RESET OF THE BRIDGE ALONE
+    // The release is left off the clk grid so that rst_n is low for exactly two reg_clk periods and 1 ns.
+    reset_models_with_core = 0;
+    set_core_reset(1);
+    #(2.0 * reg_period_ns + 1.0);
+    rst_n = 1;
+    issue(later);
+    later.not_before = now + 4;
+    wait_finished(early, 400, where);
+    wait_finished(later, 400, where);
+    register_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, {where, ": CONTROL after the reset"});
+    reset_models_with_core = 1;
+    finish_test(where);
+endtask
+
 task automatic test_core_reset();
-    watchdog_limit = edges + 8000;
+    watchdog_limit = edges + 10000;
     reset_after_drain();
     for (int iteration = 0; iteration < 3; iteration++) reset_in_traffic(iteration);
+    drain_with_early_beats();
 endtask
 
 // REGISTER-PORT RESET

@@ -95,6 +95,7 @@ class Burst;
     bit          accepted = 0;
     int          accept_edge = 0;
     int          beats_sent = 0;
+    int          beats_at_accept = 0;   // W beats taken ahead of the AW
     int          beats_received = 0;
     bit          finished = 0;
 endclass
@@ -119,6 +120,7 @@ class MeshRequest;
     logic [1:0]    copy_back_state = '0;
     bit            copy_back_seen = 0;
     bit            snoop_data = 0;
+    int            data_snoop_edge = -1;   // send edge of the snoop that took the line with SnpRespData
     bit            applied = 0;
 endclass
 

@@ -22,17 +22,22 @@ DataRecord  data_log[$];
 // HOME SETTINGS
 int home_latency_min = 2;
 int home_latency_max = 2;
+int read_latency = -1;            // ReadOnce latency when not negative
+int write_latency = -1;           // latency of the write requests when not negative
 int completion_spread = 0;        // extra cycles between the messages of one completion
 bit completion_shuffle = 0;           // CompData flits in either order, Comp before or after data
 int delivery_delay_max = 0;       // bridge data reaches the home memory this much later
 int home_send_percent = 100;
 bit other_agent_writes = 0;       // the agent behind a SnpUnique writes the whole line
+int other_write_edge[line_address_t];             // send edge of the snoop after which the other agent last wrote
 
 // CREDIT STATE
 int bridge_credits[3] = '{default: 0};            // transmit credits the bridge holds (REQ, RSP, DAT)
 int stop_backlog[3] = '{default: 0};              // credits the stop owes the bridge
 int grant_allowance[3] = '{-1, -1, -1};
 int grant_percent = 100;
+int channel_grant_percent[3] = '{100, 100, 100};
+int credit_hold_limit[3] = '{CREDIT_LIMIT, CREDIT_LIMIT, CREDIT_LIMIT};   // credits the stop lets the bridge hold
 int grant_start = 16;                             // release edges before the stop grants transmit credits
 int extra_grants[3] = '{default: 0};
 int initial_credits[3] = '{15, 15, 15};
@@ -155,6 +160,7 @@ function automatic void reset_home();
     pending_service.delete();
     snoop_by_txnid.delete();
     snoop_plans.delete();
+    other_write_edge.delete();
     response_flits.delete();
     data_flits.delete();
     deliveries.delete();
@@ -179,7 +185,8 @@ function automatic void grant_transmit_credits();
             extra_grants[channel]--;
         end
         else if (release_edges >= grant_start && stop_backlog[channel] > 0 && grant_allowance[channel] != 0 &&
-                 chance(grant_percent)) begin
+                 bridge_credits[channel] < credit_hold_limit[channel] && chance(grant_percent) &&
+                 (channel_grant_percent[channel] >= 100 || chance(channel_grant_percent[channel]))) begin
             grant[channel] = 1;
             stop_backlog[channel]--;
             if (grant_allowance[channel] > 0) grant_allowance[channel]--;
@@ -208,10 +215,17 @@ function automatic void take_receive_credits();
     end
 endfunction
 
+// The home orders snoops of a line as it sent them, so an answer that arrives after the answer of a later snoop of the
+// line has already let the other agent write changes nothing in memory.
+function automatic bit later_snoop_wrote(Snoop snoop);
+    return other_write_edge.exists(snoop.line) && other_write_edge[snoop.line] > snoop.sent_edge;
+endfunction
+
 // The expected memory follows this write only where no later write of the bridge to the line is pending.
 function automatic void other_agent_write(Snoop snoop);
     line_t data;
-    if (!other_agent_writes || snoop.opcode != OP_SNP_UNIQUE) return;
+    if (!other_agent_writes || snoop.opcode != OP_SNP_UNIQUE || later_snoop_wrote(snoop)) return;
+    other_write_edge[snoop.line] = snoop.sent_edge;
     data = random_line();
     memory[snoop.line] = data;
     expected_memory[snoop.line] = data;
@@ -296,8 +310,11 @@ function automatic void close_bridge_line();
                 return;
             end
             if (line_data !== snoop.owner.merged) fail($sformatf("SnpRespData of line %h differs from the merged line", snoop.line));
+            if (snoop.owner.data_snoop_edge >= 0)
+                fail($sformatf("SnpRespData of line %h after an earlier snoop took the line with SnpRespData", snoop.line));
+            else snoop.owner.data_snoop_edge = snoop.sent_edge;
             snoop.owner.snoop_data = 1;
-            schedule_delivery(snoop.owner, snoop.line, line_data, 1, 0);
+            schedule_delivery(snoop.owner, snoop.line, line_data, !later_snoop_wrote(snoop), 0);
             deliver_data();
             other_agent_write(snoop);
         end
@@ -359,6 +376,18 @@ function automatic void take_bridge_data();
 endfunction
 
 // BRIDGE RESPONSES
+// An owned line that an earlier snoop took with SnpRespData, or is still waiting to take, holds no data for a later
+// snoop.
+function automatic bit line_given_up(Snoop snoop);
+    if (snoop.owner.data_snoop_edge >= 0 && snoop.owner.data_snoop_edge < snoop.sent_edge) return 1;
+    foreach (snoop_by_txnid[txnid]) begin
+        if (snoop_by_txnid[txnid] != snoop && snoop_by_txnid[txnid].owner == snoop.owner &&
+            snoop_by_txnid[txnid].sent_edge < snoop.sent_edge)
+            return 1;
+    end
+    return 0;
+endfunction
+
 function automatic void take_bridge_response();
     if (!mesh_rsp_tx_valid) return;
     use_transmit_credit(RSP, "RSP");
@@ -374,7 +403,7 @@ function automatic void take_bridge_response();
             snoop.answered = 1;
             if (mesh_rsp_tx_state !== STATE_I) fail($sformatf("SnpResp state %0d, expected I", mesh_rsp_tx_state));
             if (snoop.owned_at_send && owned_lines.exists(snoop.line) && owned_lines[snoop.line] == snoop.owner &&
-                (snoop.opcode == OP_SNP_SHARED || snoop.opcode == OP_SNP_UNIQUE))
+                (snoop.opcode == OP_SNP_SHARED || snoop.opcode == OP_SNP_UNIQUE) && !line_given_up(snoop))
                 fail($sformatf("snoop of owned line %h answered SnpResp without data", snoop.line));
             if (snoop_answer_limit > 0 && now - snoop.sent_edge > snoop_answer_limit)
                 fail($sformatf("SnpResp for line %h took %0d cycles", snoop.line, now - snoop.sent_edge));
@@ -409,6 +438,12 @@ function automatic int home_latency();
     return random_range(home_latency_min, home_latency_max);
 endfunction
 
+function automatic int request_latency(logic [3:0] opcode);
+    if (opcode == OP_READ_ONCE && read_latency >= 0) return read_latency;
+    if (opcode != OP_READ_ONCE && write_latency >= 0) return write_latency;
+    return home_latency();
+endfunction
+
 function automatic void take_bridge_request();
     MeshRequest request;
     line_address_t line = mesh_req_tx_addr;
@@ -427,7 +462,7 @@ function automatic void take_bridge_request();
             return;
         end
         request.write_back = 1;
-        request.ready_at = now + home_latency();
+        request.ready_at = now + request_latency(OP_WRITE_BACK_FULL);
         pending_service.push_back(request);
         return;
     end
@@ -464,7 +499,7 @@ function automatic void take_bridge_request();
         if ((request.write_line.mask == FULL_MASK) != (mesh_req_tx_opcode == OP_WRITE_UNIQUE_FULL))
             fail($sformatf("opcode %0d for line %h with byte mask %h", mesh_req_tx_opcode, line, request.write_line.mask));
     end
-    request.ready_at = now + home_latency();
+    request.ready_at = now + request_latency(request.opcode);
     request_by_txnid[txnid] = request;
     busy_lines[line] = request;
     pending_service.push_back(request);

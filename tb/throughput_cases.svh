@@ -96,6 +96,92 @@ task automatic throughput_probe(string name, int read_pattern[6], int read_copie
     $display("throughput %s: %s", name, error_count == errors ? "pass" : "FAIL");
 endtask
 
+// STREAMS AGAINST A SLOW HOME
+// Four-line bursts run in both directions while the home answers reads after 40 cycles and writes after 16. Each
+// stream is fed from a short queue until its window closes, so the agent always offers the next burst. A stream
+// repeats its lines when it cycles over `period` bursts, and takes distinct lines when `period` is 0. A distinct
+// stream must reach one line every two cycles. Beside partial writes, each of which brings two data flits in like a
+// read, the DAT receive channel is full at one line every two cycles of both streams together, and a read stream paced
+// to the partial writes leaves each stream one line every four cycles.
+localparam int SLOW_HOME_WINDOW = 1200;
+localparam int SLOW_HOME_WARMUP = 600;
+localparam logic [63:0] SPLIT_STROBE = 64'h00ff_ff00_ffff_00ff;
+
+function automatic Burst stream_burst(bit write, bit partial, int serial, int period);
+    logic [51:0] base = write ? 52'hC_0000_0000 : 52'hB_0000_0000;
+    int first_line = 4 * (period > 0 ? serial % period : serial);
+    Burst burst;
+    if (!write) return read_burst(8'(serial % 16), base + 52'(first_line) * 64, 3, 6, BURST_INCR);
+    burst = write_burst(8'(serial % 16), base + 52'(first_line) * 64, 3, 6, BURST_INCR, 0);
+    if (partial) begin
+        foreach (burst.beat_strobe[beat]) burst.beat_strobe[beat] = SPLIT_STROBE;
+        split_burst(burst);
+    end
+    return burst;
+endfunction
+
+task automatic slow_home_probe(string name, bit partial, int read_period, int write_period, bit paced = 0);
+    int reads = 0;
+    int writes = 0;
+    int start;
+    int read_lines;
+    int write_lines;
+    int allowed_cycles;
+    int errors = error_count;
+    real read_rate;
+    real write_rate;
+    string write_kind = "full-line";
+
+    watchdog_limit = edges + 20000;
+    read_latency = 40;
+    write_latency = 16;
+    read_beat_edges.delete();
+    write_beat_edges.delete();
+    beats_logged = 1;
+
+    // STREAMS
+    start = now;
+    while (now < start + SLOW_HOME_WARMUP + SLOW_HOME_WINDOW) begin
+        if (read_address_queue.size() < 4 && (!paced || reads <= writes)) issue(stream_burst(0, 0, reads++, read_period));
+        if (write_data_queue.size() < 4) issue(stream_burst(1, partial, writes++, write_period));
+        @(posedge clk);
+    end
+    finish_test($sformatf("throughput %s", name), 6000);
+    beats_logged = 0;
+    read_latency = -1;
+    write_latency = -1;
+
+    // FIGURES
+    read_lines = beats_between(read_beat_edges, start + SLOW_HOME_WARMUP, start + SLOW_HOME_WARMUP + SLOW_HOME_WINDOW);
+    write_lines = beats_between(write_beat_edges, start + SLOW_HOME_WARMUP, start + SLOW_HOME_WARMUP + SLOW_HOME_WINDOW);
+    if (read_lines == 0 || write_lines == 0) begin
+        fail($sformatf("throughput %s: no lines in the window (%0d read, %0d write)", name, read_lines, write_lines));
+        return;
+    end
+    read_rate = real'(SLOW_HOME_WINDOW) / real'(read_lines);
+    write_rate = real'(SLOW_HOME_WINDOW) / real'(write_lines);
+    $display("THROUGHPUT %s write %0.3f read %0.3f", name, write_rate, read_rate);
+
+    // The window can cut one line at either end, so one line short of the rate still passes.
+    allowed_cycles = paced ? 4 : 2;
+    if (partial) write_kind = "partial";
+    if (partial && !paced) begin
+        if (2 * (read_lines + write_lines) < SLOW_HOME_WINDOW - 4)
+            fail($sformatf("throughput %s: %0d lines in %0d cycles, the DAT receive channel carries %0d", name,
+                           read_lines + write_lines, SLOW_HOME_WINDOW, SLOW_HOME_WINDOW / 2));
+    end else begin
+        if (read_period == 0 && allowed_cycles * read_lines < SLOW_HOME_WINDOW - allowed_cycles)
+            fail($sformatf("throughput %s: read stream at %0.3f cycles per line, the specification allows %0d.0", name,
+                           read_rate, allowed_cycles));
+        if (write_period == 0 && allowed_cycles * write_lines < SLOW_HOME_WINDOW - allowed_cycles)
+            fail($sformatf("throughput %s: %s write stream at %0.3f cycles per line, the specification allows %0d.0",
+                           name, write_kind, write_rate, allowed_cycles));
+    end
+    if (read_period > 0) $display("throughput %s: the read stream repeats %0d bursts, which the specification leaves out of the rate", name, read_period);
+    if (write_period > 0) $display("throughput %s: the write stream repeats %0d bursts, which the specification leaves out of the rate", name, write_period);
+    $display("throughput %s: %s", name, error_count == errors ? "pass" : "FAIL");
+endtask
+
 task automatic test_throughput();
     int workload_pattern[6] = '{1, 3, 4, 2, 2, 4};
     int single[6] = '{1, 1, 1, 1, 1, 1};
@@ -103,6 +189,7 @@ task automatic test_throughput();
     int quad[6] = '{4, 4, 4, 4, 4, 4};
     int offsets[2] = '{1, 3};
     int intervals[3] = '{8, 16, 24};
+    int periods[4] = '{1, 2, 3, 8};
 
     // SNOOPS BESIDE STREAMS OFF THE BANK PHASE
     foreach (intervals[i])
@@ -117,4 +204,12 @@ task automatic test_throughput();
     // WRITES ISSUED TWICE
     for (int phase = 0; phase < 4; phase++)
         throughput_probe($sformatf("rewrite_phase%0d", phase), quad, 1, quad, 2, phase, 0);
+
+    // PARTIAL WRITES BESIDE READS
+    slow_home_probe("partial_beside_paced_reads", 1, 0, 0, 1);
+    slow_home_probe("partial_beside_reads", 1, 0, 0);
+
+    // DISTINCT LINES BESIDE REPEATED BURSTS
+    foreach (periods[i]) slow_home_probe($sformatf("reads_beside_writes_repeat%0d", periods[i]), 0, 0, periods[i]);
+    foreach (periods[i]) slow_home_probe($sformatf("writes_beside_reads_repeat%0d", periods[i]), 0, periods[i], 0);
 endtask
