@@ -30,9 +30,9 @@ The port budgets outside the block are those of Mesh bridge specification, secti
 
 Both resets are active low, may be asserted at any time, and are released through synchronizers inside the block. Each acts on its domain only (see Mesh bridge interface, section Resets). A core reset with work outstanding must be part of a reset of the agent and the mesh stop as well, because the home may be waiting for the bridge. To reset the bridge alone, software drains it first:
 
-1. Set CONTROL.DRAIN. The bridge refuses new AW and AR requests and finishes the bursts that it has accepted.
+1. Set CONTROL.DRAIN. The bridge refuses new AW and AR requests and finishes the bursts that it has accepted. It holds no W beat of a refused burst, so the agent delivers the W beats of the accepted bursts and keeps the others.
 2. Wait for STATUS.DRAINED.
-3. Assert and release ``rst_n``. CONTROL.DRAIN returns to 0, so the bridge accepts requests again once its ready outputs rise.
+3. Assert and release ``rst_n``. CONTROL.DRAIN returns to 0, so the bridge accepts requests again once its ready outputs rise. The agent is not reset, and offers its held AW requests and W beats again.
 
 The mesh stop must clear its credit counts for the port of the bridge whenever ``rst_n`` is asserted. After release the bridge holds no transmit credit and grants its receive credits afresh, starting 16 cycles after release, so credits that the stop kept across the reset would be lost or counted twice.
 

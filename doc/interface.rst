@@ -129,9 +129,9 @@ The bridge splits each burst into line requests. Consecutive beats whose address
 - Read line. The bridge fetches the whole line and returns one R beat for each beat of the burst in that line. Each R beat carries the whole line on ``axi_rdata``, and the agent takes the lanes that it asked for.
 - Write line. The line's byte mask is the OR of the strobes of its beats. Where two beats of one line (a FIXED or narrow burst) write the same byte, the later beat wins. Only bytes whose strobe is set are written. A line whose mask is all ones is a full-line write, and any other line, an empty mask included, is a partial write.
 
-AW and W are independent: W beats may arrive before their AW. R beats leave in the order in which the AR requests were accepted, and B responses in the order in which the AW requests were accepted, whatever their IDs. This is stricter than AXI4 requires. A B response is sent once every line of its burst is done, as defined under the mesh flows below. ``axi_bresp`` and ``axi_rresp`` are always OKAY. A burst's length is taken from ``axi_awlen``, so ``axi_wlast`` is not read.
+The agent may offer W beats before their AW, but the bridge takes a W beat only after it has accepted the AW of that beat's burst, which AXI4 allows. The first beat of a burst is taken two cycles after its AW handshake at the earliest, so the agent must not wait for ``axi_wready`` before raising ``axi_awvalid``. R beats leave in the order in which the AR requests were accepted, and B responses in the order in which the AW requests were accepted, whatever their IDs. This is stricter than AXI4 requires. A B response is sent once every line of its burst is done, as defined under the mesh flows below. ``axi_bresp`` and ``axi_rresp`` are always OKAY. A burst's length is taken from ``axi_awlen``, so ``axi_wlast`` is not read.
 
-The ready signals come from two-entry skid buffers. While CONTROL.DRAIN is set, ``axi_awready`` and ``axi_arready`` are low. W beats of bursts already accepted are still taken, and every accepted burst completes.
+The ready signals come from two-entry skid buffers. While CONTROL.DRAIN is set, ``axi_awready`` and ``axi_arready`` are low. W beats of bursts already accepted are still taken, and every accepted burst completes. The W beats of refused bursts stay with the agent.
 
 Mesh behaviour
 --------------
@@ -252,7 +252,7 @@ Address Register    Access Reset      Fields
 0x14    SNOOP_COUNT RO     0          Snoops received since reset, wraps
 ======= =========== ====== ========== ===========================================================
 
-ERROR bits are sticky. Each is set by its event and cleared by writing 1 to it. An event in the same cycle as the clearing write leaves the bit set. In B0, REPLAY_FULL is set in every cycle in which all replay-queue entries are in use. IDLE is 1 when no burst, line request, tracker entry, replay entry, buffer slot, snoop or response is in the bridge.
+ERROR bits are sticky. Each is set by its event and cleared by writing 1 to it. An event in the same cycle as the clearing write leaves the bit set. In B0, REPLAY_FULL is set in every cycle in which all replay-queue entries are in use. IDLE is 1 when no burst, W beat, line request, tracker entry, replay entry, buffer slot, snoop or response is in the bridge and no accepted burst is still owed W beats.
 
 Resets
 ------
@@ -263,7 +263,7 @@ While ``rst_n`` is low, from the first rising ``clk`` edge on, every AXI ready a
 
 Credits restart with the bridge. The mesh stop must clear the receive credits that it holds from the bridge, and grant its transmit credits afresh, whenever ``rst_n`` is asserted, since the bridge grants its full receive room again after release and holds no transmit credit. ``rst_n`` must stay low for at least two ``reg_clk`` periods (10 ns) so that the register port sees it.
 
-Because the home is elsewhere on the mesh, a core reset with work outstanding must be a reset of the agent and the mesh stop too. Software first sets CONTROL.DRAIN and waits for STATUS.IDLE when the bridge alone is to be reset.
+Because the home is elsewhere on the mesh, a core reset with work outstanding must be a reset of the agent and the mesh stop too. Software first sets CONTROL.DRAIN and waits for STATUS.DRAINED when the bridge alone is to be reset.
 
 While ``reg_rst_n`` is low, ``reg_ack`` is low and the request in flight is abandoned. The core side returns to idle and the core registers keep their values. ``reg_rst_n`` must stay low for at least two ``reg_clk`` periods.
 

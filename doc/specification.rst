@@ -228,7 +228,7 @@ AXI ordering
 
 R beats leave in AR acceptance order and B responses in AW acceptance order, whatever their IDs (see Mesh bridge interface, section AXI4 behaviour). This is stricter than AXI4 needs, and it lets ``axi_port`` keep one R queue and one B queue instead of a table per ID. The splitter counts the lines of each write burst, and a B response waits at the head of its queue until every line of its burst is done. A line is done for B at CompDBIDResp for a full-line write and at CompAck for a partial write. The R queue frees a merger slot once the last beat has been read out of it.
 
-While CONTROL.DRAIN is set, AW and AR are refused and accepted bursts run to their end. STATUS.IDLE is the AND of the empty flags of the units, so it rises only when no burst, request, entry, slot, snoop or response is left in the block.
+While CONTROL.DRAIN is set, AW and AR are refused and accepted bursts run to their end. ``axi_port`` takes a W beat only for a burst that the splitter has taken, counting the beats still owed, so no beat of a refused burst is ever held. STATUS.IDLE is the AND of the empty flags of the units, so it rises only when no burst, W beat, owed beat, request, entry, slot, snoop or response is left in the block.
 
 Credits
 -------
@@ -276,7 +276,7 @@ Resets
 
 Each reset acts on its domain only. Both resets are asserted asynchronously and released through ``reset_sync``, two flops on the clock of the domain. While the logic behind a port is in reset, the port accepts nothing. The AXI ready outputs stay low, no credits are returned and ``reg_ack`` stays low. The outcome at the ports, cycle by cycle, is defined in Mesh bridge interface, section Resets.
 
-- Core reset. ``rst_n`` drops all outstanding work and returns the registers of the ``clk`` domain to their reset values. The home is elsewhere on the mesh and may be waiting for a snoop response or for write data, so a core reset with work outstanding must also reset the agent and the mesh stop. To reset the bridge alone, software first sets CONTROL.DRAIN and waits for STATUS.IDLE. A counter started by the release holds the receive credits back for 16 cycles, so a mesh stop that leaves reset a cycle or two later through its own synchronizer loses no credit.
+- Core reset. ``rst_n`` drops all outstanding work and returns the registers of the ``clk`` domain to their reset values. The home is elsewhere on the mesh and may be waiting for a snoop response or for write data, so a core reset with work outstanding must also reset the agent and the mesh stop. To reset the bridge alone, software first sets CONTROL.DRAIN and waits for STATUS.DRAINED. A counter started by the release holds the receive credits back for 16 cycles, so a mesh stop that leaves reset a cycle or two later through its own synchronizer loses no credit.
 - Register-port reset. ``reg_rst_n`` abandons the request in flight. The request into the core falls with it, so the core side of the four-phase handshake returns to idle, and the core registers keep their values. A write that had already crossed may take effect.
 - Core reset during a register access. ``reg_port`` keeps a copy of the core reset synchronized into ``reg_clk`` through a two-flop synchronizer, so it asserts within two ``reg_clk`` edges of ``rst_n``. An access that the core finished just before the reset can still be acknowledged in that window, with its own data and never with reset data, because the response flops have no reset. From then on the request is held unacknowledged. For this reason ``rst_n`` must stay low for at least two ``reg_clk`` periods (10 ns). When the core leaves reset it finds the request still pending, performs it on the reset registers and acknowledges it.
 

@@ -161,6 +161,19 @@ module axi_port (
 
     assign {ar_id, ar_addr, ar_len, ar_size, ar_burst} = ar_head;
 
+    // BEATS DUE
+    // W is taken only for bursts that the splitter has taken from the AW skid, so the bridge never
+    // holds a beat whose AW a drain refuses. Counting at the pop keeps axi_awvalid off the counter.
+    // At most three bursts of 256 beats can be due: the decoded burst and the two line descriptors.
+    logic       w_due_some;
+    logic       w_due_many;
+    logic [9:0] w_due;                  // beats of popped bursts not yet taken
+    logic [9:0] w_due_total;
+
+    assign w_due_total = w_due + (aw_pop ? 10'(aw_len) + 10'd1 : 10'd0);
+    assign w_due_some  = aw_pop || w_due != 10'd0;
+    assign w_due_many  = w_due > 10'd1 || (aw_pop && (w_due != 10'd0 || aw_len != 8'd0));
+
     // WRITE DATA SKID
     logic                    w_take;
     logic                    w_head_load;
@@ -168,6 +181,8 @@ module axi_port (
     logic                    w_spare_next;
     logic                    w_head_enable;
     logic                    w_spare_enable;
+    logic                    w_ready_taken;
+    logic                    w_ready_held;
     logic [WRITE_FIELDS-1:0] w_head;
     logic [WRITE_FIELDS-1:0] w_spare;
 
@@ -177,18 +192,24 @@ module axi_port (
     assign w_head_enable  = w_head_load && (w_spare_valid || w_take);
     assign w_spare_enable = w_take && !w_head_load;
 
+    // Both ready terms are formed without axi_wvalid, which only picks one of them.
+    assign w_ready_taken = w_head_load && w_due_many;
+    assign w_ready_held  = !(w_spare_valid && !w_head_load) && w_due_some;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             w_valid       <= 1'b0;
             w_spare_valid <= 1'b0;
             axi_wready    <= 1'b0;
+            w_due         <= '0;
         end
         else begin
             if (w_head_load) begin
                 w_valid <= w_spare_valid || w_take;
             end
             w_spare_valid <= w_spare_next;
-            axi_wready    <= !w_spare_next;
+            axi_wready    <= w_take ? w_ready_taken : w_ready_held;
+            w_due         <= w_take ? w_due_total - 10'd1 : w_due_total;
         end
     end
 
@@ -281,8 +302,7 @@ module axi_port (
     end
 
     // IDLE
-    // W beats that arrive ahead of their AW are not counted: during a drain their AW may be
-    // refused, and the bridge still has to report idle.
-    assign idle = !aw_valid && !aw_spare_valid && !ar_valid && !ar_spare_valid && !axi_bvalid && !b_spare_valid && !axi_rvalid;
+    assign idle = !aw_valid && !aw_spare_valid && !w_valid && !w_spare_valid && w_due == 10'd0 && !ar_valid && !ar_spare_valid
+                  && !axi_bvalid && !b_spare_valid && !axi_rvalid;
 
 endmodule
