@@ -26,6 +26,10 @@ const
   LINES : 4;
   BANK1_LINE : 3;           -- lines 0 to 2 in bank 0, line 3 in bank 1
   DEPTH : 3;                -- replay queue entries
+  -- While both streams are active, each may hold at most DEPTH - STREAM_RESERVE
+  -- entries. The RTL reserves 2 of at least 8, and the model 1 of 3, so that
+  -- each stream keeps an entry at a depth of 2.
+  STREAM_RESERVE : 1;
   REQUESTS : 4;             -- agent line requests in one run
   RETIRES : 2;              -- per cycle, one from DAT receive and one from DAT transmit
 
@@ -73,6 +77,7 @@ type
   request_t : record
     status : status_t;
     line : line_t;
+    write : boolean;
     ahead : count_t;        -- accepted, unissued requests of the line in front (check only)
   end;
 
@@ -107,6 +112,8 @@ type
     write_lookup : boolean;
     write_park : boolean;
     room : boolean;         -- the queue has room for one new request
+    read_share : boolean;   -- the read stream is within its share
+    write_share : boolean;
     read_room : boolean;    -- room for the read, after the write if it went first
     write_room : boolean;   -- room for the write, after the read if it went first
   end;
@@ -218,6 +225,7 @@ begin
   return false;
 end;
 
+-- New requests in L1, which may park, and the parks of new requests in L2
 function fresh_in_pipe() : 0..2 * BANKS;
 var n : 0..2 * BANKS;
 begin
@@ -227,7 +235,29 @@ begin
       if request[l1[b].req].status = LOOKUP then n := n + 1; end;
     end;
     if l2[b].full then
-      if request[l2[b].req].status = LOOKUP then n := n + 1; end;
+      if l2[b].park & request[l2[b].req].status = LOOKUP then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- Entries of one stream with its new requests in L1 and L2, counted as the
+-- RTL counts a stream's share, with every new request in L2 as a park
+function stream_held(w : boolean) : 0..DEPTH + 2 * BANKS;
+var n : 0..DEPTH + 2 * BANKS;
+begin
+  n := 0;
+  for s : slot_t do
+    if s < queue_fill then
+      if request[queue[s].req].write = w then n := n + 1; end;
+    end;
+  end;
+  for b : bank_t do
+    if l1[b].full then
+      if request[l1[b].req].status = LOOKUP & request[l1[b].req].write = w then n := n + 1; end;
+    end;
+    if l2[b].full then
+      if request[l2[b].req].status = LOOKUP & request[l2[b].req].write = w then n := n + 1; end;
     end;
   end;
   return n;
@@ -253,6 +283,7 @@ var
   l : line_t;
   reserved : 0..DEPTH + 2 * BANKS + 2;
   aged_bank : bank_t;
+  shares : boolean;
 begin
   for b : bank_t do g.taken[b] := false; end;
   g.snoop := false;
@@ -305,14 +336,20 @@ begin
   reserved := queue_fill;
   if RULE_OFF != 7 then reserved := reserved + fresh_in_pipe(); end;
   g.room := reserved < DEPTH;
+  -- The RTL keeps a stream to its share while the other stream's input held a
+  -- request in the last 16 cycles. The model does so while both inputs hold
+  -- one, and lets a stream alone fill the queue.
+  shares := !isundefined(read_in) & !isundefined(write_in);
+  g.read_share := !shares | stream_held(false) < DEPTH - STREAM_RESERVE;
+  g.write_share := !shares | stream_held(true) < DEPTH - STREAM_RESERVE;
 
   -- The RTL favours the read or the write by its recent grants and parks,
   -- and an aged request is always the favoured one. The model leaves the
   -- order to the environment in every cycle, so its checks hold for any rule
   -- that picks one of the two.
-  g.read_room := g.room;
+  g.read_room := g.room & g.read_share;
   if write_first then
-    g.write_room := g.room;
+    g.write_room := g.room & g.write_share;
     if !isundefined(write_in) & g.write_room & !aged_read then
       l := request[write_in].line;
       if RULE_OFF != 3 & (queue_has_line(l) | (RULE_OFF != 6 & l2_fresh_park_has_line(l))) then
@@ -324,7 +361,7 @@ begin
         if RULE_OFF != 7 then reserved := reserved + 1; end;
       end;
     end;
-    g.read_room := reserved < DEPTH;
+    g.read_room := reserved < DEPTH & g.read_share;
   end;
 
   if !isundefined(read_in) & g.read_room & !aged_write then
@@ -341,7 +378,7 @@ begin
   end;
 
   if !write_first then
-    g.write_room := reserved < DEPTH;
+    g.write_room := reserved < DEPTH & g.write_share;
     if !isundefined(write_in) & g.write_room & !aged_read then
       l := request[write_in].line;
       if RULE_OFF != 3 & (queue_has_line(l) | (RULE_OFF != 6 & l2_fresh_park_has_line(l))
@@ -437,6 +474,7 @@ begin
   for r : req_t do
     request[r].status := IDLE;
     undefine request[r].line;
+    undefine request[r].write;
     undefine request[r].ahead;
   end;
   arrived := 0;
@@ -705,6 +743,7 @@ begin
       if retiring(retire, b, w) then
         request[old_holder[b][w]].status := RETIRED;
         undefine request[old_holder[b][w]].line;
+        undefine request[old_holder[b][w]].write;
         if !alloc[b][w] then
           valid[b][w] := false;
           undefine holder[b][w];
@@ -762,7 +801,9 @@ begin
   -- AGE LIMIT
   -- An age flag of a new request is set only when the queue has room for one
   -- new request. A replay that ages in the same cycle as a new request goes
-  -- first, and a read that ages in the same cycle as a write goes first.
+  -- first, and a read that ages in the same cycle as a write goes first. A
+  -- request beyond its stream's share does not age, so that it cannot keep
+  -- the other new request from ageing.
   replay_aged := false;
   if g.candidate != NO_SLOT & g.replay = NO_SLOT then
     if isundefined(replay_wait) then replay_wait := 0; end;
@@ -777,12 +818,12 @@ begin
   read_aged := false;
   write_aged := false;
   if !isundefined(read_in) & !g.read_lookup & !g.read_park then
-    read_aged := read_wait >= AGE_LIMIT - 1;
+    read_aged := read_wait >= AGE_LIMIT - 1 & g.read_share;
     if !g.read_room then read_held := true; end;
     if read_wait <= WRITE_WAIT_LIMIT then read_wait := read_wait + 1; end;
   end;
   if !isundefined(write_in) & !g.write_lookup & !g.write_park then
-    write_aged := write_wait >= AGE_LIMIT - 1 & !read_aged;
+    write_aged := write_wait >= AGE_LIMIT - 1 & g.write_share & !read_aged;
     if !g.write_room then write_held := true; end;
     if write_wait <= WRITE_WAIT_LIMIT then write_wait := write_wait + 1; end;
   end;
@@ -810,6 +851,7 @@ begin
     read_held := false;
     request[arrived].status := INPUT;
     request[arrived].line := new_read;
+    request[arrived].write := false;
     arrived := arrived + 1;
   end;
   if new_write != NO_LINE then
@@ -818,6 +860,7 @@ begin
     write_held := false;
     request[arrived].status := INPUT;
     request[arrived].line := new_write;
+    request[arrived].write := true;
     arrived := arrived + 1;
   end;
   if new_snoop then snoop_in := true; end;

@@ -188,7 +188,8 @@ module hazard_tracker #(
     // L0 ARBITER
     // The arbiter starts from flops and small multiplexers of flops. Room in the issue queue
     // and in the replay queue is counted a cycle ahead into issue_space and queue_space (0, 1,
-    // or 2 for two or more). A candidate loses its bank to a candidate of higher priority that
+    // or 2 for two or more), and each stream's share of the replay queue into read_space and
+    // write_space. A candidate loses its bank to a candidate of higher priority that
     // wants the same bank whether or not that one is granted, because both then fail for the
     // same reason.
     logic [1:0] snoop_bank;
@@ -208,6 +209,10 @@ module hazard_tracker #(
     logic       request_open;
     logic [1:0] issue_space;
     logic [1:0] queue_space;
+    logic       read_space;         // the read stream is within its share of the replay queue
+    logic       write_space;
+    logic       read_offered;       // a new read within its stream's share
+    logic       write_offered;
     logic       write_favoured;
     logic       snoop_grant;
     logic       replay_grant;
@@ -250,8 +255,8 @@ module hazard_tracker #(
     logic       aged_now;           // a new request is aged
     logic [3:0] aged_hold;          // the bank of the aged request, no snoop is granted to it
 
-    assign read_aged_next = read_valid && !read_grant && read_age >= 5'(AGE_LIMIT - 1);
-    assign write_aged_next = write_valid && !write_grant && write_age >= 5'(AGE_LIMIT - 1) && !read_aged_next;
+    assign read_aged_next = read_offered && !read_grant && read_age >= 5'(AGE_LIMIT - 1);
+    assign write_aged_next = write_offered && !write_grant && write_age >= 5'(AGE_LIMIT - 1) && !read_aged_next;
     assign replay_aged_next = candidate_valid && !replay_grant && replay_age >= 5'(AGE_LIMIT - 1);
     assign aged_open = request_open && issue_space != 2'd0 && queue_space != 2'd0;
     assign replay_aged_open = request_open && issue_space != 2'd0;
@@ -301,11 +306,13 @@ module hazard_tracker #(
     assign write_bank = write_addr[1:0];
     assign write_kind = write_partial ? KIND_WRITE_PARTIAL : KIND_WRITE_FULL;
     assign request_open = !issue_hold;
+    assign read_offered = read_valid && read_space;
+    assign write_offered = write_valid && write_space;
 
     assign snoop_target = snoop_valid ? 4'b0001 << snoop_bank : 4'b0000;
     assign replay_target = candidate_valid ? 4'b0001 << replay_bank : 4'b0000;
-    assign read_target = read_valid ? 4'b0001 << read_bank : 4'b0000;
-    assign write_target = write_valid ? 4'b0001 << write_bank : 4'b0000;
+    assign read_target = read_offered ? 4'b0001 << read_bank : 4'b0000;
+    assign write_target = write_offered ? 4'b0001 << write_bank : 4'b0000;
 
     assign snoop_claim = snoop_target & ~aged_hold;
     assign replay_claim = aged_now ? 4'b0000 : replay_target;
@@ -358,7 +365,7 @@ module hazard_tracker #(
         else if (write_grant) begin
             write_favoured <= 1'b0;
         end
-        else if (write_open || (write_valid && read_grant)) begin
+        else if (write_open || (write_offered && read_grant)) begin
             write_favoured <= 1'b1;
         end
     end
@@ -888,7 +895,8 @@ module hazard_tracker #(
     logic                   lookups_two;
     (* keep *) logic [6:0]  queue_held;     // kept as a net, so that the compares below stay shallow
     logic [1:0]             issue_room [3];
-    logic [1:0]             queue_room [3];
+    logic [1:0]             queue_room [5];         // queue_held plus 0 to 4, less 2
+    logic [1:0]             queue_space_sent [3];   // queue_space if 0, 1 or 2 new lookups of L1 allocate
 
     function automatic logic [FILL_WIDTH-1:0] fill_add(input logic [FILL_WIDTH-1:0] fill, input logic one, input logic two);
         logic [FILL_WIDTH+1:0] extended;
@@ -917,17 +925,83 @@ module hazard_tracker #(
 
     for (genvar g = 0; g < 3; g++) begin : gen_room
         assign issue_room[g] = held_fill[ISSUE_DEPTH - 1 - g] ? 2'd0 : held_fill[ISSUE_DEPTH - 2 - g] ? 2'd1 : 2'd2;
-        assign queue_room[g] = queue_held >= 7'(REPLAY_DEPTH - g) ? 2'd0 : queue_held >= 7'(REPLAY_DEPTH - 1 - g) ? 2'd1 : 2'd2;
+    end
+
+    for (genvar d = 0; d < 5; d++) begin : gen_queue_room
+        assign queue_room[d] = queue_held >= 7'(REPLAY_DEPTH + 2 - d) ? 2'd0 : queue_held >= 7'(REPLAY_DEPTH + 1 - d) ? 2'd1 : 2'd2;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             issue_space <= 2'd2;
-            queue_space <= 2'd2;
         end
         else begin
             issue_space <= grants_two ? issue_room[2] : grants_one ? issue_room[1] : issue_room[0];
-            queue_space <= read_grant && write_grant ? queue_room[2] : read_grant || write_grant ? queue_room[1] : queue_room[0];
+        end
+    end
+
+    // queue_held counts every new lookup in L1 as a park of the next cycle. The room is
+    // registered for each number of them that allocate instead, and the L2 send flops pick
+    // one, so that a stream of distinct lines holds no entry for a lookup that has allocated.
+    for (genvar n = 0; n < 3; n++) begin : gen_queue_space
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                queue_space_sent[n] <= 2'd2;
+            end
+            else begin
+                queue_space_sent[n] <= read_grant && write_grant ? queue_room[4 - n]
+                                       : read_grant || write_grant ? queue_room[3 - n] : queue_room[2 - n];
+            end
+        end
+    end
+
+    assign queue_space = read_l2_send && write_l2_send ? queue_space_sent[2]
+                         : read_l2_send || write_l2_send ? queue_space_sent[1] : queue_space_sent[0];
+
+    // STREAM SHARES
+    // While the splitter has offered a request of the other stream in the last 16 cycles, a
+    // stream may hold at most STREAM_LIMIT entries, counted like queue_held, so that the two
+    // lookups that the other stream can have in L1 and L0 always find room. A stream that
+    // repeats its lines fills the queue at any depth once it parks faster than its lines
+    // retire, and without the shares it would hold back a stream of distinct lines as well.
+    // A stream alone may fill the queue.
+    localparam int STREAM_RESERVE = 2;
+    localparam int STREAM_LIMIT = REPLAY_DEPTH - STREAM_RESERVE;
+
+    logic [5:0] read_entries;       // replay entries of parked reads
+    logic [5:0] write_entries;
+    logic       read_replay_issued;
+    logic       write_replay_issued;
+    logic [6:0] read_held;
+    logic [6:0] write_held;
+    logic [3:0] read_recent;        // cycles left since the splitter offered a read
+    logic [3:0] write_recent;
+    logic       read_active;
+    logic       write_active;
+
+    assign read_replay_issued = replay_l2_valid && replay_l2_issued && replay_l2_kind == KIND_READ;
+    assign write_replay_issued = replay_l2_valid && replay_l2_issued && replay_l2_kind != KIND_READ;
+    assign read_held = {1'b0, read_entries} + {6'b0, park_valid[0]} - {6'b0, read_replay_issued} + {6'b0, read_l1_valid};
+    assign write_held = {1'b0, write_entries} + {6'b0, park_valid[1]} - {6'b0, write_replay_issued} + {6'b0, write_l1_valid};
+    assign read_active = read_valid || read_recent != 4'd0;
+    assign write_active = write_valid || write_recent != 4'd0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_entries <= '0;
+            write_entries <= '0;
+            read_recent <= '0;
+            write_recent <= '0;
+            read_space <= 1'b1;
+            write_space <= 1'b1;
+        end
+        else begin
+            read_entries <= read_entries + 6'(park_valid[0]) - 6'(read_replay_issued);
+            write_entries <= write_entries + 6'(park_valid[1]) - 6'(write_replay_issued);
+            read_recent <= read_valid ? 4'd15 : read_active ? read_recent - 4'd1 : 4'd0;
+            write_recent <= write_valid ? 4'd15 : write_active ? write_recent - 4'd1 : 4'd0;
+            read_space <= !write_active || (read_grant ? read_held < 7'(STREAM_LIMIT - 1) : read_held < 7'(STREAM_LIMIT));
+            write_space <= !read_active || (write_grant ? write_held < 7'(STREAM_LIMIT - 1) : write_held < 7'(STREAM_LIMIT));
         end
     end
 
