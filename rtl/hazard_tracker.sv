@@ -1007,7 +1007,9 @@ module hazard_tracker #(
 
     // STATUS
     // Allocations and retires are counted instead of reading 1,024 valid bits. An allocation
-    // is counted at the end of L2, before its request can retire, so the count is exact.
+    // is counted at the end of L2, before its request can retire, so the count is exact. An
+    // offered candidate counts as busy in place of its grant, which keeps the arbiter off this
+    // path; the unit that offers it is not idle then either.
     logic [10:0]            entry_count;
     logic [10:0]            entry_count_next;
     logic [INDEX_WIDTH+1:0] park_pending;
@@ -1018,7 +1020,7 @@ module hazard_tracker #(
 
     assign busy_next = entry_count_next != 11'd0 || queue_count != 6'd0 || (|bank_busy) || snoop_done_valid
                        || replay_l2_valid || read_l2_valid || write_l2_valid || issue_count != 3'd0
-                       || snoop_grant || replay_grant || read_grant || write_grant;
+                       || snoop_valid || candidate_valid || read_valid || write_valid;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
