@@ -133,7 +133,7 @@ Four candidates reach the arbiter in each cycle: the snoop at the head of the sn
    * - Replay
      - Its bank is not busy, no snoop wants that bank, ``issue_hold`` is low and the issue queue has room.
    * - New read or write
-     - Its bank is not busy, neither the snoop nor the replay candidate wants that bank, ``issue_hold`` is low, the issue queue and the replay queue have room, and no snoop and replay are both granted. The issue queue needs room for two when a replay is granted. Which of the two goes first is set by the turn below. Both are granted in one cycle only when they want different banks, no snoop or replay is granted, and each queue has room for two.
+     - Its bank is not busy, neither the snoop nor the replay candidate wants that bank, ``issue_hold`` is low, the issue queue and the replay queue have room, its stream is within its share of the replay queue, and no snoop and replay are both granted. The issue queue needs room for two when a replay is granted. Which of the two goes first is set by the turn below. Both are granted in one cycle only when they want different banks, no snoop or replay is granted, and each queue has room for two.
 
 A new request thus never takes a bank that the snoop or the replay candidate wants, even in a cycle in which that candidate is not granted, and no cycle grants more than two lookups.
 
@@ -146,7 +146,9 @@ The turn between the new read and the new write is a registered flag, the write'
 
 Rules 3 and 4 share REQ between a read stream and a write stream when REQ is full: after each read granted while a write waits, the write is favoured, so a read goes ahead of a waiting write only in a cycle in which the write cannot be granted, and reads no longer run ahead into the merger's read slots at the cost of writes (finding R21). Each bank takes its fields from the favoured request when both want it.
 
-Room is counted a cycle ahead, from flops. Every request from L1 up to the issue queue counts against its six entries, less the request that leaves in the next cycle. The replay queue counts its entries in use, the parks in L2, every new request in L1 and the new requests granted in the same cycle against its ``REPLAY_DEPTH`` entries, less an entry that a replay frees by issuing from L2. A new request is therefore granted only while the queue can still take it together with every new request ahead of it that may park. Waiting only while the queue is full lets it overflow (counterexample T7 of the tracker model). Snoops and replays go on, and retires do not depend on the queue, so a full queue drains as lines retire.
+Room is counted a cycle ahead, from flops. Every request from L1 up to the issue queue counts against its six entries, less the request that leaves in the next cycle. The replay queue counts its entries in use, the requests in L2 that park, every new request in L1 and the new requests granted in the same cycle against its ``REPLAY_DEPTH`` entries, less an entry that a replay frees by issuing from L2. A new request is therefore granted only while the queue can still take it together with every new request ahead of it that may park. Waiting only while the queue is full lets it overflow (counterexample T7 of the tracker model). Snoops and replays go on, and retires do not depend on the queue, so a full queue drains as lines retire.
+
+While the splitter has offered a request of the other stream in the last 16 cycles, a stream may hold at most ``REPLAY_DEPTH`` - 2 entries, counted in the same way, so that the two lookups that the other stream can have in L0 and L1 always find room. A request beyond its share is not offered to its bank and does not age. A stream alone may fill the queue. Without the shares, a stream whose lines repeat fills the queue at any depth once it parks faster than its lines retire, and then holds back a stream of distinct lines as well.
 
 Reads and writes reach the arbiter as separate candidates. A read stream and a write stream in the same bank phase settle one line apart and each keep one lookup every two cycles. Full duplex needs one lookup a cycle against the two that the banks offer, and the second lookup leaves room for snoops and replays. A stream whose lines all fall in one bank gets one lookup every two cycles, which still carries that one stream at full rate. A read stream and a write stream in one bank alternate, so each keeps one lookup every four cycles. The section Throughput below gives the conditions under which full duplex keeps one line every two cycles.
 
@@ -164,7 +166,7 @@ Snoops go ahead of new requests and replays, and only their credits bound them. 
 
 A candidate that has been granted needs 16 more cycles before it can age again, since a granted replay leaves a cycle without a candidate and a granted new request is followed by a new one. While the queues have room it therefore never takes the flag a second time while another candidate waits for it.
 
-While ``issue_hold`` stays low and both queues have room, the replay candidate is granted at most 17 cycles after the replay queue starts to offer it, a new read at most 19 cycles after the splitter first offers it, and a new write at most 22 cycles. The replay ages in its 16th cycle. In the 17th its bank can still be busy with a lookup granted in the 16th, but the flag keeps every other lookup off the bank, so it is granted in the 18th at the latest. A new request that ages in the same cycle, or holds the flag then, gives way to it. A read's own flag also lasts up to two cycles, and the read can lose the flag to an aged replay once, which costs it two more, so it is granted in its 20th cycle at the latest. A write can lose the flag to the replay and then to the read, and its bank can be busy each time it takes the flag. With the write offered in cycle 0 in bank 0, the replay candidate in cycle 1 and the read in cycle 2, both in bank 1, and snoops that take bank 0 in odd cycles and bank 1 in even cycles up to cycle 17:
+While ``issue_hold`` stays low and both queues have room for the request's stream, the replay candidate is granted at most 17 cycles after the replay queue starts to offer it, a new read at most 19 cycles after the splitter first offers it, and a new write at most 22 cycles. The replay ages in its 16th cycle. In the 17th its bank can still be busy with a lookup granted in the 16th, but the flag keeps every other lookup off the bank, so it is granted in the 18th at the latest. A new request that ages in the same cycle, or holds the flag then, gives way to it. A read's own flag also lasts up to two cycles, and the read can lose the flag to an aged replay once, which costs it two more, so it is granted in its 20th cycle at the latest. A write can lose the flag to the replay and then to the read, and its bank can be busy each time it takes the flag. With the write offered in cycle 0 in bank 0, the replay candidate in cycle 1 and the read in cycle 2, both in bank 1, and snoops that take bank 0 in odd cycles and bank 1 in even cycles up to cycle 17:
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +270,7 @@ The rate holds in both directions at once for reads and full-line writes of dist
 
 - Snoop data. The write stream gets the DAT cycles that SnpRespData leaves. With one SnpRespData every N cycles that is N - 2 of every N flit cycles, or 2N / (N - 2) cycles a line, which is 2.67 at N = 8, 2.29 at N = 16 and 2.18 at N = 24. SnpResp travels on RSP and takes no DAT cycle.
 - Partial writes. A partial write takes two requests and, like a read, brings two data flits in. A stream of partial writes beside a read stream at the same rate therefore needs three requests and four incoming data flits for each pair of lines, so both run at four cycles a line, the rate of the DAT receive channel. Beside a read stream that the agent does not pace, the two streams keep that channel full and share it about as their merger slots do (96 to 32), reads at about 2.7 cycles a line and partial writes at about 7.5. A stream of partial writes alone runs at two cycles a line while its 32 slots cover the home's round trips.
-- Repeated lines. A request to a line whose earlier request is still outstanding parks until that request retires, a home round trip later, and then takes a second lookup as a replay. Streams that repeat their lines stall by design and are not covered by the rate. How far they fall depends on the home latency and on ``REPLAY_DEPTH``. A stream of distinct lines beside them keeps one line every two cycles: the issue queue's six entries keep REQ busy while parks hold room, and while the lookups bound the streams, the stream that parks gives the turn to the other (section Arbitration).
+- Repeated lines. A request to a line whose earlier request is still outstanding parks until that request retires, a home round trip later, and then takes a second lookup as a replay. Streams that repeat their lines stall by design and are not covered by the rate. How far they fall depends on the home latency and on ``REPLAY_DEPTH``. A stream of distinct lines beside them keeps one line every two cycles: the issue queue's six entries keep REQ busy while parks hold room, the shares of the replay queue keep room for it at every depth, and while the lookups bound the streams, the stream that parks gives the turn to the other (section Arbitration). Distinct reads beside writes that cycle over three four-line bursts fall short of this, at 2.12 cycles a line.
 - Bank phase. REQ has no spare cycle at full duplex, so a cycle in which the tracker sends no request is lost for good. Reads can run ahead of their data by up to the 96 read slots of the merger, and while they do, the read and the write both wait at the arbiter and only one of them is granted in a cycle. A write whose bank is still busy with the read of the cycle before takes the turn all the same (section Arbitration, rule 4), so the read is granted again only while the write cannot be, and a snoop that moves the streams one or three lines off each other's phase costs neither stream its rate in the bench's probes. Before that rule, reads took about five of every eight requests in that phase until the read slots were full, and writes fell to 2.085 to 2.192 cycles a line over 1,280 cycles (finding R21).
 
 Resets
