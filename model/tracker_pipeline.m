@@ -136,6 +136,7 @@ var
   replay_wait : wait_t;     -- cycles that the replay candidate waited,
                             -- undefined for none or none yet
   held_replay : req_t;      -- the aged replay candidate, undefined for none
+  replay_yields : boolean;  -- the next replay in the read's bank leaves it to the read
 
   issued_last : array [bank_t] of boolean;
   l1 : array [bank_t] of l1_t;
@@ -320,7 +321,24 @@ begin
       end;
     end;
   end;
+  -- The RTL keeps a stream to its share while the other stream's input held a
+  -- request in the last 16 cycles. The model does so while both inputs hold
+  -- one, and lets a stream alone fill the queue.
+  shares := !isundefined(read_in) & !isundefined(write_in);
+  g.read_share := !shares | stream_held(false) < DEPTH - STREAM_RESERVE;
+  g.write_share := !shares | stream_held(true) < DEPTH - STREAM_RESERVE;
+
   if !aged_read & !aged_write then g.replay := g.candidate; end;
+
+  -- After a replay has taken the bank that the read wanted, the replay
+  -- candidate leaves the read's bank to it until the read is granted beside
+  -- it. An aged replay does not.
+  if replay_yields & isundefined(held_replay) & g.replay != NO_SLOT
+     & !isundefined(read_in) & g.read_share then
+    if bank_of(request[queue[g.replay].req].line) = bank_of(request[read_in].line) then
+      g.replay := NO_SLOT;
+    end;
+  end;
 
   if (RULE_OFF != 4 | !isundefined(held_replay)) & g.replay != NO_SLOT then
     l := request[queue[g.replay].req].line;
@@ -336,13 +354,6 @@ begin
   reserved := queue_fill;
   if RULE_OFF != 7 then reserved := reserved + fresh_in_pipe(); end;
   g.room := reserved < DEPTH;
-  -- The RTL keeps a stream to its share while the other stream's input held a
-  -- request in the last 16 cycles. The model does so while both inputs hold
-  -- one, and lets a stream alone fill the queue.
-  shares := !isundefined(read_in) & !isundefined(write_in);
-  g.read_share := !shares | stream_held(false) < DEPTH - STREAM_RESERVE;
-  g.write_share := !shares | stream_held(true) < DEPTH - STREAM_RESERVE;
-
   -- The RTL favours the read or the write by its recent grants and parks,
   -- and an aged request is always the favoured one. The model leaves the
   -- order to the environment in every cycle, so its checks hold for any rule
@@ -490,6 +501,7 @@ begin
   write_first := false;
   undefine replay_wait;
   undefine held_replay;
+  replay_yields := false;
   for b : bank_t do
     issued_last[b] := false;
     l1[b].full := false;
@@ -814,6 +826,21 @@ begin
   end;
   undefine held_replay;
   if replay_aged then held_replay := candidate; end;
+
+  -- REPLAY YIELD
+  -- Set when a replay takes the bank that the read wanted, cleared when the
+  -- read is granted while the replay candidate wants its bank.
+  if replay_aged then
+    replay_yields := false;
+  elsif g.candidate != NO_SLOT & !isundefined(read_in) & g.read_share then
+    if bank_of(request[candidate].line) = bank_of(request[read_in].line) then
+      if g.read_lookup | g.read_park then
+        replay_yields := false;
+      elsif g.replay != NO_SLOT then
+        replay_yields := true;
+      end;
+    end;
+  end;
 
   read_aged := false;
   write_aged := false;

@@ -214,6 +214,7 @@ module hazard_tracker #(
     logic       read_offered;       // a new read within its stream's share
     logic       write_offered;
     logic       write_favoured;
+    logic       replay_yields;      // the replay candidate leaves the new read's bank
     logic       snoop_grant;
     logic       replay_grant;
     logic       read_open;
@@ -315,7 +316,7 @@ module hazard_tracker #(
     assign write_target = write_offered ? 4'b0001 << write_bank : 4'b0000;
 
     assign snoop_claim = snoop_target & ~aged_hold;
-    assign replay_claim = aged_now ? 4'b0000 : replay_target;
+    assign replay_claim = aged_now ? 4'b0000 : replay_target & ~(replay_yields ? read_target : 4'b0000);
 
     assign replay_free = replay_claim & ~bank_busy & ~snoop_claim;
     assign read_free = aged_write ? 4'b0000 : read_target & ~bank_busy & ~snoop_claim & ~replay_claim;
@@ -367,6 +368,24 @@ module hazard_tracker #(
         end
         else if (write_open || (write_offered && read_grant)) begin
             write_favoured <= 1'b1;
+        end
+    end
+
+    // REPLAY YIELD
+    // Once a replay has taken the bank that the new read wanted, the replay candidate leaves
+    // the new read's bank to it until the read is granted while the replay candidate wants its
+    // bank. Otherwise the replays and parks of a stream that repeats its lines can run one bank
+    // ahead of a read stream, take its bank every few lookups and hold it below one line every
+    // two cycles. An aged replay never yields.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            replay_yields <= 1'b0;
+        end
+        else if (replay_flag_next || (read_grant && |(read_target & replay_target))) begin
+            replay_yields <= 1'b0;
+        end
+        else if (replay_grant && |(read_target & replay_target)) begin
+            replay_yields <= 1'b1;
         end
     end
 
