@@ -131,11 +131,13 @@ Four candidates reach the arbiter in each cycle: the snoop at the head of the sn
    * - Snoop
      - Its bank is not busy. A snoop does not wait for room in either queue or for ``issue_hold``.
    * - Replay
-     - Its bank is not busy, no snoop wants that bank, ``issue_hold`` is low and the issue queue has room.
+     - Its bank is not busy, no snoop wants that bank, it does not yield that bank to the new read (below), ``issue_hold`` is low and the issue queue has room.
    * - New read or write
-     - Its bank is not busy, neither the snoop nor the replay candidate wants that bank, ``issue_hold`` is low, the issue queue and the replay queue have room, its stream is within its share of the replay queue, and no snoop and replay are both granted. The issue queue needs room for two when a replay is granted. Which of the two goes first is set by the turn below. Both are granted in one cycle only when they want different banks, no snoop or replay is granted, and each queue has room for two.
+     - Its bank is not busy, neither the snoop nor the replay candidate claims that bank, ``issue_hold`` is low, the issue queue and the replay queue have room, its stream is within its share of the replay queue, and no snoop and replay are both granted. The issue queue needs room for two when a replay is granted. Which of the two goes first is set by the turn below. Both are granted in one cycle only when they want different banks, no snoop or replay is granted, and each queue has room for two.
 
-A new request thus never takes a bank that the snoop or the replay candidate wants, even in a cycle in which that candidate is not granted, and no cycle grants more than two lookups.
+A new request thus never takes a bank that the snoop or the replay candidate claims, even in a cycle in which that candidate is not granted, and no cycle grants more than two lookups.
+
+Once a replay has been granted the bank that the new read wanted, the replay candidate yields the new read's bank, and does not claim it, until the read is granted in a cycle in which the replay candidate wants its bank. An aged replay never yields. Without the yield, the replays and parks of a write stream that repeats its lines can run one bank ahead of a read stream and take its bank every few lookups (2.12 cycles a line beside writes that cycle over three bursts).
 
 The turn between the new read and the new write is a registered flag, the write's turn, updated at each edge by the first of these rules that applies:
 
@@ -200,7 +202,7 @@ Replay queue
 
 A request parks when its line has a valid entry (a busy line), when its set has no free way (a full set), or, for a new request, when the queue holds an entry of its line or an entry waiting for a free way in its set. The first four of these rules keep the queue from losing or reordering a request, and the fifth keeps new requests from taking freed ways ahead of it:
 
-1. L1 uses the valid bits as they stand in L1, with the retires of that cycle applied. In L0 each bank takes the set of the candidate that would win it, chosen from the targets and the age flag alone: a snoop unless an aged request holds the bank, then the replay candidate unless a new request is aged, then the favoured new request. To keep the late set address short, the bank registers the valid bits of the eight sets that set bits 5:3 name, taken from the next state of the valid flops, which has the retires of the L0 cycle and the allocation of the bank's previous L1 applied. L1 picks the set with bits 2:0 and clears the ways that retire in the L1 cycle, which were matched against the same candidate's set in L0. An allocation sets its valid bit at the end of the cycle after L1, where the next lookup of the bank reads it from the next state. The age flag grants only a bank that is not busy, so the previous lookup of a bank is always at least two cycles before its L0, whichever request the flag lets in.
+1. L1 uses the valid bits as they stand in L1, with the retires of that cycle applied. In L0 each bank takes the set of the candidate that would win it, chosen from the targets and the age flag alone: a snoop unless an aged request holds the bank, then the replay candidate unless a new request is aged or the replay yields the new read's bank, then the favoured new request. To keep the late set address short, the bank registers the valid bits of the eight sets that set bits 5:3 name, taken from the next state of the valid flops, which has the retires of the L0 cycle and the allocation of the bank's previous L1 applied. L1 picks the set with bits 2:0 and clears the ways that retire in the L1 cycle, which were matched against the same candidate's set in L0. An allocation sets its valid bit at the end of the cycle after L1, where the next lookup of the bank reads it from the next state. The age flag grants only a bank that is not busy, so the previous lookup of a bank is always at least two cycles before its L0, whichever request the flag lets in.
 2. A retire in the L0 or L1 cycle of a lookup is seen through the valid bits, so the request finds the line free. A request that parks compares the retires of its L2 cycle as it is written into the queue, and a replay that parks again does the same in its own entry. It enters woken when a retire names its set and the way that it hit or, when it parks on its set, any way of the set. From then on each entry compares every retire in the same way.
 3. In L0 the line of the new read and of the new write is compared with every queue entry as it will stand in L1, including an entry written at the end of that L0 cycle, and the match is applied in L1. A new request that matches the youngest entry of its line takes its bank like any other lookup, and the set is read and written back, but in L1 it is kept from allocating whatever the compare finds. It is written into the queue at the end of L2 behind that entry, so requests to one line leave in arrival order. Two requests of one line share a bank, so an older request that parks is in L2 no later than the L0 cycle of the younger one, and the L0 compare sees its write (counterexample T6).
 4. An entry that parked behind another is not woken by retires. When the entry ahead issues, it takes over the way that entry allocated and waits for that way to retire, so it never replays while an older entry of its line is still in the queue (T5).
@@ -270,7 +272,7 @@ The rate holds in both directions at once for reads and full-line writes of dist
 
 - Snoop data. The write stream gets the DAT cycles that SnpRespData leaves. With one SnpRespData every N cycles that is N - 2 of every N flit cycles, or 2N / (N - 2) cycles a line, which is 2.67 at N = 8, 2.29 at N = 16 and 2.18 at N = 24. SnpResp travels on RSP and takes no DAT cycle.
 - Partial writes. A partial write takes two requests and, like a read, brings two data flits in. A stream of partial writes beside a read stream at the same rate therefore needs three requests and four incoming data flits for each pair of lines, so both run at four cycles a line, the rate of the DAT receive channel. Beside a read stream that the agent does not pace, the two streams keep that channel full and share it about as their merger slots do (96 to 32), reads at about 2.7 cycles a line and partial writes at about 7.5. A stream of partial writes alone runs at two cycles a line while its 32 slots cover the home's round trips.
-- Repeated lines. A request to a line whose earlier request is still outstanding parks until that request retires, a home round trip later, and then takes a second lookup as a replay. Streams that repeat their lines stall by design and are not covered by the rate. How far they fall depends on the home latency and on ``REPLAY_DEPTH``. A stream of distinct lines beside them keeps one line every two cycles: the issue queue's six entries keep REQ busy while parks hold room, the shares of the replay queue keep room for it at every depth, and while the lookups bound the streams, the stream that parks gives the turn to the other (section Arbitration). Distinct reads beside writes that cycle over three four-line bursts fall short of this, at 2.12 cycles a line.
+- Repeated lines. A request to a line whose earlier request is still outstanding parks until that request retires, a home round trip later, and then takes a second lookup as a replay. Streams that repeat their lines stall by design and are not covered by the rate. How far they fall depends on the home latency and on ``REPLAY_DEPTH``. A stream of distinct lines beside them keeps one line every two cycles: the issue queue's six entries keep REQ busy while parks hold room, the shares of the replay queue keep room for it at every depth, and while the lookups bound the streams, the stream that parks gives the turn to the other (section Arbitration).
 - Bank phase. REQ has no spare cycle at full duplex, so a cycle in which the tracker sends no request is lost for good. Reads can run ahead of their data by up to the 96 read slots of the merger, and while they do, the read and the write both wait at the arbiter and only one of them is granted in a cycle. A write whose bank is still busy with the read of the cycle before takes the turn all the same (section Arbitration, rule 4), so the read is granted again only while the write cannot be, and a snoop that moves the streams one or three lines off each other's phase costs neither stream its rate in the bench's probes. Before that rule, reads took about five of every eight requests in that phase until the read slots were full, and writes fell to 2.085 to 2.192 cycles a line over 1,280 cycles (finding R21).
 
 Resets

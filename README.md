@@ -91,7 +91,7 @@ A third set of changes mends five faults found against the specification (`runs/
 | `axi_port` takes a W beat only for a burst that the splitter has taken, and IDLE counts the beats still owed | a drain reported DRAINED while W beats waited for a refused AW, and the W channel came out of step after the reset | `resets`, drain with W beats ahead of their AW |
 | CompAck takes the next RSP credit once a SnpResp has left while it waits | a snoop stream held CompAck, and with it every B, for as long as it lasted | `credits`, CompAck against a snoop stream with one RSP credit |
 | Partial lines pass a five-stage merge pipeline with a four-entry CompAck queue, so merges overlap | one merge at a time took seven cycles or more a line (9.7 cycles a line beside reads) | `throughput`, partial writes beside reads |
-| Each stream may hold at most `REPLAY_DEPTH` - 2 replay entries while the other is active, and the replay room counts only the lookups that park | a stream that repeats its lines filled the queue and held back a stream of distinct lines (4.12 and 6.65 cycles a line) | `throughput`, distinct streams beside streams that repeat 1, 2, 3 or 8 bursts |
+| Each stream may hold at most `REPLAY_DEPTH` - 2 replay entries while the other is active, the replay room counts only the lookups that park, and a replay that has taken the new read's bank yields that bank until the read is granted | a stream that repeats its lines filled the queue and held back a stream of distinct lines (4.12 and 6.65 cycles a line), and replays running one bank ahead of a read stream held it at 2.12 | `throughput`, distinct streams beside streams that repeat 1, 2, 3 or 8 bursts |
 
 The outline follows from the cell area of run r10 at global route, where no cell is added after it (fill is left out):
 
