@@ -8,7 +8,7 @@ The signal wiring of the final database of run r18 (496.8 x 125.28 um core in a 
 
 ## Status
 
-Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. The RTL changed at commit 78d27dc for finding R21 (see RTL freeze below): on it all twelve bench runs pass on A0 and B0 in the sign-off's `bench` check, with coverage at 99.6% of lines and 99.3% of branches, so the throughput miss that kept r19 open is closed; run r20 laid this RTL out to a routed database with 0 router violations, but its post-route ECO routed a 91-pin net again and left setup at -94.6 ps at SS (`runs/r20_rtl_r21.rst`). Run r21 reworked that ECO stage (threshold swaps first, on the SPEF itself, then two routed passes and a last swap session, `runs/r21_eco.rst`): on r20's route it ends with setup met at SS (+7.16 ps) and slew and capacitance met in the flow's report, but hold at FF 5.64 ps short on one scan input of tracker bank 1, so A0 is not closed. On r21's final database `make clock-report` fails: the port registers of `clk` lie 48.7 ps from the mean at SS against the 47.2 ps limit (the tree is r20's, which the ECO leaves as it was); SLVT share (1.5%), utilization (46.9%), spares (2.15%, every cell within 13.6 um), the floorplan rules (87 of 87) and the scan-shift simulation (16 of 16 chains through the final netlist) pass, and the A0 views under `views/a0/` are rebuilt from it. No B0 layout, B0 view, bad-input case or sign-off run has been run on r21. The layout figures below are those of r19 on the RTL of fa446a4. Run r19's sign-off run of A0 (`signoff run signoff/mesh_bridge.toml --record`, commit 6912a96) ends `SIGNOFF OPEN`: 26 checks pass, among them `routing`, `drc`, `lvs`, `slack`, `electrical` and, for the first time, the four timing audits (`clocks`, `sdc`, `constrained`, `exceptions`); `frozen`, `antenna`, `levels` and `record` are N/A (A0 freezes nothing, the kit has no antenna rules, there is no hardened block inside, and `--record` wrote the figures to `runs/signoff.csv`); `bench`, `coverage`, `mutants` and `gatesim` are open, all on the listed miss `throughput_phases`. B0's run (`signoff run signoff/mesh_bridge_b0.toml --record`) ends `SIGNOFF OPEN` the same way: 26 passed, `frozen` among them (7 of 7 against the A0 database), open on the same four rows, with `antenna`, `levels`, `faults` (no fault is listed for B0) and `record` N/A. The bench run `throughput` (finding R21) is a listed miss that keeps both at `SIGNOFF OPEN` at best, since only `SIGNOFF PASS` is signed off and a release may have nothing open.
+Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. The RTL changed again for five faults found against the specification (see RTL freeze below and `runs/r22_rtl_faults.rst`): a second snoop after SnpRespData, a drain with W beats ahead of their AW, CompAck behind a snoop stream, the partial-write rate and the replay room beside a stream that repeats its lines. Each has a bench case that fails on the RTL before it, and on the RTL of commit c052cb6 every bench run passes on A0 and B0 (`signoff --only lock,design,bench`). With it the SRAM setup and hold checks are derated to 55 ps at both corners, and the spare checks hold the spares to 2.0% of the cell area. No layout of this RTL is finished: run r22 lays it out once with all of it, and B0, the views of both, the own checks and both sign-off runs follow from its final database. Until then the layout figures below are those of earlier RTL (r19 on fa446a4, r21 on 78d27dc), and the committed views are stale: `views/a0/` comes from r21's final database and `views/b0/` from the B0 that run r19 built on r18's A0, so the two sets differ (the SDC views in the port delays' reference pins, the slow Liberty views in cell area, 28,713.7 against 28,611.0 um2). On r21 the post-route ECO met setup at SS (+7.16 ps) but left hold at FF 5.64 ps short on one scan input, and `make clock-report` failed port-register skew (48.7 ps against 47.2 ps at SS). Run r19's sign-off runs of A0 and B0 (commit 6912a96) ended `SIGNOFF OPEN` with 26 checks passed each, open only on the bench miss of finding R21 that the RTL of 78d27dc closed.
 
 Run r19 is the first `make signoff` from a clean checkout (commit 6912a96, on a new machine with an empty build folder, `runs/r19_make_signoff.rst`). It built A0 to GDS in 2 h 23 min, B0 from it in 40 minutes, the views of both, and ran both sign-off runs with `--record` and every own check. The layout is run r18's again, figure for figure, and the hand-off views equal those committed from r18, so the flow repeats from committed files at its pinned thread counts. The whole target took 6 h 35 min (23,729 s): every own check of both revisions passed, and only the two sign-off rows count as failed, since `SIGNOFF OPEN` is no pass.
 
@@ -16,16 +16,16 @@ The RTL was frozen at commit 1fc6415 and changed once after that, at commit fa44
 
 The post-route ECO stage extracts the routed database in a session of its own (extraction drops the router's patches), repairs on that SPEF and routes only the touched nets: 515 hold buffers and four slew buffers, 0 violations (`runs/r18_eco.rst`).
 
-B0 is built by its scripts from the final A0 database (`runs/r18_b0.rst`): spares only rewired, no cell added, moved or resized, the clock nets' pins unchanged, and the flag flop stitched into chain 0 (1,368 to 1,369 flops). The sign-off's `frozen` check finds ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's, so A0 and B0 are identical below M1 (`base_layers`, run r19). `equiv` and `rtl` prove the B0 layout netlist equal to the synthesized B0 netlist and the B0 RTL. The LEF, pin-order and SDC views of A0 and B0 are identical but for their header. The credit change meets setup everywhere but leaves the credit path at 36.0 ps against the plan's 60 ps (A0: 55.1 ps), a listed miss (`credit_slack_b0`).
+B0 is built by its scripts from the final A0 database (`runs/r18_b0.rst`): spares only rewired, no cell added, moved or resized, the clock nets' pins unchanged, and the flag flop stitched into chain 0 (1,368 to 1,369 flops). The sign-off's `frozen` check finds ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's, so A0 and B0 are identical below M1 (`base_layers`, run r19). `equiv` and `rtl` prove the B0 layout netlist equal to the synthesized B0 netlist and the B0 RTL. Built from one A0 database, the LEF, pin-order and SDC views of A0 and B0 were identical but for their header (run r19). The credit change meets setup everywhere but leaves the credit path at 36.0 ps against the plan's 60 ps (A0: 55.1 ps), a listed miss (`credit_slack_b0`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0, in r19's sign-off runs | 6912a96 |
 | Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0, in r19's sign-off runs | 6912a96 |
 | Read request latency | at most 6 cycles | 5 | bench `latency`, A0 and B0, in r19's sign-off runs | 6912a96 |
-| Bench runs | all pass | 12 of 12 on the RTL of 78d27dc, A0 and B0, with the bench of 9c9ab2f (`signoff --only lock,design,bench,coverage,mutants`, `runs/r20_rtl_r21.rst`); on the RTL of fa446a4, 11 of 12 (`throughput` failed, finding R21) | r20 (function checks of A0 and B0, outside a full sign-off run) | 9c9ab2f |
-| Mutants caught | 85% of 30, 70% of 20 control | A0 and B0: 96.7% (29 of 30), 100% (20 of 20). Survivor 22 of the first draw on this RTL (slot 125's complete flag in the merger) is caught by the `review` run's case 8; survivor 20 is one that no test at a replay depth of 8 reaches, by the argument in `runs/r20_rtl_r21.rst`, which no proof has checked | r20 (function checks of A0 and B0) | 9c9ab2f |
-| Line and branch coverage | 90% each | A0 and B0: 99.61% of lines (1,543 of 1,549) and 99.29% of branches (702 of 707) | r20 (function checks of A0 and B0) | 9c9ab2f |
+| Bench runs | all pass | A0 and B0: 12 of 12 on the RTL of c052cb6, with the bench cases of the five faults of `runs/r22_rtl_faults.rst` (`make function`; B0: `signoff run signoff/mesh_bridge_b0.toml --only lock,design,bench,coverage,mutants`) | r22 function checks, outside a full sign-off run | a08aa00 |
+| Mutants caught | 85% of 30, 70% of 20 control | A0 and B0: 96.7% (29 of 30), 100% (20 of 20). The survivor is 20 (`rtl/replay_queue.sv` line 262, a new read compared with a write parking into entry 7), which no test at a replay depth of 8 reaches by the argument in `runs/r20_rtl_r21.rst`, which no proof has checked | r22 function checks | a08aa00 |
+| Line and branch coverage | 90% each | A0 and B0: 99.63% of lines (1,630 of 1,636) and 99.47% of branches (747 of 751) | r22 function checks | a08aa00 |
 | Cells | about 50,000 (estimate) | 104,438 mapped (r18), 123,436 placed in the final database without taps and fill; the size check, which counts logic cells without buffers and ties against 1.5 times the plan, passes | r19 (as r18); r19 sign-off `size` | 6912a96 |
 | Setup at SS | -47 ps at placement, 0 at sign-off | r18 final: +2.7 ps in the sign-off's timing (`u_axi_port.w_spare[60]` from `axi_wvalid`), +8.8 ps in the flow's report; -147.0 ps placed before any repair, +9.0 ps after the repair on the tree | r19 sign-off `slack` (as r18); r18 | 6912a96; 48b3f7f |
 | Hold at SS and FF | 0 | r18 final: +2.9 ps at FF and +6.0 ps at SS in the sign-off's timing, after 6,021 hold buffers (5,369 after the tree, 137 on the global route, 515 in the ECO). The flow's own report, whose port model differs, shows -0.54 and -0.16 ps on two AXI write-address registers at FF | r19 sign-off `slack`; `make clock-report` (both as r18) | 6912a96 |
