@@ -857,9 +857,11 @@ module response_merger (
 
     for (genvar j = 0; j < 8; j++) begin : gen_column
         logic        merge_write;
+        logic [6:0]  column_write_address;
         logic [63:0] bit_mask;
 
-        assign merge_write = j < 4 ? merge_write_low : merge_write_high;
+        assign merge_write          = j < 4 ? merge_write_low : merge_write_high;
+        assign column_write_address = j < 4 ? write_address_low : write_address_high;
 
         for (genvar b = 0; b < 8; b++) begin : gen_byte
             assign bit_mask[8*b +: 8] = merge_write ? {8{merge_mask[8*j + b]}} : 8'hFF;
@@ -868,7 +870,7 @@ module response_merger (
         sram_2p_128x64 u_sram (
             .clk           (clk),
             .write_enable  (merge_write || (data_write && data_write_half == 1'(j / 4))),
-            .write_address (j < 4 ? write_address_low : write_address_high),
+            .write_address (column_write_address),
             .write_data    (merge_write ? merge_data[64*j +: 64] : data_write_payload[64*(j % 4) +: 64]),
             .write_mask    (bit_mask),
             .read_enable   (column_read[j]),
