@@ -62,7 +62,7 @@ The model holds these registers and tables, with the timing given under Tracker 
 - The read and write inputs from the splitter and the snoop input.
 - The wait of each new input, its registered age flag, and whether the queue had no room for it in any cycle of the wait.
 
-Rules 1 and 2 of the specification, the order that rules 3 and 4 keep, and the age limit are in the model, with these differences from the RTL. A new request whose line matches a queue entry, or a park in L2, parks behind it in its L0 cycle without a lookup and without taking its bank, and it compares that cycle's retire as it is written. The RTL gives such a request a lookup and writes it into the queue at the end of L2, where it does not compare retires. Instead of rule 4, an entry may replay only when no older entry of its line is in the queue, and its woken flag is kept meanwhile. Rule 5 is not in the model. The model adds no stall or bypass beyond the queue-space hold described under Decisions. Which of the new read and the new write goes first is chosen by the environment in every cycle, so the checks hold for any turn rule, the RTL's among them (section Arbitration of the specification).
+Rules 1 and 2 of the specification, the order that rules 3 and 4 keep, and the age limit are in the model, with these differences from the RTL. A new request whose line matches a queue entry, or a park in L2, parks behind it in its L0 cycle without a lookup and without taking its bank, and it compares that cycle's retire as it is written. The RTL gives such a request a lookup and writes it into the queue at the end of L2, where it does not compare retires. Instead of rule 4, an entry may replay only when no older entry of its line is in the queue, and its woken flag is kept meanwhile. Rule 5 is not in the model. While both inputs hold a request, each stream may hold one entry less than the queue (the RTL keeps ``REPLAY_DEPTH`` - 2 of at least 8 while the other stream has offered a request in the last 16 cycles), a request beyond its share is not offered and does not age, and the room counts only the requests in L2 that park. The replay yields the new read's bank as in the RTL. The model adds no stall or bypass beyond the queue-space hold described under Decisions. Which of the new read and the new write goes first is chosen by the environment in every cycle, so the checks hold for any turn rule, the RTL's among them (section Arbitration of the specification).
 
 The model checks the following:
 
@@ -97,6 +97,8 @@ Results
 ~~~~~~~
 
 All figures come from one run of ``make model`` on 2026-12-23 at 00:42 UTC with rumur v2025.02.02, on a machine of 15 cores that was also routing the block (``build/model/summary.txt``). Time is the wall-clock time of the verifier, without generating and compiling it (about ten seconds a run). The full runs had four threads and the runs with a rule removed one.
+
+The tracker model gained the stream shares and the replay yield after that run. With them, run ``tracker`` finds no error in 1,988,469 states and 19,611,038 rules fired (2,472 s on two threads, one run outside ``make model``). The table's other tracker runs have not been repeated on the model with the shares and the yield.
 
 .. list-table::
    :header-rows: 1
