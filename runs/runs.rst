@@ -227,3 +227,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 0 (router, both ECO routes)
      - 29,172 (ECO)
      - ``r21_eco.rst``
+   * - r22
+     - global route; detailed route running
+     - a08aa00 (RTL of c052cb6)
+     - -0.034 (global route)
+     - -0.237
+     - -0.006 (FF, global route)
+     - 0
+     -
+     - 29,409 (global route)
+     - ``r22_layout.rst``

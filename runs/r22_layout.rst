@@ -1,0 +1,25 @@
+r22: layout of the RTL with the five mends
+==========================================
+
+Run r22 lays out the RTL of commit c052cb6 (the five mends of ``runs/r22_rtl_faults.rst``) with the flow of commit a08aa00: SRAM setup and hold checks derated to 55 ps, spares budgeted at 2.2% of the expected final cell area, and the second ECO pass repairing hold to a 3 ps margin. It is one ``make final THREADS=8`` in ``build/mesh_bridge`` on a new machine, started at 00:48 UTC. Commit ad68d44 later renamed one net of the merger's SRAM columns so that Icarus can elaborate it; the logic is the same, but its netlist is not the one laid out here.
+
+Two earlier starts were stopped. The first, on the RTL before the replay yield, placed with -122.9 ps at SS into ``u_hazard_tracker.idle``: the tracker's idle flop read the arbiter's grants, so the grant logic of L0 lay ahead of it. The idle flop now reads the offered candidates, which are flops. The second start was stopped in the tree stage when the replay yield went in, so that A0 is laid out once with every mend.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Placement (3_place.odb, 01:07)
+     - -104.5 ps at SS (TNS -5,475 ps) with ideal clocks, on ``u_reg_file.status_idle`` from ``u_burst_splitter.read_valid`` through the AND of the units' idle flags; spares 286 groups, 425 um2, 2.70% of the placed cells and 2.41% of the 17,630 um2 expected at the end
+   * - Clock tree and repair (4_cts.odb, 01:19)
+     - the repair ends at +10.0 ps on its own timing; 6,013 hold buffers (5,325 on the trial of the old RTL with the SRAM derates, 5,369 in r18); the stage report reads -25.5 ps on the clock-gate enables of the tracker's map (``gen_map[185]``)
+   * - Global route with repairs (5_1_grt.odb, 01:26)
+     - no overflow on any layer (M2 46.6%, M3 36.6%, M4 31.4% used), 1,278,869 um of wire; 29,409 um2 at 47%; setup -33.66 ps at SS (TNS -236.8 ps) on ``u_hazard_tracker.gen_bank[2].u_bank.u_sram.u_macro/addr_in[3]``, and the lookup clock-gate enables of banks 2 and 3 at -24 to -28 ps; hold at FF -5.62 ps on a scan input of the DAT receive buffer
+   * - Detailed route
+     - started at 01:26, running at the time of this record
+
+The worst paths at global route are the tracker's L0 paths: the grant and the set choice of each bank into its SRAM address and its lookup clock gate, which the replay yield and the stream shares lengthen by a gate each. The post-route ECO's threshold swaps closed -22.4 ps on r20's route in r21. Nothing after global route has been measured yet.
