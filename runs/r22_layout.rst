@@ -19,7 +19,13 @@ Stages
      - the repair ends at +10.0 ps on its own timing; 6,013 hold buffers (5,325 on the trial of the old RTL with the SRAM derates, 5,369 in r18); the stage report reads -25.5 ps on the clock-gate enables of the tracker's map (``gen_map[185]``)
    * - Global route with repairs (5_1_grt.odb, 01:26)
      - no overflow on any layer (M2 46.6%, M3 36.6%, M4 31.4% used), 1,278,869 um of wire; 29,409 um2 at 47%; setup -33.66 ps at SS (TNS -236.8 ps) on ``u_hazard_tracker.gen_bank[2].u_bank.u_sram.u_macro/addr_in[3]``, and the lookup clock-gate enables of banks 2 and 3 at -24 to -28 ps; hold at FF -5.62 ps on a scan input of the DAT receive buffer
-   * - Detailed route
-     - started at 01:26, running at the time of this record
+   * - Detailed route (5_route.odb, 01:54)
+     - 0 violations after five iterations (29,743 after the first), 1,043,864 um of wire, 1,326,344 vias; the router's last step took 23 min with a 24.5 GB peak at twelve threads
+   * - ECO extraction (5_2_eco_before.rpt)
+     - setup -19.63 ps at SS (TNS -85.4 ps) on the lookup clock-gate enable of tracker bank 3 (``u_icg_leaf10/ENA``); hold at FF -10.13 ps on ``u_axi_port.w_spare[524]/D``
+   * - ECO threshold swaps, pass 1 (5_2_eco_0.rpt)
+     - one cell swapped, no net changed: setup +5.52 ps at SS, TNS 0
+   * - ECO repair, pass 1, and the rest of the stage
+     - running at the time of this record
 
-The worst paths at global route are the tracker's L0 paths: the grant and the set choice of each bank into its SRAM address and its lookup clock gate, which the replay yield and the stream shares lengthen by a gate each. The post-route ECO's threshold swaps closed -22.4 ps on r20's route in r21. Nothing after global route has been measured yet.
+The worst paths at global route are the tracker's L0 paths: the grant and the set choice of each bank into its SRAM address and its lookup clock gate, which the replay yield and the stream shares lengthen by a gate each. From global route to the extracted route setup moved from -33.66 to -19.63 ps, on the same kind of path, and one threshold swap closed it. Hold at FF, slew and the repair passes of the ECO were still to come at this record.

@@ -228,12 +228,12 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 29,172 (ECO)
      - ``r21_eco.rst``
    * - r22
-     - global route; detailed route running
+     - detailed route; ECO running
      - a08aa00 (RTL of c052cb6)
-     - -0.034 (global route)
-     - -0.237
-     - -0.006 (FF, global route)
+     - -0.020 (routed, extracted); +0.006 after the ECO's swaps
+     - -0.085
+     - -0.010 (FF, routed)
      - 0
-     -
+     - 0 (router)
      - 29,409 (global route)
      - ``r22_layout.rst``

@@ -8,7 +8,7 @@ The signal wiring of the final database of run r18 (496.8 x 125.28 um core in a 
 
 ## Status
 
-Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. The RTL changed again for five faults found against the specification (see RTL freeze below and `runs/r22_rtl_faults.rst`): a second snoop after SnpRespData, a drain with W beats ahead of their AW, CompAck behind a snoop stream, the partial-write rate and the replay room beside a stream that repeats its lines. Each has a bench case that fails on the RTL before it, and on the RTL of commit c052cb6 every bench run passes on A0 and B0 (`signoff --only lock,design,bench`). With it the SRAM setup and hold checks are derated to 55 ps at both corners, and the spare checks hold the spares to 2.0% of the cell area. No layout of this RTL is finished: run r22 lays it out once with all of it (`runs/r22_layout.rst`; global route with no overflow, -33.7 ps of setup at SS on the tracker's SRAM address and lookup clock-gate paths, detailed route running at this landing), and B0, the views of both, the own checks and both sign-off runs follow from its final database. Until then the layout figures below are those of earlier RTL (r19 on fa446a4, r21 on 78d27dc), and the committed views are stale: `views/a0/` comes from r21's final database and `views/b0/` from the B0 that run r19 built on r18's A0, so the two sets differ (the SDC views in the port delays' reference pins, the slow Liberty views in cell area, 28,713.7 against 28,611.0 um2). On r21 the post-route ECO met setup at SS (+7.16 ps) but left hold at FF 5.64 ps short on one scan input, and `make clock-report` failed port-register skew (48.7 ps against 47.2 ps at SS). Run r19's sign-off runs of A0 and B0 (commit 6912a96) ended `SIGNOFF OPEN` with 26 checks passed each, open only on the bench miss of finding R21 that the RTL of 78d27dc closed.
+Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. The RTL changed again for five faults found against the specification (see RTL freeze below and `runs/r22_rtl_faults.rst`): a second snoop after SnpRespData, a drain with W beats ahead of their AW, CompAck behind a snoop stream, the partial-write rate and the replay room beside a stream that repeats its lines. Each has a bench case that fails on the RTL before it, and on the RTL of commit c052cb6 every bench run passes on A0 and B0 (`signoff --only lock,design,bench`). With it the SRAM setup and hold checks are derated to 55 ps at both corners, and the spare checks hold the spares to 2.0% of the cell area. No layout of this RTL is finished: run r22 lays it out once with all of it (`runs/r22_layout.rst`; global route with no overflow, detailed route with 0 violations, -19.6 ps of setup at SS on the extracted route and +5.5 ps after one threshold swap, hold at FF -10.1 ps before the ECO's repair, which was running at this landing), and B0, the views of both, the own checks and both sign-off runs follow from its final database. Until then the layout figures below are those of earlier RTL (r19 on fa446a4, r21 on 78d27dc), and the committed views are stale: `views/a0/` comes from r21's final database and `views/b0/` from the B0 that run r19 built on r18's A0, so the two sets differ (the SDC views in the port delays' reference pins, the slow Liberty views in cell area, 28,713.7 against 28,611.0 um2). On r21 the post-route ECO met setup at SS (+7.16 ps) but left hold at FF 5.64 ps short on one scan input, and `make clock-report` failed port-register skew (48.7 ps against 47.2 ps at SS). Run r19's sign-off runs of A0 and B0 (commit 6912a96) ended `SIGNOFF OPEN` with 26 checks passed each, open only on the bench miss of finding R21 that the RTL of 78d27dc closed.
 
 Run r19 is the first `make signoff` from a clean checkout (commit 6912a96, on a new machine with an empty build folder, `runs/r19_make_signoff.rst`). It built A0 to GDS in 2 h 23 min, B0 from it in 40 minutes, the views of both, and ran both sign-off runs with `--record` and every own check. The layout is run r18's again, figure for figure, and the hand-off views equal those committed from r18, so the flow repeats from committed files at its pinned thread counts. The whole target took 6 h 35 min (23,729 s): every own check of both revisions passed, and only the two sign-off rows count as failed, since `SIGNOFF OPEN` is no pass.
 
