@@ -98,7 +98,7 @@ Results
 
 All figures come from one run of ``make model`` on 2026-12-23 at 00:42 UTC with rumur v2025.02.02, on a machine of 15 cores that was also routing the block (``build/model/summary.txt``). Time is the wall-clock time of the verifier, without generating and compiling it (about ten seconds a run). The full runs had four threads and the runs with a rule removed one.
 
-The tracker model gained the stream shares and the replay yield after that run. With them, run ``tracker`` finds no error in 1,988,469 states and 19,611,038 rules fired (2,472 s on two threads, one run outside ``make model``). The table's other tracker runs have not been repeated on the model with the shares and the yield.
+The tracker model gained the stream shares and the replay yield after that run. The rows of ``tracker``, ``tracker_depth2``, ``tracker_valid_in_l0``, ``tracker_no_retire_compare``, ``tracker_no_set_compare`` and ``tracker_no_park_behind`` come from a second ``make model`` on the model with them, started on 2026-12-24 at 00:48 UTC beside the layout of run r22. The runs after them in the table had not ended when these figures were taken and keep the figures of the earlier model.
 
 .. list-table::
    :header-rows: 1
@@ -130,21 +130,21 @@ The tracker model gained the stream shares and the replay yield after that run. 
      - fail
    * - ``tracker``
      - none
-     - 691,191
-     - 6,355,624
-     - 964
+     - 1,988,469
+     - 19,611,038
+     - 2,036
      - pass
    * - ``tracker_depth2``
      - two queue entries
-     - 1,065,879
-     - 9,482,158
-     - 1,402
+     - 2,378,523
+     - 22,713,078
+     - 2,594
      - pass
    * - ``tracker_valid_in_l0``
      - rule 1 removed
      - 14,518
      - 70,595
-     - 5
+     - 4
      - fail
    * - ``tracker_no_retire_compare``
      - rule 2 removed
@@ -156,13 +156,13 @@ The tracker model gained the stream shares and the replay yield after that run. 
      - rule 2 removed for full-set parks only
      - 15,651
      - 118,591
-     - 8
+     - 7
      - fail
    * - ``tracker_no_park_behind``
      - rule 3 removed
      - 14,662
      - 113,006
-     - 7
+     - 6
      - fail
    * - ``tracker_new_before_woken``
      - new requests ahead of woken replays
