@@ -45,9 +45,11 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 
 ## Known weaknesses
 
+- Partial writes beside a read stream that the agent does not pace get about a quarter of the DAT receive channel (7.5 cycles a line against 2.7 for the reads), the share of their 32 merger slots against the reads' 96; only reads paced to the writes give both streams four cycles a line.
+- A stream that has been idle for more than 16 cycles gets no share of the replay queue held for it, so when it comes back it waits for the other stream's entries to drain.
 - The post-route ECO sends a net back to the router whenever a cell on it changes other than by a threshold swap, and the resizer's estimate of a changed net can miss its routed wire by much: in r20 an input swap and an upsize on the 91-pin AW valid decode net took it from 89 to 137 ps of wire, and in r21 the second pass's one slew buffer on that net cost 7.3 ps once routed. The stage therefore swaps thresholds first and repairs in two passes on extracted routes (`runs/r21_eco.rst`); it does not bound what the last routed pass can lose.
 - The AW and W valid input paths are the block's worst setup paths in every layout: `axi_awvalid` passes two hold buffers (about 54 ps at SS), put there for other loads of the port, before it reaches the 91-pin decode net to the spare registers, whose clock arrives 72 ps before the edge that the port's input delay is counted from (485 against 557 ps at SS in r21). Neither the hold buffers' place nor that leaf's arrival has been changed.
-- The tracker model's full runs take 964 to 1,402 s with the read-write order left free, over the five minutes aimed at.
+- The tracker model's full runs take 2,036 s (`tracker`) and 2,594 s (`tracker_depth2`) with the stream shares and the replay yield, over the five minutes aimed at.
 - `make signoff` from a clean checkout does not end within six hours: it took 6 h 35 min in r19. The A0 layout takes 2 h 23 min and each sign-off run about 3 h 17 min (11,808 and 11,818 s), of which the timing audits (about 45 minutes a mode, one after another) and the tiled routing check, which started no new tile while the two runs side by side held the memory, take most. B0's branch, 40 minutes of layout and 6 of views before its run, sets the end.
 - The credit change of B0 loses 19 ps on the credit path (55.1 ps on A0, 36.0 ps on B0 against the plan's 60 ps), because the two-credit net lies 27.7 um from the credit buffer and two spare inverters carry it; wired straight, the wire's load took the credit count's bit 3 to -3.3 ps. A0 itself keeps 55.1 ps, under the plan's 60 ps, since the flow gives the path no margin of its own.
 - The ECO route visits every worker of the die in its first two iterations, so even a change of a few nets takes about 28 minutes with pin access and up to 29.5 GB on the filled B0 database.
