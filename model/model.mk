@@ -2,7 +2,9 @@
 # Each run writes NAME.m, NAME.c, NAME and NAME.log under build/model, and one
 # line of build/model/summary.txt. Runs expected to fail remove a rule and
 # leave their counterexample in NAME.log; they run on one thread, so that the
-# breadth-first search returns a shortest trace.
+# breadth-first search returns a shortest trace. MODEL_RUNS, if set, names the
+# runs to make; their lines are then added to summary.txt under a header line
+# of their own, and the other lines are kept.
 
 MODEL_BUILD := build/model
 MODEL_CFLAGS := -O2 -mcx16 -pthread
@@ -10,8 +12,18 @@ MODEL_CFLAGS := -O2 -mcx16 -pthread
 setting_name = $(word 1,$(subst =, ,$(1)))
 setting_value = $(word 2,$(subst =, ,$(1)))
 
+MODEL_RUNS ?=
+MODEL_NAMES := messages messages_early_compack messages_early_compack_data tracker tracker_depth2 \
+	tracker_valid_in_l0 tracker_no_retire_compare tracker_no_set_compare tracker_no_park_behind \
+	tracker_new_before_woken tracker_replay_passes_line tracker_match_queue_only tracker_hold_when_full \
+	tracker_no_age_limit tracker_no_replay_age_limit
+comma := ,
+model_selected = $(if $(MODEL_RUNS),$(filter $(1),$(MODEL_RUNS)),$(1))
+$(foreach r,$(MODEL_RUNS),$(if $(filter $(r),$(MODEL_NAMES)),,$(error MODEL_RUNS names no run $(r))))
+
 # $(1) run, $(2) model, $(3) constants as NAME=VALUE, $(4) threads, $(5) expected verdict
-define model_run
+model_run = $(if $(call model_selected,$(1)),$(call model_run_recipe,$(1),$(2),$(3),$(4),$(5)))
+define model_run_recipe
 	@sed -e '' $(foreach s,$(3),-e 's/^  $(call setting_name,$(s)) : [^;]*;/  $(call setting_name,$(s)) : $(call setting_value,$(s));/') \
 	    model/$(2).m > $(MODEL_BUILD)/$(1).m
 	@$(foreach s,$(3),grep -q '^  $(call setting_name,$(s)) : $(call setting_value,$(s));' $(MODEL_BUILD)/$(1).m && ) true
@@ -30,7 +42,7 @@ endef
 model:
 	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	@mkdir -p $(MODEL_BUILD)
-	@echo "$$(date -u '+%Y-%m-%d %H:%M') UTC, $$(rumur --version)" > $(MODEL_BUILD)/summary.txt
+	@echo "$$(date -u '+%Y-%m-%d %H:%M') UTC, $$(rumur --version)$(if $(MODEL_RUNS),$(comma) runs $(MODEL_RUNS))" $(if $(MODEL_RUNS),>>,>) $(MODEL_BUILD)/summary.txt
 	@printf '%-30s %9s %9s %5s %s\n' run states rules s verdict | tee -a $(MODEL_BUILD)/summary.txt
 
 	$(call model_run,messages,mesh_messages,,4,pass)
