@@ -122,7 +122,8 @@ route: $(RESULTS)/5_route.odb
 # again (flow/eco.tcl), in two passes: the second repairs what the first's extracted routes show.
 # Each pass swaps thresholds first in a session of its own (5_2_eco_0.odb, 5_2_eco_2.odb), then
 # repairs what is left and routes (5_2_eco_1.odb, 5_2_eco_3.odb); a last swap session, which needs no
-# route, writes 5_2_eco.odb.
+# route, writes 5_2_eco.odb, and mends hold under the margin by swapping the launching register to a
+# slower threshold.
 # Its detailed route runs at the route stage's pinned thread count.
 $(STAMPS)/eco.sha256: $(RESULTS)/5_route.odb flow/eco.tcl flow/reports.tcl $(SETUP) FORCE
 	$(call stamp,THREADS=$(ROUTE_THREADS))

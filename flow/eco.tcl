@@ -87,6 +87,80 @@ proc worst_setup {} {
 }
 puts [format "ECO: worst setup slack %.2f ps on the SPEF at the start" [worst_setup]]
 
+# Hold slack of one endpoint pin in ps, at the worst corner.
+proc pin_hold {pin} {
+    return [get_property $pin slack_min]
+}
+proc slower_master {name} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match "*$from" $name]} {
+            return [string range $name 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+# The paths are searched again after each swap, since a timing update frees the old ones.
+proc hold_swap_candidate {hold_margin tried} {
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -sort_by_slack] {
+        set end_pin [get_property $path_end endpoint]
+        set start_pin [get_property $path_end startpoint]
+        set end_name [get_full_name $end_pin]
+        set hold [pin_hold $end_pin]
+        if {$hold >= $hold_margin} {
+            return {}
+        }
+        if {[$start_pin is_top_level_port]} {
+            set key "port [get_full_name $start_pin]"
+            if {![dict exists $tried $key]} {
+                return [list $key $end_name $hold]
+            }
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$start_pin instance]]
+        if {![dict exists $tried [$inst getName]]} {
+            return [list [$inst getName] $end_name $hold $inst]
+        }
+    }
+    return {}
+}
+proc hold_swaps {hold_margin setup_margin} {
+    set swaps 0
+    set tried [dict create]
+    while {[llength [set candidate [hold_swap_candidate $hold_margin $tried]]] > 0} {
+        lassign $candidate inst_name end_name hold_before inst
+        dict set tried $inst_name 1
+        if {[string match "port *" $inst_name]} {
+            puts [format "ECO: hold at %s (%.2f ps) starts at a port" $end_name $hold_before]
+            continue
+        }
+        set old [[$inst getMaster] getName]
+        set new [slower_master $old]
+        if {$new eq "" || [[ord::get_db] findMaster $new] eq "NULL"} {
+            puts [format "ECO: hold at %s (%.2f ps): %s (%s) has no slower threshold" $end_name $hold_before $inst_name $old]
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $new]
+        foreach corner $::corners {
+            read_spef -corner $corner $::env(ECO_SPEF)
+        }
+        set hold_after [pin_hold [get_pins [string map {"[" "\\[" "]" "\\]"} $end_name]]]
+        set setup_after [worst_setup]
+        if {$hold_after > $hold_before && $setup_after >= $setup_margin} {
+            incr swaps
+            puts [format "ECO: hold swap %s %s to %s: %s %.2f to %.2f ps, worst setup %.2f ps" \
+                $inst_name $old $new $end_name $hold_before $hold_after $setup_after]
+        } else {
+            $inst swapMaster [[ord::get_db] findMaster $old]
+            foreach corner $::corners {
+                read_spef -corner $corner $::env(ECO_SPEF)
+            }
+            puts [format "ECO: hold swap %s to %s undone: %s %.2f to %.2f ps, worst setup %.2f ps" \
+                $inst_name $new $end_name $hold_before $hold_after $setup_after]
+        }
+    }
+    puts "ECO: $swaps hold swaps"
+}
+
 
 # STATE BEFORE THE EDITS
 # A cell keeps the wires on its pins if it kept its place, orientation, pin shapes and obstructions on
@@ -152,6 +226,14 @@ if {$::env(ECO_PHASE) eq "swap"} {
             read_spef -corner $corner $::env(ECO_SPEF)
         }
         puts [format "ECO: threshold swaps, round %d: worst setup slack %.2f ps on the SPEF" $round [worst_setup]]
+    }
+    # The last session has no route after it, so hold that the second pass's routes left under the
+    # margin is mended by a swap too: the launching register takes the next slower threshold (SL to
+    # L, L to R), which keeps its outline and pin shapes and delays its output. In run r22 the second
+    # pass's two hold buffers moved a scan link to -0.77 ps at FF. A swap stays only if the endpoint's
+    # hold slack rises and the worst setup slack stays at the margin or above.
+    if {$::env(ECO_PASS) == 3} {
+        hold_swaps $hold_margin $setup_margin
     }
     # The database keeps its wires only if the swaps changed no cell's place or pin shapes and no net.
     set changed 0
