@@ -25,7 +25,19 @@ Stages
      - setup -19.63 ps at SS (TNS -85.4 ps) on the lookup clock-gate enable of tracker bank 3 (``u_icg_leaf10/ENA``); hold at FF -10.13 ps on ``u_axi_port.w_spare[524]/D``
    * - ECO threshold swaps, pass 1 (5_2_eco_0.rpt)
      - one cell swapped, no net changed: setup +5.52 ps at SS, TNS 0
-   * - ECO repair, pass 1, and the rest of the stage
-     - running at the time of this record
+   * - ECO repair, pass 1 (5_2_eco_1.odb)
+     - 4 slew buffers on 2 nets, no setup violation, 164 hold buffers for 311 endpoints; 282 nets routed again and 290 new ones, 735 violations after the first iteration and 0 after the fourth (9 min 35 s, 27.9 GB peak at twelve threads); extracted: setup +5.52 ps at SS, hold -0.77 ps at FF on the scan input ``u_burst_splitter.beat_data[216]/SI`` from ``beat_data[221]``
+   * - ECO threshold swaps, pass 2 (5_2_eco_2.odb)
+     - no cell swapped
+   * - ECO repair, pass 2 (5_2_eco_3.odb)
+     - 3 hold endpoints, 2 hold buffers; the repair reported them met (worst +3.02 ps), 5 nets routed, 0 violations (7 min 46 s); extracted, ``beat_data[216]/SI`` still read -0.77 ps at FF. The session had been stopped by the end of the session that started the run, and was run again by hand with the Makefile's command on the saved 5_2_eco_2.odb
+   * - ECO threshold swaps, pass 3 (5_2_eco.odb)
+     - with commit e5858c4, hold under the 3 ps margin is mended by swapping the launching register to the next slower threshold: ``beat_data[221]`` from SDFHx1 L to R, the endpoint from -0.77 to +8.76 ps, worst setup unchanged at +5.52 ps; no net changed
+   * - Final (6_final.odb, 04:39)
+     - setup +5.52 ps at SS (TNS 0) on ``u_hazard_tracker.gen_bank[2].u_bank.u_sram.u_macro/wd_in[132]``; hold +3.02 ps at FF (``u_mesh_receive.gen_dat_entry[7].data[168]/SI``) and +10.15 ps at SS; worst slew 316.2 of 320 ps; 29,431 um2 at 47%
 
-The worst paths at global route are the tracker's L0 paths: the grant and the set choice of each bank into its SRAM address and its lookup clock gate, which the replay yield and the stream shares lengthen by a gate each. From global route to the extracted route setup moved from -33.66 to -19.63 ps, on the same kind of path, and one threshold swap closed it. Hold at FF, slew and the repair passes of the ECO were still to come at this record.
+The sign-off's timing, run alone on the final database before the pass-3 hold swap (``signoff run --only slack``), read the same figures: setup +5.5 ps at SS in ``func``, and hold -0.8 ps at FF in ``shift`` on ``u_burst_splitter.beat_data[216]/SI``. That run was stopped once the miss was seen, and the swap above went in.
+
+The worst paths at global route are the tracker's L0 paths: the grant and the set choice of each bank into its SRAM address and its lookup clock gate, which the replay yield and the stream shares lengthen by a gate each. From global route to the extracted route setup moved from -33.66 to -19.63 ps, on the same kind of path, and one threshold swap closed it.
+
+The routed picture of the final database is ``runs/r22_final.png`` (``make final``, written by ``flow/route_image.py``).
