@@ -41,3 +41,22 @@ The sign-off's timing, run alone on the final database before the pass-3 hold sw
 The worst paths at global route are the tracker's L0 paths: the grant and the set choice of each bank into its SRAM address and its lookup clock gate, which the replay yield and the stream shares lengthen by a gate each. From global route to the extracted route setup moved from -33.66 to -19.63 ps, on the same kind of path, and one threshold swap closed it.
 
 The routed picture of the final database is ``runs/r22_final.png`` (``make final``, written by ``flow/route_image.py``).
+
+B0 from the final A0
+--------------------
+
+``make b0-layout`` ran the B0 scripts on r22's final A0 database in 1,483 s (25 min), beside the A0 sign-off run: the credit buffer moved to the two-credit net (``_056430_``, an OR3 of ``dat_credit[1]`` to ``[3]``) through the spare inverters ``spare_267_inverter_1`` and ``spare_103_inverter_1``, 46.8 um from the net's driver; the flag set from ``u_reg_file.replay_full_tap``, cleared by ``error_clear[4]`` and reset from ``u_reg_file_reset``; the ERROR read path into ``u_reg_port.response_rdata[4]``; and ``spare_273_flop_1`` stitched into chain 0. The route of the touched nets ended with 0 violations (detailed route 11 min 43 s, 29.9 GB peak at twelve threads). The script's own checks passed: no cell added, removed, moved or resized of 1,197,702, 29 pins changed, all on spares or named by the scripts, 0 of 6,415 clock nets changed, 16 chains traced with the spare flop in chain 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (make target)
+     - Result
+   * - ``b0-credit-slack``, setup at SS at the credit buffer on extracted parasitics
+     - A0 86.5 ps, B0 124.6 ps (the plan asks for 60 ps; in r18 they were 55.1 and 36.0 ps)
+   * - ``b0-views``
+     - pass; the LEF, pin-order and both SDC views of B0 equal those of A0 but for their first line, which names the database; the Liberty views have the same area (28,973.3 um2) and differ in their timing tables
+   * - ``scan-shift`` on B0
+     - pass: 15 chains on ``clk`` and one on ``reg_clk`` shift through the final B0 netlist, chain 0 with 1,388 flops
+   * - ``b0-cones``, ``b0-cones-case``
+     - pass: the changed logic is proved against the B0 RTL; the broken copy fails the flag's next state and passes the other points

@@ -228,12 +228,12 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 29,172 (ECO)
      - ``r21_eco.rst``
    * - r22
-     - detailed route; ECO running
-     - a08aa00 (RTL of c052cb6)
-     - -0.020 (routed, extracted); +0.006 after the ECO's swaps
-     - -0.085
-     - -0.010 (FF, routed)
+     - the RTL with the five mends to GDS: three ECO passes on the extracted route, the last one's hold swap closing a scan link at FF; sign-off runs of A0 and B0 in ``r22_layout.rst``
+     - a08aa00 to e5858c4 (RTL of c052cb6)
+     - +0.006 (flow, final)
      - 0
-     - 0 (router)
-     - 29,409 (global route)
+     - +0.003 (flow, FF)
+     - 0
+     - 0 (router, all routes)
+     - 29,431 (final)
      - ``r22_layout.rst``
