@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work began, and eac
      - The spares cannot build change (b). A spare flop behind a register-write clock gate misses sets, the SDFH has no reset pin, and a read-data bit that no A0 register drives is removed in the ``reg_clk`` domain, which had no spares.
      - serious
      - Spare flops on ungated leaves, resets through spare gates, a few spare groups with ``reg_clk`` flops, and a flag bit position that A0 registers already drive.
-     - Spare check (``scripts/check_spares.tcl``, ``make spares``) on the final database of run r11: every spare flop on an ungated leaf of ``clk`` (402) or ``reg_clk`` (10), every spare input on a tie cell, every cell within 19.7 um of each spare kind. Both the spare check and the floorplan rules hold the spare area to at least 2.0% of the other cells on the final database; run r21 has 2.15%. Each check fails on a copy whose spare area lies between 1.8% and 2.0% (``make spares-case``, ``make floorplan-case``). Read path of ERROR bit 4 and the B0 equivalence run: planned.
+     - Spare check (``scripts/check_spares.tcl``, ``make spares``) on the final database of run r11: every spare flop on an ungated leaf of ``clk`` (402) or ``reg_clk`` (10), every spare input on a tie cell, every cell within 19.7 um of each spare kind. Both the spare check and the floorplan rules hold the spare area to at least 2.0% of the other cells on the final database; on the final database of run r22 the spare check reads 2.39% (425 um2 in 286 groups) and the floorplan rules 2.36%, with every cell within 16.8 um of each spare kind. Each check fails on a copy whose spare area lies between 1.8% and 2.0% (``make spares-case``, ``make floorplan-case``). The B0 layout that run r22 built from that database uses the spares for both changes, and ``make b0-cones`` proves the flag's next state, the credit buffer's input and the read path of ERROR bit 4 against the B0 RTL.
    * - R7
      - A clock trunk fed from the west end spreads port registers between x = 30 and 350 um by about 110 ps. The west end arrives about 73 ps early against the 47 ps allowed.
      - serious

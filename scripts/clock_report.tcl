@@ -97,6 +97,30 @@ foreach pin [sta::find_fanin_pins $data_outputs 1 1 0 0 0 0] {
     }
 }
 
+# The same without the scan ports, whose registers are the ends of the chains; reported beside the
+# check, which counts every port.
+set functional_instances {}
+set functional_inputs {}
+foreach pin $data_inputs {
+    if {![string match scan_in* [get_full_name $pin]]} {
+        lappend functional_inputs $pin
+    }
+}
+set functional_outputs {}
+foreach pin $data_outputs {
+    if {![string match scan_out* [get_full_name $pin]]} {
+        lappend functional_outputs $pin
+    }
+}
+foreach pin [sta::find_fanout_pins $functional_inputs 1 1 0 0 0 0] {
+    dict set functional_instances [get_full_name [$pin instance]] 1
+}
+foreach pin [sta::find_fanin_pins $functional_outputs 1 1 0 0 0 0] {
+    if {[$pin instance] ne "NULL"} {
+        dict set functional_instances [get_full_name [$pin instance]] 1
+    }
+}
+
 set failures {}
 foreach clock {clk reg_clk} {
     set period [get_property [get_clocks $clock] period]
@@ -124,16 +148,27 @@ foreach clock {clk reg_clk} {
         set port_mean [mean $port_arrivals]
         set worst_pin ""
         set worst 0.0
+        set functional_pin ""
+        set functional_worst 0.0
+        set over 0
         foreach pin $port_pins arrival $port_arrivals {
             set offset [expr {max(abs($arrival - $port_mean), abs($arrival - $register_mean))}]
+            if {$offset > $skew_limit} {
+                incr over
+            }
             if {$offset > $worst} {
                 set worst $offset
                 set worst_pin [get_full_name $pin]
             }
+            if {[dict exists $functional_instances [get_full_name [$pin instance]]] && $offset > $functional_worst} {
+                set functional_worst $offset
+                set functional_pin [get_full_name $pin]
+            }
         }
         note [format "  %-4s insertion %.1f / %.1f / %.1f ps (min / mean / max), port register mean %.1f ps" \
             $corner [tcl::mathfunc::min {*}$arrivals] $register_mean [tcl::mathfunc::max {*}$arrivals] $port_mean]
-        note [format "  %-4s worst port register %.1f ps from the mean (%s)" $corner $worst $worst_pin]
+        note [format "  %-4s worst port register %.1f ps from the mean (%s), %d over the limit" $corner $worst $worst_pin $over]
+        note [format "  %-4s worst port register without the scan ports %.1f ps from the mean (%s)" $corner $functional_worst $functional_pin]
         if {$worst > $skew_limit} {
             lappend failures [format "%s port register skew %.1f ps at %s, limit %.1f ps" $clock $worst $corner $skew_limit]
         }
