@@ -98,7 +98,7 @@ Results
 
 All figures come from one run of ``make model`` on 2026-12-23 at 00:42 UTC with rumur v2025.02.02, on a machine of 15 cores that was also routing the block (``build/model/summary.txt``). Time is the wall-clock time of the verifier, without generating and compiling it (about ten seconds a run). The full runs had four threads and the runs with a rule removed one.
 
-The tracker model gained the stream shares and the replay yield after that run. The rows of ``tracker``, ``tracker_depth2``, ``tracker_valid_in_l0``, ``tracker_no_retire_compare``, ``tracker_no_set_compare`` and ``tracker_no_park_behind`` come from a second ``make model`` on the model with them, started on 2026-12-24 at 00:48 UTC beside the layout of run r22. The runs after them in the table had not ended when these figures were taken and keep the figures of the earlier model.
+The tracker model gained the stream shares and the replay yield after that run, and every tracker row comes from the model with them. The rows from ``tracker`` to ``tracker_no_park_behind`` come from a second ``make model``, started on 2026-12-24 at 00:48 UTC beside the layout of run r22; that call was stopped during ``tracker_new_before_woken``. The later rows come from ``make model MODEL_RUNS=...`` calls on the same model: ``tracker_new_before_woken`` to ``tracker_hold_when_full`` from one started at 03:34 UTC beside the post-route ECO of run r22, and the last three from two started at about 05:20 UTC beside the two sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -166,42 +166,50 @@ The tracker model gained the stream shares and the replay yield after that run. 
      - fail
    * - ``tracker_new_before_woken``
      - new requests ahead of woken replays
-     - 695,307
-     - 6,377,560
-     - 1,018
+     - 2,002,395
+     - 19,687,538
+     - 2,082
      - pass
    * - ``tracker_replay_passes_line``
      - replay may pass an older entry of its line
      - 62,628
      - 589,936
-     - 55
+     - 36
      - fail
    * - ``tracker_match_queue_only``
      - rule 3 match misses the park in L2
      - 14,758
      - 113,598
-     - 9
+     - 6
      - fail
    * - ``tracker_hold_when_full``
      - new requests wait only while the queue is full, two entries
-     - 106,615
-     - 403,268
-     - 37
-     - fail
+     - 2,317,344
+     - 22,239,934
+     - 4,032
+     - pass (expected: fail)
+   * - ``tracker_hold_when_full_depth3``
+     - as above, three entries
+     - 1,988,469
+     - 19,611,038
+     - 3,397
+     - pass (expected: fail)
    * - ``tracker_no_age_limit``
      - no age limit for new requests
-     - 591,328
-     - 4,319,381
-     - 453
+     - 1,151,619
+     - 9,196,631
+     - 633
      - fail
    * - ``tracker_no_replay_age_limit``
      - no age limit for the replay candidate
-     - 643,653
-     - 5,683,283
-     - 562
+     - 1,676,120
+     - 15,606,023
+     - 1,092
      - fail
 
-The tracker model now leaves the order of the new read and the new write to the environment whenever both inputs are full (finding R21), which took the full ``tracker`` run from 473,196 to 691,191 states and to 964 s of verifier time, and ``tracker_depth2`` to 1,402 s. Both are over the five minutes aimed at, and the model has not been cut down for it. Without the replay age limit the model fails on the wait of the replay candidate, with snoops to bank 0 in every free cycle against two woken entries (finding R19).
+The tracker model leaves the order of the new read and the new write to the environment whenever both inputs are full (finding R21), and with the stream shares and the replay yield the full ``tracker`` run explores 1,988,469 states in 2,036 s of verifier time and ``tracker_depth2`` 2,378,523 in 2,594 s. Both are over the five minutes aimed at, and the model has not been cut down for it.
+
+``tracker_hold_when_full`` no longer fails, so at two queue entries the model no longer shows rule 7 needed; this is a listed miss of the model's rule-removed runs, and ``make model`` ends with an error for it. At two entries the stream shares (``DEPTH - STREAM_RESERVE``, one entry a stream while both inputs are full, counting the stream's new requests in L1 and L2) stop the second park of counterexample T7 below, which the earlier model, without the shares, had found. That is a reading of the model, not a proof. ``tracker_hold_when_full_depth3`` removes the same rule at the default three entries and finds no error either, with the same 1,988,469 states and 19,611,038 rules fired as the full ``tracker`` run: on the model with the shares, removing rule 7 changes no state that the model reaches, so the model does not show the rule needed at either depth. The RTL keeps the rule, and the bench case of T7 passes on it. Both runs are listed misses of the model's rule-removed runs. Without the replay age limit the model fails on the wait of the replay candidate, with snoops to bank 0 in every free cycle against two woken entries (finding R19).
 
 Of the full tracker runs, about a quarter of the time is the search and the rest the liveness proof. Every failing run fails in the way expected, and no full run found a fault. The run without an age limit fails on the wait of a new read (T8). In ``messages``, no snoop reaches the bridge between the ReadUnique completion and CompAck, so the answer SnpResp(I) that Mesh bridge interface gives to a snoop of a partial write before its CompAck is never sent there.
 
@@ -210,7 +218,7 @@ Putting new requests ahead of woken replays breaks none of the checks. The park-
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-Each counterexample below is a directed case for the bench, which checks that the design as specified gets it right. In the message cases, X is one line. In the tracker cases, lines X, Y and V share bank 0 and set 0 (for example 0x00000, 0x04000 and 0x08000), W is in bank 1 (0x00040), and W0 to W3 are writes with one AXI ID. A request that arrives in cycle n is a candidate in cycle n+1. A retire in cycle n clears the valid bit at the end of n and is seen by an L1 in n. In the RTL a retire takes effect two cycles after the port event that causes it, so the bench's sweep covers a wider range of cycles than the model's. Retires are internal, so the bench makes them happen by the port event that completes the request (the second NonCopyBackWrData flit sent for a write, the second CompData flit received for a read). It sweeps that event over the cycles around the conflicting request, so that the retire falls in each cycle named.
+Each counterexample below is a directed case for the bench, which checks that the design as specified gets it right. The tracker traces were taken on the model before the stream shares and the replay yield. On the model with them every tracker run with a rule removed fails as expected but ``tracker_hold_when_full`` (see Results), and its new traces have not been compared with these. In the message cases, X is one line. In the tracker cases, lines X, Y and V share bank 0 and set 0 (for example 0x00000, 0x04000 and 0x08000), W is in bank 1 (0x00040), and W0 to W3 are writes with one AXI ID. A request that arrives in cycle n is a candidate in cycle n+1. A retire in cycle n clears the valid bit at the end of n and is seen by an L1 in n. In the RTL a retire takes effect two cycles after the port event that causes it, so the bench's sweep covers a wider range of cycles than the model's. Retires are internal, so the bench makes them happen by the port event that completes the request (the second NonCopyBackWrData flit sent for a write, the second CompData flit received for a read). It sweeps that event over the cycles around the conflicting request, so that the retire falls in each cycle named.
 
 **M1, CompAck before the merge, stale read** (``messages_early_compack``)
 
@@ -440,7 +448,7 @@ Bench case: W2 arrives so that its L0 is the L2 cycle of the parking W1, and W0 
      - L2 W1 parks. R2 and W3 park behind it in L0
      -
 
-The queue was empty in cycle 5, so neither input was held, and three entries are written into two. Bench case: the queue filled to ``REPLAY_DEPTH`` - 1, then a park from L2 and parks of a new read and a new write of the same line in one cycle. No request may be lost, and STATUS.REPLAY_COUNT must not pass ``REPLAY_DEPTH``.
+The queue was empty in cycle 5, so neither input was held, and three entries are written into two. The trace comes from the model before the stream shares; on the model with them the run finds no error (see Results). Bench case: the queue filled to ``REPLAY_DEPTH`` - 1, then a park from L2 and parks of a new read and a new write of the same line in one cycle. No request may be lost, and STATUS.REPLAY_COUNT must not pass ``REPLAY_DEPTH``.
 
 **T8, no age limit** (``tracker_no_age_limit``, finding R17, snoops S to bank 0)
 

@@ -36,7 +36,7 @@ define model_run_recipe
 	if grep -q 'No error found' $(MODEL_BUILD)/$(1).log; then verdict=pass; else verdict=fail; fi; \
 	figures=$$(sed -n -E 's/^[[:space:]]+([0-9]+) states, ([0-9]+) rules fired.*/\1 \2/p' $(MODEL_BUILD)/$(1).log); \
 	if [ $$verdict = $(5) ]; then note=; else note="(expected $(5))"; echo $(1) >> $(MODEL_BUILD)/unexpected.txt; fi; \
-	printf '%-30s %9s %9s %5s %s\n' $(1) $$figures $$seconds $$verdict "$$note" | tee -a $(MODEL_BUILD)/summary.txt
+	printf '%-30s %9s %9s %5s %s %s\n' $(1) $$figures $$seconds $$verdict "$$note" | tee -a $(MODEL_BUILD)/summary.txt
 endef
 
 .PHONY: model
