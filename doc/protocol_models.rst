@@ -209,7 +209,7 @@ The tracker model gained the stream shares and the replay yield after that run, 
 
 The tracker model leaves the order of the new read and the new write to the environment whenever both inputs are full (finding R21), and with the stream shares and the replay yield the full ``tracker`` run explores 1,988,469 states in 2,036 s of verifier time and ``tracker_depth2`` 2,378,523 in 2,594 s. Both are over the five minutes aimed at, and the model has not been cut down for it.
 
-``tracker_hold_when_full`` no longer fails, so at two queue entries the model no longer shows rule 7 needed; this is a listed miss of the model's rule-removed runs, and ``make model`` ends with an error for it. At two entries the stream shares (``DEPTH - STREAM_RESERVE``, one entry a stream while both inputs are full, counting the stream's new requests in L1 and L2) stop the second park of counterexample T7 below, which the earlier model, without the shares, had found. That is a reading of the model, not a proof. ``tracker_hold_when_full_depth3`` removes the same rule at the default three entries and finds no error either, with the same 1,988,469 states and 19,611,038 rules fired as the full ``tracker`` run: on the model with the shares, removing rule 7 changes no state that the model reaches, so the model does not show the rule needed at either depth. The RTL keeps the rule, and the bench case of T7 passes on it. Both runs are listed misses of the model's rule-removed runs. Without the replay age limit the model fails on the wait of the replay candidate, with snoops to bank 0 in every free cycle against two woken entries (finding R19).
+``tracker_hold_when_full`` no longer fails, so at two queue entries the model no longer shows rule 7 needed; this is a listed miss of the model's rule-removed runs, and ``make model`` ends with an error for it. At two entries the stream shares (``DEPTH - STREAM_RESERVE``, one entry a stream while both inputs are full, counting the stream's new requests in L1 and L2) stop the second park of counterexample T7 below, which the earlier model, without the shares, had found. That is a reading of the model, not a proof. ``tracker_hold_when_full_depth3`` removes the same rule at the default three entries and finds no error either, with the same 1,988,469 states and 19,611,038 rules fired as the full ``tracker`` run: on the model with the shares, removing rule 7 changes no state that the model reaches, so the model does not show the rule needed at either depth. The RTL keeps the rule. Both runs are listed misses of the model's rule-removed runs. Without the replay age limit the model fails on the wait of the replay candidate, with snoops to bank 0 in every free cycle against two woken entries (finding R19).
 
 Of the full tracker runs, about a quarter of the time is the search and the rest the liveness proof. Every failing run fails in the way expected, and no full run found a fault. The run without an age limit fails on the wait of a new read (T8). In ``messages``, no snoop reaches the bridge between the ReadUnique completion and CompAck, so the answer SnpResp(I) that Mesh bridge interface gives to a snoop of a partial write before its CompAck is never sent there.
 

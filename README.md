@@ -116,11 +116,11 @@ The project needs the installed tools of the `chip` machine: Yosys (with `read_s
 |---|---|
 | `make ci` | The test command: reference-model tests, four-state reset check, `signoff --only lock,design,bench,mutants` and `--only coverage` as two calls side by side, synthesis through placement with the placed-database and floorplan checks, and `signoff --early` on the placed database, all started at once. `.ci/run` installs what it needs and calls it. |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | One flow stage each; a stage is redone when the content of its inputs changes. `grt` is global routing with the repairs around it (`5_1_grt.odb`), `route` detailed routing from its guides, always at twelve threads (`ROUTE_THREADS`). Databases go to `build/mesh_bridge/` (`RESULTS=build/NAME` puts a run elsewhere). |
-| `make eco` | The post-route ECO stage on `5_route.odb`, at the route stage's twelve threads, in six sessions (`flow/eco.tcl`): extraction (it drops the router's patches, so it runs alone); threshold swaps only, with the SPEF read again after each round, written without routing since a swap keeps every pin shape; repair of slew, capacitance, any setup left and hold on that SPEF with the detailed route of the touched nets only; the swap and repair sessions again on the first pass's extracted result, with margins of 0; and a last swap session (`5_2_eco.odb`, which `make final` reads). About 100 minutes in r21 by its session logs, not timed as one call (`runs/r21_eco.rst`). |
+| `make eco` | The post-route ECO stage on `5_route.odb`, at the route stage's twelve threads, in six sessions (`flow/eco.tcl`): extraction (it drops the router's patches, so it runs alone); threshold swaps only, with the SPEF read again after each round, written without routing since a swap keeps every pin shape; repair of slew, capacitance, any setup left and hold on that SPEF with the detailed route of the touched nets only; the swap and repair sessions again on the first pass's extracted result, with margins of 0; and a last swap session, which also mends hold under the 3 ps margin by giving the launching register a slower threshold (`5_2_eco.odb`, which `make final` reads). About 100 minutes in r21 by its session logs, not timed as one call (`runs/r21_eco.rst`). |
 | `make density-map`, `make marker-map` | The standard-cell density of the placed DEF in 5 um bins, and the router's markers (`DRC_REPORT=`, the stage's report by default), as two pictures of one frame with their tables. The marker map also counts the markers on M1, V1 and M2 by the cell under them. |
 | `make route-picture` | The routed signal wiring from the final DEF, without fill and supply nets: the whole die and a window (`ROUTE_WINDOW=x0,y0,x1,y1` in um). |
 | `DROUTE_END_ITER=N make route` | Detailed routing ends after its iteration N and keeps that result; `DROUTE_SNAPSHOT_DIR=DIR` writes the router's database after each iteration. Run r11's database is the snapshot after iteration 0 at `THREADS=8`, where `DROUTE_END_ITER=0` stops the router (not rerun that way). |
-| `make model` | The two Murphi models (outside CI; about twelve minutes with two threads for the full runs before the replay age limit, not timed since). |
+| `make model` | The two Murphi models and their rule-removed runs (outside CI; the full tracker runs take 2,036 s, 2,594 s and 2,082 s at four threads). `MODEL_RUNS="NAME ..."` makes only the runs named and adds their lines to `build/model/summary.txt`. |
 | `make xcheck` | The four-state reset simulation in Icarus. |
 | `signoff run signoff/mesh_bridge.toml` | The full sign-off, once a routed database and GDS exist. |
 | `make signoff` | Builds A0 to GDS with B0 synthesis and the four-state reset check beside it, then runs two branches side by side: A0's views, its sign-off run with `--record` and its own checks; and B0's layout from the final A0 database, its views, its sign-off run with `--record` and its own checks (scan shift through every chain of both revisions, the B0 cones, clock report, SLVT share, utilization, spare distance, floorplan rules, hand-off views, each with its bad-input case). It prints a table with each row's wall time; only `SIGNOFF PASS` counts as a pass. Run r19 is one such call from a clean checkout. |
