@@ -1,7 +1,7 @@
 r22: layout of the RTL with the five mends
 ==========================================
 
-Run r22 lays out the RTL of commit c052cb6 (the five mends of ``runs/r22_rtl_faults.rst``) with the flow of commit a08aa00: SRAM setup and hold checks derated to 55 ps, spares budgeted at 2.2% of the expected final cell area, and the second ECO pass repairing hold to a 3 ps margin. It is one ``make final THREADS=8`` in ``build/mesh_bridge`` on a new machine, started at 00:48 UTC. Commit ad68d44 later renamed one net of the merger's SRAM columns so that Icarus can elaborate it; the logic is the same, but its netlist is not the one laid out here.
+Run r22 lays out the RTL of commit c052cb6 (the five mends of ``runs/r22_rtl_faults.rst``) with the flow of commit a08aa00: SRAM setup and hold checks derated to 55 ps, spares budgeted at 2.2% of the expected final cell area, and the second ECO pass repairing hold to a 3 ps margin. It is one ``make final THREADS=8`` in ``build/mesh_bridge`` on a new machine, started at 00:48 UTC on 2026-12-24 and stopped at 02:25 during the ECO's second repair, when the machine's working time ended; from 03:34 the second repair, the last swap session and the final stage ran again from the saved databases, by hand with the Makefile's commands and ``make -o build/mesh_bridge/5_2_eco.odb final``. Commit ad68d44 later renamed one net of the merger's SRAM columns so that Icarus can elaborate it; the logic is the same, but its netlist is not the one laid out here.
 
 Two earlier starts were stopped. The first, on the RTL before the replay yield, placed with -122.9 ps at SS into ``u_hazard_tracker.idle``: the tracker's idle flop read the arbiter's grants, so the grant logic of L0 lay ahead of it. The idle flop now reads the offered candidates, which are flops. The second start was stopped in the tree stage when the replay yield went in, so that A0 is laid out once with every mend.
 
@@ -30,7 +30,7 @@ Stages
    * - ECO threshold swaps, pass 2 (5_2_eco_2.odb)
      - no cell swapped
    * - ECO repair, pass 2 (5_2_eco_3.odb)
-     - 3 hold endpoints, 2 hold buffers; the repair reported them met (worst +3.02 ps), 5 nets routed, 0 violations (7 min 46 s); extracted, ``beat_data[216]/SI`` still read -0.77 ps at FF. The session had been stopped by the end of the session that started the run, and was run again by hand with the Makefile's command on the saved 5_2_eco_2.odb
+     - 3 hold endpoints, 2 hold buffers; the repair reported them met (worst +3.02 ps), 5 nets routed, 0 violations (7 min 46 s); extracted, ``beat_data[216]/SI`` still read -0.77 ps at FF. (the second start, on the saved 5_2_eco_2.odb)
    * - ECO threshold swaps, pass 3 (5_2_eco.odb)
      - with commit e5858c4, hold under the 3 ps margin is mended by swapping the launching register to the next slower threshold: ``beat_data[221]`` from SDFHx1 L to R, the endpoint from -0.77 to +8.76 ps, worst setup unchanged at +5.52 ps; no net changed
    * - Final (6_final.odb, 04:39)
@@ -60,3 +60,68 @@ B0 from the final A0
      - pass: 15 chains on ``clk`` and one on ``reg_clk`` shift through the final B0 netlist, chain 0 with 1,388 flops
    * - ``b0-cones``, ``b0-cones-case``
      - pass: the changed logic is proved against the B0 RTL; the broken copy fails the flag's next state and passes the other points
+
+Sign-off runs and own checks
+----------------------------
+
+Both sign-off runs ran with ``--record`` side by side, seven threads each, by the branches of ``make signoff`` after the layout (A0 from 04:47, B0 from about 05:16, after the B0 layout and views), each after the built views had been copied into ``views/a0/`` and ``views/b0/`` (commits ee207a2 and bc7c916). The A0 run took 7,082 s and the B0 run 6,806 s; the two branches with every own check took 8,490 s. Nothing was rebuilt for them: the A0 database is the one that the stages above wrote across two sessions, not one ``make signoff`` from a clean checkout.
+
+A0 (``signoff run signoff/mesh_bridge.toml``): **SIGNOFF PASS**, 30 checks passed; not applicable: frozen, antenna, levels, record. B0 (``signoff run signoff/mesh_bridge_b0.toml``): **SIGNOFF PASS**, 30 checks passed; not applicable: antenna, levels, faults, record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - A0
+     - B0
+   * - bench, gatesim, coverage, mutants
+     - 16 of 16 and 24 of 24; read and write 2.0 cycles a line, read request latency 5 cycles; 99.63% of lines, 99.47% of branches; mutants 96.7% (survivor 20, ``rtl/replay_queue.sv`` line 262), control mutants 100%
+     - the same
+   * - size, equiv, rtl
+     - 107,888 cells synthesized, 101,389 without buffers and ties (limit 150,000), 20,866 registers; layout netlist proved against the synthesis and the RTL with ``scan_en`` at 0
+     - 107,729 and 101,169; proved against the B0 synthesis and RTL
+   * - frozen, rebuilt
+     - N/A; 6 of 6 views equal to ``views/a0/``
+     - 7 of 7 against the A0 database (ports, pins, pin order, outline, placement, base layers, clock tree); 6 of 6 views equal to ``views/b0/``
+   * - slack
+     - setup +5.5 ps at SS (``gen_bank[2]`` ``l1_set[0]`` into SRAM ``wd_in[132]``); hold +2.7 ps at FF (``axi_wstrb[3]`` into ``u_axi_port.w_spare[515]``), +10.2 ps at SS; shift setup +759.9 ps at SS
+     - setup +5.5 ps; hold +2.4 ps at FF (``spare_273_flop_1``, the flag flop, into ``u_reg_port.access_wdata[3]/SI``)
+   * - clocks, sdc, constrained, exceptions
+     - 16, 21, 19 and 3 items passed; port skew 46.6 ps, clock slew 41.1 ps
+     - the same
+   * - placement, macros, grid
+     - 47.3% utilization, 18,227 um2 of placed cells, die 64,945 um2
+     - the same
+   * - routing
+     - 0 router violations, 0 opens and shorts, 1,044,094 um of wire, 1,328,299 vias, no net above M7
+     - 1,044,215 um, 1,328,412 vias, 0 violations
+   * - drc, lvs
+     - no marker outside the 16 rules that stock blocks break (49,947 in those) on 133 of 663 windows; every pin on its net
+     - the same
+   * - power, ir
+     - 234.6 mW on the workload (170.2 mW of it the SRAMs' estimate); static drop 2.72% (19.1 mV) on VSS and 2.41% on VDD
+     - the same
+
+The own checks of both revisions, from the same branches (``build/mesh_bridge/signoff_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scan-shift`` (A0 and B0), ``scan-shift-case``
+     - pass: 16 chains shift a pattern through each final netlist; the broken netlist fails chains 5 and 9
+   * - ``clock-report CLOCK_STAGE=6_final``
+     - **fails**: one port register of ``clk``, ``u_hazard_tracker.read_park_line[43]``, lies 51.6 ps from the mean at SS against 47.2 ps (41.3 ps at FF). It is the last flop of scan chain 2 and drives ``scan_out[2]``; without the scan ports the worst is 38.2 ps (``axi_rdata_reg[19]``). Tree spread 85.7 ps at SS and 64.8 ps at FF; 6,479 hold buffers; clock slew 41.1 ps at TT. Listed in ``signoff/pending``
+   * - ``slvt-share``
+     - pass: 1.5% (1,930 of 127,390 cells)
+   * - ``utilization``, ``utilization-case``
+     - pass: 47.3% of the core; the case fails as expected
+   * - ``spares``, ``spares-case``
+     - pass: 425 um2 in 286 groups, 2.39% of the other cells, every cell within 16.8 um of each spare kind; the case at under 1.95% fails as expected
+   * - ``floorplan-check``, ``floorplan-case``
+     - pass (87 rules; spare area 2.36%); the case fails as expected
+   * - ``views``, ``views-case``, ``b0-views``
+     - pass; the broken copy fails on every expected rule
+   * - ``b0-credit-slack``, ``b0-cones``, ``b0-cones-case``
+     - pass (see above)

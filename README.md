@@ -2,44 +2,47 @@
 
 `mesh_bridge` connects one AXI4 agent (512-bit data, 52-bit addresses) to one stop of the processor's coherent mesh (request, snoop, response and data channels with 256-bit data flits). It splits bursts into 64-byte line requests, keeps two requests to one line apart in a hazard tracker with a replay queue, buffers write lines and packs them into flits against credits, and joins returning data, responses and partial-write bytes into completions. It is one flat ASAP7 block at 1.06 GHz with 21 SRAM macros, placed as a 4:1 strip between the mesh stop (north) and the agent (south).
 
-![Routed mesh_bridge, run r18 after the post-route ECO: signal wiring on M2 to M7, with the tracker banks in the request band and the SRAM columns along the north and south edges](runs/r18_final.png)
+![Routed mesh_bridge, run r22 after the post-route ECO: signal wiring on M2 to M7, with the tracker banks in the request band and the SRAM columns along the north and south edges](runs/r22_final.png)
 
-The signal wiring of the final database of run r18 (496.8 x 125.28 um core in a 501.12 x 129.6 um die, the outline of the RTL freeze), the RTL of commit fa446a4, without fill and supply nets; macros are drawn as outlines (`make final`, commit 35e0beb). The route before the ECO is `runs/r18_routed.png`, the placement of run r17 `runs/r17_placement.png`, and the marker map that led to run r18 `runs/r17_markers.png`.
+The signal wiring of the final database of run r22 (496.8 x 125.28 um core in a 501.12 x 129.6 um die), the RTL of commit c052cb6, without fill and supply nets; macros are drawn as outlines (`make final`, commit e5858c4). Earlier pictures: run r18's final database `runs/r18_final.png`, the placement of run r17 `runs/r17_placement.png`, and the marker map that led to run r18 `runs/r17_markers.png`.
 
 ## Status
 
-Revisions A0 and B0 are **not signed off**, and release 1.0 is not made. The RTL changed again for five faults found against the specification (see RTL freeze below and `runs/r22_rtl_faults.rst`): a second snoop after SnpRespData, a drain with W beats ahead of their AW, CompAck behind a snoop stream, the partial-write rate and the replay room beside a stream that repeats its lines. Each has a bench case that fails on the RTL before it, and on the RTL of commit c052cb6 every bench run passes on A0 and B0 (`signoff --only lock,design,bench`). With it the SRAM setup and hold checks are derated to 55 ps at both corners, and the spare checks hold the spares to 2.0% of the cell area. No layout of this RTL is finished: run r22 lays it out once with all of it (`runs/r22_layout.rst`; global route with no overflow, detailed route with 0 violations, -19.6 ps of setup at SS on the extracted route and +5.5 ps after one threshold swap, hold at FF -10.1 ps before the ECO's repair, which was running at this landing), and B0, the views of both, the own checks and both sign-off runs follow from its final database. Until then the layout figures below are those of earlier RTL (r19 on fa446a4, r21 on 78d27dc), and the committed views are stale: `views/a0/` comes from r21's final database and `views/b0/` from the B0 that run r19 built on r18's A0, so the two sets differ (the SDC views in the port delays' reference pins, the slow Liberty views in cell area, 28,713.7 against 28,611.0 um2). On r21 the post-route ECO met setup at SS (+7.16 ps) but left hold at FF 5.64 ps short on one scan input, and `make clock-report` failed port-register skew (48.7 ps against 47.2 ps at SS). Run r19's sign-off runs of A0 and B0 (commit 6912a96) ended `SIGNOFF OPEN` with 26 checks passed each, open only on the bench miss of finding R21 that the RTL of 78d27dc closed.
+Both sign-off runs on run r22 end **SIGNOFF PASS**: A0 (`signoff run signoff/mesh_bridge.toml --record`, 30 checks passed, commit ee207a2) and B0 (`signoff run signoff/mesh_bridge_b0.toml --record`, 30 checks passed, commit bc7c916). The design is still **not signed off** as the requirements define it, and release 1.0 is not made, for two reasons:
 
-Run r19 is the first `make signoff` from a clean checkout (commit 6912a96, on a new machine with an empty build folder, `runs/r19_make_signoff.rst`). It built A0 to GDS in 2 h 23 min, B0 from it in 40 minutes, the views of both, and ran both sign-off runs with `--record` and every own check. The layout is run r18's again, figure for figure, and the hand-off views equal those committed from r18, so the flow repeats from committed files at its pinned thread counts. The whole target took 6 h 35 min (23,729 s): every own check of both revisions passed, and only the two sign-off rows count as failed, since `SIGNOFF OPEN` is no pass.
+- One own check misses its target. `make clock-report` finds one port register of `clk` 51.6 ps from the mean at SS against 47.2 ps: `u_hazard_tracker.read_park_line[43]`, the last flop of scan chain 2, which drives `scan_out[2]`. Without the scan ports the worst port register is 38.2 ps from the mean, and the sign-off's own port-skew figure is 46.6 ps, which its check passes. The miss stands in `signoff/pending` with the placement stage's setup figure (-104.5 ps against the plan's -47 ps, met by the repair on the tree).
+- The runs judged r22's databases, which the flow stages wrote one after another across two sessions (with the last ECO sessions run by hand with the Makefile's commands), not one `make signoff` from a clean checkout. Run r19 is the last such call (below).
 
-The RTL was frozen at commit 1fc6415 and changed once after that, at commit fa446a4, for findings R19 and R21 and the worst setup path of every layout so far (`runs/r16_rtl_batch.rst`). Run r17 laid that RTL out and showed why the router had never converged: a quarter of the markers on M1 and M2 sat on AO221x1 cells, and 57% of the shorts touched clock nets under a double-width rule (`runs/r17_routed.rst`). Run r18 keeps AO221, AO32 and OA211x2 out and gives the clock trees the default wire rule, and its detailed route reached zero violations (`runs/r18_pin_access.rst`); in r19 it took 42 minutes with pin access at twelve threads and a peak of 24.5 GB.
+Run r22 (`runs/r22_layout.rst`) lays out the RTL of commit c052cb6 once (commit ad68d44 later renamed one net of the merger, and the sign-off's `rtl` check proves the layout netlist against the RTL as committed), with the five mends of `runs/r22_rtl_faults.rst`, the SRAM setup and hold checks derated to 55 ps at both corners and the spares at 2.39% of the cell area. Its post-route ECO repairs on extracted routes in two passes, and its last session mends hold under the 3 ps margin by threshold swap (one register, a scan link of the splitter from -0.77 to +8.76 ps at FF). B0 is rebuilt from its final database by `make b0-layout` (25 minutes): spares only rewired, no cell added, moved or resized, and the sign-off's `frozen` check finds ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's. The credit change now leaves 124.6 ps on the credit path of B0 and 86.5 ps on A0, against the plan's 60 ps.
 
-The post-route ECO stage extracts the routed database in a session of its own (extraction drops the router's patches), repairs on that SPEF and routes only the touched nets: 515 hold buffers and four slew buffers, 0 violations (`runs/r18_eco.rst`).
+The committed views of A0 (`views/a0/`) and B0 (`views/b0/`) both come from run r22: A0's from its final database, B0's from the B0 that `make b0-layout` built from that same database, and each sign-off run's `rebuilt` check finds them equal to the views built for it. The LEF, pin-order and both SDC views of A0 and B0 are equal but for their first line, which names the database; the Liberty views have the same area (28,973.3 um2) and differ in their timing tables (12,490 of the slow view's lines, 12,848 of the fast one's).
 
-B0 is built by its scripts from the final A0 database (`runs/r18_b0.rst`): spares only rewired, no cell added, moved or resized, the clock nets' pins unchanged, and the flag flop stitched into chain 0 (1,368 to 1,369 flops). The sign-off's `frozen` check finds ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's, so A0 and B0 are identical below M1 (`base_layers`, run r19). `equiv` and `rtl` prove the B0 layout netlist equal to the synthesized B0 netlist and the B0 RTL. Built from one A0 database, the LEF, pin-order and SDC views of A0 and B0 were identical but for their header (run r19). The credit change meets setup everywhere but leaves the credit path at 36.0 ps against the plan's 60 ps (A0: 55.1 ps), a listed miss (`credit_slack_b0`).
+Run r19 is the last `make signoff` from a clean checkout (commit 6912a96, the RTL of fa446a4, `runs/r19_make_signoff.rst`): it built A0 to GDS in 2 h 23 min, B0 from it, the views of both, and ran both sign-off runs and every own check in 6 h 35 min; its layout repeated run r18's figure for figure. Its sign-off runs ended `SIGNOFF OPEN` on the bench miss of finding R21, which later RTL closed.
+
+Where a row below gives A0 and B0 alike, both sign-off runs measured the same figure.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Read throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0, in r19's sign-off runs | 6912a96 |
-| Write throughput | at most 2.0 cycles per line | 2.0 | bench `workload`, A0 and B0, in r19's sign-off runs | 6912a96 |
-| Read request latency | at most 6 cycles | 5 | bench `latency`, A0 and B0, in r19's sign-off runs | 6912a96 |
-| Bench runs | all pass | A0 and B0: 12 of 12 on the RTL of c052cb6, with the bench cases of the five faults of `runs/r22_rtl_faults.rst` (`make function`; B0: `signoff run signoff/mesh_bridge_b0.toml --only lock,design,bench,coverage,mutants`) | r22 function checks, outside a full sign-off run | a08aa00 |
-| Mutants caught | 85% of 30, 70% of 20 control | A0 and B0: 96.7% (29 of 30), 100% (20 of 20). The survivor is 20 (`rtl/replay_queue.sv` line 262, a new read compared with a write parking into entry 7), which no test at a replay depth of 8 reaches by the argument in `runs/r20_rtl_r21.rst`, which no proof has checked | r22 function checks | a08aa00 |
-| Line and branch coverage | 90% each | A0 and B0: 99.63% of lines (1,630 of 1,636) and 99.47% of branches (747 of 751) | r22 function checks | a08aa00 |
-| Cells | about 50,000 (estimate) | 104,438 mapped (r18), 123,436 placed in the final database without taps and fill; the size check, which counts logic cells without buffers and ties against 1.5 times the plan, passes | r19 (as r18); r19 sign-off `size` | 6912a96 |
-| Setup at SS | -47 ps at placement, 0 at sign-off | r18 final: +2.7 ps in the sign-off's timing (`u_axi_port.w_spare[60]` from `axi_wvalid`), +8.8 ps in the flow's report; -147.0 ps placed before any repair, +9.0 ps after the repair on the tree | r19 sign-off `slack` (as r18); r18 | 6912a96; 48b3f7f |
-| Hold at SS and FF | 0 | r18 final: +2.9 ps at FF and +6.0 ps at SS in the sign-off's timing, after 6,021 hold buffers (5,369 after the tree, 137 on the global route, 515 in the ECO). The flow's own report, whose port model differs, shows -0.54 and -0.16 ps on two AXI write-address registers at FF | r19 sign-off `slack`; `make clock-report` (both as r18) | 6912a96 |
-| Utilization | 46% | 46.7% of the 496.8 x 125.28 um core on the final database (`make utilization`, check band 44% to 48%) | r19 (as r18) | 6912a96 |
-| Spare cells | 2% of cell area, every cell within 25 um | 375 um2 in 252 groups, 2.14% of the other cells; every cell within 17.8 um of each spare kind (`make spares`) | r19 (as r18) | 6912a96 |
-| Credit-to-issue slack for B0 | at least 60 ps at SS | at the credit buffer on extracted parasitics (`make b0-credit-slack`): 55.1 ps on A0, 36.0 ps on B0 with the net carried by two spare inverters (miss, `credit_slack_b0`); the first B0, wired straight to the gate, had 85.9 ps there but the count's bit 3 at -3.3 ps. The sign-off's timing of B0 meets setup everywhere, bit 3 at +27.9 ps | r19 (as r18) | 6912a96 |
-| Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,367 or 1,368 flops, 1 of 53; every chain shifts a pattern through the final netlist (`make scan-shift`). B0 adds the flag flop to chain 0 | r19 (as r18) | 6912a96 |
-| SLVT share | at most 25% of cells | 1.5% of the final cells (`make slvt-share`) | r19 (as r18) | 6912a96 |
-| Port-register skew | within 47 ps of the mean | 40.3 ps at SS, 34.5 ps at FF on the final database (`make clock-report CLOCK_STAGE=6_final`) | r19 (as r18) | 6912a96 |
-| Clock slew at TT | at most 60 ps | 40.3 ps worst | r19 (as r18) | 6912a96 |
-| Spread of the `clk` tree | none set (launch and capture skew) | 77.2 ps at SS, 60.6 ps at FF; worst capture minus launch on a timed path -47.2 ps for setup at SS (73.4 ps of slack left) and +42.1 ps for hold at FF (3.1 ps left) | r19 (as r18) | 6912a96 |
-| Routing | no overflow, M1 to M7 | no overflow at global route; detailed route 0 violations (42 min with pin access, 24.5 GB at twelve threads), ECO route of 513 nets 0 violations; sign-off `routing` passes (0 router violations, 1,026,456 um of wire, 1,294,644 vias) | r19 | 6912a96 |
-| DRC and LVS | the kit's deck, traced connectivity | A0 and B0 alike: no marker beyond the 15 rules that stock blocks break (49,321 of those) on the 133 windows that the check draws; every pin traced to its net, no open or short | r19 sign-off `drc`, `lvs` (as r18) | 6912a96 |
-| Static IR drop | at most 3% per rail | A0 and B0 alike: 2.74% on VSS (19.2 mV) and 2.41% on VDD, from 276 feed points, at 232.6 mW for the workload (170.1 mW of it the SRAMs' estimate) | r19 sign-off `power`, `ir` (as r18) | 6912a96 |
+| Read throughput | at most 2.0 cycles per line | 2.0, A0 and B0 | bench `workload` in r22's sign-off runs | ee207a2, bc7c916 |
+| Write throughput | at most 2.0 cycles per line | 2.0, A0 and B0 | bench `workload` in r22's sign-off runs | ee207a2, bc7c916 |
+| Read request latency | at most 6 cycles | 5, A0 and B0 | bench `latency` in r22's sign-off runs | ee207a2, bc7c916 |
+| Bench runs | all pass | A0 and B0: 16 of 16 on RTL and 24 of 24 on the layout netlists (`bench`, `gatesim`), with the bench cases of the five faults of `runs/r22_rtl_faults.rst` | r22 sign-off runs | ee207a2, bc7c916 |
+| Mutants caught | 85% of 30, 70% of 20 control | A0 and B0: 96.7% (29 of 30), 100% (20 of 20). The survivor is 20 (`rtl/replay_queue.sv` line 262, a new read compared with a write parking into entry 7), which no test at a replay depth of 8 reaches by the argument in `runs/r20_rtl_r21.rst`, which no proof has checked | r22 sign-off runs | ee207a2, bc7c916 |
+| Line and branch coverage | 90% each | A0 and B0: 99.63% of lines and 99.47% of branches | r22 sign-off runs | ee207a2, bc7c916 |
+| Cells | about 50,000 (estimate) | 107,888 synthesized (A0; B0 107,729), 101,389 without buffers and ties, against the size check's 1.5 times the plan; 127,390 placed in the final database without taps, fill and macros | r22 sign-off `size`; `make slvt-share` | ee207a2, bc7c916 |
+| Setup at SS | -47 ps at placement, 0 at sign-off | final: +5.5 ps in both sign-off runs (tracker bank 2's `l1_set[0]` into its SRAM's `wd_in[132]`). Placed: -104.5 ps on ideal clocks before any repair, against -47 ps (miss, `placement_setup` in `signoff/pending`); +10.0 ps after the repair on the tree | r22 sign-off `slack`; r22 placement | ee207a2, bc7c916; a08aa00 |
+| Hold at SS and FF | 0 | A0: +2.7 ps at FF (`axi_wstrb[3]` into `u_axi_port.w_spare[515]`), +10.2 ps at SS; B0: +2.4 ps at FF (the flag flop into `u_reg_port.access_wdata[3]/SI`); 6,479 hold buffers | r22 sign-off `slack`; `make clock-report` | ee207a2, bc7c916 |
+| Utilization | 46% | 47.3% of the 496.8 x 125.28 um core on the final database (`make utilization`, check band 44% to 48%) | r22 | ee207a2 |
+| Spare cells | 2% of cell area, every cell within 25 um | 425 um2 in 286 groups, 2.39% of the other cells; every cell within 16.8 um of each spare kind (`make spares`) | r22 | ee207a2 |
+| Credit-to-issue slack for B0 | at least 60 ps at SS | at the credit buffer on extracted parasitics (`make b0-credit-slack`): 86.5 ps on A0, 124.6 ps on B0 with the buffer on the two-credit net through two spare inverters | r22 | bc7c916 |
+| Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,386 or 1,387 flops, 1 of 53; every chain shifts a pattern through the final netlists of A0 and B0 (`make scan-shift`). B0 adds the flag flop to chain 0 (1,388) | r22 | ee207a2, bc7c916 |
+| SLVT share | at most 25% of cells | 1.5% of the final cells (`make slvt-share`) | r22 | ee207a2 |
+| Port-register skew | within 47 ps of the mean | **missed** by the own check: 51.6 ps at SS and 41.3 ps at FF at the scan-out end of chain 2; 38.2 ps at SS without the scan ports (`make clock-report CLOCK_STAGE=6_final`; `port_register_skew` in `signoff/pending`). The sign-off's port skew: 46.6 ps, passed | r22; r22 sign-off `clocks` | ee207a2 |
+| Clock slew at TT | at most 60 ps | 41.1 ps worst | r22 (clock report and sign-off) | ee207a2 |
+| Spread of the `clk` tree | none set (launch and capture skew) | 85.7 ps at SS, 64.8 ps at FF; worst capture minus launch on a timed path -61.4 ps for setup at SS (66.8 ps of slack left) and +51.7 ps for hold at FF (5.2 ps left) | r22 | ee207a2 |
+| Routing | no overflow, M1 to M7 | no overflow at global route; detailed route 0 violations (23 min at twelve threads, 24.5 GB); ECO routes 0 violations; sign-off `routing` passes (0 violations, 0 opens and shorts, 1,044,094 um of wire, 1,328,299 vias; B0 1,044,215 um) | r22 | ee207a2, bc7c916 |
+| DRC and LVS | the kit's deck, traced connectivity | A0 and B0 alike: no marker beyond the 16 rules that stock blocks break (49,947 of those) on the 133 windows that the check draws; every pin traced to its net, no open or short | r22 sign-off `drc`, `lvs` | ee207a2, bc7c916 |
+| Static IR drop | at most 3% per rail | A0 and B0 alike: 2.72% on VSS (19.1 mV) and 2.41% on VDD, from 276 feed points, at 234.6 mW for the workload (170.2 mW of it the SRAMs' estimate) | r22 sign-off `power`, `ir` | ee207a2, bc7c916 |
 
 The design is one flat level, so no flat-timing script across a hierarchy is needed.
 
@@ -50,16 +53,17 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 - The post-route ECO sends a net back to the router whenever a cell on it changes other than by a threshold swap, and the resizer's estimate of a changed net can miss its routed wire by much: in r20 an input swap and an upsize on the 91-pin AW valid decode net took it from 89 to 137 ps of wire, and in r21 the second pass's one slew buffer on that net cost 7.3 ps once routed. The stage therefore swaps thresholds first and repairs in two passes on extracted routes (`runs/r21_eco.rst`); it does not bound what the last routed pass can lose.
 - The AW and W valid input paths are the block's worst setup paths in every layout: `axi_awvalid` passes two hold buffers (about 54 ps at SS), put there for other loads of the port, before it reaches the 91-pin decode net to the spare registers, whose clock arrives 72 ps before the edge that the port's input delay is counted from (485 against 557 ps at SS in r21). Neither the hold buffers' place nor that leaf's arrival has been changed.
 - The tracker model's full runs take 2,036 s (`tracker`) and 2,594 s (`tracker_depth2`) with the stream shares and the replay yield, over the five minutes aimed at.
-- `make signoff` from a clean checkout does not end within six hours: it took 6 h 35 min in r19. The A0 layout takes 2 h 23 min and each sign-off run about 3 h 17 min (11,808 and 11,818 s), of which the timing audits (about 45 minutes a mode, one after another) and the tiled routing check, which started no new tile while the two runs side by side held the memory, take most. B0's branch, 40 minutes of layout and 6 of views before its run, sets the end.
-- The credit change of B0 loses 19 ps on the credit path (55.1 ps on A0, 36.0 ps on B0 against the plan's 60 ps), because the two-credit net lies 27.7 um from the credit buffer and two spare inverters carry it; wired straight, the wire's load took the credit count's bit 3 to -3.3 ps. A0 itself keeps 55.1 ps, under the plan's 60 ps, since the flow gives the path no margin of its own.
-- The ECO route visits every worker of the die in its first two iterations, so even a change of a few nets takes about 28 minutes with pin access and up to 29.5 GB on the filled B0 database.
+- On the tracker model with the stream shares, removing rule 7 (new requests wait only while the queue is full) finds no error at two or at three queue entries, so the model no longer shows that rule needed; `make model` ends with an error naming both runs (`doc/protocol_models.rst`). The RTL keeps the rule.
+- `make signoff` from a clean checkout does not end within six hours: it took 6 h 35 min in r19, with each sign-off run about 3 h 17 min. In r22 the two branches after the layout took 2 h 22 min (8,490 s; sign-off runs 7,082 and 6,806 s, B0 layout 25 min), and r22's stages took about 2 h 10 min (synthesis at 00:48 to the ECO's second swap session at 02:23, then about 35 minutes for the ECO's last two sessions and the final stage), so a clean call would take about 4.5 h; none has been made on this RTL.
+- The flow gives the credit-to-issue path no margin of its own, so the 60 ps that the plan asks of A0 comes from each placement: 86.5 ps in r22 (124.6 ps on B0), but 55.1 ps in r18 (36.0 ps on B0).
+- The ECO route visits every worker of the die in its first two iterations, so even a change of a few nets takes 12 to 28 minutes with pin access and up to 29.9 GB on the filled B0 database (r22: 11 min 43 s of detailed route).
 - Detailed routing holds a quarter of the die's workers at once. Its memory follows how hard they are (47.3 GB in r17, 23.9 GB in r18), so a flow change that brings back hard-to-reach cells or wide clock wires brings the memory back too.
-- The clock leaf balance only delays early leaves. The late side of the tree stays (77.2 ps of spread at SS on the final database), and costs hold buffers: 6,021 in r18, mostly for input paths, whose minimum input delay is 0 at the register mean, and for scan links.
-- The flow's own timing report and the sign-off's differ at the ports: the flow reports -0.54 ps of hold on `u_axi_port.aw_spare[43]` at FF where the sign-off finds every hold path met.
+- The clock leaf balance only delays early leaves. The late side of the tree stays (85.7 ps of spread at SS on r22's final database), and costs hold buffers: 6,479 in r22, mostly for input paths, whose minimum input delay is 0 at the register mean, and for scan links. The scan stitching by location can end a chain on a late leaf: in r22 the scan-out end of chain 2 misses the port-register skew (51.6 ps against 47.2 ps at SS).
+- The ECO's hold repair can report an endpoint met that its routed result still misses: in r22 the second pass put two buffers in for a scan link of the splitter, and the extracted route still read -0.77 ps at FF (the sign-off's timing read -0.8 ps). The last swap session's threshold swap of the launching register mended it; the cause in the repair has not been found, and a miss whose register has no slower threshold would stay.
 - CI passed in 2,387 s on commit 8172fa1, with the function checks and the flow side by side; no CI failure is on record for the later landings, whose times were not recorded.
 - The interface bounds a single-line read (24 cycles) and a single-line write (27 cycles) at the ports against a snoop stream, but the bench checks the read's bounds only (`review`, case 7). The bounds rest on the derivation in the specification's section Age limit; the tracker model checks them at its age limit of 4 with the read-write turn left free.
 - The turn rule for streams that park (finding R21) was chosen from trials on the bench's probes (`runs/r20_rtl_r21.rst`); it is a heuristic of 16 cycles, and other repeat patterns than the bench's may still fall short of one line every two cycles for the stream of distinct lines.
-- The design maps to about 104,400 cells against the plan's 50,000; the size check, which counts logic cells without buffers and ties against 1.5 times the plan, passes.
+- The design maps to 107,888 cells against the plan's 50,000; the size check, which counts 101,389 logic cells without buffers and ties against 1.5 times the plan, passes.
 
 ## RTL freeze
 
