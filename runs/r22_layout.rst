@@ -113,6 +113,8 @@ The own checks of both revisions, from the same branches (``build/mesh_bridge/si
      - pass: 16 chains shift a pattern through each final netlist; the broken netlist fails chains 5 and 9
    * - ``clock-report CLOCK_STAGE=6_final``
      - **fails**: one port register of ``clk``, ``u_hazard_tracker.read_park_line[43]``, lies 51.6 ps from the mean at SS against 47.2 ps (41.3 ps at FF). It is the last flop of scan chain 2 and drives ``scan_out[2]``; without the scan ports the worst is 38.2 ps (``axi_rdata_reg[19]``). Tree spread 85.7 ps at SS and 64.8 ps at FF; 6,479 hold buffers; clock slew 41.1 ps at TT. Listed in ``signoff/pending``
+   * - ``clock-report CLOCK_STAGE=4_cts``, run after the sign-off for the diagnosis
+     - on the tree stage's database with estimated wires the same register is already the worst port register, 39.9 ps from the mean at SS (32.9 ps at FF), inside the limit; the routed and extracted clock wires add about 12 ps. Without the scan ports the worst is 33.2 ps at SS. A check of the chain ends after the tree, with a margin, would have seen it before routing
    * - ``slvt-share``
      - pass: 1.5% (1,930 of 127,390 cells)
    * - ``utilization``, ``utilization-case``
