@@ -230,10 +230,10 @@ if {$::env(ECO_PHASE) eq "swap"} {
     # The last session has no route after it, so hold that the second pass's routes left under the
     # margin is mended by a swap too: the launching register takes the next slower threshold (SL to
     # L, L to R), which keeps its outline and pin shapes and delays its output. In run r22 a scan link
-    # of the splitter read -0.77 ps at FF after the first pass; the second pass's hold repair put two
-    # buffers in for it and reported it met, but its extracted route still read -0.77 ps. A swap
-    # stays only if the endpoint's hold slack rises and the worst setup slack stays at the margin or
-    # above.
+    # of the splitter read -0.77 ps at FF after the first pass; the second pass's hold repair
+    # reported it met, with two buffers on other nets, and its extracted route still read -0.77 ps.
+    # A swap stays only if the endpoint's hold slack rises and the worst setup slack stays at the
+    # margin or above.
     if {$::env(ECO_PASS) == 3} {
         hold_swaps $hold_margin $setup_margin
     }

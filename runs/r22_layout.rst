@@ -30,7 +30,7 @@ Stages
    * - ECO threshold swaps, pass 2 (5_2_eco_2.odb)
      - no cell swapped
    * - ECO repair, pass 2 (5_2_eco_3.odb)
-     - 3 hold endpoints, 2 hold buffers; the repair reported them met (worst +3.02 ps), 5 nets routed, 0 violations (7 min 46 s); extracted, ``beat_data[216]/SI`` still read -0.77 ps at FF. (the second start, on the saved 5_2_eco_2.odb)
+     - 3 hold endpoints, 2 hold buffers; the repair reported them met (worst +3.02 ps), 5 nets routed, 0 violations (7 min 46 s); extracted, ``beat_data[216]/SI`` still read -0.77 ps at FF. Its net (``beat_data[221]/QN`` to that SI pin and one gate input) has the same pins in 5_2_eco_1.odb and 5_2_eco_3.odb, so neither hold buffer went on it. (the second start, on the saved 5_2_eco_2.odb)
    * - ECO threshold swaps, pass 3 (5_2_eco.odb)
      - with commit e5858c4, hold under the 3 ps margin is mended by swapping the launching register to the next slower threshold: ``beat_data[221]`` from SDFHx1 L to R, the endpoint from -0.77 to +8.76 ps, worst setup unchanged at +5.52 ps; no net changed
    * - Final (6_final.odb, 04:39)
