@@ -197,40 +197,44 @@ A flit that no state of the bridge expects is dropped, its credit is returned an
 Requests on one address or resource
 -----------------------------------
 
-=================================================== ============================================================================
-Case                                                Outcome
-=================================================== ============================================================================
-Two write lines to one line                         Take effect in AW acceptance order, whatever their IDs. Memory ends with
-                                                    the later line's bytes over the earlier's.
-Two read lines to one line                          Both return the line. R order is AR acceptance order.
-A read and a write of one line, both outstanding    Order free. The read returns the whole line as it was either before or
-                                                    after the write, never part of each.
-A read accepted after the B of a write to its line  Returns the written bytes.
-Same-ID writes behind a parked request to one line  Leave for the mesh in AW acceptance order, and their B responses follow
-                                                    that order.
-Request to a line with an outstanding request       Parked in the replay queue until that line retires, then issued in arrival
-                                                    order. No two requests of the bridge to one line are on the mesh together.
-Request to a line whose older request is on its way Parks behind the older request, which is compared from L1 up to its write
-to the replay queue                                 into the queue. Requests to one line issue in arrival order.
-Request to a set whose four ways are busy           Parked until any line of the set retires. Requests to different lines of
-                                                    the set issue in any order.
-Reads that fill every read slot behind a parked     No effect on partial writes, which have slots of their own (see
-read                                                Transaction IDs). A read or partial write holds its slot from before its
-                                                    first lookup until its last R beat has been read out of the slot, or its
-                                                    WriteBackFull data has left.
-New requests while the replay queue is full         Wait in the splitter. Snoops and woken requests go on.
-Snoop against an own request, not owned             SnpResp, state I, at once. The own request goes on unchanged.
-Snoop against an owned line                         SnpRespData with the merged line, state I. The following CopyBackWrData
-                                                    carries state I, and a later snoop of the line gets SnpResp, state I.
-Write data against SnpRespData for a DAT credit     SnpRespData first at a line boundary. In B0 write data also leaves the last
-                                                    credit unused.
-Register access during a core reset                 Held unacknowledged until the core is out of reset, then performed on the
-                                                    reset registers.
-Register access during a register-port reset        Abandoned. A write already passed to the core may take effect or not, and
-                                                    only with its own address and data.
-Core reset after the core has answered a read       Acknowledged with the data that the core read. The words that cross have
-                                                    no reset and change only when a request is taken or answered.
-=================================================== ============================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two write lines to one line
+     - Take effect in AW acceptance order, whatever their IDs. Memory ends with the later line's bytes over the earlier's.
+   * - Two read lines to one line
+     - Both return the line. R order is AR acceptance order.
+   * - A read and a write of one line, both outstanding
+     - Order free. The read returns the whole line as it was either before or after the write, never part of each.
+   * - A read accepted after the B of a write to its line
+     - Returns the written bytes.
+   * - Same-ID writes behind a parked request to one line
+     - Leave for the mesh in AW acceptance order, and their B responses follow that order.
+   * - Request to a line with an outstanding request
+     - Parked in the replay queue until that line retires, then issued in arrival order. No two requests of the bridge to one line are on the mesh together.
+   * - Request to a line whose older request is on its way to the replay queue
+     - Parks behind the older request, which is compared from L1 up to its write into the queue. Requests to one line issue in arrival order.
+   * - Request to a set whose four ways are busy
+     - Parked until any line of the set retires. Requests to different lines of the set issue in any order.
+   * - Reads that fill every read slot behind a parked read
+     - No effect on partial writes, which have slots of their own (see Transaction IDs). A read or partial write holds its slot from before its first lookup until its last R beat has been read out of the slot, or its WriteBackFull data has left.
+   * - New requests while the replay queue is full, or while requests of their kind (reads, or writes) hold ``REPLAY_DEPTH`` - 2 replay entries and a request of the other kind has waited in the splitter within the last 16 cycles
+     - Wait in the splitter. Snoops and woken requests go on.
+   * - Snoop against an own request, not owned
+     - SnpResp, state I, at once. The own request goes on unchanged.
+   * - Snoop against an owned line
+     - SnpRespData with the merged line, state I. The following CopyBackWrData carries state I, and a later snoop of the line gets SnpResp, state I.
+   * - Write data against SnpRespData for a DAT credit
+     - SnpRespData first at a line boundary. In B0 write data also leaves the last credit unused.
+   * - Register access during a core reset
+     - Held unacknowledged until the core is out of reset, then performed on the reset registers.
+   * - Register access during a register-port reset
+     - Abandoned. A write already passed to the core may take effect or not, and only with its own address and data.
+   * - Core reset after the core has answered a read
+     - Acknowledged with the data that the core read. The words that cross have no reset and change only when a request is taken or answered.
 
 Register port
 -------------
@@ -273,7 +277,7 @@ Performance
 -----------
 
 - Read latency. Without contention and with a REQ credit held, ``mesh_req_tx_valid`` rises for a single-line read 5 cycles after the AR handshake: the AR is taken on edge 0 and the flit is on the port after edge 5. The specification allows at most 6.
-- Snoop streams. Against back-to-back snoops to its bank, with the issue queue empty and a REQ credit held, a single-line read has its request flit on the port at most 24 cycles after its AR handshake (22 without a woken replay), and a single-line write at most 27 cycles after the later of its AW handshake and its last W beat.
+- Snoop streams. Against back-to-back snoops to its bank, with the issue queue empty, room in the replay queue for requests of its kind and a REQ credit held, a single-line read has its request flit on the port at most 24 cycles after its AR handshake (22 without a woken replay), and a single-line write at most 27 cycles after the later of its AW handshake and its last W beat.
 - Throughput. One line every two cycles in each direction, reads and writes at once, for full-line bursts whose lines spread over the tracker banks (address bits 7:6). The DAT channels (one 256-bit flit a cycle) set this rate, and at full duplex the REQ channel is full too. Partial writes need two requests and run slower.
 - A stream whose lines all fall in one bank gets one tracker lookup every two cycles, which still carries one stream at full rate. A read and a write stream in one bank share that rate.
 

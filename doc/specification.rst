@@ -271,7 +271,7 @@ One line every two cycles in each direction is the rate of the data channels, an
 The rate holds in both directions at once for reads and full-line writes of distinct lines, with the read and write streams in the same bank phase, snoops answered with SnpResp, and a mesh stop that returns credits within the loops given under Credits. The workload run measures this case. Outside it the limits are as follows:
 
 - Snoop data. The write stream gets the DAT cycles that SnpRespData leaves. With one SnpRespData every N cycles that is N - 2 of every N flit cycles, or 2N / (N - 2) cycles a line, which is 2.67 at N = 8, 2.29 at N = 16 and 2.18 at N = 24. SnpResp travels on RSP and takes no DAT cycle.
-- Partial writes. A partial write takes two requests and, like a read, brings two data flits in. A stream of partial writes beside a read stream at the same rate therefore needs three requests and four incoming data flits for each pair of lines, so both run at four cycles a line, the rate of the DAT receive channel. Beside a read stream that the agent does not pace, the two streams keep that channel full and share it about as their merger slots do (96 to 32), reads at about 2.7 cycles a line and partial writes at about 7.5. A stream of partial writes alone runs at two cycles a line while its 32 slots cover the home's round trips.
+- Partial writes. A partial write takes two requests and, like a read, brings two data flits in. A stream of partial writes beside a read stream at the same rate therefore needs three requests and four incoming data flits for each pair of lines, so both run at four cycles a line, the rate of the DAT receive channel. Beside a read stream that the agent does not pace, the two streams keep that channel full and share it about as their merger slots do (96 to 32), reads at about 2.6 cycles a line and partial writes at about 8.5. A stream of partial writes alone runs at two cycles a line while its 32 slots cover the home's round trips.
 - Repeated lines. A request to a line whose earlier request is still outstanding parks until that request retires, a home round trip later, and then takes a second lookup as a replay. Streams that repeat their lines stall by design and are not covered by the rate. How far they fall depends on the home latency and on ``REPLAY_DEPTH``. A stream of distinct lines beside them keeps one line every two cycles: the issue queue's six entries keep REQ busy while parks hold room, the shares of the replay queue keep room for it at every depth, and while the lookups bound the streams, the stream that parks gives the turn to the other (section Arbitration).
 - Bank phase. REQ has no spare cycle at full duplex, so a cycle in which the tracker sends no request is lost for good. Reads can run ahead of their data by up to the 96 read slots of the merger, and while they do, the read and the write both wait at the arbiter and only one of them is granted in a cycle. A write whose bank is still busy with the read of the cycle before takes the turn all the same (section Arbitration, rule 4), so the read is granted again only while the write cannot be, and a snoop that moves the streams one or three lines off each other's phase costs neither stream its rate in the bench's probes. Before that rule, reads took about five of every eight requests in that phase until the read slots were full, and writes fell to 2.085 to 2.192 cycles a line over 1,280 cycles (finding R21).
 

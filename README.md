@@ -48,7 +48,7 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 
 ## Known weaknesses
 
-- Partial writes beside a read stream that the agent does not pace get about a quarter of the DAT receive channel (7.5 cycles a line against 2.7 for the reads), the share of their 32 merger slots against the reads' 96; only reads paced to the writes give both streams four cycles a line.
+- Partial writes beside a read stream that the agent does not pace share the full DAT receive channel about as their 32 merger slots share with the reads' 96: reads at about 2.6 cycles a line and partial writes at about 8.5; only reads paced to the writes give both streams four cycles a line.
 - A stream that has been idle for more than 16 cycles gets no share of the replay queue held for it, so when it comes back it waits for the other stream's entries to drain.
 - The post-route ECO sends a net back to the router whenever a cell on it changes other than by a threshold swap, and the resizer's estimate of a changed net can miss its routed wire by much: in r20 an input swap and an upsize on the 91-pin AW valid decode net took it from 89 to 137 ps of wire, and in r21 the second pass's one slew buffer on that net cost 7.3 ps once routed. The stage therefore swaps thresholds first and repairs in two passes on extracted routes (`runs/r21_eco.rst`); it does not bound what the last routed pass can lose.
 - The AW and W valid input paths are the block's worst setup paths in every layout: `axi_awvalid` passes two hold buffers (about 54 ps at SS), put there for other loads of the port, before it reaches the 91-pin decode net to the spare registers, whose clock arrives 72 ps before the edge that the port's input delay is counted from (485 against 557 ps at SS in r21). Neither the hold buffers' place nor that leaf's arrival has been changed.
