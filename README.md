@@ -63,7 +63,7 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 - The ECO's hold repair can report an endpoint met that its routed result still misses: in r22 the second pass reported a scan link of the splitter met after inserting two hold buffers, none of them on that link's net, and the extracted route still read -0.77 ps at FF (the sign-off's timing read -0.8 ps). The last swap session's threshold swap of the launching register mended it; the cause in the repair has not been found, and a miss whose register has no slower threshold would stay.
 - CI (`.ci/run`, `make ci`) runs the function checks and the flow side by side: it passed in 1,313 s on commit 5472a22, run in a separate checkout with an empty HOME on the machine that built r22, against the aim of 20 minutes.
 - The interface bounds a single-line read (24 cycles) and a single-line write (27 cycles) at the ports against a snoop stream, but the bench checks the read's bounds only (`review`, case 7). The bounds rest on the derivation in the specification's section Age limit; the tracker model checks them at its age limit of 4 with the read-write turn left free.
-- A write stream of distinct lines beside a read stream that cycles over five or six four-line bursts falls to 2.12 to 2.5 cycles a line at the mesh, since the replay yield serves the new read only (`write_beside_repeating_reads` in `signoff/pending`). The bench's slow-home probes count writes at the AXI W handshake, where the write buffer takes beats ahead of the mesh, so they read 1.75 to 1.90 cycles a line for these patterns and do not see it.
+- A write stream of distinct lines beside a read stream that cycles over five or six four-line bursts falls to 2.12 to 2.5 cycles a line at the mesh, since the replay yield serves the new read only (`write_beside_repeating_reads` in `signoff/pending`). The bench's slow-home probes count writes at the AXI W handshake, where the write buffer takes beats ahead of the mesh, and have no probe of these patterns, so the bench does not see it.
 - The turn rule for streams that park (finding R21) was chosen from trials on the bench's probes (`runs/r20_rtl_r21.rst`); it is a heuristic of 16 cycles, and other repeat patterns than the bench's may still fall short of one line every two cycles for the stream of distinct lines.
 - The design maps to 107,888 cells against the plan's 50,000; the size check, which counts 101,389 logic cells without buffers and ties against 1.5 times the plan, passes.
 
