@@ -103,16 +103,20 @@ endtask
 // stream must reach one line every two cycles. Beside partial writes, each of which brings two data flits in like a
 // read, the DAT receive channel is full at one line every two cycles of both streams together, and a read stream paced
 // to the partial writes leaves each stream one line every four cycles.
+// A probe counted at the mesh takes the write rate from the second NonCopyBackWrData flit of each line, over a longer
+// window, since the write buffer takes W beats ahead of the mesh and the AXI count can run ahead of the lines sent.
 localparam int SLOW_HOME_WINDOW = 1200;
 localparam int SLOW_HOME_WARMUP = 600;
+localparam int MESH_COUNT_WINDOW = 2560;
+localparam int MESH_COUNT_WARMUP = 800;
 localparam logic [63:0] SPLIT_STROBE = 64'h00ff_ff00_ffff_00ff;
 
-function automatic Burst stream_burst(bit write, bit partial, int serial, int period);
+function automatic Burst stream_burst(bit write, bit partial, int serial, int period, int lines = 4);
     logic [51:0] base = write ? 52'hC_0000_0000 : 52'hB_0000_0000;
-    int first_line = 4 * (period > 0 ? serial % period : serial);
+    int first_line = lines * (period > 0 ? serial % period : serial);
     Burst burst;
-    if (!write) return read_burst(8'(serial % 16), base + 52'(first_line) * 64, 3, 6, BURST_INCR);
-    burst = write_burst(8'(serial % 16), base + 52'(first_line) * 64, 3, 6, BURST_INCR, 0);
+    if (!write) return read_burst(8'(serial % 16), base + 52'(first_line) * 64, lines - 1, 6, BURST_INCR);
+    burst = write_burst(8'(serial % 16), base + 52'(first_line) * 64, lines - 1, 6, BURST_INCR, 0);
     if (partial) begin
         foreach (burst.beat_strobe[beat]) burst.beat_strobe[beat] = SPLIT_STROBE;
         split_burst(burst);
@@ -120,10 +124,23 @@ function automatic Burst stream_burst(bit write, bit partial, int serial, int pe
     return burst;
 endfunction
 
-task automatic slow_home_probe(string name, bit partial, int read_period, int write_period, bit paced = 0);
+function automatic int write_lines_at_mesh(int from, int to);
+    int count = 0;
+    foreach (data_log[i]) begin
+        if (data_log[i].opcode == OP_NON_COPY_BACK_WR_DATA && data_log[i].dataid == 1'b1 &&
+            data_log[i].sent_edge >= from && data_log[i].sent_edge < to)
+            count++;
+    end
+    return count;
+endfunction
+
+task automatic slow_home_probe(string name, bit partial, int read_period, int write_period, bit paced = 0,
+                               int lines = 4, bit at_mesh = 0);
     int reads = 0;
     int writes = 0;
     int start;
+    int warmup = at_mesh ? MESH_COUNT_WARMUP : SLOW_HOME_WARMUP;
+    int window = at_mesh ? MESH_COUNT_WINDOW : SLOW_HOME_WINDOW;
     int read_lines;
     int write_lines;
     int allowed_cycles;
@@ -141,9 +158,10 @@ task automatic slow_home_probe(string name, bit partial, int read_period, int wr
 
     // STREAMS
     start = now;
-    while (now < start + SLOW_HOME_WARMUP + SLOW_HOME_WINDOW) begin
-        if (read_address_queue.size() < 4 && (!paced || reads <= writes)) issue(stream_burst(0, 0, reads++, read_period));
-        if (write_data_queue.size() < 4) issue(stream_burst(1, partial, writes++, write_period));
+    while (now < start + warmup + window) begin
+        if (read_address_queue.size() < 4 && (!paced || reads <= writes))
+            issue(stream_burst(0, 0, reads++, read_period, lines));
+        if (write_data_queue.size() < 4) issue(stream_burst(1, partial, writes++, write_period, lines));
         @(posedge clk);
     end
     finish_test($sformatf("throughput %s", name), 6000);
@@ -152,34 +170,43 @@ task automatic slow_home_probe(string name, bit partial, int read_period, int wr
     write_latency = -1;
 
     // FIGURES
-    read_lines = beats_between(read_beat_edges, start + SLOW_HOME_WARMUP, start + SLOW_HOME_WARMUP + SLOW_HOME_WINDOW);
-    write_lines = beats_between(write_beat_edges, start + SLOW_HOME_WARMUP, start + SLOW_HOME_WARMUP + SLOW_HOME_WINDOW);
+    read_lines = beats_between(read_beat_edges, start + warmup, start + warmup + window);
+    if (at_mesh) write_lines = write_lines_at_mesh(start + warmup, start + warmup + window);
+    else write_lines = beats_between(write_beat_edges, start + warmup, start + warmup + window);
     if (read_lines == 0 || write_lines == 0) begin
         fail($sformatf("throughput %s: no lines in the window (%0d read, %0d write)", name, read_lines, write_lines));
         return;
     end
-    read_rate = real'(SLOW_HOME_WINDOW) / real'(read_lines);
-    write_rate = real'(SLOW_HOME_WINDOW) / real'(write_lines);
+    read_rate = real'(window) / real'(read_lines);
+    write_rate = real'(window) / real'(write_lines);
     $display("THROUGHPUT %s write %0.3f read %0.3f", name, write_rate, read_rate);
 
     // The window can cut one line at either end, so one line short of the rate still passes.
     allowed_cycles = paced ? 4 : 2;
     if (partial) write_kind = "partial";
     if (partial && !paced) begin
-        if (2 * (read_lines + write_lines) < SLOW_HOME_WINDOW - 4)
+        if (2 * (read_lines + write_lines) < window - 4)
             fail($sformatf("throughput %s: %0d lines in %0d cycles, the DAT receive channel carries %0d", name,
-                           read_lines + write_lines, SLOW_HOME_WINDOW, SLOW_HOME_WINDOW / 2));
+                           read_lines + write_lines, window, window / 2));
     end else begin
-        if (read_period == 0 && allowed_cycles * read_lines < SLOW_HOME_WINDOW - allowed_cycles)
+        if (read_period == 0 && allowed_cycles * read_lines < window - allowed_cycles)
             fail($sformatf("throughput %s: read stream at %0.3f cycles per line, the specification allows %0d.0", name,
                            read_rate, allowed_cycles));
-        if (write_period == 0 && allowed_cycles * write_lines < SLOW_HOME_WINDOW - allowed_cycles)
+        if (write_period == 0 && allowed_cycles * write_lines < window - allowed_cycles)
             fail($sformatf("throughput %s: %s write stream at %0.3f cycles per line, the specification allows %0d.0",
                            name, write_kind, write_rate, allowed_cycles));
     end
     if (read_period > 0) $display("throughput %s: the read stream repeats %0d bursts, which the specification leaves out of the rate", name, read_period);
     if (write_period > 0) $display("throughput %s: the write stream repeats %0d bursts, which the specification leaves out of the rate", name, write_period);
     $display("throughput %s: %s", name, error_count == errors ? "pass" : "FAIL");
+endtask
+
+// A quiet bridge and its models are reset together, so that a sequence of probes starts from the reset state.
+task automatic restart_core();
+    set_core_reset(1);
+    wait_cycles(12);
+    set_core_reset(0);
+    wait_cycles(40);
 endtask
 
 task automatic test_throughput();
@@ -212,4 +239,15 @@ task automatic test_throughput();
     // DISTINCT LINES BESIDE REPEATED BURSTS
     foreach (periods[i]) slow_home_probe($sformatf("reads_beside_writes_repeat%0d", periods[i]), 0, 0, periods[i]);
     foreach (periods[i]) slow_home_probe($sformatf("writes_beside_reads_repeat%0d", periods[i]), 0, periods[i], 0);
+
+    // DISTINCT WRITES BESIDE READS THAT REPEAT MANY BURSTS, COUNTED AT THE MESH
+    // The replays of the repeating reads start from the bank phase that the streams before them in the same reset
+    // left, and must not run one bank ahead of the writes. Each sequence starts from a reset of the core alone.
+    restart_core();
+    for (int period = 1; period <= 6; period++)
+        slow_home_probe($sformatf("mesh_writes_beside_reads_repeat%0d", period), 0, period, 0, 0, 4, 1);
+    restart_core();
+    slow_home_probe("mesh_writes_beside_reads_repeat4_first", 0, 4, 0, 0, 4, 1);
+    slow_home_probe("mesh_writes_beside_reads_repeat6_second", 0, 6, 0, 0, 4, 1);
+    slow_home_probe("mesh_writes_beside_reads_repeat12_of_two_lines", 0, 12, 0, 0, 2, 1);
 endtask
