@@ -62,7 +62,7 @@ The model holds these registers and tables, with the timing given under Tracker 
 - The read and write inputs from the splitter and the snoop input.
 - The wait of each new input, its registered age flag, and whether the queue had no room for it in any cycle of the wait.
 
-Rules 1 and 2 of the specification, the order that rules 3 and 4 keep, and the age limit are in the model, with these differences from the RTL. A new request whose line matches a queue entry, or a park in L2, parks behind it in its L0 cycle without a lookup and without taking its bank, and it compares that cycle's retire as it is written. The RTL gives such a request a lookup and writes it into the queue at the end of L2, where it does not compare retires. Instead of rule 4, an entry may replay only when no older entry of its line is in the queue, and its woken flag is kept meanwhile. Rule 5 is not in the model. While both inputs hold a request, each stream may hold one entry less than the queue (the RTL keeps ``REPLAY_DEPTH`` - 2 of at least 8 while the other stream has offered a request in the last 16 cycles), a request beyond its share is not offered and does not age, and the room counts only the requests in L2 that park. The replay yields the new read's bank as in the RTL. The model adds no stall or bypass beyond the queue-space hold described under Decisions. Which of the new read and the new write goes first is chosen by the environment in every cycle, so the checks hold for any turn rule, the RTL's among them (section Arbitration of the specification).
+Rules 1 and 2 of the specification, the order that rules 3 and 4 keep, and the age limit are in the model, with these differences from the RTL. A new request whose line matches a queue entry, or a park in L2, parks behind it in its L0 cycle without a lookup and without taking its bank, and it compares that cycle's retire as it is written. The RTL gives such a request a lookup and writes it into the queue at the end of L2, where it does not compare retires. Instead of rule 4, an entry may replay only when no older entry of its line is in the queue, and its woken flag is kept meanwhile. Rule 5 is not in the model. While both inputs hold a request, each stream may hold one entry less than the queue (the RTL keeps ``REPLAY_DEPTH`` - 2 of at least 8 while the other stream has offered a request in the last 16 cycles), a request beyond its share is not offered and does not age, and the room counts only the requests in L2 that park. The replay yields the new read's bank as in the RTL; the RTL's yield to the new write is not in the model. The model adds no stall or bypass beyond the queue-space hold described under Decisions. Which of the new read and the new write goes first is chosen by the environment in every cycle, so the checks hold for any turn rule, the RTL's among them (section Arbitration of the specification).
 
 The model checks the following:
 

@@ -131,13 +131,13 @@ Four candidates reach the arbiter in each cycle: the snoop at the head of the sn
    * - Snoop
      - Its bank is not busy. A snoop does not wait for room in either queue or for ``issue_hold``.
    * - Replay
-     - Its bank is not busy, no snoop wants that bank, it does not yield that bank to the new read (below), ``issue_hold`` is low and the issue queue has room.
+     - Its bank is not busy, no snoop wants that bank, it does not yield that bank to the new read or the new write (below), ``issue_hold`` is low and the issue queue has room.
    * - New read or write
      - Its bank is not busy, neither the snoop nor the replay candidate claims that bank, ``issue_hold`` is low, the issue queue and the replay queue have room, its stream is within its share of the replay queue, and no snoop and replay are both granted. The issue queue needs room for two when a replay is granted. Which of the two goes first is set by the turn below. Both are granted in one cycle only when they want different banks, no snoop or replay is granted, and each queue has room for two.
 
 A new request thus never takes a bank that the snoop or the replay candidate claims, even in a cycle in which that candidate is not granted, and no cycle grants more than two lookups.
 
-Once a replay has been granted the bank that the new read wanted, the replay candidate yields the new read's bank, and does not claim it, until the read is granted in a cycle in which the replay candidate wants its bank. An aged replay never yields. Without the yield, the replays and parks of a write stream that repeats its lines can run one bank ahead of a read stream and take its bank every few lookups (2.12 cycles a line beside writes that cycle over three bursts).
+Once a replay has been granted the bank that the new read wanted, the replay candidate yields the new read's bank, and does not claim it, until the read is granted in a cycle in which the replay candidate wants its bank. Once the replay candidate's claim has kept the new write from its bank, the replay candidate yields the new write's bank, and does not claim it, until the write's next grant. An aged replay never yields. Without the yields, the replays and parks of a stream that repeats its lines can run one bank ahead of the other stream and take its bank every few lookups (reads at 2.12 cycles a line beside writes that cycle over three bursts; writes at 2.12 to 2.5 beside reads that cycle over five or six). The write's yield ends at its next grant, since a longer one holds back the replays of a read stream that reads each line twice and takes that stream below one line every two cycles.
 
 The turn between the new read and the new write is a registered flag, the write's turn, updated at each edge by the first of these rules that applies:
 
@@ -202,7 +202,7 @@ Replay queue
 
 A request parks when its line has a valid entry (a busy line), when its set has no free way (a full set), or, for a new request, when the queue holds an entry of its line or an entry waiting for a free way in its set. The first four of these rules keep the queue from losing or reordering a request, and the fifth keeps new requests from taking freed ways ahead of it:
 
-1. L1 uses the valid bits as they stand in L1, with the retires of that cycle applied. In L0 each bank takes the set of the candidate that would win it, chosen from the targets and the age flag alone: a snoop unless an aged request holds the bank, then the replay candidate unless a new request is aged or the replay yields the new read's bank, then the favoured new request. To keep the late set address short, the bank registers the valid bits of the eight sets that set bits 5:3 name, taken from the next state of the valid flops, which has the retires of the L0 cycle and the allocation of the bank's previous L1 applied. L1 picks the set with bits 2:0 and clears the ways that retire in the L1 cycle, which were matched against the same candidate's set in L0. An allocation sets its valid bit at the end of the cycle after L1, where the next lookup of the bank reads it from the next state. The age flag grants only a bank that is not busy, so the previous lookup of a bank is always at least two cycles before its L0, whichever request the flag lets in.
+1. L1 uses the valid bits as they stand in L1, with the retires of that cycle applied. In L0 each bank takes the set of the candidate that would win it, chosen from the targets and the age flag alone: a snoop unless an aged request holds the bank, then the replay candidate unless a new request is aged or the replay yields the bank to the new read or the new write, then the favoured new request. To keep the late set address short, the bank registers the valid bits of the eight sets that set bits 5:3 name, taken from the next state of the valid flops, which has the retires of the L0 cycle and the allocation of the bank's previous L1 applied. L1 picks the set with bits 2:0 and clears the ways that retire in the L1 cycle, which were matched against the same candidate's set in L0. An allocation sets its valid bit at the end of the cycle after L1, where the next lookup of the bank reads it from the next state. The age flag grants only a bank that is not busy, so the previous lookup of a bank is always at least two cycles before its L0, whichever request the flag lets in.
 2. A retire in the L0 or L1 cycle of a lookup is seen through the valid bits, so the request finds the line free. A request that parks compares the retires of its L2 cycle as it is written into the queue, and a replay that parks again does the same in its own entry. It enters woken when a retire names its set and the way that it hit or, when it parks on its set, any way of the set. From then on each entry compares every retire in the same way.
 3. In L0 the line of the new read and of the new write is compared with every queue entry as it will stand in L1, including an entry written at the end of that L0 cycle, and the match is applied in L1. A new request that matches the youngest entry of its line takes its bank like any other lookup, and the set is read and written back, but in L1 it is kept from allocating whatever the compare finds. It is written into the queue at the end of L2 behind that entry, so requests to one line leave in arrival order. Two requests of one line share a bank, so an older request that parks is in L2 no later than the L0 cycle of the younger one, and the L0 compare sees its write (counterexample T6).
 4. An entry that parked behind another is not woken by retires. When the entry ahead issues, it takes over the way that entry allocated and waits for that way to retire, so it never replays while an older entry of its line is still in the queue (T5).
@@ -489,7 +489,7 @@ The specification and a reference model in Python (``model/reference.py``) come 
    * - ``review``
      - The cases of findings R14 to R19: a younger same-line write against an older one on its way to the replay queue, credits after a core reset with the mesh stop's port reset, the read slots of the merger filled behind a parked read, the wait of a new request in one bank against a read stream, a write stream and back-to-back snoops, register accesses crossed with each reset at 1 ns steps, a woken replay against snoops to its bank every second cycle, and the port bounds of Mesh bridge interface, section Performance, for a single-line read against a snoop stream, with and without a woken replay in its bank. A last case fills the 32 partial slots of the merger with partial writes whose Comp goes well ahead of their CompData, and holds the data of slot 125 until every other line has been written back.
    * - ``throughput``
-     - The probes of finding R21, each printing its figures on a ``THROUGHPUT`` line: snoops every 8, 16 and 24 cycles with the write stream one and three lines off the read stream's bank phase, reads issued twice in bursts of one and two lines, and write bursts issued twice at four phases. A stream of distinct lines must reach one line every two cycles, less the DAT flits that snoop data takes (section Throughput). With the home answering reads after 40 cycles and writes after 16, partial writes (strobes 0x00ffff00ffff00ff) beside reads paced to them must take at most four cycles a line each, partial writes beside reads that are not paced must fill the DAT receive channel, and distinct reads or writes beside a stream that repeats 1, 2, 3 or 8 four-line bursts must take at most two.
+     - The probes of finding R21, each printing its figures on a ``THROUGHPUT`` line: snoops every 8, 16 and 24 cycles with the write stream one and three lines off the read stream's bank phase, reads issued twice in bursts of one and two lines, and write bursts issued twice at four phases. A stream of distinct lines must reach one line every two cycles, less the DAT flits that snoop data takes (section Throughput). With the home answering reads after 40 cycles and writes after 16, partial writes (strobes 0x00ffff00ffff00ff) beside reads paced to them must take at most four cycles a line each, partial writes beside reads that are not paced must fill the DAT receive channel, and distinct reads or writes beside a stream that repeats 1, 2, 3 or 8 four-line bursts must take at most two. Distinct writes beside reads that repeat 1 to 6 four-line bursts in turn, and after a reset of the core alone beside reads that repeat 4 and then 6 four-line bursts and then 12 two-line bursts, are counted at the mesh (the second NonCopyBackWrData flit of each line, over 2,560 cycles after 800 of warm-up) and must take at most two.
    * - ``b0_changes``
      - DAT credits granted one at a time against write data and SnpRespData, a write stream with credits to spare, and ERROR.REPLAY_FULL when the replay queue fills, one entry short of full, after it drains, under each kind of write and after each reset.
 

@@ -214,7 +214,8 @@ module hazard_tracker #(
     logic       read_offered;       // a new read within its stream's share
     logic       write_offered;
     logic       write_favoured;
-    logic       replay_yields;      // the replay candidate leaves the new read's bank
+    logic       replay_yields_read;  // the replay candidate leaves the new read's bank
+    logic       replay_yields_write; // the replay candidate leaves the new write's bank
     logic       snoop_grant;
     logic       replay_grant;
     logic       read_open;
@@ -316,7 +317,8 @@ module hazard_tracker #(
     assign write_target = write_offered ? 4'b0001 << write_bank : 4'b0000;
 
     assign snoop_claim = snoop_target & ~aged_hold;
-    assign replay_claim = aged_now ? 4'b0000 : replay_target & ~(replay_yields ? read_target : 4'b0000);
+    assign replay_claim = aged_now ? 4'b0000 : replay_target & ~(replay_yields_read ? read_target : 4'b0000)
+                                               & ~(replay_yields_write ? write_target : 4'b0000);
 
     assign replay_free = replay_claim & ~bank_busy & ~snoop_claim;
     assign read_free = aged_write ? 4'b0000 : read_target & ~bank_busy & ~snoop_claim & ~replay_claim;
@@ -372,20 +374,35 @@ module hazard_tracker #(
     end
 
     // REPLAY YIELD
-    // Once a replay has taken the bank that the new read wanted, the replay candidate leaves
-    // the new read's bank to it until the read is granted while the replay candidate wants its
-    // bank. Otherwise the replays and parks of a stream that repeats its lines can run one bank
-    // ahead of a read stream, take its bank every few lookups and hold it below one line every
-    // two cycles. An aged replay never yields.
+    // Once a replay has taken the bank that the new read wanted, the replay candidate leaves the
+    // new read's bank to it until the read is granted while the replay candidate wants its bank.
+    // Once the replay candidate's claim has kept the new write from its bank, it leaves the new
+    // write's bank to it until the write's next grant. Otherwise the replays and parks of a stream
+    // that repeats its lines can run one bank ahead of the other stream, take its bank every few
+    // lookups and hold it below one line every two cycles. The write's yield ends at its next
+    // grant, since a longer one holds back the replays of a read stream that reads each line
+    // twice. An aged replay never yields.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            replay_yields <= 1'b0;
+            replay_yields_read <= 1'b0;
         end
         else if (replay_flag_next || (read_grant && |(read_target & replay_target))) begin
-            replay_yields <= 1'b0;
+            replay_yields_read <= 1'b0;
         end
         else if (replay_grant && |(read_target & replay_target)) begin
-            replay_yields <= 1'b1;
+            replay_yields_read <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            replay_yields_write <= 1'b0;
+        end
+        else if (replay_flag_next || write_grant) begin
+            replay_yields_write <= 1'b0;
+        end
+        else if (|(write_target & replay_claim)) begin
+            replay_yields_write <= 1'b1;
         end
     end
 
