@@ -96,7 +96,10 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # SCAN CHAIN ORDER
 # On the tree of run r14 this took the scan inputs under the hold margin at FF from 2,859 to 1,843.
-reorder_scan_chains $output_dir/scan_chains.txt 8
+# A clk chain's end drives its scan_out port, so it is chosen against the means at SS (finding R7).
+sta::find_timing
+set end_means [list [mean_arrival $register_pins slow] [mean_arrival $port_pins slow]]
+reorder_scan_chains $output_dir/scan_chains.txt 8 $end_means
 estimate_parasitics -placement
 
 # HOLD ENDPOINTS BY CAUSE

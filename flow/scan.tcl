@@ -316,8 +316,13 @@ proc buffer_scan_enable {} {
 # Scan data goes straight from one flop's QN to the next flop's SI, so every link whose capture flop is
 # clocked later than its launch flop needs hold buffers. Within each window of a few neighbouring flops
 # along a chain, the flops are put in order of falling clock arrival at FF, so that only the link into
-# each window can capture late. The chain's first and last flops and each synchronizer pair stay as stitched.
-proc reorder_scan_chains {chain_file window} {
+# each window can capture late. The chain's first flop and each synchronizer pair stay as stitched.
+# The last flop of a clk chain drives its scan_out port, so it is a port register and must lie within the
+# port-register skew of the means. Where the stitched one lies more than end_limit ps from either mean at SS,
+# the single flop among the chain's last end_window units that lies closest to both takes its place, and the
+# port's buffer moves to that flop's output. In run r22 the stitched end of chain 2 sat on a late leaf, 51.6 ps
+# from the port-register mean against 47.2 ps.
+proc reorder_scan_chains {chain_file window {end_means {}} {end_window 16} {end_limit 25.0}} {
     set block [ord::get_db_block]
     set chains {}
     set input [open $chain_file]
@@ -333,6 +338,7 @@ proc reorder_scan_chains {chain_file window} {
 
     set output [open $chain_file w]
     set moved 0
+    set ends_moved 0
     foreach chain $chains {
         lassign $chain header names
         set insts [lmap name $names {$block findInst $name}]
@@ -343,6 +349,12 @@ proc reorder_scan_chains {chain_file window} {
                 lappend units [list $inst [lindex $insts [incr i]]]
             } else {
                 lappend units [list $inst]
+            }
+        }
+        if {[lindex $header 2] eq "clk" && [llength $end_means] == 2 && [llength $units] > 2} {
+            set units [choose_chain_end $block $units $header $end_means $end_window $end_limit]
+            if {[lindex $units end] ne [list [lindex $insts end]]} {
+                incr ends_moved
             }
         }
         set order [list [lindex $units 0]]
@@ -376,5 +388,74 @@ proc reorder_scan_chains {chain_file window} {
         }
     }
     close $output
-    puts "Scan: chains reordered by clock arrival in windows of $window, $moved scan inputs moved"
+    puts "Scan: chains reordered by clock arrival in windows of $window, $moved scan inputs moved, $ends_moved chain ends moved"
+}
+
+# The offset of a flop from the port-register and register means at SS, the larger of the two.
+proc end_offset {inst end_means} {
+    lassign $end_means register_mean port_mean
+    set arrival [clock_arrival [sta_pin [$inst findITerm CLK]] slow]
+    if {$arrival eq ""} {
+        return ""
+    }
+    return [expr {max(abs($arrival - $register_mean), abs($arrival - $port_mean))}]
+}
+
+proc choose_chain_end {block units header end_means end_window end_limit} {
+    set last [lindex $units end 0]
+    set last_offset [end_offset $last $end_means]
+    if {$last_offset eq ""} {
+        error "scan chain end [$last getName] has no clock arrival at SS"
+    }
+    if {[llength [lindex $units end]] == 1 && $last_offset <= $end_limit} {
+        return $units
+    }
+    set best -1
+    set best_offset $last_offset
+    for {set i [expr {max(1, [llength $units] - $end_window)}]} {$i < [llength $units]} {incr i} {
+        set unit [lindex $units $i]
+        if {[llength $unit] != 1 || [regexp {(^|\.)stage1$} [[lindex $unit 0] getName]]} {
+            continue
+        }
+        set offset [end_offset [lindex $unit 0] $end_means]
+        if {$offset ne "" && $offset < $best_offset} {
+            set best $i
+            set best_offset $offset
+        }
+    }
+    if {$best < 0} {
+        puts [format "Scan: %s keeps its end %s, %.1f ps from the means, no closer flop among its last %d" \
+            [lindex $header 1] [$last getName] $last_offset $end_window]
+        return $units
+    }
+    set new_last [lindex $units $best 0]
+
+    # The first of the port's buffers moves from the old end's output to the new end's.
+    set net [[$block findBTerm [lindex $header 5]] getNet]
+    set end_net [[$last findITerm QN] getNet]
+    set port_buffer NULL
+    while {$port_buffer eq "NULL" && $net ne "NULL" && $net ne $end_net} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq $end_net} {
+            set port_buffer $driver
+        }
+    }
+    if {$port_buffer eq "NULL"} {
+        error "[lindex $header 5] is not driven through buffers from the end of chain [lindex $header 1]"
+    }
+    set input [$port_buffer findITerm A]
+    $input disconnect
+    $input connect [[$new_last findITerm QN] getNet]
+    puts [format "Scan: chain %s ends on %s (%.1f ps from the means at SS) in place of %s (%.1f ps)" \
+        [lindex $header 1] [$new_last getName] $best_offset [$last getName] $last_offset]
+    return [concat [lreplace $units $best $best] [list [list $new_last]]]
 }
