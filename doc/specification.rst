@@ -137,7 +137,7 @@ Four candidates reach the arbiter in each cycle: the snoop at the head of the sn
 
 A new request thus never takes a bank that the snoop or the replay candidate claims, even in a cycle in which that candidate is not granted, and no cycle grants more than two lookups.
 
-Once a replay has been granted the bank that the new read wanted, the replay candidate yields the new read's bank, and does not claim it, until the read is granted in a cycle in which the replay candidate wants its bank. Once the replay candidate's claim has kept the new write from its bank, the replay candidate yields the new write's bank, and does not claim it, until the write's next grant. An aged replay never yields. Without the yields, the replays and parks of a stream that repeats its lines can run one bank ahead of the other stream and take its bank every few lookups (reads at 2.12 cycles a line beside writes that cycle over three bursts; writes at 2.12 to 2.5 beside reads that cycle over five or six). The write's yield ends at its next grant, since a longer one holds back the replays of a read stream that reads each line twice and takes that stream below one line every two cycles.
+Once a replay has been granted the bank that the new read wanted, the replay candidate yields the new read's bank, and does not claim it, until the read is granted in a cycle in which the replay candidate wants its bank. The new write has a yield of its own. Above a ``REPLAY_DEPTH`` of 8 it starts and ends as the read's does, with the write in place of the read. At a depth of 8 it starts once the replay candidate's claim has kept the new write from its bank, and ends at the write's next grant. An aged replay never yields. Without the yields, the replays and parks of a stream that repeats its lines can run one bank ahead of the other stream and take its bank every few lookups (reads at 2.12 cycles a line beside writes that cycle over three bursts; writes at 2.12 to 2.5 beside reads that cycle over five or six). At a depth of 8, where each stream's share is six entries, a write's yield held as long as the read's took a read stream that reads each line twice below one line every two cycles (619 of 640 lines beside distinct writes), and the shorter yield at greater depths left distinct writes at 2.25 to 2.5 cycles a line beside reads that cycle over five or six bursts.
 
 The turn between the new read and the new write is a registered flag, the write's turn, updated at each edge by the first of these rules that applies:
 

@@ -376,12 +376,9 @@ module hazard_tracker #(
     // REPLAY YIELD
     // Once a replay has taken the bank that the new read wanted, the replay candidate leaves the
     // new read's bank to it until the read is granted while the replay candidate wants its bank.
-    // Once the replay candidate's claim has kept the new write from its bank, it leaves the new
-    // write's bank to it until the write's next grant. Otherwise the replays and parks of a stream
-    // that repeats its lines can run one bank ahead of the other stream, take its bank every few
-    // lookups and hold it below one line every two cycles. The write's yield ends at its next
-    // grant, since a longer one holds back the replays of a read stream that reads each line
-    // twice. An aged replay never yields.
+    // The new write has a yield of its own. Otherwise the replays and parks of a stream that
+    // repeats its lines can run one bank ahead of the other stream, take its bank every few
+    // lookups and hold it below one line every two cycles. An aged replay never yields.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             replay_yields_read <= 1'b0;
@@ -394,14 +391,31 @@ module hazard_tracker #(
         end
     end
 
+    // Above a depth of 8 the write's yield starts and ends as the read's does. At a depth of 8,
+    // where each stream's share is six entries, a yield held that long took a read stream that
+    // reads each line twice below one line every two cycles, so there the yield starts once the
+    // replay candidate's claim has kept the new write from its bank and ends at the write's next
+    // grant.
+    logic write_yield_set;
+    logic write_yield_clear;
+
+    if (REPLAY_DEPTH > 8) begin : gen_write_yield_held
+        assign write_yield_set = replay_grant && |(write_target & replay_target);
+        assign write_yield_clear = write_grant && |(write_target & replay_target);
+    end
+    else begin : gen_write_yield_once
+        assign write_yield_set = |(write_target & replay_claim);
+        assign write_yield_clear = write_grant;
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             replay_yields_write <= 1'b0;
         end
-        else if (replay_flag_next || write_grant) begin
+        else if (replay_flag_next || write_yield_clear) begin
             replay_yields_write <= 1'b0;
         end
-        else if (|(write_target & replay_claim)) begin
+        else if (write_yield_set) begin
             replay_yields_write <= 1'b1;
         end
     end

@@ -10,7 +10,6 @@ The signal wiring of the final database of run r22 (496.8 x 125.28 um core in a 
 
 Both sign-off runs on run r22 end **SIGNOFF PASS**: A0 (`signoff run signoff/mesh_bridge.toml --record`, 30 checks passed, commit ee207a2) and B0 (`signoff run signoff/mesh_bridge_b0.toml --record`, 30 checks passed, commit bc7c916). The design is still **not signed off** as the requirements define it, and release 1.0 is not made:
 
-- A write stream of distinct lines beside reads that repeat five or six bursts runs at 2.12 to 2.5 cycles a line at the mesh (measured by a probe outside the bench) against one line every two cycles, and the bench, which counts writes at the port, does not see it (see Known weaknesses, and `signoff/pending`).
 - One own check misses its target. `make clock-report` finds one port register of `clk` 51.6 ps from the mean at SS against 47.2 ps: `u_hazard_tracker.read_park_line[43]`, the last flop of scan chain 2, which drives `scan_out[2]`. Without the scan ports the worst port register is 38.2 ps from the mean, and the sign-off's own port-skew figure is 46.6 ps, which its check passes. The miss stands in `signoff/pending` with the placement stage's setup figure (-104.5 ps against the plan's -47 ps, met by the repair on the tree).
 - The runs judged r22's databases, which the flow stages wrote one after another across two sessions (with the last ECO sessions run by hand with the Makefile's commands), not one `make signoff` from a clean checkout. Run r19 is the last such call (below).
 
@@ -63,7 +62,7 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 - The ECO's hold repair can report an endpoint met that its routed result still misses: in r22 the second pass reported a scan link of the splitter met after inserting two hold buffers, none of them on that link's net, and the extracted route still read -0.77 ps at FF (the sign-off's timing read -0.8 ps). The last swap session's threshold swap of the launching register mended it; the cause in the repair has not been found, and a miss whose register has no slower threshold would stay.
 - CI (`.ci/run`, `make ci`) runs the function checks and the flow side by side: it passed in 1,313 s on commit 5472a22, run in a separate checkout with an empty HOME on the machine that built r22, against the aim of 20 minutes.
 - The interface bounds a single-line read (24 cycles) and a single-line write (27 cycles) at the ports against a snoop stream, but the bench checks the read's bounds only (`review`, case 7). The bounds rest on the derivation in the specification's section Age limit; the tracker model checks them at its age limit of 4 with the read-write turn left free.
-- A write stream of distinct lines beside a read stream that cycles over five or six four-line bursts falls to 2.12 to 2.5 cycles a line at the mesh (measured by a probe outside the bench), since the replay yield serves the new read only (`write_beside_repeating_reads` in `signoff/pending`). The bench's slow-home probes count writes at the AXI W handshake, where the write buffer takes beats ahead of the mesh, and have no probe of these patterns, so the bench does not see it.
+- The bench runs at the design's `REPLAY_DEPTH` of 8 only. The write's replay yield differs between a depth of 8 and greater depths; its rule was chosen from the bench's `conflict` and `throughput` runs built at depths 9, 10, 11, 12, 14, 16, 20, 27 and 32 outside the project (each passed, with the throughput run's streams after a reset of the core at P = 5, 6 and 12 two-line bursts added), and no other depth has been tried.
 - The turn rule for streams that park (finding R21) was chosen from trials on the bench's probes (`runs/r20_rtl_r21.rst`); it is a heuristic of 16 cycles, and other repeat patterns than the bench's may still fall short of one line every two cycles for the stream of distinct lines.
 - The design maps to 107,888 cells against the plan's 50,000; the size check, which counts 101,389 logic cells without buffers and ties against 1.5 times the plan, passes.
 
@@ -100,6 +99,12 @@ A third set of changes mends five faults found against the specification (`runs/
 | CompAck takes the next RSP credit once a SnpResp has left while it waits | a snoop stream held CompAck, and with it every B, for as long as it lasted | `credits`, CompAck against a snoop stream with one RSP credit |
 | Partial lines pass a five-stage merge pipeline with a four-entry CompAck queue, so merges overlap | one merge at a time took seven cycles or more a line (9.7 cycles a line beside reads) | `throughput`, partial writes beside reads |
 | Each stream may hold at most `REPLAY_DEPTH` - 2 replay entries while the other is active, the replay room counts only the lookups that park, and a replay that has taken the new read's bank yields that bank until the read is granted | a stream that repeats its lines filled the queue and held back a stream of distinct lines (4.12 and 6.65 cycles a line), and replays running one bank ahead of a read stream held it at 2.12 | `throughput`, distinct streams beside streams that repeat 1, 2, 3 or 8 bursts |
+
+A fourth change gives the new write a yield of its own. Run r23 (`runs/r23_layout.rst`) lays out the RTL of commit 5be95c8, where the write's yield has the rule of a depth of 8 at every depth; the RTL at the head adds the rule for greater depths, and at the design's depth of 8 its logic is the same, which the sign-off's `equiv` and `rtl` checks prove for the layout:
+
+| Change | Reason | Bench case |
+|---|---|---|
+| At a depth of 8, once the replay candidate's claim has kept the new write from its bank, the replay candidate yields that bank until the write's next grant; at greater depths the write's yield starts and ends as the read's does (`rtl/hazard_tracker.sv`) | the replays of a read stream that repeats six four-line bursts or twelve two-line bursts ran one bank ahead of a stream of distinct writes and held it at 2.119 cycles a line at the mesh | `throughput`, distinct writes beside reads that repeat 1 to 6 four-line bursts, and 4, 6 and 12 two-line bursts after a reset of the core, counted at the mesh |
 
 The outline follows from the cell area of run r10 at global route, where no cell is added after it (fill is left out):
 
