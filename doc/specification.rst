@@ -445,7 +445,7 @@ A group holds scan flops (SDFH with D, SI and SE tied and the clock on the neare
 Scan
 ----
 
-Scan is full, with sixteen chains of one clock each. Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``reg_clk`` flops. Shift runs at 10 ns on both clocks with ``scan_en`` high, and the clock gates pass the clock in shift through their test enable. The first stage of a synchronizer must not be the last flop of a chain. The chains are stitched after placement, and spare flops stay out of the A0 chains.
+Scan is full, with sixteen chains of one clock each. Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``reg_clk`` flops. Shift runs at 10 ns on both clocks with ``scan_en`` high, and the clock gates pass the clock in shift through their test enable. The first stage of a synchronizer must not be the last flop of a chain. The last flop of a chain drives its ``scan_out`` port, so it is held to the port-register skew, and on ``clk`` it is chosen once the clock tree is built. The chains are stitched after placement, and spare flops stay out of the A0 chains.
 
 Sizing
 ------
