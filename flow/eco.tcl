@@ -237,6 +237,24 @@ if {$::env(ECO_PHASE) eq "swap"} {
     if {$::env(ECO_PASS) == 3} {
         hold_swaps $hold_margin $setup_margin
     }
+    # repair_timing's threshold swap can take another size where the cell has no twin of the same
+    # pin shapes in the threshold it wants (run r23's second pass took one cell up a size). Such a
+    # change is undone, since its nets would need routing; the next repair pass takes what is left.
+    set undone 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $footprints $name] && [dict get $footprints $name] ne [footprint $inst]} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $locations $name] 1]]
+            incr undone
+        }
+    }
+    if {$undone > 0} {
+        foreach corner $corners {
+            read_spef -corner $corner $::env(ECO_SPEF)
+        }
+        puts [format "ECO: %d changes other than a threshold swap undone: worst setup slack %.2f ps on the SPEF" \
+            $undone [worst_setup]]
+    }
     # The database keeps its wires only if the swaps changed no cell's place or pin shapes and no net.
     set changed 0
     foreach inst [$block getInsts] {
