@@ -99,7 +99,10 @@ proc slower_master {name} {
     }
     return ""
 }
-# The paths are searched again after each swap, since a timing update frees the old ones.
+# The paths are searched again after each swap, since a timing update frees the old ones. A path
+# that starts at a port has no launching register to swap, so its data-path cells are tried instead,
+# from the endpoint back (in run r23 the last session's setup swaps left port paths into the AXI
+# port's spare registers at -2.87 ps at FF).
 proc hold_swap_candidate {hold_margin tried} {
     foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -sort_by_slack] {
         set end_pin [get_property $path_end endpoint]
@@ -110,52 +113,74 @@ proc hold_swap_candidate {hold_margin tried} {
             return {}
         }
         if {[$start_pin is_top_level_port]} {
-            set key "port [get_full_name $start_pin]"
-            if {![dict exists $tried $key]} {
-                return [list $key $end_name $hold]
+            set names {}
+            foreach point [lreverse [get_property $path_end points]] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port] || $pin eq $end_pin} {
+                    continue
+                }
+                set name [[sta::sta_to_db_inst [$pin instance]] getName]
+                if {![dict exists $tried $name] && [lsearch -exact $names $name] < 0} {
+                    lappend names $name
+                }
+            }
+            if {[llength $names] > 0} {
+                return [list port $end_name $hold $names]
             }
             continue
         }
         set inst [sta::sta_to_db_inst [$start_pin instance]]
         if {![dict exists $tried [$inst getName]]} {
-            return [list [$inst getName] $end_name $hold $inst]
+            return [list register $end_name $hold [list [$inst getName]]]
         }
     }
     return {}
 }
+# Swaps one cell to its next slower threshold and keeps the swap if the endpoint's hold rises and the
+# worst setup stays at the margin or above. Returns the endpoint's hold after it, or "" if undone.
+proc try_hold_swap {inst end_name hold_before setup_margin} {
+    set inst_name [$inst getName]
+    set old [[$inst getMaster] getName]
+    set new [slower_master $old]
+    if {$new eq "" || [[ord::get_db] findMaster $new] eq "NULL"} {
+        puts [format "ECO: hold at %s (%.2f ps): %s (%s) has no slower threshold" $end_name $hold_before $inst_name $old]
+        return ""
+    }
+    $inst swapMaster [[ord::get_db] findMaster $new]
+    foreach corner $::corners {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    set hold_after [pin_hold [get_pins [string map {"[" "\\[" "]" "\\]"} $end_name]]]
+    set setup_after [worst_setup]
+    if {$hold_after > $hold_before && $setup_after >= $setup_margin} {
+        puts [format "ECO: hold swap %s %s to %s: %s %.2f to %.2f ps, worst setup %.2f ps" \
+            $inst_name $old $new $end_name $hold_before $hold_after $setup_after]
+        return $hold_after
+    }
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    foreach corner $::corners {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    puts [format "ECO: hold swap %s to %s undone: %s %.2f to %.2f ps, worst setup %.2f ps" \
+        $inst_name $new $end_name $hold_before $hold_after $setup_after]
+    return ""
+}
 proc hold_swaps {hold_margin setup_margin} {
     set swaps 0
     set tried [dict create]
+    set block [ord::get_db_block]
     while {[llength [set candidate [hold_swap_candidate $hold_margin $tried]]] > 0} {
-        lassign $candidate inst_name end_name hold_before inst
-        dict set tried $inst_name 1
-        if {[string match "port *" $inst_name]} {
-            puts [format "ECO: hold at %s (%.2f ps) starts at a port" $end_name $hold_before]
-            continue
-        }
-        set old [[$inst getMaster] getName]
-        set new [slower_master $old]
-        if {$new eq "" || [[ord::get_db] findMaster $new] eq "NULL"} {
-            puts [format "ECO: hold at %s (%.2f ps): %s (%s) has no slower threshold" $end_name $hold_before $inst_name $old]
-            continue
-        }
-        $inst swapMaster [[ord::get_db] findMaster $new]
-        foreach corner $::corners {
-            read_spef -corner $corner $::env(ECO_SPEF)
-        }
-        set hold_after [pin_hold [get_pins [string map {"[" "\\[" "]" "\\]"} $end_name]]]
-        set setup_after [worst_setup]
-        if {$hold_after > $hold_before && $setup_after >= $setup_margin} {
-            incr swaps
-            puts [format "ECO: hold swap %s %s to %s: %s %.2f to %.2f ps, worst setup %.2f ps" \
-                $inst_name $old $new $end_name $hold_before $hold_after $setup_after]
-        } else {
-            $inst swapMaster [[ord::get_db] findMaster $old]
-            foreach corner $::corners {
-                read_spef -corner $corner $::env(ECO_SPEF)
+        lassign $candidate kind end_name hold names
+        foreach name $names {
+            dict set tried $name 1
+            set after [try_hold_swap [$block findInst $name] $end_name $hold $setup_margin]
+            if {$after ne ""} {
+                incr swaps
+                set hold $after
+                if {$hold >= $hold_margin} {
+                    break
+                }
             }
-            puts [format "ECO: hold swap %s to %s undone: %s %.2f to %.2f ps, worst setup %.2f ps" \
-                $inst_name $new $end_name $hold_before $hold_after $setup_after]
         }
     }
     puts "ECO: $swaps hold swaps"
