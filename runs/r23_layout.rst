@@ -1,0 +1,38 @@
+r23: layout of the RTL with the write's replay yield
+====================================================
+
+Run r23 lays out the RTL of commit 5be95c8 (the replay candidate yields the new write's bank, with the rule that the head keeps at a replay depth of 8) with the flow of commit d31fbb9, which chooses the end of each ``clk`` scan chain against the port-register means once the clock tree is built. It is one ``make final THREADS=8`` in ``build/mesh_bridge``, started at 09:46 UTC on 2026-12-24. The ECO's second swap session stopped on its own check (a threshold swap that took one cell up a size); from there the ECO sessions and the final stage ran again by hand with the Makefile's commands and ``make -o build/mesh_bridge/5_2_eco.odb -o build/mesh_bridge/5_route.odb final``, first with commit 36fc2bb (the size change undone) and then the last swap session again with commit 31745f7 (hold on paths from a port mended by swaps on their cells).
+
+The RTL at the head differs from 5be95c8 only in the write's yield at depths above 8. At the design's depth of 8 the two are equivalent: a Yosys proof of ``hazard_tracker`` of both commits (``read_slang -G REPLAY_DEPTH=8``, flatten, ``equiv_make``, ``equiv_struct``, ``equiv_simple``, ``equiv_induct``) proved all 79,353 points; at the module's own default depth of 16 the same script leaves ``replay_yields_write`` unproven, as it should. The proof was run outside the project and is not a committed check. The sign-off's ``equiv`` and ``rtl`` checks have not been run on this layout.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Synthesis to placement (3_place.odb, 10:03)
+     - setup -44.3 ps at SS (TNS -7,972 ps) on ideal clocks, on ``u_axi_port.w_head[558]/D``, against the plan's -47 ps (r22: -104.5 ps); 27,343 um2 at 44%
+   * - Clock tree and repair (4_cts.odb, 10:16)
+     - port registers -28.4 to +33.5 ps from the register mean at SS before the chain ends were chosen; chain 2's end moved from ``u_hazard_tracker.gen_issue_slot[4].entry[48]`` (28.1 ps from the means) to ``gen_issue_slot[2].entry[51]`` (24.5 ps), chain 7's from ``gen_map[243].location[9]`` (31.0 ps) to ``location[1]`` (10.0 ps); 5,423 hold buffers (r22: 6,013); the stage report reads -9.37 ps at SS on ``u_hazard_tracker.queue_space_sent[0][0]``
+   * - Global route with repairs (5_1_grt.odb, 10:21)
+     - no overflow on any layer (M2 46.6%, M3 36.3%, M4 31.1%), 1,275,353 um; 29,332 um2 at 47%; setup -9.58 ps at SS (TNS -48.3 ps) on ``u_write_buffer.b_pointer_after[6]/D`` (r22: -33.66 ps)
+   * - Detailed route (5_route.odb, 10:45)
+     - 0 violations, 1,318,750 vias; 19 min 43 s at twelve threads, 24.5 GB peak
+   * - ECO, pass 1
+     - extracted: setup -13.97 ps at SS (TNS -102.4 ps); 49 threshold swaps to +6.37 ps; repair: 249 hold buffers for 293 endpoints, 273 nets routed again and 387 new ones, 0 violations (8 min 23 s, 27.5 GB peak)
+   * - ECO, pass 2
+     - extracted: -6.90 ps; the swap session's sequence took one cell up a size, which stopped it (no net may change there); with commit 36fc2bb that change is undone (-4.76 ps left) and the repair resized one cell and added 4 hold buffers (4 nets routed again, 29 new)
+   * - ECO, last swap session (5_2_eco.odb)
+     - extracted: -21.88 ps; 60 swaps took setup to +6.39 ps, and left paths from ``axi_wdata`` into ``u_axi_port.w_spare`` at down to -2.87 ps of hold at FF. With commit 31745f7 the cells of those paths take the next slower threshold: 47 hold swaps, setup unchanged
+   * - Final (6_final.odb, about 12:10)
+     - setup +6.39 ps at SS (TNS 0); hold **-0.05 ps** at FF on ``u_axi_port.w_spare[40]/D`` (a path from a port that the swap session did not list under its 3 ps margin); 29,353 um2 at 47%
+
+The routed picture of the final database is ``runs/r23_final.png`` (``make final``, written by ``flow/route_image.py``).
+
+Not done on this layout
+-----------------------
+
+Neither sign-off run has been made on r23, B0 has not been rebuilt from it, its views have not been written, and of the own checks only ``make clock-report`` was started. The committed views (``views/a0/``, ``views/b0/``) and the sign-off figures in ``runs/signoff.csv`` are still those of run r22, whose RTL lacks the write's yield. The hold miss of -0.05 ps at FF needs one more repair before sign-off.

@@ -8,6 +8,8 @@ The signal wiring of the final database of run r22 (496.8 x 125.28 um core in a 
 
 ## Status
 
+Run r23 (`runs/r23_layout.rst`, picture `runs/r23_final.png`) lays out the RTL with the new write's replay yield (commit 5be95c8, equivalent to the head at the design's depth of 8) and the scan-chain ends chosen after the tree, up to a final database: setup +6.39 ps at SS, hold **-0.05 ps** at FF on one path from a port (`u_axi_port.w_spare[40]/D`), placement -44.3 ps against the plan's -47 ps. Neither sign-off run, B0, the views nor the own checks have been made on r23. Everything below, the table and the committed views are of run r22, whose RTL lacks the write's yield, so the head's RTL is **not signed off**.
+
 Both sign-off runs on run r22 end **SIGNOFF PASS**: A0 (`signoff run signoff/mesh_bridge.toml --record`, 30 checks passed, commit ee207a2) and B0 (`signoff run signoff/mesh_bridge_b0.toml --record`, 30 checks passed, commit bc7c916). The design is still **not signed off** as the requirements define it, and release 1.0 is not made:
 
 - One own check misses its target. `make clock-report` finds one port register of `clk` 51.6 ps from the mean at SS against 47.2 ps: `u_hazard_tracker.read_park_line[43]`, the last flop of scan chain 2, which drives `scan_out[2]`. Without the scan ports the worst port register is 38.2 ps from the mean, and the sign-off's own port-skew figure is 46.6 ps, which its check passes. The miss stands in `signoff/pending` with the placement stage's setup figure (-104.5 ps against the plan's -47 ps, met by the repair on the tree).
