@@ -35,4 +35,6 @@ The routed picture of the final database is ``runs/r23_final.png`` (``make final
 Not done on this layout
 -----------------------
 
-Neither sign-off run has been made on r23, B0 has not been rebuilt from it, its views have not been written, and of the own checks only ``make clock-report`` was started. The committed views (``views/a0/``, ``views/b0/``) and the sign-off figures in ``runs/signoff.csv`` are still those of run r22, whose RTL lacks the write's yield. The hold miss of -0.05 ps at FF needs one more repair before sign-off.
+``make clock-report CLOCK_STAGE=6_final`` on the final database: the worst port register of ``clk`` lies 39.8 ps from the means at SS (a scan-chain end, ``u_hazard_tracker.gen_issue_slot[2].entry[48]``) and 36.7 ps at FF, none over the 47.2 ps limit (r22: 51.6 ps); 28.0 ps at SS without the scan ports.
+
+Neither sign-off run has been made on r23, B0 has not been rebuilt from it, its views have not been written, and no other own check has run on it. The committed views (``views/a0/``, ``views/b0/``) and the sign-off figures in ``runs/signoff.csv`` are still those of run r22, whose RTL lacks the write's yield. The hold miss of -0.05 ps at FF needs one more repair before sign-off.
