@@ -122,10 +122,10 @@ route: $(RESULTS)/5_route.odb
 # again (flow/eco.tcl), in two passes: the second repairs what the first's extracted routes show.
 # Each pass swaps thresholds first in a session of its own (5_2_eco_0.odb, 5_2_eco_2.odb), then
 # repairs what is left and routes (5_2_eco_1.odb, 5_2_eco_3.odb); a last swap session, which needs no
-# route, writes 5_2_eco.odb, and mends hold under the margin by swapping the launching register to a
-# slower threshold.
+# route, mends hold under the margin by swapping the launching register to a slower threshold, and
+# writes its swaps, which flow/eco_apply.tcl applies to 5_2_eco_3.odb as 5_2_eco.odb.
 # Its detailed route runs at the route stage's pinned thread count.
-$(STAMPS)/eco.sha256: $(RESULTS)/5_route.odb flow/eco.tcl flow/reports.tcl $(SETUP) FORCE
+$(STAMPS)/eco.sha256: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/wire_check.tcl flow/reports.tcl $(SETUP) FORCE
 	$(call stamp,THREADS=$(ROUTE_THREADS))
 
 $(RESULTS)/5_2_eco.odb: $(STAMPS)/eco.sha256
@@ -147,13 +147,15 @@ $(RESULTS)/5_2_eco.odb: $(STAMPS)/eco.sha256
 	ECO_PHASE=swap ECO_PASS=3 ECO_SPEF=$(RESULTS)/5_2_eco_3.spef STAGE=route STAGE_INPUT=$(RESULTS)/5_2_eco_3.odb \
 		STAGE_OUTPUT=$@ \
 		openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco_swap_3.log flow/eco.tcl
+	ECO_SWAPS=$(RESULTS)/5_2_eco_swaps.txt STAGE_INPUT=$(RESULTS)/5_2_eco_3.odb STAGE_OUTPUT=$@ \
+		openroad -exit -no_init -log $(LOGS)/eco_apply.log flow/eco_apply.tcl
 
 eco: $(RESULTS)/5_2_eco.odb
 
 .PHONY: eco final clock-report
 
 # FILL, FINAL DATABASE AND GDS
-$(STAMPS)/final.sha256: $(RESULTS)/5_2_eco.odb flow/final.tcl flow/outputs.tcl flow/reports.tcl flow/route_image.py $(SETUP) FORCE
+$(STAMPS)/final.sha256: $(RESULTS)/5_2_eco.odb flow/final.tcl flow/wire_check.tcl flow/outputs.tcl flow/reports.tcl flow/route_image.py $(SETUP) FORCE
 	$(call stamp)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha256
@@ -451,7 +453,7 @@ b0-synth: $(B0)/1_synth.v
 B0_DIR ?= $(B0)
 B0_INPUT ?= $(RESULTS)/6_final.odb
 B0_UNROUTED ?= 0
-ECO_SCRIPTS := eco/b0.tcl eco/b0_credit.tcl eco/b0_replay_flag.tcl
+ECO_SCRIPTS := eco/b0.tcl eco/b0_credit.tcl eco/b0_replay_flag.tcl flow/wire_check.tcl
 .PHONY: b0-layout b0-cones b0-cones-case
 
 # The stamp holds the content of the A0 database and the scripts, so the B0 layout is drawn again

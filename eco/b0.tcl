@@ -500,6 +500,10 @@ foreach inst [list $flag_flop $flag_successor] {
 }
 
 # OUTPUTS
+if {!$unrouted} {
+    source [file join [file dirname [info script]] .. flow wire_check.tcl]
+    require_wired $block "B0 database"
+}
 write_db $::env(STAGE_OUTPUT)
 write_def $output_dir/6_final.def
 write_verilog -remove_cells [list FILLER*_ASAP7_75t_* TAPCELL_ASAP7_75t_*] $output_dir/6_final.v

@@ -302,7 +302,22 @@ if {$::env(ECO_PHASE) eq "swap"} {
         }
     }
     puts "ECO: $swapped cells swapped to another threshold, no net changed"
-    write_db $::env(STAGE_OUTPUT)
+    # The router's incremental mode takes the wires off a swapped cell's nets. After passes 1 and 2
+    # the repair session routes them again; the last session has no route after it, so it writes its
+    # swaps, and flow/eco_apply.tcl applies them to its input in a session of the database alone.
+    if {$::env(ECO_PASS) == 3} {
+        set swap_file [open [file rootname $::env(STAGE_OUTPUT)]_swaps.txt w]
+        puts $swap_file "# Threshold swaps of the last ECO swap session, written by flow/eco.tcl: instance, master before, master after"
+        foreach inst [$block getInsts] {
+            set before [lindex [dict get $locations [$inst getName]] 1]
+            if {$before ne [[$inst getMaster] getName]} {
+                puts $swap_file "[$inst getName] $before [[$inst getMaster] getName]"
+            }
+        }
+        close $swap_file
+    } else {
+        write_db $::env(STAGE_OUTPUT)
+    }
     write_timing_report [file join $report_dir ${pass_name}.rpt]
     exit
 }

@@ -35,7 +35,10 @@ foreach net [$block getNets] {
 puts "Nets renamed apart from instances: $renamed"
 
 # FINAL DATABASE AND DEF
-# Both are written ahead of extraction, which drops the router's patches.
+# Both are written ahead of extraction, which drops the router's patches, and only with every net
+# of two or more pins routed.
+source [file join [file dirname [info script]] wire_check.tcl]
+require_wired $block "final database"
 write_db $::env(STAGE_OUTPUT)
 write_def $output_dir/6_final.def
 write_verilog -remove_cells [list FILLER*_ASAP7_75t_* TAPCELL_ASAP7_75t_*] $output_dir/6_final.v
