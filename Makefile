@@ -123,7 +123,8 @@ route: $(RESULTS)/5_route.odb
 # Each pass swaps thresholds first in a session of its own (5_2_eco_0.odb, 5_2_eco_2.odb), then
 # repairs what is left and routes (5_2_eco_1.odb, 5_2_eco_3.odb); a last swap session, which needs no
 # route, mends hold under the margin by swapping the launching register to a slower threshold, and
-# writes its swaps, which flow/eco_apply.tcl applies to 5_2_eco_3.odb as 5_2_eco.odb.
+# writes its swaps, which flow/eco_apply.tcl applies to 5_2_eco_3.odb as 5_2_eco.odb, with a faster
+# threshold for the driver of any pin over the slew limit on the extracted routes.
 # Its detailed route runs at the route stage's pinned thread count.
 $(STAMPS)/eco.sha256: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/wire_check.tcl flow/reports.tcl $(SETUP) FORCE
 	$(call stamp,THREADS=$(ROUTE_THREADS))
@@ -147,8 +148,8 @@ $(RESULTS)/5_2_eco.odb: $(STAMPS)/eco.sha256
 	ECO_PHASE=swap ECO_PASS=3 ECO_SPEF=$(RESULTS)/5_2_eco_3.spef STAGE=route STAGE_INPUT=$(RESULTS)/5_2_eco_3.odb \
 		STAGE_OUTPUT=$@ \
 		openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco_swap_3.log flow/eco.tcl
-	ECO_SWAPS=$(RESULTS)/5_2_eco_swaps.txt STAGE_INPUT=$(RESULTS)/5_2_eco_3.odb STAGE_OUTPUT=$@ \
-		openroad -exit -no_init -log $(LOGS)/eco_apply.log flow/eco_apply.tcl
+	ECO_SWAPS=$(RESULTS)/5_2_eco_swaps.txt ECO_SPEF=$(RESULTS)/5_2_eco_3.spef STAGE_INPUT=$(RESULTS)/5_2_eco_3.odb \
+		STAGE_OUTPUT=$@ openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco_apply.log flow/eco_apply.tcl
 
 eco: $(RESULTS)/5_2_eco.odb
 
