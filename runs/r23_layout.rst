@@ -25,10 +25,16 @@ Stages
      - extracted: setup -13.97 ps at SS (TNS -102.4 ps); 49 threshold swaps to +6.37 ps; repair: 249 hold buffers for 293 endpoints, 273 nets routed again and 387 new ones, 0 violations (8 min 23 s, 27.5 GB peak)
    * - ECO, pass 2
      - extracted: -6.90 ps; the swap session's sequence took one cell up a size, which stopped it (no net may change there); with commit 36fc2bb that change is undone (-4.76 ps left) and the repair resized one cell and added 4 hold buffers (4 nets routed again, 29 new)
-   * - ECO, last swap session (5_2_eco.odb)
+   * - ECO, last swap session
      - extracted: -21.88 ps; 60 swaps took setup to +6.39 ps, and left paths from ``axi_wdata`` into ``u_axi_port.w_spare`` at down to -2.87 ps of hold at FF. With commit 31745f7 the cells of those paths take the next slower threshold: 47 hold swaps, setup unchanged
-   * - Final (6_final.odb, about 12:10)
-     - setup +6.39 ps at SS (TNS 0); hold **-0.05 ps** at FF on ``u_axi_port.w_spare[40]/D`` (a path from a port that the swap session did not list under its 3 ps margin); 29,353 um2 at 47%
+   * - First final database (12:55)
+     - setup +6.39 ps at SS; hold -0.05 ps at FF on ``u_axi_port.w_spare[40]/D``, which the swap session had read at +3.44 ps. The final's SPEF had no wire on that path's nets: the swap session had taken the wires off all 85 nets of its 60 swapped cells (the router's incremental mode, open in that session, drops them on a swap), so the database had 85 open nets. ``axi_bid[2]`` read 350.6 ps of slew at SS against 320 ps from the first ECO pass on (310 ps at global route)
+   * - ECO, apply step (5_2_eco.odb, 16:08)
+     - with commits fa76a94 and 164b9cf, ``flow/eco_apply.tcl`` applies the 60 swaps to ``5_2_eco_3.odb`` in a session of the database alone (every net keeps its wire) and gives the INVx1 that drives ``axi_bid[2]`` the L threshold (slew within the limit, setup +6.39 ps and hold +1.68 ps on the SPEF). The swap list was taken from the first ``5_2_eco.odb`` against ``5_2_eco_3.odb``, since the swap logic is the same at commit fa76a94 as at 31745f7. The session of commit fa76a94 that was to write the list itself was stopped by the kernel for memory after 55 minutes (35.8 GB resident, its SPEF read again after every trial swap, with the B0 stage beside it); up to there its log made the same swaps in the same order, but the list it writes has not been compared
+   * - Final (6_final.odb, 16:10)
+     - setup +6.39 ps at SS (TNS 0) on ``u_response_merger.complete[80]/D``; hold +1.68 ps at FF on ``u_axi_port.w_spare[22]/D`` and +11.37 ps at SS; worst slew 304.4 ps against 320 ps; every net of two or more pins has a wire; 29,353 um2 at 47%
+
+The wire check of ``flow/wire_check.tcl`` fails on the first ``5_2_eco.odb`` (85 nets without wires) and passes on r22's final database and on this one.
 
 The routed picture of the final database is ``runs/r23_final.png`` (``make final``, written by ``flow/route_image.py``).
 

@@ -239,11 +239,11 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - ``r22_layout.rst``
    * - r23
      - the RTL with the write's replay yield to a final database, scan-chain ends chosen after the tree; no sign-off run, B0 or views
-     - d31fbb9 to 31745f7 (RTL of 5be95c8)
+     - d31fbb9 to 164b9cf (RTL of 5be95c8)
      - +0.006 (flow, final)
      - 0
-     - -0.00005 (flow, FF)
-     - -0.00005
+     - +0.0017 (flow, FF)
+     - 0
      - 0 (router, all routes)
      - 29,353 (final)
      - ``r23_layout.rst``

@@ -8,7 +8,7 @@ The signal wiring of the final database of run r22 (496.8 x 125.28 um core in a 
 
 ## Status
 
-Run r23 (`runs/r23_layout.rst`, picture `runs/r23_final.png`) lays out the RTL with the new write's replay yield (commit 5be95c8, equivalent to the head at the design's depth of 8) and the scan-chain ends chosen after the tree, up to a final database: setup +6.39 ps at SS, hold **-0.05 ps** at FF on one path from a port (`u_axi_port.w_spare[40]/D`), placement -44.3 ps against the plan's -47 ps. Neither sign-off run, B0, the views nor the own checks have been made on r23. Everything below, the table and the committed views are of run r22, whose RTL lacks the write's yield, so the head's RTL is **not signed off**.
+Run r23 (`runs/r23_layout.rst`, picture `runs/r23_final.png`) lays out the RTL with the new write's replay yield (commit 5be95c8, equivalent to the head at the design's depth of 8) and the scan-chain ends chosen after the tree, up to a final database: setup +6.39 ps at SS, hold +1.68 ps at FF, placement -44.3 ps against the plan's -47 ps. Its first final database had 85 nets without wires, which the ECO's last swap session had left, and one output over the slew limit; the ECO's apply step (`flow/eco_apply.tcl`) now keeps those wires and mends the slew, and the final stage stops on a net without a wire. Neither sign-off run, B0, the views nor the own checks have been made on r23. Everything below, the table and the committed views are of run r22, whose RTL lacks the write's yield, so the head's RTL is **not signed off**.
 
 Both sign-off runs on run r22 end **SIGNOFF PASS**: A0 (`signoff run signoff/mesh_bridge.toml --record`, 30 checks passed, commit ee207a2) and B0 (`signoff run signoff/mesh_bridge_b0.toml --record`, 30 checks passed, commit bc7c916). The design is still **not signed off** as the requirements define it, and release 1.0 is not made:
 
@@ -61,6 +61,8 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 - The ECO route visits every worker of the die in its first two iterations, so even a change of a few nets takes 12 to 28 minutes with pin access and up to 29.9 GB on the filled B0 database (r22: 11 min 43 s of detailed route).
 - Detailed routing holds a quarter of the die's workers at once. Its memory follows how hard they are (47.3 GB in r17, 23.9 GB in r18), so a flow change that brings back hard-to-reach cells or wide clock wires brings the memory back too.
 - The clock leaf balance only delays early leaves. The late side of the tree stays (85.7 ps of spread at SS on r22's final database), and costs hold buffers: 6,479 in r22, mostly for input paths, whose minimum input delay is 0 at the register mean, and for scan links. The scan stitching by location can end a chain on a late leaf: in r22 the scan-out end of chain 2 misses the port-register skew (51.6 ps against 47.2 ps at SS).
+- In the ECO's swap sessions the router's incremental mode, which the swaps need open, takes the wires off every swapped cell's nets. Passes 1 and 2 route those nets again in their repair sessions, together with the repair's new nets (387 and 29 nets without wires in r23, not told apart), so what their swaps were judged on is not the route that follows; only the last session's swaps are applied in a session that keeps the wires.
+- The last swap session reads the SPEF again after every trial swap, and its memory grows with each read: run again on r23, it held 35.8 GB after 55 minutes and was stopped by the kernel for memory beside the B0 stage.
 - The ECO's hold repair can report an endpoint met that its routed result still misses: in r22 the second pass reported a scan link of the splitter met after inserting two hold buffers, none of them on that link's net, and the extracted route still read -0.77 ps at FF (the sign-off's timing read -0.8 ps). The last swap session's threshold swap of the launching register mended it; the cause in the repair has not been found, and a miss whose register has no slower threshold would stay.
 - CI (`.ci/run`, `make ci`) runs the function checks and the flow side by side: it passed in 1,313 s on commit 5472a22, run in a separate checkout with an empty HOME on the machine that built r22, against the aim of 20 minutes.
 - The interface bounds a single-line read (24 cycles) and a single-line write (27 cycles) at the ports against a snoop stream, but the bench checks the read's bounds only (`review`, case 7). The bounds rest on the derivation in the specification's section Age limit; the tracker model checks them at its age limit of 4 with the read-write turn left free.
@@ -129,7 +131,7 @@ The project needs the installed tools of the `chip` machine: Yosys (with `read_s
 |---|---|
 | `make ci` | The test command: reference-model tests, four-state reset check, `signoff --only lock,design,bench,mutants` and `--only coverage` as two calls side by side, synthesis through placement with the placed-database and floorplan checks, and `signoff --early` on the placed database, all started at once. `.ci/run` installs what it needs and calls it. |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | One flow stage each; a stage is redone when the content of its inputs changes. `grt` is global routing with the repairs around it (`5_1_grt.odb`), `route` detailed routing from its guides, always at twelve threads (`ROUTE_THREADS`). Databases go to `build/mesh_bridge/` (`RESULTS=build/NAME` puts a run elsewhere). |
-| `make eco` | The post-route ECO stage on `5_route.odb`, at the route stage's twelve threads, in six sessions (`flow/eco.tcl`): extraction (it drops the router's patches, so it runs alone); threshold swaps only, with the SPEF read again after each round, written without routing since a swap keeps every pin shape; repair of slew, capacitance, any setup left and hold on that SPEF with the detailed route of the touched nets only; the swap and repair sessions again on the first pass's extracted result, with margins of 0; and a last swap session, which also mends hold under the 3 ps margin by giving the launching register a slower threshold (`5_2_eco.odb`, which `make final` reads). About 100 minutes in r21 by its session logs, not timed as one call (`runs/r21_eco.rst`). |
+| `make eco` | The post-route ECO stage on `5_route.odb`, at the route stage's twelve threads, in seven sessions (`flow/eco.tcl`, `flow/eco_apply.tcl`): extraction (it drops the router's patches, so it runs alone); threshold swaps only, with the SPEF read again after each round; repair of slew, capacitance, any setup left and hold on that SPEF with the detailed route of the touched nets and of the nets that the swaps left without wires; the swap and repair sessions again on the first pass's extracted result, with margins of 0; a last swap session, which also mends hold under the 3 ps margin by a slower threshold on the launching register or, on a path from a port, on the path's cells, and writes its swaps; and a session of the database alone that applies them to the second pass's routed database, gives the driver of any pin over the slew limit on the extracted routes a faster threshold, and stops on a pin still over the limit or a net without a wire (`5_2_eco.odb`, which `make final` reads; the final stage stops on a net without a wire too). About 100 minutes in r21 by its session logs, not timed as one call (`runs/r21_eco.rst`). |
 | `make density-map`, `make marker-map` | The standard-cell density of the placed DEF in 5 um bins, and the router's markers (`DRC_REPORT=`, the stage's report by default), as two pictures of one frame with their tables. The marker map also counts the markers on M1, V1 and M2 by the cell under them. |
 | `make route-picture` | The routed signal wiring from the final DEF, without fill and supply nets: the whole die and a window (`ROUTE_WINDOW=x0,y0,x1,y1` in um). |
 | `DROUTE_END_ITER=N make route` | Detailed routing ends after its iteration N and keeps that result; `DROUTE_SNAPSHOT_DIR=DIR` writes the router's database after each iteration. Run r11's database is the snapshot after iteration 0 at `THREADS=8`, where `DROUTE_END_ITER=0` stops the router (not rerun that way). |
