@@ -96,7 +96,7 @@ Applying B0
 B0 is built from the routed A0 database by scripts, not by a new place and route, so that it can be cut into the A0 masks from M1 up. ``make b0-layout`` runs ``eco/b0.tcl`` on the final A0 database (``build/mesh_bridge/6_final.odb``), which sources one script per change:
 
 - ``eco/b0_credit.tcl`` (change a) moves the input of the one buffer through which write data reads the DAT credit count from the net for one or more credits to the net for two or more, which A0 already computes for its credit logic. Two spare inverters carry that net to the buffer, one beside its driver and one beside the buffer, so that the driver's other load, which leads to the credit count, does not see the long wire.
-- ``eco/b0_replay_flag.tcl`` (change b) builds the sticky flag from spare cells placed in A0: one scan flop that holds the flag inverted, and three NOR2, one NAND2, one OAI21 and one inverter for the set, clear, reset and read terms. The reset term comes from the core reset flop that the other ERROR bits use. The flop is a spare on an ungated leaf of ``clk``, to which A0 already routes the clock.
+- ``eco/b0_replay_flag.tcl`` (change b) builds the sticky flag from spare cells placed in A0: one scan flop that holds the flag inverted, and three NOR2, one NAND2, one OAI21 and three inverters for the set, clear, reset and read terms. Two of the inverters carry the inverted flag to the OAI21, which keeps the read-data flop's hold at FF. The reset term comes from the core reset flop that the other ERROR bits use. The flop is a spare on an ungated leaf of ``clk``, to which A0 already routes the clock.
 
 The script then checks, on the database it has just changed, that no cell was added, removed, moved or resized, that only spare pins and the pins that the scripts name changed net, that every clock net has the same pins and wires as in A0, and that each scan chain runs from its input to its output with the flag flop as its only new member; it stops if any of these fails. The nets whose pins changed lose their wires and are routed again by the incremental global and detailed router, and the B0 database then goes through A0's GDS and extraction steps (``flow/outputs.tcl``). The routing change reaches from M1 to M7; the layers below M1 (the cells' diffusion, poly and contacts) are A0's. ``signoff run signoff/mesh_bridge_b0.toml`` checks this again against the A0 database under ``[frozen]`` (ports, pins, pin order, outline, placement, base layers and clock tree), and proves the B0 layout netlist against the B0 RTL.
 

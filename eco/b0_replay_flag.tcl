@@ -6,6 +6,7 @@
 #   read_n = NAND2 (error_select, write_n)         ERROR read
 #   data_n = INV (read_data)                       A0 read data bit 4
 #   data   = OAI21 (flag_n, read_n, data_n)        read_data | flag & error_select & !write
+#                                                  (flag_n through two inverters, for hold)
 # A set in the cycle of a clearing write wins, as for the other ERROR bits.
 
 # SET TERM
@@ -142,7 +143,19 @@ reconnect $gate Y $data_n
 set data_gate $gate
 
 set gate [nearest_spare data oai21 [centroid [list $read_flop $flag_flop $read_gate $data_gate]]]
-reconnect $gate A1 $flag_n
+
+# The flag's read is the one short path of the change: from the flag flop through the OAI21 alone,
+# the read-data flop missed hold at FF by 6.9 ps in the first sign-off of run r23's B0. Two spare
+# inverters carry flag_n to the OAI21, one beside the flag flop and one beside the gate.
+set near_flop [nearest_spare flag_read_near_flop inverter [location $flag_flop]]
+set near_gate [nearest_spare flag_read_near_gate inverter [location $gate]]
+set flag [new_net b0_replay_full_flag]
+set flag_read_n [new_net b0_replay_full_flag_read_n]
+reconnect $near_flop A $flag_n
+reconnect $near_flop Y $flag
+reconnect $near_gate A $flag
+reconnect $near_gate Y $flag_read_n
+reconnect $gate A1 $flag_read_n
 reconnect $gate A2 $read_n
 reconnect $gate B $data_n
 reconnect $gate Y $data
