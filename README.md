@@ -56,12 +56,13 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 - The AW and W valid input paths are the block's worst setup paths in every layout: `axi_awvalid` passes two hold buffers (about 54 ps at SS), put there for other loads of the port, before it reaches the 91-pin decode net to the spare registers, whose clock arrives 72 ps before the edge that the port's input delay is counted from (485 against 557 ps at SS in r21). Neither the hold buffers' place nor that leaf's arrival has been changed.
 - The tracker model's full runs take 2,036 s (`tracker`) and 2,594 s (`tracker_depth2`) with the stream shares and the replay yield, over the five minutes aimed at.
 - On the tracker model with the stream shares, removing rule 7 (new requests wait only while the queue is full) finds no error at two or at three queue entries, so the model no longer shows that rule needed; `make model` ends with an error naming both runs (`doc/protocol_models.rst`). The RTL keeps the rule.
-- `make signoff` from a clean checkout does not end within six hours: it took 6 h 35 min in r19, with each sign-off run about 3 h 17 min. In r22 the two branches after the layout took 2 h 22 min (8,490 s; sign-off runs 7,082 and 6,806 s, B0 layout 25 min), and r22's stages took about 2 h 10 min (synthesis at 00:48 to the ECO's second swap session at 02:23, then about 35 minutes for the ECO's last two sessions and the final stage), so a clean call would take about 4.5 h; none has been made on this RTL.
-- The flow gives the credit-to-issue path no margin of its own, so the 60 ps that the plan asks of A0 comes from each placement: 86.5 ps in r22 (124.6 ps on B0), but 55.1 ps in r18 (36.0 ps on B0).
+- `make signoff` from a clean checkout does not end within six hours: it took 6 h 35 min in r19, with each sign-off run about 3 h 17 min. In r22 the two branches after the layout took 2 h 22 min (8,490 s; sign-off runs 7,082 and 6,806 s, B0 layout 25 min), and r22's stages took about 2 h 10 min (synthesis at 00:48 to the ECO's second swap session at 02:23, then about 35 minutes for the ECO's last two sessions and the final stage), so a clean call would take about 4.5 h; none has been made on this RTL. In r23 the two branches after the layout took about 2 h 30 min with the A0 sign-off run at 7,468 s, and B0 was built and judged twice.
+- The flow gives the credit-to-issue path no margin of its own, so the 60 ps that the plan asks of A0 comes from each placement: 77.8 ps in r23 (74.8 ps on B0) and 86.5 ps in r22 (124.6 ps on B0), but 55.1 ps in r18 (36.0 ps on B0).
 - The ECO route visits every worker of the die in its first two iterations, so even a change of a few nets takes 12 to 28 minutes with pin access and up to 29.9 GB on the filled B0 database (r22: 11 min 43 s of detailed route).
 - Detailed routing holds a quarter of the die's workers at once. Its memory follows how hard they are (47.3 GB in r17, 23.9 GB in r18), so a flow change that brings back hard-to-reach cells or wide clock wires brings the memory back too.
-- The clock leaf balance only delays early leaves. The late side of the tree stays (85.7 ps of spread at SS on r22's final database), and costs hold buffers: 6,479 in r22, mostly for input paths, whose minimum input delay is 0 at the register mean, and for scan links. The scan stitching by location can end a chain on a late leaf: in r22 the scan-out end of chain 2 misses the port-register skew (51.6 ps against 47.2 ps at SS).
+- The clock leaf balance only delays early leaves. The late side of the tree stays (85.9 ps of spread at SS on r23's final database), and costs hold buffers: 6,273 in r23, mostly for input paths, whose minimum input delay is 0 at the register mean, and for scan links. The scan stitching by location can end a chain on a late leaf; the flow then moves the end to the closest of the chain's last 16 flops, which left chain 2's end 39.8 ps from the port-register mean at SS in r23 against a limit of 47.2 ps, and a chain whose last 16 flops all lie on late leaves would still miss.
 - In the ECO's swap sessions the router's incremental mode, which the swaps need open, takes the wires off every swapped cell's nets. Passes 1 and 2 route those nets again in their repair sessions, together with the repair's new nets (387 and 29 nets without wires in r23, not told apart), so what their swaps were judged on is not the route that follows; only the last session's swaps are applied in a session that keeps the wires.
+- The B0 stage reports the hold slack of its new paths on placement estimates and does not stop on a miss: in r23's first B0 it read -5.1 ps at the read-data flop of bit 4, and the sign-off -6.9 ps at FF. With the two inverters the stage reads +5.3 ps there; only the sign-off judges the extracted result.
 - The last swap session reads the SPEF again after every trial swap, and its memory grows with each read: run again on r23, it held 35.8 GB after 55 minutes and was stopped by the kernel for memory beside the B0 stage.
 - The ECO's hold repair can report an endpoint met that its routed result still misses: in r22 the second pass reported a scan link of the splitter met after inserting two hold buffers, none of them on that link's net, and the extracted route still read -0.77 ps at FF (the sign-off's timing read -0.8 ps). The last swap session's threshold swap of the launching register mended it; the cause in the repair has not been found, and a miss whose register has no slower threshold would stay.
 - CI (`.ci/run`, `make ci`) runs the function checks and the flow side by side: it passed in 1,313 s on commit 5472a22, run in a separate checkout with an empty HOME on the machine that built r22, against the aim of 20 minutes.
