@@ -3,7 +3,7 @@ r23: layout of the RTL with the write's replay yield
 
 Run r23 lays out the RTL of commit 5be95c8 (the replay candidate yields the new write's bank, with the rule that the head keeps at a replay depth of 8) with the flow of commit d31fbb9, which chooses the end of each ``clk`` scan chain against the port-register means once the clock tree is built. It is one ``make final THREADS=8`` in ``build/mesh_bridge``, started at 09:46 UTC on 2026-12-24. The ECO's second swap session stopped on its own check (a threshold swap that took one cell up a size); from there the ECO sessions and the final stage ran again by hand with the Makefile's commands and ``make -o build/mesh_bridge/5_2_eco.odb -o build/mesh_bridge/5_route.odb final``, first with commit 36fc2bb (the size change undone) and then the last swap session again with commit 31745f7 (hold on paths from a port mended by swaps on their cells).
 
-The RTL at the head differs from 5be95c8 only in the write's yield at depths above 8. At the design's depth of 8 the two are equivalent: a Yosys proof of ``hazard_tracker`` of both commits (``read_slang -G REPLAY_DEPTH=8``, flatten, ``equiv_make``, ``equiv_struct``, ``equiv_simple``, ``equiv_induct``) proved all 79,353 points; at the module's own default depth of 16 the same script leaves ``replay_yields_write`` unproven, as it should. The proof was run outside the project and is not a committed check. The sign-off's ``equiv`` and ``rtl`` checks have not been run on this layout.
+The RTL at the head differs from 5be95c8 only in the write's yield at depths above 8. At the design's depth of 8 the two are equivalent: a Yosys proof of ``hazard_tracker`` of both commits (``read_slang -G REPLAY_DEPTH=8``, flatten, ``equiv_make``, ``equiv_struct``, ``equiv_simple``, ``equiv_induct``) proved all 79,353 points; at the module's own default depth of 16 the same script leaves ``replay_yields_write`` unproven, as it should. The proof was run outside the project and is not a committed check. Both sign-off runs' ``equiv`` and ``rtl`` checks passed on this layout against the RTL at the head.
 
 Stages
 ------
@@ -38,9 +38,37 @@ The wire check of ``flow/wire_check.tcl`` fails on the first ``5_2_eco.odb`` (85
 
 The routed picture of the final database is ``runs/r23_final.png`` (``make final``, written by ``flow/route_image.py``).
 
-Not done on this layout
------------------------
+A0 sign-off and own checks
+--------------------------
 
-``make clock-report CLOCK_STAGE=6_final`` on the final database: the worst port register of ``clk`` lies 39.8 ps from the means at SS (a scan-chain end, ``u_hazard_tracker.gen_issue_slot[2].entry[48]``) and 36.7 ps at FF, none over the 47.2 ps limit (r22: 51.6 ps); 28.0 ps at SS without the scan ports.
+``signoff run signoff/mesh_bridge.toml --record`` on the final database ended ``SIGNOFF PASS`` (30 checks passed, 7,468 s at seven jobs; figures in ``runs/signoff.csv``, commit 11aae0a):
 
-Neither sign-off run has been made on r23, B0 has not been rebuilt from it, its views have not been written, and no other own check has run on it. The committed views (``views/a0/``, ``views/b0/``) and the sign-off figures in ``runs/signoff.csv`` are still those of run r22, whose RTL lacks the write's yield. The hold miss of -0.05 ps at FF needs one more repair before sign-off.
+.. code-block:: text
+
+   setup/func/SS pass 0.00639 ns (at least 0), u_response_merger.data_write_slot[0]/QN to u_response_merger.complete[80]/D
+   hold/func/FF pass 0.003048 ns (at least 0), u_burst_splitter.write_second_valid/QN to u_burst_splitter.write_addr[0]/SI
+   port_skew/func/SS/clk pass 0.034289 ns (at most 0.04715), u_hazard_tracker.gen_issue_slot[2].entry[48]/CLK at 0.5704, mean 0.5361
+   slew/func/TT pass 55.364 ps (at most 60), spare_100_flop_0/CLK; 0 of 21429 pins over
+   drop/VSS pass 2.734 % (at most 3), 19.1 mV at u_response_merger.gen_column[7].u_sram.u_macro (494.23, 18.72)
+   opens pass 0 of 126042 signal nets open
+
+The own checks after it all passed: scan shift through all 16 chains, the clock report (worst port register of ``clk`` 39.8 ps from the mean at SS and 36.7 ps at FF, 28.0 ps at SS without the scan ports; 6,273 hold buffers; SRAM clock pins 77.8 to 108.2 ps ahead of the register mean at SS), SLVT share 1.7%, utilization 47.2%, spares 2.36% of cell area with every cell within 15.6 um of each spare kind, the floorplan check (87 passed), the views, and each bad-input case. The placement figure (-44.3 ps) and the port-register skew now meet the plan, so both rows left ``signoff/pending``.
+
+B0
+--
+
+``make b0-layout`` ran the B0 scripts on r23's final A0 database in 2,326 s: the credit buffer moved to the two-credit net (``_056397_``, an OR3 of ``dat_credit[1]`` to ``[3]``) through two spare inverters, 79.5 um from the net's driver, and the replay-full flag took ``spare_277_flop_0``, which joined chain 0. Its sign-off run (``signoff run signoff/mesh_bridge_b0.toml --record``, seven jobs beside the A0 run) failed one check:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.006898 ns (at least 0), spare_277_flop_0/QN to u_reg_port.response_rdata[4]/D; 1 of 46428 endpoints miss, by 0.006898 ns in all
+   fail hold/shift/FF: -0.006898 ns (at least 0), spare_277_flop_0/QN to u_reg_port.response_rdata[4]/D
+
+The flag's read ran from the flag flop through the OAI21 alone; the B0 stage had estimated -5.1 ps there on placement parasitics and does not stop on a hold miss. With commit 5443667 the flag's inverted output reaches the OAI21 through two more spare inverters, one beside the flag flop and one beside the gate. The stage then ran again in 1,312 s (0 routing violations, 30.5 GB peak; its estimate +5.3 ps at that flop), the B0 views were committed (7a28233), and the sign-off run again at twelve jobs:
+
+.. code-block:: text
+
+   0.00639 ns (at least 0), u_response_merger.data_write_slot[0]/QN to u_response_merger.complete[80]/D
+   0.002557 ns (at least 0), spare_277_flop_0/QN to u_reg_port.response_rdata[4]/D
+
+It ended ``SIGNOFF PASS`` (30 checks passed; figures in ``runs/signoff.csv``, commit cc7c343). ``frozen`` finds ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's. The own checks on this B0 passed: the credit slack at SS on extracted parasitics (77.8 ps on A0, 74.8 ps on B0, against 60 ps), scan shift through all 16 chains, and the B0 cones with their bad-input case. The first B0 sign-off run was stopped once the new B0 was built, since it judged the old one.

@@ -238,11 +238,11 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 29,431 (final)
      - ``r22_layout.rst``
    * - r23
-     - the RTL with the write's replay yield to a final database, scan-chain ends chosen after the tree; no sign-off run, B0 or views
-     - d31fbb9 to 164b9cf (RTL of 5be95c8)
-     - +0.006 (flow, final)
+     - the RTL with the write's replay yield to GDS, scan-chain ends chosen after the tree; B0 rebuilt twice from it; both sign-off runs
+     - d31fbb9 to 5443667 (RTL of 5be95c8)
+     - +0.006 (sign-off, A0 and B0)
      - 0
-     - +0.0017 (flow, FF)
+     - +0.003 (sign-off, FF, A0)
      - 0
      - 0 (router, all routes)
      - 29,353 (final)

@@ -2,22 +2,19 @@
 
 `mesh_bridge` connects one AXI4 agent (512-bit data, 52-bit addresses) to one stop of the processor's coherent mesh (request, snoop, response and data channels with 256-bit data flits). It splits bursts into 64-byte line requests, keeps two requests to one line apart in a hazard tracker with a replay queue, buffers write lines and packs them into flits against credits, and joins returning data, responses and partial-write bytes into completions. It is one flat ASAP7 block at 1.06 GHz with 21 SRAM macros, placed as a 4:1 strip between the mesh stop (north) and the agent (south).
 
-![Routed mesh_bridge, run r22 after the post-route ECO: signal wiring on M2 to M7, with the tracker banks in the request band and the SRAM columns along the north and south edges](runs/r22_final.png)
+![Routed mesh_bridge, run r23 after the post-route ECO: signal wiring on M2 to M7, with the tracker banks in the request band and the SRAM columns along the north and south edges](runs/r23_final.png)
 
-The signal wiring of the final database of run r22 (496.8 x 125.28 um core in a 501.12 x 129.6 um die), the RTL of commit c052cb6, without fill and supply nets; macros are drawn as outlines (`make final`, commit e5858c4). Earlier pictures: run r18's final database `runs/r18_final.png`, the placement of run r17 `runs/r17_placement.png`, and the marker map that led to run r18 `runs/r17_markers.png`.
+The signal wiring of the final database of run r23 (496.8 x 125.28 um core in a 501.12 x 129.6 um die), the RTL of commit 5be95c8, without fill and supply nets; macros are drawn as outlines (`make final`, commit 164b9cf). Earlier pictures: run r22's final database `runs/r22_final.png`, run r18's `runs/r18_final.png`, the placement of run r17 `runs/r17_placement.png`, and the marker map that led to run r18 `runs/r17_markers.png`.
 
 ## Status
 
-Run r23 (`runs/r23_layout.rst`, picture `runs/r23_final.png`) lays out the RTL with the new write's replay yield (commit 5be95c8, equivalent to the head at the design's depth of 8) and the scan-chain ends chosen after the tree, up to a final database: setup +6.39 ps at SS, hold +1.68 ps at FF, placement -44.3 ps against the plan's -47 ps. Its first final database had 85 nets without wires, which the ECO's last swap session had left, and one output over the slew limit; the ECO's apply step (`flow/eco_apply.tcl`) now keeps those wires and mends the slew, and the final stage stops on a net without a wire. Neither sign-off run, B0, the views nor the own checks have been made on r23. Everything below, the table and the committed views are of run r22, whose RTL lacks the write's yield, so the head's RTL is **not signed off**.
+Both sign-off runs on run r23 end **SIGNOFF PASS** for A0 (`signoff run signoff/mesh_bridge.toml --record`, 30 checks passed, commit 11aae0a) and **SIGNOFF PASS** for B0 (`signoff run signoff/mesh_bridge_b0.toml --record`, 30 checks passed, commit cc7c343), and every own check passes on both (below). Nothing stands in `signoff/pending`. The design is still **not signed off** as the requirements define it, and release 1.0 is not made, because the runs judged r23's databases, which the flow stages wrote one after another across two sessions (the last ECO sessions, the ECO's apply step and the final stage run again by hand with the Makefile's commands, `runs/r23_layout.rst`), not one `make signoff` from a clean checkout. Run r19 is the last such call (below).
 
-Both sign-off runs on run r22 end **SIGNOFF PASS**: A0 (`signoff run signoff/mesh_bridge.toml --record`, 30 checks passed, commit ee207a2) and B0 (`signoff run signoff/mesh_bridge_b0.toml --record`, 30 checks passed, commit bc7c916). The design is still **not signed off** as the requirements define it, and release 1.0 is not made:
+Run r23 (`runs/r23_layout.rst`) lays out the RTL of commit 5be95c8, which mends the five faults of `runs/r22_rtl_faults.rst` and gives the new write its own replay yield. The RTL at the head differs only in the write's yield at replay depths above 8, and at the design's depth of 8 the two are equivalent: the sign-off's `rtl` check proves the layout netlist against the RTL as committed. The scan-chain ends are chosen after the clock tree, which brings the worst port register of `clk` to 39.8 ps from the mean at SS (r22: 51.6 ps). Placement reads -44.3 ps against the plan's -47 ps. The ECO's last swaps are applied in a session of the database alone, and the final stage stops on a net without a wire.
 
-- One own check misses its target. `make clock-report` finds one port register of `clk` 51.6 ps from the mean at SS against 47.2 ps: `u_hazard_tracker.read_park_line[43]`, the last flop of scan chain 2, which drives `scan_out[2]`. Without the scan ports the worst port register is 38.2 ps from the mean, and the sign-off's own port-skew figure is 46.6 ps, which its check passes. The miss stands in `signoff/pending` with the placement stage's setup figure (-104.5 ps against the plan's -47 ps, met by the repair on the tree).
-- The runs judged r22's databases, which the flow stages wrote one after another across two sessions (with the last ECO sessions run by hand with the Makefile's commands), not one `make signoff` from a clean checkout. Run r19 is the last such call (below).
+B0 is rebuilt from r23's final database by `make b0-layout` (22 minutes): spares only rewired, no cell added, moved or resized, and the sign-off's `frozen` check finds ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's. The flag's read now reaches its OAI21 through two spare inverters, since the first B0 of r23 missed hold at FF by 6.9 ps on that path. The credit change leaves 74.8 ps on the credit path of B0 and 77.8 ps on A0, against the plan's 60 ps.
 
-Run r22 (`runs/r22_layout.rst`) lays out the RTL of commit c052cb6 once (commit ad68d44 later renamed one net of the merger, and the sign-off's `rtl` check proves the layout netlist against the RTL as committed), with the five mends of `runs/r22_rtl_faults.rst`, the SRAM setup and hold checks derated to 55 ps at both corners and the spares at 2.39% of the cell area. Its post-route ECO repairs on extracted routes in two passes, and its last session mends hold under the 3 ps margin by threshold swap (one register, a scan link of the splitter from -0.77 to +8.76 ps at FF). B0 is rebuilt from its final database by `make b0-layout` (25 minutes): spares only rewired, no cell added, moved or resized, and the sign-off's `frozen` check finds ports, pins, pin order, outline, placement, base layers and clock tree equal to A0's. The credit change now leaves 124.6 ps on the credit path of B0 and 86.5 ps on A0, against the plan's 60 ps.
-
-The committed views of A0 (`views/a0/`) and B0 (`views/b0/`) both come from run r22: A0's from its final database, B0's from the B0 that `make b0-layout` built from that same database, and each sign-off run's `rebuilt` check finds them equal to the views built for it. The LEF, pin-order and both SDC views of A0 and B0 are equal but for their first line, which names the database; the Liberty views have the same area (28,973.3 um2) and differ in their timing tables (12,490 of the slow view's lines, 12,848 of the fast one's).
+The committed views of A0 (`views/a0/`) and B0 (`views/b0/`) both come from run r23: A0's from its final database, B0's from the B0 that `make b0-layout` built from that same database, and each sign-off run's `rebuilt` check finds them equal to the views built for it. The LEF, pin-order and both SDC views of A0 and B0 are equal but for their first line, which names the database; the Liberty views have the same area (28,895.0 um2) and differ in their timing tables (2,049 of the slow view's lines, 2,033 of the fast one's).
 
 Run r19 is the last `make signoff` from a clean checkout (commit 6912a96, the RTL of fa446a4, `runs/r19_make_signoff.rst`): it built A0 to GDS in 2 h 23 min, B0 from it, the views of both, and ran both sign-off runs and every own check in 6 h 35 min; its layout repeated run r18's figure for figure. Its sign-off runs ended `SIGNOFF OPEN` on the bench miss of finding R21, which later RTL closed.
 
@@ -25,26 +22,26 @@ Where a row below gives A0 and B0 alike, both sign-off runs measured the same fi
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Read throughput | at most 2.0 cycles per line | 2.0, A0 and B0 | bench `workload` in r22's sign-off runs | ee207a2, bc7c916 |
-| Write throughput | at most 2.0 cycles per line | 2.0, A0 and B0 | bench `workload` in r22's sign-off runs | ee207a2, bc7c916 |
-| Read request latency | at most 6 cycles | 5, A0 and B0 | bench `latency` in r22's sign-off runs | ee207a2, bc7c916 |
-| Bench runs | all pass | A0 and B0: 16 of 16 on RTL and 24 of 24 on the layout netlists (`bench`, `gatesim`), with the bench cases of the five faults of `runs/r22_rtl_faults.rst` | r22 sign-off runs | ee207a2, bc7c916 |
-| Mutants caught | 85% of 30, 70% of 20 control | A0 and B0: 96.7% (29 of 30), 100% (20 of 20). The survivor is 20 (`rtl/replay_queue.sv` line 262, a new read compared with a write parking into entry 7), which no test at a replay depth of 8 reaches by the argument in `runs/r20_rtl_r21.rst`, which no proof has checked | r22 sign-off runs | ee207a2, bc7c916 |
-| Line and branch coverage | 90% each | A0 and B0: 99.63% of lines and 99.47% of branches | r22 sign-off runs | ee207a2, bc7c916 |
-| Cells | about 50,000 (estimate) | 107,888 synthesized (A0; B0 107,729), 101,389 without buffers and ties, against the size check's 1.5 times the plan; 127,390 placed in the final database without taps, fill and macros | r22 sign-off `size`; `make slvt-share` | ee207a2, bc7c916 |
-| Setup at SS | -47 ps at placement, 0 at sign-off | final: +5.5 ps in both sign-off runs (tracker bank 2's `l1_set[0]` into its SRAM's `wd_in[132]`). Placed: -104.5 ps on ideal clocks before any repair, against -47 ps (miss, `placement_setup` in `signoff/pending`); +10.0 ps after the repair on the tree | r22 sign-off `slack`; r22 placement | ee207a2, bc7c916; a08aa00 |
-| Hold at SS and FF | 0 | A0: +2.7 ps at FF (`axi_wstrb[3]` into `u_axi_port.w_spare[515]`), +10.2 ps at SS; B0: +2.4 ps at FF (the flag flop into `u_reg_port.access_wdata[3]/SI`); 6,479 hold buffers | r22 sign-off `slack`; `make clock-report` | ee207a2, bc7c916 |
-| Utilization | 46% | 47.3% of the 496.8 x 125.28 um core on the final database (`make utilization`, check band 44% to 48%) | r22 | ee207a2 |
-| Spare cells | 2% of cell area, every cell within 25 um | 425 um2 in 286 groups, 2.39% of the other cells; every cell within 16.8 um of each spare kind (`make spares`) | r22 | ee207a2 |
-| Credit-to-issue slack for B0 | at least 60 ps at SS | at the credit buffer on extracted parasitics (`make b0-credit-slack`): 86.5 ps on A0, 124.6 ps on B0 with the buffer on the two-credit net through two spare inverters | r22 | bc7c916 |
-| Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,386 or 1,387 flops, 1 of 53; every chain shifts a pattern through the final netlists of A0 and B0 (`make scan-shift`). B0 adds the flag flop to chain 0 (1,388) | r22 | ee207a2, bc7c916 |
-| SLVT share | at most 25% of cells | 1.5% of the final cells (`make slvt-share`) | r22 | ee207a2 |
-| Port-register skew | within 47 ps of the mean | **missed** by the own check: 51.6 ps at SS and 41.3 ps at FF at the scan-out end of chain 2; 38.2 ps at SS without the scan ports (`make clock-report CLOCK_STAGE=6_final`; `port_register_skew` in `signoff/pending`). The sign-off's port skew: 46.6 ps, passed | r22; r22 sign-off `clocks` | ee207a2 |
-| Clock slew at TT | at most 60 ps | 41.1 ps worst | r22 (clock report and sign-off) | ee207a2 |
-| Spread of the `clk` tree | none set (launch and capture skew) | 85.7 ps at SS, 64.8 ps at FF; worst capture minus launch on a timed path -61.4 ps for setup at SS (66.8 ps of slack left) and +51.7 ps for hold at FF (5.2 ps left) | r22 | ee207a2 |
-| Routing | no overflow, M1 to M7 | no overflow at global route; detailed route 0 violations (23 min at twelve threads, 24.5 GB); ECO routes 0 violations; sign-off `routing` passes (0 violations, 0 opens and shorts, 1,044,094 um of wire, 1,328,299 vias; B0 1,044,215 um) | r22 | ee207a2, bc7c916 |
-| DRC and LVS | the kit's deck, traced connectivity | A0 and B0 alike: no marker beyond the 16 rules that stock blocks break (49,947 of those) on the 133 windows that the check draws; every pin traced to its net, no open or short | r22 sign-off `drc`, `lvs` | ee207a2, bc7c916 |
-| Static IR drop | at most 3% per rail | A0 and B0 alike: 2.72% on VSS (19.1 mV) and 2.41% on VDD, from 276 feed points, at 234.6 mW for the workload (170.2 mW of it the SRAMs' estimate) | r22 sign-off `power`, `ir` | ee207a2, bc7c916 |
+| Read throughput | at most 2.0 cycles per line | 2.0, A0 and B0 | bench `workload` in r23's sign-off runs | 11aae0a, cc7c343 |
+| Write throughput | at most 2.0 cycles per line | 2.0, A0 and B0 | bench `workload` in r23's sign-off runs | 11aae0a, cc7c343 |
+| Read request latency | at most 6 cycles | 5, A0 and B0 | bench `latency` in r23's sign-off runs | 11aae0a, cc7c343 |
+| Bench runs | all pass | A0 and B0: 16 of 16 on RTL and 24 of 24 on the layout netlists (`bench`, `gatesim`), with the bench cases of the five faults of `runs/r22_rtl_faults.rst` and of the write's replay yield | r23 sign-off runs | 11aae0a, cc7c343 |
+| Mutants caught | 85% of 30, 70% of 20 control | A0 and B0: 96.7% (29 of 30), 100% (20 of 20). The survivor is 20 (`rtl/replay_queue.sv` line 262, a new read compared with a write parking into entry 7), which no test at a replay depth of 8 reaches by the argument in `runs/r20_rtl_r21.rst`, which no proof has checked | r23 sign-off runs | 11aae0a, cc7c343 |
+| Line and branch coverage | 90% each | A0 and B0: 99.64% of lines (1,639 of 1,645) and 99.47% of branches (753 of 757) | r23 sign-off runs | 11aae0a, cc7c343 |
+| Cells | about 50,000 (estimate) | 107,822 synthesized (A0; B0 107,808), 101,268 without buffers and ties, against the size check's 1.5 times the plan; 126,487 placed in the final database without taps, fill and macros | r23 sign-off `size`; `make slvt-share` | 11aae0a, cc7c343 |
+| Setup at SS | -47 ps at placement, 0 at sign-off | final: +6.4 ps in A0 (u_response_merger.data_write_slot[0]/QN to u_response_merger.complete[80]/D), +6.4 ps in B0 (u_response_merger.data_write_slot[0]/QN to u_response_merger.complete[80]/D). Placed: -44.3 ps on ideal clocks before any repair (`u_axi_port.w_head[558]`) | r23 sign-off `slack`; r23 placement | 11aae0a, cc7c343; d31fbb9 |
+| Hold at SS and FF | 0 | A0: +3.0 ps at FF (u_burst_splitter.write_second_valid/QN to u_burst_splitter.write_addr[0]/SI), +11.4 ps at SS; B0: +2.6 ps at FF (spare_277_flop_0/QN to u_reg_port.response_rdata[4]/D); 6,273 hold buffers | r23 sign-off `slack`; `make clock-report` | 11aae0a, cc7c343 |
+| Utilization | 46% | 47.2% of the 496.8 x 125.28 um core on the final database (`make utilization`, check band 44% to 48%) | r23 | 11aae0a |
+| Spare cells | 2% of cell area, every cell within 25 um | 418 um2 in 281 groups, 2.36% of the other cells; every cell within 15.6 um of each spare kind (`make spares`) | r23 | 11aae0a |
+| Credit-to-issue slack for B0 | at least 60 ps at SS | at the credit buffer on extracted parasitics (`make b0-credit-slack`): 77.8 ps on A0, 74.8 ps on B0 with the buffer on the two-credit net through two spare inverters | r23 | cc7c343 |
+| Scan chains | 15 on `clk`, 1 on `reg_clk` | 15 of 1,386 or 1,387 flops, 1 of 53; every chain shifts a pattern through the final netlists of A0 and B0 (`make scan-shift`). B0 adds the flag flop to chain 0 (1,388) | r23 | 11aae0a, cc7c343 |
+| SLVT share | at most 25% of cells | 1.7% of the final cells (`make slvt-share`) | r23 | 11aae0a |
+| Port-register skew | within 47 ps of the mean | 39.8 ps at SS and 36.7 ps at FF at the scan-out end of chain 2 (`u_hazard_tracker.gen_issue_slot[2].entry[48]`); 28.0 ps at SS without the scan ports (`make clock-report CLOCK_STAGE=6_final`). The sign-off's port skew: 34.3 ps at SS | r23; r23 sign-off `clocks` | 11aae0a |
+| Clock slew at TT | at most 60 ps | 55.4 ps worst | r23 (clock report and sign-off) | 11aae0a |
+| Spread of the `clk` tree | none set (launch and capture skew) | 85.9 ps at SS, 67.0 ps at FF; worst capture minus launch on a timed path -67.1 ps for setup at SS (18.9 ps of slack left) and +47.0 ps for hold at FF (3.2 ps left) | r23 | 11aae0a |
+| Routing | no overflow, M1 to M7 | no overflow at global route; detailed route 0 violations (19 min 43 s at twelve threads, 24.5 GB); ECO routes 0 violations; sign-off `routing` passes (0 violations, 0 opens and shorts, 1,040,905 um of wire, 1,320,474 vias; B0 1,041,073 um) | r23 | 11aae0a, cc7c343 |
+| DRC and LVS | the kit's deck, traced connectivity | A0 and B0 alike: no marker beyond the 16 rules that stock blocks break (49,637 of those in A0, 49,639 in B0) on the 133 windows that the check draws; every pin traced to its net, no open or short | r23 sign-off `drc`, `lvs` | 11aae0a, cc7c343 |
+| Static IR drop | at most 3% per rail | A0: 2.73% on VSS (19.1 mV) and 2.41% on VDD, from 276 feed points, at 233.7 mW for the workload (170.2 mW of it the SRAMs' estimate); B0: 2.73% at 233.7 mW | r23 sign-off `power`, `ir` | 11aae0a, cc7c343 |
 
 The design is one flat level, so no flat-timing script across a hierarchy is needed.
 
@@ -154,7 +151,7 @@ The project needs the installed tools of the `chip` machine: Yosys (with `read_s
 - `rtl/` the RTL, one module per file, and `sim/` the behavioural models of the macros and the clock-gate cell
 - `tb/` the self-checking bench, `model/` the reference model and the Murphi models, `tests/` the project's own tests and cases
 - `constraints/` one SDC per mode (`func`, `shift`), `flow/` the flow scripts by stage, `scripts/` the project's own checks
-- `signoff/` the sign-off configurations of A0 and B0, the locked limits and the pending list
+- `signoff/` the sign-off configurations of A0 and B0 and the locked limits
 - `eco/` the B0 RTL patch and the B0 ECO scripts
 - `views/` the committed text views of A0 and B0 (generated by `make views`)
 - `doc/` the specification, the interface note, the design review and the integration notes
