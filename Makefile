@@ -122,9 +122,10 @@ route: $(RESULTS)/5_route.odb
 # again (flow/eco.tcl), in two passes: the second repairs what the first's extracted routes show.
 # Each pass swaps thresholds first in a session of its own (5_2_eco_0.odb, 5_2_eco_2.odb), then
 # repairs what is left and routes (5_2_eco_1.odb, 5_2_eco_3.odb); a last swap session, which needs no
-# route, mends hold under the margin by swapping the launching register to a slower threshold, and
-# writes its swaps, which flow/eco_apply.tcl applies to 5_2_eco_3.odb as 5_2_eco.odb, with a faster
-# threshold for the driver of any pin over the slew limit on the extracted routes.
+# route, swaps thresholds for setup and writes its swaps, which flow/eco_apply.tcl applies to
+# 5_2_eco_3.odb as 5_2_eco.odb, with a slower threshold for the launching register (or a port path's
+# cells) of any hold path under the margin and a faster one for the driver of any pin over the slew
+# limit, all judged on the extracted routes.
 # Its detailed route runs at the route stage's pinned thread count.
 $(STAMPS)/eco.sha256: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/wire_check.tcl flow/reports.tcl $(SETUP) FORCE
 	$(call stamp,THREADS=$(ROUTE_THREADS))
@@ -363,7 +364,7 @@ scan-shift-case: $(CHECK_INPUT)
 #   - once A0's final database is there, A0's views, its sign-off run and then its own checks in one
 #     branch, and B0's layout, views, sign-off run and own checks in another. The B0 route (about 30 GB
 #     at its peak) overlaps the A0 sign-off run.
-# Each row of the summary gives its wall time; the summary's last line gives the whole target's.
+# Each row of the summary gives its wall time and verdict; its last row gives the whole target's time only.
 SUMMARY := $(RESULTS)/signoff_summary.txt
 CHECK_MAKE := $(MAKE) -o $(RESULTS)/6_final.odb
 B0_CHECK_MAKE = $(CHECK_MAKE) -o $(B0)/6_final.odb
@@ -387,12 +388,12 @@ signoff:
 	$(MAKE) signoff-a0-branch & a0=$$!; \
 	$(MAKE) signoff-b0-branch & b0=$$!; \
 	wait $$a0; wait $$b0; \
-	echo "make signoff|0|$$(( $$(date +%s) - t_start ))" >> $(SUMMARY)
+	echo "make signoff|total|$$(( $$(date +%s) - t_start ))" >> $(SUMMARY)
 	@echo
 	@for log in $(LOGS)/signoff_full.log $(LOGS)/signoff_b0.log; do \
 		echo "$$log: $$(grep -h "^SIGNOFF " $$log | tail -1 || echo "no verdict")"; done
-	@awk -F'|' '{ printf "%-18s %-16s %3d min\n", $$1, $$2 == 0 ? "pass" : "FAIL (exit " $$2 ")", ($$3 + 30) / 60 }' $(SUMMARY)
-	@awk -F'|' '$$2 != 0 { failed++ } END { printf "%d of %d failed\n", failed, NR - 1; exit failed > 0 }' $(SUMMARY)
+	@awk -F'|' '{ printf "%-18s %-16s %3d min\n", $$1, $$2 == "total" ? "whole target" : $$2 == 0 ? "pass" : "FAIL (exit " $$2 ")", ($$3 + 30) / 60 }' $(SUMMARY)
+	@awk -F'|' '$$2 != "total" && $$2 != 0 { failed++ } END { printf "%d of %d failed\n", failed, NR - 1; exit failed > 0 }' $(SUMMARY)
 
 signoff-a0-branch:
 	$(call signoff_row,power-sources,$(CHECK_MAKE) power-sources)

@@ -73,8 +73,8 @@ set pass_name [file rootname [file tail $::env(STAGE_OUTPUT)]]
 # that still fails on the first's extracted routes, so that after a first pass that closed it has
 # nothing to route. In run r21 the second pass's slew buffer on the AW valid net cost 7.3 ps once
 # routed, and its hold repair read +2.56 ps on an endpoint that the report read at -5.64 ps, so hold
-# keeps its 3 ps margin there. A last swap session (ECO_PASS=3) takes what the second pass's routes
-# left, with swaps only.
+# keeps its 3 ps margin there. A last swap session (ECO_PASS=3) takes the setup that the second
+# pass's routes left, with threshold swaps only; flow/eco_apply.tcl then mends hold under the margin.
 if {$::env(ECO_PASS) == 1} {
     lassign {5 3} setup_margin hold_margin
 } elseif {$::env(ECO_PASS) in {2 3}} {
@@ -86,106 +86,6 @@ proc worst_setup {} {
     return [expr {[sta::worst_slack_cmd max] * 1e12}]
 }
 puts [format "ECO: worst setup slack %.2f ps on the SPEF at the start" [worst_setup]]
-
-# Hold slack of one endpoint pin in ps, at the worst corner.
-proc pin_hold {pin} {
-    return [get_property $pin slack_min]
-}
-proc slower_master {name} {
-    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-        if {[string match "*$from" $name]} {
-            return [string range $name 0 end-[string length $from]]$to
-        }
-    }
-    return ""
-}
-# The paths are searched again after each swap, since a timing update frees the old ones. A path
-# that starts at a port has no launching register to swap, so its data-path cells are tried instead,
-# from the endpoint back (in run r23 the last session's setup swaps left port paths into the AXI
-# port's spare registers at -2.87 ps at FF).
-proc hold_swap_candidate {hold_margin tried} {
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -sort_by_slack] {
-        set end_pin [get_property $path_end endpoint]
-        set start_pin [get_property $path_end startpoint]
-        set end_name [get_full_name $end_pin]
-        set hold [pin_hold $end_pin]
-        if {$hold >= $hold_margin} {
-            return {}
-        }
-        if {[$start_pin is_top_level_port]} {
-            set names {}
-            foreach point [lreverse [get_property $path_end points]] {
-                set pin [get_property $point pin]
-                if {[$pin is_top_level_port] || $pin eq $end_pin} {
-                    continue
-                }
-                set name [[sta::sta_to_db_inst [$pin instance]] getName]
-                if {![dict exists $tried $name] && [lsearch -exact $names $name] < 0} {
-                    lappend names $name
-                }
-            }
-            if {[llength $names] > 0} {
-                return [list port $end_name $hold $names]
-            }
-            continue
-        }
-        set inst [sta::sta_to_db_inst [$start_pin instance]]
-        if {![dict exists $tried [$inst getName]]} {
-            return [list register $end_name $hold [list [$inst getName]]]
-        }
-    }
-    return {}
-}
-# Swaps one cell to its next slower threshold and keeps the swap if the endpoint's hold rises and the
-# worst setup stays at the margin or above. Returns the endpoint's hold after it, or "" if undone.
-proc try_hold_swap {inst end_name hold_before setup_margin} {
-    set inst_name [$inst getName]
-    set old [[$inst getMaster] getName]
-    set new [slower_master $old]
-    if {$new eq "" || [[ord::get_db] findMaster $new] eq "NULL"} {
-        puts [format "ECO: hold at %s (%.2f ps): %s (%s) has no slower threshold" $end_name $hold_before $inst_name $old]
-        return ""
-    }
-    $inst swapMaster [[ord::get_db] findMaster $new]
-    foreach corner $::corners {
-        read_spef -corner $corner $::env(ECO_SPEF)
-    }
-    set hold_after [pin_hold [get_pins [string map {"[" "\\[" "]" "\\]"} $end_name]]]
-    set setup_after [worst_setup]
-    if {$hold_after > $hold_before && $setup_after >= $setup_margin} {
-        puts [format "ECO: hold swap %s %s to %s: %s %.2f to %.2f ps, worst setup %.2f ps" \
-            $inst_name $old $new $end_name $hold_before $hold_after $setup_after]
-        return $hold_after
-    }
-    $inst swapMaster [[ord::get_db] findMaster $old]
-    foreach corner $::corners {
-        read_spef -corner $corner $::env(ECO_SPEF)
-    }
-    puts [format "ECO: hold swap %s to %s undone: %s %.2f to %.2f ps, worst setup %.2f ps" \
-        $inst_name $new $end_name $hold_before $hold_after $setup_after]
-    return ""
-}
-proc hold_swaps {hold_margin setup_margin} {
-    set swaps 0
-    set tried [dict create]
-    set block [ord::get_db_block]
-    while {[llength [set candidate [hold_swap_candidate $hold_margin $tried]]] > 0} {
-        lassign $candidate kind end_name hold names
-        foreach name $names {
-            dict set tried $name 1
-            set after [try_hold_swap [$block findInst $name] $end_name $hold $setup_margin]
-            if {$after ne ""} {
-                incr swaps
-                set hold $after
-                if {$hold >= $hold_margin} {
-                    break
-                }
-            }
-        }
-    }
-    puts "ECO: $swaps hold swaps"
-}
-
 
 # STATE BEFORE THE EDITS
 # A cell keeps the wires on its pins if it kept its place, orientation, pin shapes and obstructions on
@@ -251,16 +151,6 @@ if {$::env(ECO_PHASE) eq "swap"} {
             read_spef -corner $corner $::env(ECO_SPEF)
         }
         puts [format "ECO: threshold swaps, round %d: worst setup slack %.2f ps on the SPEF" $round [worst_setup]]
-    }
-    # The last session has no route after it, so hold that the second pass's routes left under the
-    # margin is mended by a swap too: the launching register takes the next slower threshold (SL to
-    # L, L to R), which keeps its outline and pin shapes and delays its output. In run r22 a scan link
-    # of the splitter read -0.77 ps at FF after the first pass; the second pass's hold repair
-    # reported it met, with two buffers on other nets, and its extracted route still read -0.77 ps.
-    # A swap stays only if the endpoint's hold slack rises and the worst setup slack stays at the
-    # margin or above.
-    if {$::env(ECO_PASS) == 3} {
-        hold_swaps $hold_margin $setup_margin
     }
     # repair_timing's threshold swap can take another size where the cell has no twin of the same
     # pin shapes in the threshold it wants (run r23's second pass took one cell up a size). Such a

@@ -8,6 +8,15 @@
 # wire (the R, L and SL views of a cell share their outline and pin shapes) and the SPEF stays on
 # every net.
 #
+# Then hold under the 3 ps margin, by threshold swaps on the SPEF: the second pass's hold repair can
+# report an endpoint met that its routed result misses (in run r22 a scan link of the splitter read
+# -0.77 ps at FF after it). The launching register takes the next slower threshold (SL to L, L to R),
+# which keeps its outline and pin shapes and delays its output; on a path from a port, which has no
+# launching register, the path's cells are tried from the endpoint back. A swap stays only if the
+# endpoint's hold slack rises and the worst setup slack stays at 0 or above. With no parasitic
+# estimate open, a swap keeps the SPEF on its nets, so the SPEF is read once before the swaps and once
+# after them, and the worst slacks are reported on both reads.
+#
 # Then the slew limit on the SPEF: a pin over it gets its driver's next faster threshold (R to L, L to
 # SL), kept only if the pin's slew falls and the worst setup and hold slack stay at their margins or
 # at their values before, whichever is lower. The repair sessions judge slew on the placement estimate
@@ -59,7 +68,7 @@ foreach line $lines {
 puts "ECO: $swaps threshold swaps applied to [file tail $::env(STAGE_INPUT)]"
 require_wired $block "[file tail $::env(STAGE_INPUT)] after the swaps"
 
-# SLEW
+# TIMING ON THE SPEF
 # scan_en is left free, as in the swap session, so that shift paths keep their hold.
 unset_case_analysis [get_ports scan_en]
 foreach corner $corners {
@@ -69,6 +78,104 @@ lassign {0 3} setup_margin hold_margin
 proc worst {kind} {
     return [expr {[sta::worst_slack_cmd $kind] * 1e12}]
 }
+puts [format "ECO: worst setup %.2f ps, worst hold %.2f ps on the SPEF after the setup swaps" [worst max] [worst min]]
+
+# HOLD
+# Hold slack of one endpoint pin in ps, at the worst corner.
+proc pin_hold {pin} {
+    return [get_property $pin slack_min]
+}
+proc slower_master {name} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match "*$from" $name]} {
+            return [string range $name 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+# The worst hold path under the margin whose launching register (or, from a port, any of whose cells)
+# has not been tried yet: kind, endpoint, its hold slack and the cells to try. The paths are searched
+# again after each swap, since a timing update frees the old ones.
+proc hold_swap_candidate {hold_margin tried} {
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -sort_by_slack] {
+        set end_pin [get_property $path_end endpoint]
+        set start_pin [get_property $path_end startpoint]
+        set end_name [get_full_name $end_pin]
+        set hold [pin_hold $end_pin]
+        if {$hold >= $hold_margin} {
+            return {}
+        }
+        if {[$start_pin is_top_level_port]} {
+            set names {}
+            foreach point [lreverse [get_property $path_end points]] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port] || $pin eq $end_pin} {
+                    continue
+                }
+                set name [[sta::sta_to_db_inst [$pin instance]] getName]
+                if {![dict exists $tried $name] && [lsearch -exact $names $name] < 0} {
+                    lappend names $name
+                }
+            }
+            if {[llength $names] > 0} {
+                return [list port $end_name $hold $names]
+            }
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$start_pin instance]]
+        if {![dict exists $tried [$inst getName]]} {
+            return [list register $end_name $hold [list [$inst getName]]]
+        }
+    }
+    return {}
+}
+# Swaps one cell to its next slower threshold and keeps the swap if the endpoint's hold rises and the
+# worst setup stays at the margin or above. Returns the endpoint's hold after it, or "" if undone.
+proc try_hold_swap {inst end_name hold_before setup_margin} {
+    set db [ord::get_db]
+    set inst_name [$inst getName]
+    set old [[$inst getMaster] getName]
+    set new [slower_master $old]
+    if {$new eq "" || [$db findMaster $new] eq "NULL"} {
+        puts [format "ECO: hold at %s (%.2f ps): %s (%s) has no slower threshold" $end_name $hold_before $inst_name $old]
+        return ""
+    }
+    $inst swapMaster [$db findMaster $new]
+    set hold_after [pin_hold [get_pins [string map {"[" "\\[" "]" "\\]"} $end_name]]]
+    set setup_after [worst max]
+    if {$hold_after > $hold_before && $setup_after >= $setup_margin} {
+        puts [format "ECO: hold swap %s %s to %s: %s %.2f to %.2f ps, worst setup %.2f ps" \
+            $inst_name $old $new $end_name $hold_before $hold_after $setup_after]
+        return $hold_after
+    }
+    $inst swapMaster [$db findMaster $old]
+    puts [format "ECO: hold swap %s to %s undone: %s %.2f to %.2f ps, worst setup %.2f ps" \
+        $inst_name $new $end_name $hold_before $hold_after $setup_after]
+    return ""
+}
+set hold_swaps 0
+set tried [dict create]
+while {[llength [set candidate [hold_swap_candidate $hold_margin $tried]]] > 0} {
+    lassign $candidate kind end_name hold names
+    foreach name $names {
+        dict set tried $name 1
+        set after [try_hold_swap [$block findInst $name] $end_name $hold $setup_margin]
+        if {$after ne ""} {
+            incr hold_swaps
+            set hold $after
+            if {$hold >= $hold_margin} {
+                break
+            }
+        }
+    }
+}
+puts [format "ECO: %d hold swaps; worst setup %.2f ps, worst hold %.2f ps" $hold_swaps [worst max] [worst min]]
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+puts [format "ECO: worst setup %.2f ps, worst hold %.2f ps on the SPEF read again" [worst max] [worst min]]
+
+# SLEW
 # Pins over the slew limit at any corner, with their slack in ps, read from report_check_types. The
 # count must equal the timer's own count of violations, or the stage stops.
 proc slew_violators {} {

@@ -60,7 +60,7 @@ The design is one flat level, so no flat-timing script across a hierarchy is nee
 - The clock leaf balance only delays early leaves. The late side of the tree stays (85.9 ps of spread at SS on r23's final database), and costs hold buffers: 6,273 in r23, mostly for input paths, whose minimum input delay is 0 at the register mean, and for scan links. The scan stitching by location can end a chain on a late leaf; the flow then moves the end to the closest of the chain's last 16 flops, which left chain 2's end 39.8 ps from the port-register mean at SS in r23 against a limit of 47.2 ps, and a chain whose last 16 flops all lie on late leaves would still miss.
 - In the ECO's swap sessions the router's incremental mode, which the swaps need open, takes the wires off every swapped cell's nets. Passes 1 and 2 route those nets again in their repair sessions, together with the repair's new nets (387 and 29 nets without wires in r23, not told apart), so what their swaps were judged on is not the route that follows; only the last session's swaps are applied in a session that keeps the wires.
 - The B0 stage reports the hold slack of its new paths on placement estimates and does not stop on a miss: in r23's first B0 it read -5.1 ps at the read-data flop of bit 4, and the sign-off -6.9 ps at FF. With the two inverters the stage reads +5.3 ps there; only the sign-off judges the extracted result.
-- The last swap session reads the SPEF again after every trial swap, and its memory grows with each read: run again on r23, it held 35.8 GB after 55 minutes and was stopped by the kernel for memory beside the B0 stage.
+- An ECO session's memory grows with each read of the SPEF. The swap sessions read it once after each of at most four rounds of swaps, and the apply session twice; the hold swaps are judged in the apply session on the SPEF read once, not after each trial.
 - The ECO's hold repair can report an endpoint met that its routed result still misses: in r22 the second pass reported a scan link of the splitter met after inserting two hold buffers, none of them on that link's net, and the extracted route still read -0.77 ps at FF (the sign-off's timing read -0.8 ps). The last swap session's threshold swap of the launching register mended it; the cause in the repair has not been found, and a miss whose register has no slower threshold would stay.
 - CI (`.ci/run`, `make ci`) runs the function checks and the flow side by side: it passed in 1,313 s on commit 5472a22, run in a separate checkout with an empty HOME on the machine that built r22, against the aim of 20 minutes.
 - The interface bounds a single-line read (24 cycles) and a single-line write (27 cycles) at the ports against a snoop stream, but the bench checks the read's bounds only (`review`, case 7). The bounds rest on the derivation in the specification's section Age limit; the tracker model checks them at its age limit of 4 with the read-write turn left free.
@@ -129,7 +129,7 @@ The project needs the installed tools of the `chip` machine: Yosys (with `read_s
 |---|---|
 | `make ci` | The test command: reference-model tests, four-state reset check, `signoff --only lock,design,bench,mutants` and `--only coverage` as two calls side by side, synthesis through placement with the placed-database and floorplan checks, and `signoff --early` on the placed database, all started at once. `.ci/run` installs what it needs and calls it. |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | One flow stage each; a stage is redone when the content of its inputs changes. `grt` is global routing with the repairs around it (`5_1_grt.odb`), `route` detailed routing from its guides, always at twelve threads (`ROUTE_THREADS`). Databases go to `build/mesh_bridge/` (`RESULTS=build/NAME` puts a run elsewhere). |
-| `make eco` | The post-route ECO stage on `5_route.odb`, at the route stage's twelve threads, in seven sessions (`flow/eco.tcl`, `flow/eco_apply.tcl`): extraction (it drops the router's patches, so it runs alone); threshold swaps only, with the SPEF read again after each round; repair of slew, capacitance, any setup left and hold on that SPEF with the detailed route of the touched nets and of the nets that the swaps left without wires; the swap and repair sessions again on the first pass's extracted result, with margins of 0; a last swap session, which also mends hold under the 3 ps margin by a slower threshold on the launching register or, on a path from a port, on the path's cells, and writes its swaps; and a session of the database alone that applies them to the second pass's routed database, gives the driver of any pin over the slew limit on the extracted routes a faster threshold, and stops on a pin still over the limit or a net without a wire (`5_2_eco.odb`, which `make final` reads; the final stage stops on a net without a wire too). About 100 minutes in r21 by its session logs, not timed as one call (`runs/r21_eco.rst`). |
+| `make eco` | The post-route ECO stage on `5_route.odb`, at the route stage's twelve threads, in seven sessions (`flow/eco.tcl`, `flow/eco_apply.tcl`): extraction (it drops the router's patches, so it runs alone); threshold swaps only, with the SPEF read again after each round; repair of slew, capacitance, any setup left and hold on that SPEF with the detailed route of the touched nets and of the nets that the swaps left without wires; the swap and repair sessions again on the first pass's extracted result, with margins of 0; a last swap session, for setup only, which writes its swaps; and a session of the database alone that applies them to the second pass's routed database, mends hold under the 3 ps margin by a slower threshold on the launching register or, on a path from a port, on the path's cells, gives the driver of any pin over the slew limit on the extracted routes a faster threshold, and stops on a pin still over the limit or a net without a wire (`5_2_eco.odb`, which `make final` reads; the final stage stops on a net without a wire too). About 100 minutes in r21 by its session logs, not timed as one call (`runs/r21_eco.rst`). |
 | `make density-map`, `make marker-map` | The standard-cell density of the placed DEF in 5 um bins, and the router's markers (`DRC_REPORT=`, the stage's report by default), as two pictures of one frame with their tables. The marker map also counts the markers on M1, V1 and M2 by the cell under them. |
 | `make route-picture` | The routed signal wiring from the final DEF, without fill and supply nets: the whole die and a window (`ROUTE_WINDOW=x0,y0,x1,y1` in um). |
 | `DROUTE_END_ITER=N make route` | Detailed routing ends after its iteration N and keeps that result; `DROUTE_SNAPSHOT_DIR=DIR` writes the router's database after each iteration. Run r11's database is the snapshot after iteration 0 at `THREADS=8`, where `DROUTE_END_ITER=0` stops the router (not rerun that way). |
