@@ -215,10 +215,12 @@ if {$::env(ECO_PHASE) eq "swap"} {
 # REPAIR
 # scan_en is left free, as in placement and global routing, so that shift paths keep their hold.
 unset_case_analysis [get_ports scan_en]
-# Then the slew and capacitance limits and any setup left, with every move, and hold.
+# Then the slew and capacitance limits and any setup left, with every move but buffer removal, and
+# hold. A removed buffer joins two routed nets, whose routes the router's incremental mode joins at
+# the buffer's pins; where either route has no segment end there, it stops the session (GRT-0703).
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # Cells that repair left as they were are locked while the new and resized ones are legalized, so
