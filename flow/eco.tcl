@@ -215,10 +215,36 @@ if {$::env(ECO_PHASE) eq "swap"} {
 # REPAIR
 # scan_en is left free, as in placement and global routing, so that shift paths keep their hold.
 unset_case_analysis [get_ports scan_en]
+# Buffer removal comes first, before the router's incremental mode opens. With that mode open, a
+# removed buffer's two routed nets are joined at the buffer's pins, and where either route has no
+# segment end there the session stops (GRT-0703). Here the joined net loses its wire, and once the
+# mode is open one of its pins is connected again, which hands the net to the global router like
+# every net that the later repairs change.
+set instances_before [llength [$block getInsts]]
+if {[worst_setup] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence unbuffer
+}
+set joined {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [dict exists $connections $name]
+        && [dict get $connections $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend joined $net
+    }
+}
+puts [format "ECO: %d buffers removed, %d nets joined; worst setup slack %.2f ps" \
+    [expr {$instances_before - [llength [$block getInsts]]}] [llength $joined] [worst_setup]]
 # Then the slew and capacitance limits and any setup left, with every move but buffer removal, and
-# hold. A removed buffer joins two routed nets, whose routes the router's incremental mode joins at
-# the buffer's pins; where either route has no segment end there, it stops the session (GRT-0703).
+# hold.
 global_route -start_incremental
+foreach net $joined {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin

@@ -129,7 +129,7 @@ The project needs the installed tools of the `chip` machine: Yosys (with `read_s
 |---|---|
 | `make ci` | The test command: reference-model tests, four-state reset check, `signoff --only lock,design,bench,mutants` and `--only coverage` as two calls side by side, synthesis through placement with the placed-database and floorplan checks, and `signoff --early` on the placed database, all started at once. `.ci/run` installs what it needs and calls it. |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | One flow stage each; a stage is redone when the content of its inputs changes. `grt` is global routing with the repairs around it (`5_1_grt.odb`), `route` detailed routing from its guides, always at twelve threads (`ROUTE_THREADS`). Databases go to `build/mesh_bridge/` (`RESULTS=build/NAME` puts a run elsewhere). |
-| `make eco` | The post-route ECO stage on `5_route.odb`, at the route stage's twelve threads, in seven sessions (`flow/eco.tcl`, `flow/eco_apply.tcl`): extraction (it drops the router's patches, so it runs alone); threshold swaps only, with the SPEF read again after each round; repair of slew, capacitance, any setup left (without buffer removal) and hold on that SPEF with the detailed route of the touched nets and of the nets that the swaps left without wires; the swap and repair sessions again on the first pass's extracted result, with margins of 0; a last swap session, for setup only, which writes its swaps; and a session of the database alone that applies them to the second pass's routed database, mends hold under the 3 ps margin by a slower threshold on the launching register or, on a path from a port, on the path's cells, gives the driver of any pin over the slew limit on the extracted routes a faster threshold, and stops on a pin still over the limit or a net without a wire (`5_2_eco.odb`, which `make final` reads; the final stage stops on a net without a wire too). About 100 minutes in r21 by its session logs, not timed as one call (`runs/r21_eco.rst`). |
+| `make eco` | The post-route ECO stage on `5_route.odb`, at the route stage's twelve threads, in seven sessions (`flow/eco.tcl`, `flow/eco_apply.tcl`): extraction (it drops the router's patches, so it runs alone); threshold swaps only, with the SPEF read again after each round; removal of buffers on setup paths before the router's incremental mode opens, then repair of slew, capacitance, any setup left and hold on that SPEF with the detailed route of the touched nets and of the nets that the swaps left without wires; the swap and repair sessions again on the first pass's extracted result, with margins of 0; a last swap session, for setup only, which writes its swaps; and a session of the database alone that applies them to the second pass's routed database, mends hold under the 3 ps margin by a slower threshold on the launching register or, on a path from a port, on the path's cells, gives the driver of any pin over the slew limit on the extracted routes a faster threshold, and stops on a pin still over the limit or a net without a wire (`5_2_eco.odb`, which `make final` reads; the final stage stops on a net without a wire too). About 100 minutes in r21 by its session logs, not timed as one call (`runs/r21_eco.rst`). |
 | `make density-map`, `make marker-map` | The standard-cell density of the placed DEF in 5 um bins, and the router's markers (`DRC_REPORT=`, the stage's report by default), as two pictures of one frame with their tables. The marker map also counts the markers on M1, V1 and M2 by the cell under them. |
 | `make route-picture` | The routed signal wiring from the final DEF, without fill and supply nets: the whole die and a window (`ROUTE_WINDOW=x0,y0,x1,y1` in um). |
 | `DROUTE_END_ITER=N make route` | Detailed routing ends after its iteration N and keeps that result; `DROUTE_SNAPSHOT_DIR=DIR` writes the router's database after each iteration. Run r11's database is the snapshot after iteration 0 at `THREADS=8`, where `DROUTE_END_ITER=0` stops the router (not rerun that way). |
