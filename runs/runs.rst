@@ -247,3 +247,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 0 (router, all routes)
      - 29,353 (final)
      - ``r23_layout.rst``
+   * - r24
+     - the RTL at the head from a clean checkout: ``make signoff`` stopped in the ECO (GRT-0703), then the ECO with buffer removal before the router's incremental mode, to GDS; B0 from it; own checks and a partial sign-off
+     - 0b703b5 to 7619f30 (RTL at the head)
+     - +0.005 (flow, final)
+     - 0
+     - +0.003 (flow, FF)
+     - 0
+     - 0 (router, all routes)
+     - 29,361 (final)
+     - ``r24_clean_call.rst``
