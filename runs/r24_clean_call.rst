@@ -63,3 +63,14 @@ B0
 --
 
 ``make b0-layout`` on r24's final database: the credit buffer moved to the two-credit net (``_056386_``, the OR3 of ``dat_credit[1]`` to ``[3]``) through ``spare_249_inverter_0`` and ``_1``, 3.3 um from the net's driver; the replay-full flag took ``spare_256_flop_1``, which joined chain 0; 0 routing violations, no cell added, removed, moved or resized, 16 chains traced unbroken, and every net wired ("B0: 0 failed checks"). The credit path reads 157.0 ps of setup on placement estimates. B0's views passed ``check_views`` and are committed with A0's.
+
+Partial sign-off runs
+---------------------
+
+These are no sign-off: ``--only`` leaves checks out, and the runs were stopped at 00:48 UTC, when the session's working time was ending, before their last checks had ended. ``signoff run signoff/mesh_bridge.toml --only timing,logic,layout -j 5 --out build/signoff/a0_part`` on A0 and ``signoff run signoff/mesh_bridge_b0.toml --only timing -j 4 --out build/signoff/b0_timing`` on B0, from 23:21 and 23:48:
+
+- A0: ``size``, ``structure``, ``equiv``, ``rtl``, ``crossings``, ``grid``, ``placement``, ``power``, ``ir``, ``macros``, ``parasitics``, ``electrical``, ``slack`` and ``corners`` passed; ``frozen`` and ``antenna`` had nothing to judge (N/A). ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``routing`` had not ended when stopped.
+- B0: ``parasitics``, ``electrical``, ``slack`` and ``corners`` passed; ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had not ended when stopped.
+- The ``slack`` figures, read from each run's ``timing/MODE/CORNER/sta.tsv``, are the same for A0 and B0: setup +5.57 ps at SS in ``func`` (``u_mesh_receive.rsp_in_txnid[0]/QN`` to ``u_mesh_receive.rsp_ok[7]/D``); hold +2.83 ps at FF (``axi_wdata[367]`` to ``u_axi_port.w_spare[367]/D``) and +6.27 ps at SS, in ``func`` and ``shift`` alike.
+
+The function checks (``bench``, ``coverage``, ``mutants``, ``gatesim``), ``drc``, ``lvs``, ``rebuilt``, ``goals``, ``faults`` and ``record`` were not run on r24, nor any check of B0 outside the timing group. A whole ``make signoff`` of the head is still to be run.

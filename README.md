@@ -8,7 +8,7 @@ The signal wiring of the final database of run r24 (496.8 x 125.28 um core in a 
 
 ## Status
 
-The design is **not signed off** as the requirements define it, and release 1.0 is not made: no `make signoff` from a clean checkout of the head has passed. From a clean checkout the flow builds run r24 (`runs/r24_clean_call.rst`): the RTL at the head synthesises to another netlist than run r23's, so r24 is a layout of its own. A `make signoff` of the head as it stood (commit d50d855's scripts) stops in the post-route ECO's first repair session (GRT-0703, when a removed buffer's routed nets are joined), and every row after the layout fails on the missing final database. The ECO now removes buffers before the router's incremental mode opens, and judges its hold swaps in the apply session on the SPEF read once. With these, r24's final database meets setup (+5.33 ps at SS) and hold (+3.01 ps at FF) in the flow's report, every own check on it passes, B0 builds from it with no failed check, and the views of both are committed from it; its placement misses the plan (-77.1 ps against -47 ps, listed in `signoff/pending`). A whole `make signoff` of the head (about 4.5 h) has not been run.
+The design is **not signed off** as the requirements define it, and release 1.0 is not made: no `make signoff` from a clean checkout of the head has passed. From a clean checkout the flow builds run r24 (`runs/r24_clean_call.rst`): the RTL at the head synthesises to another netlist than run r23's, so r24 is a layout of its own. A `make signoff` of the head as it stood (commit d50d855's scripts) stops in the post-route ECO's first repair session (GRT-0703, when a removed buffer's routed nets are joined), and every row after the layout fails on the missing final database. The ECO now removes buffers before the router's incremental mode opens, and judges its hold swaps in the apply session on the SPEF read once. With these, r24's final database meets setup (+5.33 ps at SS) and hold (+3.01 ps at FF) in the flow's report, every own check on it passes, B0 builds from it with no failed check, and the views of both are committed from it; its placement misses the plan (-77.1 ps against -47 ps, listed in `signoff/pending`). Partial sign-off runs on r24, stopped before their last checks ended, passed every check that ended, among them `slack` on A0 and B0 (setup +5.57 ps at SS, hold +2.83 ps at FF) and `rtl`, `equiv`, `crossings`, `ir` on A0; they are no sign-off. A whole `make signoff` of the head (about 4.5 h) has not been run.
 
 The sign-off runs of run r23 ended **SIGNOFF PASS** for A0 (`signoff run signoff/mesh_bridge.toml --record`, 30 checks passed, commit 11aae0a) and **SIGNOFF PASS** for B0 (`signoff run signoff/mesh_bridge_b0.toml --record`, 30 checks passed, commit cc7c343). They judged r23's databases, which the flow stages wrote across two sessions and which the head no longer builds; the table below gives their figures, with r24's where measured.
 
