@@ -257,3 +257,13 @@ One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) wi
      - 0 (router, all routes)
      - 29,361 (final)
      - ``r24_clean_call.rst``
+   * - r25
+     - ``make signoff`` of the head from a clean checkout: r24's layout again, B0, views, both sign-off runs (SIGNOFF PASS on A0 and B0) and every own check; 0 of 23 rows failed in 315 minutes
+     - 2181d70
+     - +0.0056 (sign-off, SS)
+     - 0
+     - +0.0028 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``routing``)
+     - 29,361 (final)
+     - ``r25_make_signoff.rst``
